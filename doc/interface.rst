@@ -1,0 +1,510 @@
+Sahand-DOC interface
+====================
+
+Sahand-DOC takes four genlocked decks as one interleaved 4:2:2 stream, repairs
+RF and image dropouts, and returns the stream one line later. This document
+gives everything that can be seen at the ports and registers, so that the
+block can be verified from it alone. The algorithm behind the repaired values
+is given in the design plan, section "Repair algorithm".
+
+Ports
+-----
+
+All ports except the ring ports and ``ring_clk`` are synchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 81 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, asynchronous assert
+   * - ``ring_clk``
+     - in
+     - 1
+     - south
+     - register ring clock, 20 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - south
+     - ring reset, active low, asynchronous assert
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - south
+     - scan shift enable and test mode; both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - south
+     - eight scan chains
+   * - ``cap_valid``
+     - in
+     - 1
+     - west
+     - a capture pair is present in this clock
+   * - ``cap_data``
+     - in
+     - 24
+     - west
+     - {sof, rf, deck[1:0], c[9:0], y[9:0]}
+   * - ``mv_valid``, ``mv_ready``
+     - in, out
+     - 1 each
+     - west
+     - motion vector handshake
+   * - ``mv_data``
+     - in
+     - 16
+     - west
+     - {first, vy[6:0], vx[7:0]}
+   * - ``pt_in``
+     - in
+     - 137
+     - west
+     - pass-through bus in
+   * - ``pt_out``
+     - out
+     - 137
+     - east
+     - pass-through bus out, two clocks after ``pt_in``
+   * - ``rep_valid``
+     - out
+     - 1
+     - east
+     - a repaired pair is present in this clock
+   * - ``rep_data``
+     - out
+     - 24
+     - east
+     - {sof, substituted, deck[1:0], c[9:0], y[9:0]}
+   * - ``axi_ar*``
+     - out (``axi_arready`` in)
+     - 52
+     - north
+     - AXI4 read address channel
+   * - ``axi_r*``
+     - in (``axi_rready`` out)
+     - 69
+     - north
+     - AXI4 read data channel, 64 bits
+   * - ``ring_in_frame``, ``ring_in_data``
+     - in
+     - 1, 8
+     - south
+     - register ring input, on ``ring_clk``
+   * - ``ring_out_frame``, ``ring_out_data``
+     - out
+     - 1, 8
+     - south
+     - register ring output, on ``ring_clk``
+
+The AXI4 signals are ``axi_araddr[31:0]``, ``axi_arlen[7:0]``,
+``axi_arsize[2:0]``, ``axi_arburst[1:0]``, ``axi_arcache[3:0]``,
+``axi_arprot[2:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_rdata[63:0]``,
+``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid`` and ``axi_rready``. There is
+one ID and no write channel.
+
+Capture stream
+--------------
+
+Clock ``t`` is a slot of deck ``t mod 4``, counted by the block's slot
+counter. A pair in a slot carries that slot's deck number in ``cap_data``.
+A deck's luma ``y`` and chroma ``c`` are 10-bit unsigned values. Chroma is Cb
+at even pair positions and Cr at odd ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - definition
+   * - rotation
+     - four consecutive slots, deck 0 first
+   * - field start
+     - a pair with ``sof`` high that does not directly follow a field start
+       pair of the same deck; it is pair 0 of line 0 of a new field
+   * - field parity
+     - 1 when the deck's next pair after the field start pair also has
+       ``sof`` high, else 0; that second ``sof`` does not start a field
+   * - line
+     - ``LINE_PAIRS`` consecutive pairs of one deck, counted from the field
+       start; pair position ``x`` runs from 0 to ``LINE_PAIRS - 1``
+   * - line period
+     - the time from pair ``(n, x)`` to pair ``(n + 1, x)`` of the same deck;
+       the source is genlocked, so it is the same for every line
+
+The slot counter runs freely from the release of the core reset. A field
+start pair whose deck differs from the slot counter realigns the counter to
+it. Any other pair whose deck differs from the slot counter is discarded.
+Both cases count in ``DECK_ERRORS`` and set ``STATUS.deck``.
+
+The four decks are genlocked to the pair: in each rotation either every deck
+carries its pair with the same line and position, or none does. The block
+processes each deck on its own, so a deck that loses lock only loses its own
+previous-field substitute (its vectors are discarded as out of order).
+
+Only the active window of each line is carried (``cap_valid`` is low in
+horizontal blanking), and every line of a field, the vertical interval
+included, carries its window. Inside a line, a deck must carry a pair in at
+least two of any three of its consecutive slots. A longer gap is a cadence
+error. It counts in ``CADENCE_ERRORS`` and sets ``STATUS.cadence``, and the
+output for the pairs of that line is not specified. One pair in every slot is
+allowed.
+
+The block processes nothing for a deck before that deck's first field start
+after a core reset.
+
+Repaired stream
+---------------
+
+Pair ``(n, x)`` of a deck leaves on ``rep_data`` exactly one line period plus
+72 clocks after it entered on ``cap_data``, in the same slot phase. Line ``n``
+leaves only once line ``n + 1`` arrives, since the pair below triggers it.
+Its ``c`` and ``y`` are the repaired values. ``substituted`` is high when any
+part of the value came from a substitute. ``sof`` repeats the field start and
+parity coding of the input: it is high on pair ``(0, 0)`` of each field and,
+in a field of parity 1, on pair ``(0, 1)`` too.
+
+When ``LINE_PAIRS`` is lowered, the last line of the old field has no trigger
+for its pairs from the new length on. Those pairs do not leave the block, and
+the event counts in ``TRUNCATIONS`` and sets ``STATUS.truncated``. When the
+length is raised, nothing is lost.
+
+Motion vectors
+--------------
+
+``mv_data`` carries ``vx`` in half pairs (signed, -128 to 127) and ``vy`` in
+half field lines (signed, -64 to 63). A vector is taken when ``mv_valid`` and
+``mv_ready`` are both high. ``mv_ready`` is high whenever the block's vector
+queue (8 entries) has room.
+
+The estimator sends one vector for each 16-pair block of each line of each
+deck, in the order line by line, block by block, deck 0 to 3. ``first`` is
+high on the first vector of a field (line 0, block 0, deck 0). The block
+numbers the vectors that follow a ``first`` as
+``index = (line * BLOCKS + block) * 4 + deck``, where ``BLOCKS`` is
+``LINE_PAIRS / 16``.
+
+Each block's vector is needed at a fixed point of its deck's processing,
+48 pairs ahead of the block's first pair (the fetch point). At a fetch point
+the block looks at the head of the queue:
+
+1. At the first fetch point of a field, every head vector that does not have
+   ``first`` high is discarded. A head with ``first`` high is then taken as
+   the start of this field's vectors.
+2. A head vector of this field with an index below the needed one is
+   discarded (it is late). Discarded vectors count in ``VECTORS_DROPPED``.
+3. A head vector with the needed index is used and removed.
+4. Otherwise (queue empty, a higher index, or a ``first`` of the next field,
+   which waits) the block's previous-field substitute is unavailable. This
+   counts in ``VECTORS_MISSING`` and sets ``STATUS.vector``.
+
+A ``first`` that is found at the first fetch point of a field after other
+vectors were discarded there also counts in ``VECTOR_REALIGNS``.
+
+Frame store
+-----------
+
+The block reads the previous field of each deck from the frame store, which
+holds the block's own repaired output. A field of parity ``p`` of deck ``d``
+is stored line by line, three pairs in each 64-bit word, at byte address::
+
+    address = {FS_BASE[31:23], d[1:0], p, line[8:0], word[7:0], 3'b000}
+
+Word ``k`` of a line holds pair ``3k`` in bits 19:0, pair ``3k + 1`` in bits
+39:20 and pair ``3k + 2`` in bits 59:40, each as ``{c, y}``. Bits 63:60 are
+zero. A line occupies at most 240 words in its 2 KB, so no burst crosses a
+4 KB boundary. The frame store is written by the chip's frame-store writer
+from ``rep_data``, using the field parity coded on ``sof``.
+
+AXI4 read master
+----------------
+
+For every 16-pair block of a deck, except in the first field after a core
+reset or with ``CONTROL.prev_enable`` low, the block fetches 7 words (21
+pairs) of one previous-field line, or of two adjacent lines when ``vy`` is
+odd. Each such read is one burst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``axi_arlen``
+     - 6 (7 beats)
+   * - ``axi_arsize``
+     - 3 (8 bytes)
+   * - ``axi_arburst``
+     - 1 (INCR)
+   * - ``axi_arcache``
+     - 4'b0011
+   * - ``axi_arprot``
+     - 3'b000
+
+Bursts are issued in fetch order and their beats are taken in the same
+order. ``axi_rready`` may be low between beats. A block is unavailable as a
+previous-field substitute when any beat of its bursts carries a response other
+than OKAY (counted in ``AXI_ERRORS``, ``STATUS.axi``), or when its last beat
+has not been taken by the time its first pair is processed (counted in
+``AXI_LATE``, ``STATUS.late``). Late beats are still taken and discarded. The
+frame store must deliver a burst's last beat within 128 clocks of its address
+handshake for a block to be usable at one pair in every slot.
+
+A core reset clears the fetch engine. From the release of the reset until the
+block's next address handshake, ``axi_rready`` is held high and every beat
+that arrives is discarded. That first new address comes in the second field
+after the reset, at the earliest. The frame store must therefore return
+every beat of the bursts outstanding at a core reset within one field of the
+reset's release.
+
+Register ring
+-------------
+
+The ring is byte-wide on ``ring_clk``. A frame is six bytes on consecutive
+ring clocks, the first marked by ``frame`` high, the rest by ``frame`` low.
+Between frames ``ring_out_frame`` and ``ring_out_data`` are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - {write, response, refused, error, node[3:0]}
+   * - 1
+     - register address
+   * - 2 to 5
+     - data, most significant byte first
+
+The block is node 1. A frame for another node, or with ``response`` high, is
+forwarded unchanged. A frame for node 1 with ``response`` low is an access:
+the block performs it, then sends the frame on with ``response`` high and the
+data bytes replaced by the register's value after the access (a read) or the
+written data (a write). When the core is in reset, or has not yet been
+ready for two ring clocks, the access is not performed and the frame goes on
+with ``refused`` high and the data unchanged. An unmapped address sets
+``error`` and returns zero.
+
+The node takes one frame at a time. It stores the whole frame and starts
+sending it on the ring clock after its last byte arrived (a forwarded frame)
+or after the access is done (about 12 ring clocks). A frame that starts while
+the node is still storing or sending one is lost, so the ring master waits
+for each frame to come back before it sends the next.
+
+Register map
+------------
+
+Registers are 32 bits wide at byte-wide word addresses. Unlisted bits read
+zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5D0C_0F01
+     - [31:16] 0x5D0C, [15:8] directions (15), [7:0] revision (1)
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x7
+     - [0] subst_enable, [1] det_enable, [2] prev_enable
+   * - 0x02
+     - ``GEOMETRY``
+     - RW
+     - 0x0138_02D0
+     - [9:0] line_pairs (48 to 720, a multiple of 48), [24:16] field_lines
+       (2 to 512)
+   * - 0x03
+     - ``DETECT``
+     - RW
+     - 0x0020_0040
+     - [9:0] det_threshold, [25:16] det_threshold_low
+   * - 0x04
+     - ``HISTORY``
+     - RW
+     - 0x0F
+     - [7:0] hist_mask
+   * - 0x05
+     - ``SELECT``
+     - RW
+     - 0x0300_0000
+     - [7:0] bias_above, [15:8] bias_prev, [23:16] bias_interp,
+       [27:24] hyst_pairs
+   * - 0x06
+     - ``FS_BASE``
+     - RW
+     - 0
+     - [31:23] frame-store base
+   * - 0x08 + d
+     - ``DECK_FLAG0`` to ``DECK_FLAG3``
+     - RW
+     - 0
+     - [3:0] rf_align (signed, -8 to 7), [6:4] stretch_before,
+       [10:8] stretch_after
+   * - 0x0F
+     - ``STATUS``
+     - W1C
+     - 0
+     - [0] deck, [1] cadence, [2] vector, [3] axi, [4] late, [5] truncated;
+       [31:16] reserved
+   * - 0x10 + 4d + s
+     - ``REPAIRS_d_s``
+     - RO
+     - 0
+     - [23:0] pairs of deck d output with a substitute from source s
+       (0 above, 1 previous field, 2 interpolation, 3 dropouts with no
+       candidate)
+   * - 0x20
+     - ``DECK_ERRORS``
+     - RO
+     - 0
+     - [15:0]
+   * - 0x21
+     - ``CADENCE_ERRORS``
+     - RO
+     - 0
+     - [15:0]
+   * - 0x22
+     - ``VECTOR_REALIGNS``
+     - RO
+     - 0
+     - [15:0]
+   * - 0x23
+     - ``VECTORS_MISSING``
+     - RO
+     - 0
+     - [15:0], blocks
+   * - 0x24
+     - ``VECTORS_DROPPED``
+     - RO
+     - 0
+     - [15:0]
+   * - 0x25
+     - ``AXI_ERRORS``
+     - RO
+     - 0
+     - [15:0], blocks
+   * - 0x26
+     - ``AXI_LATE``
+     - RO
+     - 0
+     - [15:0], blocks
+   * - 0x27
+     - ``TRUNCATIONS``
+     - RO
+     - 0
+     - [15:0], lines
+   * - 0x2F
+     - ``COUNTER_CLEAR``
+     - WO
+     - 0
+     - [0] write 1 to clear every counter; reads zero
+
+Counters wrap. A counter that is cleared and incremented in the same clock
+reads zero afterwards. A ``STATUS`` bit that is set and written with one in
+the same clock stays set. The high half of ``STATUS`` is reserved, reads zero
+and ignores writes.
+
+When settings take effect
+-------------------------
+
+A written value is held in the register at once and read back at once. The
+logic uses it from a fixed point of each deck, so that a field is never
+processed with mixed settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - take effect for a deck
+   * - ``GEOMETRY``, ``CONTROL.prev_enable``, ``FS_BASE``
+     - at the arrival of the deck's next field start pair
+   * - ``CONTROL.subst_enable``, ``CONTROL.det_enable``, ``DETECT``,
+       ``HISTORY``, ``SELECT``, ``DECK_FLAGd``
+     - when the deck's processing reaches pair 0 of line 0 of its next field
+
+A ring write that completes (its response frame has left the block) at least
+one line period before such a point is in effect from it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n``
+     - 150 ns (13 clocks, 3 ring clocks)
+     - every core register, counter and setting; the slot counter, the
+       streams, the vector queue, the fetch engine and the history (by a
+       1024-clock sweep after release); the core side of the ring handshake.
+       ``rep_valid``, ``mv_ready``, ``axi_arvalid`` are low and
+       ``axi_rready`` high from the assertion
+   * - ``ring_rst_n``
+     - 150 ns (3 ring clocks)
+     - the ring node's receive, transmit and handshake state. Settings and
+       counters are kept
+   * - both
+     - 150 ns
+     - as both rows above
+
+Each reset is asserted asynchronously and released synchronously to its own
+clock, two clocks after the pin rises. A reset of one domain alone leaves
+the other domain working. After a ring reset the ring node is idle, and a
+frame that starts on the first ring clock after the release is taken. An
+access that was in progress when a ring reset came is either done or not
+done, and has no response. During a core reset the ring node refuses
+accesses, and the first access that starts two ring clocks or later after
+``rst_n`` rises is performed. A frame that was being stored when the core
+reset came gets ``refused``.
+
+After a core reset the history is cleared by a sweep of 1024 clocks. The
+sweep runs ahead of the deck processing, which reads the history first one
+line after the first field start.
+
+Contention and order
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a counter increments while ``COUNTER_CLEAR`` is written
+     - zero
+   * - a ``STATUS`` bit is set while written with one
+     - set
+   * - a ring access arrives during a core reset
+     - refused, no effect
+   * - two ring frames overlap at the node
+     - the second is lost
+   * - a field start arrives while the last line of the old field is
+       still being processed
+     - the old line finishes at the old settings
+   * - a vector arrives with ``first`` before the previous field's vectors
+       were used
+     - it waits at the head of the queue until its field's first fetch
+       point; the fetch points before that find no vector
+   * - ``rready`` beats arrive after a core reset, before a new address
+     - taken and discarded

@@ -1,0 +1,498 @@
+Sahand-DOC design plan
+======================
+
+Sahand-DOC repairs tape dropouts in four genlocked videotape decks. The decks
+share one 4:2:2 stream on an 81 MHz clock, in which every clock is a slot of
+deck ``t mod 4``. For each luma sample we decide whether it is a dropout, from
+the deck's RF flag and from an image detector. Where it is, we replace the
+pair with the best of three substitutes: the repaired line above, the
+previous field displaced by a motion vector, or an interpolation along one of
+``NUM_DIRECTIONS`` directions between the lines above and below. A selector
+with hysteresis picks the substitute and a four-step crossfade leaves it. The
+block is one flat level on sky130hd with ten kit SRAMs, full scan and spare
+cells. Revision B is a metal-only change of revision A's routed database.
+
+The ports, the register map and the rules seen from outside are in the
+interface document. This plan gives the algorithm exactly, then the
+implementation.
+
+Stream and timing
+-----------------
+
+A deck's slot recurs every 4 clocks. In the active window of a line a deck
+carries a pair in two of its three slots (13.5 MHz, 54 M of 81 M pairs/s),
+and nothing in horizontal blanking. Only the active window is carried, up to
+720 pairs a deck (``LINE_PAIRS``), but for every line, so every line has a
+line below one line period later. The block also takes one pair in every
+slot.
+
+Line ``n`` is processed while line ``n + 1`` arrives. Pair ``(n, x)`` is
+processed ``K`` clocks after the arrival of the pair below it, ``(n + 1, x)``
+(its trigger). The pair of the last line of a field is triggered by pair
+``(0, x)`` of the next field. Where the next field's lines are shorter and no
+such pair exists, the pair is dropped (a truncation).
+
+The direction search needs the line below up to ``x + W`` with
+``W = (NUM_DIRECTIONS + 1) / 2``. At two pairs in three slots that pair
+arrives ``1.5 W`` slots after ``(n + 1, x)``, so
+
+``K = 4 * ceil(1.5 * W)``, which is 48 at 15 directions, 56 at 17 and 32 at 9.
+
+The pipeline after the trigger takes ``P = 72 - K`` clocks, so a pair leaves
+exactly one line period plus 72 clocks after it entered, at every size. 72 is
+a multiple of 4, so the output keeps the input's slot phase. At 17
+directions ``P`` is 16, which holds the window, a five-level minimum tree,
+the four loop stages and the output register (13 clocks).
+
+A deck's processing sequence is its pairs in arrival order, from its first
+field start after a core reset, less truncated pairs. Windows below are
+formed over this sequence.
+
+Repair algorithm
+----------------
+
+Notation
+~~~~~~~~
+
+For a pair ``(n, x)`` in a field with line length ``L`` (even) and field
+length ``N`` (``field_lines``):
+
+- ``C`` is raw line ``n`` (the centre line), with luma ``C.y(j)``, chroma
+  ``C.c(j)`` and RF flag ``C.rf(j)``.
+- ``A`` is repaired line ``n - 1``. It is available (``above_ok``) when
+  ``n >= 1``.
+- ``B`` is raw line ``n + 1``. It is available (``below_ok``) when the
+  trigger is in the same field, so not for a field's last line.
+- ``F`` is the previous-field sample, below. It is available (``prev_ok``)
+  as described there.
+
+Positions past the ends of a line take the end pair of the same chroma type.
+The line-end rule is::
+
+    e(j) = j                   for 0 <= j <= L - 1
+    e(j) = j & 1               for j < 0
+    e(j) = L - 2 + (j & 1)     for j > L - 1
+
+Values of an unavailable line or block are replaced by zero where they enter
+the datapath, so that memory that was never written reaches no decision.
+
+All divisions by powers of two below round toward minus infinity, as an
+arithmetic right shift does.
+
+RF flag fusion
+~~~~~~~~~~~~~~
+
+Each deck has an alignment ``a`` (-8 to 7) and a stretch ``sb`` before and
+``sa`` after (0 to 7). With ``C.rf(j) = 0`` outside ``0 <= j <= L - 1``::
+
+    rf_hit(x)  = OR over k = -sb .. sa of C.rf(x + a + k)
+    line_rf(n) = OR over x = 0 .. L - 1 of C.rf(x + a)
+
+The window reaches from ``x - 15`` to ``x + 14``.
+
+Detector
+~~~~~~~~
+
+The detector is a rank-order test of the centre luma ``y = C.y(x)`` against
+the references that are available among ``A.y(x)``, ``B.y(x)`` and ``F.y``.
+With fewer than two references there is no hit. Otherwise, with ``T`` equal
+to ``det_threshold_low`` when the history shows a recent dropout
+(``hist_recent``) and ``det_threshold`` when it does not::
+
+    det_hit = (y > max(refs) + T) or (y + T < min(refs))
+
+computed without overflow. In revision A a dropout is::
+
+    dropout = rf_hit or (det_enable and det_hit)
+
+Revision B changes this to
+``rf_hit or (det_enable and det_hit and hist_recent)``. The signals it needs
+are registers of revision A's ``doc_repair``: ``det_only_hit``,
+``hist_recent`` and ``hist_word``.
+
+Dropout history
+~~~~~~~~~~~~~~~
+
+The history is a 1024 x 8 memory at address ``{deck, line_pair}`` with
+``line_pair = n / 2``. Bit 0 is the most recent recorded field. The word of a
+line pair is read before the first pair of its first line is processed and
+serves both lines as ``hist_word``. ``hist_recent`` is
+``(hist_word & hist_mask) != 0``. Once the last pair of the line pair has
+been processed (line ``2k + 1``, or line ``2k`` when that is the field's last
+line), the word ``{hist_word[6:0], line_rf(2k) or line_rf(2k + 1)}`` is
+written back. Only an aligned RF flag sets a history bit; a detector hit or a
+substitution never does, so sparkle that has no RF evidence cannot open
+revision B's gate for itself.
+
+After a core reset a sweep writes zero to every word, line pair by line
+pair and deck by deck, so line pair ``k`` of every deck is clear by clock
+``4k + 4`` after release, well before it is first read.
+
+Direction interpolation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolation ``I`` is available when ``above_ok`` and ``below_ok``.
+With ``D = (NUM_DIRECTIONS - 1) / 2``, for each direction ``d`` from ``-D``
+to ``D``::
+
+    sad(d) = sum over k = -1 .. 1 of |A.y(e(x + d + k)) - B.y(e(x - d + k))|
+
+The chosen direction is the first minimum of ``sad`` in the order
+``0, -1, +1, -2, +2, ..., -D, +D``. A tree of compare-and-select nodes
+that keep the left input on a tie, with its leaves in this order, gives
+exactly that. With ``h`` equal to ``d`` rounded toward zero to an even
+number, so that chroma stays of one type::
+
+    I.y = (A.y(e(x + d)) + B.y(e(x - d)) + 1) / 2
+    I.c = (A.c(e(x + h)) + B.c(e(x - h)) + 1) / 2
+
+The windows reach from ``x - W`` to ``x + W``.
+
+Previous-field sample
+~~~~~~~~~~~~~~~~~~~~~
+
+Pair ``(n, x)`` lies in block ``b = x / 16``, whose vector is ``(vx, vy)``.
+``P`` is line ``m`` of the deck's previous field, with ``L`` of the current
+field and the line-end rule. When ``vy`` is even, ``m = clamp(n + vy / 2)``.
+When it is odd, ``P`` is the average of lines ``clamp(n + (vy - 1) / 2)`` and
+``clamp(n + (vy + 1) / 2)``, each of ``y`` and ``c`` as ``(p0 + p1 + 1) / 2``.
+``clamp`` limits a line to ``0 .. N - 1``. Then, with
+``f = vx / 2``, ``hx = vx & 1``, ``g = 2 * (vx / 4)`` and
+``hc = (vx >> 1) & 1``::
+
+    F.y = P.y(e(x + f))                                  when hx = 0
+    F.y = (P.y(e(x + f)) + P.y(e(x + f + 1)) + 1) / 2    when hx = 1
+    F.c = P.c(e(x + g))                                  when hc = 0
+    F.c = (P.c(e(x + g)) + P.c(e(x + g + 2)) + 1) / 2    when hc = 1
+
+``F`` is available when the deck's field is not the first after a core
+reset, ``prev_enable`` was set for it, the block's vector was found, and the
+block's data arrived complete and without an error response before the
+block's first pair was processed.
+
+Every pair that a block needs lies within 21 pairs (7 frame-store words)
+from word ``w0 = clamp(floor((16 b + g) / 3), 0, L / 3 - 7)``, of the
+previous field's own parity. A block's fetch point is the trigger of the pair
+48 places before the block's first pair in the deck's processing sequence.
+Blocks whose fetch point lies before the start of processing get no fetch.
+
+Selector and crossfade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The candidates are ``A(x)`` (source 0, when ``above_ok``), ``F`` (source 1,
+when ``prev_ok``) and ``I`` (source 2, when available), each a pair
+``(y, c)``. ``left`` is the output luma of the deck's previous pair in the same
+line. The cost of a candidate is ``|cand.y - left| + bias`` for ``x >= 1``
+and ``bias`` alone at ``x = 0``, with the bias of its source. ``best`` is the
+available candidate of least cost, ties going to the lower source number.
+
+Each deck keeps ``active``, ``src``, ``count`` (0 to 15) and ``fade`` (0 to
+3). At ``x = 0`` all four are cleared before the pair is processed. An empty
+slot leaves them as they are. For each pair, with the original
+``O = C(x)`` and ``drop = dropout and subst_enable``:
+
+1. ``drop`` with no candidate: the output is ``O``, not substituted, and
+   counts as a dropout with no candidate (source 3). ``active``, ``count``
+   and ``fade`` become 0.
+2. ``drop`` and (``active`` is 0 or ``src`` is unavailable): ``src`` becomes
+   ``best``, ``count`` 0, ``active`` 1.
+3. ``drop`` and ``active`` with ``src`` available: when ``best`` equals
+   ``src``, ``count`` becomes 0. Otherwise, when ``count + 1 >= hyst_pairs``,
+   ``src`` becomes ``best`` and ``count`` 0, and else ``count`` grows by one.
+4. In cases 2 and 3 the output is the candidate of the new ``src``, marked
+   substituted, and ``fade`` becomes 3.
+5. No ``drop`` with ``fade > 0`` and ``src`` available: the output is the
+   blend below with ``w = fade``, marked substituted, and ``fade`` falls by
+   one. With ``src`` unavailable the output is ``O`` and ``fade`` becomes 0.
+   ``active`` and ``count`` become 0.
+6. No ``drop`` and ``fade = 0``: the output is ``O``, ``active`` and
+   ``count`` become 0.
+
+The blend of substitute ``S`` and original ``O`` is, for ``y`` and ``c``
+alike, ``(w * S + (4 - w) * O + 2) / 4``. A pair output with a substitute
+counts in ``REPAIRS_d_s`` for its source.
+
+The loop through ``left`` is the only recurrence. A deck's output luma must
+be back at the cost stage four clocks later, for the deck's next pair, so the
+selector is exactly four stages: cost, compare and state, select and blend
+products, sum and round.
+
+Field parity and the frame store
+--------------------------------
+
+The block learns each field's parity from the ``sof`` coding of the input,
+and codes it the same way on ``rep_data``, so the frame-store writer places
+each field by its parity and the block fetches the previous field from the
+parity that field was coded with. Nothing depends on a toggle that a reset
+could invert.
+
+Implementation
+--------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``sahand_doc``
+     - top: reset synchronizers, units, scan ports
+   * - ``doc_front``
+     - capture, sequencer, windows and the eight line stores
+   * - ``doc_capture``
+     - input registers, slot counter, deck check, field start and parity,
+       line and pair counters, cadence check, latched geometry
+   * - ``doc_sequencer``
+     - the ``K`` delay, the processing pointer and triggers, truncation,
+       fetch points, line-store addresses
+   * - ``doc_window``
+     - below window from the arrival registers, above and flag windows from
+       the stores, line-end rule, the pixel bundle
+   * - ``doc_line_store``
+     - one store: three pairs in two words, a write stream and read streams
+   * - ``doc_repair``
+     - the repair datapath after the window
+   * - ``doc_flag_fusion``
+     - RF alignment and stretch with per-deck settings, ``line_rf``
+   * - ``doc_detector``
+     - rank-order test and threshold choice
+   * - ``doc_history``
+     - history memory, sweep, read and write-back per line pair
+   * - ``doc_direction``
+     - SADs, minimum tree, interpolation
+   * - ``doc_selector``
+     - the four-stage loop: cost, hysteresis, crossfade
+   * - ``doc_output``
+     - output registers, repaired-store write, repair events
+   * - ``doc_prev_field``
+     - vector queue, fetch engine, AXI read master, vertical and horizontal
+       interpolation, prefetch buffer, read side
+   * - ``doc_pass_through``
+     - the two register stages of the 137-wire bus
+   * - ``doc_ring_node``
+     - the ring protocol on ``ring_clk`` and the ring side of the handshake
+   * - ``doc_reg_file``
+     - registers and counters on ``clk`` and the core side of the handshake
+   * - ``doc_sram_512x32``, ``doc_sram_256x32``, ``doc_sram_1024x8``
+     - kit SRAM wrappers with capture registers on the read data
+   * - ``doc_clock_gate``, ``doc_sync``, ``doc_reset_sync``
+     - clock gate (sdlclkp), two-flop synchronizer, reset synchronizer
+
+Per-deck state is kept in two ways. Small state that changes in every slot
+sits in four-entry rings that advance every clock and are not gated. Larger
+per-deck banks (windows, latched settings, loop state kept across bubbles)
+change only when their deck's pair enters, and are clocked through
+``doc_clock_gate`` with that enable.
+
+Pipeline
+~~~~~~~~
+
+Times are in clocks relative to ``T0``, the trigger of the pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - step
+   * - ``T0 - K``
+     - the trigger pair is on ``cap_data``
+   * - ``T0 - 4``
+     - sequence notice ``seq_*``: the pair to be processed; store reads for
+       the above and flag windows and for the prefetch buffer start
+   * - ``T0 - 4``
+     - fetch point notice ``fp_*`` when the pair 48 places ahead starts a
+       block
+   * - ``T0``
+     - trigger; the last look-ahead pair may be on ``cap_data``
+   * - ``T0 + 3``
+     - pixel bundle ``pix_*`` and previous-field sample ``prev_*`` registered
+   * - ``T0 + 3 ..``
+     - detector, fusion, direction search, then the four loop stages
+   * - ``T0 + P``
+     - ``rep_data`` at the port
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+All signals are on ``clk``. Windows are flattened with position ``-W`` in
+the lowest bits, each pair as ``{c[9:0], y[9:0]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - from, to
+     - meaning
+   * - ``seq_valid``, ``seq_deck[1:0]``, ``seq_x[9:0]``, ``seq_line[8:0]``
+     - front to prev field, at ``T0 - 4``
+     - a pair will be processed at ``T0``
+   * - ``fp_valid``, ``fp_deck[1:0]``, ``fp_line[8:0]``, ``fp_block[5:0]``,
+       ``fp_field_bit``, ``fp_enable``, ``fp_prev_parity``,
+       ``fp_line_pairs[9:0]``, ``fp_field_lines[8:0]``, ``fp_fs_base[8:0]``
+     - front to prev field, at ``T0 - 4``
+     - the fetch point of block ``fp_block`` of line ``fp_line``;
+       ``fp_field_bit`` toggles with each field of the deck;
+       ``fp_enable`` is low in the first field after reset or without
+       ``prev_enable``, where the vector is still matched but nothing is
+       fetched
+   * - ``pix_valid``, ``pix_deck``, ``pix_x``, ``pix_line``,
+       ``pix_line_pairs``, ``pix_parity``, ``pix_first_field``,
+       ``pix_last_pair``, ``pix_above_ok``, ``pix_below_ok``
+     - front to repair, at ``T0 + 3``
+     - the pair and its context; ``pix_last_pair`` marks the last pair of
+       the line that is processed
+   * - ``pix_center[19:0]``, ``pix_above[(2W+1)*20-1:0]``,
+       ``pix_below[(2W+1)*20-1:0]``, ``pix_rf[29:0]``
+     - front to repair, at ``T0 + 3``
+     - ``C(x)``, ``A(e(x + o))`` and ``B(e(x + o))`` for ``o = -W .. W``,
+       ``C.rf(x + o)`` for ``o = -15 .. 14`` (bit ``o + 15``)
+   * - ``prev_pair[19:0]``, ``prev_ok``
+     - prev field to repair, at ``T0 + 3``
+     - ``F`` for the pair of the bundle
+   * - ``rep_wr_valid``, ``rep_wr_deck[1:0]``, ``rep_wr_pair[19:0]``
+     - repair to front
+     - the repaired pair, in processing order for each deck
+   * - ``cfg_*``
+     - register file to units
+     - raw register fields; each unit latches them as the interface
+       document says
+   * - ``evt_*``
+     - units to register file
+     - one-clock pulses for the counters and ``STATUS``
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - raw stores, decks 0 to 3
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 768 pairs of the arrival sequence with RF flags, three pairs in two
+       words; one write and two read streams (centre and flag lead)
+   * - repaired stores, decks 0 to 3
+     - same
+     - 768 pairs of the processing sequence; one write and one read stream
+       (above lead at ``x + W``)
+   * - prefetch buffer
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 4 blocks a deck of 16 finished ``F`` pairs, three pairs in two words
+       (11 words a block, 176 words); port 0 writes, port 1 reads
+   * - history
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - dropout history; port 0 only
+
+A line store sees at most one arrival and one trigger every 4 clocks. Each
+stream needs at most one word for each pair, so a raw store needs at most 3
+of the 4 clocks and a repaired store 2. Port 1 of the line stores and the
+history is tied off (``csb1`` high). A read's data comes after the falling
+edge and is captured at the next rising edge in the wrapper, so read data is
+in a register two clocks after the request.
+
+The prefetch buffer holds the finished samples, not the raw frame-store
+words. The fetch engine gathers a block's 7 words (averaging two lines for an
+odd ``vy``), computes the 16 samples of ``F`` from them, and writes 11 words.
+At one pair in every slot that is 44 writes and 64 reads in 64 clocks, and
+each deck reads port 1 only in its own slot.
+
+Resets and clock domains
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
+``doc_reset_sync``, two clocks of their own domain after the pin rises. In
+``test_mode`` the synchronizers are bypassed.
+
+The register file lives on ``clk``. The ring node carries each access across
+one four-phase handshake: the ring side raises ``req`` with the address, data
+and direction held in registers that ``ring_rst_n`` does not clear; the core
+side sees ``req`` through ``doc_sync``, performs the access and raises
+``ack``; the ring side sees ``ack`` through ``doc_sync`` and drops ``req``;
+the core side drops ``ack``. A core-ready level is cleared by ``rst_n`` at
+once and set two ring clocks after its release, by a ``doc_reset_sync`` on
+``ring_clk``. While it is low the ring node refuses new accesses and drops a
+``req`` that is waiting, so the core never sees a request from before its
+reset. After a ring reset the ring node waits for ``ack`` to be low before it
+raises a new ``req``, so both sides end idle.
+
+Minimum reset lengths are in the interface document. 150 ns covers three
+ring clocks: one for the ring side to see core-ready low and drop ``req``,
+and two for that to pass the core's synchronizer, which the reset clears as
+well.
+
+Floorplan
+---------
+
+The die is about 2.88 mm by 1.44 mm (2:1). Its width is set by a row of four
+line stores: 4 x 683.1 um, an 80 um AXI gap, two 25 um pair channels and
+10 um core margins give 2,882 um.
+
+- The north row, 10 um below the core edge, holds the raw stores of decks 0
+  and 1, the AXI gap, and the repaired stores of decks 0 and 1. The south
+  row, 10 um above the core edge, holds the raw stores of decks 2 and 3, a
+  gap for the south pins, and the repaired stores of decks 2 and 3. The
+  north row is R0 and the south row MX, so port 0's data pins face the
+  spine. Neighbours are mirrored in pairs so that their port 0 pins share one
+  channel.
+- The spine between the rows (about 590 um) carries the data west to east:
+  capture and raw-store logic in the west, output and repaired-store logic
+  in the east, and the windows, direction search, detector and selector where
+  the first placement gives the fewest crossing wires. The AXI master sits at
+  the mouth of the AXI gap.
+- The prefetch buffer is an island at mid-height near the AXI gap (MX, read
+  port down) and the history an island at mid-height in the west half. At
+  least 70 um of placeable rows separate an island from either row, so that
+  every line store's data pins face cells within about 100 um, the reach
+  of a read-data pin's 27.6 fF limit on met3.
+- The 137 pass-through wires and the west-east datapath share the strips
+  above and below the islands; their track count on met1 and met3 is checked
+  at global route.
+- Signals route on met1 to met4. met5 carries horizontal straps at the
+  chip grid's pitch, which are the block's supply pins; met4 has vertical
+  straps in the spine and channels; met1 follows the rows.
+- Clocks enter at the south centre. The core tree is balanced over the flops
+  and the ten SRAM clock pins.
+
+The outline and halos are fixed at RTL freeze from the placed cell area, so
+that standard cells fill 46% of what macros and halos leave free.
+
+Test, clock gating and spares
+-----------------------------
+
+Eight scan chains, balanced to within one flop, shift at 25 MHz in ``shift``
+mode (both clocks 40 ns, ``scan_en`` and ``test_mode`` high). The scan ports
+are declared in the RTL; the chains are stitched by location after placement,
+with a lockup latch wherever a chain changes clock, and no chain ends on a
+synchronizer's first stage. ``test_mode`` bypasses the reset synchronizers
+and enables every clock gate.
+
+Spare cells take 3 to 4% of the cell area (about 14,000 to 18,000 um2), in
+clusters placed so that every standard cell is within 150 um of one. Each
+cluster has NAND, NOR, AND, OR, AO and OA gates, inverters, buffers, a mux and
+scan flops. Spare flops hang on ungated leaves of the core tree, the core
+reset and the scan chains, with D tied off.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+   * - cells at 15 directions
+     - 35,000 planned
+   * - latency
+     - one line period plus 72 clocks, at every size
+   * - throughput
+     - one pair per clock
+   * - IR drop
+     - 3% of 1.8 V per rail, at 4 mW per SRAM (an estimate) and the
+       workload's logic power
+   * - SRAM read
+     - about 5 ns from data valid to the capture register at ss, on
+       typical-only models (an estimate)
