@@ -47,7 +47,7 @@ A file ends with an all-ones word.
      - ``{time[31:0], kind[7:0], addr[7:0], arg[15:0], data[31:0]}``;
        kinds below
    * - ``expect.hex``
-     - 96 bits
+     - 88 bits
      - ``{t_in[31:0], 4'h0, parity, line[8:0], x[9:0], 8'h0,
        rep_data[23:0]}`` in output order; ``t_in`` is the clock in which
        the pair was on ``cap_data``
@@ -91,3 +91,111 @@ minus input time minus ``H``) and ``FIGURE latency_spread_clocks`` (largest
 minus smallest). The sustained workload also prints
 ``FIGURE pairs_per_clock``: output pairs divided by clocks over its
 throughput window, in which a pair entered on every clock.
+
+Test cases
+----------
+
+``python3 model/make_cases.py`` regenerates every case below from fixed seeds,
+and ``python3 model/test_rules.py`` checks the model's rules against small
+worked examples. The generator runs the model over each case and stops with an
+error when the stream breaks its contract (slot, cadence or genlock), when a
+setting, vector, burst or register read would land close enough to the point
+where it matters that handshake timing could change the result, or when a case
+misses the behaviour it was written for. Every case uses 15 directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it covers
+     - review finding
+     - clocks
+     - expected pairs
+   * - ``workload``
+     - a pair in every slot, six fields of 96 x 8 pairs, RF, detector and mixed
+       dropouts, every source chosen, previous field with vectors; throughput
+       window and activity for power
+     - R2, R3, R12
+     - 25,393
+     - 18,432
+   * - ``nominal``
+     - 720-pair lines at two pairs in three slots with horizontal blanking
+       (line period 5,184 clocks), three fields of four lines, dropouts that
+       start right after an empty slot
+     - R1, R2
+     - 76,851
+     - 34,560
+   * - ``dropouts``
+     - RF-only, detector-only and mixed dropouts, each substitute chosen by
+       the biases, hysteresis holding and switching, the four-step crossfade,
+       flag alignment and stretch at -8, +7, 0 and 7, the history threshold and
+       mask, a sparkle line pair that never sets the history, settings changed
+       between fields
+     - R2
+     - 62,775
+     - 28,800
+   * - ``vectors``
+     - a late vector, an estimator stall of just over one line, an extra
+       vector and its realignment, a dropped vector, an early ``first``,
+       vectors past every edge of the field, odd and even ``vy``, every
+       half-pel phase of ``vx``
+     - R9, R10
+     - 49,037
+     - 23,040
+   * - ``axi``
+     - a pair in every slot inside the line with the fourth burst of a group
+       ending 128 clocks after its own address, two error responses, a late
+       burst and the bursts queued behind it
+     - R12
+     - 28,277
+     - 9,216
+   * - ``geometry``
+     - line length raised between fields, then lowered with a truncated last
+       line, field length raised and lowered
+     - R13
+     - 32,687
+     - 10,560
+   * - ``resets``
+     - a 13-clock core reset in mid-field with bursts outstanding and the next
+       field of parity 1, a 3-ring-clock ring reset in mid-traffic, both resets
+       for 3 ring clocks, a read in the first ring clock after each reset, a
+       ring reset in each of ring clocks 0 to 17 of a write
+     - R7, R8
+     - 61,933
+     - 12,672
+   * - ``registers``
+     - every writable register written with all ones and read back, ``ID``,
+       unmapped addresses, W1C, ``COUNTER_CLEAR``, a cadence gap and two deck
+       errors with their counters, every repair counter and ``STATUS``
+     - R7
+     - 50,493
+     - 6,912
+
+The cases rely on a few conventions that the testbench must share:
+
+- A pair of deck ``d`` is placed in the clocks where ``t mod 4`` is ``d``,
+  and the block's slot counter is taken to be at deck 0 in clock 0. After a
+  core reset in mid-case the slot phase is not known, so the case clears
+  ``STATUS`` and the counters after the next field start, before any counter
+  can move.
+- An event of kind 7 directly precedes the reset event that it follows and
+  has the same time. An event of kind 6 directly precedes the access that it
+  disturbs. Ring events are at least 350 clocks apart, and a ring write
+  completes at least one line period before the point where it takes effect.
+- In ``expect.hex`` the listed fields fill the low 88 bits of each word and
+  the top 8 bits are zero.
+- The first field after each core reset gets no vectors. The next field's
+  vectors are offered from 200 clocks after the first fetch point of that
+  field, so that every fetch point of the first field counts in
+  ``VECTORS_MISSING``. Every vector that is used is in the queue at least 95
+  clocks before its fetch point (the block period at two pairs in three slots
+  is 96 clocks), and every late vector arrives at least 40 clocks after it.
+- Bursts are numbered in fetch order. A block with an odd ``vy`` has two
+  bursts, and a block without a vector or without ``prev_enable`` has none.
+  Every burst that is meant to be in time has its last beat at least 30
+  clocks before the block's first pair is processed, taking the address to be
+  issued within 16 clocks of the fetch point. The late burst is held until
+  40 clocks after the block's first pair is processed.
+- A crossfade pair counts in ``REPAIRS_d_s`` for the source that it blends
+  in. A cadence gap counts once in each deck that has it, so the gap that
+  all four decks share in ``registers`` counts four times.

@@ -1,0 +1,981 @@
+# Sahand-DOC reference model at the ports
+
+from collections import Counter, defaultdict, deque
+
+from doc_rules import (
+    BLOCK_PAIRS, FETCH_LEAD, K, LATENCY, PIPELINE, QUEUE_DEPTH,
+    SOURCE_ABOVE, SOURCE_INTERP, SOURCE_PREV,
+    SelectorState, choose_direction, detector_hit, fetch_word, history_recent,
+    history_update, interpolate, line_rf, prev_lines,
+    prev_sample, rf_hit, select, signed)
+
+CLOCK_NS = 12.35
+RING_CLOCK_NS = 50.0
+
+# Bounds on ring event durations in core clocks. A ring access takes about
+# 26 ring clocks (105 core clocks); we allow three times that.
+RING_ACCESS = 320
+RING_RESET_SETTLE = 40
+
+# Margins that keep handshake timing out of the result
+VECTOR_EARLY = 95
+VECTOR_LATE = 40
+VECTOR_STALE = 20
+AXI_ISSUE = 16
+AXI_MARGIN = 30
+FRAME_STORE_MARGIN = 50
+
+
+class CaseError(Exception):
+    pass
+
+
+# registers
+
+REGISTERS = {
+    0x00: ('ID', 'ro', 0x5D0C0F01, 0xFFFFFFFF),
+    0x01: ('CONTROL', 'rw', 0x7, 0x7),
+    0x02: ('GEOMETRY', 'rw', 0x013802D0, 0x01FF03FF),
+    0x03: ('DETECT', 'rw', 0x00200040, 0x03FF03FF),
+    0x04: ('HISTORY', 'rw', 0x0F, 0xFF),
+    0x05: ('SELECT', 'rw', 0x03000000, 0x0FFFFFFF),
+    0x06: ('FS_BASE', 'rw', 0, 0xFF800000),
+    0x08: ('DECK_FLAG0', 'rw', 0, 0x77F),
+    0x09: ('DECK_FLAG1', 'rw', 0, 0x77F),
+    0x0A: ('DECK_FLAG2', 'rw', 0, 0x77F),
+    0x0B: ('DECK_FLAG3', 'rw', 0, 0x77F),
+    0x0F: ('STATUS', 'w1c', 0, 0x3F),
+    0x20: ('DECK_ERRORS', 'counter', 0, 0xFFFF),
+    0x21: ('CADENCE_ERRORS', 'counter', 0, 0xFFFF),
+    0x22: ('VECTOR_REALIGNS', 'counter', 0, 0xFFFF),
+    0x23: ('VECTORS_MISSING', 'counter', 0, 0xFFFF),
+    0x24: ('VECTORS_DROPPED', 'counter', 0, 0xFFFF),
+    0x25: ('AXI_ERRORS', 'counter', 0, 0xFFFF),
+    0x26: ('AXI_LATE', 'counter', 0, 0xFFFF),
+    0x27: ('TRUNCATIONS', 'counter', 0, 0xFFFF),
+    0x2F: ('COUNTER_CLEAR', 'clear', 0, 0),
+}
+for _deck in range(4):
+    for _source in range(4):
+        REGISTERS[0x10 + 4 * _deck + _source] = (
+            'REPAIRS_%d_%d' % (_deck, _source), 'counter', 0, 0xFFFFFF)
+
+ADDRESS = {entry[0]: address for address, entry in REGISTERS.items()}
+
+STATUS_BITS = {'deck': 0, 'cadence': 1, 'vector': 2, 'axi': 3, 'late': 4, 'truncated': 5}
+COUNTER_STATUS = {
+    'DECK_ERRORS': 'deck', 'CADENCE_ERRORS': 'cadence', 'VECTORS_MISSING': 'vector',
+    'AXI_ERRORS': 'axi', 'AXI_LATE': 'late', 'TRUNCATIONS': 'truncated'}
+
+EVENT_WRITE = 1
+EVENT_READ = 2
+EVENT_CORE_RESET = 3
+EVENT_RING_RESET = 4
+EVENT_BOTH_RESET = 5
+EVENT_RING_RESET_IN_ACCESS = 6
+EVENT_READ_AFTER_RESET = 7
+
+
+def ring_clocks(count):
+    return int(count * RING_CLOCK_NS / CLOCK_NS + 0.999)
+
+
+class Event:
+    def __init__(self, time, kind, addr=0, arg=0, data=0, note=''):
+        self.time = time
+        self.kind = kind
+        self.addr = addr
+        self.arg = arg
+        self.data = data
+        self.note = note
+
+
+class Settings:
+    """Register values as fields."""
+
+    def __init__(self, values):
+        control = values[0x01]
+        geometry = values[0x02]
+        detect = values[0x03]
+        selector = values[0x05]
+        self.subst_enable = control & 1
+        self.det_enable = (control >> 1) & 1
+        self.prev_enable = (control >> 2) & 1
+        self.line_pairs = geometry & 0x3FF
+        self.field_lines = (geometry >> 16) & 0x1FF
+        self.det_threshold = detect & 0x3FF
+        self.det_threshold_low = (detect >> 16) & 0x3FF
+        self.hist_mask = values[0x04] & 0xFF
+        self.biases = (selector & 0xFF, (selector >> 8) & 0xFF, (selector >> 16) & 0xFF)
+        self.hyst_pairs = (selector >> 24) & 0xF
+        self.fs_base = (values[0x06] >> 23) & 0x1FF
+        self.deck_flag = []
+        for deck in range(4):
+            word = values[0x08 + deck]
+            self.deck_flag.append((signed(word & 0xF, 4), (word >> 4) & 7, (word >> 8) & 7))
+
+
+class Pair:
+    __slots__ = ('time', 'y', 'c', 'rf')
+
+    def __init__(self, time, y, c, rf):
+        self.time = time
+        self.y = y
+        self.c = c
+        self.rf = rf
+
+
+class Field:
+    def __init__(self, uid, deck, epoch, number, start, settings, first):
+        self.uid = uid
+        self.deck = deck
+        self.epoch = epoch
+        self.number = number
+        self.start = start
+        self.length = settings.line_pairs
+        self.lines = settings.field_lines
+        self.prev_enable = settings.prev_enable
+        self.fs_base = settings.fs_base
+        self.first = first
+        self.parity = 0
+        self.raw = [[]]
+        self.repaired = {}
+        self.prev = None
+        self.next = None
+        self.settings = None
+        self.repaired_trigger = None
+
+
+class Slot:
+    """One processed pair of a deck's processing sequence."""
+    __slots__ = ('field', 'line', 'x', 'trigger')
+
+    def __init__(self, field, line, x, trigger):
+        self.field = field
+        self.line = line
+        self.x = x
+        self.trigger = trigger
+
+
+class FetchPoint:
+    def __init__(self, time, deck, field, line, block):
+        self.time = time
+        self.deck = deck
+        self.field = field
+        self.line = line
+        self.block = block
+        self.vector = None
+        self.bursts = []
+        self.data = 'none'
+        self.first_pair = None
+
+
+class Model:
+    def __init__(self, case):
+        self.case = case
+        self.line_period = case.line_period
+        self.coverage = Counter()
+        self.increments = []
+        self.outputs = []
+        self.trace = {}
+
+    # timeline of ring events and resets
+
+    def schedule_events(self):
+        self.core_resets = []
+        self.writes = []
+        self.clears = []
+        self.status_clears = []
+        self.reads = []
+        busy_until = 0
+        armed_ring_reset = False
+        armed_read = False
+        for index, event in enumerate(self.case.events):
+            if event.time < busy_until:
+                raise CaseError('event %d at %d starts before %d' % (index, event.time, busy_until))
+            start = event.time
+            if event.kind in (EVENT_WRITE, EVENT_READ):
+                duration = RING_ACCESS * (3 if armed_ring_reset else 1)
+                armed_ring_reset = False
+                window = (start, start + duration)
+                if event.kind == EVENT_WRITE:
+                    self.record_write(event, window)
+                else:
+                    self.reads.append((event, window, False))
+            elif event.kind == EVENT_CORE_RESET:
+                release = start + event.arg
+                self.core_resets.append((start, release + 4))
+                duration = event.arg + RING_RESET_SETTLE
+            elif event.kind == EVENT_RING_RESET:
+                duration = ring_clocks(event.arg) + RING_RESET_SETTLE
+            elif event.kind == EVENT_BOTH_RESET:
+                release = start + ring_clocks(event.arg)
+                self.core_resets.append((start, release + 4))
+                duration = ring_clocks(event.arg) + RING_RESET_SETTLE
+            elif event.kind == EVENT_RING_RESET_IN_ACCESS:
+                armed_ring_reset = True
+                duration = 0
+            elif event.kind == EVENT_READ_AFTER_RESET:
+                armed_read = True
+                follower = self.case.events[index + 1]
+                if follower.kind not in (EVENT_CORE_RESET, EVENT_RING_RESET, EVENT_BOTH_RESET):
+                    raise CaseError('event kind 7 must precede a reset event')
+                if follower.time != event.time:
+                    raise CaseError('event kind 7 and its reset must share a time')
+                self.reads.append((event, None, True))
+                duration = 0
+            else:
+                raise CaseError('unknown event kind %d' % event.kind)
+            if armed_read and event.kind in (EVENT_CORE_RESET, EVENT_RING_RESET, EVENT_BOTH_RESET):
+                duration += RING_ACCESS
+                armed_read = False
+            busy_until = start + duration
+        self.end_of_events = busy_until
+
+    def record_write(self, event, window):
+        name = REGISTERS.get(event.addr, ('unmapped', 'none'))[0]
+        kind = REGISTERS.get(event.addr, (None, 'none'))[1]
+        if kind == 'rw':
+            self.writes.append((window, event.addr, event.data))
+        elif kind == 'clear':
+            if event.data & 1:
+                self.clears.append(window)
+        elif kind == 'w1c':
+            self.status_clears.append((window, event.data & 0x3F))
+        elif kind == 'none':
+            pass
+        else:
+            raise CaseError('write to read-only register %s' % name)
+
+    def reset_before(self, time):
+        """Start and end of the last core reset that started at or before time."""
+        last = None
+        for reset in self.core_resets:
+            if reset[0] <= time:
+                last = reset
+        return last
+
+    def next_reset_after(self, time):
+        for reset in self.core_resets:
+            if reset[0] > time:
+                return reset[0]
+        return None
+
+    def register_values(self, time, settle):
+        """Register values in effect at a latch point; writes must be clearly before or after it."""
+        reset = self.reset_before(time)
+        values = {address: entry[2] for address, entry in REGISTERS.items() if entry[1] == 'rw'}
+        for (low, high), address, data in self.writes:
+            if reset and low < reset[1]:
+                if high > reset[0]:
+                    raise CaseError('ring write at %d overlaps a core reset' % low)
+                continue
+            if high + settle <= time:
+                values[address] = data & REGISTERS[address][3]
+            elif low <= time:
+                raise CaseError('write to %s at %d is too close to the latch point %d'
+                                % (REGISTERS[address][0], low, time))
+        return values
+
+    def settings_at(self, time, settle):
+        return Settings(self.register_values(time, settle))
+
+    # capture stream
+
+    def parse_stream(self):
+        cap = self.case.cap
+        self.fields = [[] for _ in range(4)]
+        state = [dict(started=False, last_start=False, last_time=None, last_gap=0, field=None, count=0)
+                 for _ in range(4)]
+        phase = 0
+        phase_known = True
+        epoch = 0
+        reset_index = 0
+        uid = 0
+        resets = self.core_resets
+
+        for time in sorted(cap):
+            while reset_index < len(resets) and resets[reset_index][0] <= time:
+                if time < resets[reset_index][1]:
+                    raise CaseError('capture pair at %d during a core reset' % time)
+                epoch += 1
+                phase_known = False
+                for deck_state in state:
+                    deck_state.update(started=False, last_start=False, field=None)
+                reset_index += 1
+
+            sof, rf, deck, c, y = cap[time]
+            deck_state = state[deck]
+            slot = (time - phase) % 4
+            field_start = sof and not deck_state['last_start']
+
+            if field_start:
+                if not phase_known:
+                    self.increment('DECK_ERRORS', time, time + 10, None)
+                elif slot != deck:
+                    self.increment('DECK_ERRORS', time, time + 10, 1)
+                phase = (time - deck) % 4
+                phase_known = True
+                settings = self.settings_at(time, self.line_period)
+                first = not deck_state['started']
+                previous = deck_state['field']
+                number = 0 if first else previous.number + 1
+                field = Field(uid, deck, epoch, number, time, settings, first)
+                uid += 1
+                if previous is not None:
+                    if len(previous.raw) != previous.lines or len(previous.raw[-1]) != previous.length:
+                        raise CaseError('deck %d field at %d starts before the last one is complete'
+                                        % (deck, time))
+                    field.prev = previous
+                    previous.next = field
+                self.fields[deck].append(field)
+                deck_state.update(started=True, last_start=True, field=field, count=1,
+                                  last_time=time, last_gap=0)
+                field.raw[0].append(Pair(time, y, c, rf))
+                continue
+
+            if not phase_known:
+                raise CaseError('pair at %d before the first field start after a reset' % time)
+            if slot != deck:
+                self.increment('DECK_ERRORS', time, time + 10, 1)
+                self.coverage['deck_error'] += 1
+                continue
+            if not deck_state['started']:
+                continue
+
+            field = deck_state['field']
+            if deck_state['last_start']:
+                field.parity = sof
+            elif sof:
+                raise CaseError('unexpected sof at %d' % time)
+            deck_state['last_start'] = False
+
+            count = deck_state['count']
+            line, x = divmod(count, field.length)
+            if line >= field.lines:
+                raise CaseError('deck %d field at %d has more than %d lines'
+                                % (deck, field.start, field.lines))
+            if x == 0:
+                field.raw.append([])
+                deck_state['last_gap'] = 0
+            else:
+                gap = (time - deck_state['last_time']) // 4 - 1
+                if gap >= 2:
+                    self.increment('CADENCE_ERRORS', deck_state['last_time'] + 8, time + 10, 1)
+                    self.coverage['cadence_error'] += 1
+                elif gap == 1 and deck_state['last_gap'] == 1:
+                    raise CaseError('single pair between empty slots at %d' % time)
+                deck_state['last_gap'] = gap
+            field.raw[line].append(Pair(time, y, c, rf))
+            deck_state['count'] = count + 1
+            deck_state['last_time'] = time
+
+    # processing sequence
+
+    def build_sequences(self):
+        self.sequences = [[] for _ in range(4)]
+        self.potential = [[] for _ in range(4)]
+        for deck in range(4):
+            epochs = defaultdict(list)
+            for field in self.fields[deck]:
+                epochs[field.epoch].append(field)
+            for fields in epochs.values():
+                processed, potential = self.epoch_sequence(fields)
+                self.sequences[deck].append(processed)
+                self.potential[deck].append(potential)
+
+    def epoch_sequence(self, fields):
+        processed = []
+        potential = []
+        stop = self.next_reset_after(fields[0].start)
+        for field in fields:
+            for n, line in enumerate(field.raw):
+                if n + 1 < field.lines:
+                    below = field.raw[n + 1] if n + 1 < len(field.raw) else []
+                    limit = field.length
+                    trigger_complete = len(below) == field.length
+                elif field.next is not None:
+                    below = field.next.raw[0]
+                    limit = min(field.length, field.next.length)
+                    trigger_complete = len(below) == field.next.length
+                    if limit < field.length and trigger_complete:
+                        last_time = below[limit - 1].time + K
+                        self.increment('TRUNCATIONS', field.next.start - 10, last_time + 100, 1)
+                        self.coverage['truncated_line'] += 1
+                else:
+                    below = []
+                    limit = field.length
+                    trigger_complete = False
+                for x in range(limit):
+                    slot = Slot(field, n, x, None)
+                    if x < len(below):
+                        trigger = below[x].time + K
+                        if stop is not None and trigger >= stop:
+                            slot.trigger = None
+                        else:
+                            if below[x].time - line[x].time != self.line_period:
+                                raise CaseError('deck %d line %d pair %d: line period %d, not %d'
+                                                % (field.deck, n, x, below[x].time - line[x].time,
+                                                   self.line_period))
+                            slot.trigger = trigger
+                            processed.append(slot)
+                    potential.append(slot)
+            # lines that never arrived still count in the potential sequence
+            for n in range(len(field.raw), field.lines):
+                for x in range(field.length):
+                    potential.append(Slot(field, n, x, None))
+        return processed, potential
+
+    def fetch_points(self):
+        points = []
+        for deck in range(4):
+            for processed, potential in zip(self.sequences[deck], self.potential[deck]):
+                index = {}
+                for i, slot in enumerate(potential):
+                    index[(slot.field.uid, slot.line, slot.x)] = i
+                for slot in processed:
+                    i = index[(slot.field.uid, slot.line, slot.x)]
+                    if i + FETCH_LEAD >= len(potential):
+                        continue
+                    target = potential[i + FETCH_LEAD]
+                    if target.x % BLOCK_PAIRS:
+                        continue
+                    points.append(FetchPoint(slot.trigger, deck, target.field, target.line,
+                                             target.x // BLOCK_PAIRS))
+        points.sort(key=lambda point: (point.time, point.deck))
+        self.points = points
+        self.block_points = {(p.deck, p.field.uid, p.line, p.block): p for p in points}
+
+    # vector queue
+
+    def vector_queue(self):
+        vectors = []
+        sequence = -1
+        index = 0
+        for number, (not_before, first, vy, vx) in enumerate(self.case.vectors):
+            if first:
+                sequence += 1
+                index = 0
+            vectors.append(dict(number=number, not_before=not_before, first=first, vy=vy, vx=vx,
+                                sequence=sequence if sequence >= 0 else None, index=index,
+                                accepted=None))
+            index += 1
+
+        queue = deque()
+        pending = 0
+        last_accept = -10 ** 9
+        room_from = -10 ** 9
+        full = False
+        resets = list(self.core_resets)
+        current_field = None
+        bound = None
+
+        def accept_time(vector):
+            time = max(vector['not_before'], last_accept + 1, room_from)
+            for start, end in resets:
+                if start <= time < end:
+                    time = end + 2
+            return time
+
+        def fill(until):
+            nonlocal pending, last_accept, full
+            while pending < len(vectors):
+                if len(queue) >= QUEUE_DEPTH:
+                    full = True
+                    return
+                time = accept_time(vectors[pending])
+                if time >= until:
+                    return
+                vectors[pending]['accepted'] = time
+                queue.append(vectors[pending])
+                last_accept = time
+                pending += 1
+
+        def pop(time):
+            nonlocal full, room_from
+            queue.popleft()
+            if full:
+                room_from = time + 1
+                full = False
+            fill(time)
+
+        def check_present(vector, time, margin=VECTOR_EARLY):
+            if vector['accepted'] > time - margin:
+                raise CaseError('vector %d taken at %d, within %d clocks before the fetch point %d'
+                                % (vector['number'], vector['accepted'], margin, time))
+
+        def check_absent(time, matters):
+            if pending >= len(vectors):
+                return
+            vector = vectors[pending]
+            if matters(vector) and accept_time(vector) < time + VECTOR_LATE:
+                raise CaseError('vector %d arrives at %d, within %d clocks after the fetch point %d'
+                                % (vector['number'], accept_time(vector), VECTOR_LATE, time))
+
+        events = [(start, 0, 0, None) for start, _ in resets]
+        events += [(p.time, 1, p.deck, p) for p in self.points]
+        events.sort(key=lambda item: item[:3])
+        for time, kind, _, point in events:
+            fill(time)
+            if kind == 0:
+                queue.clear()
+                full = False
+                current_field = None
+                bound = None
+                continue
+
+            # first fetch point of a field
+            key = (point.field.epoch, point.field.number)
+            if key != current_field:
+                current_field = key
+                bound = None
+                discarded = 0
+                while queue and not queue[0]['first']:
+                    check_present(queue[0], time, VECTOR_STALE)
+                    pop(time)
+                    discarded += 1
+                if queue:
+                    check_present(queue[0], time)
+                    bound = queue[0]['sequence']
+                    if discarded:
+                        self.increment('VECTOR_REALIGNS', time - 10, time + 30, 1)
+                        self.coverage['vector_realign'] += 1
+                else:
+                    check_absent(time, lambda vector: vector['first'])
+                self.increment('VECTORS_DROPPED', time - 10, time + 30, discarded)
+                self.coverage['vector_dropped'] += discarded
+
+            # the block's own vector
+            blocks = point.field.length // BLOCK_PAIRS
+            needed = (point.line * blocks + point.block) * 4 + point.deck
+            found = None
+            dropped = 0
+            while bound is not None:
+                if not queue:
+                    check_absent(time, lambda vector: vector['sequence'] == bound
+                                 and vector['index'] == needed)
+                    break
+                head = queue[0]
+                if head['sequence'] != bound or head['index'] > needed:
+                    break
+                check_present(head, time, VECTOR_EARLY if head['index'] == needed else VECTOR_STALE)
+                pop(time)
+                if head['index'] == needed:
+                    found = head
+                    break
+                dropped += 1
+            self.increment('VECTORS_DROPPED', time - 10, time + 30, dropped)
+            self.coverage['vector_dropped'] += dropped
+            if found is None:
+                self.increment('VECTORS_MISSING', time - 10, time + 30, 1)
+                self.coverage['vector_missing'] += 1
+            else:
+                point.vector = (signed(found['vx'], 8), signed(found['vy'], 7))
+                self.coverage['vector_used'] += 1
+        fill(10 ** 9)
+        self.vectors = vectors
+
+    # frame store reads over AXI
+
+    def axi_bursts(self):
+        latency = self.case.axi_latency
+        spread = self.case.axi_spread
+        bursts = self.case.axi
+        number = 0
+        early_end = -10 ** 9
+        late_end = -10 ** 9
+        resets = [start for start, _ in self.core_resets]
+        reset_index = 0
+        self.burst_log = []
+        for point in self.points:
+            while reset_index < len(resets) and resets[reset_index] <= point.time:
+                number = 0
+                reset_index += 1
+            field = point.field
+            if field.first or not field.prev_enable or point.vector is None:
+                continue
+            vx, vy = point.vector
+            count = 2 if vy & 1 else 1
+            point.data = 'ok'
+            for _ in range(count):
+                kind, hold = bursts.get(number, (0, 0))
+                low = max(point.time - 4 + latency, early_end + 1)
+                high = max(point.time + AXI_ISSUE + latency + spread, late_end + 1)
+                if kind == 2:
+                    low = max(low, hold)
+                    high = max(high, hold)
+                early_end = low + 6
+                late_end = high + 6
+                point.bursts.append((number, kind, low + 6, high + 6))
+                self.burst_log.append((number, point))
+                if kind == 1:
+                    point.data = 'error'
+                number += 1
+
+    def block_data_state(self, point, first_trigger):
+        """Availability of the fetched data when the block's first pair is processed."""
+        if point.data == 'error':
+            return 'error'
+        latest = max(high for _, _, _, high in point.bursts)
+        earliest = max(low for _, _, low, _ in point.bursts)
+        if latest + AXI_MARGIN <= first_trigger:
+            return 'ok'
+        if earliest > first_trigger + 10:
+            return 'late'
+        raise CaseError('deck %d line %d block %d: last beat between %d and %d, first pair at %d'
+                        % (point.deck, point.line, point.block, earliest, latest, first_trigger))
+
+    # counters and STATUS
+
+    def increment(self, name, low, high, amount):
+        if amount == 0:
+            return
+        self.increments.append((name, low, high, amount))
+        if name in COUNTER_STATUS:
+            self.status_set(COUNTER_STATUS[name], low, high, amount)
+
+    def status_set(self, bit, low, high, amount=1):
+        self.increments.append(('STATUS.' + bit, low, high, amount))
+
+    # repair datapath
+
+    def repair(self):
+        order = []
+        for deck in range(4):
+            for processed in self.sequences[deck]:
+                order.extend(processed)
+        order.sort(key=lambda slot: slot.trigger)
+
+        self.selector = [SelectorState() for _ in range(4)]
+        self.history = [dict() for _ in range(4)]
+        self.history_written = {}
+        self.frame_store = {}
+        self.history_words = {}
+        self.left = [0] * 4
+        resets = [start for start, _ in self.core_resets]
+        reset_index = 0
+
+        for slot in order:
+            while reset_index < len(resets) and resets[reset_index] <= slot.trigger:
+                self.history = [dict() for _ in range(4)]
+                self.selector = [SelectorState() for _ in range(4)]
+                reset_index += 1
+            self.repair_pair(slot)
+
+    def field_settings(self, field):
+        if field.settings is None:
+            zero = field.repaired_trigger
+            field.settings = self.settings_at(zero, self.line_period)
+        return field.settings
+
+    def repair_pair(self, slot):
+        field = slot.field
+        deck = field.deck
+        n = slot.line
+        x = slot.x
+        length = field.length
+        if n == 0 and x == 0:
+            field.repaired_trigger = slot.trigger
+        settings = self.field_settings(field)
+        align, before, after = settings.deck_flag[deck]
+
+        centre = field.raw[n]
+        above_ok = n >= 1
+        below_ok = n + 1 < field.lines
+        above = field.repaired[n - 1] if above_ok else None
+        below = field.raw[n + 1] if below_ok else None
+        rf = [pair.rf for pair in centre]
+        y = centre[x].y
+        original = (centre[x].y, centre[x].c)
+
+        # history word of the line pair
+        line_pair = n // 2
+        if x == 0 and n % 2 == 0:
+            key = (deck, line_pair)
+            written = self.history_written.get(key)
+            if written is not None and written + 50 > slot.trigger:
+                raise CaseError('history of deck %d line pair %d read too soon after its write-back'
+                                % (deck, line_pair))
+            self.history_words[(field.uid, line_pair)] = self.history[deck].get(line_pair, 0)
+        word = self.history_words[(field.uid, line_pair)]
+        recent = history_recent(word, settings.hist_mask)
+
+        # previous-field sample
+        prev = None
+        if not field.first and field.prev_enable:
+            prev = self.prev_field_pair(slot, settings)
+
+        # flag fusion and detector
+        references = []
+        if above_ok:
+            references.append(above[x][0])
+        if below_ok:
+            references.append(below[x].y)
+        if prev is not None:
+            references.append(prev[0])
+        threshold = settings.det_threshold_low if recent else settings.det_threshold
+        hit = detector_hit(y, references, threshold)
+        rf_flag = rf_hit(rf, x, align, before, after)
+        dropout = rf_flag or (settings.det_enable and hit)
+        drop = dropout and settings.subst_enable
+        if drop and not rf_flag:
+            self.coverage['detector_only'] += 1
+            if recent and not detector_hit(y, references, settings.det_threshold):
+                self.coverage['detector_history_low'] += 1
+        if settings.det_enable and not recent and not hit:
+            if detector_hit(y, references, settings.det_threshold_low):
+                self.coverage['detector_normal_kept'] += 1
+
+        # candidates
+        candidates = [None, None, None]
+        if above_ok:
+            candidates[SOURCE_ABOVE] = above[x]
+        if prev is not None:
+            candidates[SOURCE_PREV] = prev
+        if above_ok and below_ok:
+            above_y = [pair[0] for pair in above]
+            below_y = [pair.y for pair in below]
+            direction = choose_direction(above_y, below_y, x, length)
+            below_pairs = [(pair.y, pair.c) for pair in below]
+            candidates[SOURCE_INTERP] = interpolate(above, below_pairs, x, direction, length)
+            if drop:
+                self.coverage['direction_%+d' % direction] += 1
+
+        left = self.left[deck] if x > 0 else 0
+        state = self.selector[deck]
+        output, substituted, source, event = select(
+            state, original, drop, candidates, left, settings.biases, settings.hyst_pairs, x)
+        self.coverage['select_' + event] += 1
+        self.trace[(deck, field.epoch, field.number, n, x)] = dict(
+            rf=rf_flag, hit=hit, recent=recent, drop=drop, event=event, source=source)
+        if substituted and event in ('start', 'keep', 'switch', 'hold'):
+            self.coverage['source_%d' % source] += 1
+        self.left[deck] = output[0]
+        field.repaired.setdefault(n, [])
+        if len(field.repaired[n]) != x:
+            raise CaseError('repaired line out of order')
+        field.repaired[n].append(output)
+
+        # history write-back after the last pair of the line pair
+        processed_pairs = self.processed_length(field, n)
+        last_line = n == field.lines - 1
+        if x == processed_pairs - 1 and (n % 2 == 1 or last_line):
+            flag = line_rf(rf, align)
+            if processed_pairs < length and flag != line_rf(rf, align, processed_pairs):
+                raise CaseError('RF flag in the truncated part of a line')
+            if n % 2 == 1:
+                flag = flag or line_rf([pair.rf for pair in field.raw[n - 1]], align)
+            self.history[deck][line_pair] = history_update(word, flag)
+            self.history_written[(deck, line_pair)] = slot.trigger
+
+        # output
+        out_time = slot.trigger + PIPELINE
+        stop = self.next_reset_after(field.start)
+        if stop is not None and out_time >= stop - 3:
+            if out_time < stop + 3:
+                raise CaseError('output at %d within 3 clocks of the reset at %d' % (out_time, stop))
+            return
+        if source is not None:
+            self.increment('REPAIRS_%d_%d' % (deck, source), out_time - 30, out_time + 30, 1)
+        sof = 1 if n == 0 and (x == 0 or (x == 1 and field.parity)) else 0
+        word24 = (sof << 23) | (int(substituted) << 22) | (deck << 20) | (output[1] << 10) | output[0]
+        self.outputs.append((out_time, centre[x].time, field.parity, n, x, word24))
+        self.frame_store[(deck, field.parity, n, x)] = (field.uid, out_time, output)
+
+    def processed_length(self, field, n):
+        if n == field.lines - 1 and field.next is not None:
+            return min(field.length, field.next.length)
+        return field.length
+
+    def prev_field_pair(self, slot, settings):
+        field = slot.field
+        block = slot.x // BLOCK_PAIRS
+        point = self.block_points.get((field.deck, field.uid, slot.line, block))
+        if point is None or point.vector is None:
+            return None
+        if point.first_pair is None:
+            point.first_pair = slot.trigger
+            point.state = self.block_data_state(point, slot.trigger)
+            self.coverage['block_' + point.state] += 1
+            if point.state == 'error':
+                self.increment('AXI_ERRORS', point.time, slot.trigger + 100, 1)
+            elif point.state == 'late':
+                self.increment('AXI_LATE', point.time, slot.trigger + 200, 1)
+            if point.state == 'ok':
+                self.check_frame_store(point)
+        if point.state != 'ok':
+            return None
+        vx, vy = point.vector
+        previous = field.prev
+        deck = field.deck
+
+        def read(m, j):
+            return self.frame_store[(deck, previous.parity, m, j)][2]
+
+        sample = prev_sample(read, slot.line, slot.x, vx, vy, field.length, field.lines)
+        self.coverage['vx_phase_%d' % (vx & 3)] += 1
+        self.coverage['vy_odd' if vy & 1 else 'vy_even'] += 1
+        return sample
+
+    def check_frame_store(self, point):
+        field = point.field
+        previous = field.prev
+        if previous is None or previous.epoch != field.epoch:
+            raise CaseError('no previous field')
+        if previous.parity == field.parity:
+            raise CaseError('deck %d fields at %d and %d have the same parity'
+                            % (field.deck, previous.start, field.start))
+        if previous.length != field.length or previous.lines != field.lines:
+            raise CaseError('previous field of another geometry used')
+        vx, vy = point.vector
+        word = fetch_word(point.block, vx, field.length)
+        for m in prev_lines(point.line, vy, field.lines):
+            for j in range(3 * word, 3 * word + 21):
+                entry = self.frame_store.get((field.deck, previous.parity, m, j))
+                if entry is None or entry[0] != previous.uid:
+                    raise CaseError('frame store line %d pair %d of deck %d not written by the '
+                                    'previous field' % (m, j, field.deck))
+                if entry[1] + FRAME_STORE_MARGIN > point.time:
+                    raise CaseError('frame store line %d pair %d of deck %d written at %d, fetched at %d'
+                                    % (m, j, field.deck, entry[1], point.time))
+        x0 = point.block * BLOCK_PAIRS
+        if x0 + (vx >> 1) < 0:
+            self.coverage['vector_past_left'] += 1
+        if x0 + 15 + (vx >> 1) + 1 > field.length - 1:
+            self.coverage['vector_past_right'] += 1
+        unclamped = point.line + (vy >> 1)
+        if unclamped < 0:
+            self.coverage['vector_past_top'] += 1
+        if unclamped + (vy & 1) > field.lines - 1:
+            self.coverage['vector_past_bottom'] += 1
+
+    # register reads
+
+    def counter_value(self, name, time_low, time_high):
+        value = 0
+        clear_windows = list(self.clears) + [(start, end) for start, end in self.core_resets]
+        last_clear = None
+        for low, high in clear_windows:
+            if high <= time_low:
+                if last_clear is None or high > last_clear[1]:
+                    last_clear = (low, high)
+            elif low < time_high:
+                raise CaseError('read of %s overlaps a clear' % name)
+        for counter, low, high, amount in self.increments:
+            if counter != name:
+                continue
+            if last_clear is not None and high <= last_clear[0]:
+                continue
+            if last_clear is not None and low < last_clear[1]:
+                raise CaseError('%s increments at %d..%d while cleared at %d..%d'
+                                % (name, low, high, last_clear[0], last_clear[1]))
+            if high <= time_low:
+                if amount is None:
+                    raise CaseError('%s is unknown at %d' % (name, time_low))
+                value += amount
+            elif low < time_high:
+                raise CaseError('%s increments at %d..%d during the read at %d'
+                                % (name, low, high, time_low))
+        return value
+
+    def status_value(self, time_low, time_high):
+        value = 0
+        for bit_name, bit in STATUS_BITS.items():
+            name = 'STATUS.' + bit_name
+            sets = [(low, high, amount) for counter, low, high, amount in self.increments
+                    if counter == name]
+            clears = [(start, end) for start, end in self.core_resets]
+            clears += [window for window, mask in self.status_clears if mask >> bit & 1]
+            last_clear = None
+            for low, high in clears:
+                if high <= time_low:
+                    if last_clear is None or high > last_clear[1]:
+                        last_clear = (low, high)
+                elif low < time_high:
+                    raise CaseError('read of STATUS overlaps its clear')
+            state = 0
+            for low, high, amount in sets:
+                if last_clear is not None and high <= last_clear[0]:
+                    continue
+                if last_clear is not None and low < last_clear[1]:
+                    raise CaseError('STATUS.%s set while cleared' % bit_name)
+                if high <= time_low:
+                    if amount is None:
+                        raise CaseError('STATUS.%s is unknown at %d' % (bit_name, time_low))
+                    state = 1
+                elif low < time_high:
+                    raise CaseError('STATUS.%s set during the read at %d' % (bit_name, time_low))
+            value |= state << bit
+        return value
+
+    def read_value(self, event, window, after_reset):
+        entry = REGISTERS.get(event.addr)
+        if entry is None:
+            return 0
+        name, kind, default, mask = entry
+        if after_reset:
+            follower = self.case.events[self.case.events.index(event) + 1]
+            if follower.kind in (EVENT_CORE_RESET, EVENT_BOTH_RESET):
+                if kind != 'counter' and kind != 'w1c' and default != 0:
+                    raise CaseError('read after a core reset must be of a register that resets to 0')
+                return 0
+            release = follower.time + ring_clocks(follower.arg) + 2
+            window = (release, release + RING_ACCESS)
+        low, high = window
+        if kind == 'ro':
+            return default
+        if kind == 'clear':
+            return 0
+        if kind == 'rw':
+            reset = self.reset_before(low)
+            value = default
+            for (write_low, write_high), address, data in self.writes:
+                if address != event.addr:
+                    continue
+                if reset and write_low < reset[1]:
+                    continue
+                if write_high <= low:
+                    value = data & mask
+                elif write_low < high:
+                    raise CaseError('read of %s overlaps a write' % name)
+            return value
+        if kind == 'w1c':
+            return self.status_value(low, high)
+        return self.counter_value(name, low, high) & mask
+
+    # whole case
+
+    def burst_numbers(self):
+        self.schedule_events()
+        self.parse_stream()
+        self.build_sequences()
+        self.fetch_points()
+        self.vector_queue()
+        self.axi_bursts()
+        numbers = {}
+        for number, point in self.burst_log:
+            key = (point.deck, point.field.epoch, point.field.number, point.line, point.block)
+            numbers.setdefault(key, []).append(number)
+        return numbers
+
+    def run(self):
+        self.schedule_events()
+        self.parse_stream()
+        self.build_sequences()
+        self.fetch_points()
+        self.vector_queue()
+        self.axi_bursts()
+        self.repair()
+        self.outputs.sort()
+        for event, window, after_reset in self.reads:
+            event.data = self.read_value(event, window, after_reset)
+        self.check_outputs()
+        return self.outputs
+
+    def check_outputs(self):
+        times = [item[0] for item in self.outputs]
+        if len(set(times)) != len(times):
+            raise CaseError('two outputs in one clock')
+        for out_time, in_time, parity, n, x, word in self.outputs:
+            if out_time - in_time != self.line_period + LATENCY:
+                raise CaseError('latency of pair at %d is %d' % (in_time, out_time - in_time))

@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+# Spot checks of the repair rules against hand-worked examples
+
+import os
+import random
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from doc_rules import (
+    K, PIPELINE, SelectorState, blend, chroma_direction, choose_direction, detector_hit,
+    direction_order, fetch_word, history_update, line_end, line_rf, minimum_tree, prev_lines,
+    prev_sample, rf_hit, select)
+
+
+class LineEnd(unittest.TestCase):
+    def test_inside(self):
+        self.assertEqual([line_end(j, 48) for j in (0, 1, 47)], [0, 1, 47])
+
+    def test_past_ends_keep_chroma_type(self):
+        self.assertEqual([line_end(j, 48) for j in (-1, -2, -3, -8)], [1, 0, 1, 0])
+        self.assertEqual([line_end(j, 48) for j in (48, 49, 50, 55)], [46, 47, 46, 47])
+
+
+class Directions(unittest.TestCase):
+    def test_sizes(self):
+        self.assertEqual(K, 48)
+        self.assertEqual(PIPELINE, 24)
+
+    def test_leaf_order(self):
+        self.assertEqual(direction_order(),
+                         [0, -1, 1, -2, 2, -3, 3, -4, 4, -5, 5, -6, 6, -7, 7])
+
+    def test_tree_keeps_first_minimum(self):
+        rng = random.Random(1)
+        for _ in range(2000):
+            values = [rng.randrange(4) for _ in range(15)]
+            leaves = list(zip(values, direction_order()))
+            first = min(range(15), key=lambda i: (values[i], i))
+            self.assertEqual(minimum_tree(leaves)[1], direction_order()[first])
+
+    def test_choice(self):
+        above = [100] * 48
+        below = [100] * 48
+        self.assertEqual(choose_direction(above, below, 20, 48), 0)
+        above = [10 * j for j in range(48)]
+        below = [10 * j for j in range(48)]
+        # sad(d) = 3 * |20 d| is least at d = 0
+        self.assertEqual(choose_direction(above, below, 20, 48), 0)
+        # a line that moves two pairs to the left between above and below
+        below = [10 * (j + 4) for j in range(48)]
+        self.assertEqual(choose_direction(above, below, 20, 48), 2)
+
+    def test_chroma_direction(self):
+        self.assertEqual([chroma_direction(d) for d in (-7, -3, -2, -1, 0, 1, 2, 3, 7)],
+                         [-6, -2, -2, 0, 0, 0, 2, 2, 6])
+
+
+class FlagsAndDetector(unittest.TestCase):
+    def test_alignment_and_stretch(self):
+        rf = [0] * 48
+        rf[20] = 1
+        self.assertEqual([x for x in range(48) if rf_hit(rf, x, -8, 0, 0)], [28])
+        self.assertEqual([x for x in range(48) if rf_hit(rf, x, 7, 0, 0)], [13])
+        self.assertEqual([x for x in range(48) if rf_hit(rf, x, 0, 7, 0)], list(range(20, 28)))
+        self.assertEqual([x for x in range(48) if rf_hit(rf, x, 0, 0, 7)], list(range(13, 21)))
+
+    def test_line_flag_follows_alignment(self):
+        rf = [0] * 48
+        rf[45] = 1
+        self.assertTrue(line_rf(rf, 0))
+        self.assertTrue(line_rf(rf, 7))
+        self.assertFalse(line_rf(rf, -8))
+
+    def test_detector(self):
+        self.assertFalse(detector_hit(900, [100], 10))
+        self.assertTrue(detector_hit(261, [100, 200], 60))
+        self.assertFalse(detector_hit(260, [100, 200], 60))
+        self.assertTrue(detector_hit(39, [100, 200], 60))
+
+    def test_history(self):
+        self.assertEqual(history_update(0xFF, 0), 0xFE)
+        self.assertEqual(history_update(0x01, 1), 0x03)
+
+
+class PrevField(unittest.TestCase):
+    def test_odd_vy_averages_two_lines(self):
+        self.assertEqual(prev_lines(5, 3, 8), (6, 7))
+        self.assertEqual(prev_lines(5, -3, 8), (3, 4))
+        self.assertEqual(prev_lines(0, -1, 8), (0, 0))
+        self.assertEqual(prev_lines(7, 4, 8), (7,))
+
+    def test_sample(self):
+        def read(m, j):
+            return (100 * m + j, 500 + 10 * m + j)
+        # vy = 1 averages lines 2 and 3, vx = 3 is one and a half pairs
+        y, c = prev_sample(read, 2, 10, 3, 1, 48, 8)
+        self.assertEqual(y, ((250 + 11) + (250 + 12) + 1) // 2)
+        self.assertEqual(c, ((525 + 10) + (525 + 12) + 1) // 2)
+        # vx = -1 looks half a pair to the left, chroma one pair
+        y, c = prev_sample(read, 2, 10, -1, 0, 48, 8)
+        self.assertEqual(y, (209 + 210 + 1) // 2)
+        self.assertEqual(c, (528 + 530 + 1) // 2)
+
+    def test_fetch_word(self):
+        self.assertEqual(fetch_word(0, -64, 96), 0)
+        self.assertEqual(fetch_word(5, 62, 96), 96 // 3 - 7)
+        self.assertEqual(fetch_word(2, 5, 96), (32 + 2) // 3)
+
+
+class Selector(unittest.TestCase):
+    def test_hysteresis_and_crossfade(self):
+        state = SelectorState()
+        original = (500, 512)
+        biases = (0, 0, 0)
+        above = (480, 400)
+        interp = (530, 600)
+        # start on the cheaper candidate, then hold two pairs before switching at hyst_pairs 3
+        out = select(state, original, True, [above, None, interp], 490, biases, 3, 5)
+        self.assertEqual((out[2], out[3]), (0, 'start'))
+        events = []
+        for _ in range(3):
+            events.append(select(state, original, True, [above, None, interp], 529, biases, 3, 6)[3])
+        self.assertEqual(events, ['hold', 'hold', 'switch'])
+        fades = [select(state, original, False, [above, None, interp], 500, biases, 3, 7)
+                 for _ in range(4)]
+        self.assertEqual([f[0][0] for f in fades[:3]],
+                         [blend(530, 500, w) for w in (3, 2, 1)])
+        self.assertEqual([f[1] for f in fades], [True, True, True, False])
+
+    def test_no_candidate(self):
+        state = SelectorState()
+        out = select(state, (7, 8), True, [None, None, None], 0, (0, 0, 0), 3, 0)
+        self.assertEqual(out, ((7, 8), False, 3, 'none'))
+
+
+if __name__ == '__main__':
+    unittest.main()
