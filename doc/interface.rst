@@ -214,6 +214,10 @@ the block looks at the head of the queue:
 A ``first`` that is found at the first fetch point of a field after other
 vectors were discarded there also counts in ``VECTOR_REALIGNS``.
 
+A field whose first fetch point finds no ``first`` has no vectors. Every fetch
+point of that field finds none and leaves the queue as it is, so vectors that
+arrive later wait for the next field's first fetch point.
+
 Frame store
 -----------
 
