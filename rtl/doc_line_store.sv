@@ -1,13 +1,11 @@
-// One line store: three pairs in two words, one write stream and two read streams
+// One line store with three pairs in two words, a write stream and two read streams
 //
-// A position is a group (two words) and a slot (0 to 2) inside it. Word 0 of a
-// group holds {rf0, pair1[10:0], pair0}, word 1 holds {0, rf2, rf1, pair2,
-// pair1[19:11]}. Every stream access reads exactly one word, so a read stream
-// needs a buffer only for the low part of pair 1. Reads have fixed timing and
-// take the port first; a finished write word waits in a pending register for
-// the next free cycle. The unpacked pair is valid only in the third clock
-// after its request, and the reader registers it there. Stream 1 keeps no
-// buffer, so it returns the flag of every pair but pair 1's value only in part.
+// Word 0 of a group holds {rf0, pair1[10:0], pair0} and word 1 holds {0, rf2,
+// rf1, pair2, pair1[19:11]}, so every stream access reads exactly one word and
+// only pair 1 needs a buffer. Reads take the port in fixed clocks, and a
+// finished write word waits in a pending register for a free clock. Read data
+// is valid only in the third clock after its request. Stream 1 keeps no buffer
+// and serves the flag lead.
 module doc_line_store (
     input  logic        clk,
     input  logic        rst_n,

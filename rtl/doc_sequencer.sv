@@ -221,6 +221,10 @@ module doc_sequencer #(
     logic [8:0] line;
     logic [9:0] x;
     logic [9:0] x_next;
+    logic [9:0] x_plus;
+    logic [8:0] line_next;
+    logic [8:0] line_plus;
+    logic       restart;
     logic       line_wrap;
     logic       last;
     logic       truncate;
@@ -236,14 +240,21 @@ module doc_sequencer #(
     assign parity      = new_field ? new_parity : s1.proc_parity;
     assign first       = new_field ? new_first : s1.proc_first;
     assign line        = new_field ? 9'd0 : s1.proc_line;
-    assign x           = (new_field | from_start) ? 10'd0 : s1.proc_x;
-    assign x_next      = x + 10'd1;
+    assign x           = restart ? 10'd0 : s1.proc_x;
+
+    // The increments and compares work on the stored pointer side by side, and
+    // the restart at pair 0 is selected last, to keep two carry chains apart
+    assign restart   = new_field | from_start;
+    assign x_plus    = s1.proc_x + 10'd1;
+    assign line_plus = s1.proc_line + 9'd1;
+    assign x_next    = restart ? 10'd1 : x_plus;
+    assign line_next = new_field ? 9'd1 : line_plus;
 
     // On a last line the new field's length ends the line when it is shorter
-    assign shorter   = from_top & (new_pairs < pairs);
-    assign line_wrap = (x_next == pairs);
-    assign last      = line_wrap | (from_top & (x_next == new_pairs));
-    assign truncate  = processed & shorter & (x_next == new_pairs);
+    assign shorter   = from_top & (new_pairs < s1.proc_pairs);
+    assign line_wrap = ~restart & (x_plus == s1.proc_pairs);
+    assign last      = line_wrap | (from_top & ~restart & (x_plus == new_pairs));
+    assign truncate  = processed & shorter & ~restart & (x_plus == new_pairs);
 
     // Fetch pointer, realigned to 48 places ahead whenever a field starts processing.
     // It does not wrap on a field's last line. Where it is used at the line's
@@ -325,7 +336,7 @@ module doc_sequencer #(
         updated.lead_ahead       = fetch_ahead;
         if (line_wrap) begin
             updated.proc_x    = 10'd0;
-            updated.proc_line = line + 9'd1;
+            updated.proc_line = line_next;
         end else begin
             updated.proc_x    = x_next;
             updated.proc_line = line;
