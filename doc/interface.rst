@@ -324,8 +324,8 @@ zero and ignore writes.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5D0C_0F01
-     - [31:16] 0x5D0C, [15:8] directions (15), [7:0] revision (1)
+     - 0x5D0C_0901
+     - [31:16] 0x5D0C, [15:8] ``NUM_DIRECTIONS`` (9), [7:0] revision (1)
    * - 0x01
      - ``CONTROL``
      - RW

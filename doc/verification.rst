@@ -74,6 +74,11 @@ A file ends with an all-ones word.
    * - 7
      - ring read of ``addr`` in the first ring clock after the next reset
        release; the response must equal ``data``
+   * - 8
+     - ``rst_n`` low for ``data`` clocks, starting ``arg`` ring clocks after
+       the first byte of the next ring frame, which must be a write; the
+       write is either refused or done before the reset, so it never holds
+       after it
 
 Events are taken in file order, each not before its time. The bench
 compares each ``rep_valid`` pair with the next expected word. After a core
@@ -101,7 +106,17 @@ worked examples. The generator runs the model over each case and stops with an
 error when the stream breaks its contract (slot, cadence or genlock), when a
 setting, vector, burst or register read would land close enough to the point
 where it matters that handshake timing could change the result, or when a case
-misses the behaviour it was written for. Every case uses 15 directions.
+misses the behaviour it was written for.
+
+The model takes ``K``, ``W`` and the leaf order of the direction tree from one
+number, given as ``--directions N`` (default 9, the top's default). ``--out
+DIR`` writes the cases somewhere other than ``tests/cases``, and case names
+after the options limit the run to those cases. The cases in ``tests/cases``
+are generated at 9 directions, which is what the bench builds by default.
+``scripts/latency_sizes.sh`` covers the other sizes: for 15 and 17 directions
+it generates the workload case, builds the bench against a copy of the top
+with that default, and fails unless the run passes with a latency excess of
+72 clocks and a spread of 0.
 
 .. list-table::
    :header-rows: 1
@@ -116,52 +131,60 @@ misses the behaviour it was written for. Every case uses 15 directions.
        dropouts, every source chosen, previous field with vectors; throughput
        window and activity for power
      - R2, R3, R12
-     - 25,393
+     - 25,741
      - 18,432
    * - ``nominal``
      - 720-pair lines at two pairs in three slots with horizontal blanking
        (line period 5,184 clocks), three fields of four lines, dropouts that
        start right after an empty slot
      - R1, R2
-     - 76,851
+     - 77,199
      - 34,560
    * - ``dropouts``
      - RF-only, detector-only and mixed dropouts, each substitute chosen by
        the biases, hysteresis holding and switching, the four-step crossfade,
-       flag alignment and stretch at -8, +7, 0 and 7, the history threshold and
-       mask, a sparkle line pair that never sets the history, settings changed
-       between fields
+       flag alignment and stretch changed between fields, lone RF flags on
+       clean pairs at both line ends and mid-line, the history threshold,
+       history masks of 0x01 to 0x0F, 0x80 and 0xFF, a sparkle line pair that
+       never sets the history
      - R2
-     - 62,775
+     - 63,127
      - 28,800
    * - ``vectors``
      - a late vector, an estimator stall of just over one line, an extra
        vector and its realignment, a dropped vector, an early ``first``,
        vectors past every edge of the field, odd and even ``vy``, every
-       half-pel phase of ``vx``
+       half-pel phase of ``vx``, ``FS_BASE`` changed between fields, the
+       vector counters cleared
      - R9, R10
-     - 49,037
+     - 51,485
      - 23,040
    * - ``axi``
      - a pair in every slot inside the line with the fourth burst of a group
-       ending 128 clocks after its own address, two error responses, a late
-       burst and the bursts queued behind it
+       ending 128 clocks after its own address, two error responses, two late
+       bursts and the bursts queued behind them, ``COUNTER_CLEAR`` in
+       mid-stream and after the stream with every error counter read before
+       and after
      - R12
-     - 28,277
+     - 34,575
      - 9,216
    * - ``geometry``
      - line length raised between fields, then lowered with a truncated last
-       line, field length raised and lowered
+       line, field length raised and lowered, a 5-line field whose last line
+       alone writes its line pair's history and lowers the threshold for a
+       detector-only hit in the next field
      - R13
-     - 32,687
-     - 10,560
+     - 40,231
+     - 12,864
    * - ``resets``
      - a 13-clock core reset in mid-field with bursts outstanding and the next
        field of parity 1, a 3-ring-clock ring reset in mid-traffic, both resets
        for 3 ring clocks, a read in the first ring clock after each reset, a
-       ring reset in each of ring clocks 0 to 17 of a write
+       ring reset in each of ring clocks 0 to 17 of a write, a 13-clock core
+       reset in each of ring clocks 0 to 17 of a write, a write during a
+       600-clock core reset
      - R7, R8
-     - 61,933
+     - 76,239
      - 12,672
    * - ``registers``
      - every writable register written with all ones and read back, ``ID``,
@@ -179,9 +202,17 @@ The cases rely on a few conventions that the testbench must share:
   ``STATUS`` and the counters after the next field start, before any counter
   can move.
 - An event of kind 7 directly precedes the reset event that it follows and
-  has the same time. An event of kind 6 directly precedes the access that it
-  disturbs. Ring events are at least 350 clocks apart, and a ring write
-  completes at least one line period before the point where it takes effect.
+  has the same time. An event of kind 6 or 8 directly precedes the access
+  that it disturbs. Ring events are at least 350 clocks apart, and a ring
+  write completes at least one line period before the point where it takes
+  effect. The one exception is a write that starts at least 8 clocks into a
+  core reset of kind 3 and ends 8 clocks before its release, which the model
+  takes as refused.
+- A ``COUNTER_CLEAR`` in mid-stream is placed in the output blanking, so that
+  no counter that is read later moves while it is in flight.
+- ``FS_BASE`` is written with mixed bits (0x0A5 or 0x15A in ``[31:23]``) in
+  every case that fetches. The frame-store model checks each burst against
+  the bases written since the last core reset.
 - In ``expect.hex`` the listed fields fill the low 88 bits of each word and
   the top 8 bits are zero.
 - The first field after each core reset gets no vectors. The next field's
@@ -194,7 +225,7 @@ The cases rely on a few conventions that the testbench must share:
   bursts, and a block without a vector or without ``prev_enable`` has none.
   Every burst that is meant to be in time has its last beat at least 30
   clocks before the block's first pair is processed, taking the address to be
-  issued within 16 clocks of the fetch point. The late burst is held until
+  issued within 16 clocks of the fetch point. A late burst is held until
   40 clocks after the block's first pair is processed.
 - A crossfade pair counts in ``REPAIRS_d_s`` for the source that it blends
   in. A cadence gap counts once in each deck that has it, so the gap that

@@ -2,8 +2,9 @@
 
 from collections import Counter, defaultdict, deque
 
+import doc_rules as rules
 from doc_rules import (
-    BLOCK_PAIRS, FETCH_LEAD, K, LATENCY, PIPELINE, QUEUE_DEPTH,
+    BLOCK_PAIRS, FETCH_LEAD, LATENCY, QUEUE_DEPTH,
     SOURCE_ABOVE, SOURCE_INTERP, SOURCE_PREV,
     SelectorState, choose_direction, detector_hit, fetch_word, history_recent,
     history_update, interpolate, line_rf, prev_lines,
@@ -33,7 +34,7 @@ class CaseError(Exception):
 # registers
 
 REGISTERS = {
-    0x00: ('ID', 'ro', 0x5D0C0F01, 0xFFFFFFFF),
+    0x00: ('ID', 'ro', None, 0xFFFFFFFF),
     0x01: ('CONTROL', 'rw', 0x7, 0x7),
     0x02: ('GEOMETRY', 'rw', 0x013802D0, 0x01FF03FF),
     0x03: ('DETECT', 'rw', 0x00200040, 0x03FF03FF),
@@ -74,6 +75,11 @@ EVENT_RING_RESET = 4
 EVENT_BOTH_RESET = 5
 EVENT_RING_RESET_IN_ACCESS = 6
 EVENT_READ_AFTER_RESET = 7
+EVENT_CORE_RESET_IN_ACCESS = 8
+
+
+def identity():
+    return 0x5D0C0001 | (rules.NUM_DIRECTIONS << 8)
 
 
 def ring_clocks(count):
@@ -189,12 +195,34 @@ class Model:
         self.reads = []
         busy_until = 0
         armed_ring_reset = False
+        armed_core_reset = None
         armed_read = False
+        held_reset = None
         for index, event in enumerate(self.case.events):
+            start = event.time
+
+            # An access that starts and ends well inside a core reset is refused and has no effect
+            if event.kind in (EVENT_WRITE, EVENT_READ) and held_reset is not None \
+                    and held_reset[0] + 8 <= start and start + RING_ACCESS <= held_reset[1] - 8:
+                if armed_ring_reset or armed_core_reset is not None:
+                    raise CaseError('event %d: a refused access cannot be disturbed again' % index)
+                busy_until = max(busy_until, start + RING_ACCESS)
+                continue
             if event.time < busy_until:
                 raise CaseError('event %d at %d starts before %d' % (index, event.time, busy_until))
-            start = event.time
-            if event.kind in (EVENT_WRITE, EVENT_READ):
+            held_reset = None
+            if event.kind in (EVENT_WRITE, EVENT_READ) and armed_core_reset is not None:
+                # The write is refused, or performed before the reset clears it, so it never
+                # reaches a read after the reset
+                if event.kind != EVENT_WRITE or armed_ring_reset:
+                    raise CaseError('event kind 8 must directly precede a ring write')
+                offset, length = armed_core_reset.arg, armed_core_reset.data
+                low = start + ring_clocks(offset) - 1
+                high = start + ring_clocks(offset + 1) + length + 6
+                self.core_resets.append((low, high))
+                armed_core_reset = None
+                duration = max(RING_ACCESS, high - start + RING_RESET_SETTLE)
+            elif event.kind in (EVENT_WRITE, EVENT_READ):
                 duration = RING_ACCESS * (3 if armed_ring_reset else 1)
                 armed_ring_reset = False
                 window = (start, start + duration)
@@ -205,6 +233,7 @@ class Model:
             elif event.kind == EVENT_CORE_RESET:
                 release = start + event.arg
                 self.core_resets.append((start, release + 4))
+                held_reset = None if armed_read else (start, release)
                 duration = event.arg + RING_RESET_SETTLE
             elif event.kind == EVENT_RING_RESET:
                 duration = ring_clocks(event.arg) + RING_RESET_SETTLE
@@ -214,6 +243,11 @@ class Model:
                 duration = ring_clocks(event.arg) + RING_RESET_SETTLE
             elif event.kind == EVENT_RING_RESET_IN_ACCESS:
                 armed_ring_reset = True
+                duration = 0
+            elif event.kind == EVENT_CORE_RESET_IN_ACCESS:
+                if event.data < 13:
+                    raise CaseError('event %d: a core reset must last at least 13 clocks' % index)
+                armed_core_reset = event
                 duration = 0
             elif event.kind == EVENT_READ_AFTER_RESET:
                 armed_read = True
@@ -399,7 +433,7 @@ class Model:
                     limit = min(field.length, field.next.length)
                     trigger_complete = len(below) == field.next.length
                     if limit < field.length and trigger_complete:
-                        last_time = below[limit - 1].time + K
+                        last_time = below[limit - 1].time + rules.K
                         self.increment('TRUNCATIONS', field.next.start - 10, last_time + 100, 1)
                         self.coverage['truncated_line'] += 1
                 else:
@@ -409,7 +443,7 @@ class Model:
                 for x in range(limit):
                     slot = Slot(field, n, x, None)
                     if x < len(below):
-                        trigger = below[x].time + K
+                        trigger = below[x].time + rules.K
                         if stop is not None and trigger >= stop:
                             slot.trigger = None
                         else:
@@ -747,7 +781,8 @@ class Model:
             state, original, drop, candidates, left, settings.biases, settings.hyst_pairs, x)
         self.coverage['select_' + event] += 1
         self.trace[(deck, field.epoch, field.number, n, x)] = dict(
-            rf=rf_flag, hit=hit, recent=recent, drop=drop, event=event, source=source)
+            rf=rf_flag, hit=hit, recent=recent, drop=drop, event=event, source=source,
+            hit_normal=detector_hit(y, references, settings.det_threshold))
         if substituted and event in ('start', 'keep', 'switch', 'hold'):
             self.coverage['source_%d' % source] += 1
         self.left[deck] = output[0]
@@ -769,7 +804,7 @@ class Model:
             self.history_written[(deck, line_pair)] = slot.trigger
 
         # output
-        out_time = slot.trigger + PIPELINE
+        out_time = slot.trigger + rules.PIPELINE
         stop = self.next_reset_after(field.start)
         if stop is not None and out_time >= stop - 3:
             if out_time < stop + 3:
@@ -923,7 +958,7 @@ class Model:
             window = (release, release + RING_ACCESS)
         low, high = window
         if kind == 'ro':
-            return default
+            return identity()
         if kind == 'clear':
             return 0
         if kind == 'rw':

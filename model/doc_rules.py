@@ -1,11 +1,25 @@
 # Sahand-DOC repair rules
 
-NUM_DIRECTIONS = 15
-WINDOW = (NUM_DIRECTIONS + 1) // 2
-MAX_DIRECTION = (NUM_DIRECTIONS - 1) // 2
-K = 4 * ((3 * WINDOW + 1) // 2)
 LATENCY = 72
-PIPELINE = LATENCY - K
+DEFAULT_DIRECTIONS = 9
+
+
+# sizes that follow from the number of directions
+
+def set_directions(count):
+    global NUM_DIRECTIONS, WINDOW, MAX_DIRECTION, K, PIPELINE
+    if count < 3 or count % 2 == 0:
+        raise ValueError('NUM_DIRECTIONS must be odd and at least 3, not %d' % count)
+    NUM_DIRECTIONS = count
+    WINDOW = (count + 1) // 2
+    MAX_DIRECTION = (count - 1) // 2
+    K = 4 * ((3 * WINDOW + 1) // 2)
+    PIPELINE = LATENCY - K
+    if PIPELINE < 13:
+        raise ValueError('%d directions leave %d clocks after the trigger' % (count, PIPELINE))
+
+
+set_directions(DEFAULT_DIRECTIONS)
 BLOCK_PAIRS = 16
 FETCH_LEAD = 48
 QUEUE_DEPTH = 8

@@ -8,8 +8,9 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import doc_rules as rules
 from doc_rules import (
-    K, PIPELINE, SelectorState, blend, chroma_direction, choose_direction, detector_hit,
+    SelectorState, blend, chroma_direction, choose_direction, detector_hit,
     direction_order, fetch_word, history_update, line_end, line_rf, minimum_tree, prev_lines,
     prev_sample, rf_hit, select)
 
@@ -24,21 +25,32 @@ class LineEnd(unittest.TestCase):
 
 
 class Directions(unittest.TestCase):
+    def tearDown(self):
+        rules.set_directions(rules.DEFAULT_DIRECTIONS)
+
     def test_sizes(self):
-        self.assertEqual(K, 48)
-        self.assertEqual(PIPELINE, 24)
+        for count, window, k, pipeline in ((9, 5, 32, 40), (15, 8, 48, 24), (17, 9, 56, 16)):
+            rules.set_directions(count)
+            self.assertEqual((rules.WINDOW, rules.K, rules.PIPELINE), (window, k, pipeline))
+        self.assertRaises(ValueError, rules.set_directions, 10)
+        self.assertRaises(ValueError, rules.set_directions, 19)
 
     def test_leaf_order(self):
+        self.assertEqual(direction_order(), [0, -1, 1, -2, 2, -3, 3, -4, 4])
+        rules.set_directions(15)
         self.assertEqual(direction_order(),
                          [0, -1, 1, -2, 2, -3, 3, -4, 4, -5, 5, -6, 6, -7, 7])
 
     def test_tree_keeps_first_minimum(self):
         rng = random.Random(1)
-        for _ in range(2000):
-            values = [rng.randrange(4) for _ in range(15)]
-            leaves = list(zip(values, direction_order()))
-            first = min(range(15), key=lambda i: (values[i], i))
-            self.assertEqual(minimum_tree(leaves)[1], direction_order()[first])
+        for count in (9, 15, 17):
+            rules.set_directions(count)
+            order = direction_order()
+            self.assertEqual(len(order), count)
+            for _ in range(1000):
+                values = [rng.randrange(4) for _ in range(count)]
+                first = min(range(count), key=lambda i: (values[i], i))
+                self.assertEqual(minimum_tree(list(zip(values, order)))[1], order[first])
 
     def test_choice(self):
         above = [100] * 48

@@ -1,6 +1,6 @@
 // Sahand-DOC top: reset synchronizers and units
 module sahand_doc #(
-    parameter int NUM_DIRECTIONS = 15
+    parameter int NUM_DIRECTIONS = 9
 ) (
     input  logic         clk,
     input  logic         ring_clk,
