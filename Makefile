@@ -1,0 +1,112 @@
+# Sahand-DOC build
+
+DESIGN    := sahand_doc
+BUILD     := build/$(DESIGN)
+NUM_CORES := 8
+PYTHON    ?= python3
+
+# RTL list from design.json; a run on other sources can set RTL_FILES
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+export BUILD_DIR := $(BUILD)
+export NUM_CORES
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_splash -exit -threads $(NUM_CORES)
+SRAMS    := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+SETUP_FILES     := flow/settings.tcl flow/setup.tcl
+SYNTH_FILES     := $(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/abc.script flow/synth_odb.tcl
+MACRO_FILES     := flow/macro_views.py $(foreach name,$(SRAMS),$(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(name).lef)
+FLOORPLAN_FILES := $(BUILD)/synth.odb $(BUILD)/macros.key $(SETUP_FILES) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+GLOBAL_FILES    := $(BUILD)/floorplan.odb $(SETUP_FILES) flow/global_place.tcl flow/pins.tcl flow/scan.tcl \
+                   flow/spares.tcl flow/spares_fill.tcl flow/checks.tcl constraints/func.sdc
+PLACE_FILES     := $(BUILD)/global.odb $(SETUP_FILES) flow/place.tcl flow/checks.tcl constraints/func.sdc
+CTS_FILES       := $(BUILD)/placed.odb $(SETUP_FILES) flow/cts.tcl flow/checks.tcl constraints/func.sdc
+ROUTE_FILES     := $(BUILD)/cts.odb $(SETUP_FILES) flow/route.tcl constraints/func.sdc
+
+.PHONY: all synth synth-modules floorplan global place cts route check image clean FORCE
+all: place check
+
+synth: $(BUILD)/synth.odb
+floorplan: $(BUILD)/floorplan.odb
+global: $(BUILD)/global.odb
+place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+image: $(BUILD)/placed.png
+
+# A stage runs again when the content of its inputs changes, not their dates:
+# its key file is rewritten only when the hash of those inputs differs.
+define update_key
+	@mkdir -p $(BUILD)
+	@{ cat $(2) | sha256sum; echo "$(3)"; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+$(BUILD)/synth.key: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL files: design.json is missing or empty"; exit 1; }
+	$(call update_key,$@,$(SYNTH_FILES),$(RTL_FILES) $(NUM_CORES))
+
+$(BUILD)/synth.odb: $(BUILD)/synth.key $(BUILD)/macros/done
+	OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
+	$(OPENROAD) flow/synth_odb.tcl 2>&1 | tee $(BUILD)/synth_odb.log; test $${PIPESTATUS[0]} -eq 0
+
+# Cell count by module, from a hierarchical pass (a report only)
+synth-modules:
+	@mkdir -p $(BUILD)
+	OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" yosys -q -l $(BUILD)/synth_modules.log -c flow/synth_modules.tcl
+
+$(BUILD)/macros.key: FORCE
+	$(call update_key,$@,$(MACRO_FILES),$(SRAMS))
+
+$(BUILD)/macros/done: $(BUILD)/macros.key
+	$(PYTHON) flow/macro_views.py $(SRAM_KIT) $(BUILD)/macros $(SRAMS)
+	touch $@
+
+$(BUILD)/floorplan.key: $(BUILD)/synth.odb $(BUILD)/macros/done FORCE
+	$(call update_key,$@,$(FLOORPLAN_FILES),$(NUM_CORES))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.key
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/global.key: $(BUILD)/floorplan.odb FORCE
+	$(call update_key,$@,$(GLOBAL_FILES),$(NUM_CORES))
+
+$(BUILD)/global.odb: $(BUILD)/global.key
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/global_place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/placed.key: $(BUILD)/global.odb FORCE
+	$(call update_key,$@,$(PLACE_FILES),$(NUM_CORES))
+
+$(BUILD)/placed.odb: $(BUILD)/placed.key
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/placed.png: $(BUILD)/placed.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/image.log
+	test -s $@
+
+$(BUILD)/cts.key: $(BUILD)/placed.odb FORCE
+	$(call update_key,$@,$(CTS_FILES),$(NUM_CORES))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.key
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/routed.key: $(BUILD)/cts.odb FORCE
+	$(call update_key,$@,$(ROUTE_FILES),$(NUM_CORES))
+
+$(BUILD)/routed.odb: $(BUILD)/routed.key
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+# Floorplan, scan and spare checks; CHECK_DB picks another database
+CHECK_DB ?= $(BUILD)/placed.odb
+export CHECK_DB
+check: $(CHECK_DB)
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(BUILD)/check_spares.log; test $${PIPESTATUS[0]} -eq 0
+
+clean:
+	rm -rf $(BUILD)
+
+SHELL := /bin/bash

@@ -1,0 +1,135 @@
+# Outline, macros, pins, taps, scan flops and power grid
+source flow/setup.tcl
+source flow/scan.tcl
+read_db $build_dir/synth.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Outline and rows
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+
+make_tracks li1 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.17 -y_pitch 0.34
+make_tracks met1 -x_offset 0.17 -x_pitch 0.34 -y_offset 0.17 -y_pitch 0.34
+make_tracks met2 -x_offset 0.23 -x_pitch 0.46 -y_offset 0.23 -y_pitch 0.46
+make_tracks met3 -x_offset 0.34 -x_pitch 0.68 -y_offset 0.34 -y_pitch 0.68
+make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
+make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
+
+# Macros are found by master and instance name, whatever the hierarchy separator
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "expected one $master matching $pattern, found [llength $found]: $found"
+    }
+    return [lindex $found 0]
+}
+
+# SRAMs route best with their top edge 0.8 um above a multiple of 6.9 um.
+# Rows lie on a 2.72 um grid, so a store row sits up to 6.9 um inside the
+# core edge, in its halo, where the rows are cut anyway.
+proc edge_grid {top rounding} {
+    global sram_edge_pitch sram_edge_offset
+    set steps [tcl::mathfunc::$rounding [expr {($top - $sram_edge_offset) / $sram_edge_pitch}]]
+    return [expr {$steps * $sram_edge_pitch + $sram_edge_offset}]
+}
+
+proc edge_aligned_y {centre height} {
+    return [expr {[edge_grid [expr {$centre + $height / 2.0}] round] - $height}]
+}
+
+lassign $core_area core_llx core_lly core_urx core_ury
+lassign [lindex $sram_masters 0] store_master
+lassign [master_size $store_master] store_width store_height
+set pair_channel [expr {($core_urx - $core_llx - 4 * $store_width - $axi_gap) / 2.0}]
+if {$pair_channel < 25.0} {
+    error "pair channel of $pair_channel um is too narrow for the port 0 pins"
+}
+
+# Store rows: the north row is R0 and the south row MX, so port 0 faces the
+# spine. Each pair is mirrored (MY beside R0) so its west-edge port 0 pins
+# share the pair channel.
+set row_x [list $core_llx \
+               [expr {$core_llx + $store_width + $pair_channel}] \
+               [expr {$core_llx + 2 * $store_width + $pair_channel + $axi_gap}] \
+               [expr {$core_llx + 3 * $store_width + 2 * $pair_channel + $axi_gap}]]
+set north_y [expr {[edge_grid $core_ury floor] - $store_height}]
+set south_y [expr {[edge_grid [expr {$core_lly + $store_height}] ceil] - $store_height}]
+set rows {
+    north {raw 0} {raw 1} {rep 0} {rep 1}
+    south {raw 2} {raw 3} {rep 2} {rep 3}
+}
+set orient(north) {MY R0 MY R0}
+set orient(south) {R180 MX R180 MX}
+foreach {row a b c d} $rows {
+    set y [set ${row}_y]
+    foreach store [list $a $b $c $d] x $row_x orientation $orient($row) {
+        lassign $store kind deck
+        set name [find_macro $store_master "u_${kind}_store_${deck}\[./\]"]
+        place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    }
+}
+
+# Islands at mid-height of the spine, with at least island_rows of rows to either row
+set spine_low [expr {$south_y + $store_height}]
+set spine_high $north_y
+set spine_centre [expr {($spine_low + $spine_high) / 2.0}]
+
+proc place_island {master pattern centre_x centre_y orientation} {
+    global spine_low spine_high macro_halo island_rows site
+    lassign [master_size $master] width height
+    set x [expr {round(($centre_x - $width / 2.0) / 0.46) * 0.46}]
+    set y [edge_aligned_y $centre_y $height]
+    set below [expr {$y - $spine_low - 2 * $macro_halo}]
+    set above [expr {$spine_high - $y - $height - 2 * $macro_halo}]
+    if {$below < $island_rows || $above < $island_rows} {
+        error "$master island leaves [format %.1f $below] um and [format %.1f $above] um of rows, under $island_rows"
+    }
+    place_macro -macro_name [find_macro $master $pattern] -location [list $x $y] -orientation $orientation -exact
+}
+
+# Prefetch buffer at the mouth of the AXI gap, read port (port 1) facing down
+set axi_centre [expr {[lindex $row_x 1] + $store_width + $axi_gap / 2.0}]
+place_island [lindex $sram_masters 1] {u_prev_field[./].*u_macro} $axi_centre $spine_centre MX
+
+# History in the west half, in front of the west pair channel
+set west_channel [expr {[lindex $row_x 0] + $store_width + $pair_channel / 2.0}]
+place_island [lindex $sram_masters 2] {u_history[./].*u_macro} $west_channel $spine_centre R0
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Channels between stores: soft blockages keep logic out of their mouths,
+# so the port 0 pins and the north and south pins route freely.
+proc block_channel {x1 y1 x2 y2} {
+    create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+}
+foreach y [list $south_y $north_y] {
+    set y2 [expr {$y + $store_height}]
+    foreach left [lrange $row_x 0 2] right [lrange $row_x 1 3] {
+        block_channel [expr {$left + $store_width}] $y $right $y2
+    }
+}
+
+# Taps, with rows cut around every macro's halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins by interface
+source flow/pins.tcl
+
+# Plain flops become scan flops; the chains are stitched after global placement
+set swapped [swap_scan_flops scan_en]
+puts "scan flops: $swapped"
+
+# Power grid
+source flow/pdn.tcl
+
+write_db $build_dir/floorplan.odb

@@ -1,0 +1,43 @@
+# Global placement, spare clusters, scan chains and pins
+source flow/setup.tcl
+source flow/scan.tcl
+source flow/checks.tcl
+read_db $build_dir/floorplan.odb
+set_parasitics
+read_constraints constraints/func.sdc
+
+# The flow leaves scan_en free, so that scan shift paths are timed and get
+# hold repair with the functional ones. scan_en itself only has to settle
+# within a shift period, so its fanout is bounded by that and not by clk.
+unset_case_analysis [get_ports scan_en]
+set_max_delay 40.0 -from [get_ports scan_en]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set_dont_use $dont_use_cells
+
+# conb_1 beside some cells breaks npc.2
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Placement without pins, then spare clusters, chains by location and pins by the placed cells
+global_placement -skip_io -density $place_density
+source flow/spares.tcl
+set lockups [stitch_scan_chains $scan_chains clk ring_clk $lockup_cell]
+puts "lockup latches: $lockups"
+global_connect
+source flow/pins.tcl
+global_placement -density $place_density
+
+source flow/spares_fill.tcl
+
+# Spares are legal and stay near their sites, but repair may resize a spare
+# flop, so the legalizer must be free to move them again
+foreach inst $spare_insts {
+    $inst setPlacementStatus PLACED
+}
+
+# Checks that stop the flow
+check_endpoints
+check_macros
+check_supplies [list $power_net $ground_net] 0
+
+write_db $build_dir/global.odb

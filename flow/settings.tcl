@@ -1,0 +1,70 @@
+# Sahand-DOC flow settings, by stage
+
+# Design and run
+set design sahand_doc
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/sahand_doc"}]
+set num_cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_masters {
+    sky130_sram_2kbyte_1rw1r_32x512_8
+    sky130_sram_1kbyte_1rw1r_32x256_8
+    sky130_sram_1kbyte_1rw1r_8x1024_8
+}
+
+# Run-time SRAM views from flow/macro_views.py: no 0.04 ns pin slew limit, antenna gate area on inputs
+set sram_view_dir $build_dir/macros
+
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+}
+
+# Synthesis
+# Flops are mapped to plain cells with a scan twin (sdf*), swapped at the floorplan.
+set synth_dont_use_cells {
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__sdlclkp* sky130_fd_sc_hd__einv*
+    sky130_fd_sc_hd__ebuf*
+}
+set clock_period_ps 12350
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# Floorplan (um). The die is enlarged from the nominal 2,880 x 1,440 to keep
+# 2:1 and still leave 70 um of rows on each side of the 446 um history island.
+# The core edges lie on the site grid (0.46 x 2.72).
+set die_area {0 0 2992.0 1496.0}
+set core_area {10.12 13.6 2981.72 1485.12}
+set site unithd
+set axi_gap 80.0
+set macro_halo 10.0
+set island_rows 70.0
+set sram_edge_pitch 6.9
+set sram_edge_offset 0.8
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Power grid
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 27.14
+set met5_strap_width 1.6
+set met5_strap_pitch 27.2
+
+# Placement
+set place_density 0.55
+set scan_chains 8
+set scan_flop_prefix sky130_fd_sc_hd__s
+set lockup_cell sky130_fd_sc_hd__dlxtn_1
+
+# Routing
+set min_routing_layer met1
+set max_routing_layer met4

@@ -1,0 +1,45 @@
+# Views, corners and parasitics for every OpenROAD stage
+source flow/settings.tcl
+set_thread_count $num_cores
+
+# Liberty: ss for setup, ff for hold; the SRAMs have only their typical view
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+foreach name $sram_masters {
+    read_liberty -corner slow $sram_view_dir/$name.lib
+    read_liberty -corner fast $sram_view_dir/$name.lib
+}
+
+proc read_physical_views {} {
+    global tech_lef cell_lef sram_masters sram_view_dir
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach name $sram_masters {
+        read_lef $sram_view_dir/$name.lef
+    }
+}
+
+# Size of a master in um
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Wire parasitics for estimates (ORFS sky130hd values, fitted to extraction)
+proc set_parasitics {} {
+    set_layer_rc -layer li1 -capacitance 1.499e-04 -resistance 7.176e-02
+    set_layer_rc -layer met1 -capacitance 1.72375e-04 -resistance 8.929e-04
+    set_layer_rc -layer met2 -capacitance 1.36233e-04 -resistance 8.929e-04
+    set_layer_rc -layer met3 -capacitance 2.14962e-04 -resistance 1.567e-04
+    set_layer_rc -layer met4 -capacitance 1.48128e-04 -resistance 1.567e-04
+    set_layer_rc -layer met5 -capacitance 1.54087e-04 -resistance 1.781e-05
+    set_layer_rc -via mcon -resistance 9.249146e-3
+    set_layer_rc -via via -resistance 4.5e-3
+    set_layer_rc -via via2 -resistance 3.368786e-3
+    set_layer_rc -via via3 -resistance 0.376635e-3
+    set_layer_rc -via via4 -resistance 0.00580e-3
+    set_wire_rc -signal -layer met2
+    set_wire_rc -clock -layer met3
+}
