@@ -38,6 +38,9 @@ arrives ``1.5 W`` slots after ``(n + 1, x)``, so
 
 ``K = 4 * ceil(1.5 * W)``, which is 48 at 15 directions, 56 at 17 and 32 at 9.
 
+``NUM_DIRECTIONS`` is a parameter of the top, odd, from 9 to 17. It is set to
+9, the size whose cell count comes nearest the plan's estimate.
+
 The pipeline after the trigger takes ``P = 72 - K`` clocks, so a pair leaves
 exactly one line period plus 72 clocks after it entered, at every size. 72 is
 a multiple of 4, so the output keeps the input's slot phase. At 17
@@ -427,38 +430,61 @@ well.
 Floorplan
 ---------
 
-The die is about 2.88 mm by 1.44 mm (2:1). Its width is set by a row of four
-line stores: 4 x 683.1 um, an 80 um AXI gap, two 25 um pair channels and
-10 um core margins give 2,882 um.
+The die is 2,992 um by 1,496 um (2:1), with the core 10 um inside it on the
+site grid. Its width is set by a row of four line stores (683.1 um each), the
+80 um AXI gap and two pair channels between mirrored neighbours. Its height
+is set by the spine: two rows of stores (416.5 um each), the history island
+(446.5 um) and at least 70 um of placeable rows on each side of it, plus
+halos. At the planned 2,880 um by 1,440 um the spine would leave under 69 um
+on each side of the history island, so the outline was enlarged at 2:1. It
+now leaves 71.7 um and 74.1 um of rows around the history and 79.6 um pair
+channels, which also keeps 60 um or more between SRAMs.
 
-- The north row, 10 um below the core edge, holds the raw stores of decks 0
-  and 1, the AXI gap, and the repaired stores of decks 0 and 1. The south
-  row, 10 um above the core edge, holds the raw stores of decks 2 and 3, a
-  gap for the south pins, and the repaired stores of decks 2 and 3. The
-  north row is R0 and the south row MX, so port 0's data pins face the
-  spine. Neighbours are mirrored in pairs so that their port 0 pins share one
-  channel.
-- The spine between the rows (about 590 um) carries the data west to east:
-  capture and raw-store logic in the west, output and repaired-store logic
-  in the east, and the windows, direction search, detector and selector where
-  the first placement gives the fewest crossing wires. The AXI master sits at
-  the mouth of the AXI gap.
-- The prefetch buffer is an island at mid-height near the AXI gap (MX, read
-  port down) and the history an island at mid-height in the west half. At
-  least 70 um of placeable rows separate an island from either row, so that
-  every line store's data pins face cells within about 100 um, the reach
-  of a read-data pin's 27.6 fF limit on met3.
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - place
+     - orientation
+   * - raw stores of decks 0 and 1, repaired stores of decks 0 and 1
+     - north row, west to east, with the AXI gap in the middle
+     - MY, R0, MY, R0
+   * - raw stores of decks 2 and 3, repaired stores of decks 2 and 3
+     - south row, west to east, with the gap for the south pins
+     - R180, MX, R180, MX
+   * - prefetch buffer
+     - island at mid-height, under the AXI gap
+     - MX
+   * - history
+     - island at mid-height in the west half
+     - R0
+
+- Port 0 of each store faces the spine, and each mirrored pair shares one
+  channel for its port 0 pins. The store edges sit 0.8 um above a multiple
+  of 6.9 um, as the kit's stores route best there. Every macro has a 10 um
+  halo, and the channels between stores carry soft blockages so that the
+  placer does not fill their mouths.
+- The spine between the rows carries the data west to east: capture and
+  raw-store logic in the west, output and repaired-store logic in the east,
+  and the windows, direction search, detector and selector where the placer
+  puts them. The AXI master sits at the mouth of the AXI gap.
+- Every line store's data pins face rows within about 100 um, the reach of
+  a read-data pin's 27.6 fF limit on met3.
 - The 137 pass-through wires and the west-east datapath share the strips
   above and below the islands; their track count on met1 and met3 is checked
   at global route.
-- Signals route on met1 to met4. met5 carries horizontal straps at the
-  chip grid's pitch, which are the block's supply pins; met4 has vertical
-  straps in the spine and channels; met1 follows the rows.
+- Pins: capture, vectors and ``pt_in`` on the west edge; ``rep_*`` and
+  ``pt_out`` on the east edge, ``pt_out`` in the order of ``pt_in``; AXI on the
+  north edge; ring, clocks, resets and scan on the south edge.
+- Signals route on met1 to met4. met5 carries horizontal straps at a
+  27.2 um pitch, which are the block's supply pins; met4 has vertical straps
+  at 27.14 um; met1 follows the rows.
 - Clocks enter at the south centre. The core tree is balanced over the flops
   and the ten SRAM clock pins.
 
 The outline and halos are fixed at RTL freeze from the placed cell area, so
-that standard cells fill 46% of what macros and halos leave free.
+that standard cells fill 46% of what macros and halos leave free. The first
+placement at 9 directions filled 42.0% (see the runs table).
 
 Test, clock gating and spares
 -----------------------------
@@ -484,8 +510,11 @@ Budgets
 
    * - budget
      - figure
-   * - cells at 15 directions
-     - 35,000 planned
+   * - cells
+     - 35,000 planned; 50,229 synthesized at ``NUM_DIRECTIONS`` = 9, the
+       size nearest the plan (see the runs table)
+   * - standard-cell area
+     - 0.45 to 0.5 mm2 planned; 0.429 mm2 synthesized at 9 directions
    * - latency
      - one line period plus 72 clocks, at every size
    * - throughput
