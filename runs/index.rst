@@ -1,0 +1,44 @@
+Sahand-DOC runs
+===============
+
+One row per run that decided something. Timing is at ss 1.60 V 100 C
+(setup) and ff 1.95 V -40 C (hold), functional mode, ideal clocks before the
+clock tree. Utilization is of the area that macros and halos leave free.
+Overflow and DRC counts come only from routed runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (mm2)
+     - cells
+     - utilization
+   * - :doc:`r01_size_sweep`
+     - f9c03d3
+     - synthesis at 9, 15, 17 directions
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0.429 at 9
+     - 50,212 at 9
+     - 
+   * - :doc:`r02_first_placement`
+     - d4e0150
+     - placed, no setup repair
+     - -3.125
+     - -798.9
+     - +0.155
+     - not routed
+     - not routed
+     - 0.580
+     - 50,229 synthesized
+     - 42.0%
