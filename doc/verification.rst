@@ -147,7 +147,7 @@ with that default, and fails unless the run passes with a latency excess of
        clean pairs at both line ends and mid-line, the history threshold,
        history masks of 0x01 to 0x0F, 0x80 and 0xFF, a sparkle line pair that
        never sets the history
-     - R2
+     - R2, S5
      - 63,127
      - 28,800
    * - ``vectors``
@@ -156,7 +156,7 @@ with that default, and fails unless the run passes with a latency excess of
        vectors past every edge of the field, odd and even ``vy``, every
        half-pel phase of ``vx``, ``FS_BASE`` changed between fields, the
        vector counters cleared
-     - R9, R10
+     - R9, R10, S3, S4
      - 51,485
      - 23,040
    * - ``axi``
@@ -183,7 +183,7 @@ with that default, and fails unless the run passes with a latency excess of
        ring reset in each of ring clocks 0 to 17 of a write, a 13-clock core
        reset in each of ring clocks 0 to 17 of a write, a write during a
        600-clock core reset
-     - R7, R8
+     - R7, R8, S1, S2
      - 76,239
      - 12,672
    * - ``registers``
