@@ -21,12 +21,12 @@ SYNTH_FILES     := $(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/abc.script
 MACRO_FILES     := flow/macro_views.py $(foreach name,$(SRAMS),$(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(name).lef)
 FLOORPLAN_FILES := $(BUILD)/synth.odb $(BUILD)/macros.key $(SETUP_FILES) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 GLOBAL_FILES    := $(BUILD)/floorplan.odb $(SETUP_FILES) flow/global_place.tcl flow/pins.tcl flow/scan.tcl \
-                   flow/spares.tcl flow/spares_fill.tcl flow/checks.tcl constraints/func.sdc
-PLACE_FILES     := $(BUILD)/global.odb $(SETUP_FILES) flow/place.tcl flow/checks.tcl constraints/func.sdc
+                   flow/spares.tcl flow/checks.tcl constraints/func.sdc
+PLACE_FILES     := $(BUILD)/global.odb $(SETUP_FILES) flow/place.tcl flow/spares_fill.tcl flow/checks.tcl constraints/func.sdc
 CTS_FILES       := $(BUILD)/placed.odb $(SETUP_FILES) flow/cts.tcl flow/checks.tcl constraints/func.sdc
 ROUTE_FILES     := $(BUILD)/cts.odb $(SETUP_FILES) flow/route.tcl constraints/func.sdc
 
-.PHONY: all synth synth-modules floorplan global place cts route check image clean FORCE
+.PHONY: all synth synth-modules floorplan global place cts route check ci cases sizes image clean FORCE
 all: place check
 
 synth: $(BUILD)/synth.odb
@@ -84,7 +84,8 @@ $(BUILD)/placed.odb: $(BUILD)/placed.key
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/place.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/placed.png: $(BUILD)/placed.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/image.log
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/image.log; test $${PIPESTATUS[0]} -eq 0
 	test -s $@
 
 $(BUILD)/cts.key: $(BUILD)/placed.odb FORCE
@@ -99,12 +100,35 @@ $(BUILD)/routed.key: $(BUILD)/cts.odb FORCE
 $(BUILD)/routed.odb: $(BUILD)/routed.key
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-# Floorplan, scan and spare checks; CHECK_DB picks another database
+# Floorplan, scan and spare checks; CHECK_DB picks another database.
+# Every script runs to its end, and a miss counts only when signoff/pending
+# has no row for it.
 CHECK_DB ?= $(BUILD)/placed.odb
+CHECK_SCRIPTS := check_floorplan check_spares
 export CHECK_DB
 check: $(CHECK_DB)
-	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
-	$(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(BUILD)/check_spares.log; test $${PIPESTATUS[0]} -eq 0
+	@mkdir -p $(BUILD); status=0; \
+	for name in $(CHECK_SCRIPTS); do \
+	    $(OPENROAD) scripts/$$name.tcl 2>&1 | tee $(BUILD)/$$name.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	if test -e signoff/pending && ! awk 'NF && $$1 !~ /^#/ && $$1 !~ /:/ && $$1 !~ /^(floorplan|spares)\// { print "FAIL " $$1 ": signoff/pending names no check item"; bad = 1 } END { exit bad }' signoff/pending; then \
+	    status=1; \
+	fi; \
+	exit $$status
+
+# Function, placement, early sign-off and the checks, stopping at the first failure
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/ci/function
+	$(MAKE) place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb --out build/ci/early
+	$(MAKE) check
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+sizes:
+	scripts/latency_sizes.sh --out build/sizes-run
 
 clean:
 	rm -rf $(BUILD)

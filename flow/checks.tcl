@@ -77,3 +77,60 @@ proc check_supplies {nets {placed 1}} {
     }
     puts "supplies: every supply pin on [join $nets { or }]"
 }
+
+# Items of the placed-database checks. A failed item may stand in
+# signoff/pending under a key without a colon, as sign-off's own rows do.
+proc read_pending {file} {
+    set rows [dict create]
+    if {![file exists $file]} {
+        return $rows
+    }
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        if {![regexp {^\s*([^\s#]\S*)\s*(.*)$} $line -> key reason]} continue
+        if {[string first : $key] < 0} {
+            dict set rows $key $reason
+        }
+    }
+    close $channel
+    return $rows
+}
+
+proc start_items {prefix} {
+    global item_prefix item_pending item_seen item_failures
+    set item_prefix $prefix
+    set item_pending [read_pending signoff/pending]
+    set item_seen {}
+    set item_failures 0
+}
+
+proc result {name passed detail} {
+    global item_prefix item_pending item_seen item_failures
+    set key $item_prefix/$name
+    lappend item_seen $key
+    set listed [dict exists $item_pending $key]
+    if {$passed && $listed} {
+        puts "FAIL $key: listed but passing, remove the row ($detail)"
+        incr item_failures
+    } elseif {$passed} {
+        puts "PASS $key: $detail"
+    } elseif {$listed} {
+        puts "OPEN $key: $detail (pending: [dict get $item_pending $key])"
+    } else {
+        puts "FAIL $key: $detail"
+        incr item_failures
+    }
+}
+
+# Rows under this check's prefix must name one of its items
+proc finish_items {} {
+    global item_prefix item_pending item_seen item_failures
+    foreach key [dict keys $item_pending $item_prefix/*] {
+        if {$key ni $item_seen} {
+            puts "FAIL $key: listed in signoff/pending, but no such item"
+            incr item_failures
+        }
+    }
+    puts "$item_prefix check: $item_failures failures"
+    exit [expr {$item_failures > 0}]
+}

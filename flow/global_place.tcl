@@ -27,8 +27,6 @@ global_connect
 source flow/pins.tcl
 global_placement -density $place_density
 
-source flow/spares_fill.tcl
-
 # Spares are legal and stay near their sites, but repair may resize a spare
 # flop, so the legalizer must be free to move them again
 foreach inst $spare_insts {

@@ -1,9 +1,4 @@
 # Spare cell clusters for metal-only changes, placed over the logic after global placement
-set spare_gates {nand2_2 nor2_2 and2_2 or2_2 a21oi_2 o21ai_2 a22o_2 o22a_2 inv_2 inv_2 buf_2 buf_2 mux2_2}
-set spare_flops {sdfrtp_1 sdfrtp_1}
-set spare_share 0.035
-set spare_reach 150.0
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

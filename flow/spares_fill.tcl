@@ -1,4 +1,4 @@
-# Gate-only spare clusters where the final global placement left cells out of reach of the first clusters
+# Gate-only spare clusters where placement and repair left cells out of reach of the first clusters
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +15,7 @@ foreach inst [$block getInsts] {
 }
 
 set added 0
+set index 0
 set fill_names {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -37,7 +38,10 @@ foreach inst [$block getInsts] {
     }
     if {$covered} continue
 
-    set name "spare_fill_${added}"
+    while {[$block findInst "spare_fill_${index}_tie"] ne "NULL"} {
+        incr index
+    }
+    set name "spare_fill_$index"
     set tie [odb::dbInst_create $block [$db findMaster $tie_cell] "${name}_tie"]
     set low [odb::dbNet_create $block "${name}_low"]
     [$tie findITerm LO] connect $low

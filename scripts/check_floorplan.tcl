@@ -1,20 +1,11 @@
 # Floorplan and scan check of the placed database against the plan's targets
 source flow/settings.tcl
+source flow/checks.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/placed.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-
-proc result {name passed detail} {
-    global failures
-    if {$passed} {
-        puts "PASS $name: $detail"
-    } else {
-        puts "FAIL $name: $detail"
-        incr failures
-    }
-}
+start_items floorplan
 
 proc um {value} {
     global dbu
@@ -71,7 +62,7 @@ foreach name $roles {
 result macros_found [expr {[llength $missing] == 0 && [llength $macros] == 10}] \
     "[llength $macros] macros, missing: [expr {[llength $missing] ? $missing : {none}}]"
 if {[llength $missing]} {
-    puts "floorplan check: $failures failures"
+    puts "floorplan check: stopped, the other items need every macro"
     exit 1
 }
 
@@ -336,30 +327,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length 0
     set ended 0
     while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]] && [lsearch -exact [$net getBTerms] $out_term] >= 0} {
-            set ended 1
-            break
-        }
+        # Repair can put the next scan input anywhere in a buffer tree
+        set tree [list $net]
         set next NULL
-        set buffer NULL
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $master])} {
-                set next $inst
+        for {set i 0} {$i < [llength $tree] && $next eq "NULL" && !$ended} {incr i} {
+            set tree_net [lindex $tree $i]
+            if {[lsearch -exact [$tree_net getBTerms] $out_term] >= 0} {
+                set ended 1
                 break
             }
-            if {$pin eq "A" && [is_buffer $inst]} {
-                set buffer $inst
+            foreach iterm [$tree_net getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SCD" || ($pin eq "D" && [string match *dlxtn* $master])} {
+                    set next $inst
+                    break
+                }
+                if {$pin eq "A" && [is_buffer $inst] && ![dict exists $on_chain $inst]} {
+                    dict set on_chain $inst $chain
+                    lappend tree [[$inst findITerm X] getNet]
+                }
             }
         }
-        if {$next eq "NULL" && $buffer ne "NULL" && ![dict exists $on_chain $buffer]} {
-            dict set on_chain $buffer $chain
-            set net [[$buffer findITerm X] getNet]
-            continue
-        }
-        if {$next eq "NULL" || [dict exists $on_chain $next]} break
+        if {$ended || $next eq "NULL" || [dict exists $on_chain $next]} break
         dict set on_chain $next $chain
         if {[string match *sdf* [[$next getMaster] getName]]} {
             incr length
@@ -379,5 +370,4 @@ set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::
 result scan_chains [expr {[llength $chain_faults] == 0 && $chained == [llength $scan_flops] && $spread <= 1}] \
     "lengths $lengths, $chained of [llength $scan_flops] flops on a chain[expr {[llength $chain_faults] ? ", [join $chain_faults {, }]" : ""}]"
 
-puts "floorplan check: $failures failures"
-exit [expr {$failures > 0}]
+finish_items

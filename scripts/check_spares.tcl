@@ -1,18 +1,11 @@
 # Spare cell check of the placed database: share of cell area, reach, ties and flops
 source flow/settings.tcl
+source flow/checks.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/placed.odb"}]
 read_db $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set failures 0
-
-proc result {name passed detail} {
-    global failures
-    puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
-    if {!$passed} {
-        incr failures
-    }
-}
+start_items spares
 
 # Targets from the plan
 set share_low 3.0
@@ -39,10 +32,10 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + $area}]
 }
 set share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0}]
-result spare_share [expr {$share >= $share_low && $share <= $share_high}] \
+result share [expr {$share >= $share_low && $share <= $share_high}] \
     [format "%.0f um2 in %d clusters, %.2f%% of %.0f um2 of cells, target %.0f to %.0f%%" $spare_area [array size members] $share $logic_area $share_low $share_high]
 if {![array size members]} {
-    puts "spare check: $failures failures"
+    puts "spares check: stopped, there are no spare cells"
     exit 1
 }
 
@@ -59,7 +52,7 @@ foreach cluster [array names members] {
         }
     }
 }
-result spare_mix [expr {[llength $short] == 0}] \
+result mix [expr {[llength $short] == 0}] \
     [expr {[llength $short] ? "missing [lrange $short 0 9]" : "every cluster has [join $kinds {, }]"}]
 
 # Reach: every other cell within 150 um of a spare cell
@@ -93,7 +86,7 @@ foreach inst $logic {
         lappend far [$inst getName]
     }
 }
-result spare_reach [expr {[llength $far] == 0}] \
+result reach [expr {[llength $far] == 0}] \
     [format "%d cells beyond %.0f um of a spare cell%s" [llength $far] $reach [expr {[llength $far] ? ", for example [lrange $far 0 4]" : [format ", worst %.1f um" [expr {$worst / $dbu}]]}]]
 
 # Inputs tied, flops on the clock root, the core reset and a scan chain
@@ -140,8 +133,7 @@ foreach inst $spares {
         }
     }
 }
-result spare_connections [expr {[llength $loose] == 0}] \
+result connections [expr {[llength $loose] == 0}] \
     [expr {[llength $loose] ? "[llength $loose] faults, for example [lrange $loose 0 4]" : "inputs tied, flops on clk, the core reset and the scan chains"}]
 
-puts "spare check: $failures failures"
-exit [expr {$failures > 0}]
+finish_items
