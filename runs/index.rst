@@ -42,3 +42,14 @@ Overflow and DRC counts come only from routed runs.
      - 0.580
      - 50,229 synthesized
      - 42.0%
+   * - :doc:`r03_placement_repair`
+     - ccf59be
+     - placed, setup repaired
+     - -0.151
+     - -2.589
+     - +0.155
+     - not routed
+     - not routed
+     - 0.556
+     - 52,044 placed
+     - 42.1%
