@@ -40,7 +40,7 @@ was written.
        tree level; with ``P`` = 24 a pair would leave at one line plus 80.
      - serious
      - ``K + P`` = 72 at every size, ``P`` = 72 - ``K``.
-     - latency figure in every bench run; the bench rebuilt at 9 and 17
+     - latency checked on every pair in every bench run; the bench rebuilt at 15 and 17
        directions by a project script
    * - R4
      - The first outline neither held the north row nor reached 46%.
