@@ -61,5 +61,16 @@ scan flops, with a written reason: OpenSTA times their setup check even with
 SDC has no such exception, so the full sign-off may still report those
 cross-clock checks; that is for the clock-tree stage to settle.
 
+SRAM read data (R5 of the review): on this database, with placement
+parasitics, 295 of the 296 read-data nets stay under the macros' 27.6 fF
+output limit. The worst is the prefetch buffer's ``dout1[0]`` at 28.7 fF
+(estimate); the worst slew at a read-data pin is 17 ps. Each read-data pin
+drives one cell, the enable gate in front of its capture register, so the
+capture registers are not quite the first cells after the pins.
+
+The same run from a fresh copy of the tree (``make ci`` with an empty HOME,
+6 threads) gave the same WNS and TNS to the picosecond and passed the early
+sign-off and both own checks, in 32 minutes in all.
+
 Not run: clock tree, routing and the full sign-off. The picture is
 ``runs/placed.png``.
