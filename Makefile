@@ -119,7 +119,7 @@ check: $(CHECK_DB)
 
 # Function, placement, early sign-off and the checks, stopping at the first failure
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb --out build/ci/early
 	$(MAKE) check

@@ -88,7 +88,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database and
 the floorplan check. Other targets:
 
