@@ -37,7 +37,7 @@ models, so every SRAM path figure is an estimate.
 | 46% of the free area | 42.1% (open, fixed with the outline at RTL freeze) | r03 |
 | spares 3 to 4% of cell area, every cell within 150 um | 3.76%, worst 109.5 um | r03 |
 | eight balanced scan chains | 8 chains of 1,460 or 1,461 flops, 11,682 scan flops | r02, r03 |
-| bench, coverage 90%, mutants 85% / 70% | pass; coverage pass; 29 of 30 and 16 of 20 caught | `signoff run --only lock,design,bench,mutants,coverage` |
+| bench, coverage 90%, mutants 85% / 70% | bench pass; coverage 98.9% of lines, 98.3% of branches; 29 of 30 and 16 of 20 mutants caught | `signoff run --only lock,design,bench,mutants,coverage` |
 | static IR drop 3% per rail | not run (no routed database yet) | |
 | clock tree, routing, DRC, LVS, antennas, full sign-off | not run | |
 
