@@ -72,5 +72,10 @@ The same run from a fresh copy of the tree (``make ci`` with an empty HOME,
 6 threads) gave the same WNS and TNS to the picosecond and passed the early
 sign-off and both own checks, in 32 minutes in all.
 
+Global-route congestion of the corridor strips (R6 of the review) was not
+read. A global route of this database (met1 to met4, capacity adjustments
+0.45, 0.35, 0.1 and 0.1) found overflow after its first pass and was stopped
+during its 49th extra iteration, about 45 minutes in, without a result.
+
 Not run: clock tree, routing and the full sign-off. The picture is
 ``runs/placed.png``.
