@@ -168,3 +168,61 @@ was written.
        that field.
      - bench case ``dropouts`` (sparkle on one line pair in every field
        keeps the normal threshold)
+
+Floorplan after the first global route
+--------------------------------------
+
+The first global route of the placed design overflowed in the strips beside
+the history island. The islands were moved to the ends of the spine, and the
+changed plan was reviewed the same way, against the requirements and the plan
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With the history in front of the west pair channel, about 630 nets
+       cross its column, against about 500 horizontal tracks on met1 and met3
+       in its two 86 um strips, which also carry the port 0 wiring of four
+       stores. The global route kept about 24,000 overflowing edges.
+     - serious
+     - The history sits at the west end of the spine and the prefetch buffer
+       at the east end, each with 100 um of rows to its core edge.
+     - global route of run 04
+   * - F2
+     - The 46% utilization cannot be met at 2:1 with 70 um of rows around the
+       history. 46% needs about 8.7% less free area, a die of about
+       2,948 x 1,474 um, where the spine leaves 58 and 60 um beside the
+       history. At the ends of the spine a strip carries about 150 nets
+       against about 225 tracks at 55 um.
+     - serious
+     - Open. A global route at 2,948.48 x 1,474.24 um with 55 um of rows
+       left 1,746 overflowing edges after 30 rounds, against 159 at the
+       current outline, so the outline is kept until the arrangement is
+       reworked (for example a shorter history macro).
+     - utilization from the floorplan check; global route of each outline
+   * - F3
+     - The plan said that only edge nets pass the islands, but 80% of the
+       port 0 pins of raw stores 0 and 2, and 84% of those of repaired stores
+       1 and 3, face an island's strips.
+     - minor
+     - The plan counts those nets in each strip's load.
+     - global route of run 04
+   * - F4
+     - The tree was to be balanced over ten SRAM clock pins, but the prefetch
+       buffer reads on port 1, so eleven are live.
+     - minor
+     - The plan names eleven; the clock record counts all of them.
+     - clock record of run 04
+   * - F5
+     - The 6.9 um edge rule was stated for the macro's top edge, but the
+       flipped macros are aligned by their placed top edge.
+     - minor
+     - The plan states the placed top edge, which is what the flow aligns.
+     - floorplan check

@@ -453,14 +453,16 @@ channels, which also keeps 60 um or more between SRAMs.
      - south row, west to east, with the gap for the south pins
      - R180, MX, R180, MX
    * - prefetch buffer
-     - island at mid-height, under the AXI gap
+     - island at mid-height at the east end of the spine, 100 um of rows
+       from the east core edge
      - MX
    * - history
-     - island at mid-height in the west half
+     - island at mid-height at the west end of the spine, 100 um of rows
+       from the west core edge
      - R0
 
 - Port 0 of each store faces the spine, and each mirrored pair shares one
-  channel for its port 0 pins. The store edges sit 0.8 um above a multiple
+  channel for its port 0 pins. The placed top edges sit 0.8 um above a multiple
   of 6.9 um, as the kit's stores route best there. Every macro has a 10 um
   halo, and the channels between stores carry soft blockages so that the
   placer does not fill their mouths.
@@ -468,11 +470,21 @@ channels, which also keeps 60 um or more between SRAMs.
   raw-store logic in the west, output and repaired-store logic in the east,
   and the windows, direction search, detector and selector where the placer
   puts them. The AXI master sits at the mouth of the AXI gap.
+- The islands sit at the two ends of the spine, so the middle of the spine
+  is one open corridor with 612 um of rows. A column of rows between each island and
+  its core edge takes the edge's input or output registers. Only the nets to
+  the edge pins and to the end stores pass the islands, through the strips
+  above and below them.
 - Every line store's data pins face rows within about 100 um, the reach of
   a read-data pin's 27.6 fF limit on met3.
 - The 137 pass-through wires and the west-east datapath share the strips
-  above and below the islands; their track count on met1 and met3 is checked
-  at global route.
+  above and below the islands. With the history in front of the west pair
+  channel and the buffer under the AXI gap, about 630 nets crossed the
+  history's column, against about 500 horizontal tracks in its two 86 um
+  strips, and the global route overflowed there (see the runs table). At the
+  ends of the spine a strip carries about 150 to 180 nets (half the
+  pass-through bus, the edge ports, and the port 0 wiring of the end store
+  whose pins face the island) against 270 to 340 tracks.
 - Pins: capture, vectors and ``pt_in`` on the west edge; ``rep_*`` and
   ``pt_out`` on the east edge, ``pt_out`` in the order of ``pt_in``; AXI on the
   north edge; ring, clocks, resets and scan on the south edge.
@@ -480,7 +492,8 @@ channels, which also keeps 60 um or more between SRAMs.
   27.2 um pitch, which are the block's supply pins; met4 has vertical straps
   at 27.14 um; met1 follows the rows.
 - Clocks enter at the south centre. The core tree is balanced over the flops
-  and the ten SRAM clock pins.
+  and the eleven SRAM clock pins in use (port 1 of the prefetch buffer is
+  clocked as well; the other macros' ``clk1`` is tied low).
 
 The outline and halos are fixed at RTL freeze from the placed cell area, so
 that standard cells fill 46% of what macros and halos leave free. The first

@@ -92,13 +92,19 @@ proc place_island {master pattern centre_x centre_y orientation} {
     place_macro -macro_name [find_macro $master $pattern] -location [list $x $y] -orientation $orientation -exact
 }
 
-# Prefetch buffer at the mouth of the AXI gap, read port (port 1) facing down
-set axi_centre [expr {[lindex $row_x 1] + $store_width + $axi_gap / 2.0}]
-place_island [lindex $sram_masters 1] {u_prev_field[./].*u_macro} $axi_centre $spine_centre MX
+# Prefetch buffer at the east end of the spine, mirroring the history, read
+# port (port 1) facing down. Beside the AXI gap its strips overflowed as soon
+# as the west end was cleared.
+lassign [master_size [lindex $sram_masters 1]] buffer_width
+set buffer_centre [expr {$core_urx - $east_column - $macro_halo - $buffer_width / 2.0}]
+place_island [lindex $sram_masters 1] {u_prev_field[./].*u_macro} $buffer_centre $spine_centre MX
 
-# History in the west half, in front of the west pair channel
-set west_channel [expr {[lindex $row_x 0] + $store_width + $pair_channel / 2.0}]
-place_island [lindex $sram_masters 2] {u_history[./].*u_macro} $west_channel $spine_centre R0
+# History at the west end of the spine, behind a column of rows for the
+# west pins' registers. In front of the west pair channel its two strips
+# also had to carry the port 0 wiring of four stores and overflowed.
+lassign [master_size [lindex $sram_masters 2]] history_width
+set history_centre [expr {$core_llx + $west_column + $macro_halo + $history_width / 2.0}]
+place_island [lindex $sram_masters 2] {u_history[./].*u_macro} $history_centre $spine_centre R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

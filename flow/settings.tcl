@@ -45,6 +45,8 @@ set site unithd
 set axi_gap 80.0
 set macro_halo 10.0
 set island_rows 70.0
+set west_column 100.0
+set east_column 100.0
 set sram_edge_pitch 6.9
 set sram_edge_offset 0.8
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
