@@ -99,6 +99,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $core_to_ring -to [get
 # Asynchronous crossing, so no hold relation to the ring clock
 set_false_path -hold -from $core_to_ring -to [get_clocks ring_clk]
 
+# Scan lockup latch on ring_clk, ahead of the first clk register of chain 7.
+# scan_en is 0 in this mode, so that register never selects the latch's
+# output. The path is bounded like the handshake; the latch exists only
+# once the chains are stitched.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set_max_delay $crossing_bound -ignore_clock_latency -from $lockup_latches -to [get_clocks clk]
+    # Asynchronous in this mode, so no hold relation to the core clock
+    set_false_path -hold -from $lockup_latches -to [get_clocks clk]
+}
+
 # Resets
 # rst_n and ring_rst_n are asserted asynchronously and reach only the reset
 # synchronizers (and the ring node's core-ready synchronizer). They are

@@ -10,9 +10,42 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
+# SRAM clock pins leave the tree builder's macro tree
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk0]
+        lappend sram_clock_pins $pin
+        $pin disconnect
+    }
+}
+
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable
+
+# Each SRAM clock pin joins the nearest leaf of the register tree
+proc nearest_leaf_net {pin} {
+    lassign [$pin getAvgXY] ok x y
+    set best ""
+    set best_distance 1e18
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+        set box [$inst getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [[$inst findITerm X] getNet]
+        }
+    }
+    return $best
+}
+foreach pin $sram_clock_pins {
+    set net [nearest_leaf_net $pin]
+    $pin connect $net
+    puts "[[$pin getInst] getName]/clk0 on [$net getName]"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
