@@ -24,9 +24,10 @@ GLOBAL_FILES    := $(BUILD)/floorplan.odb $(SETUP_FILES) flow/global_place.tcl f
                    flow/spares.tcl flow/checks.tcl constraints/func.sdc
 PLACE_FILES     := $(BUILD)/global.odb $(SETUP_FILES) flow/place.tcl flow/spares_fill.tcl flow/checks.tcl constraints/func.sdc
 CTS_FILES       := $(BUILD)/placed.odb $(SETUP_FILES) flow/cts.tcl flow/checks.tcl constraints/func.sdc
-ROUTE_FILES     := $(BUILD)/cts.odb $(SETUP_FILES) flow/route.tcl constraints/func.sdc
+GROUTE_FILES    := $(BUILD)/cts.odb $(SETUP_FILES) flow/global_route.tcl flow/checks.tcl constraints/func.sdc
+ROUTE_FILES     := $(BUILD)/grouted.odb $(SETUP_FILES) flow/route.tcl
 
-.PHONY: all synth synth-modules floorplan global place cts route check ci cases sizes image clean FORCE
+.PHONY: all synth synth-modules floorplan global place cts groute route check clocks scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check
 
 synth: $(BUILD)/synth.odb
@@ -34,6 +35,7 @@ floorplan: $(BUILD)/floorplan.odb
 global: $(BUILD)/global.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
+groute: $(BUILD)/grouted.odb
 route: $(BUILD)/routed.odb
 image: $(BUILD)/placed.png
 
@@ -94,11 +96,19 @@ $(BUILD)/cts.key: $(BUILD)/placed.odb FORCE
 $(BUILD)/cts.odb: $(BUILD)/cts.key
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/cts.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/routed.key: $(BUILD)/cts.odb FORCE
+$(BUILD)/grouted.key: $(BUILD)/cts.odb FORCE
+	$(call update_key,$@,$(GROUTE_FILES),$(NUM_CORES))
+
+$(BUILD)/grouted.odb: $(BUILD)/grouted.key
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/global_route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/routed.key: $(BUILD)/grouted.odb FORCE
 	$(call update_key,$@,$(ROUTE_FILES),$(NUM_CORES))
 
 $(BUILD)/routed.odb: $(BUILD)/routed.key
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+include flow/handoff.mk
 
 # Floorplan, scan and spare checks; CHECK_DB picks another database.
 # Every script runs to its end, and a miss counts only when signoff/pending
@@ -123,6 +133,30 @@ ci:
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb --out build/ci/early
 	$(MAKE) check
+
+# Clock tree record: skew and insertion delay over every register and SRAM clock pin
+clocks: $(BUILD)/final.odb $(SPEF)
+	CHECK_DB=$(BUILD)/final.odb SPEF_SLOW=$(SPEF) SPEF_FAST=$(SPEF) REPORT_OUT=$(BUILD)/clock_report.tsv \
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
+
+scan-shift: $(BUILD)/final.v
+	scripts/scan_shift.sh $(BUILD)/final.v --out $(BUILD)/scan_shift
+
+x-check:
+	scripts/x_check.sh --out $(BUILD)/xcheck
+
+# Everything from a clean checkout to GDS, the sign-off command and the own
+# scripts. Each script runs even when an earlier one failed; the target fails
+# when any of them did. Hours long, so it stays out of CI.
+signoff: gds handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) check CHECK_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) clocks || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) x-check || status=1; \
+	scripts/latency_sizes.sh --out $(BUILD)/sizes 17 || status=1; \
+	exit $$status
 
 cases:
 	$(PYTHON) model/make_cases.py

@@ -26,8 +26,7 @@ foreach inst $locked {
 }
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build_dir/eco_drc.rpt
+detailed_route -output_drc $build_dir/eco_drc.rpt
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
 write_db $build_dir/eco.odb

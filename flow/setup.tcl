@@ -2,13 +2,18 @@
 source flow/settings.tcl
 set_thread_count $num_cores
 
-# Liberty: ss for setup, ff for hold; the SRAMs have only their typical view
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner fast $fast_lib
+# Liberty: ss for setup, ff for hold; the SRAMs have only their typical view.
+# TIMING_CORNERS can name one of them for a session that must see that
+# corner alone.
+set timing_corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : "slow fast"}]
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    read_liberty -corner $corner [set ${corner}_lib]
+}
 foreach name $sram_masters {
-    read_liberty -corner slow $sram_view_dir/$name.lib
-    read_liberty -corner fast $sram_view_dir/$name.lib
+    foreach corner $timing_corners {
+        read_liberty -corner $corner $sram_view_dir/$name.lib
+    }
 }
 
 proc read_physical_views {} {
