@@ -26,8 +26,9 @@ PLACE_FILES     := $(BUILD)/global.odb $(SETUP_FILES) flow/place.tcl flow/spares
 CTS_FILES       := $(BUILD)/placed.odb $(SETUP_FILES) flow/cts.tcl flow/checks.tcl constraints/func.sdc
 GROUTE_FILES    := $(BUILD)/cts.odb $(SETUP_FILES) flow/global_route.tcl flow/checks.tcl constraints/func.sdc
 ROUTE_FILES     := $(BUILD)/grouted.odb $(SETUP_FILES) flow/route.tcl
+REPAIR_FILES    := $(BUILD)/routed.odb $(SETUP_FILES) flow/route_repair.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth synth-modules floorplan global place cts groute route check clocks scan-shift x-check signoff ci cases sizes image clean FORCE
+.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check clocks scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check
 
 synth: $(BUILD)/synth.odb
@@ -37,6 +38,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/grouted.odb
 route: $(BUILD)/routed.odb
+route-repair: $(BUILD)/repaired.odb
 image: $(BUILD)/placed.png
 
 # A stage runs again when the content of its inputs changes, not their dates:
@@ -107,6 +109,12 @@ $(BUILD)/routed.key: $(BUILD)/grouted.odb FORCE
 
 $(BUILD)/routed.odb: $(BUILD)/routed.key
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/repaired.key: $(BUILD)/routed.odb FORCE
+	$(call update_key,$@,$(REPAIR_FILES),$(NUM_CORES))
+
+$(BUILD)/repaired.odb: $(BUILD)/repaired.key
+	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_repair.log; test $${PIPESTATUS[0]} -eq 0
 
 include flow/handoff.mk
 
