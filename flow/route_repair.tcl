@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 read_db $build_dir/routed.odb
+set_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]

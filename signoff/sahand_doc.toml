@@ -61,12 +61,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through doc_reset_sync in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the tester holds both resets inactive while it shifts"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
