@@ -159,7 +159,7 @@ x-check:
 signoff: gds handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) check CHECK_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) check || status=1; \
 	$(MAKE) clocks || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) x-check || status=1; \

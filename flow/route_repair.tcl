@@ -13,8 +13,11 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
+# Extracted parasitics reach the timer only through a SPEF
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route_repair_before.spef
+read_spef $build_dir/route_repair_before.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
@@ -62,6 +65,30 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+global_route -end_incremental -congestion_report_file $build_dir/congestion_route_repair.rpt
+
+# Antennas that the first route left, judged on the global route. Jumpers
+# would edit routed wires into diagonal segments (DRT-1010), so only diodes
+# are added, and only they are legalized.
+set present [dict create]
+foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+}
+repair_antennas -iterations 3 -ratio_margin 30 -diode_only
+global_route -start_incremental
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $present [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement -max_displacement {1000 200}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $build_dir/congestion_route_repair.rpt
+
 # Nets of new, resized or moved cells lose their wires and are routed again
 set changed {}
 foreach inst [$block getInsts] {
@@ -92,7 +119,6 @@ dict for {name net} $changed {
     }
 }
 puts "route repair: [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/congestion_route_repair.rpt
 
 detailed_route -output_drc $build_dir/route_repair_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -103,6 +129,8 @@ write_db $build_dir/repaired.odb
 
 # Figures on fresh parasitics of the repaired wiring
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route_repair_after.spef
+read_spef $build_dir/route_repair_after.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3

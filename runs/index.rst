@@ -3,7 +3,7 @@ Sahand-DOC runs
 
 One row per run that decided something. Timing is at ss 1.60 V 100 C
 (setup) and ff 1.95 V -40 C (hold), functional mode, ideal clocks before the
-clock tree. Utilization is of the area that macros and halos leave free.
+clock tree and the sign-off command's extracted figures after routing. Utilization is of the area that macros and halos leave free.
 Overflow and DRC counts come only from routed runs.
 
 .. list-table::
@@ -53,3 +53,14 @@ Overflow and DRC counts come only from routed runs.
      - 0.556
      - 52,044 placed
      - 42.1%
+   * - :doc:`r04_first_route`
+     - d452f22
+     - routed, GDS, full sign-off (FAIL)
+     - -0.239
+     - -2.41
+     - +0.043
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 96 antenna nets
+     - 0.634
+     - 63,361 placed
+     - 41.7%

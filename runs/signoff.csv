@@ -1,0 +1,18 @@
+name,figure,value
+sahand_doc,bench_cycles,25741
+sahand_doc,bench_latency_excess_clocks,72
+sahand_doc,bench_latency_spread_clocks,0
+sahand_doc,bench_pairs_per_clock,1
+sahand_doc,cell_area_um2,634490
+sahand_doc,core_area_um2,4.37277e+06
+sahand_doc,die_area_um2,4.47603e+06
+sahand_doc,excepted_endpoints,444
+sahand_doc,exceptions,14
+sahand_doc,hold_slack_ns,-2.16247
+sahand_doc,max_delays_ns,12.35
+sahand_doc,period_ns,12.35
+sahand_doc,power_mw,149.477
+sahand_doc,setup_slack_ns,-0.23914
+sahand_doc,synth_cells,50229
+sahand_doc,timed_endpoints,50290
+sahand_doc,wire_length_um,3.14233e+06

@@ -11,41 +11,56 @@ period plus 72 clocks after it entered. The block is one flat level on
 sky130hd with ten kit SRAMs, and carries the host's 137-wire pass-through bus
 from its west edge to its east edge.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
 The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: not signed off.** The block is placed but not yet routed; see
-"Targets and results" and `signoff/pending`. The sign-off command `signoff`
+**Status: not signed off.** The block is routed and streamed to GDS, and the
+sign-off command has run on it in both modes at every corner (run 04): DRC,
+LVS, routing, IR drop, power and the function checks pass, and the misses
+stand in `signoff/pending` with their figures. The sign-off command `signoff`
 is a required tool of the project (see "Tools").
 
 ## Targets and results
 
-Figures are from the runs named in `runs/index.rst` at commit ccf59be or
-the bench at 9 directions. SRAM timing rests on the kit's typical-only
-models, so every SRAM path figure is an estimate.
+Figures are from the full sign-off run of run 04 (`runs/r04_first_route.rst`,
+`runs/signoff.csv`) or from the bench at 9 directions. SRAM timing, power and
+IR drop rest on the kit's typical-only SRAM models, so those figures are
+estimates.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | placed, ideal clocks: WNS -0.151 ns, TNS -2.6 ns (within the 5% allowed before the clock tree) | r03 |
-| hold at ss and ff | placed, ideal clocks: +0.155 ns at ff; not yet with a clock tree | r03 |
+| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: WNS -0.239 ns, TNS -2.41 ns (16 endpoints) at ss; +2.787 ns at tt, +3.946 ns at ff. shift: +10.77 ns at ss | r04 sign-off |
+| hold at ss and ff | func: +0.321 ns ss, +0.103 ns tt, +0.043 ns ff. shift: -2.16 ns ss, -1.24 ns tt, -0.86 ns ff (177 to 179 handshake endpoints; constraint fixed, passes on the same layout) | r04 sign-off |
 | throughput one pair per clock | 1.0000 pairs per clock | bench `workload` |
 | latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | bench, `scripts/latency_sizes.sh` |
-| about 35,000 cells, 9 to 17 directions | 50,229 synthesized at 9 directions (the nearest), 52,044 placed | r01, r03 |
-| 46% of the free area | 42.1% (open, fixed with the outline at RTL freeze) | r03 |
-| spares 3 to 4% of cell area, every cell within 150 um | 3.76%, worst 109.5 um | r03 |
-| eight balanced scan chains | 8 chains of 1,460 or 1,461 flops, 11,682 scan flops | r02, r03 |
-| bench, coverage 90%, mutants 85% / 70% | bench pass; coverage 98.9% of lines, 98.3% of branches; 29 of 30 and 16 of 20 mutants caught | `signoff run --only lock,design,bench,mutants,coverage` |
-| static IR drop 3% per rail | not run (no routed database yet) | |
-| clock tree, routing, DRC, LVS, antennas, full sign-off | not run | |
+| about 35,000 cells, 9 to 17 directions | 50,229 synthesized at 9 directions (the nearest); 63,361 placed cells after repair, tree and antenna diodes, 0.634 mm2 | r01, r04 |
+| 46% of the free area | 41.7% at 2,992 x 1,496 um (open, review row F2) | r04 |
+| static IR drop 3% per rail | 0.033% VPWR, 0.033% VGND (estimate, fed over all 54 met5 pin shapes) | r04 sign-off |
+| DRC, LVS | 0 markers of 236 KLayout rules; LVS clean (223,132 instances, 57,272 nets) | r04 sign-off |
+| routing on met1 to met4 | 0 router violations, 0 opens, 0 shorts; 3.14 m of wire | r04 sign-off |
+| spares 3 to 4% of cell area, every cell within 150 um | 3.80% in 98 clusters, worst 114.9 um (placed) | r04 |
+| eight balanced scan chains | 8 chains of 1,458 or 1,459 flops, 11,670 scan flops | r04 |
+| bench, coverage 90%, mutants | bench pass; coverage 98.9% of lines, 98.3% of branches; 29 of 30 and 16 of 20 mutants caught; gate-level runs pass on both netlists | r04 sign-off |
 
-What is closed: the specification and review table, the RTL at size with its
-testbench, reference model and mutants, the floorplan with all ten SRAMs, scan
-flops, clock gates and spare clusters, and placed timing within 5% of the
-period. What is open: the clock tree, routing, GDS, every layout and deck check
-of the sign-off command, the utilization target, and RTL freeze.
+What is open: setup at ss (16 endpoints), slew and capacitance (1,414 pins
+at ss after antenna repair), 96 antenna nets, one clock pin's slew at tt,
+the RTL-to-netlist comparison (registers merged by synthesis), and the
+utilization target. See `signoff/pending` and the run record.
+
+## RTL freeze
+
+The RTL is frozen at commit 2046f11 (the last change to `rtl/`). The first
+full pass called for one change that is not made yet: synthesis merges
+equal registers (170 RTL registers have no partner in the netlist), which
+the RTL-to-netlist comparison cannot follow. That is a synthesis setting,
+not an RTL change. The outline stays at 2,992 x 1,496 um (4.476 mm2) with
+10 um halos, and gives 41.7% of the free area (run 04). The outline that
+the placed area would give at 46% is 2,948.48 x 1,474.24 um, but its global
+route did not converge (1,746 overflowing edges after 30 rounds), so the
+46% target stays open until the arrangement is reworked (review row F2).
 
 ### Own checks
 
@@ -97,7 +112,11 @@ the floorplan check. Other targets:
 
 | target | does |
 |---|---|
-| `make synth`, `floorplan`, `place` | one stage each, redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route` | one stage each, redone when the content of its inputs (and the thread count) changes |
+| `make route-repair` | slew, capacitance and timing repair on the routed database; it stops in detailed routing today (see run 04), so `final` is not yet built from it |
+| `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF, SDC per mode, abstract LEF, Liberty per corner) in `build/sahand_doc/handoff` |
+| `make signoff` | everything from a clean checkout to GDS, then the full sign-off run and every own check; hours long, outside CI |
+| `make clocks`, `scan-shift`, `x-check` | the clock record, the scan shift simulation and the four-state run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make sizes` | bench latency at 15 and 17 directions |
 | `make image` | picture of the placed design, `build/sahand_doc/placed.png` |
