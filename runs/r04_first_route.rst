@@ -173,9 +173,11 @@ found 96 nets over their ratio.
 The route repair stage (``flow/route_repair.tcl``) did not finish. Its first
 version read no wire RC (``RSZ-0089``); the next saw a clean design, because
 extracted parasitics reach the timer only through a SPEF; the next stopped
-in detailed routing on diagonal wire segments (``DRT-1010``), which antenna
-repair's jumpers had drawn into routed nets. The sign-off run below is
-therefore on the routed database as it left detailed routing.
+in detailed routing on diagonal wire segments (``DRT-1010``) in nets such as
+``net556``, a reset net, whose wires in the routed database are orthogonal.
+Leaving out antenna repair's jumpers did not change that, so the cause is
+still open. The final stage reads the routed database as it left detailed
+routing, and the sign-off run below is on that.
 
 ``signoff run signoff/sahand_doc.toml --record`` on that database (GDS
 streamed by ``flow/gds.py``) ended::

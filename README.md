@@ -113,7 +113,7 @@ the floorplan check. Other targets:
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route` | one stage each, redone when the content of its inputs (and the thread count) changes |
-| `make route-repair` | slew, capacitance and timing repair on the routed database; it stops in detailed routing today (see run 04), so `final` is not yet built from it |
+| `make route-repair` | slew, capacitance and timing repair on the routed database; it stops in detailed routing today (`DRT-1010`, see run 04), so `final` reads the routed database |
 | `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF, SDC per mode, abstract LEF, Liberty per corner) in `build/sahand_doc/handoff` |
 | `make signoff` | everything from a clean checkout to GDS, then the full sign-off run and every own check; hours long, outside CI |
 | `make clocks`, `scan-shift`, `x-check` | the clock record, the scan shift simulation and the four-state run |
