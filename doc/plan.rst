@@ -495,9 +495,13 @@ channels, which also keeps 60 um or more between SRAMs.
   and the eleven SRAM clock pins in use (port 1 of the prefetch buffer is
   clocked as well; the other macros' ``clk1`` is tied low).
 
-The outline and halos are fixed at RTL freeze from the placed cell area, so
-that standard cells fill 46% of what macros and halos leave free. The first
-placement at 9 directions filled 42.0% (see the runs table).
+The outline and halos were to be fixed at RTL freeze from the placed cell
+area, so that standard cells fill 46% of what macros and halos leave free.
+The placement of run 04 fills 41.7% of the 1.382 mm2 free area. 46% would
+need about 2,948 um by 1,474 um, which leaves only 58 um and 60 um of rows
+beside the history, and a global route of that outline did not converge.
+The outline therefore stays at 2,992 um by 1,496 um until the arrangement is
+reworked, for example around a shorter history macro.
 
 Test, clock gating and spares
 -----------------------------

@@ -230,3 +230,41 @@ The cases rely on a few conventions that the testbench must share:
 - A crossfade pair counts in ``REPAIRS_d_s`` for the source that it blends
   in. A cadence gap counts once in each deck that has it, so the gap that
   all four decks share in ``registers`` counts four times.
+
+Gate-level and layout checks
+----------------------------
+
+The sign-off command repeats every bench run on the synthesized and the
+final netlist, from three random starts and from all ones. Three checks of
+our own cover what it does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it runs
+     - passes when
+   * - ``scripts/scan_shift.sh NETLIST``
+     - Icarus with the kit's cell models, shift mode (``scan_en`` and
+       ``test_mode`` high, both clocks at 40 ns in phase), four runs of two
+       chains each. Each chain is flushed with zeros, then gets a marker and
+       a PRBS pattern twice its length, with its own seed.
+     - every chain returns the marker after 1,458 to 1,461 clocks (the two
+       whole numbers next to a balanced share), the lengths add up to the
+       netlist's scan flops, and every later bit is known and equal to the
+       input delayed by that length
+   * - ``scripts/x_check.sh``
+     - Icarus on the RTL from an unknown start: unreset registers and SRAM
+       words are X, both resets low for 150 ns, then five short fields of
+       traffic with vectors, bursts and ring accesses
+     - no X or Z on a control output, on ``rep_data`` while ``rep_valid``,
+       on the AXI address channel while ``axi_arvalid``, on the ring output
+       or on an SRAM select, enable or address, in any clock after reset;
+       3,840 pairs leave and ``STATUS`` reads zero
+   * - ``scripts/latency_sizes.sh 15 17``
+     - the workload case at other sizes than the bench's own 9
+     - every pair leaves at one line plus 72 clocks
+
+The lockup latch adds no stage to its chain, because it holds only while
+``ring_clk`` is high. The scan shift simulation has no delays, so it does not
+test hold in the chains; that is left to static timing in ``shift`` mode.
