@@ -282,6 +282,12 @@ The floorplan and spare checks are placement checks: on the final database
 they count filler cells as logic and reject routed wires, so ``make
 signoff`` runs them on the placed database.
 
-Not run in this pass: the hand-off views (``make handoff``) on the final
-database, and a clean-checkout ``make signoff``, which waits for a working
-route repair stage.
+The hand-off views were written from the final database by the stage
+scripts of ``flow/handoff.mk`` (netlist, nominal SPEF of 77 MB, SDC for
+``func`` and ``shift``, abstract LEF, and a Liberty model for ss and for ff,
+each in its own session). The SPEF is nominal only, since the platform's
+extraction rules hold one model.
+
+Not run in this pass: ``make signoff`` from a clean checkout. The stages
+were run one by one through make, and the final stage, the GDS and the
+views by their scripts on the same files.
