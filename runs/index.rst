@@ -55,7 +55,7 @@ Overflow and DRC counts come only from routed runs.
      - 42.1%
    * - :doc:`r04_first_route`
      - d452f22
-     - routed, GDS, full sign-off (FAIL)
+     - routed, GDS, full sign-off (OPEN)
      - -0.239
      - -2.41
      - +0.043

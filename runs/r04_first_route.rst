@@ -252,7 +252,13 @@ The failures and what follows from them:
 - RTL against the final netlist: 170 RTL registers have no partner, since
   synthesis merged equal registers.
 
-Each stands in ``signoff/pending`` with its figure.
+Each stands in ``signoff/pending`` with its figure. A second full run on
+the same layout, with the shift constraints and the crossing entries as they
+are now, ended ``SIGNOFF OPEN sahand_doc (not signed off): 24 passed; open:
+rtl, antenna, slack, clocks, electrical``. Hold then passes in both modes at
+every corner (+0.321, +0.103 and +0.043 ns at ss, tt and ff), and shift
+setup is +3.077 ns at ss under the crossing bounds. ``runs/signoff.csv``
+holds that run's figures.
 
 Own checks on the final database and netlist
 --------------------------------------------

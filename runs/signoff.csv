@@ -6,9 +6,9 @@ sahand_doc,bench_pairs_per_clock,1
 sahand_doc,cell_area_um2,634490
 sahand_doc,core_area_um2,4.37277e+06
 sahand_doc,die_area_um2,4.47603e+06
-sahand_doc,excepted_endpoints,444
-sahand_doc,exceptions,14
-sahand_doc,hold_slack_ns,-2.16247
+sahand_doc,excepted_endpoints,870
+sahand_doc,exceptions,18
+sahand_doc,hold_slack_ns,0.04273
 sahand_doc,max_delays_ns,12.35
 sahand_doc,period_ns,12.35
 sahand_doc,power_mw,149.477

@@ -18,9 +18,10 @@ registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
 **Status: not signed off.** The block is routed and streamed to GDS, and the
-sign-off command has run on it in both modes at every corner (run 04): DRC,
-LVS, routing, IR drop, power and the function checks pass, and the misses
-stand in `signoff/pending` with their figures. The sign-off command `signoff`
+sign-off command has run on it in both modes at every corner (run 04), with
+the verdict SIGNOFF OPEN: DRC, LVS, routing, IR drop, power, hold and the
+function checks pass, and the misses stand in `signoff/pending` with their
+figures. The sign-off command `signoff`
 is a required tool of the project (see "Tools").
 
 ## Targets and results
@@ -32,8 +33,8 @@ estimates.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: WNS -0.239 ns, TNS -2.41 ns (16 endpoints) at ss; +2.787 ns at tt, +3.946 ns at ff. shift: +10.77 ns at ss | r04 sign-off |
-| hold at ss and ff | func: +0.321 ns ss, +0.103 ns tt, +0.043 ns ff. shift: -2.16 ns ss, -1.24 ns tt, -0.86 ns ff (177 to 179 handshake endpoints; constraint fixed, passes on the same layout) | r04 sign-off |
+| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: WNS -0.239 ns, TNS -2.41 ns (16 endpoints) at ss; +2.787 ns at tt, +3.946 ns at ff. shift: +3.077 ns at ss, +7.785 tt, +9.592 ff | r04 sign-off |
+| hold at ss and ff | +0.321 ns at ss, +0.103 ns at tt, +0.043 ns at ff, in both modes | r04 sign-off |
 | throughput one pair per clock | 1.0000 pairs per clock | bench `workload` |
 | latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | bench, `scripts/latency_sizes.sh` |
 | about 35,000 cells, 9 to 17 directions | 50,229 synthesized at 9 directions (the nearest); 63,361 placed cells after repair, tree and antenna diodes, 0.634 mm2 | r01, r04 |
