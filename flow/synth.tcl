@@ -13,10 +13,25 @@ foreach name $sram_masters {
 yosys read_slang --top $design {*}$rtl_files
 yosys hierarchy -check -top $design
 
+# Register arrays are mapped to flops word by word first, and read registers
+# stay out of the ports (-nordff). Inside synth, memory_share and opt_mem_widen
+# pack a small array into one wide word and rename its elements (tag_slot[1][0]
+# becomes tag_slot[0][2]), which the RTL comparison cannot pair.
+yosys proc
+yosys memory -nowiden -nordff
+
+# Zero start value on every flop (the constant is wider than any flop). With
+# an unknown start, opt_dff ties off a register that is only ever loaded with a
+# constant (addr_w0_high bits 0 and 3), and the RTL comparison finds no partner
+# for it. The start values are dropped before the purge, because a wire that
+# carries one wins the choice of net names.
+yosys setattr -set init 4096'b0 {t:$*dff*} {%co:+[Q]} {w:*} %i
+
 # Generic synthesis, flat, with our own adders from the fine pass
 yosys synth -top $design -flatten -noabc -run :fine
 yosys synth -top $design -flatten -noabc -run fine:check
-yosys opt -purge
+yosys setattr -unset init w:*
+yosys opt_clean -purge
 
 # Register names survive mapping, for equivalence
 yosys splitnets
