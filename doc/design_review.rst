@@ -202,11 +202,11 @@ alone.
        history. At the ends of the spine a strip carries about 150 nets
        against about 225 tracks at 55 um.
      - serious
-     - Open. A global route at 2,948.48 x 1,474.24 um with 55 um of rows
-       left 1,746 overflowing edges after 30 rounds, against 159 at the
-       current outline, so the outline is kept until the arrangement is
-       reworked (for example a shorter history macro).
-     - utilization from the floorplan check; global route of each outline
+     - Closed by F6. The 1,746 overflowing edges came from a global route
+       of a database that was not yet legalized, whose overlapping cells hid
+       about a fifth of the met1 tracks. Legalized, the same arrangement at
+       2,948.48 x 1,474.24 um left 3 edges, and the arrangement of F6 none.
+     - utilization from the floorplan check; global routes of run 05
    * - F3
      - The plan said that only edge nets pass the islands, but 80% of the
        port 0 pins of raw stores 0 and 2, and 84% of those of repaired stores
@@ -225,4 +225,75 @@ alone.
        flipped macros are aligned by their placed top edge.
      - minor
      - The plan states the placed top edge, which is what the flow aligns.
+     - floorplan check
+
+Islands at the core edges
+-------------------------
+
+At the outline fixed at RTL freeze (2,948.48 x 1,474.24 um) the islands were
+moved flush with the west and east core edges, and the west and east pins
+into the strips beside them. The changed floorplan was reviewed against the
+requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F6
+     - With a column of rows between each island and its core edge, the
+       edge wires had to turn around the island and met the logic at its
+       inner edge, where the global route of run 05 overflowed.
+     - serious
+     - Islands flush with the core edges, west and east pins in the strips.
+     - global route of run 05
+   * - F7
+     - The free area by the requirements' wording (the core less macros
+       and halos) is 1.409 mm2, so 0.576 mm2 of cells fill 40.9%, not 46%.
+       46% comes out only when the rows in the six gaps between stores are
+       not counted.
+     - serious
+     - The gaps hold no logic (soft blockages) and carry the port 0 wiring
+       and the north and south pins, so the plan counts them with the macro
+       rows and says so, with both figures. The outline cannot shrink
+       further, since the store row fills the core's width.
+     - utilization from the floorplan check
+   * - F8
+     - The read-data pins of the end stores and of both islands face the
+       strips, 100 to 345 um from the logic; at 0.215 fF/um on met3 the
+       worst is 74 fF against 27.6 fF.
+     - serious
+     - The capture mux and flop of every read-data bit are placed in front
+       of its pin before the second global placement.
+     - capacitance at sign-off
+   * - F9
+     - The buffer's read address lies on three faces (``addr1[1..3]`` and
+       ``csb1`` east, ``addr1[0]`` and ``clk1`` south, ``addr1[4..7]``
+       north), so it is wired to both strips.
+     - minor
+     - The plan says so; the wires route in the east margin and the strips.
+     - routing at sign-off
+   * - F10
+     - The end stores' tied-off port 1 pins (16 in all) lie 400 to 500 um
+       from the nearest rows, in the core margins.
+     - minor
+     - Tie cells are placed by the flow and their nets route in the margins.
+     - routing and LVS at sign-off
+   * - F11
+     - The met1 to met4 via stacks of the supply grid block two of every
+       four met3 tracks where they stand, so the pass-through bits on
+       consecutive met3 tracks cannot all run straight over rows.
+     - minor
+     - The bits run straight in the halos next to the store rows and jog
+       where a stack stands; the detailed router is the judge.
+     - routing at sign-off
+   * - F12
+     - 57.9 um is the space between halos, not rows; the south-west strip
+       holds 20 or 21 rows (54.4 to 57.1 um).
+     - minor
+     - The plan gives the rows by count.
      - floorplan check

@@ -92,19 +92,21 @@ proc place_island {master pattern centre_x centre_y orientation} {
     place_macro -macro_name [find_macro $master $pattern] -location [list $x $y] -orientation $orientation -exact
 }
 
-# Prefetch buffer at the east end of the spine, mirroring the history, read
-# port (port 1) facing down. Beside the AXI gap its strips overflowed as soon
-# as the west end was cleared.
+# Islands flush with the west and east core edges. The west and east pins
+# then lie in the strips beside them and their wires run straight along the
+# strips; with a column of rows outside each island they had to turn around
+# it, and the strips overflowed where they met the logic.
+#
+# Prefetch buffer at the east edge, read port (port 1) facing down
 lassign [master_size [lindex $sram_masters 1]] buffer_width
-set buffer_centre [expr {$core_urx - $east_column - $macro_halo - $buffer_width / 2.0}]
+set buffer_centre [expr {$core_urx - $buffer_width / 2.0}]
 place_island [lindex $sram_masters 1] {u_prev_field[./].*u_macro} $buffer_centre $spine_centre MX
 
-# History at the west end of the spine, behind a column of rows for the
-# west pins' registers. In front of the west pair channel its two strips
-# also had to carry the port 0 wiring of four stores and overflowed.
+# History at the west edge, mirrored so that its port 0 pins face the
+# spine and only the tied-off port 1 faces the core edge
 lassign [master_size [lindex $sram_masters 2]] history_width
-set history_centre [expr {$core_llx + $west_column + $macro_halo + $history_width / 2.0}]
-place_island [lindex $sram_masters 2] {u_history[./].*u_macro} $history_centre $spine_centre R0
+set history_centre [expr {$core_llx + $history_width / 2.0}]
+place_island [lindex $sram_masters 2] {u_history[./].*u_macro} $history_centre $spine_centre MY
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

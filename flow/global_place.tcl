@@ -20,6 +20,16 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Placement without pins, then spare clusters, chains by location and pins by the placed cells
 global_placement -skip_io -density $place_density
+
+# Read-data capture cells in front of their SRAM pins, held there while the
+# rest is placed again
+source flow/capture.tcl
+set capture_cells [place_capture_cells $macro_halo]
+puts "capture cells: [llength $capture_cells]"
+foreach inst $capture_cells {
+    $inst setPlacementStatus FIRM
+}
+
 source flow/spares.tcl
 set lockups [stitch_scan_chains $scan_chains clk ring_clk $lockup_cell]
 puts "lockup latches: $lockups"
@@ -27,11 +37,15 @@ global_connect
 source flow/pins.tcl
 global_placement -density $place_density
 
-# Spares are legal and stay near their sites, but repair may resize a spare
-# flop, so the legalizer must be free to move them again
-foreach inst $spare_insts {
+# Spares and capture cells stay near their sites, but repair may resize
+# them, so the legalizer must be free to move them again
+foreach inst [concat $spare_insts $capture_cells] {
     $inst setPlacementStatus PLACED
 }
+
+# Legal positions, so that the floorplan and spare checks (CI stops here)
+# see no cell in a halo
+detailed_placement
 
 # Checks that stop the flow
 check_endpoints

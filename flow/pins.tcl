@@ -4,8 +4,9 @@ lassign $die_area die_llx die_lly die_urx die_ury
 lassign $core_area core_llx core_lly core_urx core_ury
 lassign [master_size [lindex $sram_masters 0]] store_width store_height
 
-# West and east pins stay in the spine, north and south pins in the gap
-# between the store pairs (AXI gap and south pin gap, both centred).
+# North and south pins sit in the gap between the store pairs (AXI gap and
+# south pin gap, both centred), west and east pins in the strips beside the
+# islands.
 set spine_low $core_lly
 set spine_high $core_ury
 foreach inst [$block getInsts] {
@@ -32,26 +33,51 @@ proc port_names {pattern} {
     return [lsort -dictionary $names]
 }
 
-# Pass-through bus: bit i of pt_out lies at exactly the height of bit i of
-# pt_in, every fourth met3 track, centred on the spine.
+# Pin bands: from the store row to the island on each side of the spine
+proc island_box {master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            set box [$inst getBBox]
+            return [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        }
+    }
+    error "no $master"
+}
+lassign [island_box [lindex $sram_masters 2]] west_low west_high
+lassign [island_box [lindex $sram_masters 1]] east_low east_high
+set band_south_low [expr {$spine_low - $macro_halo + 1.0}]
+set band_north_high [expr {$spine_high + $macro_halo - 1.0}]
+set band_south_high [expr {min($west_low, $east_low) - 1.0}]
+set band_north_low [expr {max($west_high, $east_high) + 1.0}]
+
+# Pass-through bus: bit i of pt_out at exactly the height of bit i of pt_in,
+# on every met3 track, the low half in the south band and the rest in the north band
 set pt_width [llength [port_names {^pt_in\[}]]
-set pt_pitch 2.72
-set pt_first [expr {($spine_low + $spine_high) / 2.0 - ($pt_width - 1) * $pt_pitch / 2.0}]
-set pt_first [expr {round(($pt_first - 0.34) / 0.68) * 0.68 + 0.34}]
+set pt_pitch 0.68
+set pt_south [expr {$pt_width / 2 + $pt_width % 2}]
+set south_first [expr {ceil(($band_south_low - 0.34) / 0.68) * 0.68 + 0.34}]
+set north_first [expr {floor(($band_north_high - 0.34) / 0.68) * 0.68 + 0.34 - ($pt_width - $pt_south - 1) * $pt_pitch}]
 for {set bit 0} {$bit < $pt_width} {incr bit} {
-    set y [expr {$pt_first + $bit * $pt_pitch}]
+    if {$bit < $pt_south} {
+        set y [expr {$south_first + $bit * $pt_pitch}]
+    } else {
+        set y [expr {$north_first + ($bit - $pt_south) * $pt_pitch}]
+    }
     place_pin -pin_name "pt_in\[$bit\]" -layer met3 -location [list $die_llx $y] -pin_size {0.8 0.3} -force_to_die_boundary
     place_pin -pin_name "pt_out\[$bit\]" -layer met3 -location [list $die_urx $y] -pin_size {0.8 0.3} -force_to_die_boundary
 }
+set south_pt_top [expr {$south_first + $pt_south * $pt_pitch}]
+set north_pt_bottom [expr {$north_first - $pt_pitch}]
 
-set west [concat [port_names {^cap_}] [port_names {^mv_}]]
-set east [port_names {^rep_}]
 set north [port_names {^axi_}]
 set south [concat [port_names {^(clk|ring_clk|rst_n|ring_rst_n)$}] [port_names {^ring_(in|out)_}] \
                [port_names {^(scan_en|test_mode)$}] [port_names {^scan_(in|out)\[}]]
 
-set_io_pin_constraint -pin_names $west -region left:$spine_low-$spine_high
-set_io_pin_constraint -pin_names $east -region right:$spine_low-$spine_high
+set_io_pin_constraint -pin_names [port_names {^cap_}] -region left:$south_pt_top-$band_south_high
+set_io_pin_constraint -pin_names [port_names {^mv_}] -region left:$band_north_low-$north_pt_bottom
+set_io_pin_constraint -pin_names [port_names {^rep_}] -region right:$south_pt_top-$band_south_high
 set_io_pin_constraint -pin_names $north -region top:$gap_left-$gap_right
 set_io_pin_constraint -pin_names $south -region bottom:$gap_left-$gap_right
 

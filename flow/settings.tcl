@@ -36,17 +36,14 @@ set synth_dont_use_cells {
 set clock_period_ps 12350
 set tie_cell sky130_fd_sc_hd__conb_1
 
-# Floorplan (um). The die is enlarged from the nominal 2,880 x 1,440 to keep
-# 2:1 and still leave 70 um of rows on each side of the 446 um history island.
-# The core edges lie on the site grid (0.46 x 2.72).
-set die_area {0 0 2992.0 1496.0}
-set core_area {10.12 13.6 2981.72 1485.12}
+# Floorplan (um). 2:1, and 46% of the free area for the placed cell area
+# of the first full pass. The core edges lie on the site grid (0.46 x 2.72).
+set die_area {0 0 2948.48 1474.24}
+set core_area {10.12 13.6 2938.02 1460.64}
 set site unithd
 set axi_gap 80.0
 set macro_halo 10.0
-set island_rows 70.0
-set west_column 100.0
-set east_column 100.0
+set island_rows 55.0
 set sram_edge_pitch 6.9
 set sram_edge_offset 0.8
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1

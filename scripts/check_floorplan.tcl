@@ -67,14 +67,14 @@ if {[llength $missing]} {
 }
 
 # Orientation: port 0 of the stores and port 1 of the prefetch buffer face the spine
-set expected {raw_0 MY raw_1 R0 rep_0 MY rep_1 R0 raw_2 R180 raw_3 MX rep_2 R180 rep_3 MX buffer MX}
+set expected {raw_0 MY raw_1 R0 rep_0 MY rep_1 R0 raw_2 R180 raw_3 MX rep_2 R180 rep_3 MX buffer MX history MY}
 set wrong {}
 foreach {name orientation} $expected {
     if {[$macro($name) getOrient] ne $orientation} {
         lappend wrong "$name [$macro($name) getOrient]"
     }
 }
-result macro_orientation [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? "wrong: $wrong" : "rows R0/MY north, MX/R180 south, pairs mirrored, buffer MX"}]
+result macro_orientation [expr {[llength $wrong] == 0}] [expr {[llength $wrong] ? "wrong: $wrong" : "rows R0/MY north, MX/R180 south, pairs mirrored, buffer MX, history MY"}]
 
 proc pin_centre {inst pin} {
     set iterm [$inst findITerm $pin]
@@ -120,15 +120,16 @@ foreach name {raw_2 raw_3 rep_2 rep_3} {
 foreach name {raw_0 raw_2} {
     if {[[$macro($name) getBBox] xMin] != [$core xMin]} { lappend off "$name not at the core west edge" }
 }
-foreach name {rep_1 rep_3} {
+foreach name {rep_1 rep_3 buffer} {
     if {[[$macro($name) getBBox] xMax] != [$core xMax]} { lappend off "$name not at the core east edge" }
 }
+if {[[$macro(history) getBBox] xMin] != [$core xMin]} { lappend off "history not at the core west edge" }
 foreach name $roles {
     set top [um [[$macro($name) getBBox] yMax]]
     set phase [expr {fmod($top - $sram_edge_offset + 1000 * $sram_edge_pitch, $sram_edge_pitch)}]
     if {min($phase, $sram_edge_pitch - $phase) > 0.01} { lappend off "$name top edge $top um" }
 }
-result macro_edges [expr {[llength $off] == 0}] [expr {[llength $off] ? [join $off {, }] : "stores at the core edge, top edges at $sram_edge_offset um above a multiple of $sram_edge_pitch um"}]
+result macro_edges [expr {[llength $off] == 0}] [expr {[llength $off] ? [join $off {, }] : "stores and islands at the core edges, top edges at $sram_edge_offset um above a multiple of $sram_edge_pitch um"}]
 
 # Islands: at least island_rows of placeable rows to either store row
 foreach island {buffer history} {
