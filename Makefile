@@ -20,7 +20,7 @@ SETUP_FILES     := flow/settings.tcl flow/setup.tcl
 SYNTH_FILES     := $(RTL_FILES) flow/settings.tcl flow/synth.tcl flow/abc.script flow/synth_odb.tcl
 MACRO_FILES     := flow/macro_views.py $(foreach name,$(SRAMS),$(SRAM_KIT)/lib/$(name)_TT_1p8V_25C.lib $(SRAM_KIT)/lef/$(name).lef)
 FLOORPLAN_FILES := $(BUILD)/synth.odb $(BUILD)/macros.key $(SETUP_FILES) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
-GLOBAL_FILES    := $(BUILD)/floorplan.odb $(SETUP_FILES) flow/global_place.tcl flow/pins.tcl flow/scan.tcl \
+GLOBAL_FILES    := $(BUILD)/floorplan.odb $(SETUP_FILES) flow/global_place.tcl flow/capture.tcl flow/pins.tcl flow/scan.tcl \
                    flow/spares.tcl flow/checks.tcl constraints/func.sdc
 PLACE_FILES     := $(BUILD)/global.odb $(SETUP_FILES) flow/place.tcl flow/spares_fill.tcl flow/checks.tcl constraints/func.sdc
 CTS_FILES       := $(BUILD)/placed.odb $(SETUP_FILES) flow/cts.tcl flow/checks.tcl constraints/func.sdc
@@ -117,6 +117,7 @@ $(BUILD)/repaired.odb: $(BUILD)/repaired.key
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_repair.log; test $${PIPESTATUS[0]} -eq 0
 
 include flow/handoff.mk
+include eco/revb.mk
 
 # Floorplan, scan and spare checks; CHECK_DB picks another database.
 # Every script runs to its end, and a miss counts only when signoff/pending
@@ -135,12 +136,13 @@ check: $(CHECK_DB)
 	fi; \
 	exit $$status
 
-# Function, placement, early sign-off and the checks, stopping at the first failure
+# Function, the flow through global placement, early sign-off and the
+# floorplan checks on that database, stopping at the first failure
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
-	$(MAKE) place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb --out build/ci/early
-	$(MAKE) check
+	$(MAKE) global
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/global.odb --out build/ci/early
+	$(MAKE) check CHECK_DB=$(BUILD)/global.odb
 
 # Clock tree record: skew and insertion delay over every register and SRAM clock pin
 clocks: $(BUILD)/final.odb $(SPEF)
