@@ -512,3 +512,75 @@ Contention and order
        point; the fetch points before that find no vector
    * - ``rready`` beats arrive after a core reset, before a new address
      - taken and discarded
+
+Revision B
+----------
+
+Revision B changes two things, both in the ``clk`` domain: which detector
+hits count as dropouts, and four sticky flags in ``STATUS``. Everything else
+in this document holds for both revisions.
+
+In revision B a detector hit without an RF flag counts as a dropout pair
+only when ``recent`` is set for that deck and line pair, that is when the
+line pair's history word ANDed with the deck's ``hist_mask`` is not zero.
+RF-flagged dropouts, the threshold choice, the selector's hysteresis and the
+four-step crossfade are unchanged. Because the hysteresis over
+``hyst_pairs`` and the crossfade hold a substitution only after a dropout
+pair, a detector-only hit on a line pair with no recent RF dropout neither
+starts nor prolongs a substitution in revision B, although it does both in
+revision A. Once an RF dropout on that line pair has been recorded in a
+field that ``hist_mask`` selects, the same hit is substituted in revision B
+as in revision A. For example, with ``hist_mask`` at 0x01 only the newest
+recorded field counts, so sparkle on a line pair is substituted in the field
+right after one with an RF dropout on that line pair and passes unchanged in
+the field after that.
+
+The high half of ``STATUS`` holds one sticky flag for each deck:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x0F
+     - ``STATUS``
+     - W1C
+     - 0
+     - [0] deck, [1] cadence, [2] vector, [3] axi, [4] late, [5] truncated;
+       [16 + d] ``scratch0`` to ``scratch3``, the flag of deck d;
+       [31:20] reserved
+
+Bit 16 + d is set in the clock after a history read for deck d returns a
+word with all eight bits set. That read is the one made at pair 0 of a line
+pair's first line, which also loads the deck's history word. The flag
+therefore means that every recorded field had a dropout on that line pair.
+"Every recorded field" means all eight fields that a history word holds,
+because the word carries no count of valid bits and the clearing sweep after
+a core reset writes zeros. A flag can set only once eight fields have been
+recorded with a dropout on that line pair. For example, a line pair with an
+RF dropout in fields 0 to 7 after a core reset sets its deck's flag at the
+history read in field 8, and not before.
+
+The flags reset to 0. ``rst_n`` clears them, and ``ring_rst_n`` alone does
+not. A ring write of one to bit 16 + d clears that flag, and a write of zero
+leaves it. When a set and a clear meet in one clock the flag stays set, as
+the low-half bits do. Bits 16 to 19 read back over the ring as the flags, and
+bits 31:20 stay reserved and read 0. In revision A bits 31:16 read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome in revision B
+   * - a flag is set while written with one
+     - set
+   * - a flag is written with zero
+     - unchanged
+   * - ``ring_rst_n`` alone
+     - flags kept
+   * - ``rst_n``, alone or with ``ring_rst_n``
+     - flags cleared, and none sets again before eight new fields are
+       recorded

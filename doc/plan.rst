@@ -430,15 +430,21 @@ well.
 Floorplan
 ---------
 
-The die is 2,992 um by 1,496 um (2:1), with the core 10 um inside it on the
-site grid. Its width is set by a row of four line stores (683.1 um each), the
-80 um AXI gap and two pair channels between mirrored neighbours. Its height
-is set by the spine: two rows of stores (416.5 um each), the history island
-(446.5 um) and at least 70 um of placeable rows on each side of it, plus
-halos. At the planned 2,880 um by 1,440 um the spine would leave under 69 um
-on each side of the history island, so the outline was enlarged at 2:1. It
-now leaves 71.7 um and 74.1 um of rows around the history and 79.6 um pair
-channels, which also keeps 60 um or more between SRAMs.
+The die is 2,948.48 um by 1,474.24 um (2:1, 4.347 mm2), with the core 10 um
+inside it on the site grid. Its width is set by a row of four line stores
+(683.1 um each), the 80 um AXI gap and two 57.75 um pair channels between
+mirrored neighbours. Its height is set by the spine: two rows of stores
+(416.5 um each) and the history island (446.5 um) with at least 55 um of
+placeable rows and a halo on each side of it, with 24.7 um to spare, so
+the height follows from the width and 2:1. The outline was fixed at RTL
+freeze so that the placed cell area of the first full pass (0.576 mm2)
+fills about 46% of the area that macros and halos leave free.
+
+We count as free the rows that the macros, their 10 um halos and the
+keep-outs in the six gaps between neighbouring stores leave (1.286 mm2).
+The gaps carry the stores' port 0 wiring and the north and south pins and
+hold no logic, so they are part of the macro rows. With their rows counted
+as free (about 0.12 mm2 more), the same cells would fill about 41%.
 
 .. list-table::
    :header-rows: 1
@@ -453,55 +459,59 @@ channels, which also keeps 60 um or more between SRAMs.
      - south row, west to east, with the gap for the south pins
      - R180, MX, R180, MX
    * - prefetch buffer
-     - island at mid-height at the east end of the spine, 100 um of rows
-       from the east core edge
+     - island at mid-height of the spine, flush with the east core edge
      - MX
    * - history
-     - island at mid-height at the west end of the spine, 100 um of rows
-       from the west core edge
-     - R0
+     - island at mid-height of the spine, flush with the west core edge
+     - MY
 
 - Port 0 of each store faces the spine, and each mirrored pair shares one
-  channel for its port 0 pins. The placed top edges sit 0.8 um above a multiple
-  of 6.9 um, as the kit's stores route best there. Every macro has a 10 um
-  halo, and the channels between stores carry soft blockages so that the
-  placer does not fill their mouths.
+  channel for its port 0 pins. The placed top edges sit 0.8 um above a
+  multiple of 6.9 um, as the kit's stores route best there. Every macro has
+  a 10 um halo, and the channels between stores carry soft blockages so that
+  the placer does not fill their mouths.
 - The spine between the rows carries the data west to east: capture and
   raw-store logic in the west, output and repaired-store logic in the east,
   and the windows, direction search, detector and selector where the placer
   puts them. The AXI master sits at the mouth of the AXI gap.
-- The islands sit at the two ends of the spine, so the middle of the spine
-  is one open corridor with 612 um of rows. A column of rows between each island and
-  its core edge takes the edge's input or output registers. Only the nets to
-  the edge pins and to the end stores pass the islands, through the strips
-  above and below them.
-- Every line store's data pins face rows within about 100 um, the reach of
-  a read-data pin's 27.6 fF limit on met3.
-- The 137 pass-through wires and the west-east datapath share the strips
-  above and below the islands. With the history in front of the west pair
-  channel and the buffer under the AXI gap, about 630 nets crossed the
-  history's column, against about 500 horizontal tracks in its two 86 um
-  strips, and the global route overflowed there (see the runs table). At the
-  ends of the spine a strip carries about 150 to 180 nets (half the
-  pass-through bus, the edge ports, and the port 0 wiring of the end store
-  whose pins face the island) against 270 to 340 tracks.
-- Pins: capture, vectors and ``pt_in`` on the west edge; ``rep_*`` and
-  ``pt_out`` on the east edge, ``pt_out`` in the order of ``pt_in``; AXI on the
-  north edge; ring, clocks, resets and scan on the south edge.
+- The islands sit at the two ends of the spine, flush with the core edges,
+  so the middle of the spine is one open corridor with about 600 um of rows.
+  Between its halos, the history leaves 57.9 um below it and 60.3 um above
+  it (20 to 22 rows), the buffer 86.2 um and 81.0 um (29 to 31 rows).
+- The west and east pins lie in the two strips beside the islands, each
+  between a store row and an island, and their wires run straight along the
+  strips into the corridor. ``pt_in`` bit ``i`` and ``pt_out`` bit ``i`` sit
+  at the same height, on consecutive met3 tracks, bits 0 to 68 in the south
+  strip and bits 69 to 136 in the north strip. The capture port shares the
+  south strip on the west edge, the vectors the north strip, and ``rep_*``
+  the south strip on the east edge.
+- A strip carries about 100 to 180 nets: half the pass-through bus, the
+  edge ports, and the port 0 wiring of the end store whose pins face it.
+  A vertical cut through the history crosses 199 nets and one through the
+  buffer 211, against about 210 horizontal global-route tracks in each strip
+  beside the history and 270 beside the buffer, after the layer adjustments
+  (met1 about 10 and met3 about 9 tracks per 6.9 um). The placer leaves the strips almost empty of
+  cells, so their tracks serve these wires. Cells spread into the strips (a
+  routability-driven placement) overflowed them.
+- The capture mux and flop of every SRAM read-data bit are placed in the
+  rows in front of its pin before the rest of the logic is placed again.
+  Every data pin then faces its capture cells within about 20 um, well
+  inside the reach of the 27.6 fF limit (about 120 um of met3). Without
+  this, the read data of the end stores and the islands ran 100 to 340 um
+  to the corridor.
+- Pins that face a core edge: the history's tied-off port 1 faces the west
+  edge, and the end stores' tied-off port 1 pins lie on the west and east
+  edges and in the north and south margins. Their tie nets route in the
+  10 um core margin. The prefetch buffer's read address (port 1) lies on
+  three faces: ``addr1[1..3]`` and ``csb1`` on the east face, ``addr1[0]``,
+  ``clk1`` and ``dout1`` on the south face and ``addr1[4..7]`` on the north
+  face, so the read address is wired to both strips.
 - Signals route on met1 to met4. met5 carries horizontal straps at a
   27.2 um pitch, which are the block's supply pins; met4 has vertical straps
   at 27.14 um; met1 follows the rows.
 - Clocks enter at the south centre. The core tree is balanced over the flops
   and the eleven SRAM clock pins in use (port 1 of the prefetch buffer is
   clocked as well; the other macros' ``clk1`` is tied low).
-
-The outline and halos were to be fixed at RTL freeze from the placed cell
-area, so that standard cells fill 46% of what macros and halos leave free.
-The placement of run 04 fills 41.7% of the 1.382 mm2 free area. 46% would
-need about 2,948 um by 1,474 um, which leaves only 58 um and 60 um of rows
-beside the history, and a global route of that outline did not converge.
-The outline therefore stays at 2,992 um by 1,496 um until the arrangement is
-reworked, for example around a shorter history macro.
 
 Test, clock gating and spares
 -----------------------------
@@ -542,3 +552,132 @@ Budgets
    * - SRAM read
      - about 5 ns from data valid to the capture register at ss, on
        typical-only models (an estimate)
+
+Revision B
+----------
+
+Revision B is a metal-only change made on revision A's routed database with
+the placed spare cells, at most 30 of them for each of its two changes.
+Revision A ships without it. Both changes touch only the ``clk`` domain.
+Revision A stays as it is in the RTL, the testbench and the scripts, so that
+``make`` rebuilds it exactly. Revision B's RTL and testbench changes are kept
+as patches, which the revision B make target applies to a copy of the
+sources.
+
+Fusion rule
+~~~~~~~~~~~
+
+In revision A, ``doc_detector`` forms a dropout pair as::
+
+    drop = subst_enable && (rf_hit || (det_enable && det_only_hit))
+
+where ``det_only_hit <= det_hit && !late_rf_hit`` and ``det_hit`` takes the
+low threshold when ``recent`` (the line pair's history word ANDed with the
+deck's ``hist_mask``) is set. In revision B a detector hit without an RF flag
+counts as a dropout pair only when ``recent`` is set for that deck and line
+pair. RF-flagged dropouts, the threshold choice, the selector's hysteresis
+and the four-step crossfade are unchanged.
+
+Hysteresis and the crossfade hold a substitution only after a dropout pair,
+so in revision B a detector-only hit on a line pair with no recent RF
+dropout neither starts nor prolongs a substitution, where revision A does
+both. Once an RF dropout on that line pair has been recorded in a field that
+``hist_mask`` selects, the same hit is substituted in revision B as in
+revision A. Because only an aligned RF flag sets a history bit, sparkle can
+never open the gate for itself.
+
+Sticky flags
+~~~~~~~~~~~~
+
+``STATUS`` (0x0F, write-one-to-clear) gets four sticky bits in its reserved
+high half, bit 16 + d (``scratch0`` to ``scratch3``) for deck d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - revision A
+     - revision B
+   * - 5:0
+     - deck, cadence, vector, axi, late, truncated
+     - unchanged
+   * - 15:6
+     - reserved, read 0
+     - reserved, read 0
+   * - 19:16
+     - reserved, read 0
+     - ``scratch0`` to ``scratch3``, the sticky flag of deck d at bit 16 + d
+   * - 31:20
+     - reserved, read 0
+     - reserved, read 0
+
+Bit 16 + d is set in the clock after a history read for deck d returns a
+word with all eight bits set. This is the read made at pair 0 of a line
+pair's first line, the same read that loads the deck's history word. A
+history word carries no count of valid bits, and after a core reset the
+clearing sweep writes zeros. "Every recorded field" therefore means all
+eight fields that a word holds, and a flag can set only once eight fields
+have been recorded with a dropout on that line pair.
+
+The flags reset to 0 and are cleared by ``rst_n``, not by ``ring_rst_n``
+alone. A ring write of one to bit 16 + d clears the flag and a write of zero
+leaves it. When a set and a clear meet in one clock the bit stays set, like
+the low-half bits. Bits 16 to 19 read back over the ring as the flags, and
+bits 31:20 stay reserved and read 0. In revision A bits 31:16 read 0.
+
+Verification of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model takes the revision as a switch (revision A by default),
+and the case generator writes revision B's cases beside revision A's, which
+it leaves byte for byte as they were. Every revision A case is written again
+as ``revb_NAME`` with revision B's expected output, because the fusion rule
+changes the output of every one of them. Revision B's own cases use short
+fields of 48 pairs without the previous field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it covers
+     - clocks
+     - expected pairs
+   * - ``revb_fusion``
+     - sparkle on line pairs with and without an RF dropout recorded in a
+       field that ``hist_mask`` selects (0x0F, then 0x01), moderate spikes
+       that hit only at the low threshold, an RF dropout that runs into
+       sparkle, RF dropouts whose output equals revision A's
+     - 18,579
+     - 9,216
+   * - ``revb_sticky``
+     - each deck's flag after eight recorded fields and not after seven or
+       across a field without a dropout, read, kept by a write of zero and
+       by writes to the reserved bits, cleared deck by deck and set again
+     - 19,183
+     - 4,608
+   * - ``revb_flag_resets``
+     - flags kept by a ring reset (also in the first ring clock after it),
+       cleared by a core reset and by both resets, and set again only once
+       eight fields have been recorded after the core reset
+     - 28,101
+     - 7,296
+   * - ``revb_flag_contention``
+     - a clear of all four flags one clock later in each of 64 fields, so
+       that one clear meets each deck's set in one clock
+     - 83,343
+     - 28,416
+
+``revb_fusion``, ``revb_sticky`` and ``revb_flag_resets`` are also written
+with revision A's output as ``revb_NAME_reva``, which revision A's testbench
+passes on revision A. They show the same sparkle substituted in revision A
+and the flag bits reading 0.
+
+Which clock a ring write acts in is not visible at the ports, so no port
+check can tell a set that wins over a clear in one clock from a clear that
+acts one clock earlier. The flag check (``revb_flag_check_tb``) covers that
+rule. It runs the testbench with a monitor on two points of the core, the
+history read that loads a deck's word and the ``STATUS`` write strobe,
+predicts the flags from them and compares every ``STATUS`` read. In
+``revb_flag_contention`` the clears and reads are events of kind 9 and 10,
+which the testbench performs without a comparison and the monitor judges.
+The check fails unless every deck's set met a clear in one clock.
