@@ -64,6 +64,12 @@ for _deck in range(4):
 ADDRESS = {entry[0]: address for address, entry in REGISTERS.items()}
 
 STATUS_BITS = {'deck': 0, 'cadence': 1, 'vector': 2, 'axi': 3, 'late': 4, 'truncated': 5}
+
+# Revision B: sticky flags in STATUS[19:16], one a deck
+REVISIONS = ('A', 'B')
+FLAG_BITS = {'scratch%d' % deck: 16 + deck for deck in range(4)}
+FLAG_WORD = 0xFF
+
 COUNTER_STATUS = {
     'DECK_ERRORS': 'deck', 'CADENCE_ERRORS': 'cadence', 'VECTORS_MISSING': 'vector',
     'AXI_ERRORS': 'axi', 'AXI_LATE': 'late', 'TRUNCATIONS': 'truncated'}
@@ -76,6 +82,10 @@ EVENT_BOTH_RESET = 5
 EVENT_RING_RESET_IN_ACCESS = 6
 EVENT_READ_AFTER_RESET = 7
 EVENT_CORE_RESET_IN_ACCESS = 8
+
+# Revision B: a STATUS write and read whose flag bits the flag monitor judges, not the model
+EVENT_FLAG_CLEAR = 9
+EVENT_FLAG_READ = 10
 
 
 def identity():
@@ -177,8 +187,15 @@ class FetchPoint:
 
 
 class Model:
-    def __init__(self, case):
+    def __init__(self, case, revision='A'):
+        if revision not in REVISIONS:
+            raise ValueError('revision must be one of %s, not %r' % (', '.join(REVISIONS), revision))
         self.case = case
+        self.revision = revision
+        self.status_bits = dict(STATUS_BITS)
+        if revision == 'B':
+            self.status_bits.update(FLAG_BITS)
+        self.status_mask = sum(1 << bit for bit in self.status_bits.values())
         self.line_period = case.line_period
         self.coverage = Counter()
         self.increments = []
@@ -249,6 +266,12 @@ class Model:
                     raise CaseError('event %d: a core reset must last at least 13 clocks' % index)
                 armed_core_reset = event
                 duration = 0
+            elif event.kind in (EVENT_FLAG_CLEAR, EVENT_FLAG_READ):
+                if armed_ring_reset or armed_core_reset is not None or armed_read:
+                    raise CaseError('event %d: a flag access cannot be disturbed' % index)
+                if event.addr != ADDRESS['STATUS'] or event.data & 0xFFF0FFFF:
+                    raise CaseError('event %d: a flag access is of STATUS[19:16] alone' % index)
+                duration = RING_ACCESS
             elif event.kind == EVENT_READ_AFTER_RESET:
                 armed_read = True
                 follower = self.case.events[index + 1]
@@ -275,7 +298,7 @@ class Model:
             if event.data & 1:
                 self.clears.append(window)
         elif kind == 'w1c':
-            self.status_clears.append((window, event.data & 0x3F))
+            self.status_clears.append((window, event.data & self.status_mask))
         elif kind == 'none':
             pass
         else:
@@ -731,6 +754,9 @@ class Model:
                 raise CaseError('history of deck %d line pair %d read too soon after its write-back'
                                 % (deck, line_pair))
             self.history_words[(field.uid, line_pair)] = self.history[deck].get(line_pair, 0)
+            if self.revision == 'B' and self.history_words[(field.uid, line_pair)] == FLAG_WORD:
+                self.status_set('scratch%d' % deck, slot.trigger - 10, slot.trigger + 40)
+                self.coverage['flag_set_%d' % deck] += 1
         word = self.history_words[(field.uid, line_pair)]
         recent = history_recent(word, settings.hist_mask)
 
@@ -750,7 +776,11 @@ class Model:
         threshold = settings.det_threshold_low if recent else settings.det_threshold
         hit = detector_hit(y, references, threshold)
         rf_flag = rf_hit(rf, x, align, before, after)
-        dropout = rf_flag or (settings.det_enable and hit)
+        detector = settings.det_enable and hit
+        if self.revision == 'B' and detector and not recent and not rf_flag:
+            detector = False
+            self.coverage['detector_gated'] += 1
+        dropout = rf_flag or detector
         drop = dropout and settings.subst_enable
         if drop and not rf_flag:
             self.coverage['detector_only'] += 1
@@ -782,7 +812,8 @@ class Model:
         self.coverage['select_' + event] += 1
         self.trace[(deck, field.epoch, field.number, n, x)] = dict(
             rf=rf_flag, hit=hit, recent=recent, drop=drop, event=event, source=source,
-            hit_normal=detector_hit(y, references, settings.det_threshold))
+            hit_normal=detector_hit(y, references, settings.det_threshold),
+            output=output, substituted=substituted)
         if substituted and event in ('start', 'keep', 'switch', 'hold'):
             self.coverage['source_%d' % source] += 1
         self.left[deck] = output[0]
@@ -915,7 +946,7 @@ class Model:
 
     def status_value(self, time_low, time_high):
         value = 0
-        for bit_name, bit in STATUS_BITS.items():
+        for bit_name, bit in self.status_bits.items():
             name = 'STATUS.' + bit_name
             sets = [(low, high, amount) for counter, low, high, amount in self.increments
                     if counter == name]

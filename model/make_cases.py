@@ -9,9 +9,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from doc_model import (ADDRESS, CaseError, Event, Model, EVENT_BOTH_RESET, EVENT_CORE_RESET,
-                       EVENT_CORE_RESET_IN_ACCESS, EVENT_READ, EVENT_READ_AFTER_RESET,
-                       EVENT_RING_RESET, EVENT_RING_RESET_IN_ACCESS, EVENT_WRITE, RING_ACCESS,
-                       RING_RESET_SETTLE)
+                       EVENT_CORE_RESET_IN_ACCESS, EVENT_FLAG_CLEAR, EVENT_FLAG_READ, EVENT_READ,
+                       EVENT_READ_AFTER_RESET, EVENT_RING_RESET, EVENT_RING_RESET_IN_ACCESS,
+                       EVENT_WRITE, RING_ACCESS, RING_RESET_SETTLE)
 import doc_rules as rules
 from doc_rules import BLOCK_PAIRS, LATENCY
 
@@ -243,8 +243,10 @@ class Case:
         self.covers = ''
         self.findings = ''
         self.required = {}
+        self.required_b = {}
         self.gaps = 0
         self.expect = None
+        self.compare = None
 
     def write(self, time, name, data):
         address = ADDRESS[name] if isinstance(name, str) else name
@@ -271,8 +273,8 @@ class Case:
             self.vectors.append((not_before, int(first), vy, vx))
 
 
-def run_model(case):
-    model = Model(case)
+def run_model(case, revision='A'):
+    model = Model(case, revision)
     outputs = model.run()
     return model, outputs
 
@@ -1003,6 +1005,305 @@ def registers():
 BUILDERS = [workload, nominal, dropouts, vectors_case, axi_case, geometry_case, resets, registers]
 
 
+# Revision B cases. They use short fields, without the previous field, so that each runs
+# for a few seconds.
+
+def status_reads(case):
+    return [event.data for event in case.events
+            if event.kind in (EVENT_READ, EVENT_READ_AFTER_RESET) and event.addr == ADDRESS['STATUS']]
+
+
+def flag_reads(case):
+    return [value >> 16 for value in status_reads(case)]
+
+
+def sets_done(stream, field):
+    """A clock after the history reads of a field's first line pair, with room for two accesses."""
+    return stream.fields[field]['start'] + stream.line_period + rules.K + 100
+
+
+def still(deck, n, b):
+    return 0, 0
+
+
+# case B1: detector-only hits and the history gate
+
+def fusion():
+    line_pairs, lines, line_period = 48, 8, 256
+    case = Case('revb_fusion', line_period)
+    case.covers = ('detector-only sparkle with and without an RF dropout recorded on its line '
+                   'pair, in fields that hist_mask selects and in fields it does not, an RF '
+                   'dropout that runs into sparkle, RF dropouts')
+    case.required = {'detector_only': 1, 'select_fade3': 1, 'select_start': 1}
+    case.required_b = {'detector_gated': 1}
+    picture = Picture(seed=11)
+    stream = Stream(line_period, 'full')
+    time = case.settings(100, [
+        ('CONTROL', control(prev=0)), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(200, 60)), ('HISTORY', 0x0F), ('SELECT', select_word(20, 0, 20, 2))])
+    start = align(time + line_period + 200)
+    fields = 6
+
+    # Neighbouring lines keep their spikes at different x, so that no spike is another's
+    # reference.
+    for field in range(fields + 1):
+        for deck in range(4):
+            for n in range(lines):
+                picture.flatten(deck, field, n, 20, 24, 500)
+            # line pair 0: an RF dropout in every field, sparkle beside it
+            picture.dropout(deck, field, 1, 6, 6, 'rf')
+            picture.dropout(deck, field, 1, 30, 2, 'det', level=1010)
+            # line pair 1: sparkle and moderate spikes, never an RF flag
+            picture.dropout(deck, field, 2, 24, 2, 'det', level=1010)
+            picture.spike(deck, field, 2, 34, 630)
+            picture.dropout(deck, field, 3, 28, 2, 'det', level=1010)
+            picture.spike(deck, field, 3, 38, 630)
+            # line pair 2: RF in fields 0 and 3 only, sparkle in every field
+            if field in (0, 3):
+                picture.dropout(deck, field, 4, 8, 4, 'rf')
+            picture.dropout(deck, field, 5, 42, 2, 'det', level=1010)
+            picture.spike(deck, field, 5, 36, 630)
+            # line pair 3: an RF dropout that runs into sparkle, and lone sparkle
+            if field in (0, 2, 5):
+                picture.dropout(deck, field, 6, 20, 12, 'mixed')
+            picture.dropout(deck, field, 6, 38, 2, 'det', level=1010)
+
+    plan = [(line_pairs, lines, field & 1, lines) for field in range(fields)]
+    plan.append((line_pairs, lines, fields & 1, 1))
+    build_fields(stream, picture, start, plan)
+    stream.check()
+    case.cap = stream.cap
+
+    # Only the newest field counts from field 4 on
+    write_between(case, stream, 4, [('HISTORY', 0x01)])
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS'] + ['REPAIRS_%d_%d' % (deck, source)
+                                      for deck in (0, 3) for source in range(4)])
+
+    # recent for each line pair and field, from the RF fields and the masks above
+    recent = {0: lambda field: field >= 1,
+              1: lambda field: False,
+              2: lambda field: field in (1, 2, 3, 4),
+              3: lambda field: field in (1, 2, 3)}
+    sparkle = [(1, 30), (2, 24), (3, 28), (5, 42), (6, 38)]
+
+    def expect(model):
+        gate = model.revision == 'B'
+        for deck in range(4):
+            for field in range(fields):
+                for n, x in sparkle:
+                    pair = model.trace[(deck, 0, field, n, x)]
+                    assert pair['hit'] and not pair['rf'], (deck, field, n, x, pair)
+                    assert pair['recent'] == recent[n // 2](field), (deck, field, n, x, pair)
+                    assert pair['drop'] == (pair['recent'] or not gate), (deck, field, n, x, pair)
+                    assert pair['substituted'] == pair['drop'], (deck, field, n, x, pair)
+                for n, x in ((2, 34), (3, 38), (5, 36)):
+                    pair = model.trace[(deck, 0, field, n, x)]
+                    assert pair['drop'] == pair['recent'], (deck, field, n, x, pair)
+                if field in (0, 2, 5):
+                    tail = model.trace[(deck, 0, field, 6, 26)]
+                    assert not tail['rf'] and tail['recent'] == (field == 2), (deck, field, tail)
+                    held = tail['recent'] or not gate
+                    assert tail['event'] == ('keep' if held else 'fade3'), (deck, field, tail)
+    case.expect = expect
+
+    def compare(model_b, model_a):
+        for key, pair in model_b.trace.items():
+            if pair['rf']:
+                assert pair['output'] == model_a.trace[key]['output'], (key, pair)
+    case.compare = compare
+    return case
+
+
+# case B2: sticky flags
+
+def sticky():
+    line_pairs, lines, line_period = 48, 2, 512
+    case = Case('revb_sticky', line_period)
+    case.covers = ('each deck\'s flag set after eight recorded fields with an RF dropout on its '
+                   'line pair and not after seven or across a field without one, read, kept by '
+                   'a write of zero and by writes to reserved bits, cleared deck by deck')
+    case.required_b = {'flag_set_%d' % deck: 1 for deck in range(4)}
+    picture = Picture(seed=12)
+    stream = Stream(line_period, 'full')
+    time = case.settings(100, [
+        ('CONTROL', control(prev=0)), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(200, 60)), ('SELECT', select_word(20, 0, 20, 2))])
+    start = align(time + line_period + 200)
+    fields = 12
+
+    # Fields with an RF dropout, by deck. Deck 2 misses field 2 and deck 3 starts at field 3,
+    # so both reach eight recorded fields only at the read of field 11.
+    recorded = {0: range(0, fields), 1: range(1, fields),
+                2: [field for field in range(fields) if field != 2], 3: range(3, fields)}
+    for deck, numbers in recorded.items():
+        for field in numbers:
+            picture.dropout(deck, field, 1, 10 + 4 * deck, 5, 'rf')
+    plan = [(line_pairs, lines, field & 1, lines) for field in range(fields)]
+    plan.append((line_pairs, lines, fields & 1, 1))
+    build_fields(stream, picture, start, plan)
+    stream.check()
+    case.cap = stream.cap
+    not_before = start + line_period + rules.K + 200
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        case.add_vectors(field_vectors(line_pairs, lines, still, limit), not_before)
+
+    case.read(sets_done(stream, 7), 'STATUS')
+    case.read(sets_done(stream, 8), 'STATUS')
+    case.read(case.write(sets_done(stream, 9), 'STATUS', 1 << 16), 'STATUS')
+    case.read(case.write(sets_done(stream, 10), 'STATUS', 0), 'STATUS')
+
+    time = max(case.cap) + LATENCY + 200
+    time = case.read(time, 'STATUS')
+    for data in (0xFFF00000, 1 << 18, 1 << 19, 0x30000, 0xFFFFFFFF):
+        time = case.read(case.write(time, 'STATUS', data), 'STATUS')
+
+    def expect(model):
+        flags = flag_reads(case)
+        wanted = [0, 1, 2, 3, 15, 15, 11, 3, 0, 0] if model.revision == 'B' else [0] * 10
+        assert flags == wanted, flags
+    case.expect = expect
+    return case
+
+
+# case B3: the flags and the two resets
+
+def flag_resets():
+    line_pairs, lines, line_period = 48, 2, 512
+    case = Case('revb_flag_resets', line_period)
+    case.covers = ('flags kept by a ring reset and a read in the first ring clock after it, '
+                   'cleared by a core reset and by both resets, the history cleared by the '
+                   'core reset so that the flags set again only after eight new fields')
+    case.required_b = {'flag_set_%d' % deck: 2 for deck in range(4)}
+    picture = Picture(seed=13)
+    stream = Stream(line_period, 'full')
+    settings = [('CONTROL', control(prev=0)), ('GEOMETRY', geometry(line_pairs, lines)),
+                ('DETECT', detect(200, 60)), ('SELECT', select_word(20, 0, 20, 2))]
+    time = case.settings(100, settings)
+    start = align(time + line_period + 200)
+    fields = 10
+    for field in range(2 * fields + 2):
+        for deck in range(4):
+            picture.dropout(deck, field, 1, 10 + 4 * deck, 5, 'rf')
+
+    # before the core reset: every deck's flag set at fields 8 and 9
+    plan = [(line_pairs, lines, field & 1, lines) for field in range(fields)]
+    plan.append((line_pairs, lines, fields & 1, 1))
+    build_fields(stream, picture, start, plan)
+    not_before = start + line_period + rules.K + 200
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        case.add_vectors(field_vectors(line_pairs, lines, still, limit), not_before)
+
+    time = case.read(max(stream.cap) + LATENCY + 200, 'STATUS')
+    case.events.append(Event(time, EVENT_READ_AFTER_RESET, ADDRESS['STATUS'], 0, 0))
+    case.events.append(Event(time, EVENT_RING_RESET, 0, 3, 0))
+    time = case.read(time + 100 + RING_ACCESS, 'STATUS')
+    time = core_reset(case, time, 13, read_after='STATUS')
+    time = case.read(time, 'STATUS')
+
+    # after it: the same stream, whose flags may set only at its field 8
+    time = case.settings(time, settings)
+    restart = align(time + line_period + 200)
+    field_start = restart
+    for number in range(fields):
+        arrive = lines if number < fields - 1 else 1
+        field_start = stream.add_field(field_start, line_pairs, lines, number & 1, picture,
+                                       fields + 1 + number, arrive_lines=arrive)
+    stream.check()
+    case.cap = stream.cap
+    clear_after_start(case, restart)
+    not_before = restart + line_period + rules.K + 200
+    for number in range(1, fields):
+        limit = 3 if number == fields - 1 else None
+        case.add_vectors(field_vectors(line_pairs, lines, still, limit), not_before)
+    case.read(sets_done(stream, fields + 1 + 7), 'STATUS')
+    case.read(sets_done(stream, fields + 1 + 8), 'STATUS')
+
+    time = case.read(max(case.cap) + LATENCY + 200, 'STATUS')
+    case.events.append(Event(time, EVENT_READ_AFTER_RESET, ADDRESS['STATUS'], 0, 0))
+    case.events.append(Event(time, EVENT_BOTH_RESET, 0, 3, 0))
+    case.read(time + 100 + RING_ACCESS, 'STATUS')
+
+    def expect(model):
+        flags = flag_reads(case)
+        wanted = [15, 15, 15, 0, 0, 0, 15, 15, 0, 0] if model.revision == 'B' else [0] * 10
+        assert flags == wanted, flags
+    case.expect = expect
+    return case
+
+
+# case B4: a flag clear in each clock around the flag's set, for the flag monitor
+
+SWEEP_FIELDS = 64
+SWEEP_LEAD = 60
+
+
+def flag_contention():
+    # Each write starts one clock later against the sets than the one before. A field of
+    # 1,080 clocks moves the ring clock's phase by only 0.007 of a ring clock from write to
+    # write, so the write's own latency stays the same. The writes start from 60 clocks before
+    # the set of deck 0 to 3 after it, which meets each deck's set for any latency up to 60.
+    line_pairs, lines, line_period = 48, 2, 540
+    case = Case('revb_flag_contention', line_period)
+    case.covers = ('a clear of all four flags in each clock of a 64-clock sweep across their '
+                   'sets, judged by the flag monitor')
+    case.required_b = {'flag_set_%d' % deck: SWEEP_FIELDS for deck in range(4)}
+    picture = Picture(seed=14)
+    stream = Stream(line_period, 'full')
+    time = case.settings(100, [
+        ('CONTROL', control(prev=0)), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(200, 60)), ('SELECT', select_word(20, 0, 20, 2))])
+    start = align(time + line_period + 200)
+    fields = 8 + SWEEP_FIELDS + 2
+    for field in range(fields + 1):
+        for deck in range(4):
+            picture.dropout(deck, field, 1, 10 + 4 * deck, 5, 'rf')
+    plan = [(line_pairs, lines, field & 1, lines) for field in range(fields)]
+    plan.append((line_pairs, lines, fields & 1, 1))
+    build_fields(stream, picture, start, plan)
+    stream.check()
+    case.cap = stream.cap
+    not_before = start + line_period + rules.K + 200
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        case.add_vectors(field_vectors(line_pairs, lines, still, limit), not_before)
+
+    for step in range(SWEEP_FIELDS):
+        set_time = stream.fields[8 + step]['start'] + line_period + rules.K
+        clear_time = set_time - SWEEP_LEAD + step
+        case.events.append(Event(clear_time, EVENT_FLAG_CLEAR, ADDRESS['STATUS'], 0, 0xF0000))
+        case.events.append(Event(clear_time + EVENT_SPACING, EVENT_FLAG_READ, ADDRESS['STATUS'],
+                                 0, 0))
+    case.read(max(case.cap) + LATENCY + 200, 'STATUS')
+
+    def expect(model):
+        assert flag_reads(case)[-1] == 15, flag_reads(case)
+    case.expect = expect
+    return case
+
+
+REVB_BUILDERS = [fusion, sticky, flag_resets]
+REVB_MONITOR_BUILDERS = [flag_contention]
+
+
+def case_plan():
+    """(name, builder, revision, own) for every case: A's, A's stimulus with revision B's
+    output, and B's own cases with each revision's output."""
+    plan = []
+    for builder in BUILDERS:
+        plan.append((builder.__name__.replace('_case', ''), builder, 'A', True))
+    for builder in BUILDERS:
+        plan.append(('revb_' + builder.__name__.replace('_case', ''), builder, 'B', False))
+    for builder in REVB_BUILDERS:
+        plan.append(('revb_' + builder.__name__, builder, 'B', True))
+        plan.append(('revb_' + builder.__name__ + '_reva', builder, 'A', True))
+    for builder in REVB_MONITOR_BUILDERS:
+        plan.append(('revb_' + builder.__name__, builder, 'B', True))
+    return plan
+
+
 
 
 def main():
@@ -1014,23 +1315,32 @@ def main():
     parser.add_argument('cases', nargs='*', help='case names; every case when none is given')
     options = parser.parse_args()
     rules.set_directions(options.directions)
-    names = {builder.__name__.replace('_case', ''): builder for builder in BUILDERS}
+    plan = case_plan()
+    names = [entry[0] for entry in plan]
     unknown = [name for name in options.cases if name not in names]
     if unknown:
         parser.error('unknown case %s; the cases are %s' % (', '.join(unknown), ', '.join(names)))
 
     summary = []
-    for name, builder in names.items():
+    models = {}
+    for name, builder, revision, own in plan:
         if options.cases and name not in options.cases:
             continue
         case = builder()
-        model, outputs = run_model(case)
-        missing = [name for name, count in case.required.items()
-                   if model.coverage[name] < count]
-        if missing:
+        case.name = name
+        model, outputs = run_model(case, revision)
+        required = dict(case.required)
+        if revision == 'B':
+            required.update(case.required_b)
+        missing = [item for item, count in required.items() if model.coverage[item] < count]
+        if missing and own:
             raise CaseError('%s does not cover %s' % (case.name, ', '.join(missing)))
-        if case.expect is not None:
+        if case.expect is not None and own:
             case.expect(model)
+        if case.compare is not None and own:
+            models[(builder, revision)] = model
+            if (builder, 'A') in models and (builder, 'B') in models:
+                case.compare(models.pop((builder, 'B')), models.pop((builder, 'A')))
         write_case(case, model, outputs, options.out)
         summary.append((case.name, case.end, len(outputs), len(case.vectors), len(case.events)))
         print('%-10s %8d clocks %7d pairs %5d vectors %4d events' % summary[-1])
