@@ -18,7 +18,7 @@ set_dont_use $dont_use_cells
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# Placement without pins, then spare clusters, chains by location and pins by the placed cells
+# Placement without pins, then pins by the placed cells
 global_placement -skip_io -density $place_density
 
 # Read-data capture cells in front of their SRAM pins, held there while the
@@ -30,12 +30,16 @@ foreach inst $capture_cells {
     $inst setPlacementStatus FIRM
 }
 
+source flow/pins.tcl
+global_placement -density $place_density
+
+# Spare clusters over the placed logic, then the chains by location. With
+# the spares placed before the second placement, the pins pulled a few
+# cells into the gaps between stores, over 400 um from any cluster.
 source flow/spares.tcl
 set lockups [stitch_scan_chains $scan_chains clk ring_clk $lockup_cell]
 puts "lockup latches: $lockups"
 global_connect
-source flow/pins.tcl
-global_placement -density $place_density
 
 # Spares and capture cells stay near their sites, but repair may resize
 # them, so the legalizer must be free to move them again

@@ -16,8 +16,8 @@ foreach inst [$block getInsts] {
 
 # Cluster sites: the cell nearest the centre of each occupied square of a
 # grid whose half diagonal is 90% of the reach, then one more cluster at
-# every cell still beyond 80% of the reach. The margin is for the second
-# global placement, which moves the logic after the spares are fixed.
+# every cell still beyond 80% of the reach. The margin is for placement
+# repair and legalization, which move the logic after the spares are fixed.
 set pitch [expr {round(0.9 * $spare_reach * sqrt(2.0) * $dbu)}]
 set reach [expr {0.8 * $spare_reach * $dbu}]
 set core [$block getCoreArea]
