@@ -51,12 +51,95 @@ repair_timing -hold -hold_margin 0.03
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repair.rpt
 
-# Antennas, with a margin for the SRAM inputs whose gate area is estimated
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas: port buffers, jumpers, buffers, then diodes
+#
+# On sky130 a diode lifts the side-area limit from 400 to about 2,600, and each
+# further diode adds only 174. A gate whose ratio is above 1,800 therefore gets
+# a large gate in front of it instead: a port buffer is made a buf_16, and any
+# other gate gets a buf_8 beside it, or a buf_16 above a ratio of 5,000. Gates
+# with less than 0.3 ns of setup slack, and tie nets, are left to the diodes.
+proc buffer_far_gates {report_file} {
+    global dbu tie_cell
+    set far_pins [dict create]
+    set report [open $report_file]
+    while {[gets $report line] >= 0} {
+        regexp {^Net: (\S+)} $line -> net_name
+        regexp {^ *Pin: +(\S+)} $line -> pin_name
+        regexp {^ *Partial area ratio: +([0-9.]+)} $line -> ratio
+        if {[string match "*(Side area) (VIOLATED)*" $line] && $ratio > 1800} {
+            if {![dict exists $far_pins $pin_name] || [dict get $far_pins $pin_name ratio] < $ratio} {
+                dict set far_pins $pin_name [dict create net $net_name ratio $ratio]
+            }
+        }
+    }
+    close $report
+
+    set block [ord::get_db_block]
+    set resized 0
+    set inserted 0
+    dict for {pin_name far} $far_pins {
+        set net [$block findNet [dict get $far net]]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+        if {$driver ne "" && [get_property [get_cells -of_objects $driver] ref_name] eq $tie_cell} continue
+        if {[get_property [get_pins $pin_name] slack_max] < 0.3} continue
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set port_buffer [expr {[string match output* [$inst getName]] && [llength [[[$inst findITerm X] getNet] getBTerms]]}]
+        if {$port_buffer} {
+            replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__buf_16
+            incr resized
+            continue
+        }
+        set cell [expr {[dict get $far ratio] > 5000 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+        lassign [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getAvgXY] ok x y
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name antenna_buffer -net_name antenna_net
+        incr inserted
+    }
+    puts "Antenna repair: $resized port buffers resized, $inserted buffers inserted"
+}
+
+# The pass-through bus runs 2.2 mm on met3 into its port buffers, a ratio of
+# about 16,000 on the default cell, so those buffers are made buf_16 first.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+global_route -start_incremental
+foreach inst [get_cells output*] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]]
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > 1000 * $dbu} {
+        replace_cell $inst sky130_fd_sc_hd__buf_16
+    }
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_port_buffers.rpt
+
+repair_antennas -jumper_only -iterations 1 -ratio_margin 30
+check_antennas -report_file $build_dir/antenna_jumpers.rpt
+global_route -start_incremental
+buffer_far_gates $build_dir/antenna_jumpers.rpt
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_antenna_buffers.rpt
+
+# Nets that the legalizer moved, and nets that only the diode margin flags,
+# show up after the first round of diodes, so the buffers get a second pass.
+# The margin is 10% since the SRAM inputs, whose gate area is estimated, are
+# mostly buffered by then.
+repair_antennas -diode_only -iterations 1 -ratio_margin 10
+check_antennas -report_file $build_dir/antenna_diodes.rpt
+global_route -start_incremental
+buffer_far_gates $build_dir/antenna_diodes.rpt
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/congestion_antenna_buffers.rpt
+
+repair_antennas -diode_only -iterations 4 -ratio_margin 10
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/congestion_antenna.rpt
+
+check_antennas -report_file $build_dir/antenna_groute.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
