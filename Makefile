@@ -122,7 +122,7 @@ include eco/revb.mk
 # Floorplan, scan and spare checks; CHECK_DB picks another database.
 # Every script runs to its end, and a miss counts only when signoff/pending
 # has no row for it.
-CHECK_DB ?= $(BUILD)/placed.odb
+CHECK_DB ?= $(BUILD)/global.odb
 CHECK_SCRIPTS := check_floorplan check_spares
 export CHECK_DB
 check: $(CHECK_DB)
@@ -142,7 +142,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/function
 	$(MAKE) global
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/global.odb --out build/ci/early
-	$(MAKE) check CHECK_DB=$(BUILD)/global.odb
+	$(MAKE) check
 
 # Clock tree record: skew and insertion delay over every register and SRAM clock pin
 clocks: $(BUILD)/final.odb $(SPEF)

@@ -268,3 +268,116 @@ our own cover what it does not:
 The lockup latch adds no stage to its chain, because it holds only while
 ``ring_clk`` is high. The scan shift simulation has no delays, so it does not
 test hold in the chains; that is left to static timing in ``shift`` mode.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and the benches must catch 26 and 14 of them. The run 04 sign-off
+caught 29 of 30 and 16 of 20, and a mutants-only run on the same RTL and
+cases gave the same draw and the same verdicts. The five survivors are below.
+
+To judge them we built a copy of the RTL with each change applied and ran the
+eight cases on it. Every run passed, as in the sign-off. We then ran the same
+cases in lockstep, with the RTL and the mutated copy side by side on the same
+inputs, and compared every output in every clock. As a baseline the RTL was
+also run against an unchanged copy of itself. Two copies never agree in
+every clock, because words that were never written and unreset registers come
+up with different values, and these reach ``rep_data`` in clocks without
+``rep_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - difference at the ports, eight cases in lockstep
+     - verdict
+   * - 25 (all)
+     - ``u_reg_file.u_req_sync.sync_stage2`` has no reset
+     - none
+     - equivalent
+   * - 91 (control)
+     - ``u_front.u_rep_store_0.u_sram.read_issued`` stuck at 1, so the read
+       capture register of the deck 0 repaired store loads in every clock
+     - none
+     - equivalent
+   * - 95 (control)
+     - ``u_front.u_rep_store_1.command_en`` stuck at 1, so the deck 1
+       repaired store reads its pending write address in every idle clock
+     - none
+     - equivalent
+   * - 97 (control)
+     - ``u_front.u_raw_store_2.command_en`` stuck at 1, the same for the
+       deck 2 raw store
+     - ``rep_data`` while ``rep_valid`` is low, in 118,840 clocks against
+       68,896 for two copies of the RTL
+     - survivor, not testable
+   * - 96 (control)
+     - ``dec_fetch`` stuck at 1 in the load enable of the fetch engine's
+       address registers, so a decision without a fetch loads them while the
+       engine is idle
+     - ``axi_araddr[31:20]`` while ``axi_arvalid`` is low, in 92,378 clocks,
+       never while it is high
+     - survivor, not testable
+
+No case was added for them, because none of the five changes anything that
+the interface document defines. The cases in ``tests/cases`` are as they
+were, and the bench's run list is unchanged.
+
+Request synchronizer (25)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first stage is still cleared by the core reset, so the unreset second
+stage takes zero at the first clock edge of the reset and is zero when the
+reset is released. Until that edge it can still show a request. The
+acknowledge and the write strobes are held in reset, so nothing is written,
+and only the two response registers (``ack_data``, ``ack_error``), which have
+no reset, load the read value of the reset registers. The ring node reads them
+only in a ring clock where core-ready is high and it sees ``ack`` with its own
+``req``. Core-ready falls with ``rst_n`` at once, so the access in flight is
+refused, and every access after the release reloads the response registers in
+the clock that raises ``ack``. In lockstep the response registers differed in
+1,080 clocks and the ring node never took them in one of those.
+
+Line store reads (91, 95, 97)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read requested in clock ``t`` is on the port in clock ``t + 1`` and in the
+capture register in clock ``t + 3``, and the front end uses it only then. The
+above and flag windows shift in that clock (``shift_valid`` is ``lead_read``
+three clocks later), the centre pair goes into the bundle, and the unpack
+buffer ``hold`` loads. The word held in clock ``t + 3`` comes from the port
+command of clock ``t + 1`` alone, which is the request itself. An extra read
+in an idle clock, or an extra capture of the macro's undefined output, changes
+the register only in clocks where nothing uses it. The reads never write, so
+the stored lines stay the same. In lockstep the words used in a window or the
+bundle differed from the RTL's exactly as often as between two copies of the
+RTL (words never written, which ``above_ok`` and the line-end rule mask).
+
+For the repaired stores that is the whole story, because their read data feeds
+only the above window, which shifts only in the third clock. The raw stores
+also feed the centre pair, and the bundle takes it in every clock, so the
+extra reads of mutant 97 do reach ``rep_data`` while ``rep_valid`` is low.
+The interface document gives ``rep_data`` a meaning only with ``rep_valid``,
+and the RTL itself puts power-up values there, so no test at the ports can
+tell this mutant from the design.
+
+Address registers of the fetch engine (96)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The vector queue sends a decision without a fetch whenever it has one, so in
+the mutant such a decision loads its block's base, deck and parity into the
+address registers, which drive ``axi_araddr[31:20]`` directly. A decision
+with a fetch loads every register again in the clock that starts the engine,
+and while the engine is busy neither design loads, so every burst, beat and
+counter is the same. Only the address between bursts differs. The interface
+document, section "AXI4 read master", fixes the burst fields and the
+handshake, and AXI4 leaves the address free while ``axi_arvalid`` is low. The
+RTL does not hold it either. After every burst of an even ``vy`` it already
+shows the next line, and at each fetch decision the new base, deck and parity
+appear a few clocks before ``axi_arvalid`` rises. A check that the address
+keeps the last burst's value failed in lockstep on the RTL as well as on the
+mutant. A test that catches this mutant would have to copy the RTL's own
+sequence of idle addresses, which we do not test. It stays a survivor, within
+the bar of 14 of 20.
