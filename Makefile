@@ -160,7 +160,7 @@ x-check:
 # when any of them did. Hours long, so it stays out of CI.
 signoff: gds handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN) || status=1; \
 	$(MAKE) check || status=1; \
 	$(MAKE) clocks || status=1; \
 	$(MAKE) scan-shift || status=1; \
