@@ -28,7 +28,7 @@ GROUTE_FILES    := $(BUILD)/cts.odb $(SETUP_FILES) flow/global_route.tcl flow/ch
 ROUTE_FILES     := $(BUILD)/grouted.odb $(SETUP_FILES) flow/route.tcl
 REPAIR_FILES    := $(BUILD)/routed.odb $(SETUP_FILES) flow/route_repair.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check clocks scan-shift x-check signoff ci cases sizes image clean FORCE
+.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins clocks scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check
 
 synth: $(BUILD)/synth.odb
@@ -135,6 +135,10 @@ check: $(CHECK_DB)
 	    status=1; \
 	fi; \
 	exit $$status
+
+# Pin table for chip integration; pins stay where global placement left them
+pins: $(CHECK_DB)
+	$(OPENROAD) scripts/pin_table.tcl
 
 # Function, the flow through global placement, early sign-off and the
 # floorplan checks on that database, stopping at the first failure

@@ -4,7 +4,7 @@ Sahand-DOC runs
 One row per run that decided something. Timing is at ss 1.60 V 100 C
 (setup) and ff 1.95 V -40 C (hold), functional mode, ideal clocks before the
 clock tree and the sign-off command's extracted figures after routing. Utilization is of the area that macros and halos leave free.
-Overflow and DRC counts come only from routed runs.
+Overflow and DRC counts come from routed runs, except run 05, which was judged by global routes.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +64,16 @@ Overflow and DRC counts come only from routed runs.
      - 0.634
      - 63,361 placed
      - 41.7%
+   * - :doc:`r05_outline`
+     - e5933a7
+     - global route of the globally placed design, eight arrangements at
+       2,948.48 x 1,474.24 um
+     - 
+     - 
+     - 
+     - 0 after 14 rounds (islands at the core edges, legalized); 1,746 for
+       run 04's arrangement not legalized, 3 legalized
+     - not routed
+     - 0.543 at global placement
+     - 
+     - 42.2% at global placement
