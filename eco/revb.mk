@@ -56,3 +56,43 @@ $(REVB)/macros/done: $(REVB)/macros.key
 
 $(REVB)/synth.v: $(REVB)/synth.key $(REVB)/macros/done
 	BUILD_DIR=$(REVB) OUT_DIR=$(REVB) RTL_FILES="$(REVB_RTL_FILES)" yosys -q -l $(REVB)/synth.log -c flow/synth.tcl
+
+# Metal-only change of revision A's final database with the spare cells,
+# its GDS, the spare count and the base-layer comparison
+REVB_START     ?= build/sahand_doc/final.odb
+REVB_START_GDS ?= $(basename $(REVB_START)).gds
+REVB_XOR       ?= $(REVB)/xor
+REVB_ECO_FILES  = $(REVB_START) $(SETUP_FILES) flow/eco_revb.tcl
+REVB_ECO_OUT    = $(REVB)/final.odb $(REVB)/final.def $(REVB)/final.v $(REVB)/final_pg.v $(REVB)/eco_spares.rpt
+REVB_GDS_LEFS   = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                  $(foreach name,$(SRAMS),$(REVB)/macros/$(name).lef)
+
+.PHONY: revb-eco revb-gds revb-xor revb-spares-check
+revb-eco: $(REVB)/final.odb
+revb-gds: $(REVB)/final.gds
+
+$(REVB)/eco.key: FORCE
+	@test -f "$(REVB_START)" || { echo "$(REVB_START) is missing"; exit 1; }
+	$(call revb_key,$@,$(REVB_ECO_FILES),$(REVB_START) $(NUM_CORES))
+
+# A failed run leaves no outputs behind, so that make runs it again
+$(REVB_ECO_OUT) &: $(REVB)/eco.key $(REVB)/macros/done
+	@rm -f $(REVB_ECO_OUT)
+	BUILD_DIR=$(REVB) REVB_START=$(REVB_START) $(OPENROAD) flow/eco_revb.tcl 2>&1 | tee $(REVB)/eco.log; \
+	    test $${PIPESTATUS[0]} -eq 0 || { rm -f $(REVB_ECO_OUT); exit 1; }
+
+$(REVB)/gds.key: $(REVB)/final.def $(REVB)/macros/done FORCE
+	$(call revb_key,$@,$(REVB)/final.def flow/gds.py $(GDS_TECH) $(REVB_GDS_LEFS) $(GDS_LIBS),$(SRAMS))
+
+$(REVB)/final.gds: $(REVB)/gds.key
+	$(PYTHON_EXE) flow/gds.py $(REVB)/final.def $@ --tech $(GDS_TECH) --lef $(REVB_GDS_LEFS) --gds $(GDS_LIBS) \
+	    2>&1 | tee $(REVB)/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+revb-spares-check: $(REVB)/final.odb
+	REVB_START=$(REVB_START) REVB_DB=$(REVB)/final.odb REVB_REPORT=$(REVB)/eco_spares.rpt \
+	    $(OPENROAD) scripts/check_eco_spares.tcl 2>&1 | tee $(REVB)/check_eco_spares.log; test $${PIPESTATUS[0]} -eq 0
+
+revb-xor: $(REVB)/final.gds
+	@mkdir -p $(REVB_XOR)
+	$(PYTHON_EXE) scripts/xor_base_layers.py $(REVB_START_GDS) $(REVB)/final.gds --out $(REVB_XOR) \
+	    2>&1 | tee $(REVB_XOR)/xor.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,0 +1,627 @@
+# Revision B on revision A's final database, by rewiring placed spare cells
+source flow/setup.tcl
+set start_db [expr {[info exists ::env(REVB_START)] ? $::env(REVB_START) : "build/sahand_doc/final.odb"}]
+set start_time [clock seconds]
+read_db $start_db
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
+set spare_limit 30
+
+# Cell states, held against the end of the stage
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $states
+}
+set start_states [cell_states]
+
+# Lookup by RTL register name
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    return $net
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc register_of {name} {
+    set driver [driver_of [find_net $name]]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL" || [[$driver getInst] findITerm D] eq "NULL"} {
+        error "eco: $name is not the output of a flop"
+    }
+    return [$driver getInst]
+}
+
+proc pin_net {inst pin} {
+    return [[$inst findITerm $pin] getNet]
+}
+
+# Liberty functions as Tcl expressions on 62-bit words, one random bit
+# pattern per register, port or macro output. A pin whose function names
+# a state (IQ) or has none cuts the cone.
+set mask [expr {(1 << 62) - 1}]
+expr {srand(1905)}
+array set cell_expr {}
+array set cut_value {}
+array set value_cache {}
+
+proc output_function {master pin} {
+    global cell_expr mask
+    set key $master/$pin
+    if {[info exists cell_expr($key)]} {
+        return $cell_expr($key)
+    }
+    set text ""
+    set port [lindex [get_lib_pins -quiet */$master/$pin] 0]
+    if {$port ne ""} {
+        set text [$port function]
+    }
+    set inputs {}
+    foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT"} {
+            lappend inputs [$mterm getName]
+        }
+    }
+    set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $text]]
+    set pure [expr {$text ne ""}]
+    foreach name $names {
+        if {$name ni $inputs} {
+            set pure 0
+        }
+    }
+    set result {}
+    if {$pure} {
+        regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$in(&)} body
+        regsub -all {\m1\M} $body $mask body
+        set result [list $names [string map {! ~ * & + |} $body]]
+    }
+    set cell_expr($key) $result
+    return $result
+}
+
+proc net_value {net} {
+    global cut_value value_cache mask
+    set name [$net getName]
+    if {[info exists value_cache($name)]} {
+        return $value_cache($name)
+    }
+    set result ""
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set function [output_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]
+        if {[llength $function]} {
+            foreach pin [lindex $function 0] {
+                set input [pin_net $inst $pin]
+                set in($pin) [expr {$input eq "NULL" ? 0 : [net_value $input]}]
+            }
+            set result [expr "([lindex $function 1]) & $mask"]
+        }
+    }
+    if {$result eq ""} {
+        if {![info exists cut_value($name)]} {
+            set cut_value($name) [expr {(int(rand() * 2147483648) << 31) | int(rand() * 2147483648)}]
+        }
+        set result $cut_value($name)
+    }
+    set value_cache($name) $result
+    return $result
+}
+
+proc register_value {name} {
+    register_of $name
+    return [net_value [find_net $name]]
+}
+
+# Nearest net, going back from the roots through logic, that carries the
+# target or its inverse. A signal is a pair {net polarity}.
+proc find_signal {roots depth target} {
+    global mask
+    set inverse [expr {~$target & $mask}]
+    set seen [dict create]
+    set level $roots
+    for {set step 0} {$step <= $depth && [llength $level]} {incr step} {
+        set next {}
+        foreach net $level {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            set value [net_value $net]
+            if {$value == $target} {
+                return [list $net 1]
+            }
+            if {$value == $inverse} {
+                return [list $net 0]
+            }
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {![llength [output_function [[$inst getMaster] getName] [[$driver getMTerm] getName]]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set level $next
+    }
+    return {}
+}
+
+proc trace_buffers {net} {
+    for {set step 0} {$step < 40} {incr step} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return $net
+        }
+        set inst [$driver getInst]
+        if {[lindex [output_function [[$inst getMaster] getName] [[$driver getMTerm] getName]] 1] ne {$in(A)}} {
+            return $net
+        }
+        set net [pin_net $inst A]
+    }
+    error "eco: buffer chain from [$net getName] does not end"
+}
+
+# Enable of the clock gate that clocks a register, through the tree's buffers
+proc gate_enable {register} {
+    set driver [driver_of [trace_buffers [pin_net $register CLK]]]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm GATE] eq "NULL"} {
+        error "eco: [$register getName] is not behind a clock gate"
+    }
+    return [pin_net [$driver getInst] GATE]
+}
+
+# Free spare cells: inputs other than clock, reset and scan sit on a tie
+# net, and a gate's output drives nothing
+set spare_pattern {^(spare_(?:fill_)?[0-9]+)_}
+set held_pins {CLK RESET_B SET_B SCD SCE}
+array unset pool
+foreach inst [$block getInsts] {
+    if {![regexp $spare_pattern [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {$master eq $tie_cell} continue
+    set free 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $held_pins} {
+            set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $tie_cell} {
+                set free 0
+            }
+        } elseif {[$iterm isOutputSignal] && [$inst findITerm CLK] eq "NULL" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            set free 0
+        }
+    }
+    if {$free} {
+        lappend pool($master) $inst
+    }
+}
+puts "eco: free spare cells [join [lmap master [lsort [array names pool]] {format "%s %d" [string map {sky130_fd_sc_hd__ ""} $master] [llength $pool($master)]}] {, }]"
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_place {net} {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        return [centre [$driver getInst]]
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+            return [list $x $y]
+        }
+    }
+    error "eco: net [$net getName] has no driver"
+}
+
+proc mean_place {places} {
+    set x 0
+    set y 0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0]}]
+        set y [expr {$y + [lindex $place 1]}]
+    }
+    return [list [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]]
+}
+
+set rows {}
+set touched [dict create]
+array unset used_count
+
+proc pick_spare {change label master place} {
+    global pool rows used_count spare_pattern dbu
+    set master sky130_fd_sc_hd__$master
+    if {![info exists pool($master)] || ![llength $pool($master)]} {
+        error "eco: no free $master left for $label"
+    }
+    lassign $place x y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach inst $pool($master) {
+        lassign [centre $inst] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    set inst [lindex $pool($master) $best]
+    set pool($master) [lreplace $pool($master) $best $best]
+    regexp $spare_pattern [$inst getName] -> cluster
+    lassign [centre $inst] spare_x spare_y
+    lappend rows [list $change $label [$inst getName] $master $cluster \
+        [format %.2f [expr {double($spare_x) / $dbu}]] [format %.2f [expr {double($spare_y) / $dbu}]] \
+        [format %.1f [expr {double($best_distance) / $dbu}]]]
+    incr used_count($change)
+    return $inst
+}
+
+# dont_touch on spares and their tie nets is lifted for the edit and put back
+proc connect_pin {inst pin net} {
+    global touched
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    set held {}
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            $object setDoNotTouch 0
+            lappend held $object
+        }
+    }
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set touched [$old getName] 1
+    }
+    $iterm connect $net
+    dict set touched [$net getName] 1
+    foreach object $held {
+        $object setDoNotTouch 1
+    }
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getMTerm] getName]
+        }
+    }
+}
+
+# One spare gate near the nets it reads and the cell it joins; returns its output net
+proc add_gate {change label master inputs {joins {}}} {
+    set places [lmap {pin net} $inputs {net_place $net}]
+    foreach inst $joins {
+        lappend places [centre $inst]
+    }
+    set inst [pick_spare $change $label $master [mean_place $places]]
+    foreach {pin net} $inputs {
+        connect_pin $inst $pin $net
+    }
+    set name revb_$label
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+        error "eco: net $name exists already"
+    }
+    set out [odb::dbNet_create [ord::get_db_block] $name]
+    connect_pin $inst [output_pin $inst] $out
+    return $out
+}
+
+# AND of two signals in the polarity wanted, with an inverter where the
+# two come in opposite polarities
+proc combine {change label first second want {joins {}}} {
+    lassign $first first_net first_polarity
+    lassign $second second_net second_polarity
+    if {$first_polarity != $second_polarity} {
+        set second_net [add_gate $change ${label}_inv inv_2 [list A $second_net] $joins]
+        set second_polarity $first_polarity
+    }
+    set gate [dict get {11 and2_2 10 nand2_2 01 nor2_2 00 or2_2} $first_polarity$want]
+    return [list [add_gate $change $label $gate [list A $first_net B $second_net] $joins] $want]
+}
+
+# AND of a list of signals, level by level
+proc and_tree {change label signals want {joins {}}} {
+    set level 0
+    while {[llength $signals] > 2} {
+        set next {}
+        set index 0
+        foreach {first second} $signals {
+            if {$second eq ""} {
+                lappend next $first
+                continue
+            }
+            lappend next [combine $change ${label}_${level}_$index $first $second [expr {![lindex $first 1]}] $joins]
+            incr index
+        }
+        set signals $next
+        incr level
+    }
+    if {[llength $signals] == 1} {
+        error "eco: and_tree needs two signals at least"
+    }
+    return [combine $change $label [lindex $signals 0] [lindex $signals 1] $want $joins]
+}
+
+proc polarity_value {signal} {
+    global mask
+    lassign $signal net polarity
+    set value [net_value $net]
+    return [expr {$polarity ? $value : ~$value & $mask}]
+}
+
+proc same_root {first second} {
+    return [expr {[[trace_buffers $first] getName] eq [[trace_buffers $second] getName]}]
+}
+
+global_route -start_incremental
+
+# det_only_hit: the detector-only hit counts on a recent line pair
+set detector [register_of u_repair.u_detector.det_only_hit]
+set detector_d [pin_net $detector D]
+set detector_old [net_value $detector_d]
+set deck_low [register_value u_repair.u_detector.late[5]]
+set deck_high [register_value u_repair.u_detector.late[6]]
+set recent_value 0
+for {set deck 0} {$deck < 4} {incr deck} {
+    set select [expr {(($deck & 1) ? $deck_low : ~$deck_low) & (($deck & 2) ? $deck_high : ~$deck_high)}]
+    set recent_value [expr {$recent_value | ($select & [register_value u_repair.u_history.g_deck\[$deck\].hist_recent])}]
+}
+set recent_value [expr {$recent_value & $mask}]
+set recent [find_signal [list $detector_d] 6 $recent_value]
+if {![llength $recent]} {
+    puts "eco: no net carries recent, built from the history registers"
+    set hist {}
+    for {set deck 0} {$deck < 4} {incr deck} {
+        lappend hist [find_net u_repair.u_history.g_deck\[$deck\].hist_recent]
+    }
+    set low [find_net u_repair.u_detector.late[5]]
+    set pair_low [add_gate det_only_hit recent_01 mux2_2 [list A0 [lindex $hist 0] A1 [lindex $hist 1] S $low] [list $detector]]
+    set pair_high [add_gate det_only_hit recent_23 mux2_2 [list A0 [lindex $hist 2] A1 [lindex $hist 3] S $low] [list $detector]]
+    set recent [list [add_gate det_only_hit recent mux2_2 [list A0 $pair_low A1 $pair_high S [find_net u_repair.u_detector.late[6]]] [list $detector]] 1]
+}
+puts "eco: recent is [expr {[lindex $recent 1] ? "" : "the inverse of "}]net [[lindex $recent 0] getName]"
+set detector_new [combine det_only_hit det_only_hit_d [list $detector_d 1] $recent 1 [list $detector]]
+connect_pin $detector D [lindex $detector_new 0]
+
+# Scratch flags: sources
+set status_write [register_of u_reg_file.status_write]
+set write_strobe [find_net u_reg_file.status_write]
+set read_word {}
+set read_word_value $mask
+for {set bit 0} {$bit < 8} {incr bit} {
+    lappend read_word [list [find_net u_repair.u_history.read_word\[$bit\]] 1]
+    set read_word_value [expr {$read_word_value & [register_value u_repair.u_history.read_word\[$bit\]]}]
+}
+set read_done [register_value u_repair.u_history.read_done]
+set done_deck_low [register_value u_repair.u_history.read_done_deck[0]]
+set done_deck_high [register_value u_repair.u_history.read_done_deck[1]]
+
+# The history word of deck d loads through a clock gate whose enable is
+# read_done && read_done_deck == d, the same condition the flag sets on
+set enables {}
+for {set deck 0} {$deck < 4} {incr deck} {
+    set enable [gate_enable [register_of u_repair.u_history.g_deck\[$deck\].hist_recent]]
+    set expected [expr {$read_done & (($deck & 1) ? $done_deck_low : ~$done_deck_low) & (($deck & 2) ? $done_deck_high : ~$done_deck_high) & $mask}]
+    if {[net_value $enable] != $expected} {
+        error "eco: the clock gate enable [$enable getName] of deck $deck is not read_done && read_done_deck == $deck"
+    }
+    lappend enables $enable
+}
+
+# Address 0x0F and the access strobe, from the status write strobe and
+# the low status bits' read data
+set address_value $mask
+for {set bit 0} {$bit < 8} {incr bit} {
+    set address [register_value ring_hold_address\[$bit\]]
+    set address_value [expr {$address_value & ($bit < 4 ? $address : ~$address)}]
+}
+set address_value [expr {$address_value & $mask}]
+set access_value [expr {[register_value u_reg_file.req_sync] & ~[register_value ring_ack] & $mask}]
+set read_roots [list [pin_net $status_write D]]
+for {set bit 0} {$bit < 6} {incr bit} {
+    lappend read_roots [pin_net [register_of ring_ack_data\[$bit\]] D]
+}
+set address_signal [find_signal $read_roots 8 $address_value]
+set access_signal [find_signal $read_roots 8 $access_value]
+if {![llength $address_signal]} {
+    puts "eco: no net decodes address 0x0F, built from the address registers"
+    set bits {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        lappend bits [list [find_net ring_hold_address\[$bit\]] [expr {$bit < 4}]]
+    }
+    set address_signal [and_tree scratch_flag address [lsort -index 1 -integer -decreasing $bits] 1 [list $status_write]]
+}
+if {![llength $access_signal]} {
+    error "eco: no net carries the access strobe req_sync && !ack"
+}
+foreach {name signal} [list address $address_signal access $access_signal] {
+    puts "eco: $name is [expr {[lindex $signal 1] ? "" : "the inverse of "}]net [[lindex $signal 0] getName]"
+}
+
+# Scratch flags: one spare flop each, on the flop's own clock leaf, reset and chain
+set flags {}
+set read_backs {}
+for {set deck 0} {$deck < 4} {incr deck} {
+    set read_back [register_of ring_ack_data\[[expr {16 + $deck}]\]]
+    set flop [pick_spare scratch_flag scratch_flag_$deck sdfrtp_1 [mean_place [list [centre $read_back] [centre $status_write]]]]
+    if {![same_root [pin_net $flop RESET_B] [pin_net $status_write RESET_B]]} {
+        error "eco: [$flop getName] is not on the reset of u_reg_file.status_write"
+    }
+    if {![same_root [pin_net $flop CLK] [pin_net $status_write CLK]]} {
+        error "eco: [$flop getName] is not on the clock of u_reg_file.status_write"
+    }
+    lappend flags $flop
+    lappend read_backs $read_back
+}
+
+# Set: a history read of deck d that returns 0xFF
+set word_full [and_tree scratch_flag word_full $read_word 1]
+
+# Clear: a status write of one to bit 16 + d; set wins
+set next_values {}
+for {set deck 0} {$deck < 4} {incr deck} {
+    set flop [lindex $flags $deck]
+    set flag [pin_net $flop Q]
+    set hold_bit [find_net ring_hold_data\[[expr {16 + $deck}]\]]
+    set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $write_strobe B $hold_bit] [list $flop]]
+    set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] [list $flop]]
+    connect_pin $flop D $next
+}
+
+# Read data: bits 19:16 of address 0x0F; ack_data loads on access and keeps otherwise
+set read_select [combine scratch_flag read_select $access_signal $address_signal 1 $read_backs]
+set read_old {}
+for {set deck 0} {$deck < 4} {incr deck} {
+    set read_back [lindex $read_backs $deck]
+    set old [pin_net $read_back D]
+    lappend read_old [net_value $old]
+    set new [add_gate scratch_flag read_data_[expr {16 + $deck}] a22o_2 [list A1 [lindex $read_select 0] A2 [pin_net [lindex $flags $deck] Q] B1 $old B2 $old] [list $read_back]]
+    connect_pin $read_back D $new
+}
+
+# The patched cones against the revision B equations, on fresh values
+array unset value_cache
+set faults {}
+if {[net_value [pin_net $detector D]] != ($detector_old & $recent_value)} {
+    lappend faults "det_only_hit D is not det_hit && !late_rf_hit && recent"
+}
+for {set deck 0} {$deck < 4} {incr deck} {
+    set flop [lindex $flags $deck]
+    set flag [net_value [pin_net $flop Q]]
+    set clear [expr {[register_value u_reg_file.status_write] & [register_value ring_hold_data\[[expr {16 + $deck}]\]]}]
+    set full [expr {$read_done & (($deck & 1) ? $done_deck_low : ~$done_deck_low) & (($deck & 2) ? $done_deck_high : ~$done_deck_high) & $read_word_value}]
+    if {[net_value [pin_net $flop D]] != (($flag & ~$clear | $full) & $mask)} {
+        lappend faults "scratch_flag\[$deck\] D is not the set and clear equation"
+    }
+    if {[net_value [pin_net [lindex $read_backs $deck] D]] != (([lindex $read_old $deck] | ($access_value & $address_value & $flag)) & $mask)} {
+        lappend faults "ring_ack_data\[[expr {16 + $deck}]\] D does not read back scratch_flag\[$deck\]"
+    }
+}
+if {[llength $faults]} {
+    error "eco: patched logic is wrong:\n[join $faults \n]"
+}
+
+foreach change {det_only_hit scratch_flag} {
+    puts "eco: $change uses $used_count($change) spare cells"
+    if {$used_count($change) > $spare_limit} {
+        error "eco: $change needs $used_count($change) spare cells, more than $spare_limit"
+    }
+}
+
+set report [open $build_dir/eco_spares.rpt w]
+puts $report "# change\tsignal\tcell\tmaster\tcluster\tx_um\ty_um\tdistance_um"
+foreach row $rows {
+    puts $report [join $row \t]
+}
+close $report
+
+# Reroute the touched nets only
+set destroyed 0
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: [dict size $touched] touched nets, $destroyed lose their wires"
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+
+# A pin that the router finds without access point (DRT-1231) is on a net
+# that was not touched. Its wires go too, and the route runs again.
+set drc_report $build_dir/eco_drc.rpt
+set route_log $build_dir/eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]} break
+    set file [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$attempt >= 4 || ![llength $pins]} {
+        error $message
+    }
+    foreach {line pin_name} $pins {
+        set split [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no cell for $pin_name"
+        }
+        set net [pin_net $inst [string range $pin_name [expr {$split + 1}] end]]
+        puts "eco: DRT-1231 on $pin_name, net [$net getName] is routed again"
+        dict set touched [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+set violations 0
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {violation type} [read $file]]
+    close $file
+}
+puts "eco: $violations routing violations"
+
+set antenna_nets {}
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [check_antennas -net $name] > 0} {
+        lappend antenna_nets $name
+    }
+}
+puts "eco: [llength $antenna_nets] touched nets break the antenna rule [lrange $antenna_nets 0 9]"
+
+global_connect
+
+# Every cell, fill and taps too, where it was
+set moved {}
+set end_states [cell_states]
+dict for {name state} $start_states {
+    if {![dict exists $end_states $name]} {
+        lappend moved "$name removed"
+    } elseif {[lrange [dict get $end_states $name] 0 2] ne [lrange $state 0 2]} {
+        lappend moved "$name changed"
+    }
+}
+foreach name [dict keys $end_states] {
+    if {![dict exists $start_states $name]} {
+        lappend moved "$name added"
+    }
+}
+if {[llength $moved]} {
+    error "eco: cells changed: [lrange $moved 0 9]"
+}
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+            lappend physical_cells [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_cells $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+
+if {$violations} {
+    error "eco: detailed routing left $violations violations, see $drc_report"
+}
+puts "eco: [expr {[clock seconds] - $start_time}] s"
