@@ -111,7 +111,9 @@ computed without overflow. In revision A a dropout is::
 Revision B changes this to
 ``rf_hit or (det_enable and det_hit and hist_recent)``. The signals it needs
 are registers of revision A's ``doc_repair``: ``det_only_hit``,
-``hist_recent`` and ``hist_word``.
+``hist_recent`` and ``hist_word``. Note that a detector hit then counts only
+where ``T`` is ``det_threshold_low``, so in revision B ``det_threshold``
+still reads and writes but no longer affects the output.
 
 Dropout history
 ~~~~~~~~~~~~~~~

@@ -53,15 +53,13 @@ utilization target. See `signoff/pending` and the run record.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2046f11 (the last change to `rtl/`). The first
-full pass called for one change that is not made yet: synthesis merges
-equal registers (170 RTL registers have no partner in the netlist), which
-the RTL-to-netlist comparison cannot follow. That is a synthesis setting,
-not an RTL change. The outline stays at 2,992 x 1,496 um (4.476 mm2) with
-10 um halos, and gives 41.7% of the free area (run 04). The outline that
-the placed area would give at 46% is 2,948.48 x 1,474.24 um, but its global
-route did not converge (1,746 overflowing edges after 30 rounds), so the
-46% target stays open until the arrangement is reworked (review row F2).
+The RTL is frozen at commit 2046f11 (the last change to `rtl/`). The outline
+is fixed at 2,948.48 x 1,474.24 um (4.347 mm2) with 10 um halos, the size
+at which the placed cell area of the first full pass fills 46% of the free
+area (`runs/r05_outline.rst`, review rows F6 to F12). Synthesis now maps
+register arrays word by word and gives every flop a zero start value, so
+that the RTL-to-netlist comparison can pair every register; that is a
+synthesis setting, not an RTL change.
 
 ### Own checks
 
@@ -73,6 +71,9 @@ route did not converge (1,746 overflowing edges after 30 rounds), so the
 | `scripts/scan_shift.sh` | a marker and 2,922 PRBS bits shift through each of the eight chains of a gate-level netlist in shift mode; lengths balanced and adding up to the scan flops | a netlist with one chain link cut; one with two links swapped |
 | `scripts/x_check.sh` | four-state Icarus run from an unknown start: no unknown on a control output, a valid data output or an SRAM select, enable or address after reset | copies of the RTL with the reset of `vec_count` or of `rep_valid` removed |
 | `scripts/clock_report.tcl` | record of insertion delay, skew and slew over every register and SRAM clock pin, per clock and corner | the placed database, which has no tree |
+| `scripts/pin_table.tcl` | every signal pin on its edge, `pt_out` bit i at the height of `pt_in` bit i; writes `doc/pins.rst` | a database with one pass-through pin moved, one with two swapped, one pin without a shape |
+| `scripts/check_eco_spares.tcl` | revision B uses at most 30 spare cells per change and adds, removes, moves or resizes no cell | an ECO variant with 31 cells for one change; one filler moved by a site |
+| `scripts/xor_base_layers.py` | revision B's GDS equals revision A's on every layer below mcon | a GDS with one cell moved by 0.46 um; a missing file |
 
 A miss of an own check stands in `signoff/pending` under a key without a
 colon, and `make check` fails on any miss that is not listed there.
@@ -108,13 +109,18 @@ The test command, which CI runs:
     make ci
 
 It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement, `signoff run --early` on the placed database and
-the floorplan check. Other targets:
+the flow through global placement (with scan flops, chains, spares and a
+final legalization), `signoff run --early` on that database and the
+floorplan and spare checks. From a fresh clone with an empty `HOME` it took
+1,116 s (commit a68ec6a). Detailed placement repair and everything after it
+belong to `make signoff`. Other targets:
 
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route` | one stage each, redone when the content of its inputs (and the thread count) changes |
-| `make route-repair` | slew, capacitance and timing repair on the routed database; it stops in detailed routing today (`DRT-1010`, see run 04), so `final` reads the routed database |
+| `make route-repair` | slew, capacitance and timing repair on the routed database; it stops in detailed routing today (see run 06), so `final` reads the routed database |
+| `make pins` | `doc/pins.rst`, the pin table, from the global-placement database |
+| `make revb-sources`, `revb-synth`, `revb-eco`, `revb-spares-check`, `revb-xor` | revision B: the patched RTL and bench, its synthesis, the metal-only ECO on revision A's final database, the spare count per change and the base-layer XOR (`eco/revb.mk`) |
 | `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF, SDC per mode, abstract LEF, Liberty per corner) in `build/sahand_doc/handoff` |
 | `make signoff` | everything from a clean checkout to GDS, then the full sign-off run and every own check; hours long, outside CI |
 | `make clocks`, `scan-shift`, `x-check` | the clock record, the scan shift simulation and the four-state run |
