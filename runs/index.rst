@@ -77,3 +77,15 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.543 at global placement
      - 
      - 42.2% at global placement
+   * - :doc:`r06_clean_signoff`
+     - a68ec6a
+     - make signoff from a clean checkout: routed, GDS, views, full sign-off
+       (OPEN)
+     - -0.082
+     - -0.230
+     - +0.021
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 75 antenna nets
+     - 0.625
+     - 57,007 placed
+     - 44.7% placed

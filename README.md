@@ -17,39 +17,47 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: not signed off.** The block is routed and streamed to GDS, and the
-sign-off command has run on it in both modes at every corner (run 04), with
-the verdict SIGNOFF OPEN: DRC, LVS, routing, IR drop, power, hold and the
-function checks pass, and the misses stand in `signoff/pending` with their
-figures. The sign-off command `signoff`
-is a required tool of the project (see "Tools").
+**Status: not signed off.** `make signoff` from a clean checkout of commit
+a68ec6a (run 06) routed the block at the outline of RTL freeze, streamed it
+to GDS, wrote the hand-off views and ran the sign-off command in both modes
+at every corner: SIGNOFF OPEN, 25 checks passed, open: antenna, slack,
+clocks and electrical. Each miss stands in `signoff/pending` with its
+figure. The sign-off command `signoff` is a required tool of the project
+(see "Tools").
 
 ## Targets and results
 
-Figures are from the full sign-off run of run 04 (`runs/r04_first_route.rst`,
-`runs/signoff.csv`) or from the bench at 9 directions. SRAM timing, power and
-IR drop rest on the kit's typical-only SRAM models, so those figures are
-estimates.
+Figures are from run 06 (`runs/r06_clean_signoff.rst`, `runs/signoff.csv`,
+commit a68ec6a) unless another run is named. SRAM timing, power and IR drop
+rest on the kit's typical-only SRAM models, so those figures are estimates.
 
-| target (specification) | measured | run |
+| target (specification) | measured | closed |
 |---|---|---|
-| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: WNS -0.239 ns, TNS -2.41 ns (16 endpoints) at ss; +2.787 ns at tt, +3.946 ns at ff. shift: +3.077 ns at ss, +7.785 tt, +9.592 ff | r04 sign-off |
-| hold at ss and ff | +0.321 ns at ss, +0.103 ns at tt, +0.043 ns at ff, in both modes | r04 sign-off |
-| throughput one pair per clock | 1.0000 pairs per clock | bench `workload` |
-| latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | bench, `scripts/latency_sizes.sh` |
-| about 35,000 cells, 9 to 17 directions | 50,229 synthesized at 9 directions (the nearest); 63,361 placed cells after repair, tree and antenna diodes, 0.634 mm2 | r01, r04 |
-| 46% of the free area | 41.7% at 2,992 x 1,496 um (open, review row F2) | r04 |
-| static IR drop 3% per rail | 0.033% VPWR, 0.033% VGND (estimate, fed over all 54 met5 pin shapes) | r04 sign-off |
-| DRC, LVS | 0 markers of 236 KLayout rules; LVS clean (223,132 instances, 57,272 nets) | r04 sign-off |
-| routing on met1 to met4 | 0 router violations, 0 opens, 0 shorts; 3.14 m of wire | r04 sign-off |
-| spares 3 to 4% of cell area, every cell within 150 um | 3.80% in 98 clusters, worst 114.9 um (placed) | r04 |
-| eight balanced scan chains | 8 chains of 1,458 or 1,459 flops, 11,670 scan flops | r04 |
-| bench, coverage 90%, mutants | bench pass; coverage 98.9% of lines, 98.3% of branches; 29 of 30 and 16 of 20 mutants caught; gate-level runs pass on both netlists | r04 sign-off |
+| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: WNS -0.082 ns, TNS -0.230 ns (3 endpoints) at ss; +2.935 ns at tt, +3.940 ns at ff. shift: +3.438 ns at ss, +8.030 tt, +9.753 ff | no |
+| hold at ss and ff | +0.264 ns at ss, +0.077 ns at tt, +0.021 ns at ff, in both modes | yes |
+| slew, capacitance, fanout | 836 slew and 177 capacitance pins over at ss; fanout passes | no |
+| antennas | 75 nets over the ratio | no |
+| clock slew | 32 of 11,674 clock pins over 150 ps at tt (worst 481.7 ps); clk skew 1.42 ns at ss (no limit) | no |
+| port budgets and skew at port registers | pass; port skew 0.263 ns at ss (limit 0.5) | yes |
+| throughput one pair per clock | 1.0000 pairs per clock | yes |
+| latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | yes |
+| about 35,000 cells, 9 to 17 directions | 50,223 synthesized at 9 directions (the nearest); 57,007 placed cells after repair, tree and antenna cells, 0.625 mm2 | size passes |
+| 46% of the free area, outline fixed at RTL freeze | 44.7% placed (42.2% at global placement, which the check reads); die 2,948.48 x 1,474.24 um, 4,346,767 um2 against the 4,346,800 um2 goal | within the check's band; the global-placement row is listed |
+| static IR drop 3% per rail | 0.033% per rail (estimate, fed over all met5 pin shapes) | yes |
+| DRC, LVS | 0 KLayout markers; LVS clean | yes |
+| routing on met1 to met4 | 0 router violations, 3.11 m of wire | yes |
+| RTL against the netlist, equivalence | pass | yes |
+| spares 3 to 4% of cell area, every cell within 150 um | 3.57% placed, worst 107.9 um | yes |
+| eight balanced scan chains | 8 chains of 1,459 or 1,460 flops, 11,673 scan flops | yes |
+| bench, coverage 90%, mutants | pass; 29 of 30 and 16 of 20 mutants caught, the five survivors explained in `doc/verification.rst` | yes |
+| power | 150.7 mW on the workload at tt (estimate) | no limit |
 
-What is open: setup at ss (16 endpoints), slew and capacitance (1,414 pins
-at ss after antenna repair), 96 antenna nets, one clock pin's slew at tt,
-the RTL-to-netlist comparison (registers merged by synthesis), and the
-utilization target. See `signoff/pending` and the run record.
+What is open, and why: setup at ss, slew, capacitance, antennas and clock
+slew are left to the post-route repair stage (`make route-repair`), which
+now routes clean but still costs setup, so the final database is the routed
+one; the diode pass after detailed routing is not in the flow yet.
+Revision B's RTL, bench, spare mapping and checks exist, but its ECO does
+not route yet, so B has no GDS, XOR or sign-off run.
 
 ## RTL freeze
 
