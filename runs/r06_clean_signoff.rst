@@ -148,6 +148,30 @@ worst slew pins are the inputs of output port buffers (2.99 ns against
 against 150 ps). All four are
 the work of the post-route repair stage, which does not yet hold setup.
 
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check`` (floorplan and spares, global-placement database)
+     - pass; utilization 42.2% there is listed in ``signoff/pending``
+   * - ``scripts/clock_report.tcl`` (final database, nominal SPEF)
+     - pass; clk at ss 3,001 to 4,392 ps, skew 1,391 ps, SRAM pins -147 to
+       +9 ps from the mean; at ff skew 512 ps
+   * - ``scripts/scan_shift.sh`` on the final netlist
+     - pass: 8 chains shift 11,673 of 11,673 scan flops, 158 s
+   * - ``scripts/x_check.sh``
+     - pass: 0 unknowns, 0 wrong reset values, 7 s
+   * - ``scripts/latency_sizes.sh 17``
+     - failed to start: it read a clock-gate model from an earlier build
+       folder (``build/integ/sdlclkp.v``), which a clean checkout lacks, so
+       ``make signoff`` ended with status 2. The model is now
+       ``tb/sdlclkp_model.v``. Rerun from a fresh clone with that model:
+       pass, line + 72 clocks, spread 0, 21 s.
+
 Route repair
 ------------
 
@@ -174,6 +198,7 @@ the stage was not run on this run's database.
 Not run or not met
 ------------------
 
+- ``scripts/latency_sizes.sh`` inside this run (rerun by hand, above).
 - The route repair stage on this run's database, and any ECO on it.
 - The diode pass after detailed routing.
 - Balancing of the gated clock branches.

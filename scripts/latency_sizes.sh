@@ -30,7 +30,7 @@ done
 [ ${#sizes[@]} -gt 0 ] || sizes=(15 17)
 
 # The bench is built against a stand-in model of the kit clock gate
-clock_gate=${CLOCK_GATE_MODEL:-build/integ/sdlclkp.v}
+clock_gate=${CLOCK_GATE_MODEL:-tb/sdlclkp_model.v}
 jobs=${JOBS:-4}
 
 for tool in python3 verilator sed grep awk realpath; do

@@ -28,7 +28,9 @@ figure. The sign-off command `signoff` is a required tool of the project
 ## Targets and results
 
 Figures are from run 06 (`runs/r06_clean_signoff.rst`, `runs/signoff.csv`,
-commit a68ec6a) unless another run is named. SRAM timing, power and IR drop
+commit a68ec6a) unless another run is named. The own scripts passed in that run except
+`scripts/latency_sizes.sh`, which needed a file that a clean checkout lacks;
+it passed when rerun with the model now in `tb/`. SRAM timing, power and IR drop
 rest on the kit's typical-only SRAM models, so those figures are estimates.
 
 | target (specification) | measured | closed |
