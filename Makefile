@@ -26,7 +26,8 @@ PLACE_FILES     := $(BUILD)/global.odb $(SETUP_FILES) flow/place.tcl flow/spares
 CTS_FILES       := $(BUILD)/placed.odb $(SETUP_FILES) flow/cts.tcl flow/checks.tcl constraints/func.sdc
 GROUTE_FILES    := $(BUILD)/cts.odb $(SETUP_FILES) flow/global_route.tcl flow/checks.tcl constraints/func.sdc
 ROUTE_FILES     := $(BUILD)/grouted.odb $(SETUP_FILES) flow/route.tcl
-REPAIR_FILES    := $(BUILD)/routed.odb $(SETUP_FILES) flow/route_repair.tcl flow/checks.tcl constraints/func.sdc
+ROUTED_SPEFS    := $(foreach corner,slow fast,$(BUILD)/parasitics/routed.$(corner).spef)
+REPAIR_FILES    := $(BUILD)/routed.odb $(ROUTED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/checks.tcl constraints/func.sdc
 
 .PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins clocks scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check
@@ -110,7 +111,14 @@ $(BUILD)/routed.key: $(BUILD)/grouted.odb FORCE
 $(BUILD)/routed.odb: $(BUILD)/routed.key
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/repaired.key: $(BUILD)/routed.odb FORCE
+# Parasitics of the routed database for the repair, one session per corner
+$(foreach corner,slow fast,$(BUILD)/routed_extract_$(corner).key): $(BUILD)/routed_extract_%.key: $(BUILD)/routed.odb FORCE
+	$(call update_key,$@,$(BUILD)/routed.odb $(filter-out $(BUILD)/final.odb,$(EXTRACT_FILES)),$* $(NUM_CORES))
+
+$(ROUTED_SPEFS): $(BUILD)/parasitics/routed.%.spef: $(BUILD)/routed_extract_%.key
+	EXTRACT_STAGE=routed EXTRACT_CORNER=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/routed_extract_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/repaired.key: $(BUILD)/routed.odb $(ROUTED_SPEFS) FORCE
 	$(call update_key,$@,$(REPAIR_FILES),$(NUM_CORES))
 
 $(BUILD)/repaired.odb: $(BUILD)/repaired.key
@@ -149,8 +157,8 @@ ci:
 	$(MAKE) check
 
 # Clock tree record: skew and insertion delay over every register and SRAM clock pin
-clocks: $(BUILD)/final.odb $(SPEF)
-	CHECK_DB=$(BUILD)/final.odb SPEF_SLOW=$(SPEF) SPEF_FAST=$(SPEF) REPORT_OUT=$(BUILD)/clock_report.tsv \
+clocks: $(BUILD)/final.odb $(SPEFS)
+	CHECK_DB=$(BUILD)/final.odb SPEF_SLOW=$(HANDOFF)/$(DESIGN).slow.spef SPEF_FAST=$(HANDOFF)/$(DESIGN).fast.spef REPORT_OUT=$(BUILD)/clock_report.tsv \
 	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
 
 scan-shift: $(BUILD)/final.v
@@ -159,18 +167,36 @@ scan-shift: $(BUILD)/final.v
 x-check:
 	scripts/x_check.sh --out $(BUILD)/xcheck
 
-# Everything from a clean checkout to GDS, the sign-off command and the own
-# scripts. Each script runs even when an earlier one failed; the target fails
-# when any of them did. Hours long, so it stays out of CI.
-signoff: gds handoff
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml --record --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) check || status=1; \
-	$(MAKE) clocks || status=1; \
-	$(MAKE) scan-shift || status=1; \
-	$(MAKE) x-check || status=1; \
-	scripts/latency_sizes.sh --out $(BUILD)/sizes 17 || status=1; \
-	exit $$status
+# Everything from a clean checkout to GDS for both revisions, the sign-off
+# command on both and the own scripts. Hours long, so it stays out of CI.
+# The three parts can run side by side (make -j3 signoff). Each check runs
+# even when an earlier one failed and leaves its name in a .failed file; the
+# target fails when any did.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff-a signoff-b signoff-scripts
+
+signoff: signoff-a signoff-b signoff-scripts
+	@failed=$$(cat $(SIGNOFF_OUT)/*.failed 2>/dev/null); \
+	if [ -n "$$failed" ]; then echo "FAIL:"; echo "$$failed"; exit 1; fi; \
+	echo "every sign-off run and own script passed"
+
+signoff-a: gds handoff
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/a.failed
+	signoff run signoff/$(DESIGN).toml --record --out $(SIGNOFF_OUT)/$(DESIGN) || echo "signoff run $(DESIGN)" >> $(SIGNOFF_OUT)/a.failed
+
+signoff-b: gds revb-synth revb-gds revb-handoff
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/b.failed
+	signoff run signoff/$(DESIGN)_revb.toml --record --out $(SIGNOFF_OUT)/$(DESIGN)_revb || echo "signoff run $(DESIGN)_revb" >> $(SIGNOFF_OUT)/b.failed
+	$(MAKE) revb-spares-check || echo "revb-spares-check" >> $(SIGNOFF_OUT)/b.failed
+	$(MAKE) revb-xor || echo "revb-xor" >> $(SIGNOFF_OUT)/b.failed
+
+signoff-scripts: final $(SPEFS)
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/scripts.failed
+	$(MAKE) check || echo "check" >> $(SIGNOFF_OUT)/scripts.failed
+	$(MAKE) clocks || echo "clocks" >> $(SIGNOFF_OUT)/scripts.failed
+	$(MAKE) scan-shift || echo "scan-shift" >> $(SIGNOFF_OUT)/scripts.failed
+	$(MAKE) x-check || echo "x-check" >> $(SIGNOFF_OUT)/scripts.failed
+	scripts/latency_sizes.sh --out $(BUILD)/sizes 17 || echo "latency_sizes" >> $(SIGNOFF_OUT)/scripts.failed
 
 cases:
 	$(PYTHON) model/make_cases.py

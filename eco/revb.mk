@@ -71,7 +71,7 @@ REVB_GDS_LEFS   = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/s
 revb-eco: $(REVB)/final.odb
 revb-gds: $(REVB)/final.gds
 
-$(REVB)/eco.key: FORCE
+$(REVB)/eco.key: $(REVB_START) FORCE
 	@test -f "$(REVB_START)" || { echo "$(REVB_START) is missing"; exit 1; }
 	$(call revb_key,$@,$(REVB_ECO_FILES),$(REVB_START) $(NUM_CORES))
 
@@ -96,3 +96,42 @@ revb-xor: $(REVB)/final.gds
 	@mkdir -p $(REVB_XOR)
 	$(PYTHON_EXE) scripts/xor_base_layers.py $(REVB_START_GDS) $(REVB)/final.gds --out $(REVB_XOR) \
 	    2>&1 | tee $(REVB_XOR)/xor.log; test $${PIPESTATUS[0]} -eq 0
+
+# Hand-off views of revision B, made by the same scripts as revision A's,
+# one session per corner and per mode
+REVB_HANDOFF := $(REVB)/handoff
+REVB_SPEFS   := $(foreach corner,$(CORNERS),$(REVB_HANDOFF)/$(DESIGN).$(corner).spef)
+REVB_SDCS    := $(foreach mode,$(MODES),$(REVB_HANDOFF)/$(DESIGN).$(mode).sdc)
+REVB_MODELS  := $(foreach corner,$(CORNERS),$(REVB_HANDOFF)/$(DESIGN).$(corner).lib)
+REVB_VIEWS   := $(REVB_HANDOFF)/$(DESIGN).v $(REVB_SPEFS) $(REVB_SDCS) $(REVB_HANDOFF)/$(DESIGN).lef $(REVB_MODELS)
+
+.PHONY: revb-handoff
+revb-handoff: $(REVB_VIEWS)
+
+$(REVB_HANDOFF)/$(DESIGN).v: $(REVB)/final.v
+	@mkdir -p $(REVB_HANDOFF)
+	cp $< $@
+
+$(foreach corner,$(CORNERS),$(REVB)/extract_$(corner).key): $(REVB)/extract_%.key: $(REVB)/final.odb FORCE
+	$(call revb_key,$@,$(REVB)/final.odb flow/settings.tcl flow/extract.tcl,$* $(NUM_CORES))
+
+$(REVB_SPEFS): $(REVB_HANDOFF)/$(DESIGN).%.spef: $(REVB)/extract_%.key
+	BUILD_DIR=$(REVB) EXTRACT_CORNER=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REVB)/extract_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(REVB)/abstract.key: $(REVB)/final.odb FORCE
+	$(call revb_key,$@,$(REVB)/final.odb flow/settings.tcl flow/abstract.tcl,$(NUM_CORES))
+
+$(REVB_HANDOFF)/$(DESIGN).lef: $(REVB)/abstract.key
+	BUILD_DIR=$(REVB) $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(REVB)/abstract.log; test $${PIPESTATUS[0]} -eq 0
+
+$(foreach mode,$(MODES),$(REVB)/sdc_$(mode).key): $(REVB)/sdc_%.key: $(REVB_HANDOFF)/$(DESIGN).slow.spef FORCE
+	$(call revb_key,$@,$(REVB)/final.odb $(REVB_HANDOFF)/$(DESIGN).slow.spef $(SETUP_FILES) flow/checks.tcl flow/mode_sdc.tcl constraints/$*.sdc,$* $(NUM_CORES))
+
+$(REVB_SDCS): $(REVB_HANDOFF)/$(DESIGN).%.sdc: $(REVB)/sdc_%.key $(REVB)/macros/done
+	BUILD_DIR=$(REVB) MODE=$* $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(REVB)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(foreach corner,$(CORNERS),$(REVB)/model_$(corner).key): $(REVB)/model_%.key: $(REVB_HANDOFF)/$(DESIGN).%.spef $(REVB_HANDOFF)/$(DESIGN).func.sdc FORCE
+	$(call revb_key,$@,$(REVB)/final.odb $(REVB_HANDOFF)/$(DESIGN).$*.spef $(REVB_HANDOFF)/$(DESIGN).func.sdc $(SETUP_FILES) flow/checks.tcl flow/timing_model.tcl,$* $(NUM_CORES))
+
+$(REVB_MODELS): $(REVB_HANDOFF)/$(DESIGN).%.lib: $(REVB)/model_%.key $(REVB)/macros/done
+	BUILD_DIR=$(REVB) TIMING_CORNERS=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(REVB)/model_$*.log; test $${PIPESTATUS[0]} -eq 0

@@ -532,7 +532,18 @@ foreach row $rows {
 }
 close $report
 
-# Reroute the touched nets only
+# Reroute the touched nets only, and the nets on pins with several ports
+# (RESET_B of sdfrtp). When detailed_route has to rip up such a net's wire as
+# read from the database, it stops with DRT-1231; routed from scratch, the
+# same net gives no trouble.
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [[$iterm getMTerm] getMPins]] > 1} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
 set destroyed 0
 dict for {name _} $touched {
     set net [$block findNet $name]
@@ -578,12 +589,38 @@ if {[file exists $drc_report]} {
 }
 puts "eco: $violations routing violations"
 
-set antenna_nets {}
-dict for {name _} $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [check_antennas -net $name] > 0} {
-        lappend antenna_nets $name
+# Touched nets over the antenna ratio are routed again with jumpers, which
+# add no cell: their wires go, the global router routes exactly those nets,
+# a jumper lifts each long run to a higher layer in front of the gate, and
+# the detailed router follows.
+proc touched_antenna_nets {} {
+    global touched block
+    set nets {}
+    dict for {name _} $touched {
+        if {[$block findNet $name] ne "NULL" && [check_antennas -net $name] > 0} {
+            lappend nets $name
+        }
     }
+    return $nets
+}
+
+set antenna_nets [touched_antenna_nets]
+for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
+    puts "eco: [llength $antenna_nets] touched nets break the antenna rule, jumpers, attempt $attempt: $antenna_nets"
+    foreach name $antenna_nets {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -congestion_report_file $build_dir/eco_antenna_congestion.rpt
+    repair_antennas -jumper_only -iterations 1 -ratio_margin 20
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    set violations 0
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        set violations [regexp -all -line {violation type} [read $file]]
+        close $file
+    }
+    puts "eco: $violations routing violations"
+    set antenna_nets [touched_antenna_nets]
 }
 puts "eco: [llength $antenna_nets] touched nets break the antenna rule [lrange $antenna_nets 0 9]"
 

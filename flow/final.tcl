@@ -1,6 +1,6 @@
-# Final database, DEF and netlists from the routed database
+# Final database, DEF and netlists from the repaired database
 source flow/setup.tcl
-read_db $build_dir/routed.odb
+read_db $build_dir/repaired.odb
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -8,29 +8,31 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 CELL_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 PYTHON_EXE   ?= $(PYTHON)
 
-SPEF      := $(HANDOFF)/$(DESIGN).nom.spef
+SPEFS     := $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN).$(corner).spef)
+SPEF      := $(HANDOFF)/$(DESIGN).slow.spef
 MODE_SDCS := $(foreach mode,$(MODES),$(HANDOFF)/$(DESIGN).$(mode).sdc)
 MODELS    := $(foreach corner,$(CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
-VIEWS     := $(HANDOFF)/$(DESIGN).v $(SPEF) $(MODE_SDCS) $(HANDOFF)/$(DESIGN).lef $(MODELS)
+VIEWS     := $(HANDOFF)/$(DESIGN).v $(SPEFS) $(MODE_SDCS) $(HANDOFF)/$(DESIGN).lef $(MODELS)
 
 GDS_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
             $(foreach name,$(SRAMS),$(BUILD)/macros/$(name).lef)
 GDS_LIBS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAMS),$(SRAM_KIT)/gds/$(name).gds)
 
-FINAL_FILES    := $(BUILD)/routed.odb $(SETUP_FILES) flow/final.tcl
+FINAL_FILES    := $(BUILD)/repaired.odb $(SETUP_FILES) flow/final.tcl
 GDS_FILES      := $(BUILD)/final.def flow/gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_LIBS)
-EXTRACT_FILES  := $(BUILD)/final.odb $(SETUP_FILES) flow/extract.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+EXTRACT_FILES  := $(BUILD)/final.odb flow/settings.tcl flow/extract.tcl \
+                  $(foreach rules,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
 ABSTRACT_FILES := $(BUILD)/final.odb flow/settings.tcl flow/abstract.tcl
 SDC_FILES      := $(BUILD)/final.odb $(SPEF) $(SETUP_FILES) flow/checks.tcl flow/mode_sdc.tcl
-MODEL_FILES    := $(BUILD)/final.odb $(SPEF) $(HANDOFF)/$(DESIGN).func.sdc $(SETUP_FILES) flow/checks.tcl flow/timing_model.tcl
+MODEL_FILES    := $(BUILD)/final.odb $(HANDOFF)/$(DESIGN).func.sdc $(SETUP_FILES) flow/checks.tcl flow/timing_model.tcl
 
 .PHONY: final gds handoff
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 handoff: $(VIEWS)
 
-$(BUILD)/final.key: $(BUILD)/routed.odb FORCE
+$(BUILD)/final.key: $(BUILD)/repaired.odb FORCE
 	$(call update_key,$@,$(FINAL_FILES),$(NUM_CORES))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_pg.v &: $(BUILD)/final.key
@@ -47,11 +49,12 @@ $(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(BUILD)/extract.key: $(BUILD)/final.odb FORCE
-	$(call update_key,$@,$(EXTRACT_FILES),$(NUM_CORES))
+# One session per corner
+$(foreach corner,$(CORNERS),$(BUILD)/extract_$(corner).key): $(BUILD)/extract_%.key: $(BUILD)/final.odb FORCE
+	$(call update_key,$@,$(EXTRACT_FILES),$* $(NUM_CORES))
 
-$(SPEF): $(BUILD)/extract.key
-	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/extract.log; test $${PIPESTATUS[0]} -eq 0
+$(SPEFS): $(HANDOFF)/$(DESIGN).%.spef: $(BUILD)/extract_%.key
+	EXTRACT_CORNER=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/extract_$*.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/abstract.key: $(BUILD)/final.odb FORCE
 	$(call update_key,$@,$(ABSTRACT_FILES),$(NUM_CORES))
@@ -66,8 +69,8 @@ $(foreach mode,$(MODES),$(BUILD)/sdc_$(mode).key): $(BUILD)/sdc_%.key: $(SPEF) F
 $(MODE_SDCS): $(HANDOFF)/$(DESIGN).%.sdc: $(BUILD)/sdc_%.key
 	MODE=$* $(OPENROAD) flow/mode_sdc.tcl 2>&1 | tee $(BUILD)/sdc_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(foreach corner,$(CORNERS),$(BUILD)/model_$(corner).key): $(BUILD)/model_%.key: $(SPEF) $(HANDOFF)/$(DESIGN).func.sdc FORCE
-	$(call update_key,$@,$(MODEL_FILES),$* $(NUM_CORES))
+$(foreach corner,$(CORNERS),$(BUILD)/model_$(corner).key): $(BUILD)/model_%.key: $(HANDOFF)/$(DESIGN).%.spef $(HANDOFF)/$(DESIGN).func.sdc FORCE
+	$(call update_key,$@,$(MODEL_FILES) $(HANDOFF)/$(DESIGN).$*.spef,$* $(NUM_CORES))
 
 $(MODELS): $(HANDOFF)/$(DESIGN).%.lib: $(BUILD)/model_%.key
 	TIMING_CORNERS=$* $(OPENROAD) flow/timing_model.tcl 2>&1 | tee $(BUILD)/model_$*.log; test $${PIPESTATUS[0]} -eq 0

@@ -5,7 +5,7 @@ read_db $build_dir/final.odb
 
 # The port budgets count from the mean register clock arrival, which is
 # measured on the extracted parasitics.
-read_spef $build_dir/handoff/$design.nom.spef
+read_spef $build_dir/handoff/$design.slow.spef
 set ::clock_tree_built 1
 read_constraints constraints/$::env(MODE).sdc
 

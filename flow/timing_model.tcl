@@ -9,7 +9,7 @@ if {![info exists ::env(TIMING_CORNERS)] || [llength $::env(TIMING_CORNERS)] != 
 source flow/setup.tcl
 source flow/checks.tcl
 read_db $build_dir/final.odb
-read_spef $build_dir/handoff/$design.nom.spef
+read_spef $build_dir/handoff/$design.$timing_corners.spef
 read_constraints $build_dir/handoff/$design.func.sdc
 
 set corner $timing_corners
