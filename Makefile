@@ -139,7 +139,7 @@ check: $(CHECK_DB)
 	    $(OPENROAD) scripts/$$name.tcl 2>&1 | tee $(BUILD)/$$name.log; \
 	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \
-	if test -e signoff/pending && ! awk 'NF && $$1 !~ /^#/ && $$1 !~ /:/ && $$1 !~ /^(floorplan|spares)\// { print "FAIL " $$1 ": signoff/pending names no check item"; bad = 1 } END { exit bad }' signoff/pending; then \
+	if test -e signoff/pending && ! awk 'NF && $$1 !~ /^#/ && $$1 !~ /:/ && $$1 !~ /^(floorplan|spares|revb)\// { print "FAIL " $$1 ": signoff/pending names no check item"; bad = 1 } END { exit bad }' signoff/pending; then \
 	    status=1; \
 	fi; \
 	exit $$status

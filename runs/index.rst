@@ -89,3 +89,16 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.625
      - 57,007 placed
      - 44.7% placed
+   * - :doc:`r07_route_repair`
+     - 1a50c5b to routing, 1f3e236 after
+     - make signoff from a clean checkout with route repair and revision B:
+       routed, repaired, GDS and views of both revisions, full sign-off of
+       both (A: FAIL on hold)
+     - -0.912
+     - -5.657
+     - -0.093
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 1 antenna net
+     - 0.626
+     - 57,806 placed
+     - 42.2% at global placement

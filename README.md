@@ -17,49 +17,59 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: not signed off.** `make signoff` from a clean checkout of commit
-a68ec6a (run 06) routed the block at the outline of RTL freeze, streamed it
-to GDS, wrote the hand-off views and ran the sign-off command in both modes
-at every corner: SIGNOFF OPEN, 25 checks passed, open: antenna, slack,
-clocks and electrical. Each miss stands in `signoff/pending` with its
-figure. The sign-off command `signoff` is a required tool of the project
-(see "Tools").
+**Status: not signed off.** `make signoff` from a clean checkout (run 07:
+routed at commit 1a50c5b, then pulled to commit 1f3e236 for the post-route
+stages in the same build folder) built both revisions to GDS with their hand-off views and
+ran the sign-off command on both. Revision A: SIGNOFF FAIL, 25 checks
+passed, failed: slack (hold, which the run's `signoff/pending` did not yet
+list); open: antenna, clocks, electrical. Revision B: SIGNOFF FAIL, 26 checks passed (the frozen check among them: ports, placement, base layers, pins, pin order, outline and clock sinks unchanged), failed: antenna, slack, clocks, electrical, none of which was listed yet; the base-layer XOR found 23 li1 differences. Each
+miss now stands in `signoff/pending` with its figure. The sign-off command
+`signoff` is a required tool of the project (see "Tools").
 
 ## Targets and results
 
-Figures are from run 06 (`runs/r06_clean_signoff.rst`, `runs/signoff.csv`,
-commit a68ec6a) unless another run is named. The own scripts passed in that run except
-`scripts/latency_sizes.sh`, which needed a file that a clean checkout lacks;
-it passed when rerun with the model now in `tb/`. SRAM timing, power and IR drop
-rest on the kit's typical-only SRAM models, so those figures are estimates.
+Figures are from run 07 (`runs/r07_route_repair.rst`, `runs/signoff.csv`,
+commit 1f3e236). Every own script passed in that run except revision B's
+base-layer XOR. SRAM timing, power
+and IR drop rest on the kit's typical-only SRAM models, so those figures
+are estimates.
 
-| target (specification) | measured | closed |
-|---|---|---|
-| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: WNS -0.082 ns, TNS -0.230 ns (3 endpoints) at ss; +2.935 ns at tt, +3.940 ns at ff. shift: +3.438 ns at ss, +8.030 tt, +9.753 ff | no |
-| hold at ss and ff | +0.264 ns at ss, +0.077 ns at tt, +0.021 ns at ff, in both modes | yes |
-| slew, capacitance, fanout | 836 slew and 177 capacitance pins over at ss; fanout passes | no |
-| antennas | 75 nets over the ratio | no |
-| clock slew | 32 of 11,674 clock pins over 150 ps at tt (worst 481.7 ps); clk skew 1.42 ns at ss (no limit) | no |
-| port budgets and skew at port registers | pass; port skew 0.263 ns at ss (limit 0.5) | yes |
-| throughput one pair per clock | 1.0000 pairs per clock | yes |
-| latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | yes |
-| about 35,000 cells, 9 to 17 directions | 50,223 synthesized at 9 directions (the nearest); 57,007 placed cells after repair, tree and antenna cells, 0.625 mm2 | size passes |
-| 46% of the free area, outline fixed at RTL freeze | 44.7% placed (42.2% at global placement, which the check reads); die 2,948.48 x 1,474.24 um, 4,346,767 um2 against the 4,346,800 um2 goal | within the check's band; the global-placement row is listed |
-| static IR drop 3% per rail | 0.033% per rail (estimate, fed over all met5 pin shapes) | yes |
-| DRC, LVS | 0 KLayout markers; LVS clean | yes |
-| routing on met1 to met4 | 0 router violations, 3.11 m of wire | yes |
-| RTL against the netlist, equivalence | pass | yes |
-| spares 3 to 4% of cell area, every cell within 150 um | 3.57% placed, worst 107.9 um | yes |
-| eight balanced scan chains | 8 chains of 1,459 or 1,460 flops, 11,673 scan flops | yes |
-| bench, coverage 90%, mutants | pass; 29 of 30 and 16 of 20 mutants caught, the five survivors explained in `doc/verification.rst` | yes |
-| power | 150.7 mW on the workload at tt (estimate) | no limit |
+| target (specification) | revision A | revision B | closed |
+|---|---|---|---|
+| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: WNS -0.912 ns, TNS -5.657 ns (21 endpoints) at ss; +3.068 ns at tt, +4.092 ns at ff. shift: +4.273 ns at ss | func: -0.912 ns at ss (21 endpoints), +3.068 tt, +4.092 ff; shift +2.690 at ss | no |
+| hold at ss and ff | -0.091 ns at ss, -0.093 ns at tt, -0.072 ns at ff, in both modes | -0.088 ns at ss, -0.092 tt, -0.072 ff | no |
+| slew, capacitance, fanout | 362 slew and 41 capacitance pins over at ss; fanout passes | 403 slew and 50 capacitance pins over at ss | no |
+| antennas | 1 net over the ratio (a tie net at an SRAM's `csb1`) | 6 nets (A's tie net and 5 spare nets of the ECO) | no |
+| clock slew | 17 of 11,672 clock pins over 150 ps at tt (worst 413.0 ps); clk skew 1.40 ns at ss (no limit) | 17 pins, 413.0 ps, as in A | no |
+| port budgets and skew at port registers | pass; port skew 0.405 ns at ss (limit 0.5) | pass; 0.404 ns | yes |
+| throughput one pair per clock | 1.0000 pairs per clock | 1.0000 pairs per clock | yes |
+| latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | line + 72, spread 0 | yes |
+| about 35,000 cells, 9 to 17 directions | 50,223 synthesized at 9 directions (the nearest); 57,806 placed cells after repair, tree and antenna cells, 0.626 mm2 | same cells as A | size passes |
+| 46% of the free area, outline fixed at RTL freeze | 42.2% at global placement (the check's database), 44.7% placed in run 06; die 2,948.48 x 1,474.24 um, 4,346,767 um2 against the 4,346,800 um2 goal | same outline | within the band when placed; the global-placement row is listed |
+| static IR drop 3% per rail | 0.033% per rail (estimate, fed over all met5 pin shapes) | 0.033% (estimate) | yes |
+| DRC, LVS | 0 KLayout markers; LVS clean | 0 KLayout markers; LVS clean | yes |
+| routing on met1 to met4 | 0 router violations, 3.13 m of wire | 0 router violations, 3.14 m | yes |
+| RTL against the netlist, equivalence | pass | pass; ECO netlist proved equal to the synthesized revision B RTL (11,480 registers) | yes |
+| spares 3 to 4% of cell area, every cell within 150 um | 3.45% at global placement, worst 109.3 um | 1 spare cell for change 1, 25 for change 2 | yes |
+| metal-only revision B, base layers equal to A | | 23 differences on li1 (mcon via enclosures at spare pins), every other layer below mcon equal | no |
+| eight balanced scan chains | 8 chains of 1,458 or 1,459 flops, 11,671 scan flops | same chains | yes |
+| bench, coverage 90%, mutants | pass; 29 of 30 and 16 of 20 mutants caught, the five survivors explained in `doc/verification.rst` | pass on the patched RTL; coverage 99.1% lines, 98.4% branches; 29 of 30 and 16 of 20 mutants | yes |
+| power | 150.5 mW on the workload at tt (estimate) | 150.5 mW (estimate) | no limit |
 
-What is open, and why: setup at ss, slew, capacitance, antennas and clock
-slew are left to the post-route repair stage (`make route-repair`), which
-now routes clean but still costs setup, so the final database is the routed
-one; the diode pass after detailed routing is not in the flow yet.
-Revision B's RTL, bench, spare mapping and checks exist, but its ECO does
-not route yet, so B has no GDS, XOR or sign-off run.
+What is open, and why. The route repair stage, now in the chain before
+`make final`, cut slew pins from 1,009 to 362, capacitance pins from 212 to
+41, antenna nets from 61 to 1 and clock-slew pins from 32 to 17, but it
+lost setup (-0.203 to -0.912 ns) and hold (-0.008 to -0.093 ns). The nets it
+routes again come out longer than before (one went from 82 to 383 fF),
+most likely because their global route sees none of the other nets' wires,
+and the clock leaves it splits had no wire while hold was repaired. Both
+are the next work; `runs/r07_route_repair.rst` has the paths. Revision B
+uses 1 spare cell for change 1 and 25 for change 2 and routes clean, but 5
+of its rerouted spare nets break the antenna rule, and the mcon vias that
+its routing adds or moves at spare pins leave 23 slivers of li1 enclosure
+that differ from revision A (5 to 60 nm wide), so its base layers are not
+yet identical below mcon. The design is not signed off, and release 1.0 is
+not declared.
 
 ## RTL freeze
 
@@ -122,17 +132,17 @@ It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,m
 the flow through global placement (with scan flops, chains, spares and a
 final legalization), `signoff run --early` on that database and the
 floorplan and spare checks. From a fresh clone with an empty `HOME` it took
-1,116 s (commit a68ec6a). Detailed placement repair and everything after it
+1,116 s (commit a68ec6a), and CI passed in 913 s on commit 1a50c5b. Detailed placement repair and everything after it
 belong to `make signoff`. Other targets:
 
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route` | one stage each, redone when the content of its inputs (and the thread count) changes |
-| `make route-repair` | slew, capacitance and timing repair on the routed database; it stops in detailed routing today (see run 06), so `final` reads the routed database |
+| `make route-repair` | the routed database's SPEFs in sessions of their own, then size-only slew, capacitance and setup repair, clock leaf splits, hold buffers and antenna diodes on it, with the changed nets routed again; `final` reads its output |
 | `make pins` | `doc/pins.rst`, the pin table, from the global-placement database |
-| `make revb-sources`, `revb-synth`, `revb-eco`, `revb-spares-check`, `revb-xor` | revision B: the patched RTL and bench, its synthesis, the metal-only ECO on revision A's final database, the spare count per change and the base-layer XOR (`eco/revb.mk`) |
-| `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF, SDC per mode, abstract LEF, Liberty per corner) in `build/sahand_doc/handoff` |
-| `make signoff` | everything from a clean checkout to GDS, then the full sign-off run and every own check; hours long, outside CI |
+| `make revb-sources`, `revb-synth`, `revb-eco`, `revb-gds`, `revb-handoff`, `revb-spares-check`, `revb-xor` | revision B: the patched RTL and bench, its synthesis, the metal-only ECO on revision A's final database, its GDS and hand-off views in `build/revb`, the spare count per change and the base-layer XOR (`eco/revb.mk`) |
+| `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF and Liberty per corner, SDC per mode, abstract LEF) in `build/sahand_doc/handoff` |
+| `make -j3 signoff` | everything from a clean checkout to GDS for both revisions, the sign-off run on both and every own check; hours long, outside CI |
 | `make clocks`, `scan-shift`, `x-check` | the clock record, the scan shift simulation and the four-state run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make sizes` | bench latency at 15 and 17 directions |
