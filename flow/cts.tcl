@@ -49,6 +49,70 @@ foreach pin $sram_clock_pins {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+
+# The builder can leave a small gated net as one leaf over a millimetre
+# (u_window's deck 1 bank, 12 sinks behind one clkbuf_16, 481 ps at tt in
+# run 06). The sinks of a leaf that sees more than 0.145 ns at ss on
+# placement estimates are cut in halves along the longer axis until each
+# group spans at most 200 um (a compact leaf is cut in two), and each group
+# gets a clkbuf_8 at the sink nearest its centre, since a centre can fall
+# in a macro and the legalizer then moves the buffer far away. Routed
+# leaves came out up to 1.65 times slower than their estimate and tt is
+# about 1.6 times faster than ss, so the routed slew stays under the 150 ps
+# limit at tt.
+proc sink_groups {loads span} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || $dx + $dy <= $span} {
+        return [list $loads]
+    }
+    set loads [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    return [concat [sink_groups [lrange $loads 0 [expr {$half - 1}]] $span] \
+                   [sink_groups [lrange $loads $half end] $span]]
+}
+
+proc split_clock_leaves {limit span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+        if {[get_property $pin slew_max] > $limit} {
+            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    set index 0
+    dict for {name _} $nets {
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+            lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+        if {[llength $loads] < 2} continue
+        set groups [sink_groups $loads $span]
+        if {[llength $groups] < 2} {
+            set sorted [lsort -real -index 1 $loads]
+            set half [expr {[llength $sorted] / 2}]
+            set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+        }
+        foreach group $groups {
+            set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            set nearest [lindex [lsort -real -index 0 [lmap load $group {
+                list [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}] [lindex $load 1] [lindex $load 2]
+            }]] 0]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap load $group {lindex $load 0}] \
+                -location [lrange $nearest 1 2] -buffer_name clock_split -net_name clock_split_net
+            incr index
+        }
+        puts "clock leaf $name: [llength $loads] sinks in [llength $groups] groups"
+    }
+    puts "clock leaves: [dict size $nets] over $limit ns, $index buffers inserted"
+}
+
+estimate_parasitics -placement
+split_clock_leaves 0.145 200.0
 detailed_placement
 
 # Port budgets count from the tree's mean arrival, so the SDC is read again
