@@ -42,7 +42,10 @@ report_worst_slack -min -digits 3
 report_checks -path_delay max -group_path_count 5 -format full -digits 3 > $build_dir/groute_setup_paths.rpt
 global_route -start_incremental
 
-repair_design
+# Extracted routes are slower than this stage's estimate: run 07 ended the
+# stage with about 140 pins over the slew limit, most at 1.51 ns, and had
+# 1,009 after extraction. Wires are therefore repaired to 80% of the limits.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
 
