@@ -560,7 +560,7 @@ global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.
 set drc_report $build_dir/eco_drc.rpt
 set route_log $build_dir/eco_route.log
 for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]} break
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1]} message]} break
     set file [open $route_log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
     close $file
@@ -612,7 +612,7 @@ for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
     }
     global_route -congestion_report_file $build_dir/eco_antenna_congestion.rpt
     repair_antennas -jumper_only -iterations 1 -ratio_margin 20
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1
     set violations 0
     if {[file exists $drc_report]} {
         set file [open $drc_report]
