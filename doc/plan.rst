@@ -513,7 +513,10 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
   at 27.14 um; met1 follows the rows.
 - Clocks enter at the south centre. The core tree is balanced over the flops
   and the eleven SRAM clock pins in use (port 1 of the prefetch buffer is
-  clocked as well; the other macros' ``clk1`` is tied low).
+  clocked as well; the other macros' ``clk1`` is tied low). A leaf whose
+  sinks lie far apart, as on a small gated bank, is cut into groups of at
+  most 200 um, each behind its own clock buffer, so that every clock pin
+  stays under the 150 ps slew limit at tt once routed.
 
 Test, clock gating and spares
 -----------------------------

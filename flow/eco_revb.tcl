@@ -592,7 +592,10 @@ puts "eco: $violations routing violations"
 # Touched nets over the antenna ratio are routed again with jumpers, which
 # add no cell: their wires go, the global router routes exactly those nets,
 # a jumper lifts each long run to a higher layer in front of the gate, and
-# the detailed router follows.
+# the detailed router follows. The global router counts every routed wire
+# as a full track, so it finds no room for a jumper unless congestion is
+# allowed (run 07: five nets over the ratio, no jumper inserted in either
+# attempt), and the detailed router then has to find the track.
 proc touched_antenna_nets {} {
     global touched block
     set nets {}
@@ -611,7 +614,7 @@ for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
         odb::dbWire_destroy [[$block findNet $name] getWire]
     }
     global_route -congestion_report_file $build_dir/eco_antenna_congestion.rpt
-    repair_antennas -jumper_only -iterations 1 -ratio_margin 20
+    repair_antennas -jumper_only -iterations 1 -ratio_margin 20 -allow_congestion
     detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1
     set violations 0
     if {[file exists $drc_report]} {
