@@ -117,46 +117,6 @@ proc upsize_drivers {rounds} {
     }
 }
 
-# Clock leaves whose sinks see more than the limit at slow (ss is about 1.6
-# times tt, where the clock slew limit of 150 ps applies) get two clock
-# buffers, each driving the half of the sinks on its side of the leaf's
-# longer axis from their centre. A gated bank can spread one leaf of a few
-# sinks over a millimetre (u_window's deck 1 bank, 0.47 pF behind one
-# clkbuf_16, 481 ps at tt in run 06).
-proc split_clock_leaves {limit} {
-    global dbu
-    set nets [dict create]
-    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
-        if {[get_property $pin slew_max] > $limit} {
-            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-        }
-    }
-    set index 0
-    dict for {name _} $nets {
-        set loads {}
-        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
-            set iterm [sta::sta_to_db_pin $pin]
-            lassign [$iterm getAvgXY] ok x y
-            lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        }
-        if {[llength $loads] < 2} continue
-        set xs [lmap load $loads {lindex $load 1}]
-        set ys [lmap load $loads {lindex $load 2}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set loads [lsort -real -index $axis $loads]
-        set half [expr {[llength $loads] / 2}]
-        foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-            set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-            set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap load $group {lindex $load 0}] \
-                -location [list $x $y] -buffer_name clock_split_$index -net_name clock_split_net_$index
-            incr index
-        }
-        puts "route repair: clock leaf $name split in two, [llength $loads] sinks"
-    }
-}
-
 # Unchanged cells are locked around legalization, so only new and resized
 # cells move
 proc place_changed {states} {
@@ -204,14 +164,100 @@ proc destroy_changed_wires {states pins} {
     set multiport [multiport_nets]
     set changed [dict merge $changed $multiport]
     set count 0
+    set guides [dict create]
     dict for {name net} $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
+            dict set guides $name [guide_boxes $net]
             odb::dbWire_destroy $wire
             incr count
         }
     }
     puts "route repair: wires of $count nets destroyed, [dict size $changed] nets changed or on pins with several ports"
+    return $guides
+}
+
+# The global router counts the routed wires of every other net as full
+# tracks, so a net routed again on its own can be sent far round. Net
+# _16952_ went from 319 um to 2,307 um in run 07, up to the die edge and
+# back, and setup fell by 0.9 ns. Each net that was routed before keeps
+# the guides of its last routing instead, and a pin outside them (a new
+# diode, a moved cell) gets a guide from its gcell to the nearest of them
+# on li1 to met2. Only new nets keep the global router's guides.
+proc guide_boxes {net} {
+    set boxes {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $boxes
+}
+
+proc gcell_span {lines low high} {
+    set start [lindex $lines 0]
+    set end [lindex $lines end]
+    foreach line $lines {
+        if {$line <= $low} { set start $line }
+        if {$line > $high} { set end $line; break }
+    }
+    return [list $start $end]
+}
+
+proc restore_guides {guides} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set die [$block getDieArea]
+    lappend grid_x [$die xMax]
+    lappend grid_y [$die yMax]
+    set access_layers [lmap name {li1 met1 met2} {$tech findLayer $name}]
+    set nets 0
+    set patches 0
+    dict for {name boxes} $guides {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] ne "NULL" || ![llength $boxes]} continue
+        set points {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            lappend points [list $x $y]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        $net clearGuides
+        foreach box $boxes {
+            lassign $box layer via_layer x0 y0 x1 y1
+            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+        }
+        foreach point $points {
+            lassign $point x y
+            set best ""
+            set best_distance 1e18
+            foreach box $boxes {
+                lassign $box layer via_layer x0 y0 x1 y1
+                set nx [expr {min(max($x, $x0), $x1)}]
+                set ny [expr {min(max($y, $y0), $y1)}]
+                set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [list $nx $ny]
+                }
+            }
+            if {$best_distance == 0} continue
+            lassign $best nx ny
+            lassign [gcell_span $grid_x [expr {min($x, $nx)}] [expr {max($x, $nx)}]] x0 x1
+            lassign [gcell_span $grid_y [expr {min($y, $ny)}] [expr {max($y, $ny)}]] y0 y1
+            foreach layer $access_layers {
+                odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+            }
+            incr patches
+        }
+        incr nets
+    }
+    puts "route repair: earlier guides restored on $nets nets, $patches pins outside them joined"
 }
 
 # Nets on pins with several ports (RESET_B of sdfrtp) are routed again in
@@ -235,7 +281,7 @@ proc route_changed {round} {
     global build_dir
     set report $build_dir/route_repair_drc_$round.rpt
     file delete $report
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1
     set violations 0
     if {[file exists $report]} {
         set file [open $report]
@@ -251,13 +297,13 @@ set states [cell_states]
 set pins [net_pins]
 
 # Antennas first, so that the diodes' load is seen by the repair below.
-# The routing source is detailed routing, which allows one iteration.
+# The routing source is detailed routing, which allows one iteration, and
+# its ratios are exact, so only nets over the limit get diodes: every net
+# that gets one is routed again (run 07: 764 diodes with a 30% margin).
 global_route -start_incremental
-repair_antennas -iterations 1 -ratio_margin 30 -diode_only
-global_route -end_incremental
+repair_antennas -iterations 1 -ratio_margin 0 -diode_only
+global_route -end_incremental -allow_congestion
 
-set dbu [$block getDbUnitsPerMicron]
-split_clock_leaves 0.22
 upsize_drivers 3
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
@@ -267,22 +313,28 @@ repair_timing -hold -hold_margin 0.03
 report_figures "after repair, before routing (changed nets without wires)"
 
 # Changed nets lose their wires, and the global router then routes exactly
-# those nets
+# those nets. Since it sees the other nets' wires as full tracks, it can end
+# with overflow (GRT-0116 on run 07's database), so congestion is allowed:
+# nets routed before take their earlier guides instead, and the detailed
+# router settles the rest.
 place_changed $states
-destroy_changed_wires $states $pins
-global_route -congestion_report_file $build_dir/congestion_route_repair.rpt
+set guides [destroy_changed_wires $states $pins]
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route_repair.rpt
+restore_guides $guides
 set violations [route_changed 1]
 
-# Rerouted nets can break antenna rules again
+# Rerouted nets can break antenna rules again, and a round that ends with
+# routing violations gets another
 set round 2
-while {$round <= 3 && [check_antennas] > 0} {
+while {$round <= 3 && ($violations > 0 || [check_antennas] > 0)} {
     set states [cell_states]
     set pins [net_pins]
     global_route -start_incremental
-    repair_antennas -iterations 1 -ratio_margin 30 -diode_only
+    repair_antennas -iterations 1 -ratio_margin 0 -diode_only
     place_changed $states
-    destroy_changed_wires $states $pins
-    global_route -end_incremental -congestion_report_file $build_dir/congestion_route_repair.rpt
+    set guides [destroy_changed_wires $states $pins]
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_route_repair.rpt
+    restore_guides $guides
     set violations [route_changed $round]
     incr round
 }
