@@ -292,6 +292,33 @@ proc route_changed {round} {
     return $violations
 }
 
+# Diodes on the nets over the ratio. A tie net to an SRAM pin on a face
+# without rows can need more diodes than fit within the legalizer's reach,
+# and repair_antennas then stops with DPL-0036 (ten diodes of one net on
+# run 08's database). Those diodes could not sit near the pin anyway, so
+# they are removed and the rest is legalized again; the net stays listed.
+proc insert_diodes {} {
+    global build_dir
+    set log $build_dir/route_repair_diodes.log
+    global_route -start_incremental
+    if {[catch {tee -file $log {repair_antennas -iterations 1 -ratio_margin 0 -diode_only}} message]} {
+        set file [open $log]
+        set text [read $file]
+        close $file
+        set failed [regexp -all -inline -line {DPL-0035\]\s+(\S+)$} $text]
+        if {![string match "*DPL-0036*" $message] || ![llength $failed]} {
+            error $message
+        }
+        set block [ord::get_db_block]
+        foreach {line name} $failed {
+            odb::dbInst_destroy [$block findInst $name]
+        }
+        puts "route repair: [expr {[llength $failed] / 2}] diodes that found no place removed"
+        detailed_placement -max_displacement {1000 200}
+    }
+    global_route -end_incremental -allow_congestion
+}
+
 remove_fillers
 set states [cell_states]
 set pins [net_pins]
@@ -300,9 +327,7 @@ set pins [net_pins]
 # The routing source is detailed routing, which allows one iteration, and
 # its ratios are exact, so only nets over the limit get diodes: every net
 # that gets one is routed again (run 07: 764 diodes with a 30% margin).
-global_route -start_incremental
-repair_antennas -iterations 1 -ratio_margin 0 -diode_only
-global_route -end_incremental -allow_congestion
+insert_diodes
 
 upsize_drivers 3
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
@@ -329,11 +354,10 @@ set round 2
 while {$round <= 3 && ($violations > 0 || [check_antennas] > 0)} {
     set states [cell_states]
     set pins [net_pins]
-    global_route -start_incremental
-    repair_antennas -iterations 1 -ratio_margin 0 -diode_only
+    insert_diodes
     place_changed $states
     set guides [destroy_changed_wires $states $pins]
-    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_route_repair.rpt
+    global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route_repair.rpt
     restore_guides $guides
     set violations [route_changed $round]
     incr round

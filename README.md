@@ -138,7 +138,7 @@ belong to `make signoff`. Other targets:
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route` | one stage each, redone when the content of its inputs (and the thread count) changes |
-| `make route-repair` | the routed database's SPEFs in sessions of their own, then size-only slew, capacitance and setup repair, clock leaf splits, hold buffers and antenna diodes on it, with the changed nets routed again; `final` reads its output |
+| `make route-repair` | the routed database's SPEFs in sessions of their own, then size-only slew, capacitance and setup repair, hold buffers and diodes on the nets over the antenna ratio, with the changed nets routed again inside the guides of their earlier routing; `final` reads its output |
 | `make pins` | `doc/pins.rst`, the pin table, from the global-placement database |
 | `make revb-sources`, `revb-synth`, `revb-eco`, `revb-gds`, `revb-handoff`, `revb-spares-check`, `revb-xor` | revision B: the patched RTL and bench, its synthesis, the metal-only ECO on revision A's final database, its GDS and hand-off views in `build/revb`, the spare count per change and the base-layer XOR (`eco/revb.mk`) |
 | `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF and Liberty per corner, SDC per mode, abstract LEF) in `build/sahand_doc/handoff` |
