@@ -292,6 +292,30 @@ proc route_changed {round} {
     return $violations
 }
 
+# Nets of the violations that a routing round left. Inside their earlier
+# guides the detailed router can fail to find a clean way, so the next
+# round routes them from scratch on the global router's guides.
+proc violation_nets {report} {
+    set nets [dict create]
+    if {![file exists $report]} {
+        return $nets
+    }
+    set block [ord::get_db_block]
+    set file [open $report]
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+        foreach source [regexp -all -inline {\S+} $sources] {
+            regsub {^net:} $source {} name
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $name $net
+            }
+        }
+    }
+    close $file
+    puts "route repair: [dict size $nets] nets in the violations of $report routed again from scratch"
+    return $nets
+}
+
 # Diodes on the nets over the ratio. A tie net to an SRAM pin on a face
 # without rows can need more diodes than fit within the legalizer's reach,
 # and repair_antennas then stops with DPL-0036 (ten diodes of one net on
@@ -354,9 +378,16 @@ set round 2
 while {$round <= 3 && ($violations > 0 || [check_antennas] > 0)} {
     set states [cell_states]
     set pins [net_pins]
+    set stuck [violation_nets $build_dir/route_repair_drc_[expr {$round - 1}].rpt]
     insert_diodes
     place_changed $states
     set guides [destroy_changed_wires $states $pins]
+    dict for {name net} $stuck {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict unset guides $name
+    }
     global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route_repair.rpt
     restore_guides $guides
     set violations [route_changed $round]
