@@ -102,3 +102,15 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.626
      - 57,806 placed
      - 42.2% at global placement
+   * - :doc:`r08_repair_guides`
+     - eaa8591 to placement, af4c4bd tree, 6f1c2e3 routing, 75cc32b repair
+     - routed; route repair stopped in its third round (8 spacing
+       violations left, then a crash in the global route)
+     - -0.169 routed, extracted
+     - -0.294
+     - +0.011
+     - 0 (the stage stops on overflow)
+     - 0 router violations before repair
+     - 
+     - 
+     - 

@@ -56,14 +56,26 @@ are estimates.
 | bench, coverage 90%, mutants | pass; 29 of 30 and 16 of 20 mutants caught, the five survivors explained in `doc/verification.rst` | pass on the patched RTL; coverage 99.1% lines, 98.4% branches; 29 of 30 and 16 of 20 mutants | yes |
 | power | 150.5 mW on the workload at tt (estimate) | 150.5 mW (estimate) | no limit |
 
+Run 08 (`runs/r08_repair_guides.rst`, commits af4c4bd to 75cc32b) did not
+reach sign-off. Wire repair to 80% of the limits at global route and clock
+leaves cut at the tree stage brought the routed design to -0.169 ns at ss,
++0.011 ns hold at ff, 64 slew and 9 capacitance pins (run 07: -0.203 ns,
+-0.008 ns, 1,009 and 212). Its route repair, which now keeps each rerouted
+net inside the guides of its earlier routing, read +0.052 ns setup and
++0.033 ns hold before rerouting, but left 4 and then 8 spacing violations
+at two flop pins and stopped in the global route of its third round, so
+the table below still comes from run 07.
+
 What is open, and why. The route repair stage, now in the chain before
 `make final`, cut slew pins from 1,009 to 362, capacitance pins from 212 to
 41, antenna nets from 61 to 1 and clock-slew pins from 32 to 17, but it
 lost setup (-0.203 to -0.912 ns) and hold (-0.008 to -0.093 ns). The nets it
-routes again come out longer than before (one went from 82 to 383 fF),
-most likely because their global route sees none of the other nets' wires,
-and the clock leaves it splits had no wire while hold was repaired. Both
-are the next work; `runs/r07_route_repair.rst` has the paths. Revision B
+routed again came out longer than before (one went from 319 to 2,307 um),
+because the global router counts the other nets' wires as full tracks and
+sends a rerouted net round them, and the clock leaves it split had no wire
+while hold was repaired. Run 08 moved the splits to the tree stage and
+keeps rerouted nets in their earlier guides; a clean route repair round,
+then sign-off of both revisions, is the next work. Revision B
 uses 1 spare cell for change 1 and 25 for change 2 and routes clean, but 5
 of its rerouted spare nets break the antenna rule, and the mcon vias that
 its routing adds or moves at spare pins leave 23 slivers of li1 enclosure
