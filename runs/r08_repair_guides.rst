@@ -201,3 +201,31 @@ that a round leaves from scratch on the global router's guides in the
 next round (commit 5d1958f). A run of that version from the same inputs
 was started beside make (8 threads) to see whether it clears the spacing
 violations; its result is below.
+
+That run (5d1958f, 8 threads, from run 08's routed database and SPEFs)
+repeated the first round exactly (4 violations), routed the three nets of
+those violations from scratch in the second round, and again ended it
+with the same 8 violations at the same two places: the access vias of
+``_17433_`` and ``_17440_`` on met1 and mcon, 0.21 um wide, beside a
+``u_prev_field.u_fetch.window_word`` flop. Routing the nets again, on any
+guides, does not move them, so the fault lies in the pin access at those
+two spots rather than in the guides. The original detailed route, with the
+same li1 via-in-pin rule, ended with none, so the likely cause is a cell
+that the repair resized or moved beside the flop; this was not checked.
+Its third round stopped with the same ``vector::_M_range_check`` error in
+the global route.
+
+What stays open
+---------------
+
+- The route repair must end with 0 violations: read the pin access of the
+  two spots (which cells the repair changed there), and find the global
+  route crash of the third round from a database saved before it.
+- Setup, slew, capacitance and antenna figures after repair are unknown
+  for this run; run 07's sign-off figures stay in ``signoff/pending``.
+- Revision B's jumper repair with congestion allowed (commit 61cbdd2) and
+  the li1 via-in-pin rule have not run through the ECO and the XOR yet.
+- Six of the 86 antenna nets after detailed route end at SRAM port 1 pins
+  (``addr1``, ``clk1``, ``csb1`` of four line stores and the prefetch
+  buffer) with ratios of 10,900 to 12,900, far beyond what diodes can
+  cover; their long runs need jumpers or a buffer near the pin.
