@@ -9,6 +9,10 @@ committed ones named here. A first global route at commit 9b6950f was
 stopped after a few minutes, because that commit was rewritten with a
 corrected comment, and ran again from the clock-tree database.
 
+.. figure:: r08_routed.png
+
+   The routed block before route repair (run 08).
+
 Global placement again did not repeat run 07 with the same inputs: the
 placed design came out at -0.059 ns / -1.320 ns (run 07: -0.038 / -0.166).
 
