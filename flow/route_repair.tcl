@@ -118,12 +118,12 @@ proc upsize_drivers {rounds} {
 }
 
 # Unchanged cells are locked around legalization, so only new and resized
-# cells move
-proc place_changed {states} {
+# cells move, and the cells given as free
+proc place_changed {states {free {}}} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name] &&
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name] && $name ni $free &&
             [lindex [dict get $states $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -277,11 +277,15 @@ proc multiport_nets {} {
     return $nets
 }
 
-proc route_changed {round} {
+proc route_changed {round {pin_rule 1}} {
     global build_dir
     set report $build_dir/route_repair_drc_$round.rpt
     file delete $report
-    detailed_route -output_drc $report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1
+    set options [list -output_drc $report -droute_end_iter 64 -verbose 1]
+    if {$pin_rule} {
+        lappend options -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1
+    }
+    detailed_route {*}$options
     set violations 0
     if {[file exists $report]} {
         set file [open $report]
@@ -292,28 +296,63 @@ proc route_changed {round} {
     return $violations
 }
 
-# Nets of the violations that a routing round left. Inside their earlier
-# guides the detailed router can fail to find a clean way, so the next
-# round routes them from scratch on the global router's guides.
-proc violation_nets {report} {
+# Nets and cells of the violations that a routing round left. On run 08's
+# database two flop pins in u_prev_field.u_fetch kept the same met1 and
+# mcon spacing violations through two rounds, inside the earlier guides and
+# on fresh global-route guides alike, so the cause is pin access between
+# abutting cells, not the guides. The cells of those nets within 2 um of a
+# violation are given one free site on each side and legalized again, and
+# the nets are routed again inside their earlier guides.
+proc violation_objects {report} {
     set nets [dict create]
+    set insts [dict create]
     if {![file exists $report]} {
-        return $nets
+        return [list $nets $insts]
     }
     set block [ord::get_db_block]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {2 * $units}]
     set file [open $report]
-    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+    set text [read $file]
+    close $file
+    set number {(-?[0-9.]+)}
+    set box_pattern "bbox = \\($number, $number\\) - \\($number, $number\\)"
+    foreach violation [lrange [split [regsub -all {violation type:} $text "\x01"] "\x01"] 1 end] {
+        if {![regexp -line {^\s*srcs:(.*)$} $violation -> sources] || ![regexp $box_pattern $violation -> x0 y0 x1 y1]} {
+            error "route repair: violation in $report not read:\n$violation"
+        }
+        set x0 [expr {round($x0 * $units) - $reach}]
+        set y0 [expr {round($y0 * $units) - $reach}]
+        set x1 [expr {round($x1 * $units) + $reach}]
+        set y1 [expr {round($y1 * $units) + $reach}]
+        set near {}
         foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regsub {^inst:} $source {} name]} {
+                set inst [$block findInst $name]
+                if {$inst ne "NULL"} {
+                    lappend near $inst
+                }
+                continue
+            }
             regsub {^net:} $source {} name
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
                 dict set nets $name $net
+                foreach iterm [$net getITerms] {
+                    lappend near [$iterm getInst]
+                }
+            }
+        }
+        foreach inst $near {
+            set box [$inst getBBox]
+            if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" &&
+                [$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+                dict set insts [$inst getName] $inst
             }
         }
     }
-    close $file
-    puts "route repair: [dict size $nets] nets in the violations of $report routed again from scratch"
-    return $nets
+    puts "route repair: [dict size $nets] nets and [dict size $insts] cells in the violations of $report"
+    return [list $nets $insts]
 }
 
 # Diodes on the nets over the ratio. A tie net to an SRAM pin on a face
@@ -373,25 +412,64 @@ restore_guides $guides
 set violations [route_changed 1]
 
 # Rerouted nets can break antenna rules again, and a round that ends with
-# routing violations gets another
+# routing violations gets another. Later rounds route only nets that were
+# routed before, inside their earlier guides, so the global router runs
+# again only for a net without them. Its full run crashed in run 08's third
+# round (vector::_M_range_check) on such a database.
 set round 2
-while {$round <= 3 && ($violations > 0 || [check_antennas] > 0)} {
+while {$round <= 4 && ($violations > 0 || [check_antennas] > 0)} {
     set states [cell_states]
     set pins [net_pins]
-    set stuck [violation_nets $build_dir/route_repair_drc_[expr {$round - 1}].rpt]
-    insert_diodes
-    place_changed $states
+    lassign [violation_objects $build_dir/route_repair_drc_[expr {$round - 1}].rpt] stuck_nets stuck_insts
+    if {[check_antennas] > 0} {
+        insert_diodes
+    }
+    set free [dict keys $stuck_insts]
+    set padded [lmap name $free {sta::find_instance $name}]
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 1 -right 1
+    }
+    place_changed $states $free
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 0 -right 0
+    }
     set guides [destroy_changed_wires $states $pins]
-    dict for {name net} $stuck {
+    dict for {name net} $stuck_nets {
         if {[$net getWire] ne "NULL"} {
+            dict set guides $name [guide_boxes $net]
             odb::dbWire_destroy [$net getWire]
         }
-        dict unset guides $name
     }
-    global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route_repair.rpt
+    set unguided 0
+    dict for {name boxes} $guides {
+        if {![llength $boxes]} {
+            incr unguided
+        }
+    }
+    if {$unguided} {
+        puts "route repair: $unguided nets without earlier guides, global route"
+        global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route_repair.rpt
+    }
     restore_guides $guides
     set violations [route_changed $round]
     incr round
+}
+
+# A pin whose access still breaks a spacing rule gets the router's full set
+# of access points on its last round. The li1 rule only keeps revision B's
+# li1 equal to this database, so it matters on the few nets of the ECO.
+if {$violations > 0} {
+    lassign [violation_objects $build_dir/route_repair_drc_[expr {$round - 1}].rpt] stuck_nets stuck_insts
+    set guides [dict create]
+    dict for {name net} $stuck_nets {
+        if {[$net getWire] ne "NULL"} {
+            dict set guides $name [guide_boxes $net]
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    restore_guides $guides
+    puts "route repair: round $round routes without the li1 via-in-pin rule"
+    set violations [route_changed $round 0]
 }
 if {$violations > 0} {
     error "route repair: detailed routing left violations"
