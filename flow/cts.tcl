@@ -115,6 +115,91 @@ estimate_parasitics -placement
 split_clock_leaves 0.145 200.0
 detailed_placement
 
+# Gated banks that see the clock well before the ungated registers get
+# delay cells at their gate's clock input. The tree builder hangs the large
+# gated banks of u_window (240 and 280 registers a deck) high on the main
+# tree, so on run 09's placement they came out up to 0.84 ns before the
+# ungated registers' mean at ss, and every path out of them needed hold
+# buffers. Late banks (the register file's small counter banks behind deep
+# leaves) are left as they are: moving their gates up the tree piled them
+# onto a few delay nets and left the skew worse.
+proc gate_of {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input ne "NULL"} {
+            return [gate_of [$input getNet]]
+        }
+    }
+    return ""
+}
+
+# Mean late arrival at the flops behind each clock gate, in ns; the
+# ungated flops are listed under the empty name
+proc bank_arrivals {} {
+    set sums [dict create]
+    set counts [dict create]
+    foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock==1"] {
+        set cell [get_property [$pin instance] ref_name]
+        if {[string match *dlclkp* $cell] || [string match sky130_sram_* $cell]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+            error "no clock arrival at [get_full_name $pin]: $arrival"
+        }
+        set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+        set name [expr {$gate eq "" ? "" : [$gate getName]}]
+        if {![dict exists $sums $name]} {
+            dict set sums $name 0.0
+        }
+        dict incr counts $name
+        dict set sums $name [expr {[dict get $sums $name] + $arrival}]
+    }
+    set means [dict create]
+    dict for {name sum} $sums {
+        dict set means $name [expr {$sum / [dict get $counts $name]}]
+    }
+    return $means
+}
+
+proc balance_gated_banks {margin rounds} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set means [bank_arrivals]
+        set target [dict get $means ""]
+        set early 0
+        dict for {name mean} $means {
+            set deficit [expr {$target - $mean}]
+            if {$name eq "" || $deficit <= $margin} continue
+            if {$deficit > 0.6} {
+                set cell sky130_fd_sc_hd__clkdlybuf4s50_1
+            } elseif {$deficit > 0.35} {
+                set cell sky130_fd_sc_hd__clkdlybuf4s25_1
+            } else {
+                set cell sky130_fd_sc_hd__clkdlybuf4s15_1
+            }
+            lassign [[[$block findInst $name] findITerm CLK] getAvgXY] ok x y
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name clock_delay -net_name clock_delay_net
+            puts [format "clock gate %s: %.3f ns before the ungated mean, %s added" $name $deficit $cell]
+            incr early
+            incr inserted
+        }
+        if {!$early} break
+    }
+    puts "gated banks: $inserted delay cells"
+}
+
+balance_gated_banks 0.1 6
+detailed_placement
+
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
