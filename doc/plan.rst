@@ -517,6 +517,16 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
   sinks lie far apart, as on a small gated bank, is cut into groups of at
   most 200 um, each behind its own clock buffer, so that every clock pin
   stays under the 150 ps slew limit at tt once routed.
+- The tree builder hangs the large gated banks of the window registers high
+  on the main tree, so they see the clock up to 0.8 ns before the ungated
+  registers at ss. Each gate whose bank arrives more than 0.1 ns early
+  gets one or more clock delay cells (``clkdlybuf4s15``, ``s25`` or
+  ``s50``, chosen by the gap) at its clock input. On the placement of
+  run 09 this took the skew of ``clk`` at ss from 1.54 to 0.91 ns on
+  placement estimates. The register file's small banks stay up to 0.6 ns
+  late, because they hang on deep leaves. Moving their gates one level up
+  the tree was tried and piled them onto a few nets of the tree builder's
+  delay buffers, which left the skew worse (1.05 ns).
 
 Test, clock gating and spares
 -----------------------------
