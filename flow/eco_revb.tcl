@@ -595,7 +595,9 @@ puts "eco: $violations routing violations"
 # the detailed router follows. The global router counts every routed wire
 # as a full track, so it finds no room for a jumper unless congestion is
 # allowed (run 07: five nets over the ratio, no jumper inserted in either
-# attempt), and the detailed router then has to find the track.
+# attempt), and the detailed router then has to find the track. The global
+# route of those few nets alone allows it too, since it can otherwise stop
+# on overflow (GRT-0116, as in the route repair on run 07's database).
 proc touched_antenna_nets {} {
     global touched block
     set nets {}
@@ -613,7 +615,7 @@ for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
     foreach name $antenna_nets {
         odb::dbWire_destroy [[$block findNet $name] getWire]
     }
-    global_route -congestion_report_file $build_dir/eco_antenna_congestion.rpt
+    global_route -allow_congestion -congestion_report_file $build_dir/eco_antenna_congestion.rpt
     repair_antennas -jumper_only -iterations 1 -ratio_margin 20 -allow_congestion
     detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1
     set violations 0
