@@ -30,23 +30,26 @@ proc place_capture_cells {halo} {
             }
 
             # The capture mux on the pin's net, then the flop that it drives
-            set cells {}
+            # Cells are taken in name order. Sorted as objects, they came in
+            # the order of their addresses, which differ from run to run.
+            set cells [dict create]
             foreach load [$net getITerms] {
                 set inst [$load getInst]
                 if {$inst eq $macro || ![$load isInputSignal]} continue
-                lappend cells $inst
+                dict set cells [$inst getName] $inst
                 foreach output [$inst getITerms] {
                     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
                     foreach next [[$output getNet] getITerms] {
                         set flop [$next getInst]
                         if {[[$flop getMaster] isSequential] && [$next isInputSignal]} {
-                            lappend cells $flop
+                            dict set cells [$flop getName] $flop
                         }
                     }
                 }
             }
             set offset 0
-            foreach inst [lsort -unique $cells] {
+            foreach name [lsort [dict keys $cells]] {
+                set inst [dict get $cells $name]
                 if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED}} continue
                 set y [expr {$target_y + $direction * $offset - ($direction < 0 ? [[$inst getMaster] getHeight] : 0)}]
                 $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
