@@ -84,14 +84,23 @@ proc split_clock_leaves {limit span} {
     }
     set index 0
     dict for {name _} $nets {
+        # A net that also drives clock buffers is a branch with a few
+        # registers on it. Only its registers are grouped, because a buffer
+        # in front of the branch's leaf buffers loads it far more (run 09:
+        # a clkbuf_8 driving eight clkbuf_16 and one flop, 220.6 ps at tt).
         set loads {}
+        set branch 0
         foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+            if {![get_property $pin is_clock]} {
+                set branch 1
+                continue
+            }
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
             lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         }
-        if {[llength $loads] < 2} continue
+        if {[llength $loads] < 1 || (!$branch && [llength $loads] < 2)} continue
         set groups [sink_groups $loads $span]
-        if {[llength $groups] < 2} {
+        if {!$branch && [llength $groups] < 2} {
             set sorted [lsort -real -index 1 $loads]
             set half [expr {[llength $sorted] / 2}]
             set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
