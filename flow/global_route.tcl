@@ -45,7 +45,11 @@ global_route -start_incremental
 # Extracted routes are slower than this stage's estimate: run 07 ended the
 # stage with about 140 pins over the slew limit, most at 1.51 ns, and had
 # 1,009 after extraction. Wires are therefore repaired to 80% of the limits.
-repair_design -slew_margin 20 -cap_margin 20
+# Nets over 1 mm get repeaters whatever their estimate. In run 09 the 2.3 mm
+# pass-through nets into the east port buffers had one buf_16 each, and the
+# detailed router put much of them on met1 (net3352: about 2.3 mm of met1
+# and 1.9 mm of met2), which gave 4.5 ns at ss, 53 of the 69 slew misses.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
 
