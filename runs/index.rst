@@ -114,3 +114,15 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
      - 
      - 
+   * - :doc:`r09_clean_repair`
+     - e8f6c1f, repair 9e43e2b, ECO e0707da
+     - make signoff, both revisions; route repair clean in three rounds;
+       setup and hold met, electrical and clock slew open
+     - +0.025
+     - 0
+     - +0.033
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.630
+     - 57,378 placed
+     - 42.2% at global placement
