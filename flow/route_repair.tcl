@@ -379,7 +379,9 @@ proc insert_diodes {} {
         puts "route repair: [expr {[llength $failed] / 2}] diodes that found no place removed"
         detailed_placement -max_displacement {1000 200}
     }
-    global_route -end_incremental -allow_congestion
+    # Without a file named here, the router wrote its congestion report to
+    # a file with a control character for a name in the working folder
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_route_repair_diodes.rpt
 }
 
 remove_fillers
