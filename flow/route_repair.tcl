@@ -281,7 +281,11 @@ proc route_changed {round {pin_rule 1}} {
     global build_dir
     set report $build_dir/route_repair_drc_$round.rpt
     file delete $report
-    set options [list -output_drc $report -droute_end_iter 64 -verbose 1]
+    # Rounds that clear do so within five iterations (run 09). In run 10 the
+    # first round kept 6 violations through 60 iterations, the last ones
+    # over ten minutes each, so a round ends at 20 and the next one moves
+    # the cells at what is left.
+    set options [list -output_drc $report -droute_end_iter 20 -verbose 1]
     if {$pin_rule} {
         lappend options -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1
     }
