@@ -347,13 +347,19 @@ proc violation_objects {report} {
                 }
             }
         }
+        # Run 10's repair found none of the cells that this finds on its
+        # routed database (the cause was not found), so every placement
+        # status but FIXED is taken, and what is found is printed
+        set found {}
         foreach inst $near {
             set box [$inst getBBox]
-            if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE" &&
+            if {[$inst getPlacementStatus] ni {FIXED COVER NONE UNPLACED} && [[$inst getMaster] getType] eq "CORE" &&
                 [$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
                 dict set insts [$inst getName] $inst
+                lappend found "[$inst getName] ([$inst getPlacementStatus])"
             }
         }
+        puts "route repair: [string trim [lindex [split $violation \n] 0]] at ([expr {($x0 + $reach) / double($units)}], [expr {($y0 + $reach) / double($units)}]): [llength $near] cells of its nets, near it: [join $found {, }]"
     }
     puts "route repair: [dict size $nets] nets and [dict size $insts] cells in the violations of $report"
     return [list $nets $insts]
@@ -431,6 +437,9 @@ while {$round <= 4 && ($violations > 0 || [check_antennas] > 0)} {
         insert_diodes
     }
     set free [dict keys $stuck_insts]
+    dict for {name inst} $stuck_insts {
+        $inst setPlacementStatus PLACED
+    }
     set padded [lmap name $free {sta::find_instance $name}]
     if {[llength $padded]} {
         set_placement_padding -instances $padded -left 1 -right 1
