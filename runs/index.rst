@@ -126,3 +126,15 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.630
      - 57,378 placed
      - 42.2% at global placement
+   * - :doc:`r10_balanced_tree`
+     - 185785e
+     - route repair, stopped in its second round (6 spacing violations
+       kept through 64 iterations of the first)
+     - +0.058 after the tree
+     - 0
+     - +0.050
+     - 0 (the stage stops on overflow)
+     - 
+     - 
+     - 
+     - 
