@@ -138,3 +138,15 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
      - 
      - 
+   * - :doc:`r11_signoff`
+     - 278c312, repair 8954302, pending 466a11d
+     - make signoff, both revisions; SIGNOFF OPEN expected with the
+       listed misses (see the record)
+     - -0.188
+     - -0.362
+     - +0.017
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 1 KLayout marker (npc.2), 0 antenna nets
+     - 0.634
+     - 57,722 placed
+     - 42.2% at global placement

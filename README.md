@@ -17,71 +17,59 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: not signed off.** `make signoff` from a clean checkout (run 07:
-routed at commit 1a50c5b, then pulled to commit 1f3e236 for the post-route
-stages in the same build folder) built both revisions to GDS with their hand-off views and
-ran the sign-off command on both. Revision A: SIGNOFF FAIL, 25 checks
-passed, failed: slack (hold, which the run's `signoff/pending` did not yet
-list); open: antenna, clocks, electrical. Revision B: SIGNOFF FAIL, 26 checks passed (the frozen check among them: ports, placement, base layers, pins, pin order, outline and clock sinks unchanged), failed: antenna, slack, clocks, electrical, none of which was listed yet; the base-layer XOR found 23 li1 differences. Each
-miss now stands in `signoff/pending` with its figure. The sign-off command
+**Status: not signed off.** The last `make signoff` from a clean checkout
+(run 11, commit 278c312, with the route repair of commit 8954302 and the
+pending rows of commit 466a11d) built both revisions to GDS with their
+hand-off views, ran the sign-off command on both and every own script.
+Both revisions give SIGNOFF OPEN: setup misses by 0.188 ns on 2 endpoints,
+hold at tt by 0.007 ns on 1, 17 pins are over the slew and 3 over the
+capacitance limit, and KLayout finds one npc.2 marker; revision B also has
+4 nets over the antenna ratio. Every miss stands in `signoff/pending` with
+its figure and cause. Release 1.0 is not declared. The sign-off command
 `signoff` is a required tool of the project (see "Tools").
 
 ## Targets and results
 
-Figures are from run 07 (`runs/r07_route_repair.rst`, `runs/signoff.csv`,
-commit 1f3e236). Every own script passed in that run except revision B's
-base-layer XOR. SRAM timing, power
-and IR drop rest on the kit's typical-only SRAM models, so those figures
-are estimates.
+Figures are from run 11 (`runs/r11_signoff.rst`, `runs/signoff.csv`).
+Run 09 (`runs/r09_clean_repair.rst`, commit e8f6c1f) met setup and hold
+at every corner on an earlier flow. SRAM timing, power and IR drop rest on
+the kit's typical-only SRAM models, so those figures are estimates.
 
 | target (specification) | revision A | revision B | closed |
 |---|---|---|---|
-| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: WNS -0.912 ns, TNS -5.657 ns (21 endpoints) at ss; +3.068 ns at tt, +4.092 ns at ff. shift: +4.273 ns at ss | func: -0.912 ns at ss (21 endpoints), +3.068 tt, +4.092 ff; shift +2.690 at ss | no |
-| hold at ss and ff | -0.091 ns at ss, -0.093 ns at tt, -0.072 ns at ff, in both modes | -0.088 ns at ss, -0.092 tt, -0.072 ff | no |
-| slew, capacitance, fanout | 362 slew and 41 capacitance pins over at ss; fanout passes | 403 slew and 50 capacitance pins over at ss | no |
-| antennas | 1 net over the ratio (a tie net at an SRAM's `csb1`) | 6 nets (A's tie net and 5 spare nets of the ECO) | no |
-| clock slew | 17 of 11,672 clock pins over 150 ps at tt (worst 413.0 ps); clk skew 1.40 ns at ss (no limit) | 17 pins, 413.0 ps, as in A | no |
-| port budgets and skew at port registers | pass; port skew 0.405 ns at ss (limit 0.5) | pass; 0.404 ns | yes |
+| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: WNS -0.188 ns, TNS -0.362 ns (2 endpoints) at ss; +2.971 ns at tt, +4.041 ns at ff. shift: +4.641 ns at ss. Run 09: +0.025 ns at ss | func: -0.188 ns at ss (2 endpoints); shift +3.08 ns at ss in run 09 | no |
+| hold at ss and ff | +0.139 ns at ss, +0.017 ns at ff, -0.007 ns at tt (1 endpoint), in both modes. Run 09: +0.033 ns or more at every corner | -0.015 ns at tt (1 endpoint), met at ss and ff | no |
+| slew, capacitance, fanout | 17 slew and 3 capacitance pins over at ss (run 09: 69 and 7); fanout passes | 52 slew and 10 capacitance pins over at ss | no |
+| antennas | 0 nets over the ratio | 4 nets rerouted by the ECO | A yes, B no |
+| clock slew | 0 of 11,670 clock pins over 150 ps at tt (worst 121.3 ps); clk skew 0.71 ns at ss (run 09: 1.68 ns; no limit) | as A | yes |
+| port budgets and skew at port registers | pass; port-register skew at ss 0.306 ns on clk (limit 0.5) and 0.468 ns on ring_clk (limit 1.5) | pass | yes |
 | throughput one pair per clock | 1.0000 pairs per clock | 1.0000 pairs per clock | yes |
 | latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | line + 72, spread 0 | yes |
-| about 35,000 cells, 9 to 17 directions | 50,223 synthesized at 9 directions (the nearest); 57,806 placed cells after repair, tree and antenna cells, 0.626 mm2 | same cells as A | size passes |
+| about 35,000 cells, 9 to 17 directions | 50,223 synthesized at 9 directions (the nearest); 57,722 placed cells after repair, tree and antenna cells, 0.634 mm2 | same cells as A | size passes |
 | 46% of the free area, outline fixed at RTL freeze | 42.2% at global placement (the check's database), 44.7% placed in run 06; die 2,948.48 x 1,474.24 um, 4,346,767 um2 against the 4,346,800 um2 goal | same outline | within the band when placed; the global-placement row is listed |
 | static IR drop 3% per rail | 0.033% per rail (estimate, fed over all met5 pin shapes) | 0.033% (estimate) | yes |
-| DRC, LVS | 0 KLayout markers; LVS clean | 0 KLayout markers; LVS clean | yes |
-| routing on met1 to met4 | 0 router violations, 3.13 m of wire | 0 router violations, 3.14 m | yes |
-| RTL against the netlist, equivalence | pass | pass; ECO netlist proved equal to the synthesized revision B RTL (11,480 registers) | yes |
-| spares 3 to 4% of cell area, every cell within 150 um | 3.45% at global placement, worst 109.3 um | 1 spare cell for change 1, 25 for change 2 | yes |
-| metal-only revision B, base layers equal to A | | 23 differences on li1 (mcon via enclosures at spare pins), every other layer below mcon equal | no |
-| eight balanced scan chains | 8 chains of 1,458 or 1,459 flops, 11,671 scan flops | same chains | yes |
-| bench, coverage 90%, mutants | pass; 29 of 30 and 16 of 20 mutants caught, the five survivors explained in `doc/verification.rst` | pass on the patched RTL; coverage 99.1% lines, 98.4% branches; 29 of 30 and 16 of 20 mutants | yes |
-| power | 150.5 mW on the workload at tt (estimate) | 150.5 mW (estimate) | no limit |
+| DRC, LVS | 1 KLayout marker (npc.2 between an and2_0 and an o21ai_1; 0 in run 09); LVS clean | the same marker; LVS clean | no |
+| routing on met1 to met4 | 0 router violations, 3.11 m of wire | 0 router violations | yes |
+| RTL against the netlist, equivalence | pass | pass; ECO netlist proved equal to the synthesized revision B RTL | yes |
+| spares 3 to 4% of cell area, every cell within 150 um | 3.47% at global placement, worst 110.0 um | 1 spare cell for change 1, 25 for change 2 | yes |
+| metal-only revision B, base layers equal to A | | 0 differences on the 30 layers below mcon (run 09 and run 11) | yes |
+| eight balanced scan chains | 8 chains of 1,458 or 1,459 flops, 11,669 scan flops; shift simulation passes | same chains | yes |
+| bench, coverage 90%, mutants | pass; 98.9% lines, 98.3% branches; 29 of 30 and 16 of 20 mutants caught, the survivors explained in `doc/verification.rst` | pass on the patched RTL | yes |
+| power | 152.4 mW on the workload at tt (estimate) | about the same (estimate) | no limit |
 
-Run 08 (`runs/r08_repair_guides.rst`, commits af4c4bd to 75cc32b) did not
-reach sign-off. Wire repair to 80% of the limits at global route and clock
-leaves cut at the tree stage brought the routed design to -0.169 ns at ss,
-+0.011 ns hold at ff, 64 slew and 9 capacitance pins (run 07: -0.203 ns,
--0.008 ns, 1,009 and 212). Its route repair, which now keeps each rerouted
-net inside the guides of its earlier routing, read +0.052 ns setup and
-+0.033 ns hold before rerouting, but left 4 and then 8 spacing violations
-at two flop pins and stopped in the global route of its third round, so
-the table below still comes from run 07.
-
-What is open, and why. The route repair stage, now in the chain before
-`make final`, cut slew pins from 1,009 to 362, capacitance pins from 212 to
-41, antenna nets from 61 to 1 and clock-slew pins from 32 to 17, but it
-lost setup (-0.203 to -0.912 ns) and hold (-0.008 to -0.093 ns). The nets it
-routed again came out longer than before (one went from 319 to 2,307 um),
-because the global router counts the other nets' wires as full tracks and
-sends a rerouted net round them, and the clock leaves it split had no wire
-while hold was repaired. Run 08 moved the splits to the tree stage and
-keeps rerouted nets in their earlier guides; a clean route repair round,
-then sign-off of both revisions, is the next work. Revision B
-uses 1 spare cell for change 1 and 25 for change 2 and routes clean, but 5
-of its rerouted spare nets break the antenna rule, and the mcon vias that
-its routing adds or moves at spare pins leave 23 slivers of li1 enclosure
-that differ from revision A (5 to 60 nm wide), so its base layers are not
-yet identical below mcon. The design is not signed off, and release 1.0 is
-not declared.
+What is open, and why. The route repair now ends with 0 routing
+violations and keeps rerouted nets inside their earlier guides, but its
+rerouting still costs setup on the path from `u_prev_field.u_fetch.mux_bank`
+to the prefetch buffer's write data (+0.053 ns before rerouting, -0.188 ns
+after) in run 11, while run 09 kept +0.025 ns. Hold at tt is not among the
+corners that the flow repairs. The slew misses fell from 69 to 17 with
+repeaters on nets over 1 mm at global route; the npc.2 marker comes from a
+cell that the kit lists as DRC-prone (and2_0, on the kit's DRC exclusion
+list for sky130_fd_sc_hd together with buf_16, clkdlybuf4s15_1 and some
+others that the flow still uses). Revision B's jumper repair finds its
+antenna violations but inserts no jumper, and a metal-only change cannot
+add a diode, so spare diodes in revision A's clusters are the likely fix.
+The design is not signed off, and release 1.0 is not declared.
 
 ## RTL freeze
 
