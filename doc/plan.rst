@@ -495,7 +495,7 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
   (met1 about 10 and met3 about 9 tracks per 6.9 um). The placer leaves the strips almost empty of
   cells, so their tracks serve these wires. Cells spread into the strips (a
   routability-driven placement) overflowed them.
-- Both pass-through stages are placed near the west edge, so each
+- In run 09 the placer put both pass-through stages near the west edge, so each
   ``pt_out`` bit crosses the die as one net of about 2.3 mm. Every net over
   1 mm gets repeaters at global route, because the detailed router puts
   part of such a net on met1 and met2 (4.5 ns of slew at ss behind a single
