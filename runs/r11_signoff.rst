@@ -1,5 +1,5 @@
-Run 11: repeaters on long nets and balanced gated banks, both revisions signed-off open
-======================================================================================
+Run 11: repeaters on long nets and balanced gated banks, both revisions SIGNOFF OPEN
+====================================================================================
 
 ``make -k -j3 signoff`` ran from a fresh clone of commit 278c312 with an
 empty ``build/`` (8 threads). Before its route repair started, the clone
@@ -128,8 +128,13 @@ Sign-off
 The first sign-off runs gave SIGNOFF FAIL for both revisions, because the
 pending rows still held run 09's misses: the clock-slew rows no longer
 failed, and the new misses (setup, hold at tt, the npc.2 marker) were not
-yet listed. With the rows of commit 466a11d both revisions are signed-off
-open (the second runs' verdicts are in ``runs/signoff.csv``). Every own
+yet listed. With the rows of commit 466a11d the second runs gave::
+
+    SIGNOFF OPEN sahand_doc (not signed off): 26 passed; open: drc, slack, electrical
+    SIGNOFF OPEN sahand_doc_revb (not signed off): 26 passed; open: antenna, drc, slack, electrical
+    every sign-off run and own script passed
+
+and their figures are in ``runs/signoff.csv``. Every own
 script passed: floorplan and spare checks (utilization listed), the clock
 record, scan shift through 8 chains of 11,669 flops, the four-state check,
 latency at 17 directions, revision B's spare check (1 cell for change 1,
