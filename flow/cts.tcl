@@ -191,7 +191,7 @@ proc balance_gated_banks {margin rounds} {
             } elseif {$deficit > 0.35} {
                 set cell sky130_fd_sc_hd__clkdlybuf4s25_1
             } else {
-                set cell sky130_fd_sc_hd__clkdlybuf4s15_1
+                set cell sky130_fd_sc_hd__clkdlybuf4s15_2
             }
             lassign [[[$block findInst $name] findITerm CLK] getAvgXY] ok x y
             insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] \

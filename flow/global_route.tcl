@@ -62,8 +62,9 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 #
 # On sky130 a diode lifts the side-area limit from 400 to about 2,600, and each
 # further diode adds only 174. A gate whose ratio is above 1,800 therefore gets
-# a large gate in front of it instead: a port buffer is made a buf_16, and any
-# other gate gets a buf_8 beside it, or a buf_16 above a ratio of 5,000. Gates
+# a large gate in front of it instead: a port buffer is made a buf_12, and any
+# other gate gets a buf_8 beside it, or a buf_12 above a ratio of 5,000
+# (buf_16 is one of the cells kept out for DRC). Gates
 # with less than 0.3 ns of setup slack, and tie nets, are left to the diodes.
 proc buffer_far_gates {report_file} {
     global dbu tie_cell
@@ -94,11 +95,11 @@ proc buffer_far_gates {report_file} {
         set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
         set port_buffer [expr {[string match output* [$inst getName]] && [llength [[[$inst findITerm X] getNet] getBTerms]]}]
         if {$port_buffer} {
-            replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__buf_16
+            replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__buf_12
             incr resized
             continue
         }
-        set cell [expr {[dict get $far ratio] > 5000 ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+        set cell [expr {[dict get $far ratio] > 5000 ? "sky130_fd_sc_hd__buf_12" : "sky130_fd_sc_hd__buf_8"}]
         lassign [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getAvgXY] ok x y
         insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -109,14 +110,14 @@ proc buffer_far_gates {report_file} {
 }
 
 # The pass-through bus runs 2.2 mm on met3 into its port buffers, a ratio of
-# about 16,000 on the default cell, so those buffers are made buf_16 first.
+# about 16,000 on the default cell, so those buffers are made buf_12 first.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 global_route -start_incremental
 foreach inst [get_cells output*] {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]]
     set box [$net getTermBBox]
     if {[$box dx] + [$box dy] > 1000 * $dbu} {
-        replace_cell $inst sky130_fd_sc_hd__buf_16
+        replace_cell $inst sky130_fd_sc_hd__buf_12
     }
 }
 detailed_placement

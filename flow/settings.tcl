@@ -22,8 +22,15 @@ set sram_masters {
 # Run-time SRAM views from flow/macro_views.py: no 0.04 ns pin slew limit, antenna gate area on inputs
 set sram_view_dir $build_dir/macros
 
+# The probes and the low-power cells, and the cells that the kit's OpenLane
+# configuration for sky130_fd_sc_hd keeps out of designs because of DRC
+# (run 11's one npc.2 marker was at an and2_0 abutting an o21ai_1)
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a21boi_0 sky130_fd_sc_hd__and2_0
+    sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__fa_4 sky130_fd_sc_hd__mux4_4 sky130_fd_sc_hd__o21ai_0
+    sky130_fd_sc_hd__o311ai_0 sky130_fd_sc_hd__or2_0 sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
 }
 
 # Synthesis
