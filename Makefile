@@ -26,7 +26,7 @@ PLACE_FILES     := $(BUILD)/global.odb $(SETUP_FILES) flow/place.tcl flow/spares
 CTS_FILES       := $(BUILD)/placed.odb $(SETUP_FILES) flow/cts.tcl flow/checks.tcl constraints/func.sdc
 GROUTE_FILES    := $(BUILD)/cts.odb $(SETUP_FILES) flow/global_route.tcl flow/checks.tcl constraints/func.sdc
 ROUTE_FILES     := $(BUILD)/grouted.odb $(SETUP_FILES) flow/route.tcl
-ROUTED_SPEFS    := $(foreach corner,slow fast,$(BUILD)/parasitics/routed.$(corner).spef)
+ROUTED_SPEFS    := $(foreach corner,slow typical fast,$(BUILD)/parasitics/routed.$(corner).spef)
 REPAIR_FILES    := $(BUILD)/routed.odb $(ROUTED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/checks.tcl constraints/func.sdc
 
 .PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins clocks scan-shift x-check signoff ci cases sizes image clean FORCE
@@ -112,7 +112,7 @@ $(BUILD)/routed.odb: $(BUILD)/routed.key
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/route.log; test $${PIPESTATUS[0]} -eq 0
 
 # Parasitics of the routed database for the repair, one session per corner
-$(foreach corner,slow fast,$(BUILD)/routed_extract_$(corner).key): $(BUILD)/routed_extract_%.key: $(BUILD)/routed.odb FORCE
+$(foreach corner,slow typical fast,$(BUILD)/routed_extract_$(corner).key): $(BUILD)/routed_extract_%.key: $(BUILD)/routed.odb FORCE
 	$(call update_key,$@,$(BUILD)/routed.odb $(filter-out $(BUILD)/final.odb,$(EXTRACT_FILES)),$* $(NUM_CORES))
 
 $(ROUTED_SPEFS): $(BUILD)/parasitics/routed.%.spef: $(BUILD)/routed_extract_%.key

@@ -1,5 +1,9 @@
 # Repair of slew, capacitance, timing and antennas on the routed database,
 # followed by an incremental route of the changed nets
+
+# Hold is repaired at tt as well: in run 11 the only hold miss was at tt
+# (-0.007 ns, a scan input), where clock skew counts for more than at ff.
+set ::env(TIMING_CORNERS) "slow typical fast"
 source flow/setup.tcl
 source flow/checks.tcl
 set start_time [clock seconds]
@@ -19,17 +23,19 @@ set block [ord::get_db_block]
 # the last write_db: extract_parasitics rewrites every wire as a tree with
 # short records, and detailed_route reads those as diagonal segments
 # (DRT-1010).
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
     read_spef -corner $corner $build_dir/parasitics/routed.$corner.spef
 }
 
-# Setup at slow, hold at fast, electrical limits and antennas
+# Setup at slow, hold at typical and fast, electrical limits and antennas
 proc report_figures {label} {
     set slow [sta::find_scene slow]
+    set typical [sta::find_scene typical]
     set fast [sta::find_scene fast]
-    puts [format "%s: setup WNS %.3f ns, TNS %.3f ns at slow, hold WNS %.3f ns at fast" $label \
+    puts [format "%s: setup WNS %.3f ns, TNS %.3f ns at slow, hold WNS %.3f ns at typical, %.3f ns at fast" $label \
         [expr {[sta::worst_slack_scene $slow max] * 1e9}] \
         [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}] \
+        [expr {[sta::worst_slack_scene $typical min] * 1e9}] \
         [expr {[sta::worst_slack_scene $fast min] * 1e9}]]
     foreach check {-max_slew -max_capacitance -max_fanout} {
         tee -quiet -variable text [list report_check_types $check -violators]
@@ -135,9 +141,32 @@ proc place_changed {states {free {}}} {
     }
 }
 
+# Guides of every routed net, taken before the diodes go in. The global
+# route that places the diodes routes each net that gained one again, round
+# the other nets' wires, and in run 11 it sent net _16786_ 90 um north
+# (239 to 403 um once routed, setup -0.188 ns): a net keeps the guides of
+# its detailed route instead.
+proc guide_snapshot {} {
+    set guides [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            dict set guides [$net getName] [guide_boxes $net]
+        }
+    }
+    return $guides
+}
+
+proc earlier_guides {snapshot net} {
+    set name [$net getName]
+    if {[dict exists $snapshot $name]} {
+        return [dict get $snapshot $name]
+    }
+    return [guide_boxes $net]
+}
+
 # Nets on new, resized or moved cells and nets whose pins changed (removed
 # cells among them) lose their wires
-proc destroy_changed_wires {states pins} {
+proc destroy_changed_wires {states pins snapshot} {
     set block [ord::get_db_block]
     set changed [dict create]
     foreach inst [$block getInsts] {
@@ -168,7 +197,7 @@ proc destroy_changed_wires {states pins} {
     dict for {name net} $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            dict set guides $name [guide_boxes $net]
+            dict set guides $name [earlier_guides $snapshot $net]
             odb::dbWire_destroy $wire
             incr count
         }
@@ -397,6 +426,9 @@ proc insert_diodes {} {
 remove_fillers
 set states [cell_states]
 set pins [net_pins]
+set snapshot_start [clock seconds]
+set snapshot [guide_snapshot]
+puts "route repair: guides of [dict size $snapshot] nets kept in [expr {[clock seconds] - $snapshot_start}] s"
 
 # Antennas first, so that the diodes' load is seen by the repair below.
 # The routing source is detailed routing, which allows one iteration, and
@@ -418,7 +450,7 @@ report_figures "after repair, before routing (changed nets without wires)"
 # nets routed before take their earlier guides instead, and the detailed
 # router settles the rest.
 place_changed $states
-set guides [destroy_changed_wires $states $pins]
+set guides [destroy_changed_wires $states $pins $snapshot]
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route_repair.rpt
 restore_guides $guides
 set violations [route_changed 1]
@@ -432,6 +464,7 @@ set round 2
 while {$round <= 4 && ($violations > 0 || [check_antennas] > 0)} {
     set states [cell_states]
     set pins [net_pins]
+    set snapshot [guide_snapshot]
     lassign [violation_objects $build_dir/route_repair_drc_[expr {$round - 1}].rpt] stuck_nets stuck_insts
     if {[check_antennas] > 0} {
         insert_diodes
@@ -448,10 +481,10 @@ while {$round <= 4 && ($violations > 0 || [check_antennas] > 0)} {
     if {[llength $padded]} {
         set_placement_padding -instances $padded -left 0 -right 0
     }
-    set guides [destroy_changed_wires $states $pins]
+    set guides [destroy_changed_wires $states $pins $snapshot]
     dict for {name net} $stuck_nets {
         if {[$net getWire] ne "NULL"} {
-            dict set guides $name [guide_boxes $net]
+            dict set guides $name [earlier_guides $snapshot $net]
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -502,7 +535,7 @@ dict for {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 define_process_corner -ext_model_index 0 X
-foreach {corner name rules} {slow ss_100C_1v60 max fast ff_n40C_1v95 min} {
+foreach {corner name rules} {slow ss_100C_1v60 max typical tt_025C_1v80 nom fast ff_n40C_1v95 min} {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
     write_spef $build_dir/route_repair_$name.spef
     read_spef -corner $corner $build_dir/route_repair_$name.spef

@@ -74,6 +74,9 @@ set lockup_cell sky130_fd_sc_hd__dlxtn_1
 # Spare clusters
 set spare_gates {nand2_2 nor2_2 and2_2 or2_2 a21oi_2 o21ai_2 a22o_2 o22a_2 inv_2 inv_2 buf_2 buf_2 mux2_2}
 set spare_flops {sdfrtp_1 sdfrtp_1}
+# A metal-only change can attach these to a net it routes again that breaks
+# the antenna rule (revision B in run 11 left 4 such nets)
+set spare_diodes {diode_2 diode_2}
 set spare_share 0.035
 set spare_reach 150.0
 

@@ -4,7 +4,7 @@ set_thread_count $num_cores
 
 # Liberty: ss for setup, ff for hold; the SRAMs have only their typical view.
 # TIMING_CORNERS can name one of them for a session that must see that
-# corner alone.
+# corner alone, or add the typical one.
 set timing_corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : "slow fast"}]
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
