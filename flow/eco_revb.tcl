@@ -241,10 +241,13 @@ proc mean_place {places} {
 
 set rows {}
 set touched [dict create]
+set net_change [dict create]
+set current_change ""
 array unset used_count
 
 proc pick_spare {change label master place} {
-    global pool rows used_count spare_pattern dbu
+    global pool rows used_count spare_pattern dbu current_change
+    set current_change $change
     set master sky130_fd_sc_hd__$master
     if {![info exists pool($master)] || ![llength $pool($master)]} {
         error "eco: no free $master left for $label"
@@ -275,7 +278,7 @@ proc pick_spare {change label master place} {
 
 # dont_touch on spares and their tie nets is lifted for the edit and put back
 proc connect_pin {inst pin net} {
-    global touched
+    global touched net_change current_change
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     set held {}
@@ -291,6 +294,7 @@ proc connect_pin {inst pin net} {
     }
     $iterm connect $net
     dict set touched [$net getName] 1
+    dict set net_change [$net getName] $current_change
     foreach object $held {
         $object setDoNotTouch 1
     }
@@ -525,13 +529,6 @@ foreach change {det_only_hit scratch_flag} {
     }
 }
 
-set report [open $build_dir/eco_spares.rpt w]
-puts $report "# change\tsignal\tcell\tmaster\tcluster\tx_um\ty_um\tdistance_um"
-foreach row $rows {
-    puts $report [join $row \t]
-}
-close $report
-
 # Reroute the touched nets only, and the nets on pins with several ports
 # (RESET_B of sdfrtp). When detailed_route has to rip up such a net's wire as
 # read from the database, it stops with DRT-1231; routed from scratch, the
@@ -627,7 +624,89 @@ for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
     puts "eco: $violations routing violations"
     set antenna_nets [touched_antenna_nets]
 }
-puts "eco: [llength $antenna_nets] touched nets break the antenna rule [lrange $antenna_nets 0 9]"
+
+# A net still over the ratio gets a spare diode of the nearest cluster, at
+# the gate pin that breaks the rule, and is routed again. The diode counts
+# with the change whose net it serves; nets that were only routed again
+# (resets on pins with several ports) count as antenna_only.
+proc antenna_pins {name} {
+    global build_dir
+    set file_name $build_dir/eco_antenna_net.rpt
+    file delete $file_name
+    check_antennas -net $name -report_file $file_name
+    if {![file exists $file_name]} {
+        error "eco: check_antennas wrote no report for $name"
+    }
+    set file [open $file_name]
+    set pins {}
+    set pin ""
+    while {[gets $file line] >= 0} {
+        regexp {^ *Pin: +(\S+)} $line -> pin
+        if {[string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $pins} {
+            lappend pins $pin
+        }
+    }
+    close $file
+    return $pins
+}
+
+set diodes 0
+for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
+    set rerouted {}
+    foreach name $antenna_nets {
+        set net [$block findNet $name]
+        set pins [antenna_pins $name]
+        if {![llength $pins]} {
+            puts "eco: $name is over the ratio but its report names no pin"
+            continue
+        }
+        set pin_name [lindex $pins 0]
+        set split [string last / $pin_name]
+        set gate [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$gate eq "NULL"} {
+            error "eco: no cell for $pin_name"
+        }
+        lassign [[$gate findITerm [string range $pin_name [expr {$split + 1}] end]] getAvgXY] ok x y
+        set change [expr {[dict exists $net_change $name] ? [dict get $net_change $name] : "antenna_only"}]
+        if {[catch {pick_spare $change antenna_$name diode_2 [list $x $y]} diode]} {
+            puts "eco: $name keeps its antenna violation: $diode"
+            continue
+        }
+        set tie_net [pin_net $diode DIODE]
+        connect_pin $diode DIODE $net
+        foreach changed [list $net $tie_net] {
+            if {$changed ne "NULL" && [$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+        lappend rerouted $name
+        incr diodes
+        puts "eco: spare diode [$diode getName] on $name at $pin_name ($change)"
+    }
+    if {![llength $rerouted]} break
+    global_route -allow_congestion -congestion_report_file $build_dir/eco_antenna_congestion.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1
+    set violations 0
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        set violations [regexp -all -line {violation type} [read $file]]
+        close $file
+    }
+    puts "eco: $violations routing violations after spare diode round $attempt"
+    set antenna_nets [touched_antenna_nets]
+}
+puts "eco: $diodes spare diodes connected, [llength $antenna_nets] touched nets break the antenna rule [lrange $antenna_nets 0 9]"
+
+# Spare cells per change, diodes included
+foreach change [lsort [array names used_count]] {
+    puts "eco: $change uses $used_count($change) spare cells in all"
+}
+set report [open $build_dir/eco_spares.rpt w]
+puts $report "# change\tsignal\tcell\tmaster\tcluster\tx_um\ty_um\tdistance_um"
+foreach row $rows {
+    puts $report [join $row \t]
+}
+close $report
 
 global_connect
 

@@ -12,6 +12,7 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_masters {
     sky130_sram_2kbyte_1rw1r_32x512_8

@@ -77,7 +77,7 @@ proc master_area {name} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set content [concat $spare_gates $spare_flops]
+set content [concat $spare_gates $spare_flops $spare_diodes]
 set cluster_area 0.0
 foreach name $content {
     set cluster_area [expr {$cluster_area + [master_area $name]}]

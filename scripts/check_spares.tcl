@@ -11,7 +11,7 @@ start_items spares
 set share_low 3.0
 set share_high 4.0
 set reach 150.0
-set kinds {nand nor and or a21oi o21ai a22o o22a inv buf mux sdfrtp}
+set kinds {nand nor and or a21oi o21ai a22o o22a inv buf mux sdfrtp diode}
 set gate_kinds {nand nor and or a21oi o21ai a22o o22a inv buf mux}
 
 set spares {}
