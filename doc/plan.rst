@@ -532,6 +532,16 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
   late, because they hang on deep leaves. Moving their gates one level up
   the tree was tried and piled them onto a few nets of the tree builder's
   delay buffers, which left the skew worse (1.05 ns).
+- The cells that the kit's OpenLane configuration for sky130_fd_sc_hd keeps
+  out of designs because of DRC (and2_0, or2_0, o21ai_0, buf_16,
+  clkdlybuf4s15_1 and others) are kept out of synthesis and every repair
+  here too. In run 11 an and2_0 abutting an o21ai_1 gave the one npc.2
+  marker. Clock delay cells are therefore ``clkdlybuf4s15_2`` and up, and
+  the largest antenna and port buffer is a buf_12.
+- Hold is repaired at ss, tt and ff after routing. tt is not the fastest
+  corner, but clock skew counts for more there than at ff: in run 11 the
+  only hold miss was at tt (-0.007 ns on a scan input), with +0.017 ns at
+  ff.
 
 Test, clock gating and spares
 -----------------------------
@@ -545,9 +555,12 @@ and enables every clock gate.
 
 Spare cells take 3 to 4% of the cell area (about 14,000 to 18,000 um2), in
 clusters placed so that every standard cell is within 150 um of one. Each
-cluster has NAND, NOR, AND, OR, AO and OA gates, inverters, buffers, a mux and
-scan flops. Spare flops hang on ungated leaves of the core tree, the core
-reset and the scan chains, with D tied off.
+cluster has NAND, NOR, AND, OR, AO and OA gates, inverters, buffers, a mux,
+scan flops and two antenna diodes. Spare flops hang on ungated leaves of the
+core tree, the core reset and the scan chains, with D tied off. The diodes sit
+on the cluster's tie net, so that a metal-only change can attach one to a net
+that it routes again and that then breaks the antenna rule, since it cannot
+add a cell.
 
 Budgets
 -------
