@@ -28,6 +28,8 @@ GROUTE_FILES    := $(BUILD)/cts.odb $(SETUP_FILES) flow/global_route.tcl flow/ch
 ROUTE_FILES     := $(BUILD)/grouted.odb $(SETUP_FILES) flow/route.tcl
 ROUTED_SPEFS    := $(foreach corner,slow typical fast,$(BUILD)/parasitics/routed.$(corner).spef)
 REPAIR_FILES    := $(BUILD)/routed.odb $(ROUTED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/checks.tcl constraints/func.sdc
+REPAIRED_SPEFS  := $(foreach corner,slow typical fast,$(BUILD)/parasitics/repaired.$(corner).spef)
+REPAIR_2_FILES  := $(BUILD)/repaired.odb $(REPAIRED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/checks.tcl constraints/func.sdc
 
 .PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins clocks scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check
@@ -39,7 +41,7 @@ place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/grouted.odb
 route: $(BUILD)/routed.odb
-route-repair: $(BUILD)/repaired.odb
+route-repair: $(BUILD)/repaired_2.odb
 image: $(BUILD)/placed.png
 
 # A stage runs again when the content of its inputs changes, not their dates:
@@ -123,6 +125,19 @@ $(BUILD)/repaired.key: $(BUILD)/routed.odb $(ROUTED_SPEFS) FORCE
 
 $(BUILD)/repaired.odb: $(BUILD)/repaired.key
 	$(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_repair.log; test $${PIPESTATUS[0]} -eq 0
+
+# Second repair pass, on the parasitics of the first pass's routing
+$(foreach corner,slow typical fast,$(BUILD)/repaired_extract_$(corner).key): $(BUILD)/repaired_extract_%.key: $(BUILD)/repaired.odb FORCE
+	$(call update_key,$@,$(BUILD)/repaired.odb $(filter-out $(BUILD)/final.odb,$(EXTRACT_FILES)),$* $(NUM_CORES))
+
+$(REPAIRED_SPEFS): $(BUILD)/parasitics/repaired.%.spef: $(BUILD)/repaired_extract_%.key
+	EXTRACT_STAGE=repaired EXTRACT_CORNER=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/repaired_extract_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/repaired_2.key: $(BUILD)/repaired.odb $(REPAIRED_SPEFS) FORCE
+	$(call update_key,$@,$(REPAIR_2_FILES),2 $(NUM_CORES))
+
+$(BUILD)/repaired_2.odb: $(BUILD)/repaired_2.key
+	REPAIR_PASS=2 $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_repair_2.log; test $${PIPESTATUS[0]} -eq 0
 
 include flow/handoff.mk
 include eco/revb.mk

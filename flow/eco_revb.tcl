@@ -1,5 +1,6 @@
 # Revision B on revision A's final database, by rewiring placed spare cells
 source flow/setup.tcl
+fconfigure stdout -buffering line
 set start_db [expr {[info exists ::env(REVB_START)] ? $::env(REVB_START) : "build/sahand_doc/final.odb"}]
 set start_time [clock seconds]
 read_db $start_db
@@ -327,11 +328,20 @@ proc add_gate {change label master inputs {joins {}}} {
     return $out
 }
 
-# AND of two signals in the polarity wanted, with an inverter where the
-# two come in opposite polarities
+# AND of two signals in the polarity wanted. Where the two come in
+# opposite polarities, a mux whose A1 stays on its tie net gives the true
+# AND in one cell (X = !S & A0), and an inverter serves otherwise.
 proc combine {change label first second want {joins {}}} {
     lassign $first first_net first_polarity
     lassign $second second_net second_polarity
+    if {$first_polarity != $second_polarity && $want} {
+        if {$first_polarity} {
+            set inputs [list A0 $first_net S $second_net]
+        } else {
+            set inputs [list A0 $second_net S $first_net]
+        }
+        return [list [add_gate $change $label mux2_2 $inputs $joins] 1]
+    }
     if {$first_polarity != $second_polarity} {
         set second_net [add_gate $change ${label}_inv inv_2 [list A $second_net] $joins]
         set second_polarity $first_polarity

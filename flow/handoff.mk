@@ -19,10 +19,10 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
             $(foreach name,$(SRAMS),$(BUILD)/macros/$(name).lef)
 GDS_LIBS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAMS),$(SRAM_KIT)/gds/$(name).gds)
 
-FINAL_FILES    := $(BUILD)/repaired.odb $(SETUP_FILES) flow/final.tcl
+FINAL_FILES    := $(BUILD)/repaired_2.odb $(SETUP_FILES) flow/final.tcl
 GDS_FILES      := $(BUILD)/final.def flow/gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_LIBS)
 EXTRACT_FILES  := $(BUILD)/final.odb flow/settings.tcl flow/extract.tcl \
-                  $(foreach rules,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
+                  $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
 ABSTRACT_FILES := $(BUILD)/final.odb flow/settings.tcl flow/abstract.tcl
 SDC_FILES      := $(BUILD)/final.odb $(SPEF) $(SETUP_FILES) flow/checks.tcl flow/mode_sdc.tcl
 MODEL_FILES    := $(BUILD)/final.odb $(HANDOFF)/$(DESIGN).func.sdc $(SETUP_FILES) flow/checks.tcl flow/timing_model.tcl
@@ -32,7 +32,7 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 handoff: $(VIEWS)
 
-$(BUILD)/final.key: $(BUILD)/repaired.odb FORCE
+$(BUILD)/final.key: $(BUILD)/repaired_2.odb FORCE
 	$(call update_key,$@,$(FINAL_FILES),$(NUM_CORES))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_pg.v &: $(BUILD)/final.key

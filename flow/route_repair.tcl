@@ -6,8 +6,18 @@
 set ::env(TIMING_CORNERS) "slow typical fast"
 source flow/setup.tcl
 source flow/checks.tcl
+fconfigure stdout -buffering line
 set start_time [clock seconds]
-read_db $build_dir/routed.odb
+
+# The first pass repairs the routed database, the second the first pass's
+# result, each on the extracted parasitics of its input. Rerouting in the
+# first pass changes the nets that it routes again, and in run 11 it cost
+# 0.24 ns of setup that the first pass could not see.
+set repair_pass [expr {[info exists ::env(REPAIR_PASS)] ? $::env(REPAIR_PASS) : 1}]
+set repair_input [dict get {1 routed 2 repaired} $repair_pass]
+set repair_output [dict get {1 repaired 2 repaired_2} $repair_pass]
+set prefix [dict get {1 route_repair 2 route_repair_2} $repair_pass]
+read_db $build_dir/$repair_input.odb
 set_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -18,13 +28,13 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set block [ord::get_db_block]
 
-# Sign-off parasitics of routed.odb, one SPEF per corner, made ahead of this
+# Sign-off parasitics of the input, one SPEF per corner, made ahead of this
 # stage in a session of their own. We never extract in this session before
 # the last write_db: extract_parasitics rewrites every wire as a tree with
 # short records, and detailed_route reads those as diagonal segments
 # (DRT-1010).
 foreach corner {slow typical fast} {
-    read_spef -corner $corner $build_dir/parasitics/routed.$corner.spef
+    read_spef -corner $corner $build_dir/parasitics/$repair_input.$corner.spef
 }
 
 # Setup at slow, hold at typical and fast, electrical limits and antennas
@@ -141,32 +151,9 @@ proc place_changed {states {free {}}} {
     }
 }
 
-# Guides of every routed net, taken before the diodes go in. The global
-# route that places the diodes routes each net that gained one again, round
-# the other nets' wires, and in run 11 it sent net _16786_ 90 um north
-# (239 to 403 um once routed, setup -0.188 ns): a net keeps the guides of
-# its detailed route instead.
-proc guide_snapshot {} {
-    set guides [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            dict set guides [$net getName] [guide_boxes $net]
-        }
-    }
-    return $guides
-}
-
-proc earlier_guides {snapshot net} {
-    set name [$net getName]
-    if {[dict exists $snapshot $name]} {
-        return [dict get $snapshot $name]
-    }
-    return [guide_boxes $net]
-}
-
 # Nets on new, resized or moved cells and nets whose pins changed (removed
 # cells among them) lose their wires
-proc destroy_changed_wires {states pins snapshot} {
+proc destroy_changed_wires {states pins} {
     set block [ord::get_db_block]
     set changed [dict create]
     foreach inst [$block getInsts] {
@@ -197,7 +184,7 @@ proc destroy_changed_wires {states pins snapshot} {
     dict for {name net} $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            dict set guides $name [earlier_guides $snapshot $net]
+            dict set guides $name [guide_boxes $net]
             odb::dbWire_destroy $wire
             incr count
         }
@@ -307,8 +294,8 @@ proc multiport_nets {} {
 }
 
 proc route_changed {round {pin_rule 1}} {
-    global build_dir
-    set report $build_dir/route_repair_drc_$round.rpt
+    global build_dir prefix
+    set report $build_dir/${prefix}_drc_$round.rpt
     file delete $report
     # Rounds that clear do so within five iterations (run 09). In run 10 the
     # first round kept 6 violations through 60 iterations, the last ones
@@ -400,8 +387,8 @@ proc violation_objects {report} {
 # run 08's database). Those diodes could not sit near the pin anyway, so
 # they are removed and the rest is legalized again; the net stays listed.
 proc insert_diodes {} {
-    global build_dir
-    set log $build_dir/route_repair_diodes.log
+    global build_dir prefix
+    set log $build_dir/${prefix}_diodes.log
     global_route -start_incremental
     if {[catch {tee -file $log {repair_antennas -iterations 1 -ratio_margin 0 -diode_only}} message]} {
         set file [open $log]
@@ -420,21 +407,20 @@ proc insert_diodes {} {
     }
     # Without a file named here, the router wrote its congestion report to
     # a file with a control character for a name in the working folder
-    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_route_repair_diodes.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_${prefix}_diodes.rpt
 }
 
 remove_fillers
 set states [cell_states]
 set pins [net_pins]
-set snapshot_start [clock seconds]
-set snapshot [guide_snapshot]
-puts "route repair: guides of [dict size $snapshot] nets kept in [expr {[clock seconds] - $snapshot_start}] s"
 
 # Antennas first, so that the diodes' load is seen by the repair below.
 # The routing source is detailed routing, which allows one iteration, and
 # its ratios are exact, so only nets over the limit get diodes: every net
 # that gets one is routed again (run 07: 764 diodes with a 30% margin).
-insert_diodes
+if {[check_antennas] > 0} {
+    insert_diodes
+}
 
 upsize_drivers 3
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
@@ -450,8 +436,8 @@ report_figures "after repair, before routing (changed nets without wires)"
 # nets routed before take their earlier guides instead, and the detailed
 # router settles the rest.
 place_changed $states
-set guides [destroy_changed_wires $states $pins $snapshot]
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route_repair.rpt
+set guides [destroy_changed_wires $states $pins]
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_$prefix.rpt
 restore_guides $guides
 set violations [route_changed 1]
 
@@ -464,8 +450,7 @@ set round 2
 while {$round <= 4 && ($violations > 0 || [check_antennas] > 0)} {
     set states [cell_states]
     set pins [net_pins]
-    set snapshot [guide_snapshot]
-    lassign [violation_objects $build_dir/route_repair_drc_[expr {$round - 1}].rpt] stuck_nets stuck_insts
+    lassign [violation_objects $build_dir/${prefix}_drc_[expr {$round - 1}].rpt] stuck_nets stuck_insts
     if {[check_antennas] > 0} {
         insert_diodes
     }
@@ -481,10 +466,10 @@ while {$round <= 4 && ($violations > 0 || [check_antennas] > 0)} {
     if {[llength $padded]} {
         set_placement_padding -instances $padded -left 0 -right 0
     }
-    set guides [destroy_changed_wires $states $pins $snapshot]
+    set guides [destroy_changed_wires $states $pins]
     dict for {name net} $stuck_nets {
         if {[$net getWire] ne "NULL"} {
-            dict set guides $name [earlier_guides $snapshot $net]
+            dict set guides $name [guide_boxes $net]
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -496,7 +481,7 @@ while {$round <= 4 && ($violations > 0 || [check_antennas] > 0)} {
     }
     if {$unguided} {
         puts "route repair: $unguided nets without earlier guides, global route"
-        global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_route_repair.rpt
+        global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_$prefix.rpt
     }
     restore_guides $guides
     set violations [route_changed $round]
@@ -507,7 +492,7 @@ while {$round <= 4 && ($violations > 0 || [check_antennas] > 0)} {
 # of access points on its last round. The li1 rule only keeps revision B's
 # li1 equal to this database, so it matters on the few nets of the ECO.
 if {$violations > 0} {
-    lassign [violation_objects $build_dir/route_repair_drc_[expr {$round - 1}].rpt] stuck_nets stuck_insts
+    lassign [violation_objects $build_dir/${prefix}_drc_[expr {$round - 1}].rpt] stuck_nets stuck_insts
     set guides [dict create]
     dict for {name net} $stuck_nets {
         if {[$net getWire] ne "NULL"} {
@@ -525,7 +510,7 @@ if {$violations > 0} {
 
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
-write_db $build_dir/repaired.odb
+write_db $build_dir/$repair_output.odb
 
 # Figures on parasitics of the repaired wiring, extracted with sign-off's
 # rules and cut resistances. This comes after write_db because extraction
@@ -537,8 +522,10 @@ dict for {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
 define_process_corner -ext_model_index 0 X
 foreach {corner name rules} {slow ss_100C_1v60 max typical tt_025C_1v80 nom fast ff_n40C_1v95 min} {
     extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $build_dir/route_repair_$name.spef
-    read_spef -corner $corner $build_dir/route_repair_$name.spef
+    write_spef $build_dir/${prefix}_$name.spef
+    read_spef -corner $corner $build_dir/${prefix}_$name.spef
 }
 report_figures "after repair"
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > $build_dir/${prefix}_setup_paths.rpt
+report_checks -path_delay min -corner typical -group_path_count 5 -digits 3 > $build_dir/${prefix}_hold_paths.rpt
 puts "route repair: [expr {[clock seconds] - $start_time}] s"
