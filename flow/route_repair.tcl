@@ -389,7 +389,12 @@ proc violation_objects {report} {
 proc insert_diodes {} {
     global build_dir prefix
     set log $build_dir/${prefix}_diodes.log
-    global_route -start_incremental
+    # The congestion report is named here as well as at the end. With it
+    # named only at the end, a congestion report appeared in the working
+    # folder under a control character as its name during the diode rounds
+    # (run 11 and the repair probes on its database); repair_antennas
+    # routes in between and is the likely writer.
+    global_route -start_incremental -congestion_report_file $build_dir/congestion_${prefix}_diodes.rpt
     if {[catch {tee -file $log {repair_antennas -iterations 1 -ratio_margin 0 -diode_only}} message]} {
         set file [open $log]
         set text [read $file]
@@ -405,8 +410,6 @@ proc insert_diodes {} {
         puts "route repair: [expr {[llength $failed] / 2}] diodes that found no place removed"
         detailed_placement -max_displacement {1000 200}
     }
-    # Without a file named here, the router wrote its congestion report to
-    # a file with a control character for a name in the working folder
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_${prefix}_diodes.rpt
 }
 
