@@ -133,6 +133,38 @@ proc upsize_drivers {rounds} {
     }
 }
 
+# Clock pins over 140 ps at tt, against the 150 ps limit, get a larger
+# driver. In run 12 the tree stage had put six groups of 10 to 16 sinks,
+# each about 200 um across, behind a clkbuf_8, and they reached 153 to
+# 175 ps once routed.
+proc upsize_clock_drivers {limit} {
+    set typical [sta::find_scene typical]
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set slew 0.0
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [$vertex slew_scenes_string $edge $typical max 0 4])}]
+        }
+        if {$slew <= $limit} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] [get_property $cell ref_name]
+    }
+    set resized 0
+    dict for {name master} $drivers {
+        set larger [next_size $master]
+        if {$larger eq ""} {
+            puts "route repair: clock driver $name ($master) has no larger size"
+            continue
+        }
+        replace_cell [get_cells $name] $larger
+        incr resized
+    }
+    puts "route repair: [dict size $drivers] clock drivers with sinks over $limit ns at tt, $resized resized"
+}
+
 # Unchanged cells are locked around legalization, so only new and resized
 # cells move, and the cells given as free
 proc place_changed {states {free {}}} {
@@ -425,6 +457,7 @@ if {[check_antennas] > 0} {
     insert_diodes
 }
 
+upsize_clock_drivers 0.140
 upsize_drivers 3
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
