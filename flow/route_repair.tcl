@@ -420,14 +420,18 @@ proc violation_objects {report} {
 # they are removed and the rest is legalized again; the net stays listed.
 proc insert_diodes {} {
     global build_dir prefix
-    set log $build_dir/${prefix}_diodes.log
-    # The congestion report is named here as well as at the end. With it
-    # named only at the end, a congestion report appeared in the working
-    # folder under a control character as its name during the diode rounds
-    # (run 11 and the repair probes on its database); repair_antennas
-    # routes in between and is the likely writer.
+    set log [file normalize $build_dir/${prefix}_diodes.log]
     global_route -start_incremental -congestion_report_file $build_dir/congestion_${prefix}_diodes.rpt
-    if {[catch {tee -file $log {repair_antennas -iterations 1 -ratio_margin 0 -diode_only}} message]} {
+
+    # repair_antennas writes a congestion report of its own to the working
+    # folder, under a name of a few bytes of stray memory (run 12: three
+    # such files in the checkout, although every global route of the stage
+    # names its report), so it runs in the build folder
+    set here [pwd]
+    cd $build_dir
+    set failed_run [catch {tee -file $log {repair_antennas -iterations 1 -ratio_margin 0 -diode_only}} message]
+    cd $here
+    if {$failed_run} {
         set file [open $log]
         set text [read $file]
         close $file
