@@ -421,17 +421,13 @@ proc violation_objects {report} {
 proc insert_diodes {} {
     global build_dir prefix
     set log [file normalize $build_dir/${prefix}_diodes.log]
+    # Each diode round leaves a congestion report in the working folder
+    # under a name of a few stray bytes, although every global route of the
+    # stage names its report, here at the start as well. Running
+    # repair_antennas in the build folder did not move it (run 12), and its
+    # writer was not found.
     global_route -start_incremental -congestion_report_file $build_dir/congestion_${prefix}_diodes.rpt
-
-    # repair_antennas writes a congestion report of its own to the working
-    # folder, under a name of a few bytes of stray memory (run 12: three
-    # such files in the checkout, although every global route of the stage
-    # names its report), so it runs in the build folder
-    set here [pwd]
-    cd $build_dir
-    set failed_run [catch {tee -file $log {repair_antennas -iterations 1 -ratio_margin 0 -diode_only}} message]
-    cd $here
-    if {$failed_run} {
+    if {[catch {tee -file $log {repair_antennas -iterations 1 -ratio_margin 0 -diode_only}} message]} {
         set file [open $log]
         set text [read $file]
         close $file
