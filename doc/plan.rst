@@ -542,6 +542,12 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
   corner, but clock skew counts for more there than at ff: in run 11 the
   only hold miss was at tt (-0.007 ns on a scan input), with +0.017 ns at
   ff.
+- The repair after routing runs in two passes, each on the extracted
+  parasitics of its input. The first pass adds antenna diodes, and the
+  nets that gain one are routed again and can grow (in run 11 one net went
+  from 239 to 403 um, and setup fell by 0.24 ns). The second pass sees
+  that wiring and sizes for it; in run 12 it ended with setup and hold met
+  at every corner and no slew or capacitance miss in its own extraction.
 
 Test, clock gating and spares
 -----------------------------

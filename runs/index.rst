@@ -150,3 +150,16 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.634
      - 57,722 placed
      - 42.2% at global placement
+   * - :doc:`r12_second_repair_pass`
+     - e62add6, flow from route repair on c5e140e
+     - make signoff, both revisions SIGNOFF OPEN (27 and 28 checks
+       passed); setup, hold, slew and antennas met in A; revision B's
+       spare check fails (31 cells)
+     - +0.096
+     - 0
+     - +0.030
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.629
+     - 57,772 placed
+     - 42.2% at global placement
