@@ -74,12 +74,35 @@ proc sink_groups {loads span} {
                    [sink_groups [lrange $loads $half end] $span]]
 }
 
-proc split_clock_leaves {limit span} {
+proc split_clock_leaves {limit span reach} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set nets [dict create]
+    set boxes [dict create]
     foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+        set name [get_full_name [get_nets -of_objects $pin]]
         if {[get_property $pin slew_max] > $limit} {
-            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+            dict set nets $name 1
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        if {[dict exists $boxes $name]} {
+            lassign [dict get $boxes $name] x0 y0 x1 y1
+            dict set boxes $name [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+        } else {
+            dict set boxes $name [list $x $y $x $y]
+        }
+    }
+
+    # A leaf whose sinks lie far apart is cut whatever its estimate. In run
+    # 12 each history deck's leaf joined three word registers and the
+    # hist_recent register 420 to 460 um away. Estimated at 0.131 to
+    # 0.140 ns, one of them was routed round the history and reached
+    # 155 ps at tt.
+    dict for {name box} $boxes {
+        lassign $box x0 y0 x1 y1
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+        if {[llength $driver] == 1 && [string match *clkbuf* [get_property [get_cells -of_objects $driver] ref_name]] &&
+            ($x1 - $x0 + $y1 - $y0) / double($dbu) > $reach} {
+            dict set nets $name 1
         }
     }
     set index 0
@@ -117,11 +140,11 @@ proc split_clock_leaves {limit span} {
         }
         puts "clock leaf $name: [llength $loads] sinks in [llength $groups] groups"
     }
-    puts "clock leaves: [dict size $nets] over $limit ns, $index buffers inserted"
+    puts "clock leaves: [dict size $nets] over $limit ns or $reach um, $index buffers inserted"
 }
 
 estimate_parasitics -placement
-split_clock_leaves 0.145 200.0
+split_clock_leaves 0.145 200.0 300.0
 detailed_placement
 
 # Gated banks that see the clock well before the ungated registers get

@@ -106,12 +106,20 @@ proc next_size {master} {
     return $best
 }
 
-proc upsize_drivers {rounds} {
+# Pins within the margin of a limit count as well. In run 12 one output
+# read 39.85 fF at sign-off against its 39.38 fF limit, while this stage's
+# own extraction of the same wires put it under.
+proc upsize_drivers {rounds margin} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set drivers [dict create]
         foreach check {-max_slew -max_capacitance} {
-            tee -quiet -variable text [list report_check_types $check -violators]
-            foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s.*\(VIOLATED\)$} $text] {
+            # Small units, so that two decimals resolve the margin
+            set_cmd_units -capacitance fF -time ps
+            tee -quiet -variable text [list report_check_types $check -max_count 500 -no_line_splits]
+            set_cmd_units -capacitance pF -time ns
+            set number {([-0-9.eE+]+)}
+            foreach {line pin_name limit slack} [regexp -all -inline -line "^(\\S+)\\s+$number\\s+\\S+\\s+$number\\s+\\((?:VIOLATED|MET)\\)\$" $text] {
+                if {$slack >= $margin * $limit} continue
                 set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
                 if {$pin eq ""} continue
                 set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
@@ -128,7 +136,7 @@ proc upsize_drivers {rounds} {
                 incr resized
             }
         }
-        puts "route repair: round $round, [dict size $drivers] drivers over a limit, $resized resized"
+        puts "route repair: round $round, [dict size $drivers] drivers within [expr {$margin * 100}]% of a limit or over it, $resized resized"
         if {!$resized} break
     }
 }
@@ -141,6 +149,7 @@ proc upsize_clock_drivers {limit} {
     set typical [sta::find_scene typical]
     set drivers [dict create]
     foreach pin [all_registers -clock_pins] {
+        if {![llength [get_property $pin clocks]]} continue
         set vertex [lindex [$pin vertices] 0]
         set slew 0.0
         foreach edge {rise fall} {
@@ -421,12 +430,16 @@ proc violation_objects {report} {
 proc insert_diodes {} {
     global build_dir prefix
     set log [file normalize $build_dir/${prefix}_diodes.log]
-    # Each diode round leaves a congestion report in the working folder
-    # under a name of a few stray bytes, although every global route of the
-    # stage names its report, here at the start as well. Running
-    # repair_antennas in the build folder did not move it (run 12), and its
-    # writer was not found.
-    global_route -start_incremental -congestion_report_file $build_dir/congestion_${prefix}_diodes.rpt
+    set report [file normalize $build_dir/congestion_${prefix}_diodes.rpt]
+
+    # Diode rounds after the first leave a congestion report under a name
+    # of a few stray bytes in the working folder, although every global
+    # route of the stage names its report. Running repair_antennas alone in
+    # the build folder did not move it (run 12), so the whole incremental
+    # route runs there.
+    set folder [pwd]
+    cd $build_dir
+    global_route -start_incremental -congestion_report_file $report
     if {[catch {tee -file $log {repair_antennas -iterations 1 -ratio_margin 0 -diode_only}} message]} {
         set file [open $log]
         set text [read $file]
@@ -442,7 +455,8 @@ proc insert_diodes {} {
         puts "route repair: [expr {[llength $failed] / 2}] diodes that found no place removed"
         detailed_placement -max_displacement {1000 200}
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/congestion_${prefix}_diodes.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    cd $folder
 }
 
 remove_fillers
@@ -458,7 +472,7 @@ if {[check_antennas] > 0} {
 }
 
 upsize_clock_drivers 0.140
-upsize_drivers 3
+upsize_drivers 3 0.03
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
 # Hold buffers sit at their load pins, so the wire that the SPEF gives for
