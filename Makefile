@@ -27,9 +27,9 @@ CTS_FILES       := $(BUILD)/placed.odb $(SETUP_FILES) flow/cts.tcl flow/checks.t
 GROUTE_FILES    := $(BUILD)/cts.odb $(SETUP_FILES) flow/global_route.tcl flow/checks.tcl constraints/func.sdc
 ROUTE_FILES     := $(BUILD)/grouted.odb $(SETUP_FILES) flow/route.tcl
 ROUTED_SPEFS    := $(foreach corner,slow typical fast,$(BUILD)/parasitics/routed.$(corner).spef)
-REPAIR_FILES    := $(BUILD)/routed.odb $(ROUTED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/checks.tcl constraints/func.sdc
+REPAIR_FILES    := $(BUILD)/routed.odb $(ROUTED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/guides.tcl flow/checks.tcl constraints/func.sdc
 REPAIRED_SPEFS  := $(foreach corner,slow typical fast,$(BUILD)/parasitics/repaired.$(corner).spef)
-REPAIR_2_FILES  := $(BUILD)/repaired.odb $(REPAIRED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/checks.tcl constraints/func.sdc
+REPAIR_2_FILES  := $(BUILD)/repaired.odb $(REPAIRED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/guides.tcl flow/checks.tcl constraints/func.sdc
 
 .PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins clocks scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check

@@ -62,7 +62,7 @@ $(REVB)/synth.v: $(REVB)/synth.key $(REVB)/macros/done
 REVB_START     ?= build/sahand_doc/final.odb
 REVB_START_GDS ?= $(basename $(REVB_START)).gds
 REVB_XOR       ?= $(REVB)/xor
-REVB_ECO_FILES  = $(REVB_START) $(SETUP_FILES) flow/eco_revb.tcl
+REVB_ECO_FILES  = $(REVB_START) $(SETUP_FILES) flow/eco_revb.tcl flow/guides.tcl
 REVB_ECO_OUT    = $(REVB)/final.odb $(REVB)/final.def $(REVB)/final.v $(REVB)/final_pg.v $(REVB)/eco_spares.rpt
 REVB_GDS_LEFS   = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                   $(foreach name,$(SRAMS),$(REVB)/macros/$(name).lef)

@@ -1,5 +1,6 @@
 # Revision B on revision A's final database, by rewiring placed spare cells
 source flow/setup.tcl
+source flow/guides.tcl
 fconfigure stdout -buffering line
 set start_db [expr {[info exists ::env(REVB_START)] ? $::env(REVB_START) : "build/sahand_doc/final.odb"}]
 set start_time [clock seconds]
@@ -309,11 +310,15 @@ proc output_pin {inst} {
     }
 }
 
-# One spare gate near the nets it reads and the cell it joins; returns its output net
-proc add_gate {change label master inputs {joins {}}} {
+# One spare gate near the nets it reads and the cell it joins, or at the
+# place given; returns its output net
+proc add_gate {change label master inputs {joins {}} {at {}}} {
     set places [lmap {pin net} $inputs {net_place $net}]
     foreach inst $joins {
         lappend places [centre $inst]
+    }
+    if {[llength $at]} {
+        set places [list $at]
     }
     set inst [pick_spare $change $label $master [mean_place $places]]
     foreach {pin net} $inputs {
@@ -485,17 +490,27 @@ for {set deck 0} {$deck < 4} {incr deck} {
     lappend read_backs $read_back
 }
 
-# Set: a history read of deck d that returns 0xFF
+# Set: a history read of deck d that returns 0xFF. The word's AND sits at
+# the history's read register, about 850 um from the flags, so a buffer
+# halfway carries it on (run 12: an and2_2 driving the whole net, 205.6 fF
+# against its 189.5 fF limit).
 set word_full [and_tree scratch_flag word_full $read_word 1]
+set flag_place [mean_place [lmap flop $flags {centre $flop}]]
+set halfway [mean_place [list [net_place [lindex $word_full 0]] $flag_place]]
+set word_full [list [add_gate scratch_flag word_full_far buf_2 [list A [lindex $word_full 0]] {} $halfway] 1]
 
-# Clear: a status write of one to bit 16 + d; set wins
+# Clear: a status write of one to bit 16 + d; set wins. Both gates sit at
+# their flag, so that only the set inputs come from afar. In run 12 they
+# sat halfway to the history, and the flag, keep and next nets of every
+# deck crossed about 300 um, and four of the seven nets that needed a
+# spare diode were among them.
 set next_values {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set flop [lindex $flags $deck]
     set flag [pin_net $flop Q]
     set hold_bit [find_net ring_hold_data\[[expr {16 + $deck}]\]]
-    set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $write_strobe B $hold_bit] [list $flop]]
-    set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] [list $flop]]
+    set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $write_strobe B $hold_bit] {} [centre $flop]]
+    set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] {} [centre $flop]]
     connect_pin $flop D $next
 }
 
@@ -551,16 +566,25 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Nets that were routed keep the guides of their last routing, with a
+# patch to each new pin outside them on li1 to met4, since a spare gate
+# can sit some hundred um away. In a trial on run 12's database, two
+# history enables and a ring hold register that the flags now read were
+# routed afresh, took new paths and broke the antenna rule at pins that
+# met it before, such as a clock gate's GATE.
 set destroyed 0
+set guides [dict create]
 dict for {name _} $touched {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        dict set guides $name [guide_boxes $net]
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
 puts "eco: [dict size $touched] touched nets, $destroyed lose their wires"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+restore_guides $guides {li1 met1 met2 met3 met4}
 
 # A pin that the router finds without access point (DRT-1231) is on a net
 # that was not touched. Its wires go too, and the route runs again.

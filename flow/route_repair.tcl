@@ -6,6 +6,7 @@
 set ::env(TIMING_CORNERS) "slow typical fast"
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/guides.tcl
 fconfigure stdout -buffering line
 set start_time [clock seconds]
 
@@ -232,89 +233,6 @@ proc destroy_changed_wires {states pins} {
     }
     puts "route repair: wires of $count nets destroyed, [dict size $changed] nets changed or on pins with several ports"
     return $guides
-}
-
-# The global router counts the routed wires of every other net as full
-# tracks, so a net routed again on its own can be sent far round. Net
-# _16952_ went from 319 um to 2,307 um in run 07, up to the die edge and
-# back, and setup fell by 0.9 ns. Each net that was routed before keeps
-# the guides of its last routing instead, and a pin outside them (a new
-# diode, a moved cell) gets a guide from its gcell to the nearest of them
-# on li1 to met2. Only new nets keep the global router's guides.
-proc guide_boxes {net} {
-    set boxes {}
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    return $boxes
-}
-
-proc gcell_span {lines low high} {
-    set start [lindex $lines 0]
-    set end [lindex $lines end]
-    foreach line $lines {
-        if {$line <= $low} { set start $line }
-        if {$line > $high} { set end $line; break }
-    }
-    return [list $start $end]
-}
-
-proc restore_guides {guides} {
-    set block [ord::get_db_block]
-    set tech [ord::get_db_tech]
-    set grid [$block getGCellGrid]
-    set grid_x [$grid getGridX]
-    set grid_y [$grid getGridY]
-    set die [$block getDieArea]
-    lappend grid_x [$die xMax]
-    lappend grid_y [$die yMax]
-    set access_layers [lmap name {li1 met1 met2} {$tech findLayer $name}]
-    set nets 0
-    set patches 0
-    dict for {name boxes} $guides {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] ne "NULL" || ![llength $boxes]} continue
-        set points {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] ok x y
-            lappend points [list $x $y]
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-        $net clearGuides
-        foreach box $boxes {
-            lassign $box layer via_layer x0 y0 x1 y1
-            odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-        }
-        foreach point $points {
-            lassign $point x y
-            set best ""
-            set best_distance 1e18
-            foreach box $boxes {
-                lassign $box layer via_layer x0 y0 x1 y1
-                set nx [expr {min(max($x, $x0), $x1)}]
-                set ny [expr {min(max($y, $y0), $y1)}]
-                set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best [list $nx $ny]
-                }
-            }
-            if {$best_distance == 0} continue
-            lassign $best nx ny
-            lassign [gcell_span $grid_x [expr {min($x, $nx)}] [expr {max($x, $nx)}]] x0 x1
-            lassign [gcell_span $grid_y [expr {min($y, $ny)}] [expr {max($y, $ny)}]] y0 y1
-            foreach layer $access_layers {
-                odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-            }
-            incr patches
-        }
-        incr nets
-    }
-    puts "route repair: earlier guides restored on $nets nets, $patches pins outside them joined"
 }
 
 # Nets on pins with several ports (RESET_B of sdfrtp) are routed again in
