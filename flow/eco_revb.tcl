@@ -1,6 +1,5 @@
 # Revision B on revision A's final database, by rewiring placed spare cells
 source flow/setup.tcl
-source flow/guides.tcl
 fconfigure stdout -buffering line
 set start_db [expr {[info exists ::env(REVB_START)] ? $::env(REVB_START) : "build/sahand_doc/final.odb"}]
 set start_time [clock seconds]
@@ -336,7 +335,7 @@ proc add_gate {change label master inputs {joins {}} {at {}}} {
 # AND of two signals in the polarity wanted. Where the two come in
 # opposite polarities, a mux whose A1 stays on its tie net gives the true
 # AND in one cell (X = !S & A0), and an inverter serves otherwise.
-proc combine {change label first second want {joins {}}} {
+proc combine {change label first second want {joins {}} {at {}}} {
     lassign $first first_net first_polarity
     lassign $second second_net second_polarity
     if {$first_polarity != $second_polarity && $want} {
@@ -345,18 +344,19 @@ proc combine {change label first second want {joins {}}} {
         } else {
             set inputs [list A0 $second_net S $first_net]
         }
-        return [list [add_gate $change $label mux2_2 $inputs $joins] 1]
+        return [list [add_gate $change $label mux2_2 $inputs $joins $at] 1]
     }
     if {$first_polarity != $second_polarity} {
         set second_net [add_gate $change ${label}_inv inv_2 [list A $second_net] $joins]
         set second_polarity $first_polarity
     }
     set gate [dict get {11 and2_2 10 nand2_2 01 nor2_2 00 or2_2} $first_polarity$want]
-    return [list [add_gate $change $label $gate [list A $first_net B $second_net] $joins] $want]
+    return [list [add_gate $change $label $gate [list A $first_net B $second_net] $joins $at] $want]
 }
 
-# AND of a list of signals, level by level
-proc and_tree {change label signals want {joins {}}} {
+# AND of a list of signals, level by level, with the last gate at the
+# place given
+proc and_tree {change label signals want {joins {}} {at {}}} {
     set level 0
     while {[llength $signals] > 2} {
         set next {}
@@ -375,7 +375,7 @@ proc and_tree {change label signals want {joins {}}} {
     if {[llength $signals] == 1} {
         error "eco: and_tree needs two signals at least"
     }
-    return [combine $change $label [lindex $signals 0] [lindex $signals 1] $want $joins]
+    return [combine $change $label [lindex $signals 0] [lindex $signals 1] $want $joins $at]
 }
 
 proc polarity_value {signal} {
@@ -490,27 +490,30 @@ for {set deck 0} {$deck < 4} {incr deck} {
     lappend read_backs $read_back
 }
 
-# Set: a history read of deck d that returns 0xFF. The word's AND sits at
-# the history's read register, about 850 um from the flags, so a buffer
-# halfway carries it on (run 12: an and2_2 driving the whole net, 205.6 fF
-# against its 189.5 fF limit).
-set word_full [and_tree scratch_flag word_full $read_word 1]
+# Set: a history read of deck d that returns 0xFF. The last gate of the
+# AND sits at the read register nearest the flags. Placed by its inputs in
+# run 12, it landed at the far end of the word and drove 205.6 fF against
+# its 189.5 fF limit.
 set flag_place [mean_place [lmap flop $flags {centre $flop}]]
-set halfway [mean_place [list [net_place [lindex $word_full 0]] $flag_place]]
-set word_full [list [add_gate scratch_flag word_full_far buf_2 [list A [lindex $word_full 0]] {} $halfway] 1]
+set nearest_bit ""
+foreach signal $read_word {
+    set place [net_place [lindex $signal 0]]
+    set distance [expr {abs([lindex $place 0] - [lindex $flag_place 0]) + abs([lindex $place 1] - [lindex $flag_place 1])}]
+    if {$nearest_bit eq "" || $distance < $nearest_distance} {
+        set nearest_bit $place
+        set nearest_distance $distance
+    }
+}
+set word_full [and_tree scratch_flag word_full $read_word 1 {} $nearest_bit]
 
-# Clear: a status write of one to bit 16 + d; set wins. Both gates sit at
-# their flag, so that only the set inputs come from afar. In run 12 they
-# sat halfway to the history, and the flag, keep and next nets of every
-# deck crossed about 300 um, and four of the seven nets that needed a
-# spare diode were among them.
+# Clear: a status write of one to bit 16 + d; set wins
 set next_values {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set flop [lindex $flags $deck]
     set flag [pin_net $flop Q]
     set hold_bit [find_net ring_hold_data\[[expr {16 + $deck}]\]]
-    set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $write_strobe B $hold_bit] {} [centre $flop]]
-    set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] {} [centre $flop]]
+    set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $write_strobe B $hold_bit] [list $flop]]
+    set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] [list $flop]]
     connect_pin $flop D $next
 }
 
@@ -566,25 +569,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Nets that were routed keep the guides of their last routing, with a
-# patch to each new pin outside them on li1 to met4, since a spare gate
-# can sit some hundred um away. In a trial on run 12's database, two
-# history enables and a ring hold register that the flags now read were
-# routed afresh, took new paths and broke the antenna rule at pins that
-# met it before, such as a clock gate's GATE.
 set destroyed 0
-set guides [dict create]
 dict for {name _} $touched {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        dict set guides $name [guide_boxes $net]
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
 puts "eco: [dict size $touched] touched nets, $destroyed lose their wires"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-restore_guides $guides {li1 met1 met2 met3 met4}
 
 # A pin that the router finds without access point (DRT-1231) is on a net
 # that was not touched. Its wires go too, and the route runs again.
