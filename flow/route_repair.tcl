@@ -130,16 +130,70 @@ proc upsize_drivers {rounds margin} {
             }
         }
         set resized 0
+        set buffered 0
         dict for {name master} $drivers {
+            if {[string match "*sram*" $master]} continue
             set larger [next_size $master]
-            if {$larger ne "" && ![string match "*sram*" $master]} {
+            if {$larger ne ""} {
                 replace_cell [get_cells $name] $larger
                 incr resized
+            } elseif {[buffer_loads $name]} {
+                incr buffered
             }
         }
-        puts "route repair: round $round, [dict size $drivers] drivers within [expr {$margin * 100}]% of a limit or over it, $resized resized"
-        if {!$resized} break
+        puts "route repair: round $round, [dict size $drivers] drivers within [expr {$margin * 100}]% of a limit or over it, $resized resized, $buffered buffered"
+        if {!$resized && !$buffered} break
     }
+}
+
+# A driver of the largest size gets a buffer beside it that takes over all
+# its loads, and the buffer's net inherits the routed net's guides. In run
+# 13 two o21ai_4 drove 151 and 161 fF against 137 fF, on nets that go
+# round a macro to loads 300 um away (658 and 683 um of wire).
+set guide_heirs [dict create]
+proc buffer_loads {name} {
+    global guide_heirs
+    set driver [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        return 0
+    }
+    set net [get_nets -of_objects $driver]
+    set net_name [[[sta::sta_to_db_pin $driver] getNet] getName]
+
+    # The driver's net keeps its SPEF wire until it is routed again, so a
+    # driver is buffered once only
+    if {$net_name in [dict values $guide_heirs] || [dict exists $guide_heirs $net_name]} {
+        return 0
+    }
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+    set before [dict create]
+    foreach db_net [[ord::get_db_block] getNets] {
+        dict set before [$db_net getName] 1
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name load_buffer -net_name load_buffer_net
+    foreach db_net [[ord::get_db_block] getNets] {
+        if {![dict exists $before [$db_net getName]]} {
+            dict set guide_heirs [$db_net getName] $net_name
+            puts "route repair: [$db_net getName] with [llength [$db_net getITerms]] pins takes the guides of $net_name"
+        }
+    }
+    puts "route repair: $name is of the largest size, its [llength $loads] loads buffered"
+    return 1
+}
+
+# New buffer nets take the guides of the net whose loads they took over
+proc inherit_guides {guides} {
+    global guide_heirs
+    dict for {heir source} $guide_heirs {
+        if {[dict exists $guides $source]} {
+            dict set guides $heir [dict get $guides $source]
+        }
+    }
+    return $guides
 }
 
 # Clock pins over 140 ps at tt, against the 150 ps limit, get a larger
@@ -404,7 +458,7 @@ report_figures "after repair, before routing (changed nets without wires)"
 # nets routed before take their earlier guides instead, and the detailed
 # router settles the rest.
 place_changed $states
-set guides [destroy_changed_wires $states $pins]
+set guides [inherit_guides [destroy_changed_wires $states $pins]]
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/congestion_$prefix.rpt
 restore_guides $guides
 set violations [route_changed 1]
