@@ -110,6 +110,17 @@ proc next_size {master} {
 # Pins within the margin of a limit count as well. In run 12 one output
 # read 39.85 fF at sign-off against its 39.38 fF limit, while this stage's
 # own extraction of the same wires put it under.
+# Cell by its full name, which can hold brackets. Looked up as a pattern,
+# u_front.u_rep_store_2.pending_data[18]$_DFFE_PP_ found nothing, and in
+# run 13 the flop kept its size with din0[18] of a line store at 1.654 ns.
+proc cell_named {name} {
+    set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $cell] != 1} {
+        error "route repair: no cell $name"
+    }
+    return $cell
+}
+
 proc upsize_drivers {rounds margin} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set drivers [dict create]
@@ -135,7 +146,7 @@ proc upsize_drivers {rounds margin} {
             if {[string match "*sram*" $master]} continue
             set larger [next_size $master]
             if {$larger ne ""} {
-                replace_cell [get_cells $name] $larger
+                replace_cell [cell_named $name] $larger
                 incr resized
             } elseif {[buffer_loads $name]} {
                 incr buffered
@@ -153,7 +164,7 @@ proc upsize_drivers {rounds margin} {
 set guide_heirs [dict create]
 proc buffer_loads {name} {
     global guide_heirs
-    set driver [get_pins -of_objects [get_cells $name] -filter "direction==output"]
+    set driver [get_pins -of_objects [cell_named $name] -filter "direction==output"]
     if {[llength $driver] != 1} {
         return 0
     }
@@ -223,7 +234,7 @@ proc upsize_clock_drivers {limit} {
             puts "route repair: clock driver $name ($master) has no larger size"
             continue
         }
-        replace_cell [get_cells $name] $larger
+        replace_cell [cell_named $name] $larger
         incr resized
     }
     puts "route repair: [dict size $drivers] clock drivers with sinks over $limit ns at tt, $resized resized"
