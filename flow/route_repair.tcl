@@ -132,8 +132,16 @@ proc upsize_drivers {rounds margin} {
             set number {([-0-9.eE+]+)}
             foreach {line pin_name limit slack} [regexp -all -inline -line "^(\\S+)\\s+$number\\s+\\S+\\s+$number\\s+\\((?:VIOLATED|MET)\\)\$" $text] {
                 if {$slack >= $margin * $limit} continue
+                # A bus pin of a macro is found by its plain name, other
+                # pins with brackets only escaped (run 13: din0[18] of a
+                # line store was skipped and stayed at 1.653 ns)
                 set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-                if {$pin eq ""} continue
+                if {$pin eq ""} {
+                    set pin [get_pins -quiet $pin_name]
+                }
+                if {$pin eq ""} {
+                    error "route repair: pin $pin_name of the $check report not found"
+                }
                 set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
                 if {[llength $driver] != 1} continue
                 set cell [get_cells -of_objects $driver]
