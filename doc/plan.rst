@@ -548,6 +548,14 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
   from 239 to 403 um, and setup fell by 0.24 ns). The second pass sees
   that wiring and sizes for it; in run 12 it ended with setup and hold met
   at every corner and no slew or capacitance miss in its own extraction.
+- Both passes size up drivers within 3% of a slew or capacitance limit,
+  because the sign-off extraction can read a pin slightly higher than the
+  flow's own. A driver that is already at its largest size gets a buf_8
+  beside it that takes over its loads (run 13: two o21ai_4 on nets routed
+  round a macro, at 161 and 151 fF against 137 fF).
+- The tree stage cuts every clock leaf whose sinks span more than 300 um,
+  whatever its estimate. In run 12 each history deck's leaf joined
+  registers 420 to 460 um apart, and one of them reached 155 ps at tt.
 
 Test, clock gating and spares
 -----------------------------

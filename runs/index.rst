@@ -163,3 +163,16 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.629
      - 57,772 placed
      - 42.2% at global placement
+   * - :doc:`r13_clock_span_load_buffers`
+     - 323b9cd, flow from route repair on 016020f
+     - make signoff, both revisions SIGNOFF OPEN (28 and 29 checks
+       passed); A's only miss one slew pin, clock slew met; revision B
+       within 28 spare cells
+     - +0.122
+     - 0
+     - +0.039
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.629
+     - 57,671 placed
+     - 42.2% at global placement

@@ -18,61 +18,61 @@ registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
 **Status: not signed off.** The last `make signoff` from a clean checkout
-(run 12, commit e62add6, with the flow files of commit c5e140e from the
+(run 13, commit 323b9cd, with the flow files of commit 016020f from the
 route repair on) built both revisions to GDS with their hand-off views, ran
-the sign-off command on both and every own script. Revision A meets setup
-and hold at every corner in both modes, with 0 antenna nets, 0 slew pins
-and 0 DRC markers. Both revisions give SIGNOFF OPEN with these listed
-misses: 4 clock pins at 155 ps against 150 ps at tt and one pin 0.47 fF
-over its capacitance limit; revision B also has 18 slew and 2
-capacitance pins on its spare gates, and its sticky-flag change uses 31
-spare cells (24 gates and flops and 7 antenna diodes) against 30, so `make
-signoff` ends with that check failed. Every miss stands in `signoff/pending`
-with its figure and cause. Release 1.0 is not declared. The sign-off command
-`signoff` is a required tool of the project (see "Tools").
+the sign-off command on both and every own script. Revision A meets setup,
+hold, clock slew, capacitance and antennas at every corner in both modes,
+with 0 DRC markers, and gives SIGNOFF OPEN on one listed pin: a line
+store's `din0[18]` at 1.653 ns against 1.5 ns of slew. Revision B gives
+SIGNOFF OPEN on 5 slew and 1 capacitance pins of its sticky-flag spare
+gates, and its two changes use 1 and 28 spare cells. Every miss stands in
+`signoff/pending` with its figure and cause. Release 1.0 is not declared.
+The sign-off command `signoff` is a required tool of the project (see
+"Tools").
 
 ## Targets and results
 
-Figures are from run 12 (`runs/r12_second_repair_pass.rst`,
+Figures are from run 13 (`runs/r13_clock_span_load_buffers.rst`,
 `runs/signoff.csv`). SRAM timing, power and IR drop rest on the kit's
 typical-only SRAM models, so those figures are estimates.
 
 | target (specification) | revision A | revision B | closed |
 |---|---|---|---|
-| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: +0.096 ns at ss, +2.911 ns at tt, +4.001 ns at ff; shift: +4.027 ns at ss | func: +0.096 ns at ss; shift: +3.539 ns at ss | yes |
-| hold at ss and ff (and tt) | +0.150 ns at ss, +0.031 ns at tt, +0.030 ns at ff, in both modes | +0.150, +0.031, +0.028 ns | yes |
-| slew, capacitance, fanout | 0 slew pins; 1 capacitance pin over at ss (39.85 fF against 39.38 fF); fanout passes | 18 slew and 2 capacitance pins over at ss, on the spare gates of the sticky flags | no |
-| antennas | 0 nets over the ratio | 0 nets (7 spare diodes attached by the ECO) | yes |
-| clock slew | 4 of 11,676 clock pins over 150 ps at tt (worst 155 ps); clk skew 1.07 ns at ss (no limit) | the same 4 pins (156 ps) | no |
-| port budgets and skew at port registers | pass; port-register skew at ss 0.357 ns on clk (limit 0.5) and 0.501 ns on ring_clk (limit 1.5) | pass | yes |
+| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: +0.122 ns at ss, +2.921 ns at tt, +4.007 ns at ff; shift: +4.126 ns at ss | func: +0.122 ns at ss; shift: +3.702 ns at ss | yes |
+| hold at ss and ff (and tt) | +0.210 ns at ss, +0.070 ns at tt, +0.039 ns at ff, in both modes | +0.210, +0.070, +0.041 ns | yes |
+| slew, capacitance, fanout | 1 slew pin over at ss (a line store's din0[18], 1.653 ns against 1.5 ns); 0 capacitance pins; fanout passes | 5 slew and 1 capacitance pins over at ss, on the Q nets of two sticky-flag spare flops (worst 165.4 fF against 115.4 fF) | no |
+| antennas | 0 nets over the ratio | 0 nets (4 spare diodes attached by the ECO) | yes |
+| clock slew | 0 clock pins over 150 ps at tt (worst 125.2 ps); clk skew 0.98 ns at ss (no limit) | passes | yes |
+| port budgets and skew at port registers | pass; worst port-register skew at ss 0.468 ns | pass | yes |
 | throughput one pair per clock | 1.0000 pairs per clock | 1.0000 pairs per clock | yes |
 | latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | line + 72, spread 0 | yes |
-| about 35,000 cells, 9 to 17 directions | 50,161 synthesized at 9 directions (the nearest); 57,772 placed cells after repair, tree and antenna cells, 0.629 mm2 | same cells as A | size passes |
+| about 35,000 cells, 9 to 17 directions | 50,161 synthesized at 9 directions (the nearest); 57,671 placed cells after repair, tree and antenna cells, 0.629 mm2 | same cells as A | size passes |
 | 46% of the free area, outline fixed at RTL freeze | 42.2% at global placement (the check's database), 44.7% placed in run 06; die 2,948.48 x 1,474.24 um, 4,346,767 um2 against the 4,346,800 um2 goal | same outline | within the band when placed; the global-placement row is listed |
 | static IR drop 3% per rail | 0.033% per rail (estimate, fed over all met5 pin shapes) | 0.033% (estimate) | yes |
 | DRC, LVS | 0 KLayout markers; LVS clean | 0 markers; LVS clean | yes |
 | routing on met1 to met4 | 0 router violations, 3.14 m of wire | 0 router violations | yes |
 | RTL against the netlist, equivalence | pass | pass; ECO netlist proved equal to the synthesized revision B RTL | yes |
-| spares 3 to 4% of cell area, every cell within 150 um | 3.48% at global placement, worst 108.7 um | 1 spare cell for change 1; 31 for change 2 (24 gates and flops, 7 diodes) against 30 | A yes, B no |
+| spares 3 to 4% of cell area, every cell within 150 um | 3.48% at global placement, worst 108.7 um | 1 spare cell for change 1; 28 for change 2 (24 gates and flops, 4 diodes), at most 30 each | yes |
 | metal-only revision B, base layers equal to A | | 0 differences on the 30 layers below mcon | yes |
 | eight balanced scan chains | 8 chains of 1,459 or 1,460 flops, 11,675 scan flops; shift simulation passes | same chains | yes |
 | bench, coverage 90%, mutants | pass; 98.9% lines, 98.3% branches; 29 of 30 and 16 of 20 mutants caught, the survivors explained in `doc/verification.rst` | pass on the patched RTL | yes |
 | power | 152.7 mW on the workload at tt (estimate) | about the same (estimate) | no limit |
 
-What is open, and why. Setup and hold closed once the route repair got a
-second pass on the extracted parasitics of its own first pass: rerouting in
-the first pass had cost run 11 0.24 ns of setup that it could not see.
-The four slow clock pins sit on a leaf behind a clkbuf_16 that the tree
-stage did not cut, because it read under its threshold on placement
-estimates; the fix is in the tree stage and needs a run from the tree on.
-The one capacitance pin is 0.47 fF over in the sign-off extraction and
-under in the flow's own. Revision B's sticky flags sit about 1 mm from the
-history, whose signals they read, so long nets on spare gates give its
-slew misses and need antenna diodes; with the diodes counted the change
-uses 31 spare cells. A probe on run 11's database that formed the set
-condition next to the history needed 28 cells before any diode and 33 with
-them; its slew was not measured. The design is not signed off, and release 1.0 is not
-declared.
+What is open, and why. The clock leaves that run 12 left slow were cut by
+their span at the tree stage, and the route repair now sizes drivers within
+3% of a limit and buffers the loads of a driver that is already at its
+largest size. The one slew pin left in revision A, `din0[18]` of a line
+store, was skipped by the route repair: a macro's bus pin is not found by
+its escaped name, and the stage passed over it without an error. Commit
+70f9dee finds it by its plain name and stops on any pin that it cannot
+find; on run 13's repaired database that sizes the pin's driver up, but no
+full run has been made with it yet. Revision B's sticky flags take their
+set condition from the history, about 1 mm west of the register file, and
+each flag's next-state gate sits between the two, so two flags' Q nets run
+about 300 um to it and over their sdfrtp_1 limit. Gates placed at the flags
+instead needed a buffer and more antenna diodes (32 cells in a trial), so
+the ECO keeps the shorter set nets, within 30 cells. The design is not
+signed off, and release 1.0 is not declared.
 
 ## RTL freeze
 
@@ -134,13 +134,13 @@ The test command, which CI runs:
 It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (with scan flops, chains, spares and a
 final legalization), `signoff run --early` on that database and the
-floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 6 min 9 s (commit 9b979f1). Detailed placement repair and everything after it
+floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 6 min 46 s (commit 016020f). Detailed placement repair and everything after it
 belong to `make signoff`. Other targets:
 
 | target | does |
 |---|---|
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route` | one stage each, redone when the content of its inputs (and the thread count) changes |
-| `make route-repair` | two passes, each on the SPEFs (ss, tt, ff) of its input extracted in sessions of their own: size-only slew, capacitance, clock-slew and setup repair, hold buffers at ss, tt and ff, and diodes on the nets over the antenna ratio, with the changed nets routed again inside the guides of their earlier routing; the first pass works on the routed database, the second on the first's result, and `final` reads the second |
+| `make route-repair` | two passes, each on the SPEFs (ss, tt, ff) of its input extracted in sessions of their own: slew, capacitance, clock-slew and setup repair by sizing (a driver already at its largest size gets a buffer for its loads), hold buffers at ss, tt and ff, and diodes on the nets over the antenna ratio, with the changed nets routed again inside the guides of their earlier routing; the first pass works on the routed database, the second on the first's result, and `final` reads the second |
 | `make pins` | `doc/pins.rst`, the pin table, from the global-placement database |
 | `make revb-sources`, `revb-synth`, `revb-eco`, `revb-gds`, `revb-handoff`, `revb-spares-check`, `revb-xor` | revision B: the patched RTL and bench, its synthesis, the metal-only ECO on revision A's final database, its GDS and hand-off views in `build/revb`, the spare count per change and the base-layer XOR (`eco/revb.mk`) |
 | `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF and Liberty per corner, SDC per mode, abstract LEF) in `build/sahand_doc/handoff` |
