@@ -567,8 +567,10 @@ history read in field 8, and not before.
 The flags reset to 0. ``rst_n`` clears them, and ``ring_rst_n`` alone does
 not. A ring write of one to bit 16 + d clears that flag, and a write of zero
 leaves it. When a set and a clear meet in one clock the flag stays set, as
-the low-half bits do. Bits 16 to 19 read back over the ring as the flags, and
-bits 31:20 stay reserved and read 0. In revision A bits 31:16 read 0.
+the low-half bits do. Bits 16 to 19 read back over the ring as the flags
+will stand after the clock in which the read is taken, so a set in that clock
+is already seen, and bits 31:20 stay reserved and read 0. In revision A bits
+31:16 read 0.
 
 .. list-table::
    :header-rows: 1

@@ -669,8 +669,13 @@ have been recorded with a dropout on that line pair.
 The flags reset to 0 and are cleared by ``rst_n``, not by ``ring_rst_n``
 alone. A ring write of one to bit 16 + d clears the flag and a write of zero
 leaves it. When a set and a clear meet in one clock the bit stays set, like
-the low-half bits. Bits 16 to 19 read back over the ring as the flags, and
-bits 31:20 stay reserved and read 0. In revision A bits 31:16 read 0.
+the low-half bits. Bits 16 to 19 read back over the ring as the flags'
+next state, that is with a set in the clock of the read already included,
+and bits 31:20 stay reserved and read 0. In revision A bits 31:16 read 0.
+We read the next state because in the metal-only change the flags must sit
+beside the history's clock gates, about 400 um from the ring's read
+registers, and a spare flop's Q pin (115.4 fF at ss) cannot drive that far,
+while the next-state gate can.
 
 Verification of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -50,33 +50,38 @@
  
      output logic        cfg_subst_enable,
      output logic        cfg_det_enable,
-@@ -87,6 +88,7 @@
+@@ -87,6 +88,8 @@
      logic [8:0]  fs_base;
      logic [9:0]  deck_flag [4];
      logic [5:0]  status;
 +    logic [3:0]  scratch_flag;
++    logic [3:0]  scratch_next;
      logic [23:0] repairs [16];
      logic [15:0] errors [8];
  
-@@ -117,7 +119,7 @@
+@@ -117,7 +120,7 @@
              8'h08, 8'h09, 8'h0A, 8'h0B: begin
                  read_value = {21'd0, deck_flag_word};
              end
 -            8'h0F: read_value = {26'd0, status};
-+            8'h0F: read_value = {12'd0, scratch_flag, 10'd0, status};
++            8'h0F: read_value = {12'd0, scratch_next, 10'd0, status};
              8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,
              8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C, 8'h1D, 8'h1E, 8'h1F: begin
                  read_value = {8'd0, repair_word};
-@@ -333,6 +335,15 @@
+@@ -333,6 +336,19 @@
          end
      end
  
 +    // Scratch flags, STATUS[19:16]
++    // A read returns the next state, so that in the metal-only change the
++    // read-back taps the strong next-state gate and not the flag's Q pin.
++    assign scratch_next = (scratch_flag & ~({4{status_write}} & hold_data[19:16])) | evt_history_full;
++
 +    always_ff @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            scratch_flag <= 4'd0;
 +        end else begin
-+            scratch_flag <= (scratch_flag & ~({4{status_write}} & hold_data[19:16])) | evt_history_full;
++            scratch_flag <= scratch_next;
 +        end
 +    end
 +

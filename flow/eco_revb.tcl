@@ -435,8 +435,11 @@ set done_deck_high [register_value u_repair.u_history.read_done_deck[1]]
 # The history word of deck d loads through a clock gate whose enable is
 # read_done && read_done_deck == d, the same condition the flag sets on
 set enables {}
+set gates {}
 for {set deck 0} {$deck < 4} {incr deck} {
-    set enable [gate_enable [register_of u_repair.u_history.g_deck\[$deck\].hist_recent]]
+    set history_register [register_of u_repair.u_history.g_deck\[$deck\].hist_recent]
+    set enable [gate_enable $history_register]
+    lappend gates [[driver_of [trace_buffers [pin_net $history_register CLK]]] getInst]
     set expected [expr {$read_done & (($deck & 1) ? $done_deck_low : ~$done_deck_low) & (($deck & 2) ? $done_deck_high : ~$done_deck_high) & $mask}]
     if {[net_value $enable] != $expected} {
         error "eco: the clock gate enable [$enable getName] of deck $deck is not read_done && read_done_deck == $deck"
@@ -474,12 +477,16 @@ foreach {name signal} [list address $address_signal access $access_signal] {
     puts "eco: $name is [expr {[lindex $signal 1] ? "" : "the inverse of "}]net [[lindex $signal 0] getName]"
 }
 
-# Scratch flags: one spare flop each, on the flop's own clock leaf, reset and chain
+# Scratch flags: one spare flop each, on the flop's own clock leaf, reset
+# and chain. A flag sits at its deck's history clock gate, whose enable
+# reaches no further on its nor3 driver (run 13's trials: 104 to 106 fF
+# against 91.6 fF with the flags 200 um east). Only its own next-state gate
+# reads the Q pin, since the read-back takes the next-state net.
 set flags {}
 set read_backs {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set read_back [register_of ring_ack_data\[[expr {16 + $deck}]\]]
-    set flop [pick_spare scratch_flag scratch_flag_$deck sdfrtp_1 [mean_place [list [centre $read_back] [centre $status_write]]]]
+    set flop [pick_spare scratch_flag scratch_flag_$deck sdfrtp_1 [centre [lindex $gates $deck]]]
     if {![same_root [pin_net $flop RESET_B] [pin_net $status_write RESET_B]]} {
         error "eco: [$flop getName] is not on the reset of u_reg_file.status_write"
     }
@@ -507,24 +514,28 @@ foreach signal $read_word {
 set word_full [and_tree scratch_flag word_full $read_word 1 {} $nearest_bit]
 
 # Clear: a status write of one to bit 16 + d; set wins
-set next_values {}
+set nexts {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set flop [lindex $flags $deck]
     set flag [pin_net $flop Q]
     set hold_bit [find_net ring_hold_data\[[expr {16 + $deck}]\]]
     set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $write_strobe B $hold_bit] [list $flop]]
-    set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] [list $flop]]
+    set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] {} [centre $flop]]
     connect_pin $flop D $next
+    lappend nexts $next
 }
 
-# Read data: bits 19:16 of address 0x0F; ack_data loads on access and keeps otherwise
+# Read data: bits 19:16 of address 0x0F, the flags' next state; ack_data
+# loads on access and keeps otherwise. The gate sits at its read register,
+# since the register's own D net has a weak driver (run 13's trials: 53.2 fF
+# against 47.6 fF with the gate 100 um west).
 set read_select [combine scratch_flag read_select $access_signal $address_signal 1 $read_backs]
 set read_old {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set read_back [lindex $read_backs $deck]
     set old [pin_net $read_back D]
     lappend read_old [net_value $old]
-    set new [add_gate scratch_flag read_data_[expr {16 + $deck}] a22o_2 [list A1 [lindex $read_select 0] A2 [pin_net [lindex $flags $deck] Q] B1 $old B2 $old] [list $read_back]]
+    set new [add_gate scratch_flag read_data_[expr {16 + $deck}] a22o_2 [list A1 [lindex $read_select 0] A2 [lindex $nexts $deck] B1 $old B2 $old] {} [centre $read_back]]
     connect_pin $read_back D $new
 }
 
@@ -539,11 +550,12 @@ for {set deck 0} {$deck < 4} {incr deck} {
     set flag [net_value [pin_net $flop Q]]
     set clear [expr {[register_value u_reg_file.status_write] & [register_value ring_hold_data\[[expr {16 + $deck}]\]]}]
     set full [expr {$read_done & (($deck & 1) ? $done_deck_low : ~$done_deck_low) & (($deck & 2) ? $done_deck_high : ~$done_deck_high) & $read_word_value}]
-    if {[net_value [pin_net $flop D]] != (($flag & ~$clear | $full) & $mask)} {
+    set next [expr {($flag & ~$clear | $full) & $mask}]
+    if {[net_value [pin_net $flop D]] != $next} {
         lappend faults "scratch_flag\[$deck\] D is not the set and clear equation"
     }
-    if {[net_value [pin_net [lindex $read_backs $deck] D]] != (([lindex $read_old $deck] | ($access_value & $address_value & $flag)) & $mask)} {
-        lappend faults "ring_ack_data\[[expr {16 + $deck}]\] D does not read back scratch_flag\[$deck\]"
+    if {[net_value [pin_net [lindex $read_backs $deck] D]] != (([lindex $read_old $deck] | ($access_value & $address_value & $next)) & $mask)} {
+        lappend faults "ring_ack_data\[[expr {16 + $deck}]\] D does not read back the next state of scratch_flag\[$deck\]"
     }
 }
 if {[llength $faults]} {
