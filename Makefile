@@ -204,6 +204,7 @@ signoff-b: gds revb-synth revb-gds revb-handoff
 	signoff run signoff/$(DESIGN)_revb.toml --record --out $(SIGNOFF_OUT)/$(DESIGN)_revb || echo "signoff run $(DESIGN)_revb" >> $(SIGNOFF_OUT)/b.failed
 	$(MAKE) revb-spares-check || echo "revb-spares-check" >> $(SIGNOFF_OUT)/b.failed
 	$(MAKE) revb-xor || echo "revb-xor" >> $(SIGNOFF_OUT)/b.failed
+	$(MAKE) revb-flag-check || echo "revb-flag-check" >> $(SIGNOFF_OUT)/b.failed
 
 signoff-scripts: final $(SPEFS)
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/scripts.failed

@@ -67,7 +67,7 @@ REVB_ECO_OUT    = $(REVB)/final.odb $(REVB)/final.def $(REVB)/final.v $(REVB)/fi
 REVB_GDS_LEFS   = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                   $(foreach name,$(SRAMS),$(REVB)/macros/$(name).lef)
 
-.PHONY: revb-eco revb-gds revb-xor revb-spares-check
+.PHONY: revb-eco revb-gds revb-xor revb-spares-check revb-flag-check
 revb-eco: $(REVB)/final.odb
 revb-gds: $(REVB)/final.gds
 
@@ -91,6 +91,10 @@ $(REVB)/final.gds: $(REVB)/gds.key
 revb-spares-check: $(REVB)/final.odb
 	REVB_START=$(REVB_START) REVB_DB=$(REVB)/final.odb REVB_REPORT=$(REVB)/eco_spares.rpt \
 	    $(OPENROAD) scripts/check_eco_spares.tcl 2>&1 | tee $(REVB)/check_eco_spares.log; test $${PIPESTATUS[0]} -eq 0
+
+# The sticky-flag rules at the two core points the ring cannot see
+revb-flag-check: $(REVB)/sources.done
+	bash $(REVB)/tb/revb_flag_check.sh --sources $(REVB) --out $(REVB)/flag_check
 
 revb-xor: $(REVB)/final.gds
 	@mkdir -p $(REVB_XOR)

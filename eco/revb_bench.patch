@@ -26,7 +26,7 @@ diff -ruN a/tb/revb_flag_check.sh b/tb/revb_flag_check.sh
 +    esac
 +done
 +
-+clock_gate=${CLOCK_GATE_MODEL:-build/integ/sdlclkp.v}
++clock_gate=${CLOCK_GATE_MODEL:-tb/sdlclkp_model.v}
 +jobs=${JOBS:-2}
 +
 +command -v verilator > /dev/null || die "verilator is not on PATH"

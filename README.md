@@ -97,6 +97,7 @@ synthesis setting, not an RTL change.
 | `scripts/pin_table.tcl` | every signal pin on its edge, `pt_out` bit i at the height of `pt_in` bit i; writes `doc/pins.rst` | a database with one pass-through pin moved, one with two swapped, one pin without a shape |
 | `scripts/check_eco_spares.tcl` | revision B uses at most 30 spare cells per change and adds, removes, moves or resizes no cell | an ECO variant with 31 cells for one change; one filler moved by a site |
 | `scripts/xor_base_layers.py` | revision B's GDS equals revision A's on every layer below mcon | a GDS with one cell moved by 0.46 um; a missing file |
+| `tb/revb_flag_check.sh` (from the bench patch, `make revb-flag-check`) | revision B's sticky flags against a monitor on the history read and the `STATUS` write strobe, with a set meeting a clear in one clock for every deck | a copy of revision B's RTL in which the clear wins over the set |
 
 A miss of an own check stands in `signoff/pending` under a key without a
 colon, and `make check` fails on any miss that is not listed there.
@@ -142,7 +143,7 @@ belong to `make signoff`. Other targets:
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route` | one stage each, redone when the content of its inputs (and the thread count) changes |
 | `make route-repair` | two passes, each on the SPEFs (ss, tt, ff) of its input extracted in sessions of their own: slew, capacitance, clock-slew and setup repair by sizing (a driver already at its largest size gets a buffer for its loads), hold buffers at ss, tt and ff, and diodes on the nets over the antenna ratio, with the changed nets routed again inside the guides of their earlier routing; the first pass works on the routed database, the second on the first's result, and `final` reads the second |
 | `make pins` | `doc/pins.rst`, the pin table, from the global-placement database |
-| `make revb-sources`, `revb-synth`, `revb-eco`, `revb-gds`, `revb-handoff`, `revb-spares-check`, `revb-xor` | revision B: the patched RTL and bench, its synthesis, the metal-only ECO on revision A's final database, its GDS and hand-off views in `build/revb`, the spare count per change and the base-layer XOR (`eco/revb.mk`) |
+| `make revb-sources`, `revb-synth`, `revb-eco`, `revb-gds`, `revb-handoff`, `revb-spares-check`, `revb-xor`, `revb-flag-check` | revision B: the patched RTL and bench, its synthesis, the metal-only ECO on revision A's final database, its GDS and hand-off views in `build/revb`, the spare count per change, the base-layer XOR and the sticky-flag check (`eco/revb.mk`) |
 | `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF and Liberty per corner, SDC per mode, abstract LEF) in `build/sahand_doc/handoff` |
 | `make -j3 signoff` | everything from a clean checkout to GDS for both revisions, the sign-off run on both and every own check; hours long, outside CI |
 | `make clocks`, `scan-shift`, `x-check` | the clock record, the scan shift simulation and the four-state run |
