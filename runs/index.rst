@@ -176,3 +176,16 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.629
      - 57,671 placed
      - 42.2% at global placement
+   * - :doc:`r14_flags_at_clock_gates`
+     - 236d95f, revision B's ECO on 761d6be
+     - route repair ended with 0 slew, capacitance and antenna pins (the
+       flow's own extraction); stopped in revision A's sign-off run, no
+       sign-off figures
+     - +0.123
+     - 0
+     - +0.035
+     - 0 (the stage stops on overflow)
+     - 0 router violations
+     - 
+     - 
+     - 42.2% at global placement
