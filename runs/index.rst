@@ -189,3 +189,28 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
      - 
      - 42.2% at global placement
+   * - run 15
+     - 64ec3e2
+     - stopped in detailed routing when its machine was shut down, build
+       folder lost; no record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r16_revision_a_pass`
+     - 44d3c32, revision B's ECO again on bb98908
+     - make signoff: revision A SIGNOFF PASS (29 checks); revision B
+       SIGNOFF FAIL on one capacitance pin, then SIGNOFF PASS (30 checks)
+       with 2 and 25 spare cells
+     - +0.123
+     - 0
+     - +0.035
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.629
+     - 57,670 placed
+     - 42.2% at global placement, 44.3% placed

@@ -3,33 +3,33 @@ sahand_doc,bench_cycles,25741
 sahand_doc,bench_latency_excess_clocks,72
 sahand_doc,bench_latency_spread_clocks,0
 sahand_doc,bench_pairs_per_clock,1
-sahand_doc,cell_area_um2,628557
+sahand_doc,cell_area_um2,628554
 sahand_doc,core_area_um2,4.23679e+06
 sahand_doc,die_area_um2,4.34677e+06
 sahand_doc,excepted_endpoints,870
 sahand_doc,exceptions,18
-sahand_doc,hold_slack_ns,0.039307
+sahand_doc,hold_slack_ns,0.035022
 sahand_doc,max_delays_ns,12.35
 sahand_doc,period_ns,12.35
-sahand_doc,power_mw,152.738
-sahand_doc,setup_slack_ns,0.121815
+sahand_doc,power_mw,152.735
+sahand_doc,setup_slack_ns,0.123151
 sahand_doc,synth_cells,50161
 sahand_doc,timed_endpoints,50300
-sahand_doc,wire_length_um,3.13656e+06
+sahand_doc,wire_length_um,3.13664e+06
 sahand_doc_revb,bench_cycles,25741
 sahand_doc_revb,bench_latency_excess_clocks,72
 sahand_doc_revb,bench_latency_spread_clocks,0
 sahand_doc_revb,bench_pairs_per_clock,1
-sahand_doc_revb,cell_area_um2,628557
+sahand_doc_revb,cell_area_um2,628554
 sahand_doc_revb,core_area_um2,4.23679e+06
 sahand_doc_revb,die_area_um2,4.34677e+06
 sahand_doc_revb,excepted_endpoints,886
 sahand_doc_revb,exceptions,18
-sahand_doc_revb,hold_slack_ns,0.041296
+sahand_doc_revb,hold_slack_ns,0.034964
 sahand_doc_revb,max_delays_ns,12.35
 sahand_doc_revb,period_ns,12.35
-sahand_doc_revb,power_mw,152.75
-sahand_doc_revb,setup_slack_ns,0.121556
-sahand_doc_revb,synth_cells,49879
+sahand_doc_revb,power_mw,152.743
+sahand_doc_revb,setup_slack_ns,0.123253
+sahand_doc_revb,synth_cells,49987
 sahand_doc_revb,timed_endpoints,50308
-sahand_doc_revb,wire_length_um,3.14662e+06
+sahand_doc_revb,wire_length_um,3.1447e+06

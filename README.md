@@ -18,61 +18,54 @@ registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
 **Status: not signed off.** The last `make signoff` from a clean checkout
-(run 13, commit 323b9cd, with the flow files of commit 016020f from the
-route repair on) built both revisions to GDS with their hand-off views, ran
-the sign-off command on both and every own script. Revision A meets setup,
-hold, clock slew, capacitance and antennas at every corner in both modes,
-with 0 DRC markers, and gives SIGNOFF OPEN on one listed pin: a line
-store's `din0[18]` at 1.653 ns against 1.5 ns of slew. Revision B gives
-SIGNOFF OPEN on 5 slew and 1 capacitance pins of its sticky-flag spare
-gates, and its two changes use 1 and 28 spare cells. Every miss stands in
-`signoff/pending` with its figure and cause. Release 1.0 is not declared.
-The sign-off command `signoff` is a required tool of the project (see
-"Tools").
+(run 16, commit 44d3c32) built revision A to GDS with its hand-off views
+and gave SIGNOFF PASS for `sahand_doc`. Revision B's ECO of that make left
+one capacitance pin over; with its fix (commit bb98908) `make signoff-b`
+in the same build folder gave SIGNOFF PASS for `sahand_doc_revb`. Every
+own script passes except the floorplan check's utilization row, 42.2% of
+the free area at global placement against the specification's 46%, which
+stands in `signoff/pending`. So the design is not signed off. The sign-off
+command `signoff` is a required tool of the project (see "Tools").
 
 ## Targets and results
 
-Figures are from run 13 (`runs/r13_clock_span_load_buffers.rst`,
+Figures are from run 16 (`runs/r16_revision_a_pass.rst`,
 `runs/signoff.csv`). SRAM timing, power and IR drop rest on the kit's
 typical-only SRAM models, so those figures are estimates.
 
 | target (specification) | revision A | revision B | closed |
 |---|---|---|---|
-| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: +0.122 ns at ss, +2.921 ns at tt, +4.007 ns at ff; shift: +4.126 ns at ss | func: +0.122 ns at ss; shift: +3.702 ns at ss | yes |
-| hold at ss and ff (and tt) | +0.210 ns at ss, +0.070 ns at tt, +0.039 ns at ff, in both modes | +0.210, +0.070, +0.041 ns | yes |
-| slew, capacitance, fanout | 1 slew pin over at ss (a line store's din0[18], 1.653 ns against 1.5 ns); 0 capacitance pins; fanout passes | 5 slew and 1 capacitance pins over at ss, on the Q nets of two sticky-flag spare flops (worst 165.4 fF against 115.4 fF) | no |
-| antennas | 0 nets over the ratio | 0 nets (4 spare diodes attached by the ECO) | yes |
-| clock slew | 0 clock pins over 150 ps at tt (worst 125.2 ps); clk skew 0.98 ns at ss (no limit) | passes | yes |
-| port budgets and skew at port registers | pass; worst port-register skew at ss 0.468 ns | pass | yes |
+| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: +0.123 ns at ss, +2.920 ns at tt, +4.007 ns at ff; shift: +4.125 ns at ss; TNS 0 | func: +0.123 ns at ss, +2.920 at tt, +4.007 at ff; shift: +3.429 ns at ss | yes |
+| hold at ss and ff (and tt) | +0.209 ns at ss, +0.059 ns at tt, +0.035 ns at ff, in both modes | +0.209, +0.059, +0.035 ns | yes |
+| slew, capacitance, fanout | 0 pins over at any corner; worst slew a raw store's `addr0[4]` at 1.345 ns against 1.5 ns, worst capacitance 45.78 fF against 47.62 fF | 0 pins over | yes |
+| antennas | 0 nets over the ratio | 0 nets (1 spare diode attached by the ECO) | yes |
+| clock slew | 0 clock pins over 150 ps at tt (worst 125.2 ps); clk skew 0.98 ns at ss (no limit) | worst 125.9 ps | yes |
+| port budgets and skew at port registers | pass; worst port-register skew at ss 0.458 ns (`ring_clk`), 0.328 ns (`clk`) | pass | yes |
 | throughput one pair per clock | 1.0000 pairs per clock | 1.0000 pairs per clock | yes |
 | latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | line + 72, spread 0 | yes |
-| about 35,000 cells, 9 to 17 directions | 50,161 synthesized at 9 directions (the nearest); 57,671 placed cells after repair, tree and antenna cells, 0.629 mm2 | same cells as A | size passes |
-| 46% of the free area, outline fixed at RTL freeze | 42.2% at global placement (the check's database), 44.7% placed in run 06; die 2,948.48 x 1,474.24 um, 4,346,767 um2 against the 4,346,800 um2 goal | same outline | within the band when placed; the global-placement row is listed |
+| about 35,000 cells, 9 to 17 directions | 50,161 synthesized at 9 directions (the nearest); 57,670 placed cells after repair, tree and antenna cells, 0.629 mm2 | same cells as A | size passes |
+| 46% of the free area, outline fixed at RTL freeze | 42.2% at global placement (the check's database), 44.7% placed in run 06; die 2,948.48 x 1,474.24 um, 4,346,767 um2 against the 4,346,800 um2 goal | same outline | no, listed |
 | static IR drop 3% per rail | 0.033% per rail (estimate, fed over all met5 pin shapes) | 0.033% (estimate) | yes |
 | DRC, LVS | 0 KLayout markers; LVS clean | 0 markers; LVS clean | yes |
-| routing on met1 to met4 | 0 router violations, 3.14 m of wire | 0 router violations | yes |
+| routing on met1 to met4 | 0 router violations, 3.14 m of wire | 0 router violations, 3.14 m | yes |
 | RTL against the netlist, equivalence | pass | pass; ECO netlist proved equal to the synthesized revision B RTL | yes |
-| spares 3 to 4% of cell area, every cell within 150 um | 3.48% at global placement, worst 108.7 um | 1 spare cell for change 1; 28 for change 2 (24 gates and flops, 4 diodes), at most 30 each | yes |
-| metal-only revision B, base layers equal to A | | 0 differences on the 30 layers below mcon | yes |
+| spares 3 to 4% of cell area, every cell within 150 um | 3.48% at global placement, worst 108.7 um | 2 spare cells for change 1 (a gate and a diode); 25 for change 2 (24 gates and flops, a buffer), at most 30 each | yes |
+| metal-only revision B, base layers equal to A | | 0 differences on the 30 layers below mcon; placement, pins, outline and clock sinks unchanged | yes |
 | eight balanced scan chains | 8 chains of 1,459 or 1,460 flops, 11,675 scan flops; shift simulation passes | same chains | yes |
 | bench, coverage 90%, mutants | pass; 98.9% lines, 98.3% branches; 29 of 30 and 16 of 20 mutants caught, the survivors explained in `doc/verification.rst` | pass on the patched RTL | yes |
-| power | 152.7 mW on the workload at tt (estimate) | about the same (estimate) | no limit |
+| power | 152.7 mW on the workload at tt (estimate) | 152.7 mW (estimate) | no limit |
 
-What is open, and why. The clock leaves that run 12 left slow were cut by
-their span at the tree stage, and the route repair now sizes drivers within
-3% of a limit and buffers the loads of a driver that is already at its
-largest size. The one slew pin left in revision A, `din0[18]` of a line
-store, was skipped by the route repair: a macro's bus pin is not found by
-its escaped name, and the stage passed over it without an error. Commit
-70f9dee finds it by its plain name and stops on any pin that it cannot
-find; on run 13's repaired database that sizes the pin's driver up, but no
-full run has been made with it yet. Revision B's sticky flags take their
-set condition from the history, about 1 mm west of the register file, and
-each flag's next-state gate sits between the two, so two flags' Q nets run
-about 300 um to it and over their sdfrtp_1 limit. Gates placed at the flags
-instead needed a buffer and more antenna diodes (32 cells in a trial), so
-the ECO keeps the shorter set nets, within 30 cells. The design is not
-signed off, and release 1.0 is not declared.
+What is open, and why. The outline was fixed at RTL freeze, as the
+specification requires, so that the placed cells of the first full pass
+filled 46% of the free area, and it routes without overflow
+(`runs/r05_outline.rst`, attempts A to D). The floorplan check reads the
+global-placement database, the one that CI builds, and there the cells
+fill 42.2%, since placement repair, the clock tree and hold repair have
+not yet added their cells. In run 16 the same check gives 44.3% after
+detailed placement and 48.6% after the clock tree. Closing the row at
+global placement would need a smaller outline than the one fixed at RTL
+freeze, so it stays listed with its figure. Until it is closed the design
+is not signed off.
 
 ## RTL freeze
 
@@ -135,7 +128,7 @@ The test command, which CI runs:
 It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (with scan flops, chains, spares and a
 final legalization), `signoff run --early` on that database and the
-floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 6 min 46 s (commit 016020f). Detailed placement repair and everything after it
+floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 9 min 53 s (commit 44d3c32, on 5 cores while a flow run used the others). Detailed placement repair and everything after it
 belong to `make signoff`. Other targets:
 
 | target | does |
