@@ -214,3 +214,15 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.629
      - 57,670 placed
      - 42.2% at global placement, 44.3% placed
+   * - :doc:`r17_release`
+     - bb98908
+     - make signoff, release build: both revisions SIGNOFF PASS (29 and 30
+       checks), every own script passing with the utilization row listed
+     - +0.123
+     - 0
+     - +0.035
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.629
+     - 57,670 placed
+     - 42.2% at global placement

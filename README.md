@@ -17,20 +17,21 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: not signed off.** The last `make signoff` from a clean checkout
-(run 16, commit 44d3c32) built revision A to GDS with its hand-off views
-and gave SIGNOFF PASS for `sahand_doc`. Revision B's ECO of that make left
-one capacitance pin over; with its fix (commit bb98908) `make signoff-b`
-in the same build folder gave SIGNOFF PASS for `sahand_doc_revb`. Every
-own script passes except the floorplan check's utilization row, 42.2% of
-the free area at global placement against the specification's 46%, which
-stands in `signoff/pending`. So the design is not signed off. The sign-off
-command `signoff` is a required tool of the project (see "Tools").
+**Status: release 1.0, not signed off.** Release 1.0 is built from commit
+bb98908 by one `make signoff` from a clean checkout (run 17). It built
+both revisions to GDS with their hand-off views, and the sign-off command
+gave SIGNOFF PASS for `sahand_doc` and for `sahand_doc_revb`;
+`signoff run --release` passed on both with the same inputs (run 16's
+build). Every own script passes except the floorplan check's utilization
+row, 42.2% of the free area at global placement against the
+specification's 46%, which stands in `signoff/pending` with its cause
+below. So the design is not signed off. The sign-off command `signoff` is
+a required tool of the project (see "Tools").
 
 ## Targets and results
 
-Figures are from run 16 (`runs/r16_revision_a_pass.rst`,
-`runs/signoff.csv`). SRAM timing, power and IR drop rest on the kit's
+Figures are from run 17 (`runs/r17_release.rst`, `runs/signoff.csv`),
+which repeated run 16 (`runs/r16_revision_a_pass.rst`) exactly. SRAM timing, power and IR drop rest on the kit's
 typical-only SRAM models, so those figures are estimates.
 
 | target (specification) | revision A | revision B | closed |
@@ -61,7 +62,7 @@ filled 46% of the free area, and it routes without overflow
 (`runs/r05_outline.rst`, attempts A to D). The floorplan check reads the
 global-placement database, the one that CI builds, and there the cells
 fill 42.2%, since placement repair, the clock tree and hold repair have
-not yet added their cells. In run 16 the same check gives 44.3% after
+not yet added their cells. In run 16 the same check gave 44.3% after
 detailed placement and 48.6% after the clock tree. Closing the row at
 global placement would need a smaller outline than the one fixed at RTL
 freeze, so it stays listed with its figure. Until it is closed the design
