@@ -31,7 +31,7 @@ REPAIR_FILES    := $(BUILD)/routed.odb $(ROUTED_SPEFS) $(SETUP_FILES) flow/route
 REPAIRED_SPEFS  := $(foreach corner,slow typical fast,$(BUILD)/parasitics/repaired.$(corner).spef)
 REPAIR_2_FILES  := $(BUILD)/repaired.odb $(REPAIRED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/guides.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins clocks scan-shift x-check signoff ci cases sizes image clean FORCE
+.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins probe clocks scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check
 
 synth: $(BUILD)/synth.odb
@@ -158,6 +158,15 @@ check: $(CHECK_DB)
 	    status=1; \
 	fi; \
 	exit $$status
+
+# Global route of the placed database as an outline is judged, with the
+# channel report and the congestion picture (outline attempts, run 18)
+PROBE_DIR := $(BUILD)/probe
+probe: $(BUILD)/placed.odb
+	PROBE_DIR=$(PROBE_DIR) $(OPENROAD) scripts/groute_probe.tcl 2>&1 | tee $(BUILD)/probe.log; test $${PIPESTATUS[0]} -eq 0
+	CHECK_DB=$(BUILD)/placed.odb GUIDE_FILE=$(PROBE_DIR)/route.guide REPORT_OUT=$(PROBE_DIR)/channel_report.tsv \
+	    $(OPENROAD) scripts/channel_report.tcl 2>&1 | tee $(PROBE_DIR)/channel_report.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) scripts/congestion_map.py $(PROBE_DIR)
 
 # Pin table for chip integration; pins stay where global placement left them
 pins: $(CHECK_DB)
