@@ -432,21 +432,22 @@ well.
 Floorplan
 ---------
 
-The die is 2,948.48 um by 1,474.24 um (2:1, 4.347 mm2), with the core 10 um
-inside it on the site grid. Its width is set by a row of four line stores
-(683.1 um each), the 80 um AXI gap and two 57.75 um pair channels between
-mirrored neighbours. Its height is set by the spine: two rows of stores
-(416.5 um each) and the history island (446.5 um) with at least 55 um of
-placeable rows and a halo on each side of it, with 24.7 um to spare, so
-the height follows from the width and 2:1. The outline was fixed at RTL
-freeze so that the placed cell area of the first full pass (0.576 mm2)
-fills about 46% of the area that macros and halos leave free.
+The die is 2,899.52 um by 1,449.76 um (2:1, 4.204 mm2), with the core
+10 um inside it on the site grid. Its width is set by a row of four line
+stores (683.1 um each), the 84.4 um AXI gap and two pair channels of
+30.48 um (west) and 31.86 um (east) between mirrored neighbours. Its height is set by the history column: two
+rows of stores (416.5 um each), the history island (446.5 um), four halos
+and at least 46 um of placeable rows above and below the history. The
+outline was first fixed at RTL freeze at 2,948.48 um by 1,474.24 um and
+was cut for release 1.1 (see the channel and strip loads below and run
+18), so that the cells at global placement (0.540 mm2) fill 45.1% of the
+area that macros and halos leave free.
 
 We count as free the rows that the macros, their 10 um halos and the
-keep-outs in the six gaps between neighbouring stores leave (1.286 mm2).
+keep-outs in the six gaps between neighbouring stores leave (1.199 mm2).
 The gaps carry the stores' port 0 wiring and the north and south pins and
 hold no logic, so they are part of the macro rows. With their rows counted
-as free (about 0.12 mm2 more), the same cells would fill about 41%.
+as free, the same cells would fill about 42%.
 
 .. list-table::
    :header-rows: 1
@@ -469,7 +470,14 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
 
 - Port 0 of each store faces the spine, and each mirrored pair shares one
   channel for its port 0 pins. The placed top edges sit 0.8 um above a
-  multiple of 6.9 um, as the kit's stores route best there. Every macro has
+  multiple of 6.9 um, as the kit's stores route best there: the global
+  route's cell that holds the pin edge is then mostly outside the macro.
+  The inner stores' pin edges in the channels follow the same rule: the
+  west edge of raw store 1 lies 0.8 um left of a 6.9 um line and the east
+  edge of repaired store 0 0.8 um right of one, so each enters its route
+  cell by 0.8 um. The first channel and the
+  AXI gap are the smallest that allow it (at least 30 um and 80 um), and
+  the second channel takes the rest. Every macro has
   a 10 um halo, and the channels between stores carry soft blockages so that
   the placer does not fill their mouths.
 - The spine between the rows carries the data west to east: capture and
@@ -477,24 +485,26 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
   and the windows, direction search, detector and selector where the placer
   puts them. The AXI master sits at the mouth of the AXI gap.
 - The islands sit at the two ends of the spine, flush with the core edges,
-  so the middle of the spine is one open corridor with about 600 um of rows.
-  Between its halos, the history leaves 57.9 um below it and 60.3 um above
-  it (20 to 22 rows), the buffer 86.2 um and 81.0 um (29 to 31 rows).
+  so the middle of the spine is one open corridor with about 560 um of rows.
+  Between its halos, the history leaves 51.0 um below it and 46.5 um above
+  it, the buffer 72.4 um and 74.1 um.
 - The west and east pins lie in the two strips beside the islands, each
   between a store row and an island, and their wires run straight along the
   strips into the corridor. ``pt_in`` bit ``i`` and ``pt_out`` bit ``i`` sit
-  at the same height, on consecutive met3 tracks, bits 0 to 68 in the south
-  strip and bits 69 to 136 in the north strip. The capture port shares the
+  at the same height, on consecutive met3 tracks, bits 0 to 67 in the south
+  strip and bits 68 to 136 in the north strip. The capture port shares the
   south strip on the west edge, the vectors the north strip, and ``rep_*``
-  the south strip on the east edge.
-- A strip carries about 100 to 180 nets: half the pass-through bus, the
-  edge ports, and the port 0 wiring of the end store whose pins face it.
-  A vertical cut through the history crosses 199 nets and one through the
-  buffer 211, against about 210 horizontal global-route tracks in each strip
-  beside the history and 270 beside the buffer, after the layer adjustments
-  (met1 about 10 and met3 about 9 tracks per 6.9 um). The placer leaves the strips almost empty of
-  cells, so their tracks serve these wires. Cells spread into the strips (a
-  routability-driven placement) overflowed them.
+  the south strip on the east edge. Each band of pins keeps one global-route
+  cell (6.9 um) clear of the store row, because the cell that holds a
+  store's edge has no vertical capacity and holds the end stores' tied-off
+  port 1 address pins. The bus is split in proportion to the tracks that
+  each band has left after its own port.
+- A strip carries about 150 to 240 nets: half the pass-through bus, the
+  edge ports, the port 0 wiring of the end store whose pins face it, and
+  the wires of the cells placed in it. The loads and tracks of each strip
+  are counted in the table below. The placer leaves the strips almost
+  empty of logic, so their tracks serve these wires. Cells spread into the
+  strips (a routability-driven placement) overflowed them.
 - In run 09 the placer put both pass-through stages near the west edge, so each
   ``pt_out`` bit crosses the die as one net of about 2.3 mm. Every net over
   1 mm gets repeaters at global route, because the detailed router puts
@@ -515,7 +525,12 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
   face, so the read address is wired to both strips.
 - Signals route on met1 to met4. met5 carries horizontal straps at a
   27.2 um pitch, which are the block's supply pins; met4 has vertical straps
-  at 27.14 um; met1 follows the rows.
+  at 27.14 um; met1 follows the rows. Every global route keeps 40% of the
+  met1 tracks, 35% of met2 and 10% of met3 and met4 in reserve for the
+  rails, pin access and the detailed router. met1 kept 45% up to release
+  1.0; on the smaller outline the west strips needed the difference (run
+  18, attempt E), and met1 was the least used of the two horizontal
+  layers at global route there.
 - Clocks enter at the south centre. The core tree is balanced over the flops
   and the eleven SRAM clock pins in use (port 1 of the prefetch buffer is
   clocked as well; the other macros' ``clk1`` is tied low). A leaf whose
@@ -556,6 +571,127 @@ as free (about 0.12 mm2 more), the same cells would fill about 41%.
 - The tree stage cuts every clock leaf whose sinks span more than 300 um,
   whatever its estimate. In run 12 each history deck's leaf joined
   registers 420 to 460 um apart, and one of them reached 155 ps at tt.
+
+Channel and strip loads
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline can only shrink where the wiring has room to spare. The table
+counts the nets of run 17's global route that cross each gap between
+stores and each strip beside an island, per layer, on the most crossed cut
+line (``scripts/channel_report.tcl``: horizontal lines through a gap,
+vertical lines through a strip, one per 6.9 um global-route cell). Usable
+tracks are the tracks across the cut less the global route's reserve
+(met1 45%, met2 35%, met3 and met4 10%). The width is measured between the
+macros, so a strip includes both halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width (um)
+     - nets, vertical layers (met2 / met4)
+     - usable tracks (met2 / met4)
+     - main users
+   * - north-west pair channel
+     - 57.8
+     - 30 / 6
+     - 81 / 55
+     - port 0 of raw stores 0 and 1 (20 nets)
+   * - AXI gap
+     - 80.0
+     - 132 / 64
+     - 112 / 77
+     - AXI ports (96 nets), the port buffers, spare cluster and clock
+       buffers placed in the gap (the rest)
+   * - north-east pair channel
+     - 57.8
+     - 18 / 3
+     - 81 / 55
+     - port 0 of repaired stores 0 and 1
+   * - south-west pair channel
+     - 57.8
+     - 22 / 4
+     - 81 / 55
+     - port 0 of raw stores 2 and 3 (19 nets)
+   * - south pin gap
+     - 80.0
+     - 53 / 15
+     - 112 / 77
+     - ring, clock, reset and scan pins (50 nets)
+   * - south-east pair channel
+     - 57.8
+     - 19 / 5
+     - 81 / 55
+     - port 0 of repaired stores 2 and 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width (um)
+     - nets, horizontal layers (met1 / met3)
+     - usable tracks (met1 / met3)
+     - main users
+   * - west south strip
+     - 77.9
+     - 94 / 92
+     - 125 / 102
+     - pass-through bits 0 to 68, capture port, port 0 of raw store 2,
+       the logic at the west end of the spine
+   * - west north strip
+     - 80.3
+     - 78 / 79
+     - 129 / 106
+     - pass-through bits 69 to 136, vector port, port 0 of raw store 0
+   * - east south strip
+     - 106.2
+     - 118 / 121
+     - 171 / 140
+     - pass-through, repaired stream, the prefetch buffer's read port
+   * - east north strip
+     - 101.0
+     - 104 / 96
+     - 162 / 133
+     - pass-through, the prefetch buffer's address and write port
+
+A store's nine port 0 pins on its channel edge (chip select, clock, write
+enable and address) lie 40 to 185 um from the spine edge, and its data
+pins are on the spine edge, so a pair channel carries about 20 nets and
+none at its mid-height. At 25 um, the floor that the pin access needs, a
+channel still has 35 usable met2 and 24 met4 tracks, so the two pair
+channels can give up to 65 um of width. The AXI gap is full at its mouth,
+where all 125 AXI pins enter, so it keeps its 80 um.
+
+The height is set by the history column: two store rows (833.1 um), the
+history (446.5 um), four halos and the rows above and below the history.
+In run 17's database the spine between the store rows is 604.7 um, so with
+55 um of rows each side the history column has 8.2 um to spare, not more.
+Every 2.72 um row taken from the spine is taken from the history's strips.
+
+The 0.541 mm2 of cells at global placement fill 46% of 1.176 mm2, 0.110 mm2
+less free area than release 1.0's outline. At 2:1 a cut of ``d`` in height
+and ``2 d`` in width removes about ``d`` x 2,900 um of spine rows and
+``2 d`` x 585 um in the gaps' columns, so ``d`` is about 27 um: the pair
+channels give 54 um of width, and the history's strips give about 13 um
+each, down to about 44 um of rows. Their usable tracks then fall to about
+187 (south) and 193 (north) on met1 and met3, against 186 and 157 nets in
+run 17, so the west south strip is the one to watch at global route. Both
+bands of edge pins shrink with them. The west edge needs 180 met3 tracks
+(137 pass-through bits, 25 capture pins, 18 vector pins), one pin a track,
+and the two bands beside the history hold 186, so the pass-through bus is
+split by the tracks that each band has left after its own port.
+
+Run 18 tried six arrangements. At 44 um of rows (46.0%) the west south
+strip overflowed at the history's inner edge. The north row's top edge is
+held on the 6.9 um grid, so the spine shrinks in 6.9 um steps, and the next
+step up (584.0 um, 51.0 and 46.5 um of rows beside the history) at the
+smallest die that has it gives 45.1%. There the strips still ran at their
+limit with met1 at a 45% reserve, and the inner stores' pin edges, placed
+only by the channel widths, lay 4.8 and 6.2 um inside their route cells,
+where the pins had no capacity. The outline of release 1.1 is that step,
+with the pin bands one route cell clear of the store rows, met1 at a 40%
+reserve and the inner stores' pin edges on the route grid. Its global
+route of the legalized global placement had no overflow.
 
 Test, clock gating and spares
 -----------------------------

@@ -45,18 +45,24 @@ proc edge_aligned_y {centre height} {
 lassign $core_area core_llx core_lly core_urx core_ury
 lassign [lindex $sram_masters 0] store_master
 lassign [master_size $store_master] store_width store_height
-set pair_channel [expr {($core_urx - $core_llx - 4 * $store_width - $axi_gap) / 2.0}]
-if {$pair_channel < 25.0} {
-    error "pair channel of $pair_channel um is too narrow for the port 0 pins"
-}
 
 # Store rows: the north row is R0 and the south row MX, so port 0 faces the
 # spine. Each pair is mirrored (MY beside R0) so its west-edge port 0 pins
-# share the pair channel.
-set row_x [list $core_llx \
-               [expr {$core_llx + $store_width + $pair_channel}] \
-               [expr {$core_llx + 2 * $store_width + $pair_channel + $axi_gap}] \
-               [expr {$core_llx + 3 * $store_width + 2 * $pair_channel + $axi_gap}]]
+# share the pair channel. The outer stores are flush with the core edges.
+# The inner west store's pin edge (its west edge) and the inner east
+# store's pin edge (its east edge) lie 0.8 um inside a route cell, as the
+# top edges do; with a route cell mostly over the macro, the pins had no
+# capacity (run 18, attempts D and E). The first channel and the AXI gap
+# are the smallest that allow it, and the second channel takes the rest.
+set inner_west_x [expr {ceil(($core_llx + $store_width + $pair_channel + $sram_edge_offset) / $sram_edge_pitch) * $sram_edge_pitch - $sram_edge_offset}]
+set inner_east_x [expr {ceil(($inner_west_x + 2 * $store_width + $axi_gap - $sram_edge_offset) / $sram_edge_pitch) * $sram_edge_pitch + $sram_edge_offset - $store_width}]
+set row_x [list $core_llx $inner_west_x $inner_east_x [expr {$core_urx - $store_width}]]
+set channels [list [expr {$inner_west_x - $core_llx - $store_width}] [expr {$core_urx - $store_width - $inner_east_x - $store_width}]]
+if {[tcl::mathfunc::min {*}$channels] < 25.0} {
+    error "pair channels of $channels um, under the 25 um that the port 0 pins need"
+}
+puts "pair channels [format {%.2f %.2f} {*}$channels] um, AXI gap [format %.2f [expr {$inner_east_x - $inner_west_x - $store_width}]] um"
+
 set north_y [expr {[edge_grid $core_ury floor] - $store_height}]
 set south_y [expr {[edge_grid [expr {$core_lly + $store_height}] ceil] - $store_height}]
 set rows {

@@ -11,11 +11,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# met1 carries the rails and most pin access, so it keeps the most spare room
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Reserves per layer from the settings
+set_routing_reserves
 
 # Every switching port gets a buffer at its pin. Long input wires from the
 # pins to the edge registers broke the 1.5 ns slew limit without them. The

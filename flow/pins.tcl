@@ -20,8 +20,21 @@ foreach inst [$block getInsts] {
 }
 set spine_low [expr {$spine_low + $macro_halo}]
 set spine_high [expr {$spine_high - $macro_halo}]
-set gap_left [expr {($core_llx + $core_urx - $axi_gap) / 2.0 + 2.0}]
-set gap_right [expr {($core_llx + $core_urx + $axi_gap) / 2.0 - 2.0}]
+# The AXI gap lies between the second and third stores of the north row
+set north_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $sram_masters 0]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] >= $spine_high * [$block getDbUnitsPerMicron]} {
+        lappend north_edges [list [$box xMin] [$box xMax]]
+    }
+}
+set north_edges [lsort -integer -index 0 $north_edges]
+if {[llength $north_edges] != 4} {
+    error "pins: [llength $north_edges] stores in the north row"
+}
+set gap_left [expr {double([lindex $north_edges 1 1]) / [$block getDbUnitsPerMicron] + 2.0}]
+set gap_right [expr {double([lindex $north_edges 2 0]) / [$block getDbUnitsPerMicron] - 2.0}]
 
 proc port_names {pattern} {
     set names {}
@@ -47,8 +60,13 @@ proc island_box {master} {
 }
 lassign [island_box [lindex $sram_masters 2]] west_low west_high
 lassign [island_box [lindex $sram_masters 1]] east_low east_high
-set band_south_low [expr {$spine_low - $macro_halo + 1.0}]
-set band_north_high [expr {$spine_high + $macro_halo - 1.0}]
+# The bands start one global-route cell clear of the store rows. The cell
+# that holds a store's edge has no vertical capacity, and the end stores'
+# tied-off port 1 address pins lie in it; with pins in that cell too, run 18's
+# attempt C left its two overflows there.
+set route_cell $sram_edge_pitch
+set band_south_low [expr {ceil(($spine_low - $macro_halo) / $route_cell) * $route_cell}]
+set band_north_high [expr {floor(($spine_high + $macro_halo) / $route_cell) * $route_cell}]
 set band_south_high [expr {min($west_low, $east_low) - 1.0}]
 set band_north_low [expr {max($west_high, $east_high) + 1.0}]
 
@@ -56,9 +74,25 @@ set band_north_low [expr {max($west_high, $east_high) + 1.0}]
 # on every met3 track, the low half in the south band and the rest in the north band
 set pt_width [llength [port_names {^pt_in\[}]]
 set pt_pitch 0.68
-set pt_south [expr {$pt_width / 2 + $pt_width % 2}]
 set south_first [expr {ceil(($band_south_low - 0.34) / 0.68) * 0.68 + 0.34}]
-set north_first [expr {floor(($band_north_high - 0.34) / 0.68) * 0.68 + 0.34 - ($pt_width - $pt_south - 1) * $pt_pitch}]
+set north_last [expr {floor(($band_north_high - 0.34) / 0.68) * 0.68 + 0.34}]
+
+# Each band also holds its edge ports, one met3 track apart and with one
+# track to spare for the pin placer's grid. The bus is split in proportion
+# to the tracks that each band has left after its port.
+set south_ports [expr {max([llength [port_names {^cap_}]], [llength [port_names {^rep_}]])}]
+set north_ports [llength [port_names {^mv_}]]
+set south_tracks [expr {int(floor(($band_south_high - $south_first) / $pt_pitch)) + 1}]
+set north_tracks [expr {int(floor(($north_last - $band_north_low) / $pt_pitch)) + 1}]
+set south_left [expr {$south_tracks - $south_ports - 1}]
+set north_left [expr {$north_tracks - $north_ports - 1}]
+if {$south_left + $north_left < $pt_width} {
+    error "edge bands hold $south_tracks and $north_tracks met3 tracks, too few for $pt_width pass-through bits, $south_ports and $north_ports ports"
+}
+set pt_south [expr {round(double($pt_width) * $south_left / ($south_left + $north_left))}]
+set pt_south [expr {min($south_left, max($pt_width - $north_left, $pt_south))}]
+set north_first [expr {$north_last - ($pt_width - $pt_south - 1) * $pt_pitch}]
+puts "pass-through: bits 0 to [expr {$pt_south - 1}] south, $pt_south to [expr {$pt_width - 1}] north; band tracks $south_tracks and $north_tracks"
 for {set bit 0} {$bit < $pt_width} {incr bit} {
     if {$bit < $pt_south} {
         set y [expr {$south_first + $bit * $pt_pitch}]

@@ -44,14 +44,17 @@ set synth_dont_use_cells {
 set clock_period_ps 12350
 set tie_cell sky130_fd_sc_hd__conb_1
 
-# Floorplan (um). 2:1, and 46% of the free area for the placed cell area
-# of the first full pass. The core edges lie on the site grid (0.46 x 2.72).
-set die_area {0 0 2948.48 1474.24}
-set core_area {10.12 13.6 2938.02 1460.64}
+# Floorplan (um). 2:1, the smallest outline on which the cells at global
+# placement fill about 46% of the free area and the global route has no
+# overflow (run 18). The core edges lie on the site grid (0.46 x 2.72).
+set die_area {0 0 2899.52 1449.76}
+set core_area {10.12 13.6 2889.26 1436.16}
 set site unithd
+# Smallest AXI gap and first pair channel; the route grid sets the rest
 set axi_gap 80.0
+set pair_channel 30.0
 set macro_halo 10.0
-set island_rows 55.0
+set island_rows 46.0
 set sram_edge_pitch 6.9
 set sram_edge_offset 0.8
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
@@ -82,5 +85,8 @@ set spare_share 0.035
 set spare_reach 150.0
 
 # Routing
+# Global-route reserve per layer: met1 carries the rails and most pin
+# access, so it keeps the most spare room
+set layer_adjustments {met1 0.40 met2 0.35 met3 0.1 met4 0.1}
 set min_routing_layer met1
 set max_routing_layer met4

@@ -48,3 +48,13 @@ proc set_parasitics {} {
     set_wire_rc -signal -layer met2
     set_wire_rc -clock -layer met3
 }
+
+# Global-route reserves, the same at every stage that routes. Region
+# adjustments are not used: on met1 and met2 they wrap the router's
+# capacity sum (8,084,693 met1 resources against 444,812 in run 18).
+proc set_routing_reserves {} {
+    global layer_adjustments
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
