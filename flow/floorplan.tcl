@@ -136,6 +136,40 @@ foreach y [list $south_y $north_y] {
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# tapcell leaves the rows of the pair channels, about 10 um between the
+# halos, without a tap, so a cell placed there broke the 15 um tap rule
+# (run 19's first early sign-off). Each row without a tap gets one in its
+# middle.
+set tap_master [[ord::get_db] findMaster $tap_cell]
+array unset row_taps
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+        lappend row_taps([[$inst getBBox] yMin]) [[$inst getBBox] xMin]
+    }
+}
+set added_taps 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set tapped 0
+    if {[info exists row_taps([$box yMin])]} {
+        foreach x $row_taps([$box yMin]) {
+            if {$x >= [$box xMin] && $x < [$box xMax]} {
+                set tapped 1
+                break
+            }
+        }
+    }
+    if {$tapped} continue
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$box xMin] + ([$box dx] / 2 / $site_width) * $site_width}]
+    set tap [odb::dbInst_create $block $tap_master "TAP_ROW_$added_taps"]
+    $tap setOrient [$row getOrient]
+    $tap setLocation $x [$box yMin]
+    $tap setPlacementStatus LOCKED
+    incr added_taps
+}
+puts "taps added in rows without one: $added_taps"
+
 # Pins by interface
 source flow/pins.tcl
 

@@ -14,10 +14,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 # Same reserves as the global route stage
 set_routing_reserves
 
-# The probe reports overflow instead of stopping on it
+# The probe reports overflow instead of stopping on it. The router writes
+# its congestion report only when overflow is left, so an empty one stands
+# for none.
+file delete -force $probe_dir/congestion.rpt
 global_route -congestion_iterations 100 -verbose -allow_congestion \
     -congestion_report_file $probe_dir/congestion.rpt
 write_guides $probe_dir/route.guide
+if {![file exists $probe_dir/congestion.rpt]} {
+    close [open $probe_dir/congestion.rpt w]
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
