@@ -297,3 +297,57 @@ requirements and the plan alone.
      - minor
      - The plan gives the rows by count.
      - floorplan check
+
+The outline of release 1.1
+--------------------------
+
+For release 1.1 the outline was cut to 2,899.52 x 1,449.76 um, with the pin
+bands clear of the store rows, the inner stores' pin edges on the route
+grid and a 40% met1 reserve (run 18). The changed plan was reviewed
+against the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The requirements fix the outline at RTL freeze, and the plan now
+       changes it after freeze, from 4.347 mm2 to 4.204 mm2.
+     - serious
+     - None. The RTL is unchanged and the outline is cut to meet the
+       utilization target that the frozen one missed; the limits hold the
+       die area as a ceiling (4,346,800 um2), which the smaller outline
+       meets. Release 1.0 stays buildable from its commit.
+     - die-area goal at sign-off
+   * - G2
+     - 45.2% is not 46%, and by the requirements' wording (the gaps
+       between stores counted as free) the same cells fill about 42.5%.
+     - serious
+     - The plan keeps its definition, with both figures (45.2% and 42.6% on
+       run 19's global placement). 46% needs the next smaller spine, where
+       the west south strip overflowed (run 18, attempt A); 45.2% is inside
+       the specification's band of 2 points.
+     - floorplan check on the global placement of run 19
+   * - G3
+     - 46.5 um between the halos above the history holds only 16 rows
+       (43.5 um), below the plan's "46 um of rows", and 18 rows below it.
+     - minor
+     - The plan gives the strips by rows (18 below, 16 above) and the check
+       measures the space between halos, as in F12. The 16 rows hold raw
+       store 0's capture cells and a spare cluster (floorplan and spare
+       checks).
+     - floorplan and spare checks, capacitance at sign-off
+   * - G4
+     - The plan said that the two west bands hold 186 met3 tracks; with each
+       band one route cell clear of the store rows they hold 94 and 89 for
+       93 and 87 pins.
+     - minor
+     - The plan gives 94 and 89. The pin script stops when the bands cannot
+       hold the bus and their ports, and the pin placer stops when a port's
+       region is too small.
+     - floorplan stage of every run

@@ -437,17 +437,17 @@ The die is 2,899.52 um by 1,449.76 um (2:1, 4.204 mm2), with the core
 stores (683.1 um each), the 84.4 um AXI gap and two pair channels of
 30.48 um (west) and 31.86 um (east) between mirrored neighbours. Its height is set by the history column: two
 rows of stores (416.5 um each), the history island (446.5 um), four halos
-and at least 46 um of placeable rows above and below the history. The
+and the rows above and below the history (18 rows below it, 16 above). The
 outline was first fixed at RTL freeze at 2,948.48 um by 1,474.24 um and
 was cut for release 1.1 (see the channel and strip loads below and run
-18), so that the cells at global placement (0.540 mm2) fill 45.1% of the
+18), so that the cells at global placement (0.541 mm2) fill 45.2% of the
 area that macros and halos leave free.
 
 We count as free the rows that the macros, their 10 um halos and the
 keep-outs in the six gaps between neighbouring stores leave (1.199 mm2).
 The gaps carry the stores' port 0 wiring and the north and south pins and
 hold no logic, so they are part of the macro rows. With their rows counted
-as free, the same cells would fill about 42%.
+as free (1.271 mm2), the same cells fill 42.6%.
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +479,11 @@ as free, the same cells would fill about 42%.
   AXI gap are the smallest that allow it (at least 30 um and 80 um), and
   the second channel takes the rest. Every macro has
   a 10 um halo, and the channels between stores carry soft blockages so that
-  the placer does not fill their mouths.
+  the placer does not fill their mouths. The rows of a 30 um pair channel
+  are only about 10 um long between the halos, and the tap placer leaves
+  rows that short without a tap. The floorplan adds one tap in the middle
+  of each (632 rows), so that a cell that the legalizer puts there still
+  has a tap within 15 um.
 - The spine between the rows carries the data west to east: capture and
   raw-store logic in the west, output and repaired-store logic in the east,
   and the windows, direction search, detector and selector where the placer
@@ -487,7 +491,7 @@ as free, the same cells would fill about 42%.
 - The islands sit at the two ends of the spine, flush with the core edges,
   so the middle of the spine is one open corridor with about 560 um of rows.
   Between its halos, the history leaves 51.0 um below it and 46.5 um above
-  it, the buffer 72.4 um and 74.1 um.
+  it (18 and 16 rows), the buffer 72.4 um and 74.1 um.
 - The west and east pins lie in the two strips beside the islands, each
   between a store row and an island, and their wires run straight along the
   strips into the corridor. ``pt_in`` bit ``i`` and ``pt_out`` bit ``i`` sit
@@ -691,7 +695,10 @@ only by the channel widths, lay 4.8 and 6.2 um inside their route cells,
 where the pins had no capacity. The outline of release 1.1 is that step,
 with the pin bands one route cell clear of the store rows, met1 at a 40%
 reserve and the inner stores' pin edges on the route grid. Its global
-route of the legalized global placement had no overflow.
+route of the legalized global placement had no overflow. The two west
+bands then hold 94 and 89 met3 tracks for 93 and 87 pins: 68 pass-through
+bits and the capture port in the south band, 69 bits and the vector port
+in the north band.
 
 Test, clock gating and spares
 -----------------------------

@@ -226,3 +226,17 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.629
      - 57,670 placed
      - 42.2% at global placement
+   * - :doc:`r18_outline_attempts`
+     - bb98908's netlist, six outlines
+     - floorplan, global placement, placement and a global route of each
+       outline; attempt F (45.1%, no overflow at global placement) is
+       release 1.1's outline
+     - -0.287 (F, placed, ideal clocks)
+     - -1.134
+     - +0.026
+     - 57, 2, 5, 1 and 1 on the repaired placement (A, C, D, E, F); 0
+       for F on the global placement
+     - not routed
+     - 0.541 at global placement
+     - 
+     - 46.0% (A), 45.1% (C to F)
