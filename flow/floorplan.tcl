@@ -138,8 +138,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell \
 
 # tapcell leaves the rows of the pair channels, about 10 um between the
 # halos, without a tap, so a cell placed there broke the 15 um tap rule
-# (run 19's first early sign-off). Each row without a tap gets one in its
-# middle.
+# (run 19's first early sign-off). Each row without a tap gets one at its
+# west end; with the tap in the middle, neither half held a buf_12, and
+# the global-route stage could not legalize two wire repeaters (run 19's
+# second start).
 set tap_master [[ord::get_db] findMaster $tap_cell]
 array unset row_taps
 foreach inst [$block getInsts] {
@@ -160,8 +162,7 @@ foreach row [$block getRows] {
         }
     }
     if {$tapped} continue
-    set site_width [[$row getSite] getWidth]
-    set x [expr {[$box xMin] + ([$box dx] / 2 / $site_width) * $site_width}]
+    set x [$box xMin]
     set tap [odb::dbInst_create $block $tap_master "TAP_ROW_$added_taps"]
     $tap setOrient [$row getOrient]
     $tap setLocation $x [$box yMin]
