@@ -83,6 +83,7 @@ set spare_flops {sdfrtp_1 sdfrtp_1}
 set spare_diodes {diode_2 diode_2}
 set spare_share 0.035
 set spare_reach 150.0
+set spare_margin 15.0
 
 # Routing
 # Global-route reserve per layer: met1 carries the rails and most pin

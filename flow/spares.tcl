@@ -14,6 +14,39 @@ foreach inst [$block getInsts] {
     set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# A cluster seeded at a cell below a store or in a pair channel, where the
+# rows are about 10 um long or missing, could not be legalized (run 18,
+# attempt B; run 19's third start), so such seeds are moved into the spine,
+# at least spare_margin inside the store rows' halos. Seeds in the AXI gap
+# and the south pin gap, whose rows are 64 um long, stay.
+set north_stores {}
+set spare_low [[$block getCoreArea] yMin]
+set spare_high [[$block getCoreArea] yMax]
+set core_middle [expr {($spare_low + $spare_high) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $sram_masters 0]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $core_middle} {
+        set spare_low [expr {max($spare_low, [$box yMax])}]
+    } else {
+        set spare_high [expr {min($spare_high, [$box yMin])}]
+        lappend north_stores [list [$box xMin] [$box xMax]]
+    }
+}
+set north_stores [lsort -integer -index 0 $north_stores]
+set gap_low [lindex $north_stores 1 1]
+set gap_high [lindex $north_stores 2 0]
+set spare_low [expr {$spare_low + round(($macro_halo + $spare_margin) * $dbu)}]
+set spare_high [expr {$spare_high - round(($macro_halo + $spare_margin) * $dbu)}]
+proc spare_site {point} {
+    global spare_low spare_high gap_low gap_high
+    lassign $point x y
+    if {$x > $gap_low && $x < $gap_high} {
+        return $point
+    }
+    return [list $x [expr {min($spare_high, max($spare_low, $y))}]]
+}
+
 # Cluster sites: the cell nearest the centre of each occupied square of a
 # grid whose half diagonal is 90% of the reach, then one more cluster at
 # every cell still beyond 80% of the reach. The margin is for placement
@@ -34,7 +67,7 @@ foreach point $points {
 }
 set clusters {}
 foreach key [lsort -dictionary [array names nearest]] {
-    lappend clusters [lrange $nearest($key) 1 2]
+    lappend clusters [spare_site [lrange $nearest($key) 1 2]]
 }
 
 proc bucket_key {x y} {
@@ -65,8 +98,9 @@ foreach point $points {
         if {$covered} break
     }
     if {!$covered} {
+        set point [spare_site $point]
         lappend clusters $point
-        lappend buckets([bucket_key $x $y]) $point
+        lappend buckets([bucket_key {*}$point]) $point
     }
 }
 
