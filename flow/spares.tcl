@@ -3,17 +3,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Logic to cover, and its area
-set points {}
-set logic_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
-    set box [$inst getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-
 # A cluster seeded at a cell below a store or in a pair channel, where the
 # rows are about 10 um long or missing, could not be legalized (run 18,
 # attempt B; run 19's third start), so such seeds are moved into the spine,
@@ -45,6 +34,32 @@ proc spare_site {point} {
         return $point
     }
     return [list $x [expr {min($spare_high, max($spare_low, $y))}]]
+}
+
+# The tie cell that drives every tied-off macro pin sits where global
+# placement leaves it, near the middle of pins spread over the die (run 19:
+# at the bottom of the south-west channel, 400 um from any cluster).
+# Placement replaces it by one tie per load, so it is moved into the spine
+# now, as a seed would be.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_cell || [$inst isDoNotTouch]} continue
+    set box [$inst getBBox]
+    lassign [spare_site [list [$box xMin] [$box yMin]]] x y
+    if {$y != [$box yMin]} {
+        $inst setLocation $x $y
+        puts "tie cell [$inst getName] moved into the spine at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
+    }
+}
+
+# Logic to cover, and its area
+set points {}
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} continue
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set logic_area [expr {$logic_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
 # Cluster sites: the cell nearest the centre of each occupied square of a
