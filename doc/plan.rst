@@ -717,7 +717,12 @@ scan flops and two antenna diodes. Spare flops hang on ungated leaves of the
 core tree, the core reset and the scan chains, with D tied off. The diodes sit
 on the cluster's tie net, so that a metal-only change can attach one to a net
 that it routes again and that then breaks the antenna rule, since it cannot
-add a cell.
+add a cell. Clusters are seeded in the spine
+and in the AXI and south pin gaps, never below a store or in a pair
+channel, whose rows are too short for a cluster and its flops. The tie
+cell that drives every tied-off macro pin is moved into the spine before
+the seeding, since global placement leaves it near the middle of pins
+spread over the die and placement later replaces it by one tie per load.
 
 Budgets
 -------

@@ -241,15 +241,17 @@ Spare cluster 12 had been seeded at a cell at the mouth of the north-west
 pair channel and legalized into the channel's rows, which are 10.48 um
 long between the halos. The tap placer leaves rows that short without a
 tap (the release 1.0 channels had 37.75 um rows, which got taps). Keeping
-the clusters in the spine was tried first: it pushed the coverage to
-100 clusters and left 25 cells beyond the 150 um reach, and one logic cell
-at (704.03, 1014.56) still lay in a channel row without a tap. The
-floorplan now adds a tap in the middle of every row that the tap placer
-left without one, 632 rows, all in the four narrow channels. With them
-the early sign-off passes (placement 2 of 2) and so do the spare check
-(74 clusters, 3.49%, worst reach 108.3 um) and every floorplan item. The
-taps add 790 um2 of cells, which takes the utilization at global
-placement from 45.1% to 45.2%. The global route of that global placement
+every cluster in the spine was tried first: it pushed the coverage to
+100 clusters and left 25 cells beyond the 150 um reach (cells in the AXI
+gap), and one logic cell at (704.03, 1014.56) still lay in a channel row
+without a tap. The floorplan now adds a tap to every row that the tap
+placer left without one, 632 rows, all in the four narrow channels. With a
+tap in the middle of each row the early sign-off passed (placement 2 of 2),
+and so did the spare check (74 clusters, 3.49%, worst reach 108.3 um) and
+every floorplan item. The taps add 790 um2 of cells, which takes the
+utilization at global placement from 45.1% to 45.2%. Run 19 then moved the
+taps to the rows' west ends and kept the clusters out of the channels and
+from below the stores (its record gives why). The global route of that global placement
 again had no overflow, after 49 congestion iterations.
 
 Result
