@@ -17,16 +17,23 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.0, not signed off.** Release 1.0 is built from commit
-bb98908 by one `make signoff` from a clean checkout (run 17). It built
-both revisions to GDS with their hand-off views, and the sign-off command
-gave SIGNOFF PASS for `sahand_doc` and for `sahand_doc_revb`;
-`signoff run --release` passed on both with the same inputs (run 16's
-build). Every own script passes except the floorplan check's utilization
-row, 42.2% of the free area at global placement against the
-specification's 46%, which stands in `signoff/pending` with its cause
-below. So the design is not signed off. The sign-off command `signoff` is
-a required tool of the project (see "Tools").
+**Status: release 1.0, not signed off; release 1.1 being closed.**
+Release 1.0 is built from commit bb98908 by one `make signoff` from a
+clean checkout (run 17). It built both revisions to GDS with their
+hand-off views, and the sign-off command gave SIGNOFF PASS for
+`sahand_doc` and for `sahand_doc_revb`; every own script passed except
+the floorplan check's utilization row, 42.2% of the free area at global
+placement against the specification's 46%. Release 1.1 keeps the frozen
+RTL and cuts the outline to 2,899.52 x 1,449.76 um (runs 18 and 19,
+`runs/r18_outline_attempts.rst`), on which the cells fill 45.2% of the
+free area at global placement and the utilization row closes, so
+`signoff/pending` is empty. Its clean-checkout `make signoff` (run 19) has
+not finished, so release 1.1 is not signed off yet and the targets below
+are still release 1.0's. The sign-off command `signoff` is a required tool
+of the project (see "Tools").
+
+To rebuild release 1.0: `git checkout bb98908`, link `build/` to an empty
+folder and run `make -k -j3 signoff`.
 
 ## Targets and results
 
@@ -56,24 +63,21 @@ typical-only SRAM models, so those figures are estimates.
 | bench, coverage 90%, mutants | pass; 98.9% lines, 98.3% branches; 29 of 30 and 16 of 20 mutants caught, the survivors explained in `doc/verification.rst` | pass on the patched RTL | yes |
 | power | 152.7 mW on the workload at tt (estimate) | 152.7 mW (estimate) | no limit |
 
-What is open, and why. The outline was fixed at RTL freeze, as the
-specification requires, so that the placed cells of the first full pass
-filled 46% of the free area, and it routes without overflow
-(`runs/r05_outline.rst`, attempts A to D). The floorplan check reads the
-global-placement database, the one that CI builds, and there the cells
-fill 42.2%, since placement repair, the clock tree and hold repair have
-not yet added their cells. In run 16 the same check gave 44.3% after
-detailed placement and 48.6% after the clock tree. Closing the row at
-global placement would need a smaller outline than the one fixed at RTL
-freeze, so it stays listed with its figure. Until it is closed the design
-is not signed off.
+What was open in release 1.0, and why. The outline was fixed at RTL
+freeze so that the placed cells of the first full pass filled 46% of the
+free area, but the floorplan check reads the global-placement database,
+where the cells filled 42.2%. Run 18 tried six smaller outlines, judged
+at global route; the 584 um spine at 2,899.52 x 1,449.76 um gives 45.2%
+and routes, while the next smaller spine (46.0%) overflowed the strip
+south of the history island. That outline is release 1.1's.
 
 ## RTL freeze
 
 The RTL is frozen at commit 2046f11 (the last change to `rtl/`). The outline
-is fixed at 2,948.48 x 1,474.24 um (4.347 mm2) with 10 um halos, the size
-at which the placed cell area of the first full pass fills 46% of the free
-area (`runs/r05_outline.rst`, review rows F6 to F12). Synthesis now maps
+was fixed at 2,948.48 x 1,474.24 um (4.347 mm2) with 10 um halos for
+release 1.0 (`runs/r05_outline.rst`, review rows F6 to F12) and cut to
+2,899.52 x 1,449.76 um (4.204 mm2) for release 1.1 (`runs/r18_outline_attempts.rst`,
+review rows G1 to G4). Synthesis now maps
 register arrays word by word and gives every flop a zero start value, so
 that the RTL-to-netlist comparison can pair every register; that is a
 synthesis setting, not an RTL change.
@@ -137,6 +141,7 @@ belong to `make signoff`. Other targets:
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `groute`, `route` | one stage each, redone when the content of its inputs (and the thread count) changes |
 | `make route-repair` | two passes, each on the SPEFs (ss, tt, ff) of its input extracted in sessions of their own: slew, capacitance, clock-slew and setup repair by sizing (a driver already at its largest size gets a buffer for its loads), hold buffers at ss, tt and ff, and diodes on the nets over the antenna ratio, with the changed nets routed again inside the guides of their earlier routing; the first pass works on the routed database, the second on the first's result, and `final` reads the second |
 | `make pins` | `doc/pins.rst`, the pin table, from the global-placement database |
+| `make probe` | a global route of the placed database with the flow's reserves, the channel report (`scripts/channel_report.tcl`, nets and tracks per layer through every gap and strip) and a congestion picture (`scripts/congestion_map.py`); `PROBE_DB` picks another database |
 | `make revb-sources`, `revb-synth`, `revb-eco`, `revb-gds`, `revb-handoff`, `revb-spares-check`, `revb-xor`, `revb-flag-check` | revision B: the patched RTL and bench, its synthesis, the metal-only ECO on revision A's final database, its GDS and hand-off views in `build/revb`, the spare count per change, the base-layer XOR and the sticky-flag check (`eco/revb.mk`) |
 | `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF and Liberty per corner, SDC per mode, abstract LEF) in `build/sahand_doc/handoff` |
 | `make -j3 signoff` | everything from a clean checkout to GDS for both revisions, the sign-off run on both and every own check; hours long, outside CI |
