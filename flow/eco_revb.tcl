@@ -516,14 +516,18 @@ set word_full [and_tree scratch_flag word_full $read_word 1 {} $nearest_bit]
 # Clear: a status write of one to bit 16 + d; set wins. The keep gates
 # read the write strobe through a spare buffer beside its register, since
 # that sdfrtp_1 already drives revision A's own clear gates (run 16: 116 fF
-# against 115.4 fF with the four keep gates on its Q net).
+# against 115.4 fF with the four keep gates on its Q net). Each keep gate
+# sits beside its write-data register, whose weak flop could not also drive
+# a wire to the flags (run 19: ring_hold_data[18] at 109.4 fF against
+# 102.5 fF); the gate's own output takes the long wire.
 set strobe [add_gate scratch_flag status_write_buffer buf_2 [list A $write_strobe] {} [centre $status_write]]
 set nexts {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set flop [lindex $flags $deck]
     set flag [pin_net $flop Q]
     set hold_bit [find_net ring_hold_data\[[expr {16 + $deck}]\]]
-    set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $strobe B $hold_bit] [list $flop]]
+    set hold_register [register_of ring_hold_data\[[expr {16 + $deck}]\]]
+    set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $strobe B $hold_bit] {} [centre $hold_register]]
     set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] {} [centre $flop]]
     connect_pin $flop D $next
     lappend nexts $next
