@@ -110,6 +110,83 @@ had none. The global-route stage of the flow, which stops on overflow,
 routed the design after the tree with no overflow at its first pass.
 
 
+Revision A
+----------
+
+The sign-off command gave SIGNOFF PASS for ``sahand_doc``::
+
+    PASS  slack        42 of 42 items passed, 160 s
+    PASS  electrical   19 of 19 items passed, 157 s
+    PASS  lvs          12 of 12 items passed, 719 s
+    SIGNOFF PASS sahand_doc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every own script passed: the floorplan check (utilization 45.2% of
+1.199 mm2 at global placement), the spare check (74 clusters, 3.49%,
+worst reach 108.8 um), the clock record, the scan shift simulation (8
+chains of 1,458 or 1,459 flops, 11,667 scan flops), the four-state run and
+latency at 17 directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 17)
+     - release 1.1 (run 19)
+   * - func setup at ss / tt / ff (ns)
+     - +0.123 / +2.920 / +4.007
+     - +0.014 / +2.868 / +3.935
+   * - shift setup at ss (ns)
+     - +4.125
+     - +4.513
+   * - hold at ss / tt / ff, both modes (ns)
+     - +0.209 / +0.059 / +0.035
+     - +0.206 / +0.076 / +0.031
+   * - slew / capacitance / antenna
+     - 0 / 0 / 0
+     - 0 / 0 / 0
+   * - clock slew, worst (ps)
+     - 125.2
+     - 128.4
+   * - port-register skew at ss, clk / ring_clk (ns)
+     - 0.328 / 0.458
+     - 0.302 / 0.462
+   * - DRC, LVS, router
+     - 0, clean, 0
+     - 0, clean, 0
+   * - placed cells, cell area, wire
+     - 57,670, 0.629 mm2, 3.14 m
+     - 57,479, 0.625 mm2, 3.12 m
+   * - die
+     - 4,346,767 um2
+     - 4,203,608 um2
+   * - IR drop, power (estimates)
+     - 0.033%, 152.7 mW
+     - 0.033%, 152.4 mW
+
+Setup at ss and hold at ff fall below release 1.0's, by 0.109 ns and
+0.004 ns. The causes are given under the notes below: the worst path is a
+select fanout on the denser corridor, and the clock spread is wider.
+
+Revision B
+----------
+
+The ECO used 1 spare cell for change 1 and 29 for change 2 (at most 30
+each), the base-layer XOR showed 0 differences on the 30 layers below
+mcon, and the sticky-flag check passed. The sign-off command failed on
+one capacitance pin and the slews of its net::
+
+    FAIL  electrical   15 of 19 items passed, 104 s
+            fail slew/func/ss_100C_1v60: 7 pins over; worst spare_12_nand2_2_17/B 1.599 ns (at most 1.5), ...
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst ring_hold_data[18]$_DFFE_PP_/Q 109.4 fF (at most 102.5)
+    SIGNOFF FAIL sahand_doc_revb (not signed off): 29 passed; failed: electrical
+
+The keep gate of deck 2's sticky flag (``spare_12_nand2_2_17``) was placed
+at the middle of its inputs, beside the flags, so the write-data register
+``ring_hold_data[18]``, a weak DFFE, drove a new wire to it on top of its
+own load. Commit 0966605 puts every keep gate beside its write-data
+register, so the gate's own output takes the long wire. ``make signoff-b``
+was started again in the same build folder from that commit.
+
 Notes on release 1.0
 --------------------
 
@@ -167,4 +244,13 @@ wider clock spread. Its drivers were not placed by query in this run.
 Not run or still open
 ---------------------
 
-OPEN_NOTE
+- Revision B on the fixed ECO (commit 0966605): running when this record
+  was written.
+- The release build: one ``make signoff`` from a clean checkout of the
+  final commit, and ``signoff run --release`` on both revisions. Run 19's
+  revision A is that of commit 7319c3f, and its flow files are those of
+  the final commit, but revision B's ECO changed after the run began.
+- The global route of the final global placement with run 18's probe left
+  one overflowing edge (above), where attempt F had none.
+- The clock tree was not restructured, and the worst path's drivers were
+  not placed by query (notes above).
