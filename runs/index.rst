@@ -240,3 +240,17 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.541 at global placement
      - 
      - 46.0% (A), 45.1% (C to F)
+   * - :doc:`r19_release_1_1`
+     - 7319c3f, revision B's ECO again at 0966605
+     - make signoff on the release 1.1 outline (fifth start): revision A
+       SIGNOFF PASS (29 checks), every own script passing; revision B
+       SIGNOFF FAIL on one capacitance pin with 1 and 29 spare cells, ECO
+       changed
+     - +0.014
+     - 0
+     - +0.031
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.625
+     - 57,479 placed
+     - 45.2% at global placement

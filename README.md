@@ -150,7 +150,7 @@ The test command, which CI runs:
 It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (with scan flops, chains, spares and a
 final legalization), `signoff run --early` on that database and the
-floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 7 min 13 s (commit 9bbc122). Detailed placement repair and everything after it
+floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 10 min 26 s on 3 cores beside a full run (commit 892c6a9; 7 min 13 s on a free machine at commit 9bbc122). Detailed placement repair and everything after it
 belong to `make signoff`. Other targets:
 
 | target | does |
