@@ -243,9 +243,10 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
    * - :doc:`r19_release_1_1`
      - 7319c3f, revision B's ECO again at 0966605
      - make signoff on the release 1.1 outline (fifth start): revision A
-       SIGNOFF PASS (29 checks), every own script passing; revision B
-       SIGNOFF FAIL on one capacitance pin with 1 and 29 spare cells, ECO
-       changed
+       SIGNOFF PASS (29 checks, 30 with ``--release``), every own script
+       passing; revision B SIGNOFF FAIL on one capacitance pin (1 and 29
+       spare cells), and after the ECO change on one antenna net and one
+       capacitance pin (1 and 27)
      - +0.014
      - 0
      - +0.031

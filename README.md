@@ -23,13 +23,15 @@ RTL and cuts the outline to 2,899.52 x 1,449.76 um (run 18,
 free area at global placement, so the utilization row that kept release
 1.0 from sign-off is closed. Run 19, one `make signoff` from a clean
 checkout of commit 7319c3f, gave SIGNOFF PASS for `sahand_doc` with every
-own script passing. Revision B's ECO on it failed the sign-off command on
-one capacitance pin and the slew of its net (`signoff/pending`); the ECO
-was changed (commit 0966605) and has not yet passed sign-off. Release 1.0
-(run 17, commit bb98908) gave SIGNOFF PASS for both revisions with the
-utilization row listed, and stays the released state until release 1.1's
-own clean build passes for both. The sign-off command `signoff` is a
-required tool of the project (see "Tools").
+own script passing. Revision B's ECO on that database did not pass: the
+first ECO failed on one capacitance pin and the slews of its net; the
+changed ECO (commit 0966605), run again in the same build, removed that pin
+but failed on another (0.8% over its limit) and on one antenna net. Both
+stand in `signoff/pending`. Release 1.0 (run 17, commit bb98908) gave
+SIGNOFF PASS for both revisions with the utilization row listed, and stays
+the released state until release 1.1's own clean build passes for both.
+The sign-off command `signoff` is a required tool of the project (see
+"Tools").
 
 To rebuild release 1.0: `git checkout bb98908`, link `build/` to an empty
 folder and run `make -k -j3 signoff`.
@@ -37,7 +39,7 @@ folder and run `make -k -j3 signoff`.
 ## Targets and results
 
 Release 1.1's figures are from run 19 (`runs/r19_release_1_1.rst`,
-`runs/signoff.csv`), built from commit 7319c3f (revision A) with revision B's ECO as listed below. SRAM timing, power and IR
+`runs/signoff.csv`), built from commit 7319c3f; revision B's column is the first ECO unless it says otherwise. SRAM timing, power and IR
 drop rest on the kit's typical-only SRAM models, so those figures are
 estimates.
 
@@ -45,8 +47,8 @@ estimates.
 |---|---|---|---|
 | 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: +0.014 ns at ss, +2.868 ns at tt, +3.935 ns at ff; shift: +4.513 ns at ss; TNS 0 | +0.014 ns at ss (first ECO) | A yes, B no |
 | hold at ss and ff (and tt) | +0.206 ns at ss, +0.076 ns at tt, +0.031 ns at ff, in both modes | +0.206, +0.076, +0.031 ns (first ECO) | A yes, B no |
-| slew, capacitance, fanout | 0 pins over at any corner; worst slew a raw store's `addr0[8]` at 1.332 ns against 1.5 ns, worst capacitance 37.68 fF against 39.38 fF | first ECO: 1 capacitance pin (`ring_hold_data[18]` Q, 109.4 fF against 102.5 fF) and 7 slew pins on its net (worst 1.599 ns), listed; fix committed, not yet run to sign-off | A yes, B no |
-| antennas | 0 nets over the ratio | 0 nets (first ECO) | A yes, B no |
+| slew, capacitance, fanout | 0 pins over at any corner; worst slew a raw store's `addr0[8]` at 1.332 ns against 1.5 ns, worst capacitance 37.68 fF against 39.38 fF | first ECO: 1 capacitance pin (`ring_hold_data[18]` Q, 109.4 fF against 102.5 fF) and 7 slew pins on its net; second ECO: 1 capacitance pin (`cfg_bias_above[7]` Q, 116.3 fF against 115.4 fF) and 11 slew pins at 1.501 ns; listed | A yes, B no |
+| antennas | 0 nets over the ratio | 0 nets in the first ECO; 1 net in the second (`net3103`, ratio 1,423.8 against 400 with 2 spare diodes), listed | A yes, B no |
 | clock slew | 0 clock pins over 150 ps (worst 128.4 ps); clk register skew 1.35 ns at ss (no limit) | pass (first ECO) | A yes, B no |
 | port budgets and skew at port registers | pass; worst port-register skew at ss 0.462 ns (`ring_clk`), 0.302 ns (`clk`) | pass | yes |
 | throughput one pair per clock | 1.0000 pairs per clock | 1.0000 pairs per clock | yes |
@@ -57,7 +59,7 @@ estimates.
 | DRC, LVS | 0 KLayout markers; LVS clean | 0 markers; LVS clean (first ECO) | A yes, B no |
 | routing on met1 to met4 | 0 router violations, 3.12 m of wire | 0 router violations (first ECO) | A yes, B no |
 | RTL against the netlist, equivalence | pass | pass (first ECO); ECO netlist proved equal to the synthesized revision B RTL | A yes, B no |
-| spares 3 to 4% of cell area, every cell within 150 um | 3.49% at global placement, worst 108.8 um | first ECO: 1 spare cell for change 1, 29 for change 2, at most 30 each | A yes, B no |
+| spares 3 to 4% of cell area, every cell within 150 um | 3.49% at global placement, worst 108.8 um | 1 spare cell for change 1, 29 (first ECO) and 27 (second, with 2 diodes) for change 2, at most 30 each | A yes, B no |
 | metal-only revision B, base layers equal to A | | first ECO: 0 differences on the 30 layers below mcon; sticky-flag check pass | A yes, B no |
 | eight balanced scan chains | 8 chains of 1,458 or 1,459 flops, 11,667 scan flops; shift simulation passes | same chains | yes |
 | bench, coverage 90%, mutants | pass; 98.9% lines, 98.3% branches; 29 of 30 and 16 of 20 mutants caught, the survivors explained in `doc/verification.rst` | pass on the patched RTL | yes |
@@ -77,8 +79,8 @@ Release 1.0 (run 17, commit bb98908) for comparison:
 | setup at ss / hold at ff (A) | +0.123 / +0.035 ns | +0.014 / +0.031 ns |
 | clk insertion at ss, mean / register skew | 4.55 / 0.98 ns | 4.26 / 1.35 ns |
 | placed cells, cell area, wire | 57,670, 0.629 mm2, 3.14 m | 57,479, 0.625 mm2, 3.12 m |
-| revision B spares (change 1 / change 2) | 2 / 25 | 1 / 29 (first ECO) |
-| sign-off | both SIGNOFF PASS, utilization row listed | A SIGNOFF PASS; B SIGNOFF FAIL on electrical (first ECO, listed) |
+| revision B spares (change 1 / change 2) | 2 / 25 | 1 / 29 (first ECO), 1 / 27 (second) |
+| sign-off | both SIGNOFF PASS, utilization row listed | A SIGNOFF PASS; B SIGNOFF FAIL on electrical, then on antenna and electrical (listed) |
 
 What was open in release 1.0, and why. The outline was fixed at RTL
 freeze so that the placed cells of the first full pass filled 46% of the
