@@ -242,6 +242,7 @@ proc mean_place {places} {
 
 set rows {}
 set touched [dict create]
+set lost [dict create]
 set net_change [dict create]
 set current_change ""
 array unset used_count
@@ -292,6 +293,7 @@ proc connect_pin {inst pin net} {
     if {$old ne "NULL"} {
         $iterm disconnect
         dict set touched [$old getName] 1
+        dict set ::lost [$old getName] 1
     }
     $iterm connect $net
     dict set touched [$net getName] 1
@@ -328,6 +330,7 @@ proc add_gate {change label master inputs {joins {}} {at {}}} {
         error "eco: net $name exists already"
     }
     set out [odb::dbNet_create [ord::get_db_block] $name]
+    $out setNonDefaultRule $::spaced_rule
     connect_pin $inst [output_pin $inst] $out
     return $out
 }
@@ -387,6 +390,18 @@ proc polarity_value {signal} {
 
 proc same_root {first second} {
     return [expr {[[trace_buffers $first] getName] eq [[trace_buffers $second] getName]}]
+}
+
+# The new nets keep twice the spacing to other wires. In run 19 a keep
+# wire ran 139 um beside cfg_bias_above[7] on the next met3 track and added
+# 14.8 fF to a net that had 3 fF to spare.
+set tech [[ord::get_db] getTech]
+set spaced_rule [odb::dbTechNonDefaultRule_create $block revb_spaced]
+foreach layer_name {met1 met2 met3 met4} {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [odb::dbTechLayerRule_create $spaced_rule $layer]
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
 
 global_route -start_incremental
@@ -477,22 +492,76 @@ foreach {name signal} [list address $address_signal access $access_signal] {
     puts "eco: $name is [expr {[lindex $signal 1] ? "" : "the inverse of "}]net [[lindex $signal 0] getName]"
 }
 
-# Scratch flags: one spare flop each, on the flop's own clock leaf, reset
-# and chain. A flag sits at its deck's history clock gate, whose enable
-# reaches no further on its nor3 driver (run 13's trials: 104 to 106 fF
-# against 91.6 fF with the flags 200 um east). Only its own next-state gate
-# reads the Q pin, since the read-back takes the next-state net.
+# Output capacitance limits at ss, from the slow Liberty file
+proc output_limit {master} {
+    global slow_lib liberty_text
+    if {![info exists liberty_text]} {
+        set file [open $slow_lib]
+        set liberty_text [read $file]
+        close $file
+    }
+    set start [string first "cell (\"$master\")" $liberty_text]
+    set output [expr {$start < 0 ? -1 : [string first {direction : "output"} $liberty_text $start]}]
+    if {$output < 0 || ![regexp -start $output {max_capacitance : ([0-9.]+)} $liberty_text -> limit]} {
+        error "eco: no output capacitance limit for $master in $slow_lib"
+    }
+    return [expr {$limit * 1000.0}]
+}
+
+proc distance_um {first second} {
+    global dbu
+    return [expr {double(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) / $dbu}]
+}
+
+proc span_um {places} {
+    global dbu
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# Scratch flags: one spare flop each, on the clock leaf, reset and chain of
+# the status register. A flag has three long wires: its deck's history
+# clock-gate enable, which gains the flag's next-state gate as a load, the
+# keep wire from the write-data register and the next-state wire to the read
+# register. Each flag takes the free flop whose longest wire is the
+# smallest share of its driver's limit, with wires at 0.25 fF/um, about
+# what run 19's ECO nets measured with coupling. Flags at the flop nearest
+# each clock gate (run 19) left deck 2's next-state net 480 um long, at 148
+# to 194 fF against 187.7 fF, while decks 0 and 1, whose enables have nor3_4
+# drivers (91.6 fF), cannot move far from their gates (run 13: 104 to
+# 106 fF with the flags 200 um east). Only its own next-state gate reads the
+# Q pin, since the read-back takes the next-state net.
+set wire_fF_per_um 0.25
+set keep_limit [output_limit sky130_fd_sc_hd__nand2_2]
+set next_limit [output_limit sky130_fd_sc_hd__a22o_2]
 set flags {}
 set read_backs {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set read_back [register_of ring_ack_data\[[expr {16 + $deck}]\]]
-    set flop [pick_spare scratch_flag scratch_flag_$deck sdfrtp_1 [centre [lindex $gates $deck]]]
-    if {![same_root [pin_net $flop RESET_B] [pin_net $status_write RESET_B]]} {
-        error "eco: [$flop getName] is not on the reset of u_reg_file.status_write"
+    set hold_register [register_of ring_hold_data\[[expr {16 + $deck}]\]]
+    set enable [lindex $enables $deck]
+    set enable_driver [[driver_of $enable] getInst]
+    set enable_limit [output_limit [[$enable_driver getMaster] getName]]
+    set enable_places [lmap iterm [$enable getITerms] {centre [$iterm getInst]}]
+    set best ""
+    foreach flop $pool(sky130_fd_sc_hd__sdfrtp_1) {
+        if {![same_root [pin_net $flop RESET_B] [pin_net $status_write RESET_B]] || ![same_root [pin_net $flop CLK] [pin_net $status_write CLK]]} continue
+        set place [centre $flop]
+        set share [tcl::mathfunc::max \
+            [expr {[span_um [concat $enable_places [list $place]]] * $wire_fF_per_um / $enable_limit}] \
+            [expr {[distance_um $place [centre $hold_register]] * $wire_fF_per_um / $keep_limit}] \
+            [expr {[distance_um $place [centre $read_back]] * $wire_fF_per_um / $next_limit}]]
+        if {$best eq "" || $share < $best_share} {
+            set best $place
+            set best_share $share
+        }
     }
-    if {![same_root [pin_net $flop CLK] [pin_net $status_write CLK]]} {
-        error "eco: [$flop getName] is not on the clock of u_reg_file.status_write"
+    if {$best eq ""} {
+        error "eco: no free spare flop on the clock and reset of u_reg_file.status_write"
     }
+    set flop [pick_spare scratch_flag scratch_flag_$deck sdfrtp_1 $best]
+    puts "eco: scratch_flag\[$deck\] at [$flop getName], longest wire about [format %.0f [expr {100 * $best_share}]]% of its driver's limit"
     lappend flags $flop
     lappend read_backs $read_back
 }
@@ -512,6 +581,13 @@ foreach signal $read_word {
     }
 }
 set word_full [and_tree scratch_flag word_full $read_word 1 {} $nearest_bit]
+
+# The flags sit 500 to 700 um from the read registers, more than the AND
+# gate's 189.5 fF allows at 0.25 fF/um, so a spare buffer two thirds of the
+# way along takes the flags' end
+set buffer_place [list [expr {round([lindex $nearest_bit 0] + 2.0 * ([lindex $flag_place 0] - [lindex $nearest_bit 0]) / 3)}] \
+    [expr {round([lindex $nearest_bit 1] + 2.0 * ([lindex $flag_place 1] - [lindex $nearest_bit 1]) / 3)}]]
+set word_full [list [add_gate scratch_flag word_full_buffer buf_2 [list A [lindex $word_full 0]] {} $buffer_place] 1]
 
 # Clear: a status write of one to bit 16 + d; set wins. The keep gates
 # read the write strobe through a spare buffer beside its register, since
@@ -577,20 +653,14 @@ foreach change {det_only_hit scratch_flag} {
     }
 }
 
-# Reroute the touched nets only, and the nets on pins with several ports
-# (RESET_B of sdfrtp). When detailed_route has to rip up such a net's wire as
-# read from the database, it stops with DRT-1231; routed from scratch, the
-# same net gives no trouble.
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [[$iterm getMTerm] getMPins]] > 1} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
+# The nets that lost a pin lose their wires. The router routes a net that
+# only gained a pin again by itself, and leaves every other net as revision
+# A has it unless its own windows need the room. Up to run 19 the nets on
+# pins with several ports (RESET_B of sdfrtp, 110 nets) were routed from
+# scratch as well, for fear of DRT-1231, and the new wiring of revision A's
+# nets moved their capacitance; the retry below covers that error.
 set destroyed 0
-dict for {name _} $touched {
+dict for {name _} $lost {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -634,49 +704,39 @@ if {[file exists $drc_report]} {
 }
 puts "eco: $violations routing violations"
 
-# Touched nets over the antenna ratio are routed again with jumpers, which
-# add no cell: their wires go, the global router routes exactly those nets,
-# a jumper lifts each long run to a higher layer in front of the gate, and
-# the detailed router follows. The global router counts every routed wire
-# as a full track, so it finds no room for a jumper unless congestion is
-# allowed (run 07: five nets over the ratio, no jumper inserted in either
-# attempt), and the detailed router then has to find the track. The global
-# route of those few nets alone allows it too, since it can otherwise stop
-# on overflow (GRT-0116, as in the route repair on run 07's database).
-proc touched_antenna_nets {} {
-    global touched block
+# Nets over the antenna ratio, from a check of the whole block, since the
+# router's windows also move wires of nets that the ECO did not touch (in
+# run 20's trials a tag register's net in the west). Jumpers
+# (repair_antennas -jumper_only) were tried here up to run 19 and inserted
+# none, in two rounds each time.
+proc antenna_net_list {} {
+    global build_dir
+    set file_name $build_dir/eco_antenna_all.rpt
+    file delete $file_name
+    check_antennas -report_file $file_name
+    if {![file exists $file_name]} {
+        error "eco: check_antennas wrote no report"
+    }
+    set file [open $file_name]
     set nets {}
-    dict for {name _} $touched {
-        if {[$block findNet $name] ne "NULL" && [check_antennas -net $name] > 0} {
-            lappend nets $name
+    set net ""
+    while {[gets $file line] >= 0} {
+        regexp {^Net: +(\S+)} $line -> net
+        if {[string match "*VIOLATED*" $line] && $net ne "" && $net ni $nets} {
+            lappend nets $net
         }
     }
+    close $file
     return $nets
 }
 
-set antenna_nets [touched_antenna_nets]
-for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
-    puts "eco: [llength $antenna_nets] touched nets break the antenna rule, jumpers, attempt $attempt: $antenna_nets"
-    foreach name $antenna_nets {
-        odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-    global_route -allow_congestion -congestion_report_file $build_dir/eco_antenna_congestion.rpt
-    repair_antennas -jumper_only -iterations 1 -ratio_margin 20 -allow_congestion
-    detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1
-    set violations 0
-    if {[file exists $drc_report]} {
-        set file [open $drc_report]
-        set violations [regexp -all -line {violation type} [read $file]]
-        close $file
-    }
-    puts "eco: $violations routing violations"
-    set antenna_nets [touched_antenna_nets]
-}
+set antenna_nets [antenna_net_list]
+puts "eco: [llength $antenna_nets] nets break the antenna rule: $antenna_nets"
 
 # A net still over the ratio gets a spare diode of the nearest cluster, at
 # the gate pin that breaks the rule, and is routed again. The diode counts
-# with the change whose net it serves; nets that were only routed again
-# (resets on pins with several ports) count as antenna_only.
+# with the change whose net it serves; nets that the router only moved count
+# as antenna_only.
 proc antenna_pins {name} {
     global build_dir
     set file_name $build_dir/eco_antenna_net.rpt
@@ -741,9 +801,9 @@ for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
         close $file
     }
     puts "eco: $violations routing violations after spare diode round $attempt"
-    set antenna_nets [touched_antenna_nets]
+    set antenna_nets [antenna_net_list]
 }
-puts "eco: $diodes spare diodes connected, [llength $antenna_nets] touched nets break the antenna rule [lrange $antenna_nets 0 9]"
+puts "eco: $diodes spare diodes connected, [llength $antenna_nets] nets break the antenna rule [lrange $antenna_nets 0 9]"
 
 # Spare cells per change, diodes included
 foreach change [lsort [array names used_count]] {
