@@ -759,6 +759,20 @@ Revision A stays as it is in the RTL, the testbench and the scripts, so that
 as patches, which the revision B make target applies to a copy of the
 sources.
 
+The ECO script finds the spare cells and the signals it needs by query and
+rewires them. Only the nets that lose a pin are ripped up. The router then
+routes the changed nets and leaves every other net as revision A has it,
+unless its own windows need the room. New nets keep twice the minimum
+spacing, because a long new wire on the next track adds enough coupling to
+push a net of revision A over its capacitance limit (run 19: 14.8 fF on
+``cfg_bias_above[7]``, which had 3 fF to spare). Each sticky flag takes the
+free spare flop whose longest wire is the smallest share of its driver's
+limit, and a spare buffer splits the wire that carries the 0xFF test from
+the history's read registers to the flags. A net that breaks the antenna
+rule afterwards, touched or not, gets a spare diode of the nearest cluster
+and is routed again. The diode counts with its change, or as
+``antenna_only`` where the router only moved the net.
+
 Fusion rule
 ~~~~~~~~~~~
 
@@ -820,10 +834,10 @@ leaves it. When a set and a clear meet in one clock the bit stays set, like
 the low-half bits. Bits 16 to 19 read back over the ring as the flags'
 next state, that is with a set in the clock of the read already included,
 and bits 31:20 stay reserved and read 0. In revision A bits 31:16 read 0.
-We read the next state because in the metal-only change the flags must sit
-beside the history's clock gates, about 400 um from the ring's read
-registers, and a spare flop's Q pin (115.4 fF at ss) cannot drive that far,
-while the next-state gate can.
+We read the next state because in the metal-only change the flags sit
+between the history's clock gates and the register file, 200 to 400 um from
+the ring's read registers, and a spare flop's Q pin (115.4 fF at ss) cannot
+drive that far, while the next-state gate can.
 
 Verification of revision B
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

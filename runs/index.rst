@@ -255,3 +255,18 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.625
      - 57,479 placed
      - 45.2% at global placement
+   * - :doc:`r20_revb_eco`
+     - 164bf06 (revision A), 905e478 (ECO)
+     - revision A rebuilt from a clean clone, equal to run 19's; four ECO
+       trials on run 19's revision A: the third (new nets at twice the
+       spacing, flags placed by their drivers' limits) passes routing,
+       antenna, electrical, slack, equivalence, LVS and DRC with 1 and 28
+       spare cells
+     - +0.014
+     - 0
+     - +0.031
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.625
+     - 57,479 placed
+     - 45.2% at global placement
