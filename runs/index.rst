@@ -270,3 +270,17 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.625
      - 57,479 placed
      - 45.2% at global placement
+   * - :doc:`r21_release_1_1`
+     - 905e478
+     - make signoff from a clean checkout, both revisions: SIGNOFF PASS for
+       revision A (29 checks) and revision B (30), every own script
+       passing, ``signoff run --release`` on both; revision B with 1 and 28
+       spare cells and 0 XOR differences
+     - +0.014
+     - 0
+     - +0.031
+     - 0 (the stage stops on overflow)
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.625
+     - 57,479 placed
+     - 45.2% at global placement

@@ -129,10 +129,16 @@ equivalence, LVS and the structural checks; the function checks did not
 run there, since the trial's folder held no patched sources, and its
 pending list still held the two rows that the commit removes.
 
+After trial 3 was committed, the clean clone of this run, whose revision A
+had passed the sign-off command, was moved to 905e478 and ``make -k -j3
+signoff`` ran again in the same build folder. By the content of their
+inputs every revision A stage was up to date, and only revision B was
+built again: SIGNOFF PASS for both (29 and 30 checks), every own script
+passing, and ``signoff run --release`` passed on both (30 and 31 checks).
+Run 21 repeats this from a clean checkout.
+
 Not run or still open
 ---------------------
 
-- The trials ran on run 19's database; the release build (run 21) runs
-  the ECO again from a clean checkout.
 - The 0.25 fF/um figure and the two-thirds buffer position are estimates
   from this run's nets, not a model of the router.

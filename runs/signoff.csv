@@ -20,16 +20,16 @@ sahand_doc_revb,bench_cycles,25741
 sahand_doc_revb,bench_latency_excess_clocks,72
 sahand_doc_revb,bench_latency_spread_clocks,0
 sahand_doc_revb,bench_pairs_per_clock,1
-sahand_doc_revb,cell_area_um2,628554
-sahand_doc_revb,core_area_um2,4.23679e+06
-sahand_doc_revb,die_area_um2,4.34677e+06
+sahand_doc_revb,cell_area_um2,624778
+sahand_doc_revb,core_area_um2,4.09575e+06
+sahand_doc_revb,die_area_um2,4.20361e+06
 sahand_doc_revb,excepted_endpoints,886
 sahand_doc_revb,exceptions,18
-sahand_doc_revb,hold_slack_ns,0.034964
+sahand_doc_revb,hold_slack_ns,0.030552
 sahand_doc_revb,max_delays_ns,12.35
 sahand_doc_revb,period_ns,12.35
-sahand_doc_revb,power_mw,152.743
-sahand_doc_revb,setup_slack_ns,0.123253
+sahand_doc_revb,power_mw,152.415
+sahand_doc_revb,setup_slack_ns,0.013705
 sahand_doc_revb,synth_cells,49987
-sahand_doc_revb,timed_endpoints,50308
-sahand_doc_revb,wire_length_um,3.1447e+06
+sahand_doc_revb,timed_endpoints,50284
+sahand_doc_revb,wire_length_um,3.12822e+06

@@ -17,52 +17,47 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.1 not yet signed off.** Release 1.1 keeps the frozen
-RTL and cuts the outline to 2,899.52 x 1,449.76 um (run 18,
+**Status: release 1.1 signed off.** Release 1.1 keeps the frozen RTL and
+cuts the outline to 2,899.52 x 1,449.76 um (run 18,
 `runs/r18_outline_attempts.rst`), on which the cells fill 45.2% of the
-free area at global placement, so the utilization row that kept release
-1.0 from sign-off is closed. Run 19, one `make signoff` from a clean
-checkout of commit 7319c3f, gave SIGNOFF PASS for `sahand_doc` with every
-own script passing. Revision B's ECO on that database did not pass: the
-first ECO failed on one capacitance pin and the slews of its net; the
-changed ECO (commit 0966605), run again in the same build, removed that pin
-but failed on another (0.8% over its limit) and on one antenna net. Both
-stand in `signoff/pending`. Release 1.0 (run 17, commit bb98908) gave
-SIGNOFF PASS for both revisions with the utilization row listed, and stays
-the released state until release 1.1's own clean build passes for both.
-The sign-off command `signoff` is a required tool of the project (see
-"Tools").
-
-To rebuild release 1.0: `git checkout bb98908`, link `build/` to an empty
-folder and run `make -k -j3 signoff`.
+free area at global placement, so the utilization row that stood open in
+release 1.0 is closed. Run 21, one `make signoff` from a clean checkout of
+commit 905e478, gave SIGNOFF PASS for `sahand_doc` and `sahand_doc_revb`
+with every own script passing, and `signoff run --release` passed on both;
+`signoff/pending` is empty. Setup at ss and hold at ff are below release
+1.0's; the cause is given below and in the run record, and the clock tree
+and the worst path's drivers were not changed for this release. Release
+1.0 (run 17, commit bb98908) gave SIGNOFF PASS for both revisions with the
+utilization row listed. The sign-off command `signoff` is a required tool
+of the project (see "Tools").
 
 ## Targets and results
 
-Release 1.1's figures are from run 19 (`runs/r19_release_1_1.rst`,
-`runs/signoff.csv`), built from commit 7319c3f; revision B's column is the first ECO unless it says otherwise. SRAM timing, power and IR
+Release 1.1's figures are from run 21 (`runs/r21_release_1_1.rst`,
+`runs/signoff.csv`), built from commit 905e478. SRAM timing, power and IR
 drop rest on the kit's typical-only SRAM models, so those figures are
 estimates.
 
 | target (specification) | revision A | revision B | closed |
 |---|---|---|---|
-| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: +0.014 ns at ss, +2.868 ns at tt, +3.935 ns at ff; shift: +4.513 ns at ss; TNS 0 | +0.014 ns at ss (first ECO) | A yes, B no |
-| hold at ss and ff (and tt) | +0.206 ns at ss, +0.076 ns at tt, +0.031 ns at ff, in both modes | +0.206, +0.076, +0.031 ns (first ECO) | A yes, B no |
-| slew, capacitance, fanout | 0 pins over at any corner; worst slew a raw store's `addr0[8]` at 1.332 ns against 1.5 ns, worst capacitance 37.68 fF against 39.38 fF | first ECO: 1 capacitance pin (`ring_hold_data[18]` Q, 109.4 fF against 102.5 fF) and 7 slew pins on its net; second ECO: 1 capacitance pin (`cfg_bias_above[7]` Q, 116.3 fF against 115.4 fF) and 11 slew pins at 1.501 ns; listed | A yes, B no |
-| antennas | 0 nets over the ratio | 0 nets in the first ECO; 1 net in the second (`net3103`, ratio 1,423.8 against 400 with 2 spare diodes), listed | A yes, B no |
-| clock slew | 0 clock pins over 150 ps (worst 128.4 ps); clk register skew 1.35 ns at ss (no limit) | pass (first ECO) | A yes, B no |
-| port budgets and skew at port registers | pass; worst port-register skew at ss 0.462 ns (`ring_clk`), 0.302 ns (`clk`) | pass | yes |
+| 81 MHz, setup at ss 1.60 V 100 C with 5% OCV and 0.37 ns uncertainty | func: +0.014 ns at ss, +2.868 ns at tt, +3.935 ns at ff; shift: +4.513 ns at ss; TNS 0 | func: +0.014 ns at ss, +2.868 ns at tt, +3.935 ns at ff; shift: +4.269 ns at ss | yes |
+| hold at ss and ff (and tt) | +0.206 ns at ss, +0.076 ns at tt, +0.031 ns at ff, in both modes | +0.206, +0.075, +0.031 ns | yes |
+| slew, capacitance, fanout | 0 pins over at any corner; worst slew a raw store's `addr0[8]` at 1.332 ns against 1.5 ns, worst capacitance 37.68 fF against 39.38 fF | 0 pins over; worst capacitance 37.69 fF against 39.38 fF | yes |
+| antennas | 0 nets over the ratio | 0 nets over the ratio (3 spare diodes) | yes |
+| clock slew | 0 clock pins over 150 ps (worst 128.4 ps); clk register skew 1.35 ns at ss (no limit) | worst 129.2 ps | yes |
+| port budgets and skew at port registers | pass; worst port-register skew at ss 0.462 ns (`ring_clk`), 0.302 ns (`clk`) | pass, 0.462 ns | yes |
 | throughput one pair per clock | 1.0000 pairs per clock | 1.0000 pairs per clock | yes |
 | latency at most one line + 72 clocks, constant | line + 72 in every run, spread 0, also at 15 and 17 directions | line + 72, spread 0 | yes |
 | about 35,000 cells, 9 to 17 directions | 50,161 synthesized at 9 directions (the nearest); 57,479 placed cells after repair, tree and antenna cells, 0.625 mm2 | same cells as A | size passes |
 | 46% of the free area | 45.2% of 1.199 mm2 at global placement (the check's database, band 44% to 48%); die 2,899.52 x 1,449.76 um, 4,203,608 um2 against the 4,346,800 um2 goal | same outline | yes |
-| static IR drop 3% per rail | 0.033% per rail (estimate, fed over all met5 pin shapes) | pass (first ECO) | yes |
-| DRC, LVS | 0 KLayout markers; LVS clean | 0 markers; LVS clean (first ECO) | A yes, B no |
-| routing on met1 to met4 | 0 router violations, 3.12 m of wire | 0 router violations (first ECO) | A yes, B no |
-| RTL against the netlist, equivalence | pass | pass (first ECO); ECO netlist proved equal to the synthesized revision B RTL | A yes, B no |
-| spares 3 to 4% of cell area, every cell within 150 um | 3.49% at global placement, worst 108.8 um | 1 spare cell for change 1, 29 (first ECO) and 27 (second, with 2 diodes) for change 2, at most 30 each | A yes, B no |
-| metal-only revision B, base layers equal to A | | first ECO: 0 differences on the 30 layers below mcon; sticky-flag check pass | A yes, B no |
+| static IR drop 3% per rail | 0.033% per rail (estimate, fed over all met5 pin shapes) | 0.033% (estimate) | yes |
+| DRC, LVS | 0 KLayout markers; LVS clean | 0 markers; LVS clean | yes |
+| routing on met1 to met4 | 0 router violations, 3.12 m of wire | 0 router violations, 3.13 m | yes |
+| RTL against the netlist, equivalence | pass | pass; the ECO netlist is proved equal to the synthesized revision B RTL | yes |
+| spares 3 to 4% of cell area, every cell within 150 um | 3.49% at global placement, worst 108.8 um | 1 spare cell for change 1, 28 for change 2 (2 of them diodes), 1 diode on a net the router moved; at most 30 each | yes |
+| metal-only revision B, base layers equal to A | | 0 differences on the 30 layers below mcon; no cell added, removed, moved or resized; sticky-flag check pass | yes |
 | eight balanced scan chains | 8 chains of 1,458 or 1,459 flops, 11,667 scan flops; shift simulation passes | same chains | yes |
-| bench, coverage 90%, mutants | pass; 98.9% lines, 98.3% branches; 29 of 30 and 16 of 20 mutants caught, the survivors explained in `doc/verification.rst` | pass on the patched RTL | yes |
+| bench, coverage 90%, mutants | pass; 98.9% lines, 98.3% branches; 29 of 30 and 16 of 20 mutants caught, the survivors explained in `doc/verification.rst` | pass on the patched RTL; 99.1% lines, 98.4% branches | yes |
 | power | 152.4 mW on the workload at tt (estimate) | 152.4 mW (estimate) | no limit |
 
 Setup at ss and hold at ff are below release 1.0's (+0.123 ns and
@@ -70,7 +65,9 @@ Setup at ss and hold at ff are below release 1.0's (+0.123 ns and
 fanout tree, on a denser corridor and with 0.27 ns of clock skew against
 it; the run record gives the path and the clock tree.
 
-Release 1.0 (run 17, commit bb98908) for comparison:
+Release 1.0 (run 17, commit bb98908) for comparison. To rebuild it, check
+out bb98908, link `build/` to an empty folder and run `make -k -j3
+signoff`.
 
 | figure | release 1.0 | release 1.1 |
 |---|---|---|
@@ -79,8 +76,8 @@ Release 1.0 (run 17, commit bb98908) for comparison:
 | setup at ss / hold at ff (A) | +0.123 / +0.035 ns | +0.014 / +0.031 ns |
 | clk insertion at ss, mean / register skew | 4.55 / 0.98 ns | 4.26 / 1.35 ns |
 | placed cells, cell area, wire | 57,670, 0.629 mm2, 3.14 m | 57,479, 0.625 mm2, 3.12 m |
-| revision B spares (change 1 / change 2) | 2 / 25 | 1 / 29 (first ECO), 1 / 27 (second) |
-| sign-off | both SIGNOFF PASS, utilization row listed | A SIGNOFF PASS; B SIGNOFF FAIL on electrical, then on antenna and electrical (listed) |
+| revision B spares (change 1 / change 2) | 2 / 25 | 1 / 28 |
+| sign-off | both SIGNOFF PASS, utilization row listed | both SIGNOFF PASS, nothing listed |
 
 What was open in release 1.0, and why. The outline was fixed at RTL
 freeze so that the placed cells of the first full pass filled 46% of the
@@ -152,7 +149,7 @@ The test command, which CI runs:
 It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (with scan flops, chains, spares and a
 final legalization), `signoff run --early` on that database and the
-floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 10 min 26 s on 3 cores beside a full run (commit 892c6a9; 7 min 13 s on a free machine at commit 9bbc122). Detailed placement repair and everything after it
+floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 8 min 8 s on 5 cores beside a full run (commit 905e478; 7 min 13 s on a free machine at commit 9bbc122). Detailed placement repair and everything after it
 belong to `make signoff`. Other targets:
 
 | target | does |
