@@ -25,7 +25,7 @@ release 1.0 is closed. Run 21, one `make signoff` from a clean checkout of
 commit 905e478, gave SIGNOFF PASS for `sahand_doc` and `sahand_doc_revb`
 with every own script passing, and `signoff run --release` passed on both;
 `signoff/pending` is empty. Setup at ss and hold at ff are below release
-1.0's; the cause is given below and in the run record, and the clock tree
+1.0's; the cause is given below and in run 19's record, and the clock tree
 and the worst path's drivers were not changed for this release. Release
 1.0 (run 17, commit bb98908) gave SIGNOFF PASS for both revisions with the
 utilization row listed. The sign-off command `signoff` is a required tool
@@ -63,7 +63,8 @@ estimates.
 Setup at ss and hold at ff are below release 1.0's (+0.123 ns and
 +0.035 ns). The worst path runs from the window's deck select through its
 fanout tree, on a denser corridor and with 0.27 ns of clock skew against
-it; the run record gives the path and the clock tree.
+it; run 19's record (`runs/r19_release_1_1.rst`) gives the path and the
+clock tree, which run 21 repeated exactly.
 
 Release 1.0 (run 17, commit bb98908) for comparison. To rebuild it, check
 out bb98908, link `build/` to an empty folder and run `make -k -j3
