@@ -113,7 +113,6 @@ module doc_window #(
 
     // Context, two clocks after the trigger
     logic        stage_valid;
-    logic [1:0]  stage_deck;
     logic [9:0]  stage_x;
     logic [8:0]  stage_line;
     logic [9:0]  stage_pairs;
@@ -124,7 +123,9 @@ module doc_window #(
     logic        stage_below_ok;
     logic [15:1] stage_left;
     logic [14:1] stage_right;
-    logic [3:0]  stage_shift;
+    logic [3:0]  next_shift;
+
+    assign next_shift = ctx_shift + {3'd0, arrive_valid};  // pair in the trigger's own slot
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -135,7 +136,6 @@ module doc_window #(
     end
 
     always_ff @(posedge clk) begin
-        stage_deck     <= ctx_deck;
         stage_x        <= ctx_x;
         stage_line     <= ctx_line;
         stage_pairs    <= ctx_line_pairs;
@@ -146,36 +146,90 @@ module doc_window #(
         stage_below_ok <= ctx_below_ok;
         stage_left     <= ctx_left_mask;
         stage_right    <= ctx_right_mask;
-        stage_shift    <= ctx_shift + {3'd0, arrive_valid};  // pair in the trigger's own slot
     end
 
     // Deck selection
+    // Every 20-bit lane has its own copy of the deck select, and every lane
+    // of each shift level its own copy of that level's shift bit. A single
+    // select register here drove about 800 muxes through a 4.8 ns buffer
+    // tree. The copies are kept apart in synthesis, which would merge them.
     logic [DEPTH*20-1:0] arrival_deck;
     logic [SPAN*20-1:0]  above_deck;
     logic [29:0]         flag_deck;
     logic [19:0]         center_deck;
 
-    assign arrival_deck = stage_deck[1] ? (stage_deck[0] ? arrival[3] : arrival[2]) : (stage_deck[0] ? arrival[1] : arrival[0]);
-    assign above_deck   = stage_deck[1] ? (stage_deck[0] ? above[3] : above[2]) : (stage_deck[0] ? above[1] : above[0]);
-    assign flag_deck    = stage_deck[1] ? (stage_deck[0] ? flags[3] : flags[2]) : (stage_deck[0] ? flags[1] : flags[0]);
-    assign center_deck  = stage_deck[1] ? (stage_deck[0] ? center_pair[79:60] : center_pair[59:40]) : (stage_deck[0] ? center_pair[39:20] : center_pair[19:0]);
+    for (genvar p = 0; p < DEPTH; p++) begin : g_arrival_lane
+        logic [1:0] deck;
 
-    // Below window, cut at the trigger pair from the arrivals that followed it.
-    // Deck select, cut and line-end rule share one clock, which makes this the
-    // longest stage of the front end (about 6 ns of logic at ss plus the
-    // buffering of the deck and shift selects).
-    logic [EXTENT*20-1:0] cut;
+        (* keep *) always_ff @(posedge clk) begin
+            deck <= ctx_deck;
+        end
+
+        assign arrival_deck[20*p +: 20] = deck[1] ? (deck[0] ? arrival[3][20*p +: 20] : arrival[2][20*p +: 20])
+                                                  : (deck[0] ? arrival[1][20*p +: 20] : arrival[0][20*p +: 20]);
+    end
+
+    for (genvar p = 0; p < SPAN; p++) begin : g_above_lane
+        logic [1:0] deck;
+
+        (* keep *) always_ff @(posedge clk) begin
+            deck <= ctx_deck;
+        end
+
+        assign above_deck[20*p +: 20] = deck[1] ? (deck[0] ? above[3][20*p +: 20] : above[2][20*p +: 20])
+                                                : (deck[0] ? above[1][20*p +: 20] : above[0][20*p +: 20]);
+    end
+
+    logic [1:0] side_deck;
+
+    (* keep *) always_ff @(posedge clk) begin
+        side_deck <= ctx_deck;
+    end
+
+    assign flag_deck   = side_deck[1] ? (side_deck[0] ? flags[3] : flags[2]) : (side_deck[0] ? flags[1] : flags[0]);
+    assign center_deck = side_deck[1] ? (side_deck[0] ? center_pair[79:60] : center_pair[59:40])
+                                      : (side_deck[0] ? center_pair[39:20] : center_pair[19:0]);
+
+    // Below window, cut at the trigger pair from the arrivals that followed it
+    // by a shift of 1, 2, 4 and 8 lanes. Each level keeps only the lanes that
+    // later levels and the window still read.
+    function automatic int level_lanes(input int level);
+        int lanes;
+        lanes = SPAN;
+        for (int later = level + 1; later < 4; later++) begin
+            lanes += 1 << later;
+        end
+        return (lanes < EXTENT) ? lanes : EXTENT;
+    endfunction
+
+    logic [EXTENT*20-1:0] level_cut [5];
     logic [19:0]          below_raw [SPAN];
 
-    always_comb begin
-        cut = {arrival_deck, {(W * 20){1'b0}}};
-        for (int b = 0; b < 4; b++) begin
-            if (stage_shift[b]) begin
-                cut = cut >> (20 << b);
+    assign level_cut[0] = {arrival_deck, {(W * 20){1'b0}}};
+
+    for (genvar b = 0; b < 4; b++) begin : g_shift_level
+        localparam int LANES = level_lanes(b);
+
+        for (genvar p = 0; p < EXTENT; p++) begin : g_lane
+            if (p >= LANES) begin : g_unused
+                assign level_cut[b + 1][20*p +: 20] = 20'd0;
+            end else begin : g_used
+                logic [19:0] moved;
+                logic        shift;
+
+                (* keep *) always_ff @(posedge clk) begin
+                    shift <= next_shift[b];
+                end
+
+                assign moved = (p + (1 << b) < EXTENT) ? level_cut[b][20*(p + (1 << b)) +: 20] : 20'd0;
+                assign level_cut[b + 1][20*p +: 20] = shift ? moved : level_cut[b][20*p +: 20];
             end
         end
+    end
+
+    always_comb begin
         for (int k = 0; k < SPAN; k++) begin
-            below_raw[k] = cut[20*(2*W-k) +: 20];
+            below_raw[k] = level_cut[4][20*(2*W-k) +: 20];
         end
     end
 
@@ -241,8 +295,37 @@ module doc_window #(
         pix_line_pairs <= stage_pairs;
         pix_center     <= center_deck;
         pix_rf         <= flag_deck & flag_mask;
-        pix_above      <= stage_above_ok ? line_end_rule(above_deck, stage_left, stage_right) : '0;
-        pix_below      <= stage_below_ok ? line_end_rule(below_packed, stage_left, stage_right) : '0;
+    end
+
+    // The above window has its own copy of the line-end masks, and each lane
+    // of both windows its own copy of the line's availability, for the same
+    // reason as the deck selects
+    logic [W:1] above_left;
+    logic [W:1] above_right;
+    logic [SPAN*20-1:0] above_window;
+    logic [SPAN*20-1:0] below_window;
+
+    (* keep *) always_ff @(posedge clk) begin
+        above_left  <= ctx_left_mask[W:1];
+        above_right <= ctx_right_mask[W:1];
+    end
+
+    assign above_window = line_end_rule(above_deck, {{(15 - W){1'b0}}, above_left}, {{(14 - W){1'b0}}, above_right});
+    assign below_window = line_end_rule(below_packed, stage_left, stage_right);
+
+    for (genvar k = 0; k < SPAN; k++) begin : g_window_lane
+        logic above_ok;
+        logic below_ok;
+
+        (* keep *) always_ff @(posedge clk) begin
+            above_ok <= ctx_above_ok;
+            below_ok <= ctx_below_ok;
+        end
+
+        always_ff @(posedge clk) begin
+            pix_above[20*k +: 20] <= above_ok ? above_window[20*k +: 20] : 20'd0;
+            pix_below[20*k +: 20] <= below_ok ? below_window[20*k +: 20] : 20'd0;
+        end
     end
 
 endmodule
