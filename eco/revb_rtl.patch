@@ -42,15 +42,15 @@
  endmodule
 --- a/rtl/doc_reg_file.sv
 +++ b/rtl/doc_reg_file.sv
-@@ -29,6 +29,7 @@
-     input  logic        evt_repair_valid,
-     input  logic [1:0]  evt_repair_deck,
-     input  logic [1:0]  evt_repair_src,
+@@ -27,6 +27,7 @@
+     input  logic        evt_axi_error,
+     input  logic        evt_axi_late,
+     input  logic [15:0] evt_repair_count,
 +    input  logic [3:0]  evt_history_full,
  
      output logic        cfg_subst_enable,
      output logic        cfg_det_enable,
-@@ -87,6 +88,8 @@
+@@ -85,6 +86,8 @@
      logic [8:0]  fs_base;
      logic [9:0]  deck_flag [4];
      logic [5:0]  status;
@@ -59,7 +59,7 @@
      logic [23:0] repairs [16];
      logic [15:0] errors [8];
  
-@@ -117,7 +120,7 @@
+@@ -115,7 +118,7 @@
              8'h08, 8'h09, 8'h0A, 8'h0B: begin
                  read_value = {21'd0, deck_flag_word};
              end
@@ -68,7 +68,7 @@
              8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17,
              8'h18, 8'h19, 8'h1A, 8'h1B, 8'h1C, 8'h1D, 8'h1E, 8'h1F: begin
                  read_value = {8'd0, repair_word};
-@@ -333,6 +336,19 @@
+@@ -331,6 +334,19 @@
          end
      end
  
@@ -86,21 +86,21 @@
 +    end
 +
      // Repair counters, one per deck and source
-     // At most one repair event comes in a clock, so the sixteen counters
-     // share one incrementer and each has only its own clock gate. A clear
+     // At most one count enable is high in a clock, so the sixteen counters
+     // share one incrementer, which reads its counter through an AND-OR, and
 --- a/rtl/doc_repair.sv
 +++ b/rtl/doc_repair.sv
-@@ -40,7 +40,8 @@
+@@ -38,7 +38,8 @@
+     output logic        rep_wr_valid,
+     output logic [1:0]  rep_wr_deck,
      output logic [19:0] rep_wr_pair,
-     output logic        evt_repair_valid,
-     output logic [1:0]  evt_repair_deck,
--    output logic [1:0]  evt_repair_src
-+    output logic [1:0]  evt_repair_src,
+-    output logic [15:0] evt_repair_count
++    output logic [15:0] evt_repair_count,
 +    output logic [3:0]  evt_history_full
  );
  
      // The bundle is registered at T0 + 3 and the pair must be on rep_data at T0 + 72 - K.
-@@ -155,7 +156,8 @@
+@@ -153,7 +154,8 @@
          .pix_last_pair  (pix_last_pair),
          .line_rf        (line_rf),
          .bank_hist_mask (bank_hist_mask),
@@ -112,28 +112,28 @@
      doc_detector #(
 --- a/rtl/sahand_doc.sv
 +++ b/rtl/sahand_doc.sv
-@@ -137,6 +137,7 @@
-     logic       evt_repair_valid;
-     logic [1:0] evt_repair_deck;
-     logic [1:0] evt_repair_src;
-+    logic [3:0] evt_history_full;
+@@ -135,6 +135,7 @@
+     logic        evt_axi_error;
+     logic        evt_axi_late;
+     logic [15:0] evt_repair_count;
++    logic [3:0]  evt_history_full;
  
      // Ring handshake
      logic        ring_req;
-@@ -236,7 +237,8 @@
+@@ -232,7 +233,8 @@
+         .rep_wr_valid          (rep_wr_valid),
+         .rep_wr_deck           (rep_wr_deck),
          .rep_wr_pair           (rep_wr_pair),
-         .evt_repair_valid      (evt_repair_valid),
-         .evt_repair_deck       (evt_repair_deck),
--        .evt_repair_src        (evt_repair_src)
-+        .evt_repair_src        (evt_repair_src),
+-        .evt_repair_count      (evt_repair_count)
++        .evt_repair_count      (evt_repair_count),
 +        .evt_history_full      (evt_history_full)
      );
  
      doc_prev_field u_prev_field (
-@@ -306,6 +308,7 @@
-         .evt_repair_valid      (evt_repair_valid),
-         .evt_repair_deck       (evt_repair_deck),
-         .evt_repair_src        (evt_repair_src),
+@@ -300,6 +302,7 @@
+         .evt_axi_error         (evt_axi_error),
+         .evt_axi_late          (evt_axi_late),
+         .evt_repair_count      (evt_repair_count),
 +        .evt_history_full      (evt_history_full),
          .cfg_subst_enable      (cfg_subst_enable),
          .cfg_det_enable        (cfg_det_enable),

@@ -47,6 +47,7 @@ module doc_capture (
     // Input registers
     logic        in_valid;
     logic [23:0] in_data;
+    logic [3:0]  in_deck_select;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -56,8 +57,13 @@ module doc_capture (
         end
     end
 
+    // A one-hot copy of the deck selects the deck bank and its clock gate
+    // without a decoder on the way.
     always_ff @(posedge clk) begin
         in_data <= cap_data;
+        for (int d = 0; d < 4; d++) begin
+            in_deck_select[d] <= cap_data[21:20] == 2'(d);
+        end
     end
 
     logic       in_sof;
@@ -122,7 +128,12 @@ module doc_capture (
     deck_state_t current;
     deck_state_t updated;
 
-    assign current = bank[in_deck];
+    always_comb begin
+        current = '0;
+        for (int d = 0; d < 4; d++) begin
+            current = current | (bank[d] & {$bits(deck_state_t){in_deck_select[d]}});
+        end
+    end
 
     // Slot check and field start
     logic [1:0] slot;
@@ -281,7 +292,7 @@ module doc_capture (
         logic        bank_enable;
         deck_state_t state;
 
-        assign bank_enable = accept & (in_deck == d);
+        assign bank_enable = accept & in_deck_select[d];
 
         doc_clock_gate u_gate (
             .clk         (clk),

@@ -20,41 +20,49 @@ module doc_flag_fusion (
 );
 
     logic        field_start;
-    logic [3:0]  align;
-    logic [2:0]  reach_before;
-    logic [2:0]  reach_after;
-    logic [4:0]  centre;
-    logic [4:0]  first_bit;
-    logic [4:0]  last_bit;
-    logic [29:0] span;
+    logic [29:0] raw_span;
+    logic [29:0] held_span;
+    logic [4:0]  raw_centre;
+    logic [4:0]  held_centre;
     logic        aligned_rf;
     logic        pair_start;
     logic [3:0]  pair_rf;
 
-    // Settings in effect for this pair
-    assign field_start  = pix_valid && pix_x == 10'd0 && pix_line == 9'd0;
-    assign align        = field_start ? cfg_rf_align[4*pix_deck +: 4]       : bank_rf_align[4*pix_deck +: 4];
-    assign reach_before = field_start ? cfg_stretch_before[3*pix_deck +: 3] : bank_stretch_before[3*pix_deck +: 3];
-    assign reach_after  = field_start ? cfg_stretch_after[3*pix_deck +: 3]  : bank_stretch_after[3*pix_deck +: 3];
-
     // Window bit 15 is offset 0, so alignment a selects bit a + 15
-    assign centre    = 5'(signed'(align) + 5'sd15);
-    assign first_bit = centre - 5'(reach_before);
-    assign last_bit  = centre + 5'(reach_after);
+    function automatic logic [4:0] centre_bit(input logic [3:0] align);
+        return 5'(signed'(align) + 5'sd15);
+    endfunction
 
-    always_comb begin
+    function automatic logic [29:0] span_mask(input logic [3:0] align, input logic [2:0] reach_before,
+                                              input logic [2:0] reach_after);
+        logic [4:0] first_bit;
+        logic [4:0] last_bit;
+
+        first_bit = centre_bit(align) - 5'(reach_before);
+        last_bit  = centre_bit(align) + 5'(reach_after);
         for (int i = 0; i < 30; i++) begin
-            span[i] = 5'(i) >= first_bit && 5'(i) <= last_bit;
+            span_mask[i] = 5'(i) >= first_bit && 5'(i) <= last_bit;
         end
-    end
+    endfunction
 
-    assign aligned_rf = pix_rf[centre];
+    // Span and centre under both settings
+    // The field start only picks between them at the end, to keep the line
+    // and pair compare off the span decode.
+    assign field_start = pix_valid && pix_x == 10'd0 && pix_line == 9'd0;
+    assign raw_span    = span_mask(cfg_rf_align[4*pix_deck +: 4], cfg_stretch_before[3*pix_deck +: 3],
+                                   cfg_stretch_after[3*pix_deck +: 3]);
+    assign held_span   = span_mask(bank_rf_align[4*pix_deck +: 4], bank_stretch_before[3*pix_deck +: 3],
+                                   bank_stretch_after[3*pix_deck +: 3]);
+    assign raw_centre  = centre_bit(cfg_rf_align[4*pix_deck +: 4]);
+    assign held_centre = centre_bit(bank_rf_align[4*pix_deck +: 4]);
+
+    assign aligned_rf = field_start ? pix_rf[raw_centre] : pix_rf[held_centre];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rf_hit <= 1'b0;
         end else begin
-            rf_hit <= |(pix_rf & span);
+            rf_hit <= field_start ? |(pix_rf & raw_span) : |(pix_rf & held_span);
         end
     end
 

@@ -15,15 +15,12 @@ module doc_output #(
     output logic        rep_wr_valid,
     output logic [1:0]  rep_wr_deck,
     output logic [19:0] rep_wr_pair,
-    output logic        evt_repair_valid,
-    output logic [1:0]  evt_repair_deck,
-    output logic [1:0]  evt_repair_src
+    output logic [15:0] evt_repair_count
 );
 
     logic        pad_valid;
     logic [1:0]  pad_event_src;
     logic [23:0] pad_data;
-    logic [1:0]  event_src;
 
     // Padding to the fixed output time
     doc_delay_line #(
@@ -51,10 +48,8 @@ module doc_output #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rep_valid <= 1'b0;
-            event_src <= '0;
         end else begin
             rep_valid <= pad_valid;
-            event_src <= pad_event_src;
         end
     end
 
@@ -67,9 +62,24 @@ module doc_output #(
     assign rep_wr_deck  = rep_data[21:20];
     assign rep_wr_pair  = rep_data[19:0];
 
-    // Source 3 marks a dropout without a candidate, which is not substituted
-    assign evt_repair_valid = rep_valid && (rep_data[22] || event_src == 2'd3);
-    assign evt_repair_deck  = rep_data[21:20];
-    assign evt_repair_src   = event_src;
+    // Repair events, one count enable per deck and source
+    // The enables are decoded from the last padding stage and come out with
+    // rep_data, to keep a decoder off the register file's counters. Source 3
+    // marks a dropout without a candidate, which is not substituted.
+    logic       pad_repair;
+    logic [3:0] pad_counter;
+
+    assign pad_repair  = pad_valid && (pad_data[22] || pad_event_src == 2'd3);
+    assign pad_counter = {pad_data[21:20], pad_event_src};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            evt_repair_count <= '0;
+        end else begin
+            for (int index = 0; index < 16; index++) begin
+                evt_repair_count[index] <= pad_repair && pad_counter == 4'(index);
+            end
+        end
+    end
 
 endmodule

@@ -26,9 +26,7 @@ module doc_reg_file #(
     input  logic        evt_vector_dropped,
     input  logic        evt_axi_error,
     input  logic        evt_axi_late,
-    input  logic        evt_repair_valid,
-    input  logic [1:0]  evt_repair_deck,
-    input  logic [1:0]  evt_repair_src,
+    input  logic [15:0] evt_repair_count,
 
     output logic        cfg_subst_enable,
     output logic        cfg_det_enable,
@@ -334,25 +332,46 @@ module doc_reg_file #(
     end
 
     // Repair counters, one per deck and source
-    // At most one repair event comes in a clock, so the sixteen counters
-    // share one incrementer and each has only its own clock gate. A clear
-    // opens every gate and wins over the event.
-    logic [23:0] repair_selected;
+    // At most one count enable is high in a clock, so the sixteen counters
+    // share one incrementer, which reads its counter through an AND-OR, and
+    // each has only its own clock gate. A clear opens every gate and wins
+    // over the event.
+    logic [23:0] repair_counting;
+    logic [2:0]  repair_carry;
     logic [23:0] repair_next;
 
-    assign repair_selected = repairs[{evt_repair_deck, evt_repair_src}];
-    assign repair_next = counter_clear ? 24'd0 : repair_selected + 24'd1;
+    // The incrementer works in four 6-bit pieces. The carries into bits 6, 12
+    // and 18 are taken from each counter's own low bits and read out like the
+    // count, because synthesis otherwise makes one 24-bit ripple of it.
+    always_comb begin
+        repair_counting = 24'd0;
+        repair_carry = 3'd0;
+        for (int index = 0; index < 16; index++) begin
+            repair_counting = repair_counting | (repairs[index] & {24{evt_repair_count[index]}});
+            repair_carry[0] = repair_carry[0] | (evt_repair_count[index] && &repairs[index][5:0]);
+            repair_carry[1] = repair_carry[1] | (evt_repair_count[index] && &repairs[index][11:0]);
+            repair_carry[2] = repair_carry[2] | (evt_repair_count[index] && &repairs[index][17:0]);
+        end
+    end
+
+    always_comb begin
+        if (counter_clear) begin
+            repair_next = 24'd0;
+        end else begin
+            repair_next[5:0]   = repair_counting[5:0] + 6'd1;
+            repair_next[11:6]  = repair_counting[11:6] + 6'(repair_carry[0]);
+            repair_next[17:12] = repair_counting[17:12] + 6'(repair_carry[1]);
+            repair_next[23:18] = repair_counting[23:18] + 6'(repair_carry[2]);
+        end
+    end
 
     for (genvar index = 0; index < 16; index++) begin : g_repairs
-        logic        count;
         logic        counter_clk;
         logic [23:0] value;
 
-        assign count = evt_repair_valid && ({evt_repair_deck, evt_repair_src} == 4'(index));
-
         doc_clock_gate u_counter_gate (
             .clk         (clk),
-            .enable      (count || counter_clear),
+            .enable      (evt_repair_count[index] || counter_clear),
             .test_enable (test_mode),
             .gated_clk   (counter_clk)
         );

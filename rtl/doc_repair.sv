@@ -38,9 +38,7 @@ module doc_repair #(
     output logic        rep_wr_valid,
     output logic [1:0]  rep_wr_deck,
     output logic [19:0] rep_wr_pair,
-    output logic        evt_repair_valid,
-    output logic [1:0]  evt_repair_deck,
-    output logic [1:0]  evt_repair_src
+    output logic [15:0] evt_repair_count
 );
 
     // The bundle is registered at T0 + 3 and the pair must be on rep_data at T0 + 72 - K.
@@ -267,9 +265,7 @@ module doc_repair #(
         .rep_wr_valid     (rep_wr_valid),
         .rep_wr_deck      (rep_wr_deck),
         .rep_wr_pair      (rep_wr_pair),
-        .evt_repair_valid (evt_repair_valid),
-        .evt_repair_deck  (evt_repair_deck),
-        .evt_repair_src   (evt_repair_src)
+        .evt_repair_count (evt_repair_count)
     );
 
 endmodule

@@ -110,15 +110,17 @@ module doc_vector_queue (
     logic [2:0]  vec_rd_ptr;
     logic [3:0]  vec_count;
     logic [3:0]  vec_count_next;
+    logic [3:0]  vec_count_pushed;
     logic        vec_push;
     logic        vec_pop;
     logic [15:0] vec_head;
     logic        vec_empty;
 
-    assign vec_push       = mv_valid && mv_ready;
-    assign vec_count_next = vec_count + {3'd0, vec_push} - {3'd0, vec_pop};
-    assign vec_head       = vec_entry[vec_rd_ptr];
-    assign vec_empty      = vec_count == 4'd0;
+    assign vec_push         = mv_valid && mv_ready;
+    assign vec_count_pushed = vec_count + {3'd0, vec_push};
+    assign vec_count_next   = vec_count_pushed - {3'd0, vec_pop};
+    assign vec_head         = vec_entry[vec_rd_ptr];
+    assign vec_empty        = vec_count == 4'd0;
 
     always_ff @(posedge clk) begin
         if (vec_push) begin
@@ -140,7 +142,10 @@ module doc_vector_queue (
                 vec_rd_ptr <= vec_rd_ptr + 3'd1;
             end
             vec_count <= vec_count_next;
-            mv_ready  <= vec_count_next != 4'd8;
+
+            // The pop decision comes late, so it only picks between the two
+            // ready values that the count and the push give
+            mv_ready  <= vec_pop ? vec_count_pushed != 4'd9 : vec_count_pushed != 4'd8;
         end
     end
 

@@ -126,17 +126,15 @@ module sahand_doc #(
     logic        prev_ok;
 
     // Events
-    logic       evt_deck_error;
-    logic       evt_cadence_error;
-    logic       evt_truncation;
-    logic       evt_vector_realign;
-    logic       evt_vector_missing;
-    logic       evt_vector_dropped;
-    logic       evt_axi_error;
-    logic       evt_axi_late;
-    logic       evt_repair_valid;
-    logic [1:0] evt_repair_deck;
-    logic [1:0] evt_repair_src;
+    logic        evt_deck_error;
+    logic        evt_cadence_error;
+    logic        evt_truncation;
+    logic        evt_vector_realign;
+    logic        evt_vector_missing;
+    logic        evt_vector_dropped;
+    logic        evt_axi_error;
+    logic        evt_axi_late;
+    logic [15:0] evt_repair_count;
 
     // Ring handshake
     logic        ring_req;
@@ -234,9 +232,7 @@ module sahand_doc #(
         .rep_wr_valid          (rep_wr_valid),
         .rep_wr_deck           (rep_wr_deck),
         .rep_wr_pair           (rep_wr_pair),
-        .evt_repair_valid      (evt_repair_valid),
-        .evt_repair_deck       (evt_repair_deck),
-        .evt_repair_src        (evt_repair_src)
+        .evt_repair_count      (evt_repair_count)
     );
 
     doc_prev_field u_prev_field (
@@ -303,9 +299,7 @@ module sahand_doc #(
         .evt_vector_dropped    (evt_vector_dropped),
         .evt_axi_error         (evt_axi_error),
         .evt_axi_late          (evt_axi_late),
-        .evt_repair_valid      (evt_repair_valid),
-        .evt_repair_deck       (evt_repair_deck),
-        .evt_repair_src        (evt_repair_src),
+        .evt_repair_count      (evt_repair_count),
         .cfg_subst_enable      (cfg_subst_enable),
         .cfg_det_enable        (cfg_det_enable),
         .cfg_prev_enable       (cfg_prev_enable),
