@@ -47,7 +47,7 @@ module doc_direction #(
         return (d < 0) ? -((-d) / 2 * 2) : d / 2 * 2;
     endfunction
 
-    logic [9:0]  tap [NUM_DIRECTIONS][3];
+    logic [10:0] tap [NUM_DIRECTIONS][3];
     logic [9:0]  leaf_y [NUM_DIRECTIONS];
     logic [9:0]  chroma [CHROMA_TAPS];
     logic [11:0] sad [NUM_DIRECTIONS];
@@ -65,8 +65,11 @@ module doc_direction #(
             assign difference = {1'b0, above_y[HALF_WIDTH + D + k - 1]}
                               - {1'b0, below_y[HALF_WIDTH - D + k - 1]};
 
+            // A negative difference is stored inverted, next to its sign, and the sums
+            // add the signs back. This keeps the increment out of the clock that also
+            // carries the long wires from the window.
             always_ff @(posedge clk) begin
-                tap[i][k] <= (difference[9:0] ^ {10{difference[10]}}) + 10'(difference[10]);
+                tap[i][k] <= {difference[10], difference[9:0] ^ {10{difference[10]}}};
             end
         end
 
@@ -94,7 +97,8 @@ module doc_direction #(
     // Sums of three
     always_ff @(posedge clk) begin
         for (int i = 0; i < NUM_DIRECTIONS; i++) begin
-            sad[i]        <= 12'(tap[i][0]) + 12'(tap[i][1]) + 12'(tap[i][2]);
+            sad[i]        <= 12'(tap[i][0][9:0]) + 12'(tap[i][1][9:0]) + 12'(tap[i][2][9:0])
+                           + 12'(tap[i][0][10]) + 12'(tap[i][1][10]) + 12'(tap[i][2][10]);
             sum_leaf_y[i] <= leaf_y[i];
         end
         for (int j = 0; j < CHROMA_TAPS; j++) begin

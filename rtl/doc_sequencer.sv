@@ -164,8 +164,36 @@ module doc_sequencer #(
         end
     end
 
+    // Fetch pointer tests for a starting field and for the held pointer
+    logic [9:0] s0_new_pairs;
+    logic [8:0] s0_new_lines;
+    logic       s0_new_field;
+    logic       s0_long_line;
+    logic [8:0] s0_start_line;
+    logic [9:0] s0_start_x;
+    logic       s0_start_last;
+    logic [9:0] s0_held_pairs;
+    logic [8:0] s0_held_lines;
+    logic       s0_held_last;
+
+    assign s0_new_pairs  = lat_line_pairs[10*s0_deck +: 10];
+    assign s0_new_lines  = lat_field_lines[9*s0_deck +: 9];
+    assign s0_new_field  = (s0_code != CODE_NONE) & ~s0_code[1] & (~s0.run | s0.on_last);
+    assign s0_long_line  = s0_new_pairs > 10'(FETCH_AHEAD);
+    assign s0_start_line = s0_long_line ? 9'd0 : 9'd1;
+    assign s0_start_x    = s0_long_line ? 10'(FETCH_AHEAD) : 10'd0;
+    assign s0_start_last = (s0_start_line == s0_new_lines - 9'd1);
+    assign s0_held_pairs = s0.lead_ahead ? s0_new_pairs : s0.proc_pairs;
+    assign s0_held_lines = s0.lead_ahead ? s0_new_lines : s0.proc_lines;
+    assign s0_held_last  = (s0.lead_line == s0_held_lines - 9'd1);
+
     logic        processed;
     logic        new_field;
+    logic        new_field_settings;
+    logic        new_field_lines;
+    logic        new_field_lead;
+    logic        new_field_fetch;
+    logic        new_field_fold;
     logic        from_top;
     logic        from_start;
     logic [1:0]  s1_deck;
@@ -180,14 +208,64 @@ module doc_sequencer #(
     logic        new_prev_parity;
     logic        new_first;
     logic        new_field_bit;
+    logic        new_long_line;
+    logic [9:0]  held_pairs;
+    logic [8:0]  held_lines;
+    logic        start_fold;
+    logic        start_wrap;
+    logic        held_fold;
+    logic        held_wrap;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             processed <= 1'b0;
             new_field <= 1'b0;
         end else begin
             processed <= (s0_code != CODE_NONE) & (s0.run | ~s0_code[1]);
-            new_field <= (s0_code != CODE_NONE) & ~s0_code[1] & (~s0.run | s0.on_last);
+            new_field <= s0_new_field;
+        end
+    end
+
+    // Copies of new_field, one for each group of selects in stage 1. Every block
+    // that loads new_field or a copy is marked keep, because synthesis would
+    // otherwise merge the copies back into one register.
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            new_field_settings <= 1'b0;
+        end else begin
+            new_field_settings <= s0_new_field;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            new_field_lines <= 1'b0;
+        end else begin
+            new_field_lines <= s0_new_field;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            new_field_lead <= 1'b0;
+        end else begin
+            new_field_lead <= s0_new_field;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            new_field_fetch <= 1'b0;
+        end else begin
+            new_field_fetch <= s0_new_field;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            new_field_fold <= 1'b0;
+        end else begin
+            new_field_fold <= s0_new_field;
         end
     end
 
@@ -197,15 +275,22 @@ module doc_sequencer #(
         s1_deck         <= s0_deck;
         s1_after        <= after_count;
         s1              <= s0;
-        new_pairs       <= lat_line_pairs[10*s0_deck +: 10];
+        new_pairs       <= s0_new_pairs;
         new_groups      <= lat_line_groups[8*s0_deck +: 8];
-        new_lines       <= lat_field_lines[9*s0_deck +: 9];
+        new_lines       <= s0_new_lines;
         new_base        <= lat_fs_base[9*s0_deck +: 9];
         new_enable      <= lat_enable[s0_deck];
         new_parity      <= lat_parity[s0_deck];
         new_prev_parity <= lat_prev_parity[s0_deck];
         new_first       <= lat_first[s0_deck];
         new_field_bit   <= lat_field_bit[s0_deck];
+        new_long_line   <= s0_long_line;
+        held_pairs      <= s0_held_pairs;
+        held_lines      <= s0_held_lines;
+        start_fold      <= s0_start_last & (s0_start_x == s0_new_pairs);
+        start_wrap      <= ~s0_start_last & (s0_start_x + 10'd1 == s0_new_pairs);
+        held_fold       <= ~s0.lead_ahead & s0_held_last & ((s0.lead_x == s0_held_pairs) | (s0.lead_x == s0_new_pairs));
+        held_wrap       <= ~s0_held_last & (s0.lead_x + 10'd1 == s0_held_pairs);
     end
 
     // Stage 1: processing pointer
@@ -230,15 +315,15 @@ module doc_sequencer #(
     logic       truncate;
     logic       shorter;
 
-    assign pairs       = new_field ? new_pairs : s1.proc_pairs;
-    assign groups      = new_field ? new_groups : s1.proc_groups;
-    assign lines       = new_field ? new_lines : s1.proc_lines;
-    assign base        = new_field ? new_base : s1.proc_base;
-    assign enable      = new_field ? new_enable : s1.proc_enable;
-    assign prev_parity = new_field ? new_prev_parity : s1.proc_prev_parity;
-    assign field_bit   = new_field ? new_field_bit : s1.proc_field_bit;
-    assign parity      = new_field ? new_parity : s1.proc_parity;
-    assign first       = new_field ? new_first : s1.proc_first;
+    assign pairs       = new_field_settings ? new_pairs : s1.proc_pairs;
+    assign groups      = new_field_settings ? new_groups : s1.proc_groups;
+    assign parity      = new_field_settings ? new_parity : s1.proc_parity;
+    assign first       = new_field_settings ? new_first : s1.proc_first;
+    assign lines       = new_field_lines ? new_lines : s1.proc_lines;
+    assign base        = new_field_lines ? new_base : s1.proc_base;
+    assign enable      = new_field_lines ? new_enable : s1.proc_enable;
+    assign prev_parity = new_field_lines ? new_prev_parity : s1.proc_prev_parity;
+    assign field_bit   = new_field_lines ? new_field_bit : s1.proc_field_bit;
     assign line        = new_field ? 9'd0 : s1.proc_line;
     assign x           = restart ? 10'd0 : s1.proc_x;
 
@@ -266,7 +351,6 @@ module doc_sequencer #(
     logic       lead_ahead;
     logic [9:0] lead_pairs;
     logic [8:0] lead_lines;
-    logic       lead_last_line;
     logic       lead_fold;
     logic [8:0] fetch_line;
     logic [9:0] fetch_x;
@@ -277,26 +361,23 @@ module doc_sequencer #(
     logic       fetch_wrap;
 
     always_comb begin
-        if (new_field) begin
-            lead_ahead = 1'b0;
-            if (new_pairs > 10'(FETCH_AHEAD)) begin
-                lead_line = 9'd0;
-                lead_x    = 10'(FETCH_AHEAD);
-            end else begin
-                lead_line = 9'd1;
-                lead_x    = 10'd0;
-            end
+        if (new_field_lead) begin
+            lead_line = new_long_line ? 9'd0 : 9'd1;
+            lead_x    = new_long_line ? 10'(FETCH_AHEAD) : 10'd0;
         end else begin
-            lead_ahead = s1.lead_ahead;
-            lead_line  = s1.lead_line;
-            lead_x     = s1.lead_x;
+            lead_line = s1.lead_line;
+            lead_x    = s1.lead_x;
         end
     end
 
-    assign lead_pairs     = lead_ahead ? new_pairs : pairs;
-    assign lead_lines     = lead_ahead ? new_lines : lines;
-    assign lead_last_line = (lead_line == lead_lines - 9'd1);
-    assign lead_fold      = ~lead_ahead & lead_last_line & ((lead_x == lead_pairs) | (lead_x == new_pairs));
+    // The fold and wrap tests were made in stage 0 for a starting field and for
+    // the held pointer, so new_field only selects between them here. A fold
+    // needs the last line and a wrap needs any other line, so they never meet.
+    assign lead_ahead = ~new_field_fold & s1.lead_ahead;
+    assign lead_fold  = new_field_fold ? start_fold : held_fold;
+    assign fetch_wrap = new_field_fold ? start_wrap : held_wrap;
+    assign lead_pairs = new_field_fetch ? new_pairs : held_pairs;
+    assign lead_lines = new_field_fetch ? new_lines : held_lines;
 
     always_comb begin
         if (lead_fold) begin
@@ -306,7 +387,6 @@ module doc_sequencer #(
             fetch_pairs  = new_pairs;
             fetch_lines  = new_lines;
             fetch_x_next = 10'd1;
-            fetch_wrap   = 1'b0;
         end else begin
             fetch_line   = lead_line;
             fetch_x      = lead_x;
@@ -314,7 +394,6 @@ module doc_sequencer #(
             fetch_pairs  = lead_pairs;
             fetch_lines  = lead_lines;
             fetch_x_next = lead_x + 10'd1;
-            fetch_wrap   = ~lead_last_line & (lead_x + 10'd1 == lead_pairs);
         end
     end
 
