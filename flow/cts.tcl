@@ -10,8 +10,86 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$ma
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# SRAM clock pins leave the tree builder's macro tree
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Halves of a list of {item x y} along the longer side, until each part
+# spans at most the given length (x plus y, in um)
+proc bisect {items span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] < 2 || $dx + $dy <= $span} {
+        return [list $items]
+    }
+    set items [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $items]
+    set half [expr {[llength $items] / 2}]
+    return [concat [bisect [lrange $items 0 [expr {$half - 1}]] $span] \
+                   [bisect [lrange $items $half end] $span]]
+}
+
+proc centre_of {items} {
+    set x [expr {[::tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / [llength $items]}]
+    return [list $x $y]
+}
+
+proc location_um {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$iterm getAvgXY] ok x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Clock gates at their banks
+# A gate whose registers spread over more than 400 um gets a copy for each
+# part of its bank (in release 1.1 the window's deck banks spread over
+# 1.4 mm, and their subtrees had leaves 1.1 mm wide at 0.9 ns a stage).
+# Every gate moves to the centre of its own part, so that each gated
+# subtree is compact.
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set copies 0
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getInst] ne $gate} {
+            lappend sinks [list $iterm {*}[location_um $iterm]]
+        }
+    }
+    if {![llength $sinks]} continue
+    set index 0
+    foreach part [bisect $sinks 400.0] {
+        set inst $gate
+        if {$index > 0} {
+            set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+            foreach pin {CLK GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[[$output getNet] getName]_copy$index"]
+            [$inst findITerm GCLK] connect $net
+            foreach sink $part {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $net
+            }
+            incr copies
+        }
+        lassign [centre_of $part] x y
+        $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+}
+global_connect
+detailed_placement
+puts "clock gates: [llength $gates], $copies copies for wide banks"
+
+# SRAM clock pins leave the tree builder
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -21,9 +99,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# One tree over the registers and the clock gates
+# Without -no_insertion_delay the builder puts the gates in a tree of their
+# own and delays the register tree to match it, by about 1 ns at ss in
+# release 1.1 (delaybuf_27, delaybuf_28 and clkbuf_regs_0 ahead of every
+# register). Here a gate is a sink like a register, and the taps below give
+# each gated bank its lead.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable
+    -sink_clustering_enable -no_insertion_delay
 
 # Each SRAM clock pin joins the nearest leaf of the register tree
 proc nearest_leaf_net {pin} {
@@ -31,13 +115,16 @@ proc nearest_leaf_net {pin} {
     set best ""
     set best_distance 1e18
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+        if {![regexp {^clkbuf_leaf_[0-9]+_clk$} [$inst getName]]} continue
         set box [$inst getBBox]
         set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
         if {$distance < $best_distance} {
             set best_distance $distance
             set best [[$inst findITerm X] getNet]
         }
+    }
+    if {$best eq ""} {
+        error "no leaf of clk near [[$pin getInst] getName]"
     }
     return $best
 }
@@ -59,26 +146,17 @@ repair_clock_nets
 # in a macro and the legalizer then moves the buffer far away. Routed
 # leaves came out up to 1.65 times slower than their estimate and tt is
 # about 1.6 times faster than ss, so the routed slew stays under the 150 ps
-# limit at tt.
-proc sink_groups {loads span} {
-    set xs [lmap load $loads {lindex $load 1}]
-    set ys [lmap load $loads {lindex $load 2}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $loads] < 2 || $dx + $dy <= $span} {
-        return [list $loads]
-    }
-    set loads [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $loads]
-    set half [expr {[llength $loads] / 2}]
-    return [concat [sink_groups [lrange $loads 0 [expr {$half - 1}]] $span] \
-                   [sink_groups [lrange $loads $half end] $span]]
-}
-
+# limit at tt. Where the leaf buffer drives nothing but the cut registers,
+# the new buffers take its place on its input and it is removed, so the
+# cut adds no level to the tree (in release 1.1 a cut leaf was one level
+# deeper, and its registers and SRAM pins up to 0.28 ns late).
 proc split_clock_leaves {limit span reach} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set nets [dict create]
     set boxes [dict create]
     foreach pin [get_pins -of_objects [all_registers] -filter "is_clock==1"] {
+        if {[string match sky130_sram_* [get_property [$pin instance] ref_name]]} continue
         set name [get_full_name [get_nets -of_objects $pin]]
         if {[get_property $pin slew_max] > $limit} {
             dict set nets $name 1
@@ -105,56 +183,82 @@ proc split_clock_leaves {limit span reach} {
             dict set nets $name 1
         }
     }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
     set index 0
+    set removed 0
     dict for {name _} $nets {
         # A net that also drives clock buffers is a branch with a few
         # registers on it. Only its registers are grouped, because a buffer
         # in front of the branch's leaf buffers loads it far more (run 09:
         # a clkbuf_8 driving eight clkbuf_16 and one flop, 220.6 ps at tt).
+        set net [sta::sta_to_db_net [get_nets $name]]
         set loads {}
         set branch 0
-        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
-            if {![get_property $pin is_clock]} {
+        set macro 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set macro 1
+            } elseif {[string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
                 set branch 1
-                continue
+            } else {
+                lappend loads [list $iterm {*}[location_um $iterm]]
             }
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-            lappend loads [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         }
         if {[llength $loads] < 1 || (!$branch && [llength $loads] < 2)} continue
-        set groups [sink_groups $loads $span]
+        set groups [bisect $loads $span]
         if {!$branch && [llength $groups] < 2} {
             set sorted [lsort -real -index 1 $loads]
             set half [expr {[llength $sorted] / 2}]
             set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
         }
+
+        # Where the cut buffers go: beside the leaf buffer, or after it
+        set leaf ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set leaf [$iterm getInst]
+            }
+        }
+        set input $net
+        if {!$branch && $leaf ne "" && [string match *clkbuf* [[$leaf getMaster] getName]]} {
+            set input [[$leaf findITerm A] getNet]
+        }
         foreach group $groups {
-            set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-            set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            lassign [centre_of $group] x y
             set nearest [lindex [lsort -real -index 0 [lmap load $group {
                 list [expr {abs([lindex $load 1] - $x) + abs([lindex $load 2] - $y)}] [lindex $load 1] [lindex $load 2]
             }]] 0]
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins [lmap load $group {lindex $load 0}] \
-                -location [lrange $nearest 1 2] -buffer_name clock_split -net_name clock_split_net
-            incr index
+            set buffer [odb::dbInst_create $block $master "clock_split_[incr index]"]
+            set output [odb::dbNet_create $block "clock_split_net_$index"]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $input
+            [$buffer findITerm X] connect $output
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $output
+            }
+            $buffer setLocation [expr {int([lindex $nearest 1] * $dbu)}] [expr {int([lindex $nearest 2] * $dbu)}]
+            $buffer setPlacementStatus PLACED
+        }
+        if {$input ne $net && !$macro} {
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm X] disconnect
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $net
+            incr removed
         }
         puts "clock leaf $name: [llength $loads] sinks in [llength $groups] groups"
     }
-    puts "clock leaves: [dict size $nets] over $limit ns or $reach um, $index buffers inserted"
+    puts "clock leaves: [dict size $nets] over $limit ns or $reach um, $index buffers inserted, $removed leaf buffers replaced"
 }
 
 estimate_parasitics -placement
 split_clock_leaves 0.145 200.0 300.0
+global_connect
 detailed_placement
 
-# Gated banks that see the clock well before the ungated registers get
-# delay cells at their gate's clock input. The tree builder hangs the large
-# gated banks of u_window (240 and 280 registers a deck) high on the main
-# tree, so on run 09's placement they came out up to 0.84 ns before the
-# ungated registers' mean at ss, and every path out of them needed hold
-# buffers. Late banks (the register file's small counter banks behind deep
-# leaves) are left as they are: moving their gates up the tree piled them
-# onto a few delay nets and left the skew worse.
+# The clock gate at the root of a gated subtree
 proc gate_of {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -197,40 +301,166 @@ proc bank_arrivals {} {
     return $means
 }
 
-proc balance_gated_banks {margin rounds} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set inserted 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-        estimate_parasitics -placement
-        set means [bank_arrivals]
-        set target [dict get $means ""]
-        set early 0
-        dict for {name mean} $means {
-            set deficit [expr {$target - $mean}]
-            if {$name eq "" || $deficit <= $margin} continue
-            if {$deficit > 0.6} {
-                set cell sky130_fd_sc_hd__clkdlybuf4s50_1
-            } elseif {$deficit > 0.35} {
-                set cell sky130_fd_sc_hd__clkdlybuf4s25_1
-            } else {
-                set cell sky130_fd_sc_hd__clkdlybuf4s15_2
-            }
-            lassign [[[$block findInst $name] findITerm CLK] getAvgXY] ok x y
-            insert_buffer -buffer_cell $cell -load_pins [get_pins $name/CLK] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name clock_delay -net_name clock_delay_net
-            puts [format "clock gate %s: %.3f ns before the ungated mean, %s added" $name $deficit $cell]
-            incr early
-            incr inserted
+# Offset of each gated bank from the ungated mean, with its mean and the
+# target, by gate name
+proc bank_offsets {} {
+    estimate_parasitics -placement
+    set means [bank_arrivals]
+    set target [dict get $means ""]
+    set offsets [dict create]
+    dict for {name mean} $means {
+        if {$name ne ""} {
+            dict set offsets $name [list [expr {$mean - $target}] $mean $target]
         }
-        if {!$early} break
     }
-    puts "gated banks: $inserted delay cells"
+    return $offsets
 }
 
-balance_gated_banks 0.1 6
+# The buffers from a net up to the root, each with its input net
+proc branch_of {net} {
+    set chain {}
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        lappend chain [list $net $driver]
+    }
+    return $chain
+}
+
+proc pin_arrival {pin} {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e3} {
+        error "no clock arrival at $pin"
+    }
+    return $arrival
+}
+
+# Gated banks on taps of the tree
+# As a sink of the register tree a gate sees the clock as late as a
+# register, so its bank comes late by the gate's own insertion delay
+# (0.65 to 1.2 ns at ss on release 1.1's placement). A late gate takes its
+# clock from a tap, a clock buffer beside a driver higher up its own
+# branch, at the level whose arrival plus the tap and the gate's insertion
+# is nearest the ungated mean. Gates that pick the same net within 300 um
+# share one tap. The tap keeps the long wire to the gates off the tree's
+# own nets: hanging the gates on those nets directly loaded them so much
+# that the ungated registers spread from 0.44 to 0.85 ns.
+set tap_count 0
+proc place_taps {margin} {
+    global tap_branch tap_level tap_gates
+    set block [ord::get_db_block]
+    set choices [dict create]
+    dict for {name record} [bank_offsets] {
+        lassign $record offset mean target
+        if {$offset <= $margin} continue
+        set clock_pin [[$block findInst $name] findITerm CLK]
+        set branch [branch_of [$clock_pin getNet]]
+        set insertion [expr {$mean - [pin_arrival $name/CLK]}]
+        set level -1
+        set best $offset
+        set index 0
+        foreach link $branch {
+            set error [expr {[pin_arrival "[[lindex $link 1] getName]/X"] + 0.35 + $insertion - $target}]
+            if {abs($error) < abs($best)} {
+                set level $index
+                set best $error
+            }
+            incr index
+        }
+        if {$level < 1} continue
+        dict lappend choices "$level [[lindex $branch $level 0] getName]" [list $name {*}[location_um $clock_pin] $branch]
+    }
+    dict for {key choice} $choices {
+        set level [lindex $key 0]
+        foreach group [bisect $choice 300.0] {
+            set branch [lindex $group 0 3]
+            lassign [lindex $branch $level] net driver
+            lassign [[$driver findITerm X] getAvgXY] ok x y
+            set size [expr {[llength $group] > 3 ? 16 : 8}]
+            set tap [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size] "clock_tap_[incr ::tap_count]"]
+            set tap_net [odb::dbNet_create $block "clock_tap_net_$::tap_count"]
+            $tap_net setSigType CLOCK
+            [$tap findITerm A] connect $net
+            [$tap findITerm X] connect $tap_net
+            foreach gate $group {
+                set clock_pin [[$block findInst [lindex $gate 0]] findITerm CLK]
+                $clock_pin disconnect
+                $clock_pin connect $tap_net
+            }
+            $tap setLocation $x $y
+            $tap setPlacementStatus PLACED
+            set tap_branch($tap) $branch
+            set tap_level($tap) $level
+            set tap_gates($tap) [lmap gate $group {lindex $gate 0}]
+            puts "clock tap [$tap getName] on [$net getName]: [join $tap_gates($tap) { }]"
+        }
+    }
+    return $::tap_count
+}
+
+# A tap whose gates are still off by more than the margin on average takes
+# one step along its ladder. The steps run from the highest level of its
+# branch down, and at each level from a clkbuf_16 to a clkbuf_2, so a step
+# is a smaller cell (about 0.1 ns later) or one level lower.
+proc adjust_taps {margin} {
+    global tap_branch tap_level tap_gates
+    set sizes {16 8 4 2}
+    set offsets [bank_offsets]
+    set moved 0
+    foreach tap [array names tap_gates] {
+        set sum 0.0
+        foreach name $tap_gates($tap) {
+            set sum [expr {$sum + [lindex [dict get $offsets $name] 0]}]
+        }
+        set offset [expr {$sum / [llength $tap_gates($tap)]}]
+        if {abs($offset) <= $margin} continue
+        set step [lsearch $sizes [lindex [split [[$tap getMaster] getName] _] end]]
+        set level $tap_level($tap)
+        if {$offset < 0} {
+            incr step
+            if {$step == [llength $sizes]} {
+                set step 0
+                incr level -1
+            }
+        } else {
+            incr step -1
+            if {$step < 0} {
+                set step [expr {[llength $sizes] - 1}]
+                incr level
+            }
+        }
+        if {$level < 1 || $level >= [llength $tap_branch($tap)]} continue
+        lassign [lindex $tap_branch($tap) $level] net driver
+        if {$level != $tap_level($tap)} {
+            lassign [[$driver findITerm X] getAvgXY] ok x y
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $net
+            $tap setLocation $x $y
+            set tap_level($tap) $level
+        }
+        $tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $sizes $step]]
+        puts [format "clock tap %s: %+.3f ns, now clkbuf_%s on %s" [$tap getName] $offset [lindex $sizes $step] [$net getName]]
+        incr moved
+    }
+    return $moved
+}
+
+puts "clock taps: [place_taps 0.12]"
+global_connect
 detailed_placement
+for {set round 1} {$round <= 6} {incr round} {
+    if {![adjust_taps 0.1]} break
+    detailed_placement
+}
+dict for {name record} [bank_offsets] {
+    puts [format "gated bank %s: %+.3f ns" $name [lindex $record 0]]
+}
 
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 set ::clock_tree_built 1
@@ -245,6 +475,8 @@ detailed_placement
 check_placement -verbose
 check_endpoints
 
+# The repairs move cells, and the estimate does not follow a move by itself
+estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
