@@ -31,7 +31,7 @@ REPAIR_FILES    := $(BUILD)/routed.odb $(ROUTED_SPEFS) $(SETUP_FILES) flow/route
 REPAIRED_SPEFS  := $(foreach corner,slow typical fast,$(BUILD)/parasitics/repaired.$(corner).spef)
 REPAIR_2_FILES  := $(BUILD)/repaired.odb $(REPAIRED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/guides.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins probe clocks scan-shift x-check signoff ci cases sizes image clean FORCE
+.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins probe clocks margin scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check
 
 synth: $(BUILD)/synth.odb
@@ -181,9 +181,23 @@ ci:
 	$(MAKE) check
 
 # Clock tree record: skew and insertion delay over every register and SRAM clock pin
+# and, one corner a session, the tree's levels, gated banks and SRAM pins
+# beside the registers that talk to them, with the slack into and out of each
 clocks: $(BUILD)/final.odb $(SPEFS)
 	CHECK_DB=$(BUILD)/final.odb SPEF_SLOW=$(HANDOFF)/$(DESIGN).slow.spef SPEF_FAST=$(HANDOFF)/$(DESIGN).fast.spef REPORT_OUT=$(BUILD)/clock_report.tsv \
 	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/clock_report.log; test $${PIPESTATUS[0]} -eq 0
+	TIMING_CORNERS=slow CHECK_DB=$(BUILD)/final.odb SPEF_SLOW=$(HANDOFF)/$(DESIGN).slow.spef REPORT_OUT=$(BUILD)/clock_tree_slow \
+	    $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD)/clock_tree_slow.log; test $${PIPESTATUS[0]} -eq 0
+	TIMING_CORNERS=fast CHECK_DB=$(BUILD)/final.odb SPEF_FAST=$(HANDOFF)/$(DESIGN).fast.spef REPORT_OUT=$(BUILD)/clock_tree_fast \
+	    $(OPENROAD) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD)/clock_tree_fast.log; test $${PIPESTATUS[0]} -eq 0
+
+# Worst setup endpoints at ss by start bank: logic, fanout tree, wire and
+# skew, after placement (ideal clocks) and on the final database (a report)
+margin: $(BUILD)/placed.odb $(BUILD)/final.odb $(SPEFS)
+	TIMING_CORNERS=slow CHECK_DB=$(BUILD)/placed.odb REPORT_OUT=$(BUILD)/margin_placed \
+	    $(OPENROAD) scripts/timing_margin.tcl 2>&1 | tee $(BUILD)/margin_placed.log; test $${PIPESTATUS[0]} -eq 0
+	TIMING_CORNERS=slow CHECK_DB=$(BUILD)/final.odb SPEF_SLOW=$(HANDOFF)/$(DESIGN).slow.spef REPORT_OUT=$(BUILD)/margin_final \
+	    $(OPENROAD) scripts/timing_margin.tcl 2>&1 | tee $(BUILD)/margin_final.log; test $${PIPESTATUS[0]} -eq 0
 
 scan-shift: $(BUILD)/final.v
 	scripts/scan_shift.sh $(BUILD)/final.v --out $(BUILD)/scan_shift
@@ -219,6 +233,7 @@ signoff-scripts: final $(SPEFS)
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/scripts.failed
 	$(MAKE) check || echo "check" >> $(SIGNOFF_OUT)/scripts.failed
 	$(MAKE) clocks || echo "clocks" >> $(SIGNOFF_OUT)/scripts.failed
+	$(MAKE) margin || echo "margin" >> $(SIGNOFF_OUT)/scripts.failed
 	$(MAKE) scan-shift || echo "scan-shift" >> $(SIGNOFF_OUT)/scripts.failed
 	$(MAKE) x-check || echo "x-check" >> $(SIGNOFF_OUT)/scripts.failed
 	scripts/latency_sizes.sh --out $(BUILD)/sizes 17 || echo "latency_sizes" >> $(SIGNOFF_OUT)/scripts.failed
