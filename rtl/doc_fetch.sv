@@ -257,6 +257,19 @@ module doc_fetch (
     assign record_room = record_count != 6'd32;
     assign record_head = record_entry[record_rd_ptr];
 
+    // Count and read pointer after this clock for both outcomes of the pop.
+    // The keep attribute holds these as nets, so that synthesis selects
+    // between them instead of folding record_pop into a carry chain.
+    (* keep *) logic [5:0] count_kept;
+    (* keep *) logic [5:0] count_popped;
+    (* keep *) logic [4:0] rd_ptr_after;
+    logic [5:0] count_next;
+
+    assign count_kept   = record_count + {5'd0, record_push};
+    assign count_popped = count_kept - 6'd1;
+    assign count_next   = record_pop ? count_popped : count_kept;
+    assign rd_ptr_after = record_rd_ptr + 5'd1;
+
     always_ff @(posedge clk) begin
         if (record_push) begin
             record_entry[record_wr_ptr] <= {addr_deck, addr_slot, addr_vy[0], addr_vx[0], addr_vx[1], oc_comb};
@@ -280,9 +293,9 @@ module doc_fetch (
                 record_wr_ptr <= record_wr_ptr + 5'd1;
             end
             if (record_pop) begin
-                record_rd_ptr <= record_rd_ptr + 5'd1;
+                record_rd_ptr <= rd_ptr_after;
             end
-            record_count <= record_count + {5'd0, record_push} - {5'd0, record_pop};
+            record_count <= count_next;
         end
     end
 
@@ -302,13 +315,17 @@ module doc_fetch (
     logic        intake_stale;
     logic [3:0]  intake_beats;
 
-    logic        beat;
     logic        take;
+    logic        pop_ready;
+    logic        pop_on_last;
+    logic        taken_next;
     logic        intake_full;
     logic        intake_last;
+    logic        intake_before_last;
     logic [3:0]  beat_total;
     logic [3:0]  beats_after;
     logic [2:0]  next_word_now;
+    logic [2:0]  word_after;
     logic        compute_valid;
     logic        compute_take;
     logic        compute_issue;
@@ -316,20 +333,25 @@ module doc_fetch (
     logic        discard_next;
     logic        rready_next;
 
-    assign beat        = axi_rvalid && axi_rready;
     assign beat_total  = intake_odd ? 4'd14 : 4'd7;
     assign intake_full = intake_beats == beat_total;
     assign intake_last = intake_beats == beat_total - 4'd1;
-    assign take        = beat && !discard_beats && intake_valid && !intake_full;
+    assign intake_before_last = intake_beats == beat_total - 4'd2;
     assign beats_after = intake_beats + 4'd1;
-    assign record_pop  = (record_count != 6'd0)
-                       && (!intake_valid || (intake_taken && (intake_full || (intake_last && take))));
+
+    // axi_rready is registered as discard_beats or a valid intake block that
+    // is not full, so outside the discard it already stands for both. The
+    // pop conditions are registered from next-state values. Together this
+    // leaves two gates between axi_rvalid and take or record_pop.
+    assign take       = axi_rvalid && axi_rready && !discard_beats;
+    assign record_pop = pop_ready || (pop_on_last && take);
 
     function automatic logic [2:0] beat_word(input logic [3:0] count);
         return (count >= 4'd7) ? 3'(count - 4'd7) : count[2:0];
     endfunction
 
     assign next_word_now = beat_word(intake_beats);
+    assign word_after    = beat_word(beats_after);
     assign discard_next  = discard_beats && !ar_done;
 
     always_comb begin
@@ -339,6 +361,22 @@ module doc_fetch (
             rready_next = intake_valid && (beats_after != beat_total);
         end else begin
             rready_next = intake_valid && !intake_full;
+        end
+    end
+
+    // Pop flags for the next clock. A pop clears both, because the new block
+    // has no words yet.
+    assign taken_next = intake_taken || compute_take;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pop_ready   <= 1'b0;
+            pop_on_last <= 1'b0;
+        end else begin
+            pop_ready   <= !record_pop && (count_kept != 6'd0)
+                         && (!intake_valid || (taken_next && (take ? intake_last : intake_full)));
+            pop_on_last <= !record_pop && (count_kept != 6'd0) && intake_valid && taken_next
+                         && (take ? intake_before_last : intake_last);
         end
     end
 
@@ -378,35 +416,53 @@ module doc_fetch (
         end
     end
 
-    // Beat register, since the read data arrives late in the clock
+    // Beat register, since the read data arrives late in the clock. The data
+    // and the flags used only under beat_valid are loaded every clock, which
+    // keeps axi_rvalid off their enables. The deck and slot are ports, so
+    // they still wait for take.
     logic        beat_valid;
     logic [59:0] beat_data;
     logic        beat_error;
-    logic [2:0]  beat_word_index;
     logic        beat_second;
     logic [1:0]  beat_deck;
     logic [1:0]  beat_slot;
     logic        beat_stale;
-    logic        beat_bank;
+
+    // Window word written by the beat and word to be read next, one-hot by
+    // bank and word
+    logic [1:0][6:0] beat_write;
+    logic [1:0][6:0] read_select;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            beat_valid <= 1'b0;
+            beat_valid  <= 1'b0;
+            beat_write  <= '0;
+            read_select <= 14'd1;
         end else begin
             beat_valid <= take;
+            for (int b = 0; b < 2; b++) begin
+                for (int w = 0; w < 7; w++) begin
+                    beat_write[b][w] <= take && intake_bank == 1'(b) && next_word_now == 3'(w);
+                    if (record_pop) begin
+                        read_select[b][w] <= intake_bank != 1'(b) && w == 0;
+                    end else if (take) begin
+                        read_select[b][w] <= intake_bank == 1'(b) && word_after == 3'(w);
+                    end else begin
+                        read_select[b][w] <= intake_bank == 1'(b) && next_word_now == 3'(w);
+                    end
+                end
+            end
         end
     end
 
     always_ff @(posedge clk) begin
+        beat_data   <= axi_rdata[59:0];
+        beat_error  <= axi_rresp != 2'b00;
+        beat_second <= intake_odd && (intake_beats >= 4'd7);
+        beat_stale  <= intake_stale || stale_hit(intake_deck, intake_slot);
         if (take) begin
-            beat_data       <= axi_rdata[59:0];
-            beat_error      <= axi_rresp != 2'b00;
-            beat_word_index <= next_word_now;
-            beat_second     <= intake_odd && (intake_beats >= 4'd7);
-            beat_deck       <= intake_deck;
-            beat_slot       <= intake_slot;
-            beat_stale      <= intake_stale || stale_hit(intake_deck, intake_slot);
-            beat_bank       <= intake_bank;
+            beat_deck <= intake_deck;
+            beat_slot <= intake_slot;
         end
     end
 
@@ -417,11 +473,32 @@ module doc_fetch (
     // Two windows of 7 words; the second line of an odd vy is averaged into the first
     logic [59:0]  window_word [2][7];
     logic [419:0] window;
+    logic [59:0]  window_read;
     logic [59:0]  window_old;
     logic [59:0]  window_new;
-    logic         mux_bank;
+    logic [6:0]   mux_bank;
 
-    assign window_old = window_word[beat_bank][beat_word_index];
+    // Old word for the average, read in the clock the beat is taken. The
+    // second line reads a word at least 7 beats after the first line wrote
+    // it, so the forward of a word written in the same clock only keeps the
+    // register exact in every state.
+    always_comb begin
+        window_read = '0;
+        for (int b = 0; b < 2; b++) begin
+            for (int w = 0; w < 7; w++) begin
+                if (read_select[b][w]) begin
+                    window_read = window_read | window_word[b][w];
+                end
+            end
+        end
+        if ((read_select & beat_write) != '0) begin
+            window_read = window_new;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        window_old <= window_read;
+    end
 
     always_comb begin
         for (int p = 0; p < 6; p++) begin
@@ -430,13 +507,17 @@ module doc_fetch (
                 : beat_data[10 * p +: 10];
         end
         for (int k = 0; k < 7; k++) begin
-            window[60 * k +: 60] = window_word[mux_bank][k];
+            window[60 * k +: 60] = window_word[mux_bank[k]][k];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (beat_valid) begin
-            window_word[beat_bank][beat_word_index] <= window_new;
+        for (int b = 0; b < 2; b++) begin
+            for (int w = 0; w < 7; w++) begin
+                if (beat_write[b][w]) begin
+                    window_word[b][w] <= window_new;
+                end
+            end
         end
     end
 
@@ -610,8 +691,17 @@ module doc_fetch (
             mux_step  <= compute_step;
             mux_deck  <= compute_deck;
             mux_slot  <= compute_slot;
-            mux_bank  <= compute_bank;
             mux_write <= !(compute_stale || stale_hit(compute_deck, compute_slot));
+        end
+    end
+
+    // One bank select per window word, 60 loads each. The keep attribute
+    // stops synthesis from merging the copies.
+    for (genvar k = 0; k < 7; k++) begin : g_mux_bank
+        (* keep *) always_ff @(posedge clk) begin
+            if (compute_issue) begin
+                mux_bank[k] <= compute_bank;
+            end
         end
     end
 
