@@ -724,6 +724,262 @@ cell that drives every tied-off macro pin is moved into the spine before
 the seeding, since global placement leaves it near the middle of pins
 spread over the die and placement later replaces it by one tie per load.
 
+Timing margin
+-------------
+
+Release 1.1 met setup at ss by 0.014 ns after routing and repair, and by
+0.002 ns after placement with ideal clocks, so every late change started
+with no margin. This section gives where the time went, taken from run 21's
+databases with ``scripts/timing_margin.tcl`` (the 200 worst ``func``
+endpoints at ss) and ``scripts/clock_tree_report.tcl`` (the tree at one
+corner a session), and the changes made from it. Excerpts are in run 22's
+record.
+
+Worst paths
+~~~~~~~~~~~
+
+After placement only three start banks held the 200 worst endpoints, and
+seven held every endpoint under +0.6 ns. After routing nine banks held them.
+Depth counts logic cells from the launch register on, the tree is the delay
+of buffers and inverters, the logic that of every other cell (clock-to-Q
+included), and skew is the capture clock's arrival less the launch's.
+
+.. list-table:: Run 21 at ss, worst path of each start bank (ns)
+   :header-rows: 1
+
+   * - start bank
+     - stage
+     - endpoints
+     - slack
+     - depth
+     - tree
+     - logic
+     - wire
+     - skew
+   * - ``u_prev_field.u_fetch.beat_bank``
+     - placed
+     - 144
+     - +0.002
+     - 23
+     - 3.11
+     - 8.28
+     - 0.10
+     - 0
+   * - ``evt_repair_src`` (output unit)
+     - placed
+     - 55
+     - +0.032
+     - 26
+     - 1.05
+     - 10.17
+     - 0.03
+     - 0
+   * - ``pix_line`` (window)
+     - placed
+     - 1
+     - +0.133
+     - 19
+     - 1.76
+     - 9.24
+     - 0.02
+     - 0
+   * - ``u_front.u_window.stage_deck``
+     - routed
+     - 14
+     - +0.014
+     - 8
+     - 5.01
+     - 6.08
+     - 0.30
+     - -0.27
+   * - ``u_prev_field.u_fetch.mux_bank``
+     - routed
+     - 5
+     - +0.051
+     - 20
+     - 3.80
+     - 7.17
+     - 0.20
+     - -0.51
+   * - ``evt_repair_src``
+     - routed
+     - 25
+     - +0.074
+     - 29
+     - 0.79
+     - 9.75
+     - 0.09
+     - -0.58
+   * - port ``axi_rvalid``
+     - routed
+     - 15
+     - +0.085
+     - 5
+     - 2.01
+     - 2.50
+     - 0.20
+     - 
+   * - ``u_prev_field.u_fetch.beat_word_index``
+     - routed
+     - 86
+     - +0.088
+     - 20
+     - 2.58
+     - 8.40
+     - 0.12
+     - -0.49
+   * - ``u_prev_field.u_fetch.beat_bank``
+     - routed
+     - 43
+     - +0.102
+     - 16
+     - 3.79
+     - 7.15
+     - 0.20
+     - -0.45
+   * - ``u_front.u_sequencer.new_field``
+     - routed
+     - 7
+     - +0.230
+     - 16
+     - 2.52
+     - 8.55
+     - 0.06
+     - -0.30
+   * - ``pix_below`` (window)
+     - routed
+     - 2
+     - +0.278
+     - 25
+     - 1.12
+     - 9.77
+     - 0.03
+     - -0.65
+   * - ``u_front.arrive_deck``
+     - routed
+     - 3
+     - +0.361
+     - 14
+     - 2.42
+     - 8.11
+     - 0.14
+     - -0.18
+
+Wire delay is small everywhere. The time goes into fanout trees behind a
+few select registers (``stage_deck`` fed about 800 muxes, 5.0 ns of its
+11.4 ns) and into long logic behind them (the fetch's read-modify-write of
+a window word, the repair counters' 16:1 read and 24-bit increment). After
+routing every group also lost 0.2 to 0.65 ns to clock skew. The other
+groups under +0.6 ns at placement were the sequencer's ``new_field``
+(+0.221), the AXI input ``axi_rvalid`` into the fetch's record count
+(+0.280), the fetch's ``mux_bank`` (+0.289) and the vector queue's read
+pointer into ``mv_ready`` (+0.356).
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder put the 65 clock gates and port 1 of the prefetch buffer
+in a tree of their own (clustered by fours over up to 1,366 um) and the
+7,632 ungated registers in another, and delayed the register tree to match
+the gates' tree: two delay buffers and an extra root buffer took the clock
+from 0.31 to 1.33 ns before the register tree began. The flow's own step
+then put 39 delay cells ahead of gates whose banks came early on placement
+estimates.
+
+.. list-table:: Run 21, ``clk`` at ss (ff in brackets), ps
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - registers, min / mean / max
+     - 3,961 / 4,263 / 5,311 (1,467 / 1,576 / 1,927)
+   * - register skew
+     - 1,350 (461); 757 (256) without four window registers
+   * - ungated registers, at depth 10
+     - 7,548 of 7,632, 3,961 to 4,451
+   * - gated registers
+     - 3,924 behind 65 gates, mean 153 later than the ungated
+   * - delay cells (s50 / s25 / s15_2)
+     - 8 / 18 / 13 at 847 / 518 / 362 each; 36 of 39 banks end up later
+       than the ungated mean, 22 of them by more than 100 (at ff -66 to +96)
+   * - gates far from their banks
+     - the four window gates 401 to 469 um from their banks' centres
+       (banks 1.4 mm wide), the four history gates 170 to 183 um; the rest
+       within 57 um
+   * - SRAM clock pins, rising edge against their registers' mean
+     - -159 to +277; nine behind a cut-leaf buffer one level deeper than
+       the registers
+
+The latest register, ``u_window.above[207]``, comes at 5.31 ns through an
+s50 delay cell (0.84 ns) ahead of the deck 3 window gate, a branch buffer
+of that gate's subtree at 0.88 ns (0.59 pF over the 1.4 mm bank) and a leaf
+of two registers 1,127 um apart at 0.92 ns. Four such registers on two
+leaves set the 1.35 ns of skew. The spread of the rest comes from the delay
+cells, which were chosen by the gap on placement estimates and delay more
+than it, and from the repair counters' gates, which hang behind five of
+the builder's delay buffers and three levels of their own (up to +0.47 ns).
+The late SRAM pins cost hold into the macros: the worst hold of the design
+at ss, +0.206 ns, is into repaired store 3, whose clock pin is 256 ps
+later than its registers. Setup into and out of the macros had at least
+7.99 and 3.33 ns.
+
+Clock tree design
+~~~~~~~~~~~~~~~~~
+
+The tree stage (``flow/cts.tcl``) is built from the figures above. We tried
+it on run 21's placement first, judged on placement estimates at ss.
+
+- One tree holds the registers and the gates (``-no_insertion_delay``), so
+  nothing delays the register tree. On run 21's placement its ungated
+  registers came at 2.94 to 3.38 ns, against 3.90 to 4.30 ns with the
+  builder's separate tree for the gates.
+- As a sink of that tree a gate sees the clock as late as a register, and
+  its bank comes late by the gate's own insertion delay, 0.65 to 1.2 ns.
+  Each late gate therefore takes its clock from a tap: a clock buffer
+  placed beside a driver higher up the gate's own branch, at the level
+  whose arrival, plus about 0.35 ns for the tap and the gate's insertion
+  delay, is nearest the ungated mean. Gates that pick the same net within
+  300 um share a tap (28 taps on run 21's placement). Up to six rounds then
+  move a tap whose banks are still more than 0.1 ns off along a ladder
+  of clkbuf_16, 8, 4 and 2 at each level, then the next level.
+- A gate whose registers spread over more than 400 um gets a copy for each
+  part of its bank, placed at that part's centre, and every gate moves to
+  the centre of its registers (63 copies on run 21's placement, mostly for
+  the window's deck banks).
+- A leaf that the tree stage cuts (wider than 300 um, or slower than
+  0.145 ns) no longer adds a level: the new buffers take the leaf buffer's
+  place on its input, and an SRAM clock pin stays on the leaf buffer.
+- The flow's delay cells are gone.
+
+Two other designs were tried on the same placement and dropped. Hanging
+each late gate straight on a higher net of the tree (no tap) matched the
+banks to within -0.13 and +0.27 ns, but the long wires to the gates loaded
+those nets and spread the ungated registers from 0.44 to 0.85 ns (register
+skew 1.22 ns). Copying every gate for each group of at most 12 registers,
+so that a gate drives its registers like a leaf buffer, needed 731 copies,
+still got a subtree below each from the builder, and came to 1.76 ns of
+skew.
+
+.. list-table:: The tree on run 21's placement, placement estimates at ss (ns)
+   :header-rows: 1
+
+   * - design
+     - registers min / mean / max
+     - register skew
+   * - release 1.1 (run 21's tree stage)
+     - 3.971 / 4.199 / 5.181
+     - 1.210
+   * - one tree, gates hung on higher nets
+     - 2.960 / 3.373 / 4.181
+     - 1.222
+   * - gates as leaf drivers
+     - 2.968 / 3.535 / 4.727
+     - 1.759
+   * - one tree, gate copies, shared taps with the ladder, cut leaves in
+       place (``flow/cts.tcl``)
+     - 2.986 / 3.221 / 3.523
+     - 0.537
+
 Budgets
 -------
 
