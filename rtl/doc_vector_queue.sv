@@ -115,6 +115,10 @@ module doc_vector_queue (
     logic        vec_pop;
     logic [15:0] vec_head;
     logic        vec_empty;
+    logic [2:0]  vec_rd_ptr_step;
+    logic        first_stay;
+    logic        first_step;
+    logic        vec_head_first;
 
     assign vec_push         = mv_valid && mv_ready;
     assign vec_count_pushed = vec_count + {3'd0, vec_push};
@@ -126,6 +130,18 @@ module doc_vector_queue (
         if (vec_push) begin
             vec_entry[vec_wr_ptr] <= mv_data;
         end
+    end
+
+    // Head first bit
+    // We register the first bit of the entry that the read pointer will point at next
+    // clock (a vector written in this clock included), so the matcher does not wait for
+    // the read mux. It is loaded every clock and has no reset, like the entries.
+    assign vec_rd_ptr_step = vec_rd_ptr + 3'd1;
+    assign first_stay      = (vec_push && vec_wr_ptr == vec_rd_ptr) ? mv_data[15] : vec_entry[vec_rd_ptr][15];
+    assign first_step      = (vec_push && vec_wr_ptr == vec_rd_ptr_step) ? mv_data[15] : vec_entry[vec_rd_ptr_step][15];
+
+    always_ff @(posedge clk) begin
+        vec_head_first <= vec_pop ? first_step : first_stay;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -160,7 +176,6 @@ module doc_vector_queue (
 
     logic        go;
     logic        phase1;
-    logic        head_first;
     logic [16:0] head_index;
     logic        this_field;
     logic        unbound;
@@ -174,11 +189,10 @@ module doc_vector_queue (
 
     assign go          = (req_count != 3'd0) && (!(fetch_busy || (dec_valid && dec_fetch)) || req_full);
     assign phase1      = match_active ? match_phase1 : (!field_started || head_field_bit != field_bit);
-    assign head_first  = vec_head[15];
-    assign head_index  = head_first ? 17'd0 : index_next;
-    assign this_field  = !head_first || phase1;
+    assign head_index  = vec_head_first ? 17'd0 : index_next;
+    assign this_field  = !vec_head_first || phase1;
     assign unbound     = !phase1 && !field_bound;
-    assign rule1_skip  = phase1 && !head_first;
+    assign rule1_skip  = phase1 && !vec_head_first;
     assign index_low   = head_index < head_needed;
     assign index_match = head_index == head_needed;
 
@@ -188,7 +202,11 @@ module doc_vector_queue (
     assign discard  = go && !vec_empty && !unbound && this_field && (rule1_skip || index_low);
     assign use_head = go && !vec_empty && !unbound && this_field && !rule1_skip && index_match;
     assign conclude = go && (vec_empty || unbound || !this_field || (!rule1_skip && !index_low));
-    assign realign  = go && !vec_empty && phase1 && head_first && match_active && match_discarded;
+
+    // Realign uses match_phase1 directly (phase1 equals it while a match is active),
+    // so synthesis does not fold it into the discard compare.
+    assign realign  = go && !vec_empty && match_active && match_phase1 && match_discarded && vec_head_first;
+
     assign vec_pop  = discard || use_head;
     assign req_pop  = conclude;
 
@@ -208,10 +226,10 @@ module doc_vector_queue (
                     field_bit     <= head_field_bit;
                 end
                 if (phase1) begin
-                    field_bound <= !vec_empty && head_first;
+                    field_bound <= !vec_empty && vec_head_first;
                 end
                 match_active    <= !conclude;
-                match_phase1    <= phase1 && !head_first;
+                match_phase1    <= phase1 && !vec_head_first;
                 match_discarded <= (match_active && match_discarded) || discard;
             end
             if (vec_pop) begin
