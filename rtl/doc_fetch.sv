@@ -667,7 +667,7 @@ module doc_fetch (
     // Window read one clock after issue, so that a beat taken in the issue clock
     // has been written
     logic        mux_valid;
-    logic [39:0] mux_taps;
+    logic [7:0][20:0] mux_select;
     logic        mux_hx;
     logic        mux_hc;
     logic [3:0]  mux_step;
@@ -685,13 +685,21 @@ module doc_fetch (
 
     always_ff @(posedge clk) begin
         if (compute_issue) begin
-            mux_taps  <= step_taps;
             mux_hx    <= compute_hx;
             mux_hc    <= compute_hc;
             mux_step  <= compute_step;
             mux_deck  <= compute_deck;
             mux_slot  <= compute_slot;
             mux_write <= !(compute_stale || stale_hit(compute_deck, compute_slot));
+        end
+    end
+
+    // One-hot tap selects, 10 loads each
+    // They are decoded every clock, not only at issue, because the pairs are
+    // only written in the clock after an issue.
+    always_ff @(posedge clk) begin
+        for (int t = 0; t < 8; t++) begin
+            mux_select[t] <= 21'd1 << step_taps[5 * t +: 5];
         end
     end
 
@@ -710,25 +718,25 @@ module doc_fetch (
     logic [7:0]  carry_bits;
 
     doc_prev_interp u_lane0 (
-        .window (window),
-        .tap_y0 (mux_taps[4:0]),
-        .tap_y1 (mux_taps[9:5]),
-        .tap_c0 (mux_taps[14:10]),
-        .tap_c1 (mux_taps[19:15]),
-        .half_x (mux_hx),
-        .half_c (mux_hc),
-        .pair   (lane0_pair)
+        .window    (window),
+        .select_y0 (mux_select[0]),
+        .select_y1 (mux_select[1]),
+        .select_c0 (mux_select[2]),
+        .select_c1 (mux_select[3]),
+        .half_x    (mux_hx),
+        .half_c    (mux_hc),
+        .pair      (lane0_pair)
     );
 
     doc_prev_interp u_lane1 (
-        .window (window),
-        .tap_y0 (mux_taps[24:20]),
-        .tap_y1 (mux_taps[29:25]),
-        .tap_c0 (mux_taps[34:30]),
-        .tap_c1 (mux_taps[39:35]),
-        .half_x (mux_hx),
-        .half_c (mux_hc),
-        .pair   (lane1_pair)
+        .window    (window),
+        .select_y0 (mux_select[4]),
+        .select_y1 (mux_select[5]),
+        .select_c0 (mux_select[6]),
+        .select_c1 (mux_select[7]),
+        .half_x    (mux_hx),
+        .half_c    (mux_hc),
+        .pair      (lane1_pair)
     );
 
     // Three pairs in two words; the middle pair straddles them

@@ -20,8 +20,8 @@ module doc_flag_fusion (
 );
 
     logic        field_start;
-    logic [29:0] raw_span;
-    logic [29:0] held_span;
+    logic [3:0]  raw_hit;
+    logic [3:0]  held_hit;
     logic [4:0]  raw_centre;
     logic [4:0]  held_centre;
     logic        aligned_rf;
@@ -45,14 +45,19 @@ module doc_flag_fusion (
         end
     endfunction
 
-    // Span and centre under both settings
-    // The field start only picks between them at the end, to keep the line
-    // and pair compare off the span decode.
+    // Hit under every deck's raw and held settings
+    // The deck and the field start only pick among the eight hits at the end,
+    // to keep the deck's long wire and the line and pair compare off the span
+    // decode.
+    for (genvar d = 0; d < 4; d++) begin : g_deck_hit
+        assign raw_hit[d]  = |(pix_rf & span_mask(cfg_rf_align[4*d +: 4], cfg_stretch_before[3*d +: 3],
+                                                  cfg_stretch_after[3*d +: 3]));
+        assign held_hit[d] = |(pix_rf & span_mask(bank_rf_align[4*d +: 4], bank_stretch_before[3*d +: 3],
+                                                  bank_stretch_after[3*d +: 3]));
+    end
+
+    // Centre under both settings
     assign field_start = pix_valid && pix_x == 10'd0 && pix_line == 9'd0;
-    assign raw_span    = span_mask(cfg_rf_align[4*pix_deck +: 4], cfg_stretch_before[3*pix_deck +: 3],
-                                   cfg_stretch_after[3*pix_deck +: 3]);
-    assign held_span   = span_mask(bank_rf_align[4*pix_deck +: 4], bank_stretch_before[3*pix_deck +: 3],
-                                   bank_stretch_after[3*pix_deck +: 3]);
     assign raw_centre  = centre_bit(cfg_rf_align[4*pix_deck +: 4]);
     assign held_centre = centre_bit(bank_rf_align[4*pix_deck +: 4]);
 
@@ -62,7 +67,7 @@ module doc_flag_fusion (
         if (!rst_n) begin
             rf_hit <= 1'b0;
         end else begin
-            rf_hit <= field_start ? |(pix_rf & raw_span) : |(pix_rf & held_span);
+            rf_hit <= field_start ? raw_hit[pix_deck] : held_hit[pix_deck];
         end
     end
 

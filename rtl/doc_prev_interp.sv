@@ -1,10 +1,10 @@
-// One previous-field pair from the gathered window
+// One previous-field pair from the gathered window, with one-hot tap selects
 module doc_prev_interp (
     input  logic [419:0] window,
-    input  logic [4:0]   tap_y0,
-    input  logic [4:0]   tap_y1,
-    input  logic [4:0]   tap_c0,
-    input  logic [4:0]   tap_c1,
+    input  logic [20:0]  select_y0,
+    input  logic [20:0]  select_y1,
+    input  logic [20:0]  select_c0,
+    input  logic [20:0]  select_c1,
     input  logic         half_x,
     input  logic         half_c,
     output logic [19:0]  pair
@@ -26,11 +26,18 @@ module doc_prev_interp (
         end
     end
 
-    // Taps never exceed 20
-    assign luma_a   = luma[tap_y0];
-    assign luma_b   = luma[tap_y1];
-    assign chroma_a = chroma[tap_c0];
-    assign chroma_b = chroma[tap_c1];
+    always_comb begin
+        luma_a   = '0;
+        luma_b   = '0;
+        chroma_a = '0;
+        chroma_b = '0;
+        for (int i = 0; i < 21; i++) begin
+            luma_a   = luma_a | (luma[i] & {10{select_y0[i]}});
+            luma_b   = luma_b | (luma[i] & {10{select_y1[i]}});
+            chroma_a = chroma_a | (chroma[i] & {10{select_c0[i]}});
+            chroma_b = chroma_b | (chroma[i] & {10{select_c1[i]}});
+        end
+    end
 
     assign luma_sum   = {1'b0, luma_a} + {1'b0, luma_b} + 11'd1;
     assign chroma_sum = {1'b0, chroma_a} + {1'b0, chroma_b} + 11'd1;
