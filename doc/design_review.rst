@@ -351,3 +351,62 @@ against the requirements and the plan alone.
        hold the bus and their ports, and the pin placer stops when a port's
        region is too small.
      - floorplan stage of every run
+
+Timing margin of release 1.2
+----------------------------
+
+For release 1.2 the select stages named in the plan's section "Timing
+margin" were changed in the RTL and the clock tree stage was designed anew.
+The requirements, that section and the change to the RTL and to
+``flow/cts.tcl`` were read by a reviewer who had no part in them. The RTL
+was worked through cycle by cycle (resets, the fetch engine's re-read of a
+window word, a clear meeting a count, the vector queue at counts 7 to 9,
+fold and wrap with a new line length, direction sums at the extremes), and
+no fault was shown in it. The four findings are all in the tree stage, and
+were seen on the tree of run 21's placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The tap ladder does not settle: a tap for two counter gates and four
+       window gates went from clkbuf_4 (+0.291 ns) to clkbuf_8 (-0.136 ns)
+       and back in the last round, and its banks ended 0.26 to 0.32 ns
+       late. The first choice of level was judged at the driver's output
+       while the tap joins its input, so all 26 taps that moved in the
+       first round were early.
+     - serious
+     - The level is judged at the net the tap joins; every setting is kept
+       with its offset, a tap stops when its offset changes sign, and each
+       tap ends on its best setting, measured once more.
+     - the gated-bank list at the end of the tree stage, and the clock
+       record of the next full run
+   * - H2
+     - A clkbuf_16 leaf whose only sinks were counter gates drove nothing
+       once the gates moved to taps.
+     - minor
+     - Clock buffers with no load are removed after the taps, up the tree
+       (the builder's dummy loads stay).
+     - tree stage log ("clock buffers with no load removed")
+   * - H3
+     - The gate copies share their gate's enable net, and nothing buffered
+       it before global route: a window gate's enable reached 5.2 ns of slew
+       on estimates, so the tree stage's repair and its clock-gating checks
+       worked on those slews.
+     - minor
+     - ``repair_design`` runs right after the copies are made.
+     - tree stage's slack; electrical check at sign-off
+   * - H4
+     - Tap nets were made after the leaf cut and shrunk along the ladder
+       with no slew check; two clkbuf_4 taps reached 0.165 ns at ss on
+       estimates, about 170 ps at tt once routed by the stage's own factors.
+     - minor
+     - The ladder keeps a size only if the tap's slew stays at or under the
+       leaf limit (0.145 ns at ss on estimates).
+     - clock slew at sign-off

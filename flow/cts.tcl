@@ -89,6 +89,14 @@ global_connect
 detailed_placement
 puts "clock gates: [llength $gates], $copies copies for wide banks"
 
+# The copies share their gate's enable net, which now runs to every part of
+# the bank; it is buffered before the tree is timed (in run 22 a window
+# gate's enable reached 5.2 ns of slew on estimates, and the tree stage's
+# repair and its clock-gating checks saw that)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # SRAM clock pins leave the tree builder
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -347,8 +355,8 @@ proc pin_arrival {pin} {
 # (0.65 to 1.2 ns at ss on release 1.1's placement). A late gate takes its
 # clock from a tap, a clock buffer beside a driver higher up its own
 # branch, at the level whose arrival plus the tap and the gate's insertion
-# is nearest the ungated mean. Gates that pick the same net within 300 um
-# share one tap. The tap keeps the long wire to the gates off the tree's
+# is nearest the ungated mean. Gates that pick the same net within 300 um,
+# with predicted offsets within 0.1 ns of each other, share one tap. The tap keeps the long wire to the gates off the tree's
 # own nets: hanging the gates on those nets directly loaded them so much
 # that the ungated registers spread from 0.44 to 0.85 ns.
 set tap_count 0
@@ -366,7 +374,7 @@ proc place_taps {margin} {
         set best $offset
         set index 0
         foreach link $branch {
-            set error [expr {[pin_arrival "[[lindex $link 1] getName]/X"] + 0.35 + $insertion - $target}]
+            set error [expr {[pin_arrival "[[lindex $link 1] getName]/A"] + 0.35 + $insertion - $target}]
             if {abs($error) < abs($best)} {
                 set level $index
                 set best $error
@@ -374,7 +382,8 @@ proc place_taps {margin} {
             incr index
         }
         if {$level < 1} continue
-        dict lappend choices "$level [[lindex $branch $level 0] getName]" [list $name {*}[location_um $clock_pin] $branch]
+        set bucket [expr {int(round($best / 0.1))}]
+        dict lappend choices "$level $bucket [[lindex $branch $level 0] getName]" [list $name {*}[location_um $clock_pin] $branch]
     }
     dict for {key choice} $choices {
         set level [lindex $key 0]
@@ -407,60 +416,120 @@ proc place_taps {margin} {
 # A tap whose gates are still off by more than the margin on average takes
 # one step along its ladder. The steps run from the highest level of its
 # branch down, and at each level from a clkbuf_16 to a clkbuf_2, so a step
-# is a smaller cell (about 0.1 ns later) or one level lower.
-proc adjust_taps {margin} {
-    global tap_branch tap_level tap_gates
-    set sizes {16 8 4 2}
+# is a smaller cell (about 0.1 ns later) or one level lower. A step can
+# move a bank by more than the margin, so every setting is kept with its
+# offset, a tap whose offset changes sign stops, and each tap ends on the
+# best setting it had. A size whose net is slower than the leaf limit is
+# skipped.
+proc tap_setting {tap level size} {
+    global tap_branch tap_level
+    if {$level != $tap_level($tap)} {
+        lassign [lindex $tap_branch($tap) $level] net driver
+        lassign [[$driver findITerm X] getAvgXY] ok x y
+        [$tap findITerm A] disconnect
+        [$tap findITerm A] connect $net
+        $tap setLocation $x $y
+        set tap_level($tap) $level
+    }
+    $tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
+}
+
+proc tap_offsets {} {
+    global tap_gates
     set offsets [bank_offsets]
-    set moved 0
+    set result [dict create]
     foreach tap [array names tap_gates] {
         set sum 0.0
         foreach name $tap_gates($tap) {
             set sum [expr {$sum + [lindex [dict get $offsets $name] 0]}]
         }
-        set offset [expr {$sum / [llength $tap_gates($tap)]}]
-        if {abs($offset) <= $margin} continue
-        set step [lsearch $sizes [lindex [split [[$tap getMaster] getName] _] end]]
-        set level $tap_level($tap)
-        if {$offset < 0} {
-            incr step
-            if {$step == [llength $sizes]} {
-                set step 0
-                incr level -1
-            }
-        } else {
-            incr step -1
-            if {$step < 0} {
-                set step [expr {[llength $sizes] - 1}]
-                incr level
-            }
-        }
-        if {$level < 1 || $level >= [llength $tap_branch($tap)]} continue
-        lassign [lindex $tap_branch($tap) $level] net driver
-        if {$level != $tap_level($tap)} {
-            lassign [[$driver findITerm X] getAvgXY] ok x y
-            [$tap findITerm A] disconnect
-            [$tap findITerm A] connect $net
-            $tap setLocation $x $y
-            set tap_level($tap) $level
-        }
-        $tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_[lindex $sizes $step]]
-        puts [format "clock tap %s: %+.3f ns, now clkbuf_%s on %s" [$tap getName] $offset [lindex $sizes $step] [$net getName]]
-        incr moved
+        set slew [get_property [get_pins "[$tap getName]/X"] slew_max]
+        dict set result $tap [list [expr {$sum / [llength $tap_gates($tap)]}] $slew]
     }
-    return $moved
+    return $result
+}
+
+proc adjust_taps {margin slew_limit rounds} {
+    global tap_branch tap_level tap_best tap_done
+    set sizes {16 8 4 2}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set moved 0
+        dict for {tap record} [tap_offsets] {
+            lassign $record offset slew
+            set size [lindex [split [[$tap getMaster] getName] _] end]
+            if {$slew <= $slew_limit && (![info exists tap_best($tap)] || abs($offset) < abs([lindex $tap_best($tap) 0]))} {
+                set tap_best($tap) [list $offset $tap_level($tap) $size]
+            }
+            if {[info exists tap_done($tap)] || abs($offset) <= $margin} continue
+            if {[info exists tap_sign($tap)] && $tap_sign($tap) != ($offset > 0)} {
+                set tap_done($tap) 1
+                continue
+            }
+            set tap_sign($tap) [expr {$offset > 0}]
+            set step [lsearch $sizes $size]
+            set level $tap_level($tap)
+            if {$offset < 0} {
+                incr step
+                if {$step == [llength $sizes]} {
+                    set step 0
+                    incr level -1
+                }
+            } else {
+                incr step -1
+                if {$step < 0} {
+                    set step [expr {[llength $sizes] - 1}]
+                    incr level
+                }
+            }
+            if {$level < 1 || $level >= [llength $tap_branch($tap)]} {
+                set tap_done($tap) 1
+                continue
+            }
+            tap_setting $tap $level [lindex $sizes $step]
+            puts [format "clock tap %s: %+.3f ns, now clkbuf_%s at level %d" [$tap getName] $offset [lindex $sizes $step] $level]
+            incr moved
+        }
+        detailed_placement
+        if {!$moved} break
+    }
+
+    # Each tap back on its best setting, then measured once more
+    foreach tap [array names tap_best] {
+        lassign $tap_best($tap) offset level size
+        tap_setting $tap $level $size
+    }
+    detailed_placement
 }
 
 puts "clock taps: [place_taps 0.12]"
 global_connect
 detailed_placement
-for {set round 1} {$round <= 6} {incr round} {
-    if {![adjust_taps 0.1]} break
-    detailed_placement
-}
+adjust_taps 0.1 0.145 6
 dict for {name record} [bank_offsets] {
     puts [format "gated bank %s: %+.3f ns" $name [lindex $record 0]]
 }
+
+# Clock buffers left with no load once their gates moved to taps are
+# removed, up the tree (in run 22 a clkbuf_16 leaf drove nothing)
+set removed 1
+set idle 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match *clkbuf* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+        [$inst findITerm A] disconnect
+        if {$output ne "NULL"} {
+            [$inst findITerm X] disconnect
+            odb::dbNet_destroy $output
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        incr idle
+    }
+}
+puts "clock buffers with no load removed: $idle"
 
 # Port budgets count from the tree's mean arrival, so the SDC is read again
 set ::clock_tree_built 1
