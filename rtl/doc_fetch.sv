@@ -476,7 +476,7 @@ module doc_fetch (
     logic [59:0]  window_read;
     logic [59:0]  window_old;
     logic [59:0]  window_new;
-    logic [6:0]   mux_bank;
+    logic [6:0][5:0] mux_bank;
 
     // Old word for the average, read in the clock the beat is taken. The
     // second line reads a word at least 7 beats after the first line wrote
@@ -507,7 +507,9 @@ module doc_fetch (
                 : beat_data[10 * p +: 10];
         end
         for (int k = 0; k < 7; k++) begin
-            window[60 * k +: 60] = window_word[mux_bank[k]][k];
+            for (int p = 0; p < 6; p++) begin
+                window[60 * k + 10 * p +: 10] = window_word[mux_bank[k][p]][k][10 * p +: 10];
+            end
         end
     end
 
@@ -703,12 +705,16 @@ module doc_fetch (
         end
     end
 
-    // One bank select per window word, 60 loads each. The keep attribute
-    // stops synthesis from merging the copies.
+    // One bank select per 10-bit pair of each window word, 10 loads each
+    // (with one per word, 60 loads, the select's buffer tree still left
+    // +0.33 ns after placement in run 23). The keep attribute stops
+    // synthesis from merging the copies.
     for (genvar k = 0; k < 7; k++) begin : g_mux_bank
-        (* keep *) always_ff @(posedge clk) begin
-            if (compute_issue) begin
-                mux_bank[k] <= compute_bank;
+        for (genvar p = 0; p < 6; p++) begin : g_pair
+            (* keep *) always_ff @(posedge clk) begin
+                if (compute_issue) begin
+                    mux_bank[k][p] <= compute_bank;
+                end
             end
         end
     end
