@@ -923,6 +923,81 @@ at ss, +0.206 ns, is into repaired store 3, whose clock pin is 256 ps
 later than its registers. Setup into and out of the macros had at least
 7.99 and 3.33 ns.
 
+Select stages
+~~~~~~~~~~~~~
+
+Every change below keeps its module's behaviour at the ports the same in
+every clock, so the latency stays at one line plus 72 clocks and all 12
+padding stages of ``doc_output`` are left. Each module was proved equal to
+its previous version at its ports (Yosys ``equiv_simple`` and
+``equiv_induct``), and the bench passes on the result. Yosys merges equal
+registers, so a copy is loaded in an ``always_ff`` block of its own marked
+``(* keep *)``. Registers are counted at 9 directions, the size that is
+built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit and group
+     - change
+     - why this kind
+   * - window, ``stage_deck`` and the shift and line flags
+     - a copy of the deck select for every 20-bit lane, of each shift bit
+       for every lane of its level, of the line-end masks for the above
+       window and of each line's availability for every window lane
+     - the selects are loaded from the context a clock ahead, so copies
+       cost no logic; a one-hot select would double the registers, and a
+       split stage would need every parallel path delayed
+   * - output and register file, ``evt_repair_src``
+     - the 16 count enables decoded from the last padding stage and
+       registered; the counters read through an AND-OR, and the shared
+       incrementer works in 6-bit pieces with carries from each counter's
+       own low bits
+     - one-hot a clock earlier removes the decoder from the enables and the
+       read; the incrementer was a 24-bit ripple of about 7 ns
+   * - fetch, ``beat_bank`` and ``beat_word_index``
+     - the old window word is read into a register in the clock the beat is
+       taken, with one-hot read and write selects by bank and word
+     - a word of the first line is read again at least 7 beats later, so
+       the read moves a clock earlier with a forward that never fires in use
+   * - fetch, ``mux_bank`` and ``mux_taps``
+     - seven copies of the bank select, one per window word; the
+       interpolator taps decoded to one-hot a clock earlier
+     - copies for a select that has a wide fanout; one-hot for a 21-way mux
+   * - fetch, port ``axi_rvalid``
+     - beat data and flags loaded every clock, pop and ready conditions
+       registered from next-state values
+     - the AXI input budget leaves about 5.8 ns, so only two gates may
+       follow the port
+   * - vector queue, ``vec_rd_ptr``
+     - ``mv_ready`` from the pushed count; the head entry's first bit
+       registered from next-state values
+     - the output budget leaves about 6.4 ns for ``mv_ready``; only one
+       bit of the head entry is on the matcher's path
+   * - sequencer, ``new_field``
+     - five copies of ``new_field``, one per group of selects, and the fold
+       and wrap tests of the fetch pointer made a stage earlier
+     - copies for the fanout; the tests only need stage 0's values
+   * - direction, ``pix_below`` into the taps
+     - a negative difference is stored inverted beside its sign, and the
+       next stage's sums add the signs back
+     - removes the increment from the clock that also carries the long
+       wires from the window
+   * - flag fusion, ``pix_line`` and ``pix_deck`` into ``rf_hit``
+     - the span and hit computed for every deck under the raw and held
+       settings, picked at the end
+     - ``pix_deck`` comes from the window and cannot be decoded a clock
+       earlier here; the cost is about 5,200 um2 of cells
+   * - capture, ``arrive_deck``
+     - a registered one-hot copy of the deck selects the deck bank and its
+       clock gate
+     - one-hot a clock earlier
+
+The changes in the window, output, register file, sequencer, direction,
+capture, the first fetch change and ``mv_ready`` went into run 22 (commit
+12a2884), which added 294 registers (11,519 to 11,813 after synthesis). The vector queue's head bit, the
+flag fusion and the fetch taps answer run 22's placement and came after it.
+
 Clock tree design
 ~~~~~~~~~~~~~~~~~
 
@@ -979,6 +1054,20 @@ skew.
        place (``flow/cts.tcl``)
      - 2.986 / 3.221 / 3.523
      - 0.537
+
+Outcome so far
+~~~~~~~~~~~~~~
+
+Run 22 (commit 12a2884) built the changed RTL and tree from a clean
+checkout and routed it. After the first route repair pass the ``clk`` tree
+at ss had 0.563 ns of register skew and 3.65 ns of largest insertion, and
+setup stood at +0.040 ns on the stage's own extraction. Placement had left
++0.046 ns, at the vector queue's read pointer, so the select stages were not
+yet all fixed. The second repair pass stopped on a crash of the tool. Run 23
+(commit 1ff26c1) had +0.326 ns after placement, all of it at the fetch's
+bank select, and +0.383 ns after the tree, and stopped in the global route
+stage's wire repair. The figures, what stopped each run and what is still
+open are in run 22's record.
 
 Budgets
 -------

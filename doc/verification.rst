@@ -321,6 +321,14 @@ up with different values, and these reach ``rep_data`` in clocks without
        never while it is high
      - survivor, not testable
 
+The select stages changed for release 1.2 were run through coverage and
+mutants again on commit 12a2884: both passed, the draw put at least one
+mutant in each changed module (window, output, register file, vector queue,
+flag fusion, capture, sequencer, direction and fetch), and the same five
+mutants survived (mutant 91 is now number 90); the two others drawn in the
+vector queue were proved equivalent. Later RTL commits were not run
+through mutants.
+
 No case was added for them, because none of the five changes anything that
 the interface document defines. The cases in ``tests/cases`` are as they
 were, and the bench's run list is unchanged.

@@ -284,3 +284,28 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.625
      - 57,479 placed
      - 45.2% at global placement
+   * - :doc:`r22_timing_margin` (run 22)
+     - 12a2884
+     - make signoff from a clean checkout, stopped in the second route
+       repair pass by a crash of the tool (signal 11 in the global
+       router's callback on a resize); new select stages and clock tree
+     - +0.040 after the first repair pass (own extraction); +0.046 placed
+     - 0
+     - +0.040
+     - 0 (the stage stops on overflow)
+     - 0 router violations; 0 antenna nets after the first pass
+     - 
+     - 50,522 synthesized
+     - 45.8% at global placement
+   * - :doc:`r22_timing_margin` (run 23)
+     - 1ff26c1
+     - global route, stopped in its wire repair (DPL-0036, two buffers
+       without a legal place); judged placement and the tree
+     - +0.326 placed, +0.383 after the tree (estimates)
+     - 0
+     - +0.050 after the tree
+     - not routed
+     - 
+     - 
+     - 
+     - 46.1% (the placer's figure)

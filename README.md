@@ -31,6 +31,21 @@ and the worst path's drivers were not changed for this release. Release
 utilization row listed. The sign-off command `signoff` is a required tool
 of the project (see "Tools").
 
+**Release 1.2 (timing margin) is in progress and not signed off.** The RTL
+freeze was lifted for the select stages named in the plan's section
+"Timing margin", and the clock tree stage was designed anew from run 21's
+figures (one tree over registers and clock gates, gate copies for wide
+banks, taps for gated banks). Run 22, one `make signoff` from a clean
+checkout of commit 12a2884, stopped in the second route repair pass on a
+crash of the tool. After its first repair pass the routed `clk` tree had
+0.563 ns of register skew and 3.65 ns of largest insertion at ss (release
+1.1: 1.35 and 5.31 ns), with setup at +0.040 ns at ss and hold at +0.040
+ns at ff on the stage's own extraction. Run 23 judged the later RTL changes
+to the tree (+0.326 ns after placement, +0.383 ns after the tree) and
+stopped in the global route stage's wire repair. Both are described in
+`runs/r22_timing_margin.rst`; the targets of release 1.2 and their best
+figures so far are listed there.
+
 ## Targets and results
 
 Release 1.1's figures are from run 21 (`runs/r21_release_1_1.rst`,
@@ -90,7 +105,12 @@ south of the history island. That outline is release 1.1's.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2046f11 (the last change to `rtl/`). The outline
+The RTL was frozen at commit 2046f11 for releases 1.0 and 1.1. For release
+1.2 the freeze is lifted for the select stages alone, with the path report
+of the plan's section "Timing margin" as the reason: commits d81e0c2,
+7881fed, e363da7, a72b46f, 39e52aa, 1621ef9 and abc90df change `rtl/`, and
+each changed module was proved equal to its previous version at its ports.
+The new freeze commit is declared with release 1.2's run. The outline
 was fixed at 2,948.48 x 1,474.24 um (4.347 mm2) with 10 um halos for
 release 1.0 (`runs/r05_outline.rst`, review rows F6 to F12) and cut to
 2,899.52 x 1,449.76 um (4.204 mm2) for release 1.1 (`runs/r18_outline_attempts.rst`,
@@ -109,6 +129,8 @@ synthesis setting, not an RTL change.
 | `scripts/scan_shift.sh` | a marker and 2,922 PRBS bits shift through each of the eight chains of a gate-level netlist in shift mode; lengths balanced and adding up to the scan flops | a netlist with one chain link cut; one with two links swapped |
 | `scripts/x_check.sh` | four-state Icarus run from an unknown start: no unknown on a control output, a valid data output or an SRAM select, enable or address after reset | copies of the RTL with the reset of `vec_count` or of `rep_valid` removed |
 | `scripts/clock_report.tcl` | record of insertion delay, skew and slew over every register and SRAM clock pin, per clock and corner | the placed database, which has no tree |
+| `scripts/clock_tree_report.tcl` | the `clk` tree at one corner: levels, gated banks against the ungated registers, delay cells, SRAM pins beside the registers that talk to them with the slack into and out of each macro | the placed database; a missing SPEF; another database's SPEF; two corners loaded; a clock net without parasitics (run 22's dead leaf) |
+| `scripts/timing_margin.tcl` | the 200 worst `func` setup endpoints at ss by start bank, with logic, fanout-tree, wire and skew delays | a missing database; two corners loaded |
 | `scripts/pin_table.tcl` | every signal pin on its edge, `pt_out` bit i at the height of `pt_in` bit i; writes `doc/pins.rst` | a database with one pass-through pin moved, one with two swapped, one pin without a shape |
 | `scripts/check_eco_spares.tcl` | revision B uses at most 30 spare cells per change and adds, removes, moves or resizes no cell | an ECO variant with 31 cells for one change; one filler moved by a site |
 | `scripts/xor_base_layers.py` | revision B's GDS equals revision A's on every layer below mcon | a GDS with one cell moved by 0.46 um; a missing file |
