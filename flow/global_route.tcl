@@ -46,7 +46,16 @@ global_route -start_incremental
 # pass-through nets into the east port buffers had one buf_16 each, and the
 # detailed router put much of them on met1 (net3352: about 2.3 mm of met1
 # and 1.9 mm of met2), which gave 4.5 ns at ss, 53 of the 69 slew misses.
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
+# The wire repair legalizes its repeaters with a short reach and stops when
+# one has no site nearby (run 23: two buf_12 of a pass-through net in the
+# halo margin above the north-west stores). Such repeaters are legalized by
+# the wider step below instead.
+if {[catch {repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000} message]} {
+    if {![string match "*DPL-0036*" $message]} {
+        error $message
+    }
+    puts "global route: wire repair left repeaters without a legal place"
+}
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.03
 

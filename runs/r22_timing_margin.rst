@@ -218,6 +218,14 @@ changes and review rows H1 to H4 up to global route.
        95's net (``stage_west[95]`` to ``pt_out[95]``), in the margin
        between the north-west store row and the core edge
 
+The global route stage now catches that stop and legalizes the repeaters
+with the stage's wider step (commit after abc90df). That stage, run by hand
+on run 23's tree database in a scratch folder (6 threads), legalized both
+repeaters and ended with +0.039 ns of setup and +0.023 ns of hold at ss on
+global-route estimates, TNS 0, against -0.110 ns in run 22. Its repair
+started from -1.376 ns (75 endpoints, ``u_fetch.intake_hc`` the worst) with
+the port buffers and repeaters in.
+
 The fetch's bank select was then copied per 10-bit pair (commit abc90df).
 It has not been through a placement.
 
@@ -234,8 +242,9 @@ Targets against these runs
      - +0.326 ns
      - 23
    * - +0.30 ns at the tree and global route before detailed routing
-     - +0.383 ns after the tree (23); -0.110 ns at global route (22)
-     - 
+     - +0.383 ns after the tree; +0.039 ns at global route (the stage by
+       hand, see above)
+     - 23
    * - setup in func at ss at least +0.30 ns, routed
      - +0.040 ns after the first repair pass, own extraction
      - 22
@@ -258,9 +267,10 @@ Still open
   ``count_popped`` bits, against the rule that every cell serves the
   function; the kept nets need a form that synthesis cannot leave without
   load. The dead clock leaf is covered by row H2.
-- Run 23's wire repair puts repeaters of a long pass-through net in the
-  margin above the north-west stores, where the legalizer finds no site;
-  the wire repair needs to keep repeaters out of that margin.
+- The global route stage's estimates keep only +0.039 ns on run 23's
+  tree, against the +0.30 ns that detailed routing waits for. The paths
+  that the stage's repair started from (the fetch's intake and window
+  paths) are the next work, with the fetch's bank select copied per pair.
 - Clock-network power was not measured on run 22. Run 21's estimate at tt
   (OpenSTA ``report_power``, default activity, the second repair pass's
   typical extraction) is 30.9 mW for the clock group.
