@@ -300,8 +300,10 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
    * - :doc:`r22_timing_margin` (run 23)
      - 1ff26c1
      - global route, stopped in its wire repair (DPL-0036, two buffers
-       without a legal place); judged placement and the tree
-     - +0.326 placed, +0.383 after the tree (estimates)
+       without a legal place); judged placement and the tree; the fixed
+       global route stage then run by hand on its tree
+     - +0.326 placed, +0.383 after the tree, +0.039 at global route
+       (estimates)
      - 0
      - +0.050 after the tree
      - not routed

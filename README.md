@@ -42,7 +42,9 @@ crash of the tool. After its first repair pass the routed `clk` tree had
 1.1: 1.35 and 5.31 ns), with setup at +0.040 ns at ss and hold at +0.040
 ns at ff on the stage's own extraction. Run 23 judged the later RTL changes
 to the tree (+0.326 ns after placement, +0.383 ns after the tree) and
-stopped in the global route stage's wire repair. Both are described in
+stopped in the global route stage's wire repair, which the stage now
+handles; run by hand on run 23's tree, that stage gave +0.039 ns at ss on
+global-route estimates (run 22: -0.110 ns). Both are described in
 `runs/r22_timing_margin.rst`; the targets of release 1.2 and their best
 figures so far are listed there.
 
