@@ -357,9 +357,9 @@ Timing margin of release 1.2
 
 For release 1.2 the select stages named in the plan's section "Timing
 margin" were changed in the RTL and the clock tree stage was designed anew.
-The requirements, that section and the change to the RTL and to
-``flow/cts.tcl`` were read by a reviewer who had no part in them. The RTL
-was worked through cycle by cycle (resets, the fetch engine's re-read of a
+The change to the RTL and to ``flow/cts.tcl`` was reviewed against the
+requirements and that section alone. The RTL was worked through cycle by
+cycle (resets, the fetch engine's re-read of a
 window word, a clear meeting a count, the vector queue at counts 7 to 9,
 fold and wrap with a new line length, direction sums at the extremes), and
 no fault was shown in it. The four findings are all in the tree stage, and
