@@ -43,7 +43,11 @@ repair_tie_fanout -separation 5 $tie_cell/HI
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -to [get_pins */SCD]
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+
+# The placed design is held to +0.6 ns with ideal clocks, so that the tree
+# and routing start with margin (run 24 left +0.381 ns at the fetch's
+# interpolator with weak cells that a repair to zero never touched)
+repair_timing -setup -setup_margin 0.6 -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 
 source flow/spares_fill.tcl
 

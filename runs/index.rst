@@ -311,3 +311,15 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
      - 
      - 46.1% (the placer's figure)
+   * - :doc:`r22_timing_margin` (run 24)
+     - e31fafd
+     - global route; every RTL change so far, the reviewed tree stage
+     - +0.381 placed, +0.135 after the tree, -0.432 at global route
+       (estimates)
+     - -0.793 at global route
+     - +0.044 at global route
+     - 0
+     - 
+     - 
+     - 
+     - 46.4% at global placement

@@ -229,6 +229,43 @@ the port buffers and repeaters in.
 The fetch's bank select was then copied per 10-bit pair (commit abc90df).
 It has not been through a placement.
 
+Run 24
+------
+
+``make groute check`` from a fresh clone of commit e31fafd (8 threads, the
+release's count), with every RTL change so far, the reviewed tree stage
+and the fixed global route stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - global placement
+     - 46.4% of 1.199 mm2 (floorplan check), 73 spare clusters, 3.50%
+   * - placement
+     - no violation before repair; +0.381 ns, at ``mux_bank[30]`` to
+       ``buf_wr_data[29]``, then the same bank select to ``carry_bits``
+       (+0.566) and ``buf_wr_data[28]`` (+0.581); every other path above
+       +0.7 ns
+   * - clock tree
+     - 60 gate copies, 10 cut leaves (8 in place), 38 taps; gated banks
+       -0.27 to +0.15 ns; +0.135 ns after the stage's repair
+   * - global route
+     - no overflow; the pre-route repair reached +0.053 ns from -1.107 ns
+       (69 endpoints, the fetch's intake), but on the routes -0.432 ns,
+       TNS -0.793 ns, all at the fetch's interpolator (``mux_bank`` to
+       ``buf_wr_data`` and ``carry_bits``)
+
+The 42 bank-select copies gained only 0.055 ns after placement: that path
+is 23 cells, a 21-way AND-OR tap mux, the 10-bit add with two maj3 stages
+and the write-data logic, on weak cells (the copy's sdfxtp_1 at 1.18 ns,
+a clkinv_1 at 0.93 ns). The placement stage repaired only to zero, so those
+cells were never sized. The stage now repairs to +0.6 ns: on run 24's
+global placement (by hand, 3 threads) it resized three cells and ended at
++0.612 ns. On the routes, the interpolator's one clock of tap mux and add
+is the limit; splitting it is the next change.
+
 Targets against these runs
 --------------------------
 
@@ -239,8 +276,9 @@ Targets against these runs
      - best figure
      - run
    * - placed setup at ss at least +0.60 ns
-     - +0.326 ns
-     - 23
+     - +0.612 ns with the placement stage's repair to +0.6 ns (by hand on
+       run 24's global placement); +0.381 ns in run 24 itself
+     - 24
    * - +0.30 ns at the tree and global route before detailed routing
      - +0.383 ns after the tree; +0.039 ns at global route (the stage by
        hand, see above)
@@ -255,8 +293,8 @@ Targets against these runs
      - 0.563 ns, 3.646 ns (first pass, extracted)
      - 22
    * - utilization 44% to 48% at global placement
-     - 45.8%
-     - 22
+     - 45.8% (run 22), 46.4% (run 24)
+     - 22, 24
 
 Still open
 ----------
@@ -267,10 +305,10 @@ Still open
   ``count_popped`` bits, against the rule that every cell serves the
   function; the kept nets need a form that synthesis cannot leave without
   load. The dead clock leaf is covered by row H2.
-- The global route stage's estimates keep only +0.039 ns on run 23's
-  tree, against the +0.30 ns that detailed routing waits for. The paths
-  that the stage's repair started from (the fetch's intake and window
-  paths) are the next work, with the fetch's bank select copied per pair.
+- Global route keeps +0.039 ns on run 23's tree and -0.432 ns on run 24's,
+  against the +0.30 ns that detailed routing waits for. The fetch's
+  interpolator (tap mux and add in one clock) is the limit in both, and
+  the intake paths are next; the interpolator needs a stage of its own.
 - Clock-network power was not measured on run 22. Run 21's estimate at tt
   (OpenSTA ``report_power``, default activity, the second repair pass's
   typical extraction) is 30.9 mW for the clock group.
