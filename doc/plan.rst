@@ -1066,8 +1066,12 @@ setup stood at +0.040 ns on the stage's own extraction. Placement had left
 yet all fixed. The second repair pass stopped on a crash of the tool. Run 23
 (commit 1ff26c1) had +0.326 ns after placement, all of it at the fetch's
 bank select, and +0.383 ns after the tree, and stopped in the global route
-stage's wire repair. The figures, what stopped each run and what is still
-open are in run 22's record.
+stage's wire repair. Run 24 (commit e31fafd) reached global route with
++0.381 ns after placement and -0.432 ns on the routes, both at the fetch's
+interpolator, whose 21-way tap mux and 10-bit add share one clock. The
+placement stage now repairs to +0.6 ns (+0.612 ns on run 24's placement),
+and the interpolator is the next select stage to split. The figures, what
+stopped each run and what is still open are in run 22's record.
 
 Budgets
 -------

@@ -44,7 +44,10 @@ ns at ff on the stage's own extraction. Run 23 judged the later RTL changes
 to the tree (+0.326 ns after placement, +0.383 ns after the tree) and
 stopped in the global route stage's wire repair, which the stage now
 handles; run by hand on run 23's tree, that stage gave +0.039 ns at ss on
-global-route estimates (run 22: -0.110 ns). Both are described in
+global-route estimates (run 22: -0.110 ns). Run 24 took every change so far
+to global route: +0.381 ns after placement (+0.612 ns once the placement
+stage repairs to +0.6 ns, as it now does) and -0.432 ns at global route,
+all at the fetch's interpolator, which needs a stage of its own next. Both are described in
 `runs/r22_timing_margin.rst`; the targets of release 1.2 and their best
 figures so far are listed there.
 
