@@ -964,9 +964,19 @@ built.
      - seven copies of the bank select, one per window word; the
        interpolator taps decoded to one-hot a clock earlier
      - copies for a select that has a wide fanout; one-hot for a 21-way mux
+   * - fetch, interpolator (``mux_bank`` and the taps into ``buf_wr_data``)
+     - each lane registers its four selected taps, and the half-pel sums and
+       the buffer write follow a clock later
+     - a split stage. The 21-way tap mux and the 10-bit add left -0.432 ns at
+       global route in run 24. The stage is off the video path: every buffer
+       write moves by the same clock, and a slot, reported done at its last
+       issue as before, is read at least eight clocks after each word is
+       written, so no padding stage is taken (``PAD_STAGES`` stays 12)
    * - fetch, port ``axi_rvalid``
      - beat data and flags loaded every clock, pop and ready conditions
-       registered from next-state values
+       registered from next-state values; the pop's decrement of the record
+       count written out bit by bit (an AND and an XOR after the pop), in
+       place of a kept decremented copy that left three bits driving nothing
      - the AXI input budget leaves about 5.8 ns, so only two gates may
        follow the port
    * - vector queue, ``vec_rd_ptr``

@@ -257,18 +257,24 @@ module doc_fetch (
     assign record_room = record_count != 6'd32;
     assign record_head = record_entry[record_rd_ptr];
 
-    // Count and read pointer after this clock for both outcomes of the pop.
-    // The keep attribute holds these as nets, so that synthesis selects
-    // between them instead of folding record_pop into a carry chain.
+    // Count and read pointer after this clock. The keep attribute holds
+    // these as nets, and the pop's decrement is written out bit by bit, so
+    // that record_pop meets only an AND and an XOR and never a carry chain.
     (* keep *) logic [5:0] count_kept;
-    (* keep *) logic [5:0] count_popped;
     (* keep *) logic [4:0] rd_ptr_after;
+    logic [5:0] count_low_zero;
     logic [5:0] count_next;
 
     assign count_kept   = record_count + {5'd0, record_push};
-    assign count_popped = count_kept - 6'd1;
-    assign count_next   = record_pop ? count_popped : count_kept;
     assign rd_ptr_after = record_rd_ptr + 5'd1;
+
+    always_comb begin
+        count_low_zero[0] = 1'b1;
+        for (int i = 1; i < 6; i++) begin
+            count_low_zero[i] = count_low_zero[i - 1] && !count_kept[i - 1];
+        end
+        count_next = count_kept ^ (count_low_zero & {6{record_pop}});
+    end
 
     always_ff @(posedge clk) begin
         if (record_push) begin
@@ -724,6 +730,7 @@ module doc_fetch (
     logic [7:0]  carry_bits;
 
     doc_prev_interp u_lane0 (
+        .clk       (clk),
         .window    (window),
         .select_y0 (mux_select[0]),
         .select_y1 (mux_select[1]),
@@ -735,6 +742,7 @@ module doc_fetch (
     );
 
     doc_prev_interp u_lane1 (
+        .clk       (clk),
         .window    (window),
         .select_y0 (mux_select[4]),
         .select_y1 (mux_select[5]),
@@ -745,14 +753,41 @@ module doc_fetch (
         .pair      (lane1_pair)
     );
 
+    // The lanes register their taps, so a pair is written a clock after the
+    // window read. Every buffer write moves by that clock and the writes keep
+    // their order. A slot is still reported done at its last issue, because
+    // each read of it comes at least eight clocks after its word is written.
+    logic        sum_valid;
+    logic        sum_write;
+    logic [3:0]  sum_step;
+    logic [1:0]  sum_deck;
+    logic [1:0]  sum_slot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+        end else begin
+            sum_valid <= mux_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (mux_valid) begin
+            sum_write <= mux_write;
+            sum_step  <= mux_step;
+            sum_deck  <= mux_deck;
+            sum_slot  <= mux_slot;
+        end
+    end
+
     // Three pairs in two words; the middle pair straddles them
     always_ff @(posedge clk) begin
-        if (mux_valid && !mux_step[0]) begin
+        if (sum_valid && !sum_step[0]) begin
             carry_bits <= lane1_pair[19:12];
         end
-        if (mux_valid) begin
-            buf_wr_addr <= {mux_deck, mux_slot, mux_step};
-            buf_wr_data <= mux_step[0] ? {4'd0, lane0_pair, carry_bits} : {lane1_pair[11:0], lane0_pair};
+        if (sum_valid) begin
+            buf_wr_addr <= {sum_deck, sum_slot, sum_step};
+            buf_wr_data <= sum_step[0] ? {4'd0, lane0_pair, carry_bits} : {lane1_pair[11:0], lane0_pair};
         end
     end
 
@@ -760,7 +795,7 @@ module doc_fetch (
         if (!rst_n) begin
             buf_wr_en <= 1'b0;
         end else begin
-            buf_wr_en <= mux_valid && mux_write;
+            buf_wr_en <= sum_valid && sum_write;
         end
     end
 

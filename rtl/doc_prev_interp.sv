@@ -1,5 +1,7 @@
-// One previous-field pair from the gathered window, with one-hot tap selects
+// One previous-field pair from the gathered window, with one-hot tap selects;
+// the selected taps are registered ahead of the half-pel sums
 module doc_prev_interp (
+    input  logic         clk,
     input  logic [419:0] window,
     input  logic [20:0]  select_y0,
     input  logic [20:0]  select_y1,
@@ -12,10 +14,16 @@ module doc_prev_interp (
 
     logic [9:0]  luma   [21];
     logic [9:0]  chroma [21];
+    logic [9:0]  luma_a_tap;
+    logic [9:0]  luma_b_tap;
+    logic [9:0]  chroma_a_tap;
+    logic [9:0]  chroma_b_tap;
     logic [9:0]  luma_a;
     logic [9:0]  luma_b;
     logic [9:0]  chroma_a;
     logic [9:0]  chroma_b;
+    logic        sum_half_x;
+    logic        sum_half_c;
     logic [10:0] luma_sum;
     logic [10:0] chroma_sum;
 
@@ -26,23 +34,34 @@ module doc_prev_interp (
         end
     end
 
+    // Tap select
     always_comb begin
-        luma_a   = '0;
-        luma_b   = '0;
-        chroma_a = '0;
-        chroma_b = '0;
+        luma_a_tap   = '0;
+        luma_b_tap   = '0;
+        chroma_a_tap = '0;
+        chroma_b_tap = '0;
         for (int i = 0; i < 21; i++) begin
-            luma_a   = luma_a | (luma[i] & {10{select_y0[i]}});
-            luma_b   = luma_b | (luma[i] & {10{select_y1[i]}});
-            chroma_a = chroma_a | (chroma[i] & {10{select_c0[i]}});
-            chroma_b = chroma_b | (chroma[i] & {10{select_c1[i]}});
+            luma_a_tap   = luma_a_tap | (luma[i] & {10{select_y0[i]}});
+            luma_b_tap   = luma_b_tap | (luma[i] & {10{select_y1[i]}});
+            chroma_a_tap = chroma_a_tap | (chroma[i] & {10{select_c0[i]}});
+            chroma_b_tap = chroma_b_tap | (chroma[i] & {10{select_c1[i]}});
         end
     end
 
+    always_ff @(posedge clk) begin
+        luma_a     <= luma_a_tap;
+        luma_b     <= luma_b_tap;
+        chroma_a   <= chroma_a_tap;
+        chroma_b   <= chroma_b_tap;
+        sum_half_x <= half_x;
+        sum_half_c <= half_c;
+    end
+
+    // Half-pel sums
     assign luma_sum   = {1'b0, luma_a} + {1'b0, luma_b} + 11'd1;
     assign chroma_sum = {1'b0, chroma_a} + {1'b0, chroma_b} + 11'd1;
 
-    assign pair[9:0]   = half_x ? luma_sum[10:1] : luma_a;
-    assign pair[19:10] = half_c ? chroma_sum[10:1] : chroma_a;
+    assign pair[9:0]   = sum_half_x ? luma_sum[10:1] : luma_a;
+    assign pair[19:10] = sum_half_c ? chroma_sum[10:1] : chroma_a;
 
 endmodule
