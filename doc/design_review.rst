@@ -410,3 +410,52 @@ were seen on the tree of run 21's placement.
      - The ladder keeps a size only if the tap's slew stays at or under the
        leaf limit (0.145 ns at ss on estimates).
      - clock slew at sign-off
+
+The interpolator stage added after run 24 was reviewed in the same way,
+against the requirements, the changed rows of the plan and the diff. Slots
+read as soon as they are done, a newer decision in the two clocks after the
+last issue, stale blocks, back-to-back blocks, error beats, a reset in the
+middle of a block and the record count at 0, 1, 31 and 32 were worked
+through, and a differential simulation of the new and the previous fetch
+module (20 seeds of 200,000 clocks, writes compared a clock apart) showed no
+difference. No fault was shown in the function; the rows below give what
+was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H5
+     - The plan said that every select-stage change keeps its module's
+       ports the same in every clock. With the interpolator stage, a step
+       issued at clock T is written at T + 3, not T + 2, and
+       ``doc_prev_interp`` takes the clock.
+     - minor
+     - The plan names the exception, the proof against the previous module
+       with its write block a clock later, and the margin that keeps the
+       top the same.
+     - the fetch's equivalence proof (commit 5b994ba) and the bench
+   * - H6
+     - The margin between a buffer write and the first read of its word is
+       exactly eight clocks (word 0 of a slot whose last step issued at T),
+       and nothing checks it. A later change that delays the writes again
+       would pass unless a case reads a slot right after it is done.
+     - minor
+     - None in this release, since the bench is locked. The plan states
+       the margin and that a later change must count it anew.
+     - the plan's section "Timing margin"
+   * - H7
+     - ``axi_rready`` is high from a core reset's assertion, so the R
+       channel takes beats while the fetch engine is in reset, against the
+       rule that no port accepts a transfer while the logic behind it is in
+       reset.
+     - minor
+     - None in this release, whose function is frozen. The beats are
+       discarded, and the interface description states the behaviour; AXI4
+       has no way to withdraw the bursts that are outstanding at a reset.
+     - the bench's reset case

@@ -926,11 +926,20 @@ later than its registers. Setup into and out of the macros had at least
 Select stages
 ~~~~~~~~~~~~~
 
-Every change below keeps its module's behaviour at the ports the same in
-every clock, so the latency stays at one line plus 72 clocks and all 12
-padding stages of ``doc_output`` are left. Each module was proved equal to
-its previous version at its ports (Yosys ``equiv_simple`` and
-``equiv_induct``), and the bench passes on the result. Yosys merges equal
+Every change below but one keeps its module's behaviour at the ports the
+same in every clock, so the latency stays at one line plus 72 clocks and all
+12 padding stages of ``doc_output`` are left. Each such module was proved
+equal to its previous version at its ports (Yosys ``equiv_simple`` and
+``equiv_induct``), and the bench passes on the result. The exception is the
+fetch's interpolator stage: ``buf_wr_en``, ``buf_wr_addr`` and
+``buf_wr_data`` come a clock later, and ``doc_prev_interp`` takes the
+clock. That module was proved equal to its previous version with the write
+block moved a clock later, and the block's behaviour at the top is the same
+because a slot is read at least eight clocks after each of its words is
+written (the first word of a slot whose last step issued at clock T is
+written at T - 7 at the latest and read at T + 1 at the earliest). No check
+guards that margin, so a later change that delays the writes again must
+count it anew. Yosys merges equal
 registers, so a copy is loaded in an ``always_ff`` block of its own marked
 ``(* keep *)``. Registers are counted at 9 directions, the size that is
 built.
@@ -1079,9 +1088,13 @@ bank select, and +0.383 ns after the tree, and stopped in the global route
 stage's wire repair. Run 24 (commit e31fafd) reached global route with
 +0.381 ns after placement and -0.432 ns on the routes, both at the fetch's
 interpolator, whose 21-way tap mux and 10-bit add share one clock. The
-placement stage now repairs to +0.6 ns (+0.612 ns on run 24's placement),
-and the interpolator is the next select stage to split. The figures, what
-stopped each run and what is still open are in run 22's record.
+placement stage now repairs to +0.6 ns (+0.612 ns on run 24's placement).
+After run 24 the interpolator got a stage of its own (the taps are
+registered in each lane), and the four-state simulation, which had stopped
+compiling in Icarus on the fetch's two-index packed selects since the first
+fetch change, was brought back by indexing those selects as flat vectors.
+The figures, what stopped each run and what is still open are in run 22's
+record.
 
 Budgets
 -------

@@ -436,8 +436,8 @@ module doc_fetch (
 
     // Window word written by the beat and word to be read next, one-hot by
     // bank and word
-    logic [1:0][6:0] beat_write;
-    logic [1:0][6:0] read_select;
+    logic [13:0] beat_write;
+    logic [13:0] read_select;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -448,13 +448,13 @@ module doc_fetch (
             beat_valid <= take;
             for (int b = 0; b < 2; b++) begin
                 for (int w = 0; w < 7; w++) begin
-                    beat_write[b][w] <= take && intake_bank == 1'(b) && next_word_now == 3'(w);
+                    beat_write[7 * b + w] <= take && intake_bank == 1'(b) && next_word_now == 3'(w);
                     if (record_pop) begin
-                        read_select[b][w] <= intake_bank != 1'(b) && w == 0;
+                        read_select[7 * b + w] <= intake_bank != 1'(b) && w == 0;
                     end else if (take) begin
-                        read_select[b][w] <= intake_bank == 1'(b) && word_after == 3'(w);
+                        read_select[7 * b + w] <= intake_bank == 1'(b) && word_after == 3'(w);
                     end else begin
-                        read_select[b][w] <= intake_bank == 1'(b) && next_word_now == 3'(w);
+                        read_select[7 * b + w] <= intake_bank == 1'(b) && next_word_now == 3'(w);
                     end
                 end
             end
@@ -482,7 +482,7 @@ module doc_fetch (
     logic [59:0]  window_read;
     logic [59:0]  window_old;
     logic [59:0]  window_new;
-    logic [6:0][5:0] mux_bank;
+    logic [41:0] mux_bank;
 
     // Old word for the average, read in the clock the beat is taken. The
     // second line reads a word at least 7 beats after the first line wrote
@@ -492,7 +492,7 @@ module doc_fetch (
         window_read = '0;
         for (int b = 0; b < 2; b++) begin
             for (int w = 0; w < 7; w++) begin
-                if (read_select[b][w]) begin
+                if (read_select[7 * b + w]) begin
                     window_read = window_read | window_word[b][w];
                 end
             end
@@ -514,7 +514,7 @@ module doc_fetch (
         end
         for (int k = 0; k < 7; k++) begin
             for (int p = 0; p < 6; p++) begin
-                window[60 * k + 10 * p +: 10] = window_word[mux_bank[k][p]][k][10 * p +: 10];
+                window[60 * k + 10 * p +: 10] = window_word[mux_bank[6 * k + p]][k][10 * p +: 10];
             end
         end
     end
@@ -522,7 +522,7 @@ module doc_fetch (
     always_ff @(posedge clk) begin
         for (int b = 0; b < 2; b++) begin
             for (int w = 0; w < 7; w++) begin
-                if (beat_write[b][w]) begin
+                if (beat_write[7 * b + w]) begin
                     window_word[b][w] <= window_new;
                 end
             end
@@ -719,7 +719,7 @@ module doc_fetch (
         for (genvar p = 0; p < 6; p++) begin : g_pair
             (* keep *) always_ff @(posedge clk) begin
                 if (compute_issue) begin
-                    mux_bank[k][p] <= compute_bank;
+                    mux_bank[6 * k + p] <= compute_bank;
                 end
             end
         end

@@ -1,5 +1,4 @@
-// One previous-field pair from the gathered window, with one-hot tap selects;
-// the selected taps are registered ahead of the half-pel sums
+// One previous-field pair from the gathered window, a clock after its tap selects
 module doc_prev_interp (
     input  logic         clk,
     input  logic [419:0] window,
