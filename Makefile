@@ -31,7 +31,7 @@ REPAIR_FILES    := $(BUILD)/routed.odb $(ROUTED_SPEFS) $(SETUP_FILES) flow/route
 REPAIRED_SPEFS  := $(foreach corner,slow typical fast,$(BUILD)/parasitics/repaired.$(corner).spef)
 REPAIR_2_FILES  := $(BUILD)/repaired.odb $(REPAIRED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/guides.tcl flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins probe clocks margin scan-shift x-check signoff ci cases sizes image clean FORCE
+.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins probe clocks margin clock-power scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check
 
 synth: $(BUILD)/synth.odb
@@ -199,6 +199,12 @@ margin: $(BUILD)/placed.odb $(BUILD)/final.odb $(SPEFS)
 	TIMING_CORNERS=slow CHECK_DB=$(BUILD)/final.odb SPEF_SLOW=$(HANDOFF)/$(DESIGN).slow.spef REPORT_OUT=$(BUILD)/margin_final \
 	    $(OPENROAD) scripts/timing_margin.tcl 2>&1 | tee $(BUILD)/margin_final.log; test $${PIPESTATUS[0]} -eq 0
 
+# Clock network power at tt on the last repair pass's typical extraction,
+# at the default activity (an estimate, compared between releases)
+clock-power: $(BUILD)/final.odb $(BUILD)/repaired_2.odb
+	TIMING_CORNERS=typical CHECK_DB=$(BUILD)/final.odb SPEF_TYPICAL=$(BUILD)/route_repair_2_tt_025C_1v80.spef REPORT_OUT=$(BUILD)/clock_power.tsv \
+	    $(OPENROAD) scripts/clock_power.tcl 2>&1 | tee $(BUILD)/clock_power.log; test $${PIPESTATUS[0]} -eq 0
+
 scan-shift: $(BUILD)/final.v
 	scripts/scan_shift.sh $(BUILD)/final.v --out $(BUILD)/scan_shift
 
@@ -234,6 +240,7 @@ signoff-scripts: final $(SPEFS)
 	$(MAKE) check || echo "check" >> $(SIGNOFF_OUT)/scripts.failed
 	$(MAKE) clocks || echo "clocks" >> $(SIGNOFF_OUT)/scripts.failed
 	$(MAKE) margin || echo "margin" >> $(SIGNOFF_OUT)/scripts.failed
+	$(MAKE) clock-power || echo "clock-power" >> $(SIGNOFF_OUT)/scripts.failed
 	$(MAKE) scan-shift || echo "scan-shift" >> $(SIGNOFF_OUT)/scripts.failed
 	$(MAKE) x-check || echo "x-check" >> $(SIGNOFF_OUT)/scripts.failed
 	scripts/latency_sizes.sh --out $(BUILD)/sizes 17 || echo "latency_sizes" >> $(SIGNOFF_OUT)/scripts.failed
