@@ -464,11 +464,24 @@ if {[check_antennas] > 0} {
 
 upsize_clock_drivers 0.140
 upsize_drivers 3 0.03
+
+# The repair must time on the SPEF, so design_is_routed answers no while it
+# runs. When every net has a wire, repair_timing takes the parasitics of
+# changed nets from the global router instead, which holds no nets in this
+# session. In pass 2 the first resize then crashed (addDirtyNet), and with an
+# incremental global route around the repair the global route below stopped
+# on vector::_M_range_check.
+rename design_is_routed design_is_routed_by_wires
+proc design_is_routed {args} {
+    return 0
+}
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
 
 # Hold buffers sit at their load pins, so the wire that the SPEF gives for
 # the rest of the net stays about right
 repair_timing -hold -hold_margin 0.03
+rename design_is_routed {}
+rename design_is_routed_by_wires design_is_routed
 report_figures "after repair, before routing (changed nets without wires)"
 
 # Changed nets lose their wires, and the global router then routes exactly
