@@ -56,7 +56,10 @@ if {[catch {repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000} 
     }
     puts "global route: wire repair left repeaters without a legal place"
 }
-repair_timing -setup -setup_margin 0.02
+# Detailed routing starts from +0.30 ns or more on these estimates. Run 25
+# ended the stage at +0.047 ns with a margin of 0.02 ns, after 14 resizes
+# had taken it from -0.862 ns, so the margin is what held it there.
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin 0.03
 
 # Wire repair can leave a buffer in the middle of an island, up to 240 um
@@ -160,5 +163,6 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full -digits 3 > $build_dir/groute_setup_paths_repaired.rpt
 write_guides $build_dir/route.guide
 write_db $build_dir/grouted.odb

@@ -475,7 +475,10 @@ rename design_is_routed design_is_routed_by_wires
 proc design_is_routed {args} {
     return 0
 }
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap"
+
+# Sizing aims at the release's +0.30 ns of setup at ss, with some room for
+# the routes that the resized cells' nets get again
+repair_timing -setup -setup_margin 0.35 -sequence "sizeup,swap"
 
 # Hold buffers sit at their load pins, so the wire that the SPEF gives for
 # the rest of the net stays about right
