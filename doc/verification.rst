@@ -326,12 +326,43 @@ mutants again on commit 12a2884: both passed, the draw put at least one
 mutant in each changed module (window, output, register file, vector queue,
 flag fusion, capture, sequencer, direction and fetch), and the same five
 mutants survived (mutant 91 is now number 90); the two others drawn in the
-vector queue were proved equivalent. Later RTL commits were not run
-through mutants.
+vector queue were proved equivalent.
+
+The final RTL of release 1.2 (commit 7dbf3f1) was run through coverage and
+mutants once more. Lines are at 99.06% (1,579 of 1,594; release 1.1
+98.89%) and branches at 98.09% (615 of 627; release 1.1 98.27%, 568 of
+578). The branches that no case takes are release 1.1's ten, with the
+sequencer's one (a field that starts on a line of ``FETCH_AHEAD`` pairs
+or fewer) now written as two selects, and one more: the forward of a window
+word that the fetch writes in the clock it reads it for the average, which
+never happens in use and keeps the old-word register exact in every state.
+The draw of 50 mutants changed with the RTL. 28 of 30 and 16 of 20 were
+caught (release 1.1: 29 of 30 and 16 of 20), with mutants drawn in the
+fetch and in ``doc_prev_interp``, the two modules changed last. The four
+control survivors are release 1.1's (now numbered 90, 94, 95 and 96), and
+25 survives as before. Mutant 17 is new and is described below. Both
+scores are below release 1.1's, and the cases are locked for this release,
+so neither can be raised by a case here.
 
 No case was added for them, because none of the five changes anything that
 the interface document defines. The cases in ``tests/cases`` are as they
 were, and the bench's run list is unchanged.
+
+Flag fusion span (17)
+~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 17 inverts bit 0 of one constant ``i`` in the span compare
+``5'(i) >= first_bit`` of one deck's held setting. The span mask then
+takes one pair more or one pair less at its start, but only for that deck,
+only when its held alignment and stretch put the first bit of the span on
+that ``i`` or the next, and only when the RF flag is set at that pair and at
+no other pair of the span. Since release 1.2 the span is decoded for every
+deck and setting and picked at the end, so the mutation hits one deck's
+copy, where in release 1.1 it would have hit the one shared decode. The
+case just described tells it from the design, so it is not equivalent; it
+was not simulated in lockstep. A case that puts an
+isolated RF flag on the first pair of each deck's stretch would catch it;
+the cases are locked for release 1.2, so it stays a survivor.
 
 Request synchronizer (25)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

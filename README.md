@@ -135,6 +135,7 @@ synthesis setting, not an RTL change.
 | `scripts/x_check.sh` | four-state Icarus run from an unknown start: no unknown on a control output, a valid data output or an SRAM select, enable or address after reset | copies of the RTL with the reset of `vec_count` or of `rep_valid` removed |
 | `scripts/clock_report.tcl` | record of insertion delay, skew and slew over every register and SRAM clock pin, per clock and corner | the placed database, which has no tree |
 | `scripts/clock_tree_report.tcl` | the `clk` tree at one corner: levels, gated banks against the ungated registers, delay cells, SRAM pins beside the registers that talk to them with the slack into and out of each macro | the placed database; a missing SPEF; another database's SPEF; two corners loaded; a clock net without parasitics (run 22's dead leaf) |
+| `scripts/clock_power.tcl` | clock-network power at tt on the last repair pass's typical extraction, at the default activity (an estimate) | a missing SPEF; two corners loaded |
 | `scripts/timing_margin.tcl` | the 200 worst `func` setup endpoints at ss by start bank, with logic, fanout-tree, wire and skew delays | a missing database; two corners loaded |
 | `scripts/pin_table.tcl` | every signal pin on its edge, `pt_out` bit i at the height of `pt_in` bit i; writes `doc/pins.rst` | a database with one pass-through pin moved, one with two swapped, one pin without a shape |
 | `scripts/check_eco_spares.tcl` | revision B uses at most 30 spare cells per change and adds, removes, moves or resizes no cell | an ECO variant with 31 cells for one change; one filler moved by a site |
@@ -189,7 +190,7 @@ belong to `make signoff`. Other targets:
 | `make revb-sources`, `revb-synth`, `revb-eco`, `revb-gds`, `revb-handoff`, `revb-spares-check`, `revb-xor`, `revb-flag-check` | revision B: the patched RTL and bench, its synthesis, the metal-only ECO on revision A's final database, its GDS and hand-off views in `build/revb`, the spare count per change, the base-layer XOR and the sticky-flag check (`eco/revb.mk`) |
 | `make final`, `gds`, `handoff` | final database and netlists, GDS, and the hand-off views (SPEF and Liberty per corner, SDC per mode, abstract LEF) in `build/sahand_doc/handoff` |
 | `make -j3 signoff` | everything from a clean checkout to GDS for both revisions, the sign-off run on both and every own check; hours long, outside CI |
-| `make clocks`, `scan-shift`, `x-check` | the clock record, the scan shift simulation and the four-state run |
+| `make clocks`, `margin`, `clock-power`, `scan-shift`, `x-check` | the clock record and tree report, the worst setup endpoints by bank, the clock-network power, the scan shift simulation and the four-state run |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make sizes` | bench latency at 15 and 17 directions |
 | `make image` | picture of the placed design, `build/sahand_doc/placed.png` |
