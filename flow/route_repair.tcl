@@ -348,15 +348,6 @@ proc route_changed {round {pin_rule 1}} {
     return $violations
 }
 
-proc is_clock_net {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            return 1
-        }
-    }
-    return 0
-}
-
 # Nets and cells of the violations that a routing round left. On run 08's
 # database two flop pins in u_prev_field.u_fetch kept the same met1 and
 # mcon spacing violations through two rounds, inside the earlier guides and
@@ -417,21 +408,6 @@ proc violation_objects {report} {
             }
         }
         puts "route repair: [string trim [lindex [split $violation \n] 0]] at ([expr {($x0 + $reach) / double($units)}], [expr {($y0 + $reach) / double($units)}]): [llength $near] cells of its nets, near it: [join $found {, }]"
-
-        # The signal nets of every cell beside the violation are routed again
-        # as well. In run 26 three spots kept the same shorts and spacing
-        # violations through five rounds: their cells had room and did not
-        # move, and the two nets alone found no other access, while the
-        # full detailed route had placed the same pins cleanly.
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[$box xMin] > $x1 || [$box xMax] < $x0 || [$box yMin] > $y1 || [$box yMax] < $y0} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [is_clock_net $net]} continue
-                dict set nets [$net getName] $net
-            }
-        }
     }
     puts "route repair: [dict size $nets] nets and [dict size $insts] cells in the violations of $report"
     return [list $nets $insts]
