@@ -249,20 +249,29 @@ proc upsize_clock_drivers {limit} {
 }
 
 # Unchanged cells are locked around legalization, so only new and resized
-# cells move, and the cells given as free
+# cells move, and the cells given as free. Routed cells come back FIRM,
+# which the legalizer never moves: in run 26 three cells sized up in place
+# (a221oi_1 to a221oi_2, xor2_1 to xor2_2) stayed FIRM over their
+# neighbours, and their pins kept nine routing violations through five
+# rounds. The cells to move are therefore made PLACED, and every cell gets
+# its status back afterwards.
 proc place_changed {states {free {}}} {
-    set locked {}
+    set statuses {}
     foreach inst [[ord::get_db_block] getInsts] {
+        set status [$inst getPlacementStatus]
+        if {$status ni {PLACED FIRM}} continue
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $states $name] && $name ni $free &&
+        lappend statuses $inst $status
+        if {[dict exists $states $name] && $name ni $free &&
             [lindex [dict get $states $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        } else {
+            $inst setPlacementStatus PLACED
         }
     }
     detailed_placement -max_displacement {1000 200}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    foreach {inst status} $statuses {
+        $inst setPlacementStatus $status
     }
 }
 
