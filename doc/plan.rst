@@ -1093,8 +1093,15 @@ After run 24 the interpolator got a stage of its own (the taps are
 registered in each lane), and the four-state simulation, which had stopped
 compiling in Icarus on the fetch's two-index packed selects since the first
 fetch change, was brought back by indexing those selects as flat vectors.
-The figures, what stopped each run and what is still open are in run 22's
-record.
+Run 25 (commit 7dbf3f1) then had +1.266 ns after placement and +1.100 ns
+after the tree, and its global route stage ended at +0.047 ns only because
+its repair stopped 0.02 ns over zero; that stage now repairs to 0.4 ns. Run
+26 (commit 616b4d9, continued in its own folder at the route repair fixes
+of aadc62a) had +0.342 ns at global route and gives +0.519 ns of setup at
+ss and +0.047 ns of hold at ff at sign-off, with 0.599 ns of register skew
+and 3.69 ns of largest insertion on ``clk`` at ss. The figures, what
+stopped each run and what is still open are in the records of runs 22 and
+25.
 
 Budgets
 -------

@@ -323,3 +323,30 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
      - 
      - 46.4% at global placement
+   * - :doc:`r25_release_1_2` (run 25)
+     - 7dbf3f1
+     - make signoff from a clean checkout, stopped by hand in detailed
+       routing because the global route stage ended under +0.30 ns; the
+       interpolator stage
+     - +1.266 placed, +1.100 after the tree, +0.047 at global route
+       (estimates)
+     - 0
+     - +0.049 at global route
+     - 0
+     - 
+     - 
+     - 51,154 synthesized
+     - 46.4% (the placer's figure)
+   * - :doc:`r25_release_1_2` (run 26)
+     - 616b4d9, continued at aadc62a
+     - revision A signed off (SIGNOFF PASS); stopped twice in the first
+       route repair pass (resized FIRM cells over their neighbours), fixed
+       and continued in its own folder
+     - +0.519 (+0.342 at global route, +1.266 placed)
+     - 0
+     - +0.047
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.639
+     - 58,290 placed
+     - 46.6% at global placement

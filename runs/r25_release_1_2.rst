@@ -68,3 +68,123 @@ On run 22's first-pass database the second pass then ran to its end (3
 threads, 865 s): +0.040 ns before, +0.098 ns after, hold +0.104 ns at tt
 and +0.040 ns at ff, no slew, capacitance or antenna misses, 0 routing
 violations. The route repair now sizes toward +0.35 ns.
+
+Run 26
+------
+
+``make -k -j3 signoff`` from a fresh clone of commit 616b4d9 (8 threads).
+Up to the tree it repeated run 25 exactly, and its global route stage
+repeated the run by hand above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - placement, clock tree
+     - as run 25: +1.266 ns placed, +1.100 ns after the tree
+   * - global route
+     - no overflow; +0.342 ns, TNS 0, hold -0.025 ns (estimates)
+   * - detailed route
+     - 0 violations after 46 min, 3.182 m of wire
+   * - extracted, before the route repair
+     - setup +0.588 ns at ss, hold +0.019 ns at tt and -0.015 ns at ff;
+       75 pins over the slew limit, 13 over capacitance, 76 antenna nets
+   * - route repair, first pass
+     - 54 diodes placed, 33 that found no site removed; 22 drivers
+       resized and 6 buffered; 3 hold buffers; setup stayed at +0.588 ns
+       (above the 0.35 ns margin), hold +0.081 ns at tt and +0.047 ns at
+       ff before routing; the changed nets' routing kept 9 violations
+       (met1 shorts, met1 and mcon spacing) at three pin-access spots
+       through five rounds, and the stage stopped
+
+The three spots lie in the fetch (``mux_bank[17]`` against
+``window_word[1][356]``), in the direction search and beside the register
+file. At each of them the repair had sized a cell up in place (two
+a221oi_1 to a221oi_2, one xor2_1 to xor2_2), and the wider cell lay over
+its neighbour: routed cells come back FIRM, and the stage's legalization
+freed only PLACED cells, so it never moved them. The first guess, that the
+two nets of each violation needed their neighbours' nets free as well, was
+tried in the same build folder (commit d99c943, 54 nets routed again for
+the nine violations) and left the same nine violations after the second
+round; it was reverted. A replay of the pass up to its legalization on run
+26's routed database, with the cells listed around each spot, showed the
+overlaps. The legalization now makes every resized, new or freed cell
+PLACED and gives every cell its status back afterwards (commit aadc62a).
+
+Run 26 continued
+----------------
+
+The build folder of run 26 was taken on at commit aadc62a (``make -k -j3
+signoff`` in the same clone, 8 threads). Only the route repair and what
+follows it ran again; every earlier stage kept its key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures
+   * - route repair, first pass
+     - 0 routing violations after the first round, two more diode rounds
+       clean; setup +0.584 ns, hold +0.080 ns at tt and +0.047 ns at ff;
+       10 pins over the slew limit and 2 over capacitance on the stage's
+       own extraction, 0 antenna nets; 1,635 s
+   * - route repair, second pass
+     - 6 drivers resized; 0 routing violations; setup +0.583 ns, hold
+       +0.080 / +0.047 ns; 0 slew, capacitance, fanout or antenna misses;
+       701 s
+   * - revision A sign-off
+     - SIGNOFF PASS, 29 passed; every own script passed (floorplan and
+       spare checks, clock record, margin report, clock power, scan shift,
+       four-state run, latency at 17 directions)
+
+.. image:: r26_routed.png
+   :width: 100%
+
+Sign-off figures of revision A (extracted, 5% OCV)::
+
+    setup  func  ss +0.519  tt +3.184  ff +4.166   axi_arready -> axi_araddr[19]
+    setup  shift ss +4.356  tt +8.300  ff +10.065
+    hold   both  ss +0.206  tt +0.080  ff +0.047   raw store 2 pending_data[21] -> din0[21]
+    slew   worst 1.212 ns of 1.5 (rep store 3 addr0[6]); capacitance 24.38 of 25.65 fF
+    clock  slew 131.0 ps of 150; port skew clk 0.306 ns of 0.5
+    antenna 0 nets; router 0 violations; DRC 0; LVS clean; IR 0.033%
+
+The clock record at ss (``scripts/clock_report.tcl`` on the hand-off
+SPEF)::
+
+    clock  corner  sinks  regs  srams   min   mean   max  skew  reg_skew  sram_e  sram_l  slew
+    clk    slow    12117 12106   11    3034   3393  3687   653    599      -360    -274    217
+    clk    fast    12117 12106   11    1136   1254  1371   234    234      -100     -68     92
+
+The SRAM pins against the registers that talk to each macro
+(``scripts/clock_tree_report.tcl`` at ss, ps and ns)::
+
+    pin                          regs  mean  offset  setup_in hold_in setup_out hold_out
+    raw_store_0 clk0              75   3206    +79    10.374   0.358    3.649    6.277
+    raw_store_2 clk0              75   3326    +65    10.320   0.206    3.566    6.063
+    rep_store_0 clk0              73   3487    -97    10.213   0.598    3.582    6.130
+    rep_store_3 clk0              73   3234   +128    10.470   0.282    3.318    6.384
+    buffer clk1 (read)            41   3326    +26     8.355   0.631    4.338    6.487
+    history clk0                  28   3306    +61    10.540   0.278    4.187    6.033
+
+The latest register (``arrive_pair[19]``, 3,687 ps) sits on a leaf at the
+west end of a 7-level branch; every level is a clkbuf_16, and no delay cell
+is left in the tree. Clock-network power at tt (``make clock-power``,
+default activity, an estimate) is 31.090 mW, against 30.890 mW for release
+1.1 by the same script on run 21's final database: the 552 registers that
+the select stages added and the 60 gate copies and the taps outweigh the
+delay cells that are gone. The sign-off command's own clock power, on the
+workload's activity, is 31.14 mW.
+
+What is open
+------------
+
+- Run 26 was continued in its own folder at the two route repair fixes, so
+  release 1.2 has no sign-off from one clean checkout. Run 27 (a fresh
+  clone of aadc62a, 7 cores beside run 26) had reached detailed routing
+  when this was written.
+- Branch coverage (98.09%) and the all-module mutant score (28 of 30) are
+  below release 1.1's (98.27%, 29 of 30). The cases are locked for this
+  release, so no case was added; ``doc/verification.rst`` gives the causes.
+- ``signoff run --release`` was not run, since items are open.

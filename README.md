@@ -17,39 +17,42 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.1 signed off.** Release 1.1 keeps the frozen RTL and
+**Status: release 1.1 stands.** Release 1.1 keeps the frozen RTL and
 cuts the outline to 2,899.52 x 1,449.76 um (run 18,
 `runs/r18_outline_attempts.rst`), on which the cells fill 45.2% of the
-free area at global placement, so the utilization row that stood open in
-release 1.0 is closed. Run 21, one `make signoff` from a clean checkout of
-commit 905e478, gave SIGNOFF PASS for `sahand_doc` and `sahand_doc_revb`
-with every own script passing, and `signoff run --release` passed on both;
-`signoff/pending` is empty. Setup at ss and hold at ff are below release
-1.0's; the cause is given below and in run 19's record, and the clock tree
-and the worst path's drivers were not changed for this release. Release
-1.0 (run 17, commit bb98908) gave SIGNOFF PASS for both revisions with the
-utilization row listed. The sign-off command `signoff` is a required tool
-of the project (see "Tools").
+free area at global placement. Run 21, one `make signoff` from a clean
+checkout of commit 905e478, gave SIGNOFF PASS for `sahand_doc` and
+`sahand_doc_revb` with every own script passing, and `signoff run
+--release` passed on both; `signoff/pending` is empty. Release 1.0 (run 17,
+commit bb98908) gave SIGNOFF PASS for both revisions with the utilization
+row listed. The sign-off command `signoff` is a required tool of the
+project (see "Tools").
 
-**Release 1.2 (timing margin) is in progress and not signed off.** The RTL
-freeze was lifted for the select stages named in the plan's section
-"Timing margin", and the clock tree stage was designed anew from run 21's
-figures (one tree over registers and clock gates, gate copies for wide
-banks, taps for gated banks). Run 22, one `make signoff` from a clean
-checkout of commit 12a2884, stopped in the second route repair pass on a
-crash of the tool. After its first repair pass the routed `clk` tree had
-0.563 ns of register skew and 3.65 ns of largest insertion at ss (release
-1.1: 1.35 and 5.31 ns), with setup at +0.040 ns at ss and hold at +0.040
-ns at ff on the stage's own extraction. Run 23 judged the later RTL changes
-to the tree (+0.326 ns after placement, +0.383 ns after the tree) and
-stopped in the global route stage's wire repair, which the stage now
-handles; run by hand on run 23's tree, that stage gave +0.039 ns at ss on
-global-route estimates (run 22: -0.110 ns). Run 24 took every change so far
-to global route: +0.381 ns after placement (+0.612 ns once the placement
-stage repairs to +0.6 ns, as it now does) and -0.432 ns at global route,
-all at the fetch's interpolator, which needs a stage of its own next. Both are described in
-`runs/r22_timing_margin.rst`; the targets of release 1.2 and their best
-figures so far are listed there.
+**Release 1.2 (timing margin) is built and passes the sign-off command for
+revision A, but is not released.** The select stages named in the plan's
+section "Timing margin" were changed in the RTL, the clock tree stage was
+designed anew from run 21's figures, and the placement, global route and
+route repair stages now work to margins. Run 26 (commit 616b4d9, continued
+in its own build folder at the route repair fixes aadc62a) gives
++0.519 ns of setup at ss and +0.047 ns of hold at ff, with 0.599 ns of
+register skew and 3.69 ns of largest insertion on `clk` at ss (release 1.1:
++0.014 ns, +0.031 ns, 1.35 ns and 5.31 ns). It is not released for three
+reasons:
+
+- The sign-off run is not from one clean checkout: run 26 stopped twice in
+  its first route repair pass, and the fixes were run in its own folder.
+  Every stage before the route repair repeated run 25 exactly. Run 27, from
+  a clean checkout of aadc62a, was not finished when this was written.
+- Branch coverage (98.09% against 98.27%) and the all-module mutant score
+  (28 of 30 against 29 of 30, on the draw that the new RTL gives) are below
+  release 1.1's, and the cases are locked for this release. The causes are
+  in `doc/verification.rst`.
+- Power on the workload (154.2 mW against 152.4 mW, an estimate) and the
+  placed cells (58,290 against 57,479) rose with the 552 registers that the
+  select stages added.
+
+The figures of release 1.2 and how each target of the job stands are in
+the section "Release 1.2" below and in `runs/r25_release_1_2.rst`.
 
 ## Targets and results
 
@@ -86,19 +89,8 @@ fanout tree, on a denser corridor and with 0.27 ns of clock skew against
 it; run 19's record (`runs/r19_release_1_1.rst`) gives the path and the
 clock tree, which run 21 repeated exactly.
 
-Release 1.0 (run 17, commit bb98908) for comparison. To rebuild it, check
-out bb98908, link `build/` to an empty folder and run `make -k -j3
-signoff`.
-
-| figure | release 1.0 | release 1.1 |
-|---|---|---|
-| die | 2,948.48 x 1,474.24 um, 4.347 mm2 | 2,899.52 x 1,449.76 um, 4.204 mm2 |
-| utilization at global placement | 42.2% of 1.286 mm2 (listed) | 45.2% of 1.199 mm2 |
-| setup at ss / hold at ff (A) | +0.123 / +0.035 ns | +0.014 / +0.031 ns |
-| clk insertion at ss, mean / register skew | 4.55 / 0.98 ns | 4.26 / 1.35 ns |
-| placed cells, cell area, wire | 57,670, 0.629 mm2, 3.14 m | 57,479, 0.625 mm2, 3.12 m |
-| revision B spares (change 1 / change 2) | 2 / 25 | 1 / 28 |
-| sign-off | both SIGNOFF PASS, utilization row listed | both SIGNOFF PASS, nothing listed |
+Release 1.0 (run 17, commit bb98908) is compared with releases 1.1 and
+1.2 in the section "Release 1.2", which gives how to rebuild each.
 
 What was open in release 1.0, and why. The outline was fixed at RTL
 freeze so that the placed cells of the first full pass filled 46% of the
@@ -108,14 +100,54 @@ at global route; the 584 um spine at 2,899.52 x 1,449.76 um gives 45.2%
 and routes, while the next smaller spine (46.0%) overflowed the strip
 south of the history island. That outline is release 1.1's.
 
+## Release 1.2
+
+Release 1.2's figures are from run 26 (`runs/r25_release_1_2.rst`),
+commit 616b4d9 continued in its own build folder at aadc62a, 8 threads.
+To rebuild it, check out aadc62a, link `build/` to an empty folder and run
+`make -k -j3 signoff`. Release 1.1 is rebuilt the same way from 905e478,
+and release 1.0 from bb98908.
+
+| target of the release | release 1.2 (run 26) | met |
+|---|---|---|
+| setup in `func` at ss at least +0.30 ns, TNS 0 | +0.519 ns (`axi_arready` to `axi_araddr[19]`), TNS 0; tt +3.184, ff +4.166 ns; `shift` +4.356 ns at ss | yes |
+| hold at least +0.031 ns at ss, tt and ff, both modes | +0.206, +0.080 and +0.047 ns in `func` and in `shift` (into raw store 2's `din0[21]`) | yes |
+| `clk` at ss: register skew at most 0.60 ns, largest insertion at most 4.3 ns | 0.599 ns; 3.034 / 3.393 / 3.687 ns min / mean / max (ff: 1.136 / 1.254 / 1.371, skew 0.234 ns) | yes |
+| SRAM clock pins beside the registers | 0.27 to 0.36 ns before the register mean at ss (0.07 to 0.10 at ff); -0.10 to +0.13 ns against the registers each macro talks to; into the macros at least +8.36 ns setup and +0.206 ns hold, out of them at least +3.32 ns setup and +6.03 ns hold | yes |
+| setup after placement (ideal clocks) at least +0.60 ns | +1.266 ns | yes |
+| detailed routing from +0.30 ns at the tree and global route | +1.100 ns after the tree, +0.342 ns at global route (estimates); run 25 reached detailed routing from +0.047 ns and was stopped | yes |
+| clock-network power at tt, no rise without a cause | 31.090 mW against 30.890 mW for release 1.1 (`make clock-power`, default activity, an estimate); the 552 added registers, 60 gate copies and the taps against the delay cells removed | cause given |
+| outline, utilization 44% to 48% at global placement | same die; 46.6% of 1.199 mm2 | yes |
+| cells under the limit | 51,144 synthesized, 58,290 placed (limit 70,000) | yes |
+| spares 3% to 4%, every cell within 150 um | 3.49%, worst 104.3 um | yes |
+| eight balanced chains, IR drop, DRC, LVS, antennas | 8 chains of 1,527 or 1,528 flops, shift simulation passes; 0.033% IR drop (estimate); 0 DRC markers; LVS clean; 0 antenna nets | yes |
+| latency line + 72 at 9, 15 and 17 directions, one pair per clock | line + 72, spread 0, at all three; 1.0000 pairs per clock | yes |
+| locked bench, coverage and mutants no lower | bench passes; lines 99.06% (1.1: 98.89%); branches 98.09% (1.1: 98.27%); 28 of 30 and 16 of 20 mutants (1.1: 29 of 30 and 16 of 20) | no |
+| revision B on the new A | ECO with 1 and 26 spare cells on run 26's final database; its routing, sign-off, XOR and sticky-flag check had not finished when this was written | open |
+| one clean-checkout `make signoff`, `--release` on both | run 26 was continued at two route repair fixes; run 27 (clean, aadc62a) was not finished; `--release` not run while items are open | no |
+
+| figure | release 1.0 | release 1.1 | release 1.2 (run 26) |
+|---|---|---|---|
+| die | 2,948.48 x 1,474.24 um, 4.347 mm2 | 2,899.52 x 1,449.76 um, 4.204 mm2 | as release 1.1 |
+| setup at ss / hold at ff (A) | +0.123 / +0.035 ns | +0.014 / +0.031 ns | +0.519 / +0.047 ns |
+| clk insertion at ss, mean / max / register skew | 4.55 / - / 0.98 ns | 4.26 / 5.31 / 1.35 ns | 3.39 / 3.69 / 0.60 ns |
+| utilization at global placement | 42.2% of 1.286 mm2 (listed) | 45.2% of 1.199 mm2 | 46.6% of 1.199 mm2 |
+| registers, placed cells, cell area, wire | -, 57,670, 0.629 mm2, 3.14 m | 11,519, 57,479, 0.625 mm2, 3.12 m | 12,071, 58,290, 0.639 mm2, 3.19 m |
+| power on the workload at tt (estimate) | - | 152.4 mW | 154.2 mW |
+| branches, mutants | - | 98.27%, 29 of 30 and 16 of 20 | 98.09%, 28 of 30 and 16 of 20 |
+| revision B spares (change 1 / change 2) | 2 / 25 | 1 / 28 | 1 / 26 |
+| sign-off | both SIGNOFF PASS, utilization row listed | both SIGNOFF PASS, nothing listed | A: SIGNOFF PASS, 29 passed; B: not finished |
+
 ## RTL freeze
 
 The RTL was frozen at commit 2046f11 for releases 1.0 and 1.1. For release
-1.2 the freeze is lifted for the select stages alone, with the path report
+1.2 the freeze was lifted for the select stages alone, with the path report
 of the plan's section "Timing margin" as the reason: commits d81e0c2,
-7881fed, e363da7, a72b46f, 39e52aa, 1621ef9 and abc90df change `rtl/`, and
-each changed module was proved equal to its previous version at its ports.
-The new freeze commit is declared with release 1.2's run. The outline
+7881fed, e363da7, a72b46f, 39e52aa, 1621ef9, abc90df, 5b994ba and 7dbf3f1
+change `rtl/`. Each changed module was proved equal to its previous
+version at its ports, except that the fetch's buffer writes come a clock
+later (the plan gives why the top is unchanged). The RTL of release 1.2 is
+frozen at commit 7dbf3f1. The outline
 was fixed at 2,948.48 x 1,474.24 um (4.347 mm2) with 10 um halos for
 release 1.0 (`runs/r05_outline.rst`, review rows F6 to F12) and cut to
 2,899.52 x 1,449.76 um (4.204 mm2) for release 1.1 (`runs/r18_outline_attempts.rst`,
