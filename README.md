@@ -210,7 +210,7 @@ The test command, which CI runs:
 It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (with scan flops, chains, spares and a
 final legalization), `signoff run --early` on that database and the
-floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 8 min 8 s on 5 cores beside a full run (commit 905e478; 7 min 13 s on a free machine at commit 9bbc122). Detailed placement repair and everything after it
+floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 7 min 0 s on 7 cores beside a full run (commit 616b4d9; 8 min 8 s on 5 cores at commit 905e478). Detailed placement repair and everything after it
 belong to `make signoff`. Other targets:
 
 | target | does |
