@@ -177,8 +177,32 @@ the select stages added and the 60 gate copies and the taps outweigh the
 delay cells that are gone. The sign-off command's own clock power, on the
 workload's activity, is 31.14 mW.
 
+Revision B on run 26
+--------------------
+
+The ECO (``flow/eco_revb.tcl``) on run 26's final database placed change 1
+on 1 spare cell and change 2 on 26, with 60 touched nets of which 13 lost
+their wires. Its detailed route started from 8,441 violations (run 21's
+ECO: 1,586) and reached 0 after about 20 iterations, but afterwards 15
+nets broke the antenna rule, most of them nets of revision A that the ECO
+did not touch (``ring_hold_data[7]``, a raw store's ``command_addr[8]``, a
+clock tap net). The script put 18 spare diodes on them, which brought
+change 2 to 31 spare cells, and one net (net2236, ratio 1,382.89 against
+400 at ``output2244/A``) stayed over. The sign-off command on revision B::
+
+    FAIL  antenna     net2236 on met2 at output2244/A (ratio 1382.89, at most 400.00)
+    FAIL  electrical  slew at ss: 7 pins over, spare_20_nor2_2_18/B 2.339 ns (at most 1.5)
+                      capacitance at ss: _56693_/Y 44.7 fF (at most 32.97),
+                      spare_71_nand2_2_0/Y 187.3 fF (at most 184)
+
+The cause of the wider reroute was not found in this session. The base-layer
+XOR and the sticky-flag check had not run when this was written.
+
 What is open
 ------------
+
+- Revision B fails the sign-off command on run 26's A (antenna, slew and
+  capacitance), and change 2 uses 31 spare cells.
 
 - Run 26 was continued in its own folder at the two route repair fixes, so
   release 1.2 has no sign-off from one clean checkout. Run 27 (a fresh

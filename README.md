@@ -36,9 +36,13 @@ route repair stages now work to margins. Run 26 (commit 616b4d9, continued
 in its own build folder at the route repair fixes aadc62a) gives
 +0.519 ns of setup at ss and +0.047 ns of hold at ff, with 0.599 ns of
 register skew and 3.69 ns of largest insertion on `clk` at ss (release 1.1:
-+0.014 ns, +0.031 ns, 1.35 ns and 5.31 ns). It is not released for three
++0.014 ns, +0.031 ns, 1.35 ns and 5.31 ns). It is not released for four
 reasons:
 
+- Revision B on the new A fails the sign-off command. The ECO's routing
+  put 15 nets of revision A over the antenna rule, the spare diodes for
+  them brought change 2 to 31 spare cells, and one antenna net, 7 slew
+  pins and 2 capacitance pins remain (`runs/r25_release_1_2.rst`).
 - The sign-off run is not from one clean checkout: run 26 stopped twice in
   its first route repair pass, and the fixes were run in its own folder.
   Every stage before the route repair repeated run 25 exactly. Run 27, from
@@ -123,7 +127,7 @@ and release 1.0 from bb98908.
 | eight balanced chains, IR drop, DRC, LVS, antennas | 8 chains of 1,527 or 1,528 flops, shift simulation passes; 0.033% IR drop (estimate); 0 DRC markers; LVS clean; 0 antenna nets | yes |
 | latency line + 72 at 9, 15 and 17 directions, one pair per clock | line + 72, spread 0, at all three; 1.0000 pairs per clock | yes |
 | locked bench, coverage and mutants no lower | bench passes; lines 99.06% (1.1: 98.89%); branches 98.09% (1.1: 98.27%); 28 of 30 and 16 of 20 mutants (1.1: 29 of 30 and 16 of 20) | no |
-| revision B on the new A | ECO with 1 and 26 spare cells on run 26's final database; its routing, sign-off, XOR and sticky-flag check had not finished when this was written | open |
+| revision B on the new A | the ECO on run 26's final database first used 1 and 26 spare cells, but its routing left 15 nets of revision A over the antenna rule, and the spare diodes put on them brought change 2 to 31 cells (at most 30); sign-off fails on one antenna net (net2236, ratio 1,383 against 400), 7 slew pins (2.339 ns at ss) and 2 capacitance pins; XOR and sticky-flag check not run when this was written | no |
 | one clean-checkout `make signoff`, `--release` on both | run 26 was continued at two route repair fixes; run 27 (clean, aadc62a) was not finished; `--release` not run while items are open | no |
 
 | figure | release 1.0 | release 1.1 | release 1.2 (run 26) |
@@ -136,7 +140,7 @@ and release 1.0 from bb98908.
 | power on the workload at tt (estimate) | - | 152.4 mW | 154.2 mW |
 | branches, mutants | - | 98.27%, 29 of 30 and 16 of 20 | 98.09%, 28 of 30 and 16 of 20 |
 | revision B spares (change 1 / change 2) | 2 / 25 | 1 / 28 | 1 / 26 |
-| sign-off | both SIGNOFF PASS, utilization row listed | both SIGNOFF PASS, nothing listed | A: SIGNOFF PASS, 29 passed; B: not finished |
+| sign-off | both SIGNOFF PASS, utilization row listed | both SIGNOFF PASS, nothing listed | A: SIGNOFF PASS, 29 passed; B: SIGNOFF FAIL (antenna, electrical) |
 
 ## RTL freeze
 
