@@ -206,8 +206,10 @@ What is open
 
 - Run 26 was continued in its own folder at the two route repair fixes, so
   release 1.2 has no sign-off from one clean checkout. Run 27 (a fresh
-  clone of aadc62a, 7 cores beside run 26) had reached detailed routing
-  when this was written.
+  clone of aadc62a, 7 cores beside run 26) repeated run 26 exactly up to
+  the route repair's input (+0.588 ns at ss, hold +0.019 ns at tt and
+  -0.015 ns at ff, 76 antenna nets) and was in its first repair pass when
+  this was written.
 - Branch coverage (98.09%) and the all-module mutant score (28 of 30) are
   below release 1.1's (98.27%, 29 of 30). The cases are locked for this
   release, so no case was added; ``doc/verification.rst`` gives the causes.

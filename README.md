@@ -46,7 +46,9 @@ reasons:
 - The sign-off run is not from one clean checkout: run 26 stopped twice in
   its first route repair pass, and the fixes were run in its own folder.
   Every stage before the route repair repeated run 25 exactly. Run 27, from
-  a clean checkout of aadc62a, was not finished when this was written.
+  a clean checkout of aadc62a, repeated run 26 exactly up to the route
+  repair's input (+0.588 ns extracted) and was not finished when this was
+  written.
 - Branch coverage (98.09% against 98.27%) and the all-module mutant score
   (28 of 30 against 29 of 30, on the draw that the new RTL gives) are below
   release 1.1's, and the cases are locked for this release. The causes are
