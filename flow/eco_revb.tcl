@@ -404,6 +404,24 @@ foreach layer_name {met1 met2 met3 met4} {
     $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
 
+# Every net keeps the guides of revision A's routing. The global router
+# counts the other nets' wires as full tracks, and in run 26's ECO it sent
+# untouched nets down to the die edge and back (net2638 from 1.0 mm to
+# 2.4 mm, clknet_0_ring_clk from 1.9 mm to 3.1 mm). The detailed router
+# followed those guides, rerouted 1,469 nets of revision A and left 15 of
+# them over the antenna ratio.
+source flow/guides.tcl
+proc all_guides {} {
+    set guides [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set guides [$net getName] [guide_boxes $net]
+        }
+    }
+    return $guides
+}
+set earlier_guides [all_guides]
+
 global_route -start_incremental
 
 # det_only_hit: the detector-only hit counts on a recent line pair
@@ -669,6 +687,7 @@ dict for {name _} $lost {
 }
 puts "eco: [dict size $touched] touched nets, $destroyed lose their wires"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+restore_guides $earlier_guides {li1 met1 met2} 1
 
 # A pin that the router finds without access point (DRT-1231) is on a net
 # that was not touched. Its wires go too, and the route runs again.
@@ -792,7 +811,9 @@ for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
         puts "eco: spare diode [$diode getName] on $name at $pin_name ($change)"
     }
     if {![llength $rerouted]} break
+    set earlier_guides [all_guides]
     global_route -allow_congestion -congestion_report_file $build_dir/eco_antenna_congestion.rpt
+    restore_guides $earlier_guides {li1 met1 met2} 1
     detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1
     set violations 0
     if {[file exists $drc_report]} {

@@ -5,7 +5,8 @@
 # the guides of its last routing instead, and a pin outside them (a new
 # diode, a moved cell) gets a guide from its gcell to the nearest of them,
 # on li1 to met2 unless other layers are given. Only new nets keep the
-# global router's guides.
+# global router's guides. With with_wires set, nets that keep their wires
+# get their earlier guides back as well.
 proc guide_boxes {net} {
     set boxes {}
     foreach guide [$net getGuides] {
@@ -25,7 +26,7 @@ proc gcell_span {lines low high} {
     return [list $start $end]
 }
 
-proc restore_guides {guides {patch_layers {li1 met1 met2}}} {
+proc restore_guides {guides {patch_layers {li1 met1 met2}} {with_wires 0}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set grid [$block getGCellGrid]
@@ -39,7 +40,7 @@ proc restore_guides {guides {patch_layers {li1 met1 met2}}} {
     set patches 0
     dict for {name boxes} $guides {
         set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getWire] ne "NULL" || ![llength $boxes]} continue
+        if {$net eq "NULL" || (!$with_wires && [$net getWire] ne "NULL") || ![llength $boxes]} continue
         set points {}
         foreach iterm [$net getITerms] {
             lassign [$iterm getAvgXY] ok x y
