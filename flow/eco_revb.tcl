@@ -404,18 +404,22 @@ foreach layer_name {met1 met2 met3 met4} {
     $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
 
-# Every net keeps the guides of revision A's routing. The global router
-# counts the other nets' wires as full tracks, and in run 26's ECO it sent
-# untouched nets down to the die edge and back (net2638 from 1.0 mm to
-# 2.4 mm, clknet_0_ring_clk from 1.9 mm to 3.1 mm). The detailed router
-# followed those guides, rerouted 1,469 nets of revision A and left 15 of
-# them over the antenna ratio.
+# Every routed net gets guides drawn from its own wires after each global
+# route. The global router counts the other nets' wires as full tracks,
+# and in run 26's ECO it sent untouched nets down to the die edge and back
+# (net2638 from 1.0 mm to 2.4 mm, clknet_0_ring_clk from 1.9 mm to
+# 3.1 mm). The detailed router followed those guides, rerouted 1,469 nets
+# of revision A and left 15 of them over the antenna ratio.
 source flow/guides.tcl
 proc all_guides {} {
+    set lines [gcell_lines]
     set guides [dict create]
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] eq "NULL"} {
             dict set guides [$net getName] [guide_boxes $net]
+        } else {
+            dict set guides [$net getName] [wire_guide_boxes $net $lines]
         }
     }
     return $guides

@@ -16,6 +16,63 @@ proc guide_boxes {net} {
     return $boxes
 }
 
+# Guides from a net's own wiring: each wire segment and via spans its
+# gcells on its layers, and each pin its gcell on li1 and met1. The guides
+# that the database keeps are those of the last global route, which may
+# not hold the wires that the detailed router kept: 7,130 of run 26's
+# 54,114 routed nets had wire points outside them.
+proc gcell_lines {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set die [$block getDieArea]
+    return [list [concat [$grid getGridX] [$die xMax]] [concat [$grid getGridY] [$die yMax]]]
+}
+
+proc wire_guide_boxes {net lines} {
+    lassign $lines grid_x grid_y
+    set tech [ord::get_db_tech]
+    set boxes [dict create]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer NULL
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {![llength $last]} {
+                set last $point
+            }
+            lassign [gcell_span $grid_x [expr {min([lindex $last 0], [lindex $point 0])}] [expr {max([lindex $last 0], [lindex $point 0])}]] x0 x1
+            lassign [gcell_span $grid_y [expr {min([lindex $last 1], [lindex $point 1])}] [expr {max([lindex $last 1], [lindex $point 1])}]] y0 y1
+            dict set boxes "[$layer getName] $x0 $y0 $x1 $y1" [list $layer $layer $x0 $y0 $x1 $y1]
+            set last $point
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+            set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+            if {[llength $last]} {
+                lassign [gcell_span $grid_x [lindex $last 0] [lindex $last 0]] x0 x1
+                lassign [gcell_span $grid_y [lindex $last 1] [lindex $last 1]] y0 y1
+                foreach via_layer [list [$via getBottomLayer] [$via getTopLayer]] {
+                    dict set boxes "[$via_layer getName] $x0 $y0 $x1 $y1" [list $via_layer $via_layer $x0 $y0 $x1 $y1]
+                }
+            }
+            set layer [$decoder getLayer]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lassign [gcell_span $grid_x $x $x] x0 x1
+        lassign [gcell_span $grid_y $y $y] y0 y1
+        foreach name {li1 met1} {
+            set pin_layer [$tech findLayer $name]
+            dict set boxes "$name $x0 $y0 $x1 $y1" [list $pin_layer $pin_layer $x0 $y0 $x1 $y1]
+        }
+    }
+    return [dict values $boxes]
+}
+
 proc gcell_span {lines low high} {
     set start [lindex $lines 0]
     set end [lindex $lines end]
