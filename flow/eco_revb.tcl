@@ -5,6 +5,7 @@ set start_db [expr {[info exists ::env(REVB_START)] ? $::env(REVB_START) : "buil
 set start_time [clock seconds]
 read_db $start_db
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set spare_limit 30
@@ -330,7 +331,6 @@ proc add_gate {change label master inputs {joins {}} {at {}}} {
         error "eco: net $name exists already"
     }
     set out [odb::dbNet_create [ord::get_db_block] $name]
-    $out setNonDefaultRule $::spaced_rule
     connect_pin $inst [output_pin $inst] $out
     return $out
 }
@@ -390,18 +390,6 @@ proc polarity_value {signal} {
 
 proc same_root {first second} {
     return [expr {[[trace_buffers $first] getName] eq [[trace_buffers $second] getName]}]
-}
-
-# The new nets keep twice the spacing to other wires. In run 19 a keep
-# wire ran 139 um beside cfg_bias_above[7] on the next met3 track and added
-# 14.8 fF to a net that had 3 fF to spare.
-set tech [[ord::get_db] getTech]
-set spaced_rule [odb::dbTechNonDefaultRule_create $block revb_spaced]
-foreach layer_name {met1 met2 met3 met4} {
-    set layer [$tech findLayer $layer_name]
-    set layer_rule [odb::dbTechLayerRule_create $spaced_rule $layer]
-    $layer_rule setWidth [$layer getWidth]
-    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
 
 # Every routed net gets guides drawn from its own wires after each global
@@ -691,7 +679,35 @@ dict for {name _} $lost {
 }
 puts "eco: [dict size $touched] touched nets, $destroyed lose their wires"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-restore_guides $earlier_guides {li1 met1 met2} 1
+restore_guides $earlier_guides {li1 met1 met2 met3 met4} 1
+
+# The new nets stay on met1 to met3, so that at each etch step up to met3
+# every gate on them is joined to the driver's diffusion. Their met4
+# guides go to met2, which runs the same way. In run 26's trials the new
+# nets crossed over on met4, and 8 of the 13 broke the antenna ratio at
+# met3 (revb_read_select 490.9 against 400 with no diffusion joined).
+set lowered 0
+foreach net [$block getNets] {
+    if {![string match revb_* [$net getName]]} continue
+    set boxes {}
+    foreach box [guide_boxes $net] {
+        lassign $box layer via_layer x0 y0 x1 y1
+        if {[$layer getName] eq "met4"} {
+            set layer [$tech findLayer met2]
+            incr lowered
+        }
+        if {[$via_layer getName] eq "met4"} {
+            set via_layer [$tech findLayer met2]
+        }
+        lappend boxes [list $layer $via_layer $x0 $y0 $x1 $y1]
+    }
+    $net clearGuides
+    foreach box [lsort -unique $boxes] {
+        lassign $box layer via_layer x0 y0 x1 y1
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+}
+puts "eco: $lowered met4 guides of the new nets moved to met2"
 
 # A pin that the router finds without access point (DRT-1231) is on a net
 # that was not touched. Its wires go too, and the route runs again.
@@ -817,7 +833,7 @@ for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
     if {![llength $rerouted]} break
     set earlier_guides [all_guides]
     global_route -allow_congestion -congestion_report_file $build_dir/eco_antenna_congestion.rpt
-    restore_guides $earlier_guides {li1 met1 met2} 1
+    restore_guides $earlier_guides {li1 met1 met2 met3 met4} 1
     detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1
     set violations 0
     if {[file exists $drc_report]} {
