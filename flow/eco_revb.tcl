@@ -5,7 +5,6 @@ set start_db [expr {[info exists ::env(REVB_START)] ? $::env(REVB_START) : "buil
 set start_time [clock seconds]
 read_db $start_db
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock met3-$max_routing_layer
 set spare_limit 30
@@ -679,35 +678,15 @@ dict for {name _} $lost {
 }
 puts "eco: [dict size $touched] touched nets, $destroyed lose their wires"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-restore_guides $earlier_guides {li1 met1 met2 met3 met4} 1
 
-# The new nets stay on met1 to met3, so that at each etch step up to met3
-# every gate on them is joined to the driver's diffusion. Their met4
-# guides go to met2, which runs the same way. In run 26's trials the new
-# nets crossed over on met4, and 8 of the 13 broke the antenna ratio at
-# met3 (revb_read_select 490.9 against 400 with no diffusion joined).
-set lowered 0
-foreach net [$block getNets] {
-    if {![string match revb_* [$net getName]]} continue
-    set boxes {}
-    foreach box [guide_boxes $net] {
-        lassign $box layer via_layer x0 y0 x1 y1
-        if {[$layer getName] eq "met4"} {
-            set layer [$tech findLayer met2]
-            incr lowered
-        }
-        if {[$via_layer getName] eq "met4"} {
-            set via_layer [$tech findLayer met2]
-        }
-        lappend boxes [list $layer $via_layer $x0 $y0 $x1 $y1]
-    }
-    $net clearGuides
-    foreach box [lsort -unique $boxes] {
-        lassign $box layer via_layer x0 y0 x1 y1
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    }
-}
-puts "eco: $lowered met4 guides of the new nets moved to met2"
+# Jumpers on the new nets' global routes: a long wire reaches each gate
+# over a short hop on the layer above, so that the gate does not see it
+# before the driver does. Nets with wires keep them; their guides are put
+# back below.
+repair_antennas -jumper_only -iterations 1 -ratio_margin 30
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
+restore_guides $earlier_guides {li1 met1 met2 met3 met4} 1
 
 # A pin that the router finds without access point (DRT-1231) is on a net
 # that was not touched. Its wires go too, and the route runs again.
