@@ -330,6 +330,7 @@ proc add_gate {change label master inputs {joins {}} {at {}}} {
         error "eco: net $name exists already"
     }
     set out [odb::dbNet_create [ord::get_db_block] $name]
+    $out setNonDefaultRule $::spaced_rule
     connect_pin $inst [output_pin $inst] $out
     return $out
 }
@@ -389,6 +390,24 @@ proc polarity_value {signal} {
 
 proc same_root {first second} {
     return [expr {[[trace_buffers $first] getName] eq [[trace_buffers $second] getName]}]
+}
+
+# The new nets keep twice the spacing to other wires. In run 19 a keep
+# wire ran 139 um beside cfg_bias_above[7] on the next met3 track and added
+# 14.8 fF to a net that had 3 fF to spare. The rule costs a wider reroute
+# along the new nets (run 26's trials: 5,266 violations in the router's
+# first iteration against 1,090 without it, and 6 of revision A's nets
+# over the antenna ratio), but without it 8 of the 13 new nets broke the
+# ratio at met3 against 4, which with change 2's 26 cells is more diodes
+# than the limit of 30 allows. Keeping the new nets below met4 and jumpers
+# on their global routes (none were inserted) did not help.
+set tech [[ord::get_db] getTech]
+set spaced_rule [odb::dbTechNonDefaultRule_create $block revb_spaced]
+foreach layer_name {met1 met2 met3 met4} {
+    set layer [$tech findLayer $layer_name]
+    set layer_rule [odb::dbTechLayerRule_create $spaced_rule $layer]
+    $layer_rule setWidth [$layer getWidth]
+    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
 
 # Every routed net gets guides drawn from its own wires after each global
@@ -677,14 +696,6 @@ dict for {name _} $lost {
     }
 }
 puts "eco: [dict size $touched] touched nets, $destroyed lose their wires"
-global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-
-# Jumpers on the new nets' global routes: a long wire reaches each gate
-# over a short hop on the layer above, so that the gate does not see it
-# before the driver does. Nets with wires keep them; their guides are put
-# back below.
-repair_antennas -jumper_only -iterations 1 -ratio_margin 30
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 restore_guides $earlier_guides {li1 met1 met2 met3 met4} 1
 
