@@ -330,7 +330,6 @@ proc add_gate {change label master inputs {joins {}} {at {}}} {
         error "eco: net $name exists already"
     }
     set out [odb::dbNet_create [ord::get_db_block] $name]
-    $out setNonDefaultRule $::spaced_rule
     connect_pin $inst [output_pin $inst] $out
     return $out
 }
@@ -390,24 +389,6 @@ proc polarity_value {signal} {
 
 proc same_root {first second} {
     return [expr {[[trace_buffers $first] getName] eq [[trace_buffers $second] getName]}]
-}
-
-# The new nets keep twice the spacing to other wires. In run 19 a keep
-# wire ran 139 um beside cfg_bias_above[7] on the next met3 track and added
-# 14.8 fF to a net that had 3 fF to spare. The rule costs a wider reroute
-# along the new nets (run 26's trials: 5,266 violations in the router's
-# first iteration against 1,090 without it, and 6 of revision A's nets
-# over the antenna ratio), but without it 8 of the 13 new nets broke the
-# ratio at met3 against 4, which with change 2's 26 cells is more diodes
-# than the limit of 30 allows. Keeping the new nets below met4 and jumpers
-# on their global routes (none were inserted) did not help.
-set tech [[ord::get_db] getTech]
-set spaced_rule [odb::dbTechNonDefaultRule_create $block revb_spaced]
-foreach layer_name {met1 met2 met3 met4} {
-    set layer [$tech findLayer $layer_name]
-    set layer_rule [odb::dbTechLayerRule_create $spaced_rule $layer]
-    $layer_rule setWidth [$layer getWidth]
-    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
 }
 
 # Every routed net gets guides drawn from its own wires after each global
@@ -698,6 +679,71 @@ dict for {name _} $lost {
 puts "eco: [dict size $touched] touched nets, $destroyed lose their wires"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 restore_guides $earlier_guides {li1 met1 met2 met3 met4} 1
+
+# Guides of the new nets: a met3 trunk along the driver's gcell row, one
+# gcell either side, and a met4 leg down to each load. At every etch step
+# up to met3 a load then sees only its own via stack, and the trunk is
+# joined to the driver's diffusion; at met4 the whole net is joined. On
+# the global router's guides 4 to 8 of the 13 new nets broke the antenna
+# ratio at met3 in run 26's trials (up to 3,080 against 400), with the
+# double-spacing rule or without it, and the spare diodes took change 2
+# over 30 cells. The double-spacing rule of run 19 is dropped, since it
+# made the router reroute 6 of revision A's nets over the ratio.
+proc widen {lines low high} {
+    set index [lsearch -exact $lines $low]
+    set low [lindex $lines [expr {max($index - 1, 0)}]]
+    set index [lsearch -exact $lines $high]
+    set high [lindex $lines [expr {min($index + 1, [llength $lines] - 1)}]]
+    return [list $low $high]
+}
+
+proc planned_guides {net lines} {
+    lassign $lines grid_x grid_y
+    set tech [ord::get_db_tech]
+    lassign [[driver_of $net] getAvgXY] ok x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok load_x load_y
+            lappend loads [list $load_x $load_y]
+        }
+    }
+    set xs [concat $x [lmap load $loads {lindex $load 0}]]
+    lassign [gcell_span $grid_x $x $x] driver_x0 driver_x1
+    lassign [gcell_span $grid_y $y $y] driver_y0 driver_y1
+    lassign [gcell_span $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] trunk_x0 trunk_x1
+    lassign [widen $grid_y $driver_y0 $driver_y1] trunk_y0 trunk_y1
+    set boxes [list [list met3 $trunk_x0 $trunk_y0 $trunk_x1 $trunk_y1]]
+    foreach layer {li1 met1 met2 met3} {
+        lappend boxes [list $layer $driver_x0 $driver_y0 $driver_x1 $driver_y1]
+    }
+    foreach load $loads {
+        lassign $load load_x load_y
+        lassign [gcell_span $grid_x $load_x $load_x] load_x0 load_x1
+        lassign [gcell_span $grid_y $load_y $load_y] load_y0 load_y1
+        lassign [widen $grid_x $load_x0 $load_x1] leg_x0 leg_x1
+        lappend boxes [list met4 $leg_x0 [expr {min($trunk_y0, $load_y0)}] $leg_x1 [expr {max($trunk_y1, $load_y1)}]]
+        foreach layer {li1 met1 met2 met3 met4} {
+            lappend boxes [list $layer $load_x0 $load_y0 $load_x1 $load_y1]
+        }
+    }
+    $net clearGuides
+    foreach box [lsort -unique $boxes] {
+        lassign $box name x0 y0 x1 y1
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+}
+
+set lines [gcell_lines]
+set planned 0
+foreach net [$block getNets] {
+    if {[string match revb_* [$net getName]]} {
+        planned_guides $net $lines
+        incr planned
+    }
+}
+puts "eco: $planned new nets on planned guides"
 
 # A pin that the router finds without access point (DRT-1231) is on a net
 # that was not touched. Its wires go too, and the route runs again.
