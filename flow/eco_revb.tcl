@@ -606,13 +606,42 @@ set word_full [list [add_gate scratch_flag word_full_buffer buf_2 [list A [linde
 # a wire to the flags (run 19: ring_hold_data[18] at 109.4 fF against
 # 102.5 fF); the gate's own output takes the long wire.
 set strobe [add_gate scratch_flag status_write_buffer buf_2 [list A $write_strobe] {} [centre $status_write]]
+
+# Each keep gate takes the free nand2_2 within 130 um of its write-data
+# register that lies nearest its flag, the farthest flag first. The spare
+# nearest the register alone put deck 3's gate 120 um east of it, on the
+# far side from the flag, and its wire was 864 um long (206.8 fF against
+# 184 fF in run 26's trials).
+set keep_places [dict create]
+set order [lsort -real -decreasing -index 1 [lmap deck {0 1 2 3} {
+    list $deck [distance_um [centre [register_of ring_hold_data\[[expr {16 + $deck}]\]]] [centre [lindex $flags $deck]]]
+}]]
+set taken {}
+foreach pair $order {
+    set deck [lindex $pair 0]
+    set hold_place [centre [register_of ring_hold_data\[[expr {16 + $deck}]\]]]
+    set flag_place_deck [centre [lindex $flags $deck]]
+    set best ""
+    foreach inst $pool(sky130_fd_sc_hd__nand2_2) {
+        if {$inst in $taken} continue
+        set place [centre $inst]
+        set reach [distance_um $hold_place $place]
+        set cost [expr {$reach <= 130 ? [distance_um $place $flag_place_deck] : 1e6 + $reach}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    lappend taken $best
+    dict set keep_places $deck [centre $best]
+}
+
 set nexts {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set flop [lindex $flags $deck]
     set flag [pin_net $flop Q]
     set hold_bit [find_net ring_hold_data\[[expr {16 + $deck}]\]]
-    set hold_register [register_of ring_hold_data\[[expr {16 + $deck}]\]]
-    set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $strobe B $hold_bit] {} [centre $hold_register]]
+    set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $strobe B $hold_bit] {} [dict get $keep_places $deck]]
     set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] {} [centre $flop]]
     connect_pin $flop D $next
     lappend nexts $next
@@ -622,7 +651,15 @@ for {set deck 0} {$deck < 4} {incr deck} {
 # loads on access and keeps otherwise. The gate sits at its read register,
 # since the register's own D net has a weak driver (run 13's trials: 53.2 fF
 # against 47.6 fF with the gate 100 um west).
-set read_select [combine scratch_flag read_select $access_signal $address_signal 1 $read_backs]
+#
+# The address decode's own gate is an a221oi_1, which drove the wire to
+# the select gate with 44.2 fF against 32.97 fF in run 26's trials, so an
+# inv_2 beside it takes that wire. With its two inputs in opposite
+# polarities the select is then a mux2_2 (limit 187 fF); a nor2_2 drove the
+# four read gates with 111 fF against 86.07 fF.
+set address_net [lindex $address_signal 0]
+set address_inverse [add_gate scratch_flag address_inverse inv_2 [list A $address_net] {} [centre [[driver_of $address_net] getInst]]]
+set read_select [combine scratch_flag read_select $access_signal [list $address_inverse [expr {![lindex $address_signal 1]}]] 1 $read_backs]
 set read_old {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set read_back [lindex $read_backs $deck]
