@@ -1141,15 +1141,33 @@ sources.
 The ECO script finds the spare cells and the signals it needs by query and
 rewires them. Only the nets that lose a pin are ripped up. The router then
 routes the changed nets and leaves every other net as revision A has it,
-unless its own windows need the room. New nets keep twice the minimum
-spacing, because a long new wire on the next track adds enough coupling to
-push a net of revision A over its capacitance limit (run 19: 14.8 fF on
-``cfg_bias_above[7]``, which had 3 fF to spare). Each sticky flag takes the
-free spare flop whose longest wire is the smallest share of its driver's
-limit, and a spare buffer splits the wire that carries the 0xFF test from
-the history's read registers to the flags. A net that breaks the antenna
-rule afterwards, touched or not, gets a spare diode of the nearest cluster
-and is routed again. The diode counts with its change, or as
+unless its own windows need the room. To keep it so, every routed net gets
+guides drawn from its own wires after each global route. The ECO's global
+route routes every net again with the other nets' wires counted as full
+tracks, and on its guides the router rerouted 1,469 nets of run 26's A,
+some of them down to the die edge and back. The guides that the database
+keeps are no help either, since they are the last global route's and not
+those of the wires.
+
+The new nets run 300 to 860 um between the history in the west and the
+ring registers in the east, far beyond the 80 um or so of met3 that a gate
+can see alone before the antenna ratio of 400 is reached. Their guides are
+therefore drawn by the script: a met3 trunk along the driver's gcell row
+and a met4 leg down to each load. Up to met3 a load sees only its own via
+stack while the trunk is joined to the driver's diffusion, and at met4 the
+whole net is joined. On the global router's guides 4 to 8 of the new nets
+broke the ratio, which took change 2 over 30 cells with the diodes. Release
+1.1's double spacing on new nets was dropped with this, since it made the
+router reroute revision A's long repeater nets along the new ones.
+
+Each sticky flag takes the free spare flop whose longest wire is the
+smallest share of its driver's limit, and a spare buffer splits the wire
+that carries the 0xFF test from the history's read registers to the flags.
+Each keep gate takes the spare nand2_2 within 130 um of its write-data
+register that lies nearest its flag, and the read select is a mux2_2 fed by
+an inv_2 beside the address decode's weak a221oi_1. A net that breaks the
+antenna rule afterwards, touched or not, gets a spare diode of the nearest
+cluster and is routed again. The diode counts with its change, or as
 ``antenna_only`` where the router only moved the net.
 
 Fusion rule
