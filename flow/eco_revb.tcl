@@ -472,7 +472,18 @@ for {set deck 0} {$deck < 4} {incr deck} {
 }
 
 # Address 0x0F and the access strobe, from the status write strobe and
-# the low status bits' read data
+# the low status bits' read data. An eight-bit decode is true in one
+# random word of 256, so on random words alone it looks like any net that
+# is almost always zero or one: run 32 took _21185_, a read-data gate of
+# status bit 4, for the address, and ring_ack_data[19:16] failed the
+# equivalence check. Half the bit positions of the address registers
+# therefore hold 0x0F.
+set address_hits [expr {(int(rand() * 2147483648) << 31) | int(rand() * 2147483648)}]
+for {set bit 0} {$bit < 8} {incr bit} {
+    set word [expr {(int(rand() * 2147483648) << 31) | int(rand() * 2147483648)}]
+    set cut_value([[find_net ring_hold_address\[$bit\]] getName]) [expr {($bit < 4 ? $word | $address_hits : $word & ~$address_hits) & $mask}]
+}
+array unset value_cache
 set address_value $mask
 for {set bit 0} {$bit < 8} {incr bit} {
     set address [register_value ring_hold_address\[$bit\]]
