@@ -663,14 +663,16 @@ for {set deck 0} {$deck < 4} {incr deck} {
 # since the register's own D net has a weak driver (run 13's trials: 53.2 fF
 # against 47.6 fF with the gate 100 um west).
 #
-# The address decode's own gate is an a221oi_1, which drove the wire to
-# the select gate with 44.2 fF against 32.97 fF in run 26's trials, so an
-# inv_2 beside it takes that wire. With its two inputs in opposite
-# polarities the select is then a mux2_2 (limit 187 fF); a nor2_2 drove the
-# four read gates with 111 fF against 86.07 fF.
-set address_net [lindex $address_signal 0]
-set address_inverse [add_gate scratch_flag address_inverse inv_2 [list A $address_net] {} [centre [[driver_of $address_net] getInst]]]
-set read_select [combine scratch_flag read_select $access_signal [list $address_inverse [expr {![lindex $address_signal 1]}]] 1 $read_backs]
+# With its two inputs in opposite polarities the select is a mux2_2 (limit
+# 187 fF); a nor2_2 drove the four read gates with 111 fF against 86.07 fF
+# in run 26's trials. Where both come inverted, an inv_2 beside the
+# address's driver turns the address round.
+if {[lindex $access_signal 1] == [lindex $address_signal 1]} {
+    set address_net [lindex $address_signal 0]
+    set address_inverse [add_gate scratch_flag address_inverse inv_2 [list A $address_net] {} [centre [[driver_of $address_net] getInst]]]
+    set address_signal [list $address_inverse [expr {![lindex $address_signal 1]}]]
+}
+set read_select [combine scratch_flag read_select $access_signal $address_signal 1 $read_backs]
 set read_old {}
 for {set deck 0} {$deck < 4} {incr deck} {
     set read_back [lindex $read_backs $deck]
