@@ -350,3 +350,41 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.639
      - 58,290 placed
      - 46.6% at global placement
+   * - :doc:`r30_revb_eco` (trials 1 to 8)
+     - 10a8da9 to f605716
+     - revision B ECO on run 26's final database; trial 8 passes the spare
+       check (2 / 29 cells), the XOR and the sign-off command's antenna,
+       electrical, slack, routing and clock checks
+     - +0.519
+     - 0
+     - +0.046
+     - 0
+     - 0 router violations, 0 antenna nets, 3.195 m
+     - 
+     - 0 added, removed or moved
+     - 
+   * - :doc:`r30_revb_eco` (run 30)
+     - ab2485d
+     - revision A from a clean checkout, SIGNOFF PASS, every own script
+       passing; revision B stopped by hand
+     - +0.519
+     - 0
+     - +0.047
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets
+     - 0.639
+     - 58,290 placed
+     - 46.6% at global placement
+   * - :doc:`r30_revb_eco` (run 32)
+     - f605716
+     - both revisions from a clean checkout; revision A SIGNOFF PASS with
+       every own script and ``--release`` passing; revision B SIGNOFF FAIL
+       (equiv, rtl, gatesim: the ECO's address decode was a wrong net)
+     - +0.519
+     - 0
+     - +0.047 (B +0.046)
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets (A and B)
+     - 0.639
+     - 58,290 placed
+     - 46.6% at global placement

@@ -148,3 +148,64 @@ command on trial 8 (``--only antenna,electrical,parasitics,slack,routing,clocks`
     PASS  slack        42 of 42 items passed   setup +0.519 ns, hold +0.046 ns
     PASS  routing      6 of 6 items passed     3.195 m
     PASS  clocks       16 of 16 items passed
+
+The clean-checkout runs
+-----------------------
+
+All ran ``make -k -j3 signoff`` with 8 threads in a fresh clone whose
+``build/`` linked to an empty folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - outcome
+   * - 28
+     - 4d6a542
+     - stopped by hand in detailed routing once the ECO's cause was found;
+       its revision B would have been run 26's
+   * - 29
+     - 29a9d54
+     - stopped by hand after placement: its ECO was trial 4
+   * - 30
+     - ab2485d
+     - revision A: every stage repeated run 26 exactly (global route log
+       equal line for line, route repair +0.584 ns, hold +0.080 / +0.047 ns),
+       SIGNOFF PASS with 29 checks passed and every own script passing;
+       its revision B (trial 6's ECO) was stopped by hand
+   * - 31
+     - fbfa3a9
+     - stopped by hand in its first stages: its ECO was trial 7
+   * - 32
+     - f605716
+     - revision A: SIGNOFF PASS (29 passed), every own script passing,
+       figures equal to runs 26 and 30, ``signoff run --release`` passes;
+       revision B: the ECO repeated trial 8 exactly (the same spare report),
+       SIGNOFF FAIL on equiv, rtl and gatesim
+
+Run 32's revision B
+-------------------
+
+The sign-off command on run 32's revision B passed 27 checks, among them
+antenna, electrical, slack, routing, frozen, crossings and coverage, and
+failed three::
+
+    FAIL  gatesim  20 of 22 items passed
+            fail final/case=revb_sticky, final/case=revb_flag_resets: fails from seed1, seed2, seed3, ones
+                 FAIL at clock 12986: register 0f read 00000004, expected 000f0004
+    FAIL  equiv    4 of 12032 registers' next states differ from the synthesised netlist:
+                   ring_ack_data[16], ring_ack_data[17], ring_ack_data[18], ring_ack_data[19]
+    FAIL  rtl      the same four registers differ from the RTL
+
+The flags themselves matched; their read-back did not. The ECO finds the
+address decode (``ring_hold_address == 0x0F``) by comparing nets on 62
+random words, but an eight-bit decode is true in one random word of 256,
+so on such words it looks like any net that is almost always zero or one.
+The search took ``_21185_``, an a221oi_1 that gates bit 4 onto the read
+data, for the decode's inverse (run 26's ECO had taken the same net, which
+that run's other failures hid). The ECO's own check of the patched cones
+uses the same words and so passed. Commit 768baa3 sets half the bit
+positions of the address registers to 0x0F before the search, which then
+finds ``_21140_``, the decode in true polarity, and commit ac0a926 keeps
+the inverter of trial 8 only for an address that comes inverted.

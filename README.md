@@ -28,37 +28,39 @@ commit bb98908) gave SIGNOFF PASS for both revisions with the utilization
 row listed. The sign-off command `signoff` is a required tool of the
 project (see "Tools").
 
-**Release 1.2 (timing margin) is built and passes the sign-off command for
-revision A, but is not released.** The select stages named in the plan's
-section "Timing margin" were changed in the RTL, the clock tree stage was
-designed anew from run 21's figures, and the placement, global route and
-route repair stages now work to margins. Run 26 (commit 616b4d9, continued
-in its own build folder at the route repair fixes aadc62a) gives
-+0.519 ns of setup at ss and +0.047 ns of hold at ff, with 0.599 ns of
-register skew and 3.69 ns of largest insertion on `clk` at ss (release 1.1:
-+0.014 ns, +0.031 ns, 1.35 ns and 5.31 ns). It is not released for four
-reasons:
+**Release 1.2 (timing margin) is built, and revision A is signed off from
+a clean checkout, but release 1.2 is not released.** The select stages
+named in the plan's section "Timing margin" were changed in the RTL, the
+clock tree stage was designed anew from run 21's figures, the placement,
+global route and route repair stages now work to margins, and the revision
+B ECO now keeps revision A's wires and draws its own nets' guides
+(`runs/r30_revb_eco.rst`). Run 32, one `make signoff` from a clean checkout
+of commit f605716, gave SIGNOFF PASS for `sahand_doc` with every own script
+passing: +0.519 ns of setup at ss and +0.047 ns of hold at ff, with
+0.599 ns of register skew and 3.69 ns of largest insertion on `clk` at ss
+(release 1.1: +0.014 ns, +0.031 ns, 1.35 ns and 5.31 ns). It is not
+released, for these reasons:
 
-- Revision B on the new A fails the sign-off command. The ECO's routing
-  put 15 nets of revision A over the antenna rule, the spare diodes for
-  them brought change 2 to 31 spare cells, and one antenna net, 7 slew
-  pins and 2 capacitance pins remain (`runs/r25_release_1_2.rst`).
-- The sign-off run is not from one clean checkout: run 26 stopped twice in
-  its first route repair pass, and the fixes were run in its own folder.
-  Every stage before the route repair repeated run 25 exactly. Run 27, from
-  a clean checkout of aadc62a, repeated run 26 exactly up to the route
-  repair's input (+0.588 ns extracted) and was not finished when this was
-  written.
+- Revision B fails sign-off in run 32. Its spare count (2 and 29 cells),
+  XOR, antennas, electrical limits and slack pass, but the ECO took a
+  read-data gate of bit 4 (`_21185_`) for the inverse of the address
+  decode, which on random words looked the same, so `ring_ack_data[19:16]`
+  differ from the patched RTL (equivalence, RTL comparison and two bench
+  cases on the final netlist fail). The fix (commits 768baa3 and ac0a926)
+  finds the decode on words that hold the address half the time; it has
+  not been through a full run.
 - Branch coverage (98.09% against 98.27%) and the all-module mutant score
   (28 of 30 against 29 of 30, on the draw that the new RTL gives) are below
-  release 1.1's, and the cases are locked for this release. The causes are
-  in `doc/verification.rst`.
+  release 1.1's, and the cases are locked for this release, so no case could
+  be added. The causes are in `doc/verification.rst`.
 - Power on the workload (154.2 mW against 152.4 mW, an estimate) and the
   placed cells (58,290 against 57,479) rose with the 552 registers that the
-  select stages added.
+  select stages added. A release that is worse than the one before on any
+  signed-off figure does not replace it, so release 1.1 stands.
 
-The figures of release 1.2 and how each target of the job stands are in
-the section "Release 1.2" below and in `runs/r25_release_1_2.rst`.
+The figures of release 1.2 and how each target stands are in
+the section "Release 1.2" below, in `runs/r25_release_1_2.rst` and in
+`runs/r30_revb_eco.rst`.
 
 ## Targets and results
 
@@ -108,13 +110,14 @@ south of the history island. That outline is release 1.1's.
 
 ## Release 1.2
 
-Release 1.2's figures are from run 26 (`runs/r25_release_1_2.rst`),
-commit 616b4d9 continued in its own build folder at aadc62a, 8 threads.
-To rebuild it, check out aadc62a, link `build/` to an empty folder and run
-`make -k -j3 signoff`. Release 1.1 is rebuilt the same way from 905e478,
-and release 1.0 from bb98908.
+Release 1.2's figures are from run 32 (`runs/r30_revb_eco.rst`), one
+`make -k -j3 signoff` from a clean checkout of commit f605716 with 8
+threads; every figure of revision A repeated run 26 (`runs/r25_release_1_2.rst`)
+exactly. To rebuild it, check out f605716, link `build/` to an empty folder
+and run `make -k -j3 signoff`. Release 1.1 is rebuilt the same way from
+905e478, and release 1.0 from bb98908.
 
-| target of the release | release 1.2 (run 26) | met |
+| target of the release | release 1.2 (run 32) | met |
 |---|---|---|
 | setup in `func` at ss at least +0.30 ns, TNS 0 | +0.519 ns (`axi_arready` to `axi_araddr[19]`), TNS 0; tt +3.184, ff +4.166 ns; `shift` +4.356 ns at ss | yes |
 | hold at least +0.031 ns at ss, tt and ff, both modes | +0.206, +0.080 and +0.047 ns in `func` and in `shift` (into raw store 2's `din0[21]`) | yes |
@@ -129,10 +132,10 @@ and release 1.0 from bb98908.
 | eight balanced chains, IR drop, DRC, LVS, antennas | 8 chains of 1,527 or 1,528 flops, shift simulation passes; 0.033% IR drop (estimate); 0 DRC markers; LVS clean; 0 antenna nets | yes |
 | latency line + 72 at 9, 15 and 17 directions, one pair per clock | line + 72, spread 0, at all three; 1.0000 pairs per clock | yes |
 | locked bench, coverage and mutants no lower | bench passes; lines 99.06% (1.1: 98.89%); branches 98.09% (1.1: 98.27%); 28 of 30 and 16 of 20 mutants (1.1: 29 of 30 and 16 of 20) | no |
-| revision B on the new A | the ECO on run 26's final database first used 1 and 26 spare cells, but its routing left 15 nets of revision A over the antenna rule, and the spare diodes put on them brought change 2 to 31 cells (at most 30); sign-off fails on one antenna net (net2236, ratio 1,383 against 400), 7 slew pins (2.339 ns at ss) and 2 capacitance pins; XOR and sticky-flag check not run when this was written | no |
-| one clean-checkout `make signoff`, `--release` on both | run 26 was continued at two route repair fixes; run 27 (clean, aadc62a) was not finished; `--release` not run while items are open | no |
+| revision B on the new A | change 1 on 1 spare cell and 1 diode, change 2 on 27 cells and 2 diodes, 1 diode on a net of A that the router moved; no cell added, removed, moved or resized; 0 XOR differences below mcon; antennas, electrical limits and slack pass (+0.519 ns setup, +0.046 ns hold); equivalence, RTL comparison and the bench on the final netlist fail on `ring_ack_data[19:16]` (wrong address net, fixed in ac0a926 but not rerun in full) | no |
+| one clean-checkout `make signoff`, `--release` on both | run 32 (f605716): revision A SIGNOFF PASS and every own script, `--release` on A passes; revision B SIGNOFF FAIL | no |
 
-| figure | release 1.0 | release 1.1 | release 1.2 (run 26) |
+| figure | release 1.0 | release 1.1 | release 1.2 (run 32) |
 |---|---|---|---|
 | die | 2,948.48 x 1,474.24 um, 4.347 mm2 | 2,899.52 x 1,449.76 um, 4.204 mm2 | as release 1.1 |
 | setup at ss / hold at ff (A) | +0.123 / +0.035 ns | +0.014 / +0.031 ns | +0.519 / +0.047 ns |
@@ -141,8 +144,8 @@ and release 1.0 from bb98908.
 | registers, placed cells, cell area, wire | -, 57,670, 0.629 mm2, 3.14 m | 11,519, 57,479, 0.625 mm2, 3.12 m | 12,071, 58,290, 0.639 mm2, 3.19 m |
 | power on the workload at tt (estimate) | - | 152.4 mW | 154.2 mW |
 | branches, mutants | - | 98.27%, 29 of 30 and 16 of 20 | 98.09%, 28 of 30 and 16 of 20 |
-| revision B spares (change 1 / change 2) | 2 / 25 | 1 / 28 | 1 / 26 |
-| sign-off | both SIGNOFF PASS, utilization row listed | both SIGNOFF PASS, nothing listed | A: SIGNOFF PASS, 29 passed; B: SIGNOFF FAIL (antenna, electrical) |
+| revision B spares (change 1 / change 2) | 2 / 25 | 1 / 28 | 2 / 29 |
+| sign-off | both SIGNOFF PASS, utilization row listed | both SIGNOFF PASS, nothing listed | A: SIGNOFF PASS; B: SIGNOFF FAIL (equiv, rtl, gatesim) |
 
 ## RTL freeze
 
@@ -216,7 +219,7 @@ The test command, which CI runs:
 It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (with scan flops, chains, spares and a
 final legalization), `signoff run --early` on that database and the
-floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 7 min 0 s on 7 cores beside a full run (commit 616b4d9; 8 min 8 s on 5 cores at commit 905e478). Detailed placement repair and everything after it
+floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 7 min 36 s on 7 cores beside a full run (commit c2a9647; 7 min 0 s at 616b4d9, 8 min 8 s on 5 cores at 905e478). Detailed placement repair and everything after it
 belong to `make signoff`. Other targets:
 
 | target | does |
