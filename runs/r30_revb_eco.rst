@@ -187,6 +187,9 @@ All ran ``make -k -j3 signoff`` with 8 threads in a fresh clone whose
 Run 32's revision B
 -------------------
 
+.. image:: r32_revb_routed.png
+   :width: 100%
+
 The sign-off command on run 32's revision B passed 27 checks, among them
 antenna, electrical, slack, routing, frozen, crossings and coverage, and
 failed three::
