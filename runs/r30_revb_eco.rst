@@ -102,6 +102,12 @@ first detailed route, before any spare diode.
      - 1,103, 3.195 m
      - 4 (1 of A, 2 extended, 1 new)
      - 2 / 29, 1 diode on a net of A
+   * - 9 (ac0a926)
+     - as trial 7
+     - as trial 8, the right address decode, no inverter
+     - 1,154, 3.195 m
+     - 4 (1 of A, 2 extended, 1 new); 2 of them again after the diodes
+     - 2 / 29, 2 diodes on nets of A, one net of A left over
 
 Without the double-spacing rule the router moved little of A (trial 3),
 but the new nets, 300 to 860 um long between the history in the west and
@@ -212,3 +218,25 @@ uses the same words and so passed. Commit 768baa3 sets half the bit
 positions of the address registers to 0x0F before the search, which then
 finds ``_21140_``, the decode in true polarity, and commit ac0a926 keeps
 the inverter of trial 8 only for an address that comes inverted.
+
+Trial 9 (ac0a926) ran the ECO on run 32's final database. The search
+found the decode as ``_21140_`` in true polarity, so the select is a mux2_2
+with no inverter and change 2 has 26 logic cells. Change 1 used 1 cell and
+1 diode, change 2 26 cells and 3 diodes (29), and 2 diodes went on nets of
+A that the router moved; the spare check and the XOR passed. But after the
+script's two diode rounds one net of A, ``cfg_line_pairs[0]``, was still
+over the antenna ratio, so trial 9 fails the antenna check as it stands.
+The sign-off command's equivalence, RTL and gate-level checks on trial 9
+were started at 08:12 and had not finished when this was written.
+
+What is open
+------------
+
+- Revision B is not signed off. Run 32's B fails equivalence on the wrong
+  address net; trial 9 has the right one but leaves one moved net of A over
+  the antenna ratio, and its equivalence run was not finished. Neither has
+  been through a clean-checkout ``make signoff`` at ac0a926.
+- ``signoff run --release`` passed on revision A of run 32 and was not run
+  on revision B.
+- Branch coverage and the all-module mutant score stay below release 1.1's
+  (cases locked).

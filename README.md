@@ -47,8 +47,11 @@ released, for these reasons:
   decode, which on random words looked the same, so `ring_ack_data[19:16]`
   differ from the patched RTL (equivalence, RTL comparison and two bench
   cases on the final netlist fail). The fix (commits 768baa3 and ac0a926)
-  finds the decode on words that hold the address half the time; it has
-  not been through a full run.
+  finds the decode on words that hold the address half the time. On run
+  32's A it gives 2 and 29 spare cells and passes the spare check and the
+  XOR, but one net of A that the router moved, `cfg_line_pairs[0]`, stays
+  over the antenna ratio after the script's two diode rounds, and it has
+  not been through a clean-checkout run.
 - Branch coverage (98.09% against 98.27%) and the all-module mutant score
   (28 of 30 against 29 of 30, on the draw that the new RTL gives) are below
   release 1.1's, and the cases are locked for this release, so no case could
