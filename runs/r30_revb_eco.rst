@@ -226,16 +226,31 @@ with no inverter and change 2 has 26 logic cells. Change 1 used 1 cell and
 A that the router moved; the spare check and the XOR passed. But after the
 script's two diode rounds one net of A, ``cfg_line_pairs[0]``, was still
 over the antenna ratio, so trial 9 fails the antenna check as it stands.
-The sign-off command's equivalence, RTL and gate-level checks on trial 9
-were started at 08:12 and had not finished when this was written.
+The sign-off command on trial 9 (``--only
+equiv,rtl,gatesim,antenna,electrical,slack``)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      22 of 22 items passed   revb_sticky and revb_flag_resets pass on the final netlist
+    PASS  slack        42 of 42 items passed   setup +0.519 ns, hold +0.046 ns
+    FAIL  antenna      cfg_line_pairs[0] on met3 at u_front.u_capture.cfg_pairs_q[0]/D (ratio 4505.39, at most 3125.96 with its diode)
+    FAIL  electrical   _56647_/Y 64.57 fF (at most 50.36), 8 slew pins (worst 1.864 ns, at most 1.479)
+
+The address fix is right. The true decode's own gate, ``_56647_``, is as
+weak as the wrong net's was, and drives the wire to the select gate over
+its limit, so the inverter of trial 8 is needed by drive strength, not by
+polarity: a spare buffer beside ``_56647_`` would bring change 2 to 30
+cells with its three diodes. ``cfg_line_pairs[0]`` needs a second diode or
+a reroute that keeps it below the ratio.
 
 What is open
 ------------
 
 - Revision B is not signed off. Run 32's B fails equivalence on the wrong
-  address net; trial 9 has the right one but leaves one moved net of A over
-  the antenna ratio, and its equivalence run was not finished. Neither has
-  been through a clean-checkout ``make signoff`` at ac0a926.
+  address net; trial 9 has the right one and passes equivalence, the RTL
+  comparison and the gate-level bench, but fails the antenna check on one
+  moved net of A and the electrical check on the decode's weak gate. No
+  clean-checkout ``make signoff`` has run at ac0a926.
 - ``signoff run --release`` passed on revision A of run 32 and was not run
   on revision B.
 - Branch coverage and the all-module mutant score stay below release 1.1's

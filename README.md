@@ -48,10 +48,12 @@ released, for these reasons:
   differ from the patched RTL (equivalence, RTL comparison and two bench
   cases on the final netlist fail). The fix (commits 768baa3 and ac0a926)
   finds the decode on words that hold the address half the time. On run
-  32's A it gives 2 and 29 spare cells and passes the spare check and the
-  XOR, but one net of A that the router moved, `cfg_line_pairs[0]`, stays
-  over the antenna ratio after the script's two diode rounds, and it has
-  not been through a clean-checkout run.
+  32's A (trial 9) it gives 2 and 29 spare cells and passes the spare
+  check, the XOR, equivalence, the RTL comparison, the gate-level bench and
+  slack, but one net of A that the router moved, `cfg_line_pairs[0]`, stays
+  over the antenna ratio after the script's two diode rounds, and the
+  decode's own gate `_56647_` drives 64.57 fF against 50.36 fF. It has not
+  been through a clean-checkout run.
 - Branch coverage (98.09% against 98.27%) and the all-module mutant score
   (28 of 30 against 29 of 30, on the draw that the new RTL gives) are below
   release 1.1's, and the cases are locked for this release, so no case could
@@ -135,7 +137,7 @@ and run `make -k -j3 signoff`. Release 1.1 is rebuilt the same way from
 | eight balanced chains, IR drop, DRC, LVS, antennas | 8 chains of 1,527 or 1,528 flops, shift simulation passes; 0.033% IR drop (estimate); 0 DRC markers; LVS clean; 0 antenna nets | yes |
 | latency line + 72 at 9, 15 and 17 directions, one pair per clock | line + 72, spread 0, at all three; 1.0000 pairs per clock | yes |
 | locked bench, coverage and mutants no lower | bench passes; lines 99.06% (1.1: 98.89%); branches 98.09% (1.1: 98.27%); 28 of 30 and 16 of 20 mutants (1.1: 29 of 30 and 16 of 20) | no |
-| revision B on the new A | change 1 on 1 spare cell and 1 diode, change 2 on 27 cells and 2 diodes, 1 diode on a net of A that the router moved; no cell added, removed, moved or resized; 0 XOR differences below mcon; antennas, electrical limits and slack pass (+0.519 ns setup, +0.046 ns hold); equivalence, RTL comparison and the bench on the final netlist fail on `ring_ack_data[19:16]` (wrong address net, fixed in ac0a926 but not rerun in full) | no |
+| revision B on the new A | change 1 on 1 spare cell and 1 diode, change 2 on 27 cells and 2 diodes, 1 diode on a net of A that the router moved; no cell added, removed, moved or resized; 0 XOR differences below mcon; antennas, electrical limits and slack pass (+0.519 ns setup, +0.046 ns hold); equivalence, RTL comparison and the bench on the final netlist fail on `ring_ack_data[19:16]` (wrong address net); with the fix (ac0a926, trial 9 on run 32's A) they pass, but one moved net of A stays over the antenna ratio and the decode's gate is 14.2 fF over its limit | no |
 | one clean-checkout `make signoff`, `--release` on both | run 32 (f605716): revision A SIGNOFF PASS and every own script, `--release` on A passes; revision B SIGNOFF FAIL | no |
 
 | figure | release 1.0 | release 1.1 | release 1.2 (run 32) |
