@@ -197,26 +197,52 @@ numbers the vectors that follow a ``first`` as
 ``index = (line * BLOCKS + block) * 4 + deck``, where ``BLOCKS`` is
 ``LINE_PAIRS / 16``.
 
-Each block's vector is needed at a fixed point of its deck's processing,
-48 pairs ahead of the block's first pair (the fetch point). At a fetch point
-the block looks at the head of the queue:
+The block numbers the vectors as they reach the head of the queue. A vector
+with ``first`` high has index 0 and starts a new run of vectors, and every
+other vector has the index after the one before it. A vector that follows no
+``first`` since the core reset has no index.
 
-1. At the first fetch point of a field, every head vector that does not have
-   ``first`` high is discarded. A head with ``first`` high is then taken as
-   the start of this field's vectors.
-2. A head vector of this field with an index below the needed one is
-   discarded (it is late). Discarded vectors count in ``VECTORS_DROPPED``.
-3. A head vector with the needed index is used and removed.
-4. Otherwise (queue empty, a higher index, or a ``first`` of the next field,
-   which waits) the block's previous-field substitute is unavailable. This
-   counts in ``VECTORS_MISSING`` and sets ``STATUS.vector``.
+Each block's vector is needed at its deck's fetch point, 48 pairs ahead of
+the block's first pair. Every fetch point gets one lookup, made in fetch
+order. A lookup needs the vector with the block's index in the run of its
+deck's field, and looks at the head of the queue:
 
-A ``first`` that is found at the first fetch point of a field after other
-vectors were discarded there also counts in ``VECTOR_REALIGNS``.
+1. A ``first`` at the head is taken as the start of the run of the lookup's
+   field when the lookup's block lies in the first half of its field
+   (``2 * line < field_lines``). A ``first`` that a lookup in the second half
+   finds waits for the next field. A ``first`` taken by a lookup other than
+   its deck's first of the field (line 0, block 0) counts in
+   ``VECTOR_REALIGNS``.
+2. A taken run serves the deck whose lookup took it and every deck whose
+   last lookup was then in the first half of its field. A deck whose last
+   lookup was in the second half joins the run at its next field, and a deck
+   that starts a further field leaves it.
+3. A vector is passed when its deck has left the run, or has made its
+   lookup for that block or a later one in the run. A passed vector or one
+   without an index is discarded, whether a lookup is in progress or not.
+   A lookup of a deck in the run also discards a vector of the run up to 3
+   below the needed index, which is another deck's vector for a block that
+   this deck has just reached. Discarded vectors count in
+   ``VECTORS_DROPPED``.
+4. A vector of the run with the needed index is used and removed.
+5. Otherwise (queue empty, a ``first`` that waits, a run that the deck is
+   not in, a higher index, or an index more than 3 below) the block's
+   previous-field substitute is unavailable. This counts in
+   ``VECTORS_MISSING`` and sets ``STATUS.vector``, and the vector stays in
+   the queue.
 
-A field whose first fetch point finds no ``first`` has no vectors. Every fetch
-point of that field finds none and leaves the queue as it is, so vectors that
-arrive later wait for the next field's first fetch point.
+So a late ``first`` serves its own field from the lookup that finds it on,
+and the vectors of the blocks already passed are discarded as late. Vectors
+that arrive with no ``first`` after a core reset are discarded until one
+comes. A deck out of lock is served by a run only while its field and the
+run's are less than half a field apart, and its vectors are otherwise
+discarded as passed or when a deck in the run reaches the next block.
+
+A lookup is made 5 clocks after its fetch point notice, at the earliest, and
+takes one clock for each head vector that it takes, discards or finds, so at
+most 8 clocks. It waits only for the lookups before it. A lookup that has
+made 8 steps without a result finds no vector. Fetch points come at most
+once every 64 clocks for each deck, so no lookup waits more than 24 clocks.
 
 Frame store
 -----------

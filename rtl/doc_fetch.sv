@@ -22,7 +22,6 @@ module doc_fetch (
     input  logic [9:0]  dec_line_pairs,
     input  logic [8:0]  dec_field_lines,
     input  logic [8:0]  dec_fs_base,
-    output logic        fetch_busy,
 
     output logic [31:0] axi_araddr,
     output logic [7:0]  axi_arlen,
@@ -60,6 +59,57 @@ module doc_fetch (
     function automatic logic stale_hit(input logic [1:0] deck, input logic [1:0] slot);
         return dec_valid && dec_deck == deck && dec_slot == slot;
     endfunction
+
+    // ------------------------------------------------------------------
+    // Decision queue
+    // ------------------------------------------------------------------
+
+    // Fetch decisions wait here for the address unit, so that a lookup never
+    // waits for an address handshake. A decision that finds the queue full
+    // gets no burst, and its block counts as late at its first pair.
+    localparam int FQ_BITS = 63;
+
+    logic [FQ_BITS-1:0] fq_entry [4];
+    logic [3:0]         fq_stale;
+    logic [1:0]         fq_wr_ptr;
+    logic [1:0]         fq_rd_ptr;
+    logic [2:0]         fq_count;
+    logic               fq_push;
+    logic               fq_pop;
+    logic [FQ_BITS-1:0] fq_head;
+
+    assign fq_push = dec_valid && dec_fetch && fq_count != 3'd4;
+    assign fq_head = fq_entry[fq_rd_ptr];
+
+    always_ff @(posedge clk) begin
+        if (fq_push) begin
+            fq_entry[fq_wr_ptr] <= {dec_deck, dec_slot, dec_line, dec_block, dec_vx, dec_vy,
+                                    dec_prev_parity, dec_line_pairs, dec_field_lines, dec_fs_base};
+        end
+        for (int i = 0; i < 4; i++) begin
+            if (fq_push && fq_wr_ptr == 2'(i)) begin
+                fq_stale[i] <= 1'b0;
+            end else if (stale_hit(fq_entry[i][62:61], fq_entry[i][60:59])) begin
+                fq_stale[i] <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fq_wr_ptr <= '0;
+            fq_rd_ptr <= '0;
+            fq_count  <= '0;
+        end else begin
+            if (fq_push) begin
+                fq_wr_ptr <= fq_wr_ptr + 2'd1;
+            end
+            if (fq_pop) begin
+                fq_rd_ptr <= fq_rd_ptr + 2'd1;
+            end
+            fq_count <= fq_count + {2'd0, fq_push} - {2'd0, fq_pop};
+        end
+    end
 
     // ------------------------------------------------------------------
     // Address unit
@@ -100,6 +150,8 @@ module doc_fetch (
     logic               record_room;
     logic               record_push;
     logic               ar_done;
+
+    logic               fetch_busy;
 
     assign fetch_busy = addr_state != ADDR_IDLE;
     assign axi_araddr = {addr_fs_base, addr_deck, addr_parity, ar_line, ar_word, 3'b000};
@@ -154,19 +206,12 @@ module doc_fetch (
     assign oc_comb    = clamp_low ? addr_pos[7:0] : (clamp_high ? addr_oc_high : {6'd0, addr_w0_mod});
 
     assign record_push = (addr_state == ADDR_PUSH) && record_room;
+    assign fq_pop      = (addr_state == ADDR_IDLE) && fq_count != 3'd0;
 
     always_ff @(posedge clk) begin
-        if (dec_valid && dec_fetch && !fetch_busy) begin
-            addr_deck        <= dec_deck;
-            addr_slot        <= dec_slot;
-            addr_line        <= dec_line;
-            addr_block       <= dec_block;
-            addr_vx          <= dec_vx;
-            addr_vy          <= dec_vy;
-            addr_parity      <= dec_prev_parity;
-            addr_line_pairs  <= dec_line_pairs;
-            addr_field_lines <= dec_field_lines;
-            addr_fs_base     <= dec_fs_base;
+        if (fq_pop) begin
+            {addr_deck, addr_slot, addr_line, addr_block, addr_vx, addr_vy,
+             addr_parity, addr_line_pairs, addr_field_lines, addr_fs_base} <= fq_head;
         end
         if (addr_state == ADDR_OFFSET) begin
             addr_row <= row_comb;
@@ -197,9 +242,9 @@ module doc_fetch (
         end else begin
             case (addr_state)
                 ADDR_IDLE: begin
-                    if (dec_valid && dec_fetch) begin
+                    if (fq_pop) begin
                         addr_state <= ADDR_OFFSET;
-                        addr_stale <= 1'b0;
+                        addr_stale <= fq_stale[fq_rd_ptr] || stale_hit(fq_head[62:61], fq_head[60:59]);
                     end
                 end
                 ADDR_OFFSET: begin
@@ -389,7 +434,7 @@ module doc_fetch (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             discard_beats <= 1'b1;
-            axi_rready    <= 1'b1;
+            axi_rready    <= 1'b0;
             intake_valid  <= 1'b0;
             intake_taken  <= 1'b0;
             intake_beats  <= '0;

@@ -113,7 +113,6 @@ module doc_prev_field (
     end
 
     // Vector matching
-    logic        fetch_busy;
     logic        dec_valid;
     logic        dec_fetch;
     logic [1:0]  dec_deck;
@@ -146,7 +145,6 @@ module doc_prev_field (
         .req_line_pairs     (fp1_line_pairs),
         .req_field_lines    (fp1_field_lines),
         .req_fs_base        (fp1_fs_base),
-        .fetch_busy         (fetch_busy),
         .dec_valid          (dec_valid),
         .dec_fetch          (dec_fetch),
         .dec_deck           (dec_deck),
@@ -190,7 +188,6 @@ module doc_prev_field (
         .dec_line_pairs   (dec_line_pairs),
         .dec_field_lines  (dec_field_lines),
         .dec_fs_base      (dec_fs_base),
-        .fetch_busy       (fetch_busy),
         .axi_araddr       (axi_araddr),
         .axi_arlen        (axi_arlen),
         .axi_arsize       (axi_arsize),

@@ -32,6 +32,11 @@ module doc_ring_node (
     } state_t;
 
     // Core ready and ack into ring_clk
+    // The reset synchronizer's output falls at once with rst_n, so its
+    // inverse passes one more synchronizer before any register here uses it.
+    // That one resets to ready, because a ring reset alone must not refuse.
+    logic core_ready_raw;
+    logic core_busy;
     logic core_ready;
     logic ack_sync;
 
@@ -39,8 +44,17 @@ module doc_ring_node (
         .clk       (ring_clk),
         .rst_n_in  (core_rst_n),
         .test_mode (test_mode),
-        .rst_n_out (core_ready)
+        .rst_n_out (core_ready_raw)
     );
+
+    doc_sync u_core_busy_sync (
+        .clk   (ring_clk),
+        .rst_n (rst_n),
+        .d     (!core_ready_raw),
+        .q     (core_busy)
+    );
+
+    assign core_ready = !core_busy;
 
     doc_sync u_ack_sync (
         .clk   (ring_clk),

@@ -1,10 +1,11 @@
-// Motion vector queue and fetch-point matching.
-// Vectors wait in an 8-entry queue, and fetch points wait in a 4-entry request
-// queue in arrival order. For the oldest fetch point the matcher looks at the head
-// vector once a clock: it discards it (rules 1 and 2), uses it (rule 3) or gives up
-// (rule 4), so a run of discards takes one clock each and delays later fetch points
-// instead of the video. A decision that needs a fetch waits until the fetch engine
-// is free, unless the request queue is full, in which case the fetch is dropped.
+// Motion vector queue and fetch-point lookups.
+// Vectors wait in an 8-entry queue and are numbered at its head from the last first.
+// Fetch points wait in a 4-entry request queue, and the lookup of the oldest one takes
+// one step a clock for at most twelve steps: it takes a first as the start of its
+// field's run, discards a passed vector, uses the needed one or gives up. Between
+// lookups passed vectors are discarded too, so a run of late vectors never holds up
+// the fetch points behind it. Each deck keeps whether it is in the run, has left it or
+// waits for its next field, and the index of its last lookup.
 module doc_vector_queue (
     input  logic        clk,
     input  logic        rst_n,
@@ -25,7 +26,6 @@ module doc_vector_queue (
     input  logic [8:0]  req_field_lines,
     input  logic [8:0]  req_fs_base,
 
-    input  logic        fetch_busy,
     output logic        dec_valid,
     output logic        dec_fetch,
     output logic [1:0]  dec_deck,
@@ -44,30 +44,32 @@ module doc_vector_queue (
     output logic        evt_vector_dropped
 );
 
-    localparam int REQ_BITS = 67;
+    localparam int REQ_BITS = 69;
 
     // Request queue
+    // A lookup takes at most 13 clocks and each deck has a fetch point at
+    // most once every 64 clocks, so four entries never overflow.
     logic [REQ_BITS-1:0] req_entry [4];
     logic [1:0]          req_wr_ptr;
     logic [1:0]          req_rd_ptr;
     logic [2:0]          req_count;
-    logic                req_full;
-    logic                req_push;
     logic                req_pop;
     logic [14:0]         req_line_blocks;
     logic [16:0]         req_index;
+    logic                req_half;
+    logic                req_start;
 
-    assign req_full        = req_count == 3'd4;
-    assign req_push        = req_valid && !req_full;
     assign req_line_blocks = req_line * req_line_pairs[9:4];
     assign req_index       = {req_line_blocks + {9'd0, req_block}, req_deck};
+    assign req_half        = {req_line, 1'b0} < {1'b0, req_field_lines};
+    assign req_start       = req_line == 9'd0 && req_block == 6'd0;
 
     always_ff @(posedge clk) begin
-        if (req_push) begin
+        if (req_valid) begin
             req_entry[req_wr_ptr] <= {req_index, req_deck, req_line, req_block,
-                                      req_field_bit, req_enable, req_slot,
-                                      req_prev_parity, req_line_pairs,
-                                      req_field_lines, req_fs_base};
+                                      req_field_bit, req_half, req_start,
+                                      req_enable, req_slot, req_prev_parity,
+                                      req_line_pairs, req_field_lines, req_fs_base};
         end
     end
 
@@ -77,13 +79,13 @@ module doc_vector_queue (
             req_rd_ptr <= '0;
             req_count  <= '0;
         end else begin
-            if (req_push) begin
+            if (req_valid) begin
                 req_wr_ptr <= req_wr_ptr + 2'd1;
             end
             if (req_pop) begin
                 req_rd_ptr <= req_rd_ptr + 2'd1;
             end
-            req_count <= req_count + {2'd0, req_push} - {2'd0, req_pop};
+            req_count <= req_count + {2'd0, req_valid} - {2'd0, req_pop};
         end
     end
 
@@ -93,6 +95,8 @@ module doc_vector_queue (
     logic [8:0]  head_line;
     logic [5:0]  head_block;
     logic        head_field_bit;
+    logic        head_half;
+    logic        head_start;
     logic        head_enable;
     logic [1:0]  head_slot;
     logic        head_prev_parity;
@@ -101,8 +105,8 @@ module doc_vector_queue (
     logic [8:0]  head_fs_base;
 
     assign {head_needed, head_deck, head_line, head_block, head_field_bit,
-            head_enable, head_slot, head_prev_parity, head_line_pairs,
-            head_field_lines, head_fs_base} = req_entry[req_rd_ptr];
+            head_half, head_start, head_enable, head_slot, head_prev_parity,
+            head_line_pairs, head_field_lines, head_fs_base} = req_entry[req_rd_ptr];
 
     // Vector queue
     logic [15:0] vec_entry [8];
@@ -134,7 +138,7 @@ module doc_vector_queue (
 
     // Head first bit
     // We register the first bit of the entry that the read pointer will point at next
-    // clock (a vector written in this clock included), so the matcher does not wait for
+    // clock (a vector written in this clock included), so the lookup does not wait for
     // the read mux. It is loaded every clock and has no reset, like the entries.
     assign vec_rd_ptr_step = vec_rd_ptr + 3'd1;
     assign first_stay      = (vec_push && vec_wr_ptr == vec_rd_ptr) ? mv_data[15] : vec_entry[vec_rd_ptr][15];
@@ -165,75 +169,130 @@ module doc_vector_queue (
         end
     end
 
-    // Matching step
-    logic        match_active;
-    logic        match_phase1;
-    logic        match_discarded;
-    logic        field_started;
-    logic        field_bit;
-    logic        field_bound;
+    // Head of the queue
+    // A first that no lookup has taken waits. A vector behind a taken first is
+    // in the run, with the index after the one before it; before the first
+    // first since reset it has no index.
+    localparam logic [1:0] DECK_WAIT = 2'd0;
+    localparam logic [1:0] DECK_IN   = 2'd1;
+    localparam logic [1:0] DECK_LEFT = 2'd2;
+
+    logic        first_taken;
+    logic        numbered;
     logic [16:0] index_next;
+    logic [1:0]  deck_state  [4];
+    logic [3:0]  deck_bit;
+    logic [3:0]  deck_seen;
+    logic [3:0]  deck_looked;
+    logic [3:0]  deck_half;
+    logic [16:0] deck_needed [4];
 
-    logic        go;
-    logic        phase1;
+    logic        head_pending;
+    logic        head_orphan;
+    logic        head_in_run;
     logic [16:0] head_index;
-    logic        this_field;
-    logic        unbound;
-    logic        rule1_skip;
-    logic        index_low;
-    logic        index_match;
-    logic        discard;
+    logic [1:0]  head_owner;
+    logic        head_passed;
+
+    assign head_pending = !vec_empty && vec_head_first && !first_taken;
+    assign head_orphan  = !vec_empty && !vec_head_first && !numbered;
+    assign head_in_run  = !vec_empty && !head_pending && !head_orphan;
+    assign head_index   = vec_head_first ? 17'd0 : index_next;
+    assign head_owner   = head_index[1:0];
+    assign head_passed  = head_in_run && (deck_state[head_owner] == DECK_LEFT
+                        || (deck_state[head_owner] == DECK_IN && deck_looked[head_owner]
+                            && deck_needed[head_owner] >= head_index));
+
+    // Lookup steps
+    // The first clock of a lookup moves its deck into its new field, when it
+    // has one; the steps follow.
+    logic        lookup_open;
+    logic [3:0]  lookup_steps;
+    logic        lookup_step;
+    logic        new_field;
+    logic        deck_in;
+    logic [17:0] needed_gap;
+    logic        gap_zero;
+    logic        gap_near;
+    logic        take_first;
     logic        use_head;
+    logic        discard_near;
+    logic        discard;
     logic        conclude;
-    logic        realign;
 
-    assign go          = (req_count != 3'd0) && (!(fetch_busy || (dec_valid && dec_fetch)) || req_full);
-    assign phase1      = match_active ? match_phase1 : (!field_started || head_field_bit != field_bit);
-    assign head_index  = vec_head_first ? 17'd0 : index_next;
-    assign this_field  = !vec_head_first || phase1;
-    assign unbound     = !phase1 && !field_bound;
-    assign rule1_skip  = phase1 && !vec_head_first;
-    assign index_low   = head_index < head_needed;
-    assign index_match = head_index == head_needed;
+    assign lookup_step  = req_count != 3'd0 && lookup_open;
+    assign new_field    = !deck_seen[head_deck] || head_field_bit != deck_bit[head_deck];
+    assign deck_in      = deck_state[head_deck] == DECK_IN;
+    assign needed_gap   = {1'b0, head_needed} - {1'b0, head_index};
+    assign gap_zero     = needed_gap == 18'd0;
+    assign gap_near     = needed_gap[17:2] == 16'd0;
 
-    // A first of the next field is left at the head for its own field. A field that found
-    // no first at its first fetch point has no vectors, and the queue is left untouched
-    // until the next field's first fetch point.
-    assign discard  = go && !vec_empty && !unbound && this_field && (rule1_skip || index_low);
-    assign use_head = go && !vec_empty && !unbound && this_field && !rule1_skip && index_match;
-    assign conclude = go && (vec_empty || unbound || !this_field || (!rule1_skip && !index_low));
+    assign take_first   = lookup_step && head_pending && head_half;
+    assign use_head     = lookup_step && head_in_run && deck_in && gap_zero;
+    assign discard_near = lookup_step && head_in_run && deck_in && gap_near && !gap_zero;
+    assign discard      = !use_head && (head_orphan || head_passed || discard_near);
+    assign conclude     = lookup_step && (use_head || lookup_steps == 4'd11
+                        || !(take_first || head_orphan || head_passed || discard_near));
 
-    // Realign uses match_phase1 directly (phase1 equals it while a match is active),
-    // so synthesis does not fold it into the discard compare.
-    assign realign  = go && !vec_empty && match_active && match_phase1 && match_discarded && vec_head_first;
-
-    assign vec_pop  = discard || use_head;
-    assign req_pop  = conclude;
+    assign vec_pop = discard || use_head;
+    assign req_pop = conclude;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            match_active    <= 1'b0;
-            match_phase1    <= 1'b0;
-            match_discarded <= 1'b0;
-            field_started   <= 1'b0;
-            field_bit       <= 1'b0;
-            field_bound     <= 1'b0;
-            index_next      <= '0;
-        end else begin
-            if (go) begin
-                if (!match_active) begin
-                    field_started <= 1'b1;
-                    field_bit     <= head_field_bit;
-                end
-                if (phase1) begin
-                    field_bound <= !vec_empty && vec_head_first;
-                end
-                match_active    <= !conclude;
-                match_phase1    <= phase1 && !vec_head_first;
-                match_discarded <= (match_active && match_discarded) || discard;
+            lookup_open  <= 1'b0;
+            lookup_steps <= '0;
+            first_taken  <= 1'b0;
+            numbered     <= 1'b0;
+            index_next   <= '0;
+            deck_bit     <= '0;
+            deck_seen    <= '0;
+            deck_looked  <= '0;
+            deck_half    <= '0;
+            for (int d = 0; d < 4; d++) begin
+                deck_state[d]  <= DECK_WAIT;
+                deck_needed[d] <= '0;
             end
+        end else begin
+            // Lookup start: the deck's field
+            if (req_count != 3'd0 && !lookup_open) begin
+                lookup_open  <= 1'b1;
+                lookup_steps <= '0;
+                if (new_field) begin
+                    deck_seen[head_deck]   <= 1'b1;
+                    deck_bit[head_deck]    <= head_field_bit;
+                    deck_looked[head_deck] <= 1'b0;
+                    deck_state[head_deck]  <= (deck_state[head_deck] == DECK_WAIT) ? DECK_IN : DECK_LEFT;
+                end
+            end
+
+            if (lookup_step) begin
+                lookup_steps <= lookup_steps + 4'd1;
+            end
+
+            // A taken first puts every deck whose last lookup was in the first
+            // half of its field into the run, and the others wait
+            if (take_first) begin
+                first_taken <= 1'b1;
+                for (int d = 0; d < 4; d++) begin
+                    if (2'(d) == head_deck || (deck_seen[d] && deck_half[d])) begin
+                        deck_state[d] <= DECK_IN;
+                    end else begin
+                        deck_state[d] <= DECK_WAIT;
+                    end
+                end
+            end
+
+            if (conclude) begin
+                lookup_open                <= 1'b0;
+                deck_looked[head_deck]     <= 1'b1;
+                deck_half[head_deck]       <= head_half;
+                deck_needed[head_deck]     <= head_needed;
+            end
+
             if (vec_pop) begin
-                index_next <= (head_index == 17'h1ffff) ? head_index : head_index + 17'd1;
+                first_taken <= 1'b0;
+                numbered    <= numbered || vec_head_first;
+                index_next  <= (head_index == 17'h1ffff) ? head_index : head_index + 17'd1;
             end
         end
     end
@@ -249,7 +308,7 @@ module doc_vector_queue (
         end else begin
             dec_valid          <= conclude;
             dec_fetch          <= use_head && head_enable;
-            evt_vector_realign <= realign;
+            evt_vector_realign <= take_first && !head_start;
             evt_vector_missing <= conclude && !use_head;
             evt_vector_dropped <= discard;
         end

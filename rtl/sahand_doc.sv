@@ -319,7 +319,7 @@ module sahand_doc #(
     );
 
     // The core-ready level inside the ring node is taken from the rst_n
-    // pin, not from the synchronized core reset, so that it falls at once.
+    // pin, not from the synchronized core reset, so that it falls early.
     doc_ring_node u_ring_node (
         .ring_clk       (ring_clk),
         .rst_n          (ring_node_rst_n),
