@@ -284,7 +284,9 @@ odd. Each such read is one burst:
      - 3'b000
 
 Bursts are issued in fetch order and their beats are taken in the same
-order. ``axi_rready`` may be low between beats. A block is unavailable as a
+order. A block whose vector is found waits for its address handshake in a
+queue of 4 blocks. A block that finds that queue full gets no burst and
+counts as late (``AXI_LATE``) at its first pair. ``axi_rready`` may be low between beats. A block is unavailable as a
 previous-field substitute when any beat of its bursts carries a response other
 than OKAY (counted in ``AXI_ERRORS``, ``STATUS.axi``), or when its last beat
 has not been taken by the time its first pair is processed (counted in
@@ -292,9 +294,10 @@ has not been taken by the time its first pair is processed (counted in
 frame store must deliver a burst's last beat within 128 clocks of its address
 handshake for a block to be usable at one pair in every slot.
 
-A core reset clears the fetch engine. From the release of the reset until the
-block's next address handshake, ``axi_rready`` is held high and every beat
-that arrives is discarded. That first new address comes in the second field
+A core reset clears the fetch engine. ``axi_rready`` is low while ``rst_n``
+is low, so beats wait in the interconnect. From the release of the reset
+until the block's next address handshake, ``axi_rready`` is held high and
+every beat that arrives is discarded. That first new address comes in the second field
 after the reset, at the earliest. The frame store must therefore return
 every beat of the bursts outstanding at a core reset within one field of the
 reset's release.
@@ -485,18 +488,18 @@ Resets
      - minimum length
      - what it clears
    * - ``rst_n``
-     - 150 ns (13 clocks, 3 ring clocks)
+     - 200 ns (17 clocks, 4 ring clocks)
      - every core register, counter and setting; the slot counter, the
        streams, the vector queue, the fetch engine and the history (by a
        1024-clock sweep after release); the core side of the ring handshake.
-       ``rep_valid``, ``mv_ready``, ``axi_arvalid`` are low and
-       ``axi_rready`` high from the assertion
+       ``rep_valid``, ``mv_ready``, ``axi_arvalid`` and ``axi_rready`` are
+       low from the assertion
    * - ``ring_rst_n``
      - 150 ns (3 ring clocks)
      - the ring node's receive, transmit and handshake state. Settings and
        counters are kept
    * - both
-     - 150 ns
+     - 200 ns
      - as both rows above
 
 Each reset is asserted asynchronously and released synchronously to its own
@@ -504,10 +507,16 @@ clock, two clocks after the pin rises. A reset of one domain alone leaves
 the other domain working. After a ring reset the ring node is idle, and a
 frame that starts on the first ring clock after the release is taken. An
 access that was in progress when a ring reset came is either done or not
-done, and has no response. During a core reset the ring node refuses
-accesses, and the first access that starts two ring clocks or later after
-``rst_n`` rises is performed. A frame that was being stored when the core
-reset came gets ``refused``.
+done, and has no response. The ring node sees a core reset through a
+synchronizer, from the second or third ``ring_clk`` edge after ``rst_n``
+falls until the fourth or fifth edge after it rises. In that time it refuses
+every access and withdraws a request that the core has not answered, which
+the 200 ns minimum lets it do before the core leaves the reset. A frame
+whose first byte comes on the fifth ``ring_clk`` edge after ``rst_n`` rises,
+or later, is performed, and one on the fourth edge or earlier is refused. A
+frame that was being stored when the core reset came gets ``refused``, and
+an access that the core answered before the ring node saw the reset is
+performed and then cleared by the reset.
 
 After a core reset the history is cleared by a sweep of 1024 clocks. The
 sweep runs ahead of the deck processing, which reads the history first one
@@ -532,10 +541,10 @@ Contention and order
    * - a field start arrives while the last line of the old field is
        still being processed
      - the old line finishes at the old settings
-   * - a vector arrives with ``first`` before the previous field's vectors
-       were used
-     - it waits at the head of the queue until its field's first fetch
-       point; the fetch points before that find no vector
+   * - a ``first`` reaches the head while the lookups are in the second
+       half of a field
+     - it waits at the head of the queue for the next field's first lookup,
+       and the lookups before that find no vector
    * - ``rready`` beats arrive after a core reset, before a new address
      - taken and discarded
 
