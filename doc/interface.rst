@@ -238,11 +238,14 @@ comes. A deck out of lock is served by a run only while its field and the
 run's are less than half a field apart, and its vectors are otherwise
 discarded as passed or when a deck in the run reaches the next block.
 
-A lookup is made 5 clocks after its fetch point notice, at the earliest, and
-takes one clock for each head vector that it takes, discards or finds, so at
-most 8 clocks. It waits only for the lookups before it. A lookup that has
-made 8 steps without a result finds no vector. Fetch points come at most
-once every 64 clocks for each deck, so no lookup waits more than 24 clocks.
+A lookup takes one clock to start and then one clock for each head vector
+that it takes, discards or finds, at most 12. A lookup that has made 12
+steps without a result finds no vector. Its first step looks at the head of
+the queue ``K - 1`` clocks after the pair below the fetch point's pair was on
+``cap_data`` (31 clocks at 9 directions, where ``K`` is 32), and sees every
+vector taken before that clock. A lookup waits only for the lookups before
+it. A deck has a fetch point at most once every 64 clocks, so a lookup waits
+at most 39 clocks.
 
 Frame store
 -----------
