@@ -81,7 +81,7 @@ was written.
      - Core-ready level synchronized into the ring domain, accesses refused
        while low and a waiting ``req`` dropped; holding registers not
        cleared by ``ring_rst_n``; the ring side waits for ``ack`` low after
-       its reset; both resets at least 150 ns.
+       its reset; ``ring_rst_n`` at least 150 ns, ``rst_n`` 200 ns.
      - bench case ``resets`` (each reset alone in mid-traffic, a ring reset
        in each ring clock of an access, an access in the first ring clock
        after each reset)
@@ -455,7 +455,74 @@ was found.
        rule that no port accepts a transfer while the logic behind it is in
        reset.
      - minor
-     - None in this release, whose function is frozen. The beats are
-       discarded, and the interface description states the behaviour; AXI4
-       has no way to withdraw the bursts that are outstanding at a reset.
-     - the bench's reset case
+     - ``axi_rready`` resets to low, so the beats wait in the interconnect
+       during the reset. From the release it is high until the next address
+       handshake and every beat is discarded, as before.
+     - the bench's reset checks of ``axi_rready``
+
+Defects found against the interface after release 1.2
+------------------------------------------------------
+
+Five defects were found by working cases through the interface description
+and the RTL of release 1.2. They were repaired together and the block was
+laid out again. The rules that changed are stated in the interface document,
+sections "Motion vectors", "AXI4 read master" and "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A ``first`` held back until after its field's first fetch point left
+       that field without vectors and was taken as the next field's start,
+       so every later field used the vectors of the field before. A core
+       reset while the estimator ran on did the same, since the queue lost
+       the next field's ``first`` and rule 1 bound the one after it.
+     - serious
+     - A ``first`` belongs to the field in whose first half a lookup finds
+       it, so a late one serves its own field and one found in the second
+       half waits. Vectors after a reset wait for a ``first`` and are
+       discarded until it comes.
+     - bench cases ``late_first`` and ``reset_vectors``
+   * - D2
+     - With deck 2 four lines behind the other decks, every lookup of the
+       other field bit started rule 1 again and discarded the vectors of
+       the decks in lock, so 532 of their 540 blocks had no burst.
+     - serious
+     - Each deck keeps whether it is in the vectors' run, waits for its
+       next field or has left the run, and its last lookup. Only a deck's
+       own passed vectors, and those a deck in the run reaches, are
+       discarded.
+     - bench case ``lock_loss``
+   * - D3
+     - A long run of discards (a cut of the line length) or a held address
+       channel filled the request queue, and the fetch points that came
+       then were lost with no count. A decision taken while the address
+       unit was busy was dropped by the fetch engine.
+     - minor
+     - A lookup never waits for the address unit and ends within 12
+       steps, passed vectors are discarded between lookups, and fetch
+       decisions wait in a queue of four before the address unit.
+     - bench cases ``line_cut`` and ``arready_hold``
+   * - D4
+     - The ring node used its core-ready level, which ``rst_n`` clears at
+       any moment, as data in several registers, so one ``ring_clk`` edge
+       could find it low in one and high in another. A held write was then
+       performed after the reset, and the next read took its stale
+       acknowledge.
+     - serious
+     - The level passes one more synchronizer, and the reset crossing entry
+       of the sign-off configuration names only the synchronizers' reset
+       inputs. ``rst_n`` is at least 200 ns.
+     - the crossing check; bench case ``resets``
+   * - D5
+     - ``axi_rready`` was high during a core reset (row H7).
+     - minor
+     - It resets to low.
+     - the bench's reset checks of ``axi_rready``
+

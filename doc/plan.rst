@@ -417,17 +417,20 @@ one four-phase handshake: the ring side raises ``req`` with the address, data
 and direction held in registers that ``ring_rst_n`` does not clear; the core
 side sees ``req`` through ``doc_sync``, performs the access and raises
 ``ack``; the ring side sees ``ack`` through ``doc_sync`` and drops ``req``;
-the core side drops ``ack``. A core-ready level is cleared by ``rst_n`` at
-once and set two ring clocks after its release, by a ``doc_reset_sync`` on
-``ring_clk``. While it is low the ring node refuses new accesses and drops a
-``req`` that is waiting, so the core never sees a request from before its
-reset. After a ring reset the ring node waits for ``ack`` to be low before it
-raises a new ``req``, so both sides end idle.
+the core side drops ``ack``. A core-ready level comes from a
+``doc_reset_sync`` on ``ring_clk`` whose clear is the ``rst_n`` pin. It
+falls at any moment against ``ring_clk``, so it passes a ``doc_sync`` before
+the ring node uses it, and every register of the node sees the same level.
+That synchronizer resets to ready with ``ring_rst_n``, so a ring reset alone
+refuses nothing. While the level is low the ring node refuses new accesses
+and drops a ``req`` that is waiting, so the core never sees a request from
+before its reset. After a ring reset the ring node waits for ``ack`` to be
+low before it raises a new ``req``, so both sides end idle.
 
-Minimum reset lengths are in the interface document. 150 ns covers three
-ring clocks: one for the ring side to see core-ready low and drop ``req``,
-and two for that to pass the core's synchronizer, which the reset clears as
-well.
+Minimum reset lengths are in the interface document. The 200 ns of
+``rst_n`` cover the ring side's view of it: up to three ring clocks for the
+level to pass both synchronizers and one for the node to drop ``req``, which
+is then low before the core's own synchronizer leaves the reset.
 
 Floorplan
 ---------
