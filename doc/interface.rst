@@ -220,13 +220,13 @@ deck's field, and looks at the head of the queue:
 3. A vector is passed when its deck has left the run, or has made its
    lookup for that block or a later one in the run. A passed vector or one
    without an index is discarded, whether a lookup is in progress or not.
-   A lookup of a deck in the run also discards a vector of the run up to 3
-   below the needed index, which is another deck's vector for a block that
-   this deck has just reached. Discarded vectors count in
-   ``VECTORS_DROPPED``.
+   A lookup of a deck in the run also discards a vector of the run below
+   the needed index, unless it is the next one that its own deck needs
+   (its deck is in the run and its last lookup was for the block before).
+   Discarded vectors count in ``VECTORS_DROPPED``.
 4. A vector of the run with the needed index is used and removed.
 5. Otherwise (queue empty, a ``first`` that waits, a run that the deck is
-   not in, a higher index, or an index more than 3 below) the block's
+   not in, a higher index, or the next vector of another deck) the block's
    previous-field substitute is unavailable. This counts in
    ``VECTORS_MISSING`` and sets ``STATUS.vector``, and the vector stays in
    the queue.
@@ -236,16 +236,16 @@ and the vectors of the blocks already passed are discarded as late. Vectors
 that arrive with no ``first`` after a core reset are discarded until one
 comes. A deck out of lock is served by a run only while its field and the
 run's are less than half a field apart, and its vectors are otherwise
-discarded as passed or when a deck in the run reaches the next block.
+discarded as passed or by the lookups of the decks in the run.
 
 A lookup takes one clock to start and then one clock for each head vector
-that it takes, discards or finds, at most 12. A lookup that has made 12
+that it takes, discards or finds, at most 15. A lookup that has made 15
 steps without a result finds no vector. Its first step looks at the head of
 the queue ``K - 1`` clocks after the pair below the fetch point's pair was on
 ``cap_data`` (31 clocks at 9 directions, where ``K`` is 32), and sees every
 vector taken before that clock. A lookup waits only for the lookups before
 it. A deck has a fetch point at most once every 64 clocks, so a lookup waits
-at most 39 clocks.
+at most 48 clocks.
 
 Frame store
 -----------

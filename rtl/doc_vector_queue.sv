@@ -1,11 +1,11 @@
 // Motion vector queue and fetch-point lookups.
 // Vectors wait in an 8-entry queue and are numbered at its head from the last first.
 // Fetch points wait in a 4-entry request queue, and the lookup of the oldest one takes
-// one step a clock for at most twelve steps: it takes a first as the start of its
-// field's run, discards a passed vector, uses the needed one or gives up. Between
-// lookups passed vectors are discarded too, so a run of late vectors never holds up
-// the fetch points behind it. Each deck keeps whether it is in the run, has left it or
-// waits for its next field, and the index of its last lookup.
+// one step a clock for at most 15 steps: it takes a first as the start of its field's
+// run, discards a vector that is passed or below the needed one, uses the needed one or
+// gives up. Between lookups passed vectors are discarded too, so a run of late vectors
+// never holds up the fetch points behind it. Each deck keeps whether it is in the run,
+// has left it or waits for its next field, and the index after its last lookup.
 module doc_vector_queue (
     input  logic        clk,
     input  logic        rst_n,
@@ -47,7 +47,7 @@ module doc_vector_queue (
     localparam int REQ_BITS = 69;
 
     // Request queue
-    // A lookup takes at most 13 clocks and each deck has a fetch point at
+    // A lookup takes at most 16 clocks and each deck has a fetch point at
     // most once every 64 clocks, so four entries never overflow.
     logic [REQ_BITS-1:0] req_entry [4];
     logic [1:0]          req_wr_ptr;
@@ -185,7 +185,7 @@ module doc_vector_queue (
     logic [3:0]  deck_seen;
     logic [3:0]  deck_looked;
     logic [3:0]  deck_half;
-    logic [16:0] deck_needed [4];
+    logic [16:0] deck_next   [4];
 
     logic        head_pending;
     logic        head_orphan;
@@ -193,15 +193,20 @@ module doc_vector_queue (
     logic [16:0] head_index;
     logic [1:0]  head_owner;
     logic        head_passed;
+    logic        head_awaited;
 
     assign head_pending = !vec_empty && vec_head_first && !first_taken;
     assign head_orphan  = !vec_empty && !vec_head_first && !numbered;
     assign head_in_run  = !vec_empty && !head_pending && !head_orphan;
     assign head_index   = vec_head_first ? 17'd0 : index_next;
     assign head_owner   = head_index[1:0];
+    // The vector after its deck's last lookup is awaited, and a lookup of
+    // another deck leaves it for that deck; the ones before it are passed
     assign head_passed  = head_in_run && (deck_state[head_owner] == DECK_LEFT
                         || (deck_state[head_owner] == DECK_IN && deck_looked[head_owner]
-                            && deck_needed[head_owner] >= head_index));
+                            && head_index < deck_next[head_owner]));
+    assign head_awaited = head_owner != head_deck && deck_state[head_owner] == DECK_IN
+                        && deck_looked[head_owner] && head_index == deck_next[head_owner];
 
     // Lookup steps
     // The first clock of a lookup moves its deck into its new field, when it
@@ -213,10 +218,10 @@ module doc_vector_queue (
     logic        deck_in;
     logic [17:0] needed_gap;
     logic        gap_zero;
-    logic        gap_near;
+    logic        gap_below;
     logic        take_first;
     logic        use_head;
-    logic        discard_near;
+    logic        discard_below;
     logic        discard;
     logic        conclude;
 
@@ -225,14 +230,14 @@ module doc_vector_queue (
     assign deck_in      = deck_state[head_deck] == DECK_IN;
     assign needed_gap   = {1'b0, head_needed} - {1'b0, head_index};
     assign gap_zero     = needed_gap == 18'd0;
-    assign gap_near     = needed_gap[17:2] == 16'd0;
+    assign gap_below    = !needed_gap[17] && !gap_zero;
 
     assign take_first   = lookup_step && head_pending && head_half;
     assign use_head     = lookup_step && head_in_run && deck_in && gap_zero;
-    assign discard_near = lookup_step && head_in_run && deck_in && gap_near && !gap_zero;
-    assign discard      = !use_head && (head_orphan || head_passed || discard_near);
-    assign conclude     = lookup_step && (use_head || lookup_steps == 4'd11
-                        || !(take_first || head_orphan || head_passed || discard_near));
+    assign discard_below = lookup_step && head_in_run && deck_in && gap_below && !head_awaited;
+    assign discard       = !use_head && (head_orphan || head_passed || discard_below);
+    assign conclude      = lookup_step && (use_head || lookup_steps == 4'd14
+                         || !(take_first || head_orphan || head_passed || discard_below));
 
     assign vec_pop = discard || use_head;
     assign req_pop = conclude;
@@ -249,8 +254,8 @@ module doc_vector_queue (
             deck_looked  <= '0;
             deck_half    <= '0;
             for (int d = 0; d < 4; d++) begin
-                deck_state[d]  <= DECK_WAIT;
-                deck_needed[d] <= '0;
+                deck_state[d] <= DECK_WAIT;
+                deck_next[d]  <= '0;
             end
         end else begin
             // Lookup start: the deck's field
@@ -286,7 +291,7 @@ module doc_vector_queue (
                 lookup_open                <= 1'b0;
                 deck_looked[head_deck]     <= 1'b1;
                 deck_half[head_deck]       <= head_half;
-                deck_needed[head_deck]     <= head_needed;
+                deck_next[head_deck]       <= head_needed + 17'd4;
             end
 
             if (vec_pop) begin
