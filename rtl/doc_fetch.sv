@@ -65,31 +65,34 @@ module doc_fetch (
     // ------------------------------------------------------------------
 
     // Fetch decisions wait here for the address unit, so that a lookup never
-    // waits for an address handshake. A decision that finds the queue full
-    // gets no burst, and its block counts as late at its first pair.
-    localparam int FQ_BITS = 63;
+    // waits for an address handshake. Three entries hold the four decks'
+    // decisions at one pair in every slot, two bursts each, since the first
+    // goes on at once. A decision that finds the queue full gets no burst,
+    // and its block counts as late at its first pair. A line is a multiple
+    // of 48 pairs, so only its block count is kept.
+    localparam int FQ_BITS = 59;
 
-    logic [FQ_BITS-1:0] fq_entry [4];
-    logic [3:0]         fq_stale;
+    logic [FQ_BITS-1:0] fq_entry [3];
+    logic [2:0]         fq_stale;
     logic [1:0]         fq_wr_ptr;
     logic [1:0]         fq_rd_ptr;
-    logic [2:0]         fq_count;
+    logic [1:0]         fq_count;
     logic               fq_push;
     logic               fq_pop;
     logic [FQ_BITS-1:0] fq_head;
 
-    assign fq_push = dec_valid && dec_fetch && fq_count != 3'd4;
+    assign fq_push = dec_valid && dec_fetch && fq_count != 2'd3;
     assign fq_head = fq_entry[fq_rd_ptr];
 
     always_ff @(posedge clk) begin
         if (fq_push) begin
             fq_entry[fq_wr_ptr] <= {dec_deck, dec_slot, dec_line, dec_block, dec_vx, dec_vy,
-                                    dec_prev_parity, dec_line_pairs, dec_field_lines, dec_fs_base};
+                                    dec_prev_parity, dec_line_pairs[9:4], dec_field_lines, dec_fs_base};
         end
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < 3; i++) begin
             if (fq_push && fq_wr_ptr == 2'(i)) begin
                 fq_stale[i] <= 1'b0;
-            end else if (stale_hit(fq_entry[i][62:61], fq_entry[i][60:59])) begin
+            end else if (stale_hit(fq_entry[i][58:57], fq_entry[i][56:55])) begin
                 fq_stale[i] <= 1'b1;
             end
         end
@@ -102,12 +105,12 @@ module doc_fetch (
             fq_count  <= '0;
         end else begin
             if (fq_push) begin
-                fq_wr_ptr <= fq_wr_ptr + 2'd1;
+                fq_wr_ptr <= (fq_wr_ptr == 2'd2) ? 2'd0 : fq_wr_ptr + 2'd1;
             end
             if (fq_pop) begin
-                fq_rd_ptr <= fq_rd_ptr + 2'd1;
+                fq_rd_ptr <= (fq_rd_ptr == 2'd2) ? 2'd0 : fq_rd_ptr + 2'd1;
             end
-            fq_count <= fq_count + {2'd0, fq_push} - {2'd0, fq_pop};
+            fq_count <= fq_count + {1'd0, fq_push} - {1'd0, fq_pop};
         end
     end
 
@@ -206,12 +209,14 @@ module doc_fetch (
     assign oc_comb    = clamp_low ? addr_pos[7:0] : (clamp_high ? addr_oc_high : {6'd0, addr_w0_mod});
 
     assign record_push = (addr_state == ADDR_PUSH) && record_room;
-    assign fq_pop      = (addr_state == ADDR_IDLE) && fq_count != 3'd0;
+    assign fq_pop      = (addr_state == ADDR_IDLE) && fq_count != 2'd0;
 
     always_ff @(posedge clk) begin
         if (fq_pop) begin
-            {addr_deck, addr_slot, addr_line, addr_block, addr_vx, addr_vy,
-             addr_parity, addr_line_pairs, addr_field_lines, addr_fs_base} <= fq_head;
+            {addr_deck, addr_slot, addr_line, addr_block, addr_vx, addr_vy, addr_parity} <= fq_head[58:24];
+            addr_line_pairs  <= {fq_head[23:18], 4'd0};
+            addr_field_lines <= fq_head[17:9];
+            addr_fs_base     <= fq_head[8:0];
         end
         if (addr_state == ADDR_OFFSET) begin
             addr_row <= row_comb;
@@ -244,7 +249,7 @@ module doc_fetch (
                 ADDR_IDLE: begin
                     if (fq_pop) begin
                         addr_state <= ADDR_OFFSET;
-                        addr_stale <= fq_stale[fq_rd_ptr] || stale_hit(fq_head[62:61], fq_head[60:59]);
+                        addr_stale <= fq_stale[fq_rd_ptr] || stale_hit(fq_head[58:57], fq_head[56:55]);
                     end
                 end
                 ADDR_OFFSET: begin

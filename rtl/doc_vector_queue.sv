@@ -44,7 +44,7 @@ module doc_vector_queue (
     output logic        evt_vector_dropped
 );
 
-    localparam int REQ_BITS = 69;
+    localparam int REQ_BITS = 48;
 
     // Request queue
     // A lookup takes at most 16 clocks and each deck has a fetch point at
@@ -54,22 +54,19 @@ module doc_vector_queue (
     logic [1:0]          req_rd_ptr;
     logic [2:0]          req_count;
     logic                req_pop;
-    logic [14:0]         req_line_blocks;
-    logic [16:0]         req_index;
     logic                req_half;
     logic                req_start;
 
-    assign req_line_blocks = req_line * req_line_pairs[9:4];
-    assign req_index       = {req_line_blocks + {9'd0, req_block}, req_deck};
-    assign req_half        = {req_line, 1'b0} < {1'b0, req_field_lines};
-    assign req_start       = req_line == 9'd0 && req_block == 6'd0;
+    // A line is a multiple of 48 pairs, so only its block count is kept
+    assign req_half  = {req_line, 1'b0} < {1'b0, req_field_lines};
+    assign req_start = req_line == 9'd0 && req_block == 6'd0;
 
     always_ff @(posedge clk) begin
         if (req_valid) begin
-            req_entry[req_wr_ptr] <= {req_index, req_deck, req_line, req_block,
+            req_entry[req_wr_ptr] <= {req_deck, req_line, req_block,
                                       req_field_bit, req_half, req_start,
                                       req_enable, req_slot, req_prev_parity,
-                                      req_line_pairs, req_field_lines, req_fs_base};
+                                      req_line_pairs[9:4], req_field_lines, req_fs_base};
         end
     end
 
@@ -90,7 +87,6 @@ module doc_vector_queue (
     end
 
     // Oldest fetch point
-    logic [16:0] head_needed;
     logic [1:0]  head_deck;
     logic [8:0]  head_line;
     logic [5:0]  head_block;
@@ -100,13 +96,16 @@ module doc_vector_queue (
     logic        head_enable;
     logic [1:0]  head_slot;
     logic        head_prev_parity;
-    logic [9:0]  head_line_pairs;
+    logic [5:0]  head_blocks;
     logic [8:0]  head_field_lines;
     logic [8:0]  head_fs_base;
+    logic [14:0] head_line_blocks;
+    logic [16:0] head_needed;
 
-    assign {head_needed, head_deck, head_line, head_block, head_field_bit,
+    assign {head_deck, head_line, head_block, head_field_bit,
             head_half, head_start, head_enable, head_slot, head_prev_parity,
-            head_line_pairs, head_field_lines, head_fs_base} = req_entry[req_rd_ptr];
+            head_blocks, head_field_lines, head_fs_base} = req_entry[req_rd_ptr];
+    assign head_line_blocks = head_line * head_blocks;
 
     // Vector queue
     logic [15:0] vec_entry [8];
@@ -246,6 +245,7 @@ module doc_vector_queue (
         if (!rst_n) begin
             lookup_open  <= 1'b0;
             lookup_steps <= '0;
+            head_needed  <= '0;
             first_taken  <= 1'b0;
             numbered     <= 1'b0;
             index_next   <= '0;
@@ -258,10 +258,11 @@ module doc_vector_queue (
                 deck_next[d]  <= '0;
             end
         end else begin
-            // Lookup start: the deck's field
+            // Lookup start: the needed index and the deck's field
             if (req_count != 3'd0 && !lookup_open) begin
                 lookup_open  <= 1'b1;
                 lookup_steps <= '0;
+                head_needed  <= {head_line_blocks + {9'd0, head_block}, head_deck};
                 if (new_field) begin
                     deck_seen[head_deck]   <= 1'b1;
                     deck_bit[head_deck]    <= head_field_bit;
@@ -328,7 +329,7 @@ module doc_vector_queue (
             dec_vx          <= vec_head[7:0];
             dec_vy          <= vec_head[14:8];
             dec_prev_parity <= head_prev_parity;
-            dec_line_pairs  <= head_line_pairs;
+            dec_line_pairs  <= {head_blocks, 4'd0};
             dec_field_lines <= head_field_lines;
             dec_fs_base     <= head_fs_base;
         end
