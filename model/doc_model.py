@@ -18,11 +18,28 @@ RING_CLOCK_NS = 50.0
 RING_ACCESS = 320
 RING_RESET_SETTLE = 40
 
-# Margins that keep handshake timing out of the result
-VECTOR_EARLY = 95
-VECTOR_LATE = 40
-VECTOR_STALE = 20
-AXI_ISSUE = 16
+# Lookup timing (interface.rst "Motion vectors"): a lookup starts LOOKUP_START clocks before
+# its fetch point's trigger clock (the pair below on cap_data plus K), so that its first step
+# looks at the head K - 1 clocks after that pair, and makes at most LOOKUP_STEPS steps. A lookup
+# of a deck in the run also discards run vectors up to RUN_NEAR below its needed index.
+LOOKUP_START = 2
+LOOKUP_STEPS = 12
+RUN_NEAR = 3
+DECK_WAIT = 0
+DECK_IN = 1
+DECK_LEFT = 2
+
+# Margins that keep handshake timing out of the result: a lookup outcome may not turn on a
+# vector taken within VECTOR_EDGE clocks of the step that looks for it
+VECTOR_EDGE = 2
+
+# Decision queue before the address unit (interface.rst "AXI4 read master")
+FETCH_QUEUE = 4
+# The bench's frame store holds axi_arready low for up to AXI_WAIT clocks after each address
+# handshake when its latency has a spread; AXI_ISSUE more clocks cover the address unit's waits
+# that the model does not follow (the in-order record and axi_rready)
+AXI_WAIT = 3
+AXI_ISSUE = 4
 AXI_MARGIN = 30
 FRAME_STORE_MARGIN = 50
 
@@ -506,173 +523,314 @@ class Model:
     # vector queue
 
     def vector_queue(self):
-        vectors = []
-        sequence = -1
-        index = 0
-        for number, (not_before, first, vy, vx) in enumerate(self.case.vectors):
-            if first:
-                sequence += 1
-                index = 0
-            vectors.append(dict(number=number, not_before=not_before, first=first, vy=vy, vx=vx,
-                                sequence=sequence if sequence >= 0 else None, index=index,
-                                accepted=None))
-            index += 1
+        """Lookups clock by clock, as interface.rst "Motion vectors" gives them.
 
+        A fetch point's lookup starts LOOKUP_START clocks before its trigger clock (the pair
+        below plus K), or in the clock after the lookup before it concludes, and then makes one
+        step a clock, at most LOOKUP_STEPS. A step sees the vectors taken before its clock.
+        Passed vectors and vectors without an index are discarded one a clock whenever they are
+        at the head. A case whose outcome would turn on a vector that is taken within
+        VECTOR_EDGE clocks of the step that looks for it is refused."""
+        vectors = []
+        for number, (not_before, first, vy, vx) in enumerate(self.case.vectors):
+            vectors.append(dict(number=number, not_before=not_before, first=bool(first), vy=vy,
+                                vx=vx, accepted=None, fate=None))
+        resets = list(self.core_resets)
+        points = list(self.points)
+        for point in points:
+            blocks = point.field.length // BLOCK_PAIRS
+            point.needed = (point.line * blocks + point.block) * 4 + point.deck
+            point.half = 2 * point.line < point.field.lines
+            point.start = point.line == 0 and point.block == 0
+            point.conclude = None
+            point.steps = 0
+        for start, end in resets:
+            for point in points:
+                if start - 3 - LOOKUP_STEPS - 8 <= point.time <= start + 3:
+                    raise CaseError('fetch point of deck %d at %d too close to the core reset at %d'
+                                    % (point.deck, point.time, start))
+
+        self.decisions = []
         queue = deque()
         pending = 0
         last_accept = -10 ** 9
-        room_from = -10 ** 9
-        full = False
-        resets = list(self.core_resets)
-        current_field = None
-        bound = None
 
-        def accept_time(vector):
-            time = max(vector['not_before'], last_accept + 1, room_from)
+        state = {}
+
+        def clear():
+            state.update(first_taken=False, numbered=False, index_next=0,
+                         deck_state=[DECK_WAIT] * 4, seen=[False] * 4, key=[None] * 4,
+                         looked=[False] * 4, half=[False] * 4, needed=[0] * 4,
+                         open=None, steps=0)
+            queue.clear()
+
+        clear()
+        requests = deque()
+        next_point = 0
+        reset_index = 0
+        time = min([p.time for p in points] + [v['not_before'] for v in vectors] + [0]) - 4
+        horizon = max([p.time for p in points] + [v['not_before'] for v in vectors] + [0]) + 200
+
+        def offer_time():
+            if pending >= len(vectors):
+                return None
+            return max(vectors[pending]['not_before'], last_accept + 1)
+
+        def in_reset(clock):
             for start, end in resets:
-                if start <= time < end:
-                    time = end + 2
-            return time
+                if start <= clock < end + 2:
+                    return True
+            return False
 
-        def fill(until):
-            nonlocal pending, last_accept, full
-            while pending < len(vectors):
-                if len(queue) >= QUEUE_DEPTH:
-                    full = True
-                    return
-                time = accept_time(vectors[pending])
-                if time >= until:
-                    return
+        while time < horizon or requests or state['open'] is not None:
+            # core reset: the queue, the requests and the run state are cleared
+            if reset_index < len(resets) and time >= resets[reset_index][0]:
+                clear()
+                requests.clear()
+                time = resets[reset_index][1] + 2
+                reset_index += 1
+                continue
+            while next_point < len(points) and points[next_point].time - LOOKUP_START - 1 < time:
+                if points[next_point].time - LOOKUP_START - 1 >= (resets[reset_index - 1][1] + 2
+                                                                   if reset_index else -10 ** 9):
+                    requests.append(points[next_point])
+                next_point += 1
+
+            count = len(queue)
+            head = queue[0] if queue else None
+            pending_first = orphan = in_run = passed = False
+            index = None
+            if head is not None:
+                if head['first'] and not state['first_taken']:
+                    pending_first = True
+                elif not head['first'] and not state['numbered']:
+                    orphan = True
+                else:
+                    in_run = True
+                    index = 0 if head['first'] else state['index_next']
+                    owner = index & 3
+                    owner_state = state['deck_state'][owner]
+                    passed = owner_state == DECK_LEFT or (
+                        owner_state == DECK_IN and state['looked'][owner]
+                        and state['needed'][owner] >= index)
+
+            point = state['open']
+            take = use = near = conclude = False
+            if point is not None:
+                deck_in = state['deck_state'][point.deck] == DECK_IN
+                take = pending_first and point.half
+                if in_run and deck_in:
+                    gap = point.needed - index
+                    use = gap == 0
+                    near = 0 < gap <= RUN_NEAR
+                conclude = use or state['steps'] == LOOKUP_STEPS - 1 or not (
+                    take or orphan or passed or near)
+                self.check_lookup_edge(point, time, head, use, take, conclude, queue, vectors,
+                                       pending, offer_time(), state)
+            discard = not use and (orphan or passed or near)
+            starting = point is None and bool(requests) and requests[0].time - LOOKUP_START <= time
+
+            # the clock's effects
+            if starting:
+                point = requests[0]
+                state['open'] = point
+                state['steps'] = 0
+                deck = point.deck
+                key = (point.field.epoch, point.field.number)
+                if not state['seen'][deck] or state['key'][deck] != key:
+                    state['seen'][deck] = True
+                    state['key'][deck] = key
+                    state['looked'][deck] = False
+                    state['deck_state'][deck] = (DECK_IN if state['deck_state'][deck] == DECK_WAIT
+                                                 else DECK_LEFT)
+                self.coverage['lookup_wait_%d' % min(time - (point.time - LOOKUP_START), 3)] += 1
+            elif point is not None:
+                state['steps'] += 1
+                point.steps += 1
+            if take:
+                state['first_taken'] = True
+                for deck in range(4):
+                    joins = deck == point.deck or (state['seen'][deck] and state['half'][deck])
+                    state['deck_state'][deck] = DECK_IN if joins else DECK_WAIT
+                if not point.start:
+                    self.increment('VECTOR_REALIGNS', time - 10, time + 30, 1)
+                    self.coverage['vector_realign'] += 1
+                self.coverage['first_taken_%s' % ('start' if point.start else 'late')] += 1
+            if conclude:
+                state['open'] = None
+                requests.popleft()
+                state['looked'][point.deck] = True
+                state['half'][point.deck] = point.half
+                state['needed'][point.deck] = point.needed
+                point.conclude = time
+                if use:
+                    point.vector = (signed(head['vx'], 8), signed(head['vy'], 7))
+                    head['fate'] = 'used'
+                    self.coverage['vector_used'] += 1
+                    self.decisions.append((time, point))
+                else:
+                    self.increment('VECTORS_MISSING', time - 10, time + 30, 1)
+                    self.coverage['vector_missing'] += 1
+                    if state['steps'] == LOOKUP_STEPS and not use:
+                        self.coverage['lookup_step_limit'] += 1
+            if use or discard:
+                queue.popleft()
+                state['first_taken'] = False
+                state['numbered'] = state['numbered'] or head['first']
+                state['index_next'] = index + 1 if index is not None else state['index_next'] + 1
+                if discard:
+                    head['fate'] = 'dropped'
+                    self.increment('VECTORS_DROPPED', time - 10, time + 30, 1)
+                    self.coverage['vector_dropped'] += 1
+                    self.coverage['vector_dropped_' + ('orphan' if orphan else 'passed' if passed
+                                                       else 'near')] += 1
+            offered = offer_time()
+            accepted = False
+            if offered is not None and offered <= time and count < QUEUE_DEPTH \
+                    and not in_reset(time):
                 vectors[pending]['accepted'] = time
                 queue.append(vectors[pending])
                 last_accept = time
                 pending += 1
+                accepted = True
 
-        def pop(time):
-            nonlocal full, room_from
-            queue.popleft()
-            if full:
-                room_from = time + 1
-                full = False
-            fill(time)
-
-        def check_present(vector, time, margin=VECTOR_EARLY):
-            if vector['accepted'] > time - margin:
-                raise CaseError('vector %d taken at %d, within %d clocks before the fetch point %d'
-                                % (vector['number'], vector['accepted'], margin, time))
-
-        def check_absent(time, matters):
-            if pending >= len(vectors):
-                return
-            vector = vectors[pending]
-            if matters(vector) and accept_time(vector) < time + VECTOR_LATE:
-                raise CaseError('vector %d arrives at %d, within %d clocks after the fetch point %d'
-                                % (vector['number'], accept_time(vector), VECTOR_LATE, time))
-
-        events = [(start, 0, 0, None) for start, _ in resets]
-        events += [(p.time, 1, p.deck, p) for p in self.points]
-        events.sort(key=lambda item: item[:3])
-        for time, kind, _, point in events:
-            fill(time)
-            if kind == 0:
-                queue.clear()
-                full = False
-                current_field = None
-                bound = None
-                continue
-
-            # first fetch point of a field
-            key = (point.field.epoch, point.field.number)
-            if key != current_field:
-                current_field = key
-                bound = None
-                discarded = 0
-                while queue and not queue[0]['first']:
-                    check_present(queue[0], time, VECTOR_STALE)
-                    pop(time)
-                    discarded += 1
+            # skip clocks in which nothing can happen
+            time += 1
+            if state['open'] is None and not (starting or discard or use or accepted or take
+                                              or conclude):
+                candidates = [horizon]
+                if requests:
+                    candidates.append(requests[0].time - LOOKUP_START)
+                if next_point < len(points):
+                    candidates.append(points[next_point].time - LOOKUP_START - 1)
+                if offered is not None and len(queue) < QUEUE_DEPTH:
+                    candidates.append(offered)
+                if reset_index < len(resets):
+                    candidates.append(resets[reset_index][0])
                 if queue:
-                    check_present(queue[0], time)
-                    bound = queue[0]['sequence']
-                    if discarded:
-                        self.increment('VECTOR_REALIGNS', time - 10, time + 30, 1)
-                        self.coverage['vector_realign'] += 1
-                else:
-                    check_absent(time, lambda vector: vector['first'])
-                self.increment('VECTORS_DROPPED', time - 10, time + 30, discarded)
-                self.coverage['vector_dropped'] += discarded
-
-            # the block's own vector
-            blocks = point.field.length // BLOCK_PAIRS
-            needed = (point.line * blocks + point.block) * 4 + point.deck
-            found = None
-            dropped = 0
-            while bound is not None:
-                if not queue:
-                    check_absent(time, lambda vector: vector['sequence'] == bound
-                                 and vector['index'] == needed)
-                    break
-                head = queue[0]
-                if head['sequence'] != bound or head['index'] > needed:
-                    break
-                check_present(head, time, VECTOR_EARLY if head['index'] == needed else VECTOR_STALE)
-                pop(time)
-                if head['index'] == needed:
-                    found = head
-                    break
-                dropped += 1
-            self.increment('VECTORS_DROPPED', time - 10, time + 30, dropped)
-            self.coverage['vector_dropped'] += dropped
-            if found is None:
-                self.increment('VECTORS_MISSING', time - 10, time + 30, 1)
-                self.coverage['vector_missing'] += 1
-            else:
-                point.vector = (signed(found['vx'], 8), signed(found['vy'], 7))
-                self.coverage['vector_used'] += 1
-        fill(10 ** 9)
+                    # the head may become passed only through a lookup, so nothing changes
+                    pass
+                time = max(time, min(candidates))
         self.vectors = vectors
+
+    def check_lookup_edge(self, point, time, head, use, take, conclude, queue, vectors, pending,
+                          offered, state):
+        """Refuses a case whose lookup outcome turns on a vector taken at the lookup's clock."""
+        if head is None and conclude and offered is not None and offered < time + VECTOR_EDGE:
+            vector = vectors[pending]
+            matters = (vector['first'] and point.half) or (
+                not vector['first'] and state['numbered'] and
+                0 <= point.needed - state['index_next'] <= RUN_NEAR)
+            if matters:
+                raise CaseError('vector %d offered at %d, within %d clocks of the step at %d of the '
+                                'lookup of deck %d line %d block %d'
+                                % (vector['number'], offered, VECTOR_EDGE, time, point.deck,
+                                   point.line, point.block))
+        if head is not None and state['steps'] == 0 and len(queue) == 1 and (use or take) \
+                and head['accepted'] > time - 1 - VECTOR_EDGE:
+            raise CaseError('vector %d taken at %d, within %d clocks before the first step at %d of '
+                            'the lookup of deck %d line %d block %d'
+                            % (head['number'], head['accepted'], VECTOR_EDGE, time, point.deck,
+                               point.line, point.block))
 
     # frame store reads over AXI
 
+    def arready_low(self, clock):
+        for start, length in getattr(self.case, 'arready_holds', ()):
+            if start <= clock < start + length:
+                return True
+        return False
+
+    def arready_from(self, clock):
+        """First clock at or after clock in which no hold keeps axi_arready low."""
+        moved = True
+        while moved:
+            moved = False
+            for start, length in getattr(self.case, 'arready_holds', ()):
+                if start <= clock < start + length:
+                    clock = start + length
+                    moved = True
+        return clock
+
     def axi_bursts(self):
+        """Decisions through the 4-entry decision queue and the address unit, with an early and
+        a late bound on every address handshake. The early bound takes axi_arready high in
+        every clock that no hold covers, the late one after AXI_WAIT clocks low after each
+        handshake (the bench's random waits) and AXI_ISSUE clocks more."""
         latency = self.case.axi_latency
         spread = self.case.axi_spread
+        wait = AXI_WAIT if spread > 0 else 0
         bursts = self.case.axi
-        number = 0
-        early_end = -10 ** 9
-        late_end = -10 ** 9
         resets = [start for start, _ in self.core_resets]
-        reset_index = 0
         self.burst_log = []
-        for point in self.points:
-            while reset_index < len(resets) and resets[reset_index] <= point.time:
+        number = 0
+        reset_index = 0
+        bounds = [dict(idle=-10 ** 9, handshake=-10 ** 9, queue=deque(), end=-10 ** 9)
+                  for _ in range(2)]
+        for time, point in self.decisions:
+            while reset_index < len(resets) and resets[reset_index] <= time:
                 number = 0
+                for bound in bounds:
+                    bound.update(idle=-10 ** 9, handshake=-10 ** 9, queue=deque(), end=-10 ** 9)
                 reset_index += 1
             field = point.field
-            if field.first or not field.prev_enable or point.vector is None:
+            if field.first or not field.prev_enable:
                 continue
             vx, vy = point.vector
             count = 2 if vy & 1 else 1
+            push = time + 1
+            full = []
+            for late, bound in enumerate(bounds):
+                # entries popped by the address unit before the push clock
+                while bound['queue'] and bound['queue'][0] < push:
+                    bound['queue'].popleft()
+                full.append(len(bound['queue']) >= FETCH_QUEUE)
+            if full[0] != full[1]:
+                raise CaseError('deck %d line %d block %d: the decision queue may or may not be '
+                                'full at %d' % (point.deck, point.line, point.block, push))
+            if full[0]:
+                point.data = 'full'
+                self.coverage['decision_queue_full'] += 1
+                continue
             point.data = 'ok'
-            for _ in range(count):
+            handshakes = []
+            for late, bound in enumerate(bounds):
+                pop = max(push + 1, bound['idle'])
+                bound['queue'].append(pop)
+                clock = pop + 4
+                shakes = []
+                for _ in range(count):
+                    ready = max(clock, bound['handshake'] + 1 + (wait if late else 0))
+                    shake = self.arready_from(ready)
+                    shakes.append(shake)
+                    bound['handshake'] = shake
+                    clock = shake + 1
+                bound['idle'] = clock
+                handshakes.append(shakes)
+            for k in range(count):
                 kind, hold = bursts.get(number, (0, 0))
-                low = max(point.time - 4 + latency, early_end + 1)
-                high = max(point.time + AXI_ISSUE + latency + spread, late_end + 1)
+                low = max(handshakes[0][k] + latency, bounds[0]['end'] + 1)
+                high = max(handshakes[1][k] + AXI_ISSUE + latency + spread, bounds[1]['end'] + 1)
                 if kind == 2:
                     low = max(low, hold)
                     high = max(high, hold)
-                early_end = low + 6
-                late_end = high + 6
+                bounds[0]['end'] = low + 6
+                bounds[1]['end'] = high + 6
                 point.bursts.append((number, kind, low + 6, high + 6))
                 self.burst_log.append((number, point))
                 if kind == 1:
                     point.data = 'error'
                 number += 1
+            if any(self.arready_low(clock) for clock in range(handshakes[0][0] - 8,
+                                                                handshakes[1][-1] + 1)):
+                self.coverage['burst_behind_hold'] += 1
 
     def block_data_state(self, point, first_trigger):
         """Availability of the fetched data when the block's first pair is processed."""
         if point.data == 'error':
             return 'error'
+        if point.data == 'full':
+            return 'late'
         latest = max(high for _, _, _, high in point.bursts)
         earliest = max(low for _, _, low, _ in point.bursts)
         if latest + AXI_MARGIN <= first_trigger:

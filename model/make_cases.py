@@ -226,6 +226,16 @@ def block_start_time(stream, field, n, b, deck):
         + stream.line_period + rules.K
 
 
+def vector_start(stream, field_start):
+    """Clock from which the estimator offers the vectors of the field after the one that starts at
+    field_start: a line after that field's start, and not before its lookups are in its second
+    half, where a first waits for the next field (interface.rst "Motion vectors", rule 1)."""
+    starts = [field['start'] for field in stream.fields]
+    field = stream.fields[starts.index(field_start)]
+    second_half = block_fetch_time(stream, field, (field['lines'] + 1) // 2, 0, 0)
+    return max(field_start + stream.line_period + rules.K + 200, second_half + 20)
+
+
 # case assembly
 
 class Case:
@@ -237,6 +247,7 @@ class Case:
         self.cap = {}
         self.vectors = []
         self.axi = {}
+        self.arready_holds = []
         self.events = []
         self.workload = 0
         self.window = (0, 0)
@@ -300,6 +311,8 @@ def write_case(case, model, outputs, out):
                    for nb, first, vy, vx in case.vectors] + ['f' * 12],
         'axi.hex': [hex_line((burst << 48) | (kind << 40) | clock, 16)
                     for burst, (kind, clock) in sorted(case.axi.items())] + ['f' * 16],
+        'hold.hex': [hex_line((length << 32) | start, 16)
+                     for start, length in sorted(case.arready_holds)] + ['f' * 16],
         'events.hex': [hex_line((e.time << 64) | (e.kind << 56) | (e.addr << 48) | (e.arg << 32)
                                 | (e.data & 0xFFFFFFFF), 24) for e in case.events] + ['f' * 24],
         'expect.hex': [],
@@ -391,7 +404,7 @@ def workload():
     stream.check()
     case.cap = stream.cap
 
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         vectors = field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit)
@@ -438,7 +451,7 @@ def nominal():
     stream.check()
     case.cap = stream.cap
 
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         case.add_vectors(field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
@@ -557,7 +570,7 @@ def dropouts():
     write_between(case, stream, 4, [('SELECT', select_word(10, 0, 10, 1)), ('HISTORY', 0xFF),
                                     ('CONTROL', control(det=0))] + flag_writes(4))
 
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         case.add_vectors(field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
@@ -590,10 +603,11 @@ def vectors_case():
     line_pairs, lines, line_period = 144, 8, 1024
     case = Case('vectors', line_period, axi_latency=40, axi_spread=40)
     case.covers = ('a dropped vector, a late vector, an estimator stall of just over one line, '
-                   'an extra vector and its realignment, an early first, vectors past every '
+                   'an extra vector, discarded once its deck leaves the run (no realignment '
+                   'since the first is taken by line 0 block 0), an early first, vectors past every '
                    'edge of the field, odd and even vy, every half-pel phase of vx')
     case.findings = 'R9, R10'
-    case.required = {'vector_realign': 1, 'vector_dropped': 20, 'vector_past_left': 1,
+    case.required = {'vector_dropped_passed': 1, 'vector_dropped': 20, 'vector_past_left': 1,
                      'vector_past_right': 1, 'vector_past_top': 1, 'vector_past_bottom': 1,
                      'vx_phase_0': 1, 'vx_phase_1': 1, 'vx_phase_2': 1, 'vx_phase_3': 1,
                      'vy_odd': 1, 'vy_even': 1, 'source_1': 1}
@@ -636,7 +650,7 @@ def vectors_case():
             return vx, vy
         return choose
 
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     fields_list = stream.fields
     entries = []
     for field in range(1, fields + 1):
@@ -663,6 +677,7 @@ def vectors_case():
     # field 3 ends with one vector too many
     end_of_three = find(3, 3, lines - 1, blocks - 1)
     entries.insert(end_of_three + 1, [not_before, False, 0, 0, 3, 0, lines, 0])
+    extra = end_of_three + 1
     # field 4: one vector dropped, and the last three left out so that the next first is early
     del entries[find(4, 1, 6, 4)]
     end_of_four = find(4, 3, lines - 1, blocks - 1)
@@ -685,7 +700,11 @@ def vectors_case():
         assert all(found[(3, 5, 3, d)] for d in range(4)) and found[(3, 4, 0, 3)]
         assert all(not found[(4, lines - 1, blocks - 1, d)] for d in range(4))
         assert found[(4, lines - 1, blocks - 2, 3)] and found[(5, 0, 0, 0)]
-        assert model.coverage['vector_realign'] == 1
+        # The extra vector has the index after field 3's last, deck 0's. It is passed once
+        # deck 0's lookup of field 4's block (0, 0) has left field 3's run, and that lookup
+        # takes field 4's first, which counts no realignment.
+        assert model.vectors[extra]['fate'] == 'dropped', model.vectors[extra]
+        assert model.coverage['vector_realign'] == 0
     case.expect = expect
     return case
 
@@ -726,7 +745,7 @@ def axi_case():
             return 2 * step + rng.choice((-1, 0, 1)), vy
         return choose
 
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         case.add_vectors(field_vectors(line_pairs, lines, choose_for(field), limit), not_before)
@@ -873,7 +892,7 @@ def resets():
     third = stream.fields[2]
     reset_time = stream.pair_time(third['start'], 2, line_pairs - 1, 3, line_pairs) \
         + line_period + LATENCY + 20
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     for field in (1, 2):
         for first, vy, vx, (deck, n, b) in field_vectors(line_pairs, lines,
                                                          true_motion(picture, field, rng)):
@@ -892,7 +911,7 @@ def resets():
     stream.check()
     case.cap = stream.cap
     clear_after_start(case, restart)
-    not_before = restart + line_period + rules.K + 200
+    not_before = vector_start(stream, restart)
     for number in (1, 2, 3):
         limit = 3 if number == 3 else None
         case.add_vectors(field_vectors(line_pairs, lines, true_motion(picture, 3 + number, rng),
@@ -987,7 +1006,7 @@ def registers():
     stream.check(injected_gaps=1)
     case.cap = stream.cap
     clear_after_start(case, start)
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     for number in (1, 2, 3):
         limit = 3 if number == 3 else None
         case.add_vectors(field_vectors(line_pairs, lines, true_motion(picture, 1 + number, rng),
@@ -1144,7 +1163,7 @@ def sticky():
     build_fields(stream, picture, start, plan)
     stream.check()
     case.cap = stream.cap
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         case.add_vectors(field_vectors(line_pairs, lines, still, limit), not_before)
@@ -1191,7 +1210,7 @@ def flag_resets():
     plan = [(line_pairs, lines, field & 1, lines) for field in range(fields)]
     plan.append((line_pairs, lines, fields & 1, 1))
     build_fields(stream, picture, start, plan)
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         case.add_vectors(field_vectors(line_pairs, lines, still, limit), not_before)
@@ -1214,7 +1233,7 @@ def flag_resets():
     stream.check()
     case.cap = stream.cap
     clear_after_start(case, restart)
-    not_before = restart + line_period + rules.K + 200
+    not_before = vector_start(stream, restart)
     for number in range(1, fields):
         limit = 3 if number == fields - 1 else None
         case.add_vectors(field_vectors(line_pairs, lines, still, limit), not_before)
@@ -1265,7 +1284,7 @@ def flag_contention():
     build_fields(stream, picture, start, plan)
     stream.check()
     case.cap = stream.cap
-    not_before = start + line_period + rules.K + 200
+    not_before = vector_start(stream, start)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         case.add_vectors(field_vectors(line_pairs, lines, still, limit), not_before)
