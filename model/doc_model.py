@@ -198,6 +198,7 @@ class FetchPoint:
         self.line = line
         self.block = block
         self.vector = None
+        self.vector_number = None
         self.bursts = []
         self.data = 'none'
         self.first_pair = None
@@ -370,14 +371,17 @@ class Model:
 
         for time in sorted(cap):
             while reset_index < len(resets) and resets[reset_index][0] <= time:
-                if time < resets[reset_index][1]:
-                    raise CaseError('capture pair at %d during a core reset' % time)
                 epoch += 1
                 phase_known = False
                 for deck_state in state:
                     deck_state.update(started=False, last_start=False, field=None)
                 reset_index += 1
 
+            # A pair during a core reset is not seen, and one after it before any field start
+            # meets a slot counter whose phase is not known
+            if reset_index and time < resets[reset_index - 1][1]:
+                self.coverage['capture_in_reset'] += 1
+                continue
             sof, rf, deck, c, y = cap[time]
             deck_state = state[deck]
             slot = (time - phase) % 4
@@ -409,7 +413,11 @@ class Model:
                 continue
 
             if not phase_known:
-                raise CaseError('pair at %d before the first field start after a reset' % time)
+                if not reset_index:
+                    raise CaseError('pair at %d before the first field start' % time)
+                self.increment('DECK_ERRORS', time, time + 10, None)
+                self.coverage['pair_before_start'] += 1
+                continue
             if slot != deck:
                 self.increment('DECK_ERRORS', time, time + 10, 1)
                 self.coverage['deck_error'] += 1
@@ -665,6 +673,7 @@ class Model:
                 point.conclude = time
                 if use:
                     point.vector = (signed(head['vx'], 8), signed(head['vy'], 7))
+                    point.vector_number = head['number']
                     head['fate'] = 'used'
                     self.coverage['vector_used'] += 1
                     self.decisions.append((time, point))
@@ -1049,8 +1058,10 @@ class Model:
         if previous.parity == field.parity:
             raise CaseError('deck %d fields at %d and %d have the same parity'
                             % (field.deck, previous.start, field.start))
+        # A previous field of another line length is read at the same frame-store addresses;
+        # every pair read must still have been written by it (checked below)
         if previous.length != field.length or previous.lines != field.lines:
-            raise CaseError('previous field of another geometry used')
+            self.coverage['prev_other_geometry'] += 1
         vx, vy = point.vector
         word = fetch_word(point.block, vx, field.length)
         for m in prev_lines(point.line, vy, field.lines):

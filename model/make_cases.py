@@ -1021,7 +1021,348 @@ def registers():
     return case
 
 
-BUILDERS = [workload, nominal, dropouts, vectors_case, axi_case, geometry_case, resets, registers]
+# Cases of the rewritten vector rules (interface.rst "Motion vectors") and the decision queue
+
+def add_tagged(case, vectors, not_before, field):
+    """Adds a field's vectors and remembers the (field, deck, line, block) each was sent for."""
+    if not hasattr(case, 'vector_tags'):
+        case.vector_tags = []
+    for first, vy, vx, (deck, n, b) in vectors:
+        case.vectors.append((not_before, int(first), vy, vx))
+        case.vector_tags.append((field, deck, n, b))
+
+
+def stream_field(stream, field):
+    """Index in stream.fields of the model field (by its start pair)."""
+    starts = [entry['start'] for entry in stream.fields]
+    return starts.index(field.start - field.deck)
+
+
+def own_vectors(model, case, stream, decks, fields):
+    """(used, wrong, missing) over the fetch points of the given decks and stream fields."""
+    used, wrong, missing = [], [], []
+    for point in model.points:
+        if point.deck not in decks:
+            continue
+        field = stream_field(stream, point.field)
+        if field not in fields:
+            continue
+        key = (field, point.deck, point.line, point.block)
+        if point.vector_number is None:
+            missing.append(key)
+        elif case.vector_tags[point.vector_number] != key:
+            wrong.append((key, case.vector_tags[point.vector_number]))
+        else:
+            used.append(key)
+    return used, wrong, missing
+
+
+def late_first():
+    line_pairs, lines, line_period = 96, 8, 768
+    case = Case('late_first', line_period, axi_latency=20, axi_spread=0)
+    case.covers = ('a first that comes after every deck\'s lookup of block (0, 0) of its field: '
+                   'taken by deck 0\'s lookup of block (0, 1), which counts a realignment, the '
+                   'late vectors of block (0, 0) discarded, every later block with its own vector')
+    case.required = {'vector_realign': 1, 'first_taken_late': 1, 'vector_dropped_passed': 4,
+                     'source_1': 1}
+    picture = Picture(seed=21)
+    stream = Stream(line_period, 'nominal')
+    rng = random.Random(2121)
+    flags = [(0, 1, 1)] * 4
+    time = case.settings(100, [
+        ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
+        ('FS_BASE', frame_base(BASE_A))]
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
+    start = align(time + line_period + 200)
+    fields = 5
+    random_dropouts(picture, rng, range(fields), range(4), lines, line_pairs, flags, 0.8)
+    plan = [(line_pairs, lines, field & 1, lines) for field in range(fields)]
+    plan.append((line_pairs, lines, fields & 1, 1))
+    build_fields(stream, picture, start, plan)
+    stream.check()
+    case.cap = stream.cap
+
+    # The estimator sends one vector a block in order, each field's from the previous field's
+    # second half, and holds field 2's first until every deck has made its lookup of block
+    # (0, 0) of field 2 (the four lookups end 5 clocks after deck 0's fetch point)
+    hold = block_fetch_time(stream, stream.fields[2], 0, 0, 0) + 8
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        not_before = vector_start(stream, stream.fields[field - 1]['start'])
+        if field == 2:
+            not_before = hold
+        add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
+                   not_before, field)
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+
+    def expect(model):
+        used, wrong, missing = own_vectors(model, case, stream, range(4), range(1, fields))
+        late = [(2, deck, 0, 0) for deck in range(4)]
+        assert not wrong, wrong[:4]
+        assert sorted(missing) == late, missing
+        dropped = [case.vector_tags[v['number']] for v in model.vectors if v['fate'] == 'dropped']
+        assert sorted(dropped) == late, dropped
+        assert model.coverage['vector_realign'] == 1
+    case.expect = expect
+    return case
+
+
+def reset_vectors():
+    line_pairs, lines, line_period = 48, 6, 256
+    case = Case('reset_vectors', line_period, axi_latency=24, axi_spread=8)
+    case.covers = ('a 200 ns core reset in the last line of a field while the capture stream and '
+                   'the estimator go on: the vectors left over after it have no index and are '
+                   'discarded, and the fields after it use their own vectors')
+    case.required = {'capture_in_reset': 1, 'vector_dropped_orphan': 1, 'source_1': 1}
+    picture = Picture(seed=22)
+    stream = Stream(line_period, 'full')
+    rng = random.Random(2222)
+    flags = [(0, 1, 1)] * 4
+    settings = [('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines))]
+    time = case.settings(100, settings + [('DETECT', detect(150, 60)),
+                                          ('SELECT', select_word(30, 0, 20, 2))]
+                         + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
+    start = align(time + line_period + 200)
+    random_dropouts(picture, rng, range(8), range(4), lines, line_pairs, flags, 0.8)
+
+    # three fields, the reset in the last line of the third; its line goes on arriving
+    build_fields(stream, picture, start, [(line_pairs, lines, field & 1, lines)
+                                          for field in range(3)])
+    # in the output blanking after line 3, before the first fetch point of line 4
+    reset_time = stream.pair_time(stream.fields[2]['start'], lines - 1, 3, 0, line_pairs)
+    case.events.append(Event(reset_time, EVENT_CORE_RESET, 0, 17, 0))
+    time = case.settings(reset_time + 17 + RING_RESET_SETTLE, settings)
+    restart = align(time + line_period + 200)
+    field_start = restart
+    for number in range(4):
+        arrive = lines if number < 3 else 1
+        field_start = stream.add_field(field_start, line_pairs, lines, (number + 1) & 1, picture,
+                                       3 + number, arrive_lines=arrive)
+    stream.check()
+    case.cap = stream.cap
+    # The deck errors of the pairs between the release and field 3's start are not known
+    case.write(restart + 20, 'STATUS', 0x01)
+    for field in range(1, 7):
+        if field == 3:
+            continue
+        limit = 3 if field == 6 else None
+        not_before = vector_start(stream, stream.fields[field - 1]['start'])
+        add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
+                   not_before, field)
+        if field == 2:
+            # field 3's vectors, from field 2's second half; the reset cuts them off
+            add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, 3, rng)),
+                       vector_start(stream, stream.fields[2]['start']), 3)
+
+    # The estimator goes on after the reset with the vectors that the queue had not taken, the
+    # rest of field 2's and field 3's, 40 clocks after the release, so that the discards of
+    # field 2's (they follow no first) are clear of the reset
+    model = Model(case)
+    model.schedule_events()
+    model.parse_stream()
+    model.build_sequences()
+    model.fetch_points()
+    model.vector_queue()
+    release = model.core_resets[0][1]
+    for number, vector in enumerate(model.vectors):
+        if vector['accepted'] is None or vector['accepted'] >= reset_time:
+            case.vectors[number] = (max(case.vectors[number][0], release + 40),) \
+                + case.vectors[number][1:]
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                         'REPAIRS_0_1', 'REPAIRS_3_1'])
+
+    def expect(model):
+        used, wrong, missing = own_vectors(model, case, stream, range(4), (1, 2, 4, 5))
+        assert not wrong, wrong[:4]
+        assert not missing, missing[:4]
+        orphans = [tag for v, tag in zip(model.vectors, case.vector_tags)
+                   if tag[0] == 2 and v['accepted'] is not None and v['accepted'] > reset_time]
+        assert orphans and all(model.vectors[case.vector_tags.index(tag)]['fate'] == 'dropped'
+                               for tag in orphans)
+    case.expect = expect
+    return case
+
+
+def lock_loss():
+    line_pairs, lines, line_period = 96, 6, 768
+    case = Case('lock_loss', line_period, axi_latency=30, axi_spread=8)
+    case.covers = ('decks 0, 1 and 3 in lock and deck 2 four lines behind them: the decks in '
+                   'lock fetch every block with its own vector, deck 2 is served by a run only '
+                   'while less than half a field from it, its other vectors are discarded')
+    case.required = {'source_1': 1}
+    picture = Picture(seed=23)
+    stream = Stream(line_period, 'nominal')
+    rng = random.Random(2323)
+    flags = [(0, 1, 1)] * 4
+    time = case.settings(100, [
+        ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
+        ('FS_BASE', frame_base(BASE_B))]
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
+    start = align(time + line_period + 200)
+    fields = 6
+    random_dropouts(picture, rng, range(-1, fields + 1), range(4), lines, line_pairs, flags, 0.8)
+
+    # Every rotation of a line carries all four decks. Deck 2's line k is carried with the
+    # others' line k + 4, so its field starts in their line 4; before its first field start it
+    # carries the end of an earlier field, without sof.
+    offsets = stream.offsets(line_pairs)
+    total = fields * lines + 1
+    for g in range(total):
+        for x in range(line_pairs):
+            base = start + g * line_period + 4 * offsets[x]
+            for deck in range(4):
+                k = g - (4 if deck == 2 else 0)
+                field, n = divmod(k, lines)
+                y, c, rf = picture.pixel(deck, field, n, x)
+                sof = 1 if k >= 0 and n == 0 and (x == 0 or (x == 1 and field & 1)) else 0
+                stream.cap[base + deck] = (sof, rf, deck, c, y)
+    for field in range(fields + 1):
+        stream.fields.append(dict(start=start + field * lines * line_period, length=line_pairs,
+                                  lines=lines, parity=field & 1,
+                                  arrive=lines if field < fields else 1, gap=None, number=field))
+    case.cap = stream.cap
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
+                   vector_start(stream, stream.fields[field - 1]['start']), field)
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+
+    def expect(model):
+        used, wrong, missing = own_vectors(model, case, stream, (0, 1, 3), range(1, fields))
+        assert not wrong, wrong[:4]
+        assert not missing, missing[:4]
+        fetched = [p for p in model.points if p.deck != 2 and p.bursts
+                   and stream_field(stream, p.field) in range(1, fields)]
+        assert len(fetched) == len(used), (len(fetched), len(used))
+    case.expect = expect
+    return case
+
+
+def line_cut():
+    line_pairs, lines = 336, 4
+    line_period = 4 * line_pairs
+    case = Case('line_cut', line_period, axi_latency=40, axi_spread=16)
+    case.covers = ('336-pair lines at one pair in every slot with no horizontal blanking, '
+                   'lowered to 48 pairs from field 2, written in field 1\'s third line: the '
+                   'fetch points of field 2\'s line 0 in field 1\'s truncated last line each get '
+                   'their lookup')
+    case.required = {'truncated_line': 4, 'source_1': 1}
+    picture = Picture(seed=24)
+    stream = Stream(line_period, 'full')
+    rng = random.Random(2424)
+    flags = [(0, 1, 1)] * 4
+    time = case.settings(100, [
+        ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
+        ('FS_BASE', frame_base(BASE_A))]
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
+    start = align(time + line_period + 200)
+    plan = [(336, lines, 0, lines), (336, lines, 1, lines), (48, lines, 0, lines),
+            (48, lines, 1, lines), (48, lines, 0, 1)]
+    for field, (length, _, _, _) in enumerate(plan):
+        # no RF flag in the part of field 1's last line that field 2's length cuts off
+        random_dropouts(picture, rng, [field], range(4), lines - (field == 1), length, flags, 0.8)
+    build_fields(stream, picture, start, plan)
+    stream.check()
+    case.cap = stream.cap
+    case.write(stream.fields[1]['start'] + 2 * line_period + 100, 'GEOMETRY', geometry(48, lines))
+
+    # the estimator ahead: every vector from field 0's second half, as the queue takes them
+    not_before = vector_start(stream, start)
+    for field in range(1, len(plan)):
+        limit = 3 if field == len(plan) - 1 else None
+        add_tagged(case, field_vectors(plan[field][0], lines, true_motion(picture, field, rng),
+                                       limit), not_before, field)
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'VECTORS_MISSING', 'VECTORS_DROPPED', 'VECTOR_REALIGNS',
+                         'TRUNCATIONS', 'REPAIRS_0_1', 'REPAIRS_2_1'])
+
+    def expect(model):
+        # Field 1's line 3 blocks 3 to 20 are cut off with their fetch points, and the
+        # estimator's vectors for them stand before field 2's first: each deck's lookup of
+        # field 2's block (0, 0) moves it out of field 1's run and discards one of them, so
+        # the four find no vector; the rest are discarded one a clock, by the lookups of
+        # block (0, 2) at the latest.
+        used, wrong, missing = own_vectors(model, case, stream, range(4), range(1, 4))
+        assert not wrong, wrong[:4]
+        assert all(key[0] == 2 and key[2] == 0 and key[3] < 2 for key in missing), missing
+        assert all((2, deck, 0, 0) in missing and (2, deck, 0, 2) in used for deck in range(4))
+        dropped = sorted(case.vector_tags[v['number']] for v in model.vectors
+                         if v['fate'] == 'dropped')
+        cut = [(1, deck, 3, b) for deck in range(4) for b in range(3, 21)]
+        assert dropped == sorted(cut + missing), dropped[:5]
+        lookups = [p for p in model.points if p.conclude is not None]
+        assert len(lookups) == len(model.points)
+    case.expect = expect
+    return case
+
+
+HOLDS = [(1, 2, 1, 3, 40), (2, 3, 0, 3, 120), (3, 5, 2, 23, 200)]
+
+
+def arready_hold():
+    line_pairs, lines, line_period = 48, 8, 256
+    case = Case('arready_hold', line_period, axi_latency=30, axi_spread=0)
+    case.covers = ('axi_arready held low for 40, 120 and 200 clocks at one pair in every slot: '
+                   'every fetch point gets its lookup, decisions wait in the decision queue, '
+                   'blocks that find it full or whose burst ends too late count in AXI_LATE, '
+                   'blocks without a vector in VECTORS_MISSING')
+    case.required = {'decision_queue_full': 1, 'block_late': 1, 'burst_behind_hold': 1,
+                     'vector_missing': 1, 'source_1': 1}
+    picture = Picture(seed=25)
+    stream = Stream(line_period, 'full')
+    rng = random.Random(2525)
+    flags = [(0, 1, 1)] * 4
+    time = case.settings(100, [
+        ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
+        ('FS_BASE', frame_base(BASE_A))]
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
+    start = align(time + line_period + 200)
+    fields = 4
+    random_dropouts(picture, rng, range(fields), range(4), lines, line_pairs, flags, 1.0,
+                    max_length=30)
+    plan = [(line_pairs, lines, field & 1, lines) for field in range(fields)]
+    plan.append((line_pairs, lines, fields & 1, 1))
+    build_fields(stream, picture, start, plan)
+    stream.check()
+    case.cap = stream.cap
+
+    # holds of axi_arready, each from a little after a deck 0 fetch point
+    for field, n, b, offset, length in HOLDS:
+        case.arready_holds.append(
+            (block_fetch_time(stream, stream.fields[field], n, b, 0) + offset, length))
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        vectors = field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit)
+        not_before = vector_start(stream, stream.fields[field - 1]['start'])
+        if field == 3:
+            # the estimator stalls for one line during the long hold's field
+            stall = [i for i, v in enumerate(vectors) if v[3][1] == 4][0]
+            add_tagged(case, vectors[:stall], not_before, field)
+            vectors = vectors[stall:]
+            not_before = block_fetch_time(stream, stream.fields[field], 5, 0, 0) - 10
+        add_tagged(case, vectors, not_before, field)
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'VECTORS_MISSING', 'VECTORS_DROPPED', 'AXI_LATE',
+                         'AXI_ERRORS', 'REPAIRS_0_1', 'REPAIRS_3_1'])
+
+    def expect(model):
+        lookups = [p for p in model.points if p.conclude is not None]
+        assert len(lookups) == len(model.points)
+    case.expect = expect
+    return case
+
+
+BUILDERS = [workload, nominal, dropouts, vectors_case, axi_case, geometry_case, resets, registers,
+            late_first, reset_vectors, lock_loss, line_cut, arready_hold]
 
 
 # Revision B cases. They use short fields, without the previous field, so that each runs
