@@ -210,8 +210,8 @@ deck's field, and looks at the head of the queue:
 1. A ``first`` at the head is taken as the start of the run of the lookup's
    field when the lookup's block lies in the first half of its field
    (``2 * line < field_lines``). A ``first`` that a lookup in the second half
-   finds waits for the next field. A ``first`` taken by a lookup other than
-   its deck's first of the field (line 0, block 0) counts in
+   finds waits for the next field. A ``first`` taken by a lookup whose deck
+   has already made a lookup in this field (a late ``first``) counts in
    ``VECTOR_REALIGNS``.
 2. A taken run serves the deck whose lookup took it and every deck whose
    last lookup was then in the first half of its field. A deck whose last
@@ -232,7 +232,10 @@ deck's field, and looks at the head of the queue:
    the queue.
 
 So a late ``first`` serves its own field from the lookup that finds it on,
-and the vectors of the blocks already passed are discarded as late. Vectors
+and the vectors of the blocks already passed are discarded as late. The
+estimator must therefore send a field's ``first`` after the first half of
+the field before it, since one that reaches the head of the queue earlier
+is taken for that field. Vectors
 that arrive with no ``first`` after a core reset are discarded until one
 comes. A deck out of lock is served by a run only while its field and the
 run's are less than half a field apart, and its vectors are otherwise
@@ -298,9 +301,9 @@ frame store must deliver a burst's last beat within 128 clocks of its address
 handshake for a block to be usable at one pair in every slot.
 
 A core reset clears the fetch engine. ``axi_rready`` is low while ``rst_n``
-is low, so beats wait in the interconnect. From the release of the reset
-until the block's next address handshake, ``axi_rready`` is held high and
-every beat that arrives is discarded. That first new address comes in the second field
+is low, so beats wait in the interconnect. From the third rising edge of
+``clk`` after ``rst_n`` rises until the block's next address handshake,
+``axi_rready`` is held high and every beat that arrives is discarded. That first new address comes in the second field
 after the reset, at the earliest. The frame store must therefore return
 every beat of the bursts outstanding at a core reset within one field of the
 reset's release.

@@ -21,10 +21,10 @@ RING_RESET_SETTLE = 40
 # Lookup timing (interface.rst "Motion vectors"): a lookup starts LOOKUP_START clocks before
 # its fetch point's trigger clock (the pair below on cap_data plus K), so that its first step
 # looks at the head K - 1 clocks after that pair, and makes at most LOOKUP_STEPS steps. A lookup
-# of a deck in the run also discards run vectors up to RUN_NEAR below its needed index.
+# of a deck in the run also discards run vectors below its needed index, except the one that
+# another deck in the run awaits next.
 LOOKUP_START = 2
-LOOKUP_STEPS = 12
-RUN_NEAR = 3
+LOOKUP_STEPS = 15
 DECK_WAIT = 0
 DECK_IN = 1
 DECK_LEFT = 2
@@ -34,7 +34,7 @@ DECK_LEFT = 2
 VECTOR_EDGE = 2
 
 # Decision queue before the address unit (interface.rst "AXI4 read master")
-FETCH_QUEUE = 4
+FETCH_QUEUE = 3
 # The bench's frame store holds axi_arready low for up to AXI_WAIT clocks after each address
 # handshake when its latency has a spread; AXI_ISSUE more clocks cover the address unit's waits
 # that the model does not follow (the in-order record and axi_rready)
@@ -549,7 +549,6 @@ class Model:
             blocks = point.field.length // BLOCK_PAIRS
             point.needed = (point.line * blocks + point.block) * 4 + point.deck
             point.half = 2 * point.line < point.field.lines
-            point.start = point.line == 0 and point.block == 0
             point.conclude = None
             point.steps = 0
         for start, end in resets:
@@ -606,8 +605,9 @@ class Model:
 
             count = len(queue)
             head = queue[0] if queue else None
-            pending_first = orphan = in_run = passed = False
+            pending_first = orphan = in_run = passed = awaited = False
             index = None
+            owner = None
             if head is not None:
                 if head['first'] and not state['first_taken']:
                     pending_first = True
@@ -621,21 +621,31 @@ class Model:
                     passed = owner_state == DECK_LEFT or (
                         owner_state == DECK_IN and state['looked'][owner]
                         and state['needed'][owner] >= index)
+                    awaited = (owner_state == DECK_IN and state['looked'][owner]
+                               and index == state['needed'][owner] + 4)
 
             point = state['open']
-            take = use = near = conclude = False
+            take = use = below = conclude = False
+            joiners = []
             if point is not None:
                 deck_in = state['deck_state'][point.deck] == DECK_IN
-                take = pending_first and point.half
+                # decks in the first half of the same field (by the toggle bit of each
+                # deck's field count) as the looking deck
+                same = [deck for deck in range(4) if deck != point.deck and state['seen'][deck]
+                        and state['key'][deck][1] % 2 == point.field.number % 2]
+                joiners = [deck for deck in same if state['half'][deck]]
+                behind = [deck for deck in same if not state['half'][deck]]
+                take = (pending_first and point.half and not behind
+                        and (not state['looked'][point.deck] or bool(joiners)))
                 if in_run and deck_in:
                     gap = point.needed - index
                     use = gap == 0
-                    near = 0 < gap <= RUN_NEAR
+                    below = gap > 0 and not (awaited and owner != point.deck)
                 conclude = use or state['steps'] == LOOKUP_STEPS - 1 or not (
-                    take or orphan or passed or near)
+                    take or orphan or passed or below)
                 self.check_lookup_edge(point, time, head, use, take, conclude, queue, vectors,
                                        pending, offer_time(), state)
-            discard = not use and (orphan or passed or near)
+            discard = not use and (orphan or passed or below)
             starting = point is None and bool(requests) and requests[0].time - LOOKUP_START <= time
 
             # the clock's effects
@@ -658,12 +668,13 @@ class Model:
             if take:
                 state['first_taken'] = True
                 for deck in range(4):
-                    joins = deck == point.deck or (state['seen'][deck] and state['half'][deck])
+                    joins = deck == point.deck or deck in joiners
                     state['deck_state'][deck] = DECK_IN if joins else DECK_WAIT
-                if not point.start:
+                late = state['looked'][point.deck] or bool(joiners)
+                if late:
                     self.increment('VECTOR_REALIGNS', time - 10, time + 30, 1)
                     self.coverage['vector_realign'] += 1
-                self.coverage['first_taken_%s' % ('start' if point.start else 'late')] += 1
+                self.coverage['first_taken_%s' % ('late' if late else 'start')] += 1
             if conclude:
                 state['open'] = None
                 requests.popleft()
@@ -692,7 +703,7 @@ class Model:
                     self.increment('VECTORS_DROPPED', time - 10, time + 30, 1)
                     self.coverage['vector_dropped'] += 1
                     self.coverage['vector_dropped_' + ('orphan' if orphan else 'passed' if passed
-                                                       else 'near')] += 1
+                                                       else 'below')] += 1
             offered = offer_time()
             accepted = False
             if offered is not None and offered <= time and count < QUEUE_DEPTH \
@@ -729,7 +740,7 @@ class Model:
             vector = vectors[pending]
             matters = (vector['first'] and point.half) or (
                 not vector['first'] and state['numbered'] and
-                0 <= point.needed - state['index_next'] <= RUN_NEAR)
+                0 <= point.needed - state['index_next'])
             if matters:
                 raise CaseError('vector %d offered at %d, within %d clocks of the step at %d of the '
                                 'lookup of deck %d line %d block %d'
@@ -762,7 +773,7 @@ class Model:
         return clock
 
     def axi_bursts(self):
-        """Decisions through the 4-entry decision queue and the address unit, with an early and
+        """Decisions through the 3-entry decision queue and the address unit, with an early and
         a late bound on every address handshake. The early bound takes axi_arready high in
         every clock that no hold covers, the late one after AXI_WAIT clocks low after each
         handshake (the bench's random waits) and AXI_ISSUE clocks more."""

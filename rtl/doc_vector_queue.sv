@@ -44,7 +44,7 @@ module doc_vector_queue (
     output logic        evt_vector_dropped
 );
 
-    localparam int REQ_BITS = 48;
+    localparam int REQ_BITS = 47;
 
     // Request queue
     // A lookup takes at most 16 clocks and each deck has a fetch point at
@@ -55,17 +55,14 @@ module doc_vector_queue (
     logic [2:0]          req_count;
     logic                req_pop;
     logic                req_half;
-    logic                req_start;
 
     // A line is a multiple of 48 pairs, so only its block count is kept
-    assign req_half  = {req_line, 1'b0} < {1'b0, req_field_lines};
-    assign req_start = req_line == 9'd0 && req_block == 6'd0;
+    assign req_half = {req_line, 1'b0} < {1'b0, req_field_lines};
 
     always_ff @(posedge clk) begin
         if (req_valid) begin
             req_entry[req_wr_ptr] <= {req_deck, req_line, req_block,
-                                      req_field_bit, req_half, req_start,
-                                      req_enable, req_slot, req_prev_parity,
+                                      req_field_bit, req_half, req_enable, req_slot, req_prev_parity,
                                       req_line_pairs[9:4], req_field_lines, req_fs_base};
         end
     end
@@ -92,7 +89,6 @@ module doc_vector_queue (
     logic [5:0]  head_block;
     logic        head_field_bit;
     logic        head_half;
-    logic        head_start;
     logic        head_enable;
     logic [1:0]  head_slot;
     logic        head_prev_parity;
@@ -103,7 +99,7 @@ module doc_vector_queue (
     logic [16:0] head_needed;
 
     assign {head_deck, head_line, head_block, head_field_bit,
-            head_half, head_start, head_enable, head_slot, head_prev_parity,
+            head_half, head_enable, head_slot, head_prev_parity,
             head_blocks, head_field_lines, head_fs_base} = req_entry[req_rd_ptr];
     assign head_line_blocks = head_line * head_blocks;
 
@@ -218,6 +214,9 @@ module doc_vector_queue (
     logic [17:0] needed_gap;
     logic        gap_zero;
     logic        gap_below;
+    logic [3:0]  joiners;
+    logic [3:0]  behind;
+    logic        field_seen;
     logic        take_first;
     logic        use_head;
     logic        discard_below;
@@ -231,7 +230,23 @@ module doc_vector_queue (
     assign gap_zero     = needed_gap == 18'd0;
     assign gap_below    = !needed_gap[17] && !gap_zero;
 
-    assign take_first   = lookup_step && head_pending && head_half;
+    // Other decks whose last lookup was in the first or the second half of a
+    // field with the looking deck's field bit. The bit keeps out a deck more
+    // than half a field behind, which would otherwise count as ahead.
+    always_comb begin
+        for (int d = 0; d < 4; d++) begin
+            joiners[d] = 2'(d) != head_deck && deck_seen[d] && deck_bit[d] == head_field_bit && deck_half[d];
+            behind[d]  = 2'(d) != head_deck && deck_seen[d] && deck_bit[d] == head_field_bit && !deck_half[d];
+        end
+    end
+
+    // A first is taken in the first half of a field that no other deck has
+    // seen past its middle, by the deck's first lookup of the field or with
+    // another deck in its first half. So a deck out of lock takes the next
+    // field's first neither for its own field nor ahead of the others.
+    assign field_seen   = deck_looked[head_deck] || joiners != 4'd0;
+    assign take_first   = lookup_step && head_pending && head_half && behind == 4'd0
+                        && (!deck_looked[head_deck] || joiners != 4'd0);
     assign use_head     = lookup_step && head_in_run && deck_in && gap_zero;
     assign discard_below = lookup_step && head_in_run && deck_in && gap_below && !head_awaited;
     assign discard       = !use_head && (head_orphan || head_passed || discard_below);
@@ -275,12 +290,12 @@ module doc_vector_queue (
                 lookup_steps <= lookup_steps + 4'd1;
             end
 
-            // A taken first puts every deck whose last lookup was in the first
-            // half of its field into the run, and the others wait
+            // A taken first puts the taking deck and the joiners into the run,
+            // and the others wait
             if (take_first) begin
                 first_taken <= 1'b1;
                 for (int d = 0; d < 4; d++) begin
-                    if (2'(d) == head_deck || (deck_seen[d] && deck_half[d])) begin
+                    if (2'(d) == head_deck || joiners[d]) begin
                         deck_state[d] <= DECK_IN;
                     end else begin
                         deck_state[d] <= DECK_WAIT;
@@ -314,7 +329,7 @@ module doc_vector_queue (
         end else begin
             dec_valid          <= conclude;
             dec_fetch          <= use_head && head_enable;
-            evt_vector_realign <= take_first && !head_start;
+            evt_vector_realign <= take_first && field_seen;
             evt_vector_missing <= conclude && !use_head;
             evt_vector_dropped <= discard;
         end
