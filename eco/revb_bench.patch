@@ -168,7 +168,7 @@ diff -ruN a/tb/revb_flag_check_tb.sv b/tb/revb_flag_check_tb.sv
 diff -ruN a/tb/sahand_doc_tb.sv b/tb/sahand_doc_tb.sv
 --- a/tb/sahand_doc_tb.sv
 +++ b/tb/sahand_doc_tb.sv
-@@ -999,7 +999,8 @@
+@@ -1079,7 +1079,8 @@
  
              wait_clock(event_time);
              case (kind)
@@ -178,7 +178,7 @@ diff -ruN a/tb/sahand_doc_tb.sv b/tb/sahand_doc_tb.sv
                      access = 1'b1;
                  end
                  3: begin
-@@ -1075,7 +1076,8 @@
+@@ -1158,7 +1159,8 @@
              endcase
              if (access) begin
                  wait_ring_ready();
@@ -186,5 +186,5 @@ diff -ruN a/tb/sahand_doc_tb.sv b/tb/sahand_doc_tb.sv
 +                ring_access(kind inside {1, 9}, address, kind inside {1, 9} ? data : 32'd0, kind == 2,
 +                            kind == 2 ? data : 32'd0);
              end
-             if (reset_read) begin
+             if (reset_read || access) begin
                  read_after_reset();
