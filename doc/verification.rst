@@ -72,13 +72,16 @@ A file ends with an all-ones word.
      - ``ring_rst_n`` low for 3 ring clocks, starting ``arg`` ring clocks
        after the next ring frame's first byte; the access is then retried
    * - 7
-     - ring read of ``addr`` in the first ring clock after the next reset
-       release; the response must equal ``data``
+     - ring read of ``addr`` after the next reset; the response must equal
+       ``data``. After a core reset its first byte comes on ring edge ``arg``
+       after ``rst_n`` rises, or on the fifth (the first that is performed)
+       for 0, and after a ring reset alone in the first ring clock after the
+       release
    * - 8
-     - ``rst_n`` low for ``data`` clocks, starting ``arg`` ring clocks after
-       the first byte of the next ring frame, which must be a write; the
-       write is either refused or done before the reset, so it never holds
-       after it
+     - ``rst_n`` low for ``data`` clocks, starting ``arg`` ring clocks and
+       ``addr`` ns after the first byte of the next ring frame, which must be
+       a write; the write is either refused or done before the reset, so it
+       never holds after it
 
 Events are taken in file order, each not before its time. The bench
 compares each ``rep_valid`` pair with the next expected word. After a core
@@ -177,14 +180,18 @@ with that default, and fails unless the run passes with a latency excess of
      - 40,231
      - 12,864
    * - ``resets``
-     - a 13-clock core reset in mid-field with bursts outstanding and the next
+     - a 17-clock core reset in mid-field with bursts outstanding and the next
        field of parity 1, a 3-ring-clock ring reset in mid-traffic, both resets
-       for 3 ring clocks, a read in the first ring clock after each reset, a
-       ring reset in each of ring clocks 0 to 17 of a write, a 13-clock core
-       reset in each of ring clocks 0 to 17 of a write, a write during a
-       600-clock core reset
+       for 4 ring clocks, a read in the first ring clock after each reset, a
+       ring reset in each of ring clocks 0 to 17 of a write, a 17-clock core
+       reset in each of ring clocks 0 to 17 of a write, a 17-clock core reset
+       in each of ring clocks 0 to 19 of a ``SELECT`` write, at the start and
+       in the middle of the clock, with a ``GEOMETRY`` read as soon as the
+       node takes accesses again, a write during a 600-clock core reset, a
+       frame on each of ring edges 1 to 6 after a 17-clock core reset at four
+       release phases
      - R7, R8, S1, S2
-     - 76,239
+     - 134,700
      - 12,672
    * - ``registers``
      - every writable register written with all ones and read back, ``ID``,
@@ -203,7 +210,9 @@ The cases rely on a few conventions that the testbench must share:
   can move.
 - An event of kind 7 directly precedes the reset event that it follows and
   has the same time. An event of kind 6 or 8 directly precedes the access
-  that it disturbs. Ring events are at least 350 clocks apart, and a ring
+  that it disturbs, and a read of kind 7 before kind 8 goes out once that
+  access has ended. A core reset lasts at least 17 clocks, a ring reset 3
+  ring clocks and both together 4 ring clocks. Ring events are at least 350 clocks apart, and a ring
   write completes at least one line period before the point where it takes
   effect. The one exception is a write that starts at least 8 clocks into a
   core reset of kind 3 and ends 8 clocks before its release, which the model

@@ -18,6 +18,17 @@ RING_CLOCK_NS = 50.0
 RING_ACCESS = 320
 RING_RESET_SETTLE = 40
 
+# Reset minimums: rst_n in clocks, ring_rst_n alone and both together in ring clocks
+CORE_RESET_MIN = 17
+RING_RESET_MIN = 3
+BOTH_RESET_MIN = 4
+
+# The ring node refuses a frame whose byte 0 comes before this ring edge after rst_n
+# rises and performs one from it on. A frame on the first two edges after both pins rise
+# reaches the node while it is still in its own reset, so it is never asked for there.
+CORE_READY_EDGE = 5
+NODE_READY_EDGE = 3
+
 # Margins that keep handshake timing out of the result
 VECTOR_EARLY = 95
 VECTOR_LATE = 40
@@ -94,6 +105,10 @@ def identity():
 
 def ring_clocks(count):
     return int(count * RING_CLOCK_NS / CLOCK_NS + 0.999)
+
+
+# An access RING_RESET_SETTLE clocks after a release must find the node taking accesses
+assert ring_clocks(CORE_READY_EDGE + 1) < RING_RESET_SETTLE
 
 
 class Event:
@@ -214,6 +229,7 @@ class Model:
         armed_ring_reset = False
         armed_core_reset = None
         armed_read = False
+        reset_read = None
         held_reset = None
         for index, event in enumerate(self.case.events):
             start = event.time
@@ -233,12 +249,13 @@ class Model:
                 # reaches a read after the reset
                 if event.kind != EVENT_WRITE or armed_ring_reset:
                     raise CaseError('event kind 8 must directly precede a ring write')
-                offset, length = armed_core_reset.arg, armed_core_reset.data
+                offset = armed_core_reset.arg + armed_core_reset.addr / RING_CLOCK_NS
                 low = start + ring_clocks(offset) - 1
-                high = start + ring_clocks(offset + 1) + length + 6
+                high = start + ring_clocks(offset + 1) + armed_core_reset.data + 6
                 self.core_resets.append((low, high))
                 armed_core_reset = None
                 duration = max(RING_ACCESS, high - start + RING_RESET_SETTLE)
+                release = high
             elif event.kind in (EVENT_WRITE, EVENT_READ):
                 duration = RING_ACCESS * (3 if armed_ring_reset else 1)
                 armed_ring_reset = False
@@ -246,24 +263,37 @@ class Model:
                 if event.kind == EVENT_WRITE:
                     self.record_write(event, window)
                 else:
-                    self.reads.append((event, window, False))
+                    self.reads.append((event, window))
             elif event.kind == EVENT_CORE_RESET:
-                release = start + event.arg
-                self.core_resets.append((start, release + 4))
-                held_reset = None if armed_read else (start, release)
+                if event.arg < CORE_RESET_MIN:
+                    raise CaseError('event %d: a core reset lasts at least %d clocks'
+                                    % (index, CORE_RESET_MIN))
+                release = start + event.arg + 4
+                self.core_resets.append((start, release))
+                held_reset = None if armed_read else (start, start + event.arg)
                 duration = event.arg + RING_RESET_SETTLE
             elif event.kind == EVENT_RING_RESET:
+                if event.arg < RING_RESET_MIN:
+                    raise CaseError('event %d: a ring reset lasts at least %d ring clocks'
+                                    % (index, RING_RESET_MIN))
+                release = start + ring_clocks(event.arg) + 2
                 duration = ring_clocks(event.arg) + RING_RESET_SETTLE
             elif event.kind == EVENT_BOTH_RESET:
-                release = start + ring_clocks(event.arg)
-                self.core_resets.append((start, release + 4))
+                if event.arg < BOTH_RESET_MIN:
+                    raise CaseError('event %d: both resets last at least %d ring clocks'
+                                    % (index, BOTH_RESET_MIN))
+                release = start + ring_clocks(event.arg) + 4
+                self.core_resets.append((start, release))
                 duration = ring_clocks(event.arg) + RING_RESET_SETTLE
             elif event.kind == EVENT_RING_RESET_IN_ACCESS:
                 armed_ring_reset = True
                 duration = 0
             elif event.kind == EVENT_CORE_RESET_IN_ACCESS:
-                if event.data < 13:
-                    raise CaseError('event %d: a core reset must last at least 13 clocks' % index)
+                if event.data < CORE_RESET_MIN:
+                    raise CaseError('event %d: a core reset lasts at least %d clocks'
+                                    % (index, CORE_RESET_MIN))
+                if event.addr >= RING_CLOCK_NS:
+                    raise CaseError('event %d: the reset starts within one ring clock' % index)
                 armed_core_reset = event
                 duration = 0
             elif event.kind in (EVENT_FLAG_CLEAR, EVENT_FLAG_READ):
@@ -275,17 +305,26 @@ class Model:
             elif event.kind == EVENT_READ_AFTER_RESET:
                 armed_read = True
                 follower = self.case.events[index + 1]
-                if follower.kind not in (EVENT_CORE_RESET, EVENT_RING_RESET, EVENT_BOTH_RESET):
+                if follower.kind not in (EVENT_CORE_RESET, EVENT_RING_RESET, EVENT_BOTH_RESET,
+                                         EVENT_CORE_RESET_IN_ACCESS):
                     raise CaseError('event kind 7 must precede a reset event')
                 if follower.time != event.time:
                     raise CaseError('event kind 7 and its reset must share a time')
-                self.reads.append((event, None, True))
+                # arg picks the ring edge after rst_n rises that takes byte 0, 0 for the first
+                # one at which the access is performed
+                if follower.kind == EVENT_RING_RESET and event.arg != 0:
+                    raise CaseError('event %d: a read after a ring reset alone takes no edge' % index)
+                if follower.kind == EVENT_BOTH_RESET and 0 < event.arg < NODE_READY_EDGE:
+                    raise CaseError('event %d: the ring node is in reset at that edge' % index)
+                reset_read = event
                 duration = 0
             else:
                 raise CaseError('unknown event kind %d' % event.kind)
-            if armed_read and event.kind in (EVENT_CORE_RESET, EVENT_RING_RESET, EVENT_BOTH_RESET):
+            if armed_read and event.kind in (EVENT_CORE_RESET, EVENT_RING_RESET, EVENT_BOTH_RESET,
+                                             EVENT_WRITE):
                 duration += RING_ACCESS
                 armed_read = False
+                self.reads.append((reset_read, (release, start + duration)))
             busy_until = start + duration
         self.end_of_events = busy_until
 
@@ -974,19 +1013,11 @@ class Model:
             value |= state << bit
         return value
 
-    def read_value(self, event, window, after_reset):
+    def read_value(self, event, window):
         entry = REGISTERS.get(event.addr)
         if entry is None:
             return 0
         name, kind, default, mask = entry
-        if after_reset:
-            follower = self.case.events[self.case.events.index(event) + 1]
-            if follower.kind in (EVENT_CORE_RESET, EVENT_BOTH_RESET):
-                if kind != 'counter' and kind != 'w1c' and default != 0:
-                    raise CaseError('read after a core reset must be of a register that resets to 0')
-                return 0
-            release = follower.time + ring_clocks(follower.arg) + 2
-            window = (release, release + RING_ACCESS)
         low, high = window
         if kind == 'ro':
             return identity()
@@ -1033,8 +1064,8 @@ class Model:
         self.axi_bursts()
         self.repair()
         self.outputs.sort()
-        for event, window, after_reset in self.reads:
-            event.data = self.read_value(event, window, after_reset)
+        for event, window in self.reads:
+            event.data = self.read_value(event, window)
         self.check_outputs()
         return self.outputs
 

@@ -8,10 +8,11 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from doc_model import (ADDRESS, CaseError, Event, Model, EVENT_BOTH_RESET, EVENT_CORE_RESET,
-                       EVENT_CORE_RESET_IN_ACCESS, EVENT_FLAG_CLEAR, EVENT_FLAG_READ, EVENT_READ,
-                       EVENT_READ_AFTER_RESET, EVENT_RING_RESET, EVENT_RING_RESET_IN_ACCESS,
-                       EVENT_WRITE, RING_ACCESS, RING_RESET_SETTLE)
+from doc_model import (ADDRESS, BOTH_RESET_MIN, CORE_RESET_MIN, CaseError, Event, Model,
+                       EVENT_BOTH_RESET, EVENT_CORE_RESET, EVENT_CORE_RESET_IN_ACCESS,
+                       EVENT_FLAG_CLEAR, EVENT_FLAG_READ, EVENT_READ, EVENT_READ_AFTER_RESET,
+                       EVENT_RING_RESET, EVENT_RING_RESET_IN_ACCESS, EVENT_WRITE, RING_ACCESS,
+                       RING_RESET_MIN, RING_RESET_SETTLE)
 import doc_rules as rules
 from doc_rules import BLOCK_PAIRS, LATENCY
 
@@ -833,8 +834,8 @@ def geometry_case():
 
 
 
-def core_reset(case, time, length, read_after='REPAIRS_0_0'):
-    case.events.append(Event(time, EVENT_READ_AFTER_RESET, ADDRESS[read_after], 0, 0))
+def core_reset(case, time, length, read_after='REPAIRS_0_0', edge=0):
+    case.events.append(Event(time, EVENT_READ_AFTER_RESET, ADDRESS[read_after], edge, 0))
     case.events.append(Event(time, EVENT_CORE_RESET, 0, length, 0))
     return time + length + RING_ACCESS + 100
 
@@ -850,10 +851,12 @@ def clear_after_start(case, field_start):
 def resets():
     line_pairs, lines, line_period = 96, 6, 768
     case = Case('resets', line_period, axi_latency=150, axi_spread=0)
-    case.covers = ('core reset of 13 clocks in mid-field with bursts outstanding and the next '
+    case.covers = ('core reset of 17 clocks in mid-field with bursts outstanding and the next '
                    'field start of parity 1, ring reset of 3 ring clocks in mid-traffic, both '
-                   'resets of 3 ring clocks, a read in the first ring clock after each reset, '
-                   'a ring reset in each ring clock of one access')
+                   'resets of 4 ring clocks, a read in the first ring clock after each reset, '
+                   'a ring reset in each ring clock of one access, a 17-clock core reset in '
+                   'each ring clock of a write and of a SELECT write followed by a GEOMETRY '
+                   'read, a frame on each of ring edges 1 to 6 after a core reset')
     case.findings = 'R7, R8'
     case.required = {'source_1': 1}
     picture = Picture(seed=7)
@@ -879,7 +882,7 @@ def resets():
                                                          true_motion(picture, field, rng)):
             if block_fetch_time(stream, stream.fields[field], n, b, deck) <= reset_time - 200:
                 case.vectors.append((not_before, int(first), vy, vx))
-    time = core_reset(case, reset_time, 13)
+    time = core_reset(case, reset_time, CORE_RESET_MIN)
 
     # after it: settings again, then fields of parity 1, 0, 1
     time = case.settings(time, settings)
@@ -901,7 +904,7 @@ def resets():
     # ring reset while the stream runs
     ring_time = stream.fields[4]['start'] + 2 * line_period
     case.events.append(Event(ring_time, EVENT_READ_AFTER_RESET, ADDRESS['DETECT'], 0, 0))
-    case.events.append(Event(ring_time, EVENT_RING_RESET, 0, 3, 0))
+    case.events.append(Event(ring_time, EVENT_RING_RESET, 0, RING_RESET_MIN, 0))
 
     time = max(case.cap) + LATENCY + 200
     time = case.read_all(time, ['STATUS', 'DECK_ERRORS', 'VECTORS_MISSING', 'AXI_ERRORS',
@@ -909,7 +912,7 @@ def resets():
 
     # both resets together, then a ring reset in each ring clock of an access
     case.events.append(Event(time, EVENT_READ_AFTER_RESET, ADDRESS['REPAIRS_1_1'], 0, 0))
-    case.events.append(Event(time, EVENT_BOTH_RESET, 0, 3, 0))
+    case.events.append(Event(time, EVENT_BOTH_RESET, 0, BOTH_RESET_MIN, 0))
     time += 100 + RING_ACCESS
     for clock in range(18):
         value = detect(100 + 7 * clock, 20 + clock)
@@ -917,18 +920,37 @@ def resets():
         time = case.write(time, 'DETECT', value) + 2 * RING_ACCESS
         time = case.read(time, 'DETECT')
 
-    # A core reset of 13 clocks in each ring clock of a write. Whether the write is refused or
-    # done before the reset, DETECT reads its reset value afterwards.
+    # A core reset of the minimum length in each ring clock of a write. Whether the write is
+    # refused or done before the reset, DETECT reads its reset value afterwards.
     for clock in range(18):
         value = detect(300 + 5 * clock, 40 + clock)
-        case.events.append(Event(time, EVENT_CORE_RESET_IN_ACCESS, 0, clock, 13))
+        case.events.append(Event(time, EVENT_CORE_RESET_IN_ACCESS, 0, clock, CORE_RESET_MIN))
         time = case.write(time, 'DETECT', value)
         time = case.read(time, 'DETECT')
+
+    # The same for a SELECT write, with the reset starting early and in the middle of each
+    # ring clock. GEOMETRY is read as soon as the node takes accesses again, so an answer
+    # left over from the write would come back as its data.
+    for clock in range(20):
+        for phase in (0, 25):
+            case.events.append(Event(time, EVENT_READ_AFTER_RESET, ADDRESS['GEOMETRY'], 0, 0))
+            case.events.append(Event(time, EVENT_CORE_RESET_IN_ACCESS, phase, clock,
+                                     CORE_RESET_MIN))
+            case.write(time, 'SELECT', 0x000A0B0C)
+            time = case.read(time + 2 * RING_ACCESS + 30, 'SELECT')
 
     # A write in the middle of a long core reset is refused
     case.events.append(Event(time, EVENT_CORE_RESET, 0, 600, 0))
     case.write(time + 150, 'SELECT', select_word(1, 2, 3, 4))
     time = case.read(time + 600 + RING_RESET_SETTLE + 20, 'SELECT')
+
+    # A frame on each of ring edges 1 to 6 after a core reset of the minimum length. The
+    # resets are 750 clocks apart, which moves the release by 12.5 ns of the ring clock from
+    # one to the next, so each edge is met at four phases.
+    for edge in range(1, 7):
+        for step in range(4):
+            core_reset(case, time, CORE_RESET_MIN, read_after='GEOMETRY', edge=edge)
+            time += 750
     return case
 
 
@@ -1198,9 +1220,9 @@ def flag_resets():
 
     time = case.read(max(stream.cap) + LATENCY + 200, 'STATUS')
     case.events.append(Event(time, EVENT_READ_AFTER_RESET, ADDRESS['STATUS'], 0, 0))
-    case.events.append(Event(time, EVENT_RING_RESET, 0, 3, 0))
+    case.events.append(Event(time, EVENT_RING_RESET, 0, RING_RESET_MIN, 0))
     time = case.read(time + 100 + RING_ACCESS, 'STATUS')
-    time = core_reset(case, time, 13, read_after='STATUS')
+    time = core_reset(case, time, CORE_RESET_MIN, read_after='STATUS')
     time = case.read(time, 'STATUS')
 
     # after it: the same stream, whose flags may set only at its field 8
@@ -1223,7 +1245,7 @@ def flag_resets():
 
     time = case.read(max(case.cap) + LATENCY + 200, 'STATUS')
     case.events.append(Event(time, EVENT_READ_AFTER_RESET, ADDRESS['STATUS'], 0, 0))
-    case.events.append(Event(time, EVENT_BOTH_RESET, 0, 3, 0))
+    case.events.append(Event(time, EVENT_BOTH_RESET, 0, BOTH_RESET_MIN, 0))
     case.read(time + 100 + RING_ACCESS, 'STATUS')
 
     def expect(model):
