@@ -264,7 +264,7 @@ our own cover what it does not:
        input delayed by that length
    * - ``scripts/x_check.sh``
      - Icarus on the RTL from an unknown start: unreset registers and SRAM
-       words are X, both resets low for 150 ns, then five short fields of
+       words are X, both resets low for 200 ns, then five short fields of
        traffic with vectors, bursts and ring accesses
      - no X or Z on a control output, on ``rep_data`` while ``rep_valid``,
        on the AXI address channel while ``axi_arvalid``, on the ring output
