@@ -54,10 +54,13 @@ scheme = "qualified"
 from = ["ring_hold_address", "ring_hold_write", "ring_hold_data", "ring_ack_data", "ring_ack_error"]
 reason = "held stable while req (or ack) is up; read only behind the synchronized req (or ack)"
 
-# Asynchronous resets into their synchronizers (and the ring node's core-ready level)
+# Asynchronous resets into their synchronizers alone. The ring node's core-ready level
+# passes a second synchronizer before any other register, so nothing else is listed.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset.release_stage*", "u_ring_reset.release_stage*",
+      "u_ring_node.u_core_ready.release_stage*"]
 modes = ["func"]
 reason = "asserted asynchronously, released through doc_reset_sync in each domain"
 
