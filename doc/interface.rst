@@ -145,10 +145,15 @@ at even pair positions and Cr at odd ones.
      - the time from pair ``(n, x)`` to pair ``(n + 1, x)`` of the same deck;
        the source is genlocked, so it is the same for every line
 
-The slot counter runs freely from the release of the core reset. A field
-start pair whose deck differs from the slot counter realigns the counter to
-it. Any other pair whose deck differs from the slot counter is discarded.
-Both cases count in ``DECK_ERRORS`` and set ``STATUS.deck``.
+The slot counter runs freely from the release of the core reset. After a
+core reset, the pair sampled on the second rising edge of ``clk`` after
+``rst_n`` rises is in deck 0's slot, although that pair itself is not taken.
+A field start pair whose deck differs from the slot counter realigns the
+counter to it. Any other pair whose deck differs from the slot counter is
+discarded. Both cases count in ``DECK_ERRORS`` and set ``STATUS.deck``. A
+realignment follows a break of the rotation, so the output of the pairs
+still in the pipeline when it comes, and the previous-field substitutes of
+the field it starts, are not specified.
 
 The four decks are genlocked to the pair: in each rotation either every deck
 carries its pair with the same line and position, or none does. The block
@@ -157,11 +162,11 @@ previous-field substitute (its vectors are discarded as out of order).
 
 Only the active window of each line is carried (``cap_valid`` is low in
 horizontal blanking), and every line of a field, the vertical interval
-included, carries its window. Inside a line, a deck must carry a pair in at
-least two of any three of its consecutive slots. A longer gap is a cadence
-error. It counts in ``CADENCE_ERRORS`` and sets ``STATUS.cadence``, and the
-output for the pairs of that line is not specified. One pair in every slot is
-allowed.
+included, carries its window. Every field carries exactly ``field_lines``
+lines. Inside a line, a deck must carry a pair in at least two of any three
+of its consecutive slots. A longer gap is a cadence error. It counts in
+``CADENCE_ERRORS`` and sets ``STATUS.cadence``, and the output for the pairs
+of that line is not specified. One pair in every slot is allowed.
 
 The block processes nothing for a deck before that deck's first field start
 after a core reset.
@@ -247,6 +252,17 @@ vector taken before that clock. A lookup waits only for the lookups before
 it. A deck has a fetch point at most once every 64 clocks, so a lookup waits
 at most 39 clocks.
 
+In the first field after a core reset the blocks before the field's first
+fetch point, block 3 of line 0 (block 0 of line 1 when ``LINE_PAIRS`` is
+48), get no lookup, and each deck's first lookup is made at that fetch
+point. When the estimator sends the field's vectors from its ``first`` on,
+deck 0's lookup takes the ``first``, which counts in ``VECTOR_REALIGNS``.
+Each of the four lookups needs an index 12 above the one at the head, so
+none finds a vector, and the vectors of their blocks and of the blocks
+before them are discarded as passed once that deck's lookup is made. The
+field then starts with one count in ``VECTOR_REALIGNS``, four in
+``VECTORS_MISSING`` and 16 in ``VECTORS_DROPPED``.
+
 Frame store
 -----------
 
@@ -261,6 +277,13 @@ Word ``k`` of a line holds pair ``3k`` in bits 19:0, pair ``3k + 1`` in bits
 zero. A line occupies at most 240 words in its 2 KB, so no burst crosses a
 4 KB boundary. The frame store is written by the chip's frame-store writer
 from ``rep_data``, using the field parity coded on ``sof``.
+
+A block is fetched 48 pairs ahead of its first pair, and the previous
+field's last line leaves the block only while the next field's line 0
+arrives. In a field of fewer than 35 lines, a vector of the first lines can
+therefore reach pairs of the previous field that have not yet left the block
+when the block's burst is issued, and such a block reads what the frame
+store held before.
 
 AXI4 read master
 ----------------
@@ -286,16 +309,32 @@ odd. Each such read is one burst:
    * - ``axi_arprot``
      - 3'b000
 
-Bursts are issued in fetch order and their beats are taken in the same
-order. A block whose vector is found waits for its address handshake in a
-queue of 4 blocks. A block that finds that queue full gets no burst and
-counts as late (``AXI_LATE``) at its first pair. ``axi_rready`` may be low between beats. A block is unavailable as a
-previous-field substitute when any beat of its bursts carries a response other
-than OKAY (counted in ``AXI_ERRORS``, ``STATUS.axi``), or when its last beat
-has not been taken by the time its first pair is processed (counted in
-``AXI_LATE``, ``STATUS.late``). Late beats are still taken and discarded. The
-frame store must deliver a burst's last beat within 128 clocks of its address
-handshake for a block to be usable at one pair in every slot.
+An odd ``vy`` always gives two bursts, to the same address when the clamp
+makes the two lines one. Bursts are issued in fetch order and their beats
+are taken in the same order. A block whose vector is found waits for its
+address handshake in a queue of 4 blocks. A block that finds that queue full
+gets no burst and counts as late (``AXI_LATE``) at its first pair.
+``axi_rready`` may be low between beats.
+
+A block's first pair is processed in clock ``T``, ``K`` clocks after the
+pair below it was on ``cap_data`` (32 clocks at 9 directions). The block is
+usable as a previous-field substitute when the fetch engine has computed
+its 16 samples by clock ``T - 1`` and no beat with a response other than
+OKAY was taken by clock ``T - 2``. The engine computes one block at a time,
+in fetch order and late blocks included, in 11 steps of one clock. A step
+goes in the clock after the beat that completes the words it needs, at the
+earliest, and a block's first step comes after the last step of the block
+before it. When the beats come one per clock only the first step waits for
+them, so with the engine idle the last beat must be taken by ``T - 6`` or
+``T - 7``, depending on the vector, and up to 5 clocks earlier when the
+burst is clamped to the last 7 words of the line.
+
+A block whose fetched data is not usable counts once, at its first pair.
+It counts in ``AXI_ERRORS`` (``STATUS.axi``) when a beat with an error response
+was taken by ``T - 2``, and otherwise in ``AXI_LATE`` (``STATUS.late``).
+Its later beats are still taken, and their responses are not counted. The
+frame store must deliver a burst's last beat within 128 clocks of its
+address handshake for a block to be usable at one pair in every slot.
 
 A core reset clears the fetch engine. ``axi_rready`` is low while ``rst_n``
 is low, so beats wait in the interconnect. From the release of the reset
@@ -368,7 +407,7 @@ zero and ignore writes.
      - RW
      - 0x0138_02D0
      - [9:0] line_pairs (48 to 720, a multiple of 48), [24:16] field_lines
-       (2 to 512)
+       (2 to 511)
    * - 0x03
      - ``DETECT``
      - RW

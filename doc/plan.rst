@@ -125,9 +125,10 @@ serves both lines as ``hist_word``. ``hist_recent`` is
 ``(hist_word & hist_mask) != 0``. Once the last pair of the line pair has
 been processed (line ``2k + 1``, or line ``2k`` when that is the field's last
 line), the word ``{hist_word[6:0], line_rf(2k) or line_rf(2k + 1)}`` is
-written back. Only an aligned RF flag sets a history bit; a detector hit or a
-substitution never does, so sparkle that has no RF evidence cannot open
-revision B's gate for itself.
+written back. A truncated last line is written back after its last processed
+pair, with ``line_rf`` over the processed pairs only. Only an aligned RF flag
+sets a history bit; a detector hit or a substitution never does, so sparkle
+that has no RF evidence cannot open revision B's gate for itself.
 
 After a core reset a sweep writes zero to every word, line pair by line
 pair and deck by deck, so line pair ``k`` of every deck is clear by clock
@@ -172,8 +173,12 @@ When it is odd, ``P`` is the average of lines ``clamp(n + (vy - 1) / 2)`` and
 
 ``F`` is available when the deck's field is not the first after a core
 reset, ``prev_enable`` was set for it, the block's vector was found, and the
-block's data arrived complete and without an error response before the
-block's first pair was processed.
+fetch engine had computed the block's 16 samples before the block's first
+pair was processed, with no error response among the beats taken before
+then. The engine computes the blocks one at a time in fetch order, late ones
+included, in 11 steps of one clock, and a step goes at the earliest in the
+clock after the beat that completes the words it needs. The exact clocks
+are in the interface document, section "AXI4 read master".
 
 Every pair that a block needs lies within 21 pairs (7 frame-store words)
 from word ``w0 = clamp(floor((16 b + g) / 3), 0, L / 3 - 7)``, of the
