@@ -672,6 +672,25 @@ if {[lindex $access_signal 1] == [lindex $address_signal 1]} {
     set address_inverse [add_gate scratch_flag address_inverse inv_2 [list A $address_net] {} [centre [[driver_of $address_net] getInst]]]
     set address_signal [list $address_inverse [expr {![lindex $address_signal 1]}]]
 }
+
+# A select input whose driver cannot take the wire to the read registers
+# as well gets a spare buf_2 beside that driver. In trial 9 the address
+# decode's own gate drove 64.57 fF against its 50.36 fF limit once the
+# mux at the read registers was on its net.
+set select_place [mean_place [lmap register $read_backs {centre $register}]]
+foreach name {access address} {
+    set signal [set ${name}_signal]
+    set net [lindex $signal 0]
+    set driver [[driver_of $net] getInst]
+    set limit [output_limit [[$driver getMaster] getName]]
+    set places [lmap iterm [$net getITerms] {centre [$iterm getInst]}]
+    set load [expr {[span_um [concat $places [list $select_place]]] * $wire_fF_per_um}]
+    puts "eco: $name driver [$driver getName] ([[$driver getMaster] getName]) about [format %.0f $load] fF with the select against [format %.1f $limit] fF"
+    if {$load > 0.8 * $limit} {
+        set buffered [add_gate scratch_flag ${name}_buffer buf_2 [list A $net] {} [centre $driver]]
+        set ${name}_signal [list $buffered [lindex $signal 1]]
+    }
+}
 set read_select [combine scratch_flag read_select $access_signal $address_signal 1 $read_backs]
 set read_old {}
 for {set deck 0} {$deck < 4} {incr deck} {
