@@ -214,14 +214,17 @@ deck's field, and looks at the head of the queue:
 
 1. A ``first`` at the head is taken as the start of the run of the lookup's
    field when the lookup's block lies in the first half of its field
-   (``2 * line < field_lines``). A ``first`` that a lookup in the second half
-   finds waits for the next field. A ``first`` taken by a lookup whose deck
-   has already made a lookup in this field (a late ``first``) counts in
-   ``VECTOR_REALIGNS``.
+   (``2 * line < field_lines``), no other deck's last lookup lies in the
+   second half of the same field, and either this is its deck's first
+   lookup of the field or another deck's last lookup lies in the first half
+   of the same field. Otherwise the ``first`` waits. Two decks are in the
+   same field when their counts of fields since the core reset have the
+   same parity. A ``first`` taken after a lookup of its field was made (a
+   late ``first``) counts in ``VECTOR_REALIGNS``.
 2. A taken run serves the deck whose lookup took it and every deck whose
-   last lookup was then in the first half of its field. A deck whose last
-   lookup was in the second half joins the run at its next field, and a deck
-   that starts a further field leaves it.
+   last lookup lies in the first half of the same field. The other decks
+   join the run at their next field, and a deck in the run leaves it at its
+   next field.
 3. A vector is passed when its deck has left the run, or has made its
    lookup for that block or a later one in the run. A passed vector or one
    without an index is discarded, whether a lookup is in progress or not.
@@ -257,14 +260,11 @@ at most 48 clocks.
 
 In the first field after a core reset the blocks before the field's first
 fetch point, block 3 of line 0 (block 0 of line 1 when ``LINE_PAIRS`` is
-48), get no lookup, and each deck's first lookup is made at that fetch
-point. When the estimator sends the field's vectors from its ``first`` on,
-deck 0's lookup takes the ``first``, which counts in ``VECTOR_REALIGNS``.
-Each of the four lookups needs an index 12 above the one at the head, so
-none finds a vector, and the vectors of their blocks and of the blocks
-before them are discarded as passed once that deck's lookup is made. The
-field then starts with one count in ``VECTOR_REALIGNS``, four in
-``VECTORS_MISSING`` and 16 in ``VECTORS_DROPPED``.
+48), get no lookup. When the estimator sends the field's vectors from its
+``first`` on, deck 0's first lookup takes the ``first``, discards the 12
+vectors of the blocks before its own as passed or below the needed one, and
+uses its own, so the field starts with 12 counts in ``VECTORS_DROPPED`` and
+none in ``VECTOR_REALIGNS`` or ``VECTORS_MISSING``.
 
 Frame store
 -----------
@@ -370,8 +370,8 @@ The block is node 1. A frame for another node, or with ``response`` high, is
 forwarded unchanged. A frame for node 1 with ``response`` low is an access:
 the block performs it, then sends the frame on with ``response`` high and the
 data bytes replaced by the register's value after the access (a read) or the
-written data (a write). When the core is in reset, or has not yet been
-ready for two ring clocks, the access is not performed and the frame goes on
+written data (a write). When the ring node sees the core in reset (see
+"Resets"), the access is not performed and the frame goes on
 with ``refused`` high and the data unchanged. An unmapped address sets
 ``error`` and returns zero.
 
@@ -557,8 +557,12 @@ synchronizer, from the second or third ``ring_clk`` edge after ``rst_n``
 falls until the fourth or fifth edge after it rises. In that time it refuses
 every access and withdraws a request that the core has not answered, which
 the 200 ns minimum lets it do before the core leaves the reset. A frame
-whose first byte comes on the fifth ``ring_clk`` edge after ``rst_n`` rises,
-or later, is performed, and one on the fourth edge or earlier is refused. A
+whose first byte comes on the fourth ``ring_clk`` edge after ``rst_n`` rises,
+or earlier, is refused, and one from the sixth edge on is performed. One on
+the fifth edge is performed when ``rst_n`` rises at least a setup time
+before the first edge. When both resets are released together, the ring
+node's own release comes first, and frames from the third edge on are
+performed. A
 frame that was being stored when the core reset came gets ``refused``, and
 an access that the core answered before the ring node saw the reset is
 performed and then cleared by the reset.

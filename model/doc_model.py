@@ -29,7 +29,7 @@ BOTH_RESET_MIN = 4
 CORE_READY_EDGE = 5
 NODE_READY_EDGE = 3
 
-# Lookup timing (interface.rst "Motion vectors"): a lookup starts LOOKUP_START clocks before
+# Lookup timing (the interface document, section "Motion vectors"): a lookup starts LOOKUP_START clocks before
 # its fetch point's trigger clock (the pair below on cap_data plus K), so that its first step
 # looks at the head K - 1 clocks after that pair, and makes at most LOOKUP_STEPS steps. A lookup
 # of a deck in the run also discards run vectors below its needed index, except the one that
@@ -44,7 +44,7 @@ DECK_LEFT = 2
 # vector taken within VECTOR_EDGE clocks of the step that looks for it
 VECTOR_EDGE = 2
 
-# Decision queue before the address unit (interface.rst "AXI4 read master")
+# Decision queue before the address unit (the interface document, section "AXI4 read master")
 FETCH_QUEUE = 3
 # The bench's frame store holds axi_arready low for up to AXI_WAIT clocks after each address
 # handshake when its latency has a spread; AXI_ISSUE more clocks cover the address unit's waits
@@ -570,7 +570,7 @@ class Model:
     # vector queue
 
     def vector_queue(self):
-        """Lookups clock by clock, as interface.rst "Motion vectors" gives them.
+        """Lookups clock by clock, as the interface document gives them in section "Motion vectors".
 
         A fetch point's lookup starts LOOKUP_START clocks before its trigger clock (the pair
         below plus K), or in the clock after the lookup before it concludes, and then makes one
