@@ -507,7 +507,7 @@ sections "Motion vectors", "AXI4 read master" and "Resets".
      - minor
      - A lookup never waits for the address unit and ends within 12
        steps, passed vectors are discarded between lookups, and fetch
-       decisions wait in a queue of four before the address unit.
+       decisions wait in a queue of three before the address unit.
      - bench cases ``line_cut`` and ``arready_hold``
    * - D4
      - The ring node used its core-ready level, which ``rst_n`` clears at

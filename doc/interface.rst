@@ -315,7 +315,7 @@ odd. Each such read is one burst:
 An odd ``vy`` always gives two bursts, to the same address when the clamp
 makes the two lines one. Bursts are issued in fetch order and their beats
 are taken in the same order. A block whose vector is found waits for its
-address handshake in a queue of 4 blocks. A block that finds that queue full
+address handshake in a queue of 3 blocks. A block that finds that queue full
 gets no burst and counts as late (``AXI_LATE``) at its first pair.
 ``axi_rready`` may be low between beats.
 
