@@ -146,8 +146,10 @@ with that default, and fails unless the run passes with a latency excess of
    * - ``dropouts``
      - RF-only, detector-only and mixed dropouts, each substitute chosen by
        the biases, hysteresis holding and switching, the four-step crossfade,
-       flag alignment and stretch changed between fields, lone RF flags on
-       clean pairs at both line ends and mid-line, the history threshold,
+       flag alignment and stretch changed between fields, a new first bit of
+       the span for decks 0, 1 and 3 in field 4, lone RF flags on clean pairs
+       at both line ends and mid-line, a lone RF flag on the first and the
+       last pair of a span under every setting, the history threshold,
        history masks of 0x01 to 0x0F, 0x80 and 0xFF, a sparkle line pair that
        never sets the history
      - R2, S5
@@ -349,9 +351,8 @@ The draw of 50 mutants changed with the RTL. 28 of 30 and 16 of 20 were
 caught (release 1.1: 29 of 30 and 16 of 20), with mutants drawn in the
 fetch and in ``doc_prev_interp``, the two modules changed last. The four
 control survivors are release 1.1's (now numbered 90, 94, 95 and 96), and
-25 survives as before. Mutant 17 is new and is described below. Both
-scores are below release 1.1's, and the cases are locked for this release,
-so neither can be raised by a case here.
+25 survives as before. Mutant 17 was new in that run and is described
+below, together with the case that now catches it.
 
 No case was added for them, because none of the five changes anything that
 the interface document defines. The cases in ``tests/cases`` are as they
@@ -360,18 +361,31 @@ were, and the bench's run list is unchanged.
 Flag fusion span (17)
 ~~~~~~~~~~~~~~~~~~~~~
 
-Mutant 17 inverts bit 0 of one constant ``i`` in the span compare
-``5'(i) >= first_bit`` of one deck's held setting. The span mask then
-takes one pair more or one pair less at its start, but only for that deck,
-only when its held alignment and stretch put the first bit of the span on
-that ``i`` or the next, and only when the RF flag is set at that pair and at
-no other pair of the span. Since release 1.2 the span is decoded for every
-deck and setting and picked at the end, so the mutation hits one deck's
-copy, where in release 1.1 it would have hit the one shared decode. The
-case just described tells it from the design, so it is not equivalent; it
-was not simulated in lockstep. A case that puts an
-isolated RF flag on the first pair of each deck's stretch would catch it;
-the cases are locked for release 1.2, so it stays a survivor.
+Mutant 17 inverts bit 0 of the constant 8 in the span compare
+``5'(i) >= first_bit`` of deck 0's held setting. Bit 8 of the flag window
+then joins the span whenever the span's first bit is 9, which is when deck
+0's held alignment less its stretch before is -6. The span takes one pair
+more at its start, and this shows only when the RF flag is set at that pair
+and at no pair inside the span. Since release 1.2 the span is decoded for
+every deck and setting and picked at the end, so the mutation hits one
+deck's copy, where in release 1.1 it would have hit the one shared decode.
+Deck 0's held settings in ``dropouts`` put the first bit at 0, 5 and 15
+only, and the mutant survived every case.
+
+The ``dropouts`` case now catches it. Field 4 sets deck 0 to alignment -2
+with a stretch of 4 before and 5 after (first bit 9), and decks 1 and 3 to
+first bits 13 and 7, which they never held before. An inverted bit 0 in
+the compare for bit ``i`` shows only while the deck's first bit is odd and
+equal to ``i`` or ``i + 1``, so each new odd first bit brings two more of
+these compares within reach of a case. Line 1 of every field also carries a
+lone RF flag on pair 34 with no other flag within 15 pairs. Under every
+deck's setting one pair then has that flag on the first pair of its span and
+another on the last, and the generator checks that both are dropouts and
+that the pair just outside each edge is clean. In the mutants check on the extended case, mutant 17 failed
+``dropouts``. The bench stopped at its limit of 20 mismatches, all on deck
+0 in field 4 and starting one pair past the end of RF dropouts on lines 0,
+1 and 4 (pair 41 of line 1 beside the lone flag on pair 34). Every other
+mutant kept its verdict, so 29 of 30 and 16 of 20 were caught.
 
 Request synchronizer (25)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -490,8 +490,9 @@ def dropouts():
     case = Case('dropouts', line_period, axi_latency=50, axi_spread=50)
     case.covers = ('RF-only, detector-only and mixed dropouts, each substitute chosen, '
                    'hysteresis switching and holding, the four-step crossfade, flag alignment '
-                   'and stretch at -8, +7, 0 and 7, the history threshold and mask, sparkle '
-                   'that never sets the history, settings changed between fields')
+                   'and stretch at -8, +7, 0 and 7, a lone flag on both edges of every span, '
+                   'the history threshold and mask, sparkle that never sets the history, '
+                   'settings changed between fields')
     case.findings = 'R2'
     case.required = {'source_0': 1, 'source_1': 1, 'source_2': 1, 'select_hold': 1,
                      'select_switch': 1, 'select_fade3': 1, 'select_fade2': 1, 'select_fade1': 1,
@@ -507,12 +508,14 @@ def dropouts():
         + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
     start = align(time + line_period + 200)
     fields = 5
+    span_flag = 34
 
-    # Flag settings by field. Together they put every bit of the flag window on both sides
-    # of a span's first bit, once with the span starting in the lower half of the window
-    # and once in the upper half.
+    # Flag settings by field. Each deck decodes its own span, and a wrong bit 0 in the
+    # compare for bit i of the span's start shows only while that deck's first bit is odd
+    # and i or i + 1, so field 4 gives decks 0, 1 and 3 odd first bits (9, 13 and 7) that
+    # they have not held before.
     flag_changes = {2: {0: (7, 7, 7), 3: (5, 1, 0)}, 3: {0: (-3, 7, 7), 3: (-8, 7, 7)},
-                    4: {2: (3, 1, 2)}}
+                    4: {0: (-2, 4, 5), 1: (2, 4, 7), 2: (3, 1, 2), 3: (-6, 2, 1)}}
     field_flags = []
     for field in range(fields + 1):
         current = list(field_flags[-1]) if field_flags else list(flags)
@@ -528,6 +531,9 @@ def dropouts():
             # line 1: lone flags on clean pairs at both ends and in the flat middle
             for x in (1, 104, line_pairs - 2):
                 picture.flag_only(deck, field, 1, x)
+            # line 1: a lone flag with 15 clean pairs on each side, on the first and the last
+            # pair of some pair's span under every setting
+            picture.flag_only(deck, field, 1, span_flag)
             # line pair 0: RF dropouts, with no candidate on line 0 of the first field
             picture.dropout(deck, field, 0, 10 + 6 * deck, 5, 'rf', align=align_deck)
             picture.dropout(deck, field, 1, 60, 14, 'mixed', align=align_deck)
@@ -594,6 +600,17 @@ def dropouts():
             assert trace[(deck, 0, 0, 0, 10 + 6 * deck + 2)]['event'] == 'none'
             edge = trace[(deck, 0, 2, 9, 112)]
             assert edge['recent'] == (deck in (1, 2)) and edge['drop'] == (deck in (1, 2)), edge
+
+            # span edges on the lone flag, with a clean pair just outside each edge
+            for field in range(fields):
+                align_deck, before, after = field_flags[field][deck]
+                first = span_flag - align_deck + before
+                last = span_flag - align_deck - after
+                for inside, outside in ((first, first + 1), (last, last - 1)):
+                    hit = trace[(deck, 0, field, 1, inside)]
+                    clean = trace[(deck, 0, field, 1, outside)]
+                    assert hit['rf'] and hit['drop'], (deck, field, inside, hit)
+                    assert not clean['rf'] and not clean['drop'], (deck, field, outside, clean)
     case.expect = expect
     return case
 
