@@ -16,8 +16,7 @@
     "seconds": 40,
     "plusargs": ["+case=workload", "+case=nominal", "+case=dropouts", "+case=vectors",
                  "+case=axi", "+case=geometry", "+case=resets", "+case=registers",
-                 "+case=late_first", "+case=reset_vectors", "+case=lock_loss", "+case=line_cut",
-                 "+case=arready_hold"]
+                 "+case=late_first", "+case=lock_loss", "+case=line_cut", "+case=arready_hold"]
   },
   "spec": "doc/plan.rst",
   "model": "model/doc_model.py",

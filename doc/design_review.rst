@@ -488,7 +488,7 @@ sections "Motion vectors", "AXI4 read master" and "Resets".
        it, so a late one serves its own field and one found in the second
        half waits. Vectors after a reset wait for a ``first`` and are
        discarded until it comes.
-     - bench cases ``late_first`` and ``reset_vectors``
+     - bench case ``late_first``
    * - D2
      - With deck 2 four lines behind the other decks, every lookup of the
        other field bit started rule 1 again and discarded the vectors of

@@ -200,6 +200,40 @@ with that default, and fails unless the run passes with a latency excess of
      - R7
      - 50,493
      - 6,912
+   * - ``late_first``
+     - a ``first`` held until every deck has looked up block (0, 0) of its
+       field and taken by deck 0's lookup of block (0, 1), with one
+       realignment and the four late vectors discarded, every later block
+       with its own vector; after a core reset, a 200 ns core reset in the
+       last line of a field while the capture stream and the estimator go
+       on, the vectors left over after it discarded for want of an index,
+       and the fields after it with their own vectors
+     - D1
+     - 74,057
+     - 21,888
+   * - ``lock_loss``
+     - decks 0, 1 and 3 in lock and deck 2 four lines behind them, every
+       block of the decks in lock with its own vector, deck 2 served by a
+       run only while less than half a field from it
+     - D2
+     - 35,881
+     - 13,440
+   * - ``line_cut``
+     - 336-pair lines at a pair in every slot with no horizontal blanking,
+       lowered to 48 pairs from field 2 by a write in field 1's third line,
+       a lookup for every fetch point of field 2's line 0 in field 1's
+       truncated last line
+     - D3
+     - 29,583
+     - 11,136
+   * - ``arready_hold``
+     - ``axi_arready`` held low for 40, 120 and 200 clocks at a pair in every
+       slot, a lookup for every fetch point, decisions waiting in the
+       decision queue, ``AXI_LATE`` for blocks that find it full or whose
+       burst ends too late, ``VECTORS_MISSING`` for blocks without a vector
+     - D3
+     - 15,183
+     - 6,144
 
 The cases rely on a few conventions that the testbench must share:
 

@@ -1084,9 +1084,12 @@ def late_first():
     case = Case('late_first', line_period, axi_latency=20, axi_spread=0)
     case.covers = ('a first that comes after every deck\'s lookup of block (0, 0) of its field: '
                    'taken by deck 0\'s lookup of block (0, 1), which counts a realignment, the '
-                   'late vectors of block (0, 0) discarded, every later block with its own vector')
+                   'late vectors of block (0, 0) discarded, every later block with its own vector, '
+                   'and after a core reset a 200 ns core reset in the last line of a field while '
+                   'the capture stream and the estimator go on: the vectors left over after it '
+                   'have no index and are discarded, and the fields after it use their own vectors')
     case.required = {'vector_realign': 1, 'first_taken_late': 1, 'vector_dropped_passed': 4,
-                     'source_1': 1}
+                     'source_1': 1, 'capture_in_reset': 1, 'vector_dropped_orphan': 1}
     picture = Picture(seed=21)
     stream = Stream(line_period, 'nominal')
     rng = random.Random(2121)
@@ -1117,44 +1120,50 @@ def late_first():
         add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
                    not_before, field)
     time = max(case.cap) + LATENCY + 200
-    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
-                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+    time = case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                                'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+    late_fields = len(stream.fields)
+
+    # A core reset ends the late first's fields, and the reset vectors' fields follow
+    case.events.append(Event(time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
+    time = reset_vectors(case, stream, time + CORE_RESET_MIN + RING_RESET_SETTLE)
 
     def expect(model):
         used, wrong, missing = own_vectors(model, case, stream, range(4), range(1, fields))
         late = [(2, deck, 0, 0) for deck in range(4)]
         assert not wrong, wrong[:4]
         assert sorted(missing) == late, missing
-        dropped = [case.vector_tags[v['number']] for v in model.vectors if v['fate'] == 'dropped']
+        dropped = [case.vector_tags[v['number']] for v in model.vectors
+                   if v['fate'] == 'dropped' and case.vector_tags[v['number']][0] < late_fields]
         assert sorted(dropped) == late, dropped
         assert model.coverage['vector_realign'] == 1
+        case.expect_reset(model)
     case.expect = expect
     return case
 
 
-def reset_vectors():
-    line_pairs, lines, line_period = 48, 6, 256
-    case = Case('reset_vectors', line_period, axi_latency=24, axi_spread=8)
-    case.covers = ('a 200 ns core reset in the last line of a field while the capture stream and '
-                   'the estimator go on: the vectors left over after it have no index and are '
-                   'discarded, and the fields after it use their own vectors')
-    case.required = {'capture_in_reset': 1, 'vector_dropped_orphan': 1, 'source_1': 1}
+def reset_vectors(case, stream, time):
+    """Appends the reset vectors' fields to a case after a core reset, from time on."""
+    line_pairs, lines, line_period = 48, 6, stream.line_period
     picture = Picture(seed=22)
-    stream = Stream(line_period, 'full')
     rng = random.Random(2222)
     flags = [(0, 1, 1)] * 4
     settings = [('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines))]
-    time = case.settings(100, settings + [('DETECT', detect(150, 60)),
-                                          ('SELECT', select_word(30, 0, 20, 2))]
+    time = case.settings(time, settings + [('DETECT', detect(150, 60)),
+                                           ('SELECT', select_word(30, 0, 20, 2))]
                          + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
     start = align(time + line_period + 200)
     random_dropouts(picture, rng, range(8), range(4), lines, line_pairs, flags, 0.8)
+    base = len(stream.fields)
 
     # three fields, the reset in the last line of the third; its line goes on arriving
-    build_fields(stream, picture, start, [(line_pairs, lines, field & 1, lines)
-                                          for field in range(3)])
+    field_start = start
+    for number in range(3):
+        field_start = stream.add_field(field_start, line_pairs, lines, number & 1, picture, number)
+    # The deck errors of the pairs before the first field start are not known
+    case.write(start + 20, 'STATUS', 0x01)
     # in the output blanking after line 3, before the first fetch point of line 4
-    reset_time = stream.pair_time(stream.fields[2]['start'], lines - 1, 3, 0, line_pairs)
+    reset_time = stream.pair_time(stream.fields[base + 2]['start'], lines - 1, 3, 0, line_pairs)
     case.events.append(Event(reset_time, EVENT_CORE_RESET, 0, 17, 0))
     time = case.settings(reset_time + 17 + RING_RESET_SETTLE, settings)
     restart = align(time + line_period + 200)
@@ -1171,13 +1180,13 @@ def reset_vectors():
         if field == 3:
             continue
         limit = 3 if field == 6 else None
-        not_before = vector_start(stream, stream.fields[field - 1]['start'])
+        not_before = vector_start(stream, stream.fields[base + field - 1]['start'])
         add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
-                   not_before, field)
+                   not_before, base + field)
         if field == 2:
             # field 3's vectors, from field 2's second half; the reset cuts them off
             add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, 3, rng)),
-                       vector_start(stream, stream.fields[2]['start']), 3)
+                       vector_start(stream, stream.fields[base + 2]['start']), base + 3)
 
     # The estimator goes on after the reset with the vectors that the queue had not taken, the
     # rest of field 2's and field 3's, 40 clocks after the release, so that the discards of
@@ -1188,25 +1197,27 @@ def reset_vectors():
     model.build_sequences()
     model.fetch_points()
     model.vector_queue()
-    release = model.core_resets[0][1]
+    release = [end for begin, end in model.core_resets if begin == reset_time][0]
     for number, vector in enumerate(model.vectors):
         if vector['accepted'] is None or vector['accepted'] >= reset_time:
             case.vectors[number] = (max(case.vectors[number][0], release + 40),) \
                 + case.vectors[number][1:]
     time = max(case.cap) + LATENCY + 200
-    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
-                         'REPAIRS_0_1', 'REPAIRS_3_1'])
+    time = case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                                'REPAIRS_0_1', 'REPAIRS_3_1'])
 
     def expect(model):
-        used, wrong, missing = own_vectors(model, case, stream, range(4), (1, 2, 4, 5))
+        used, wrong, missing = own_vectors(model, case, stream, range(4),
+                                           [base + field for field in (1, 2, 4, 5)])
         assert not wrong, wrong[:4]
         assert not missing, missing[:4]
         orphans = [tag for v, tag in zip(model.vectors, case.vector_tags)
-                   if tag[0] == 2 and v['accepted'] is not None and v['accepted'] > reset_time]
+                   if tag[0] == base + 2 and v['accepted'] is not None
+                   and v['accepted'] > reset_time]
         assert orphans and all(model.vectors[case.vector_tags.index(tag)]['fate'] == 'dropped'
                                for tag in orphans)
-    case.expect = expect
-    return case
+    case.expect_reset = expect
+    return time
 
 
 def lock_loss():
@@ -1384,7 +1395,7 @@ def arready_hold():
 
 
 BUILDERS = [workload, nominal, dropouts, vectors_case, axi_case, geometry_case, resets, registers,
-            late_first, reset_vectors, lock_loss, line_cut, arready_hold]
+            late_first, lock_loss, line_cut, arready_hold]
 
 
 # Revision B cases. They use short fields, without the previous field, so that each runs
