@@ -204,7 +204,7 @@ with that default, and fails unless the run passes with a latency excess of
      - a ``first`` held until every deck has looked up block (0, 0) of its
        field and taken by deck 0's lookup of block (0, 1), with one
        realignment and the four late vectors discarded, every later block
-       with its own vector; after a core reset, a 200 ns core reset in the
+       with its own vector. After a core reset, a 200 ns core reset in the
        last line of a field while the capture stream and the estimator go
        on, the vectors left over after it discarded for want of an index,
        and the fields after it with their own vectors
@@ -214,10 +214,14 @@ with that default, and fails unless the run passes with a latency excess of
    * - ``lock_loss``
      - decks 0, 1 and 3 in lock and deck 2 four lines behind them, every
        block of the decks in lock with its own vector, deck 2 served by a
-       run only while less than half a field from it
+       run only while less than half a field from it. After a core reset
+       deck 0 has no field start, and the second field's ``first`` is held
+       until the other decks have looked up block (0, 0). Deck 1's lookup of
+       block (0, 1) takes it with decks 2 and 3 in the run, although deck
+       3's lookup before its last was in the second half of the field before.
      - D2
-     - 35,881
-     - 13,440
+     - 52,567
+     - 16,896
    * - ``line_cut``
      - 336-pair lines at a pair in every slot with no horizontal blanking,
        lowered to 48 pairs from field 2 by a write in field 1's third line,

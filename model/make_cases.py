@@ -1055,8 +1055,10 @@ def add_tagged(case, vectors, not_before, field):
 
 
 def stream_field(stream, field):
-    """Index in stream.fields of the model field (by its start pair)."""
+    """Index in stream.fields of the model field (by its start pair), None for a field not there."""
     starts = [entry['start'] for entry in stream.fields]
+    if field.start - field.deck not in starts:
+        return None
     return starts.index(field.start - field.deck)
 
 
@@ -1225,17 +1227,21 @@ def lock_loss():
     case = Case('lock_loss', line_period, axi_latency=30, axi_spread=8)
     case.covers = ('decks 0, 1 and 3 in lock and deck 2 four lines behind them: the decks in '
                    'lock fetch every block with its own vector, deck 2 is served by a run only '
-                   'while less than half a field from it, its other vectors are discarded')
-    case.required = {'source_1': 1}
+                   'while less than half a field from it, its other vectors are discarded, and '
+                   'after a core reset deck 0 without a field start: the first of the second field '
+                   'comes after the lookups of its block (0, 0) and is taken by deck 1\'s lookup '
+                   'of block (0, 1) with decks 2 and 3 in the run')
+    case.required = {'source_1': 1, 'first_taken_late': 1, 'vector_realign': 1}
     picture = Picture(seed=23)
     stream = Stream(line_period, 'nominal')
     rng = random.Random(2323)
     flags = [(0, 1, 1)] * 4
-    time = case.settings(100, [
+    settings = [
         ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
         ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
-        ('FS_BASE', frame_base(BASE_B))]
-        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
+        ('FS_BASE', frame_base(BASE_B))] \
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)]
+    time = case.settings(100, settings)
     start = align(time + line_period + 200)
     fields = 6
     random_dropouts(picture, rng, range(-1, fields + 1), range(4), lines, line_pairs, flags, 0.8)
@@ -1264,8 +1270,35 @@ def lock_loss():
         add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
                    vector_start(stream, stream.fields[field - 1]['start']), field)
     time = max(case.cap) + LATENCY + 200
+    time = case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                                'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+
+    # After a core reset deck 0 carries its pairs without sof, so only decks 1 to 3 have fetch
+    # points. The second field's first is held until their lookups of block (0, 0) are done,
+    # when deck 3's last lookup is in the first half of that field and the one before it in
+    # the second half of the field before.
+    case.events.append(Event(time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
+    time = case.settings(time + CORE_RESET_MIN + RING_RESET_SETTLE, settings)
+    restart = align(time + line_period + 200)
+    random_dropouts(picture, rng, range(10, 13), range(1, 4), lines, line_pairs, flags, 0.8)
+    base = len(stream.fields)
+    field_start = restart
+    for number in range(3):
+        field_start = stream.add_field(field_start, line_pairs, lines, number & 1, picture,
+                                       10 + number, arrive_lines=lines if number < 2 else 1)
+    for clock, (sof, rf, deck, c, y) in stream.cap.items():
+        if clock >= restart and deck == 0:
+            stream.cap[clock] = (0, rf, deck, c, y)
+    case.cap = stream.cap
+    case.write(restart + 20, 'STATUS', 0x01)
+    second = base + 1
+    add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, 11, rng)),
+               block_fetch_time(stream, stream.fields[second], 0, 0, 0) + 8, second)
+    add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, 12, rng), 3),
+               vector_start(stream, stream.fields[second]['start']), base + 2)
+    time = max(case.cap) + LATENCY + 200
     case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
-                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+                         'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
 
     def expect(model):
         used, wrong, missing = own_vectors(model, case, stream, (0, 1, 3), range(1, fields))
@@ -1274,6 +1307,18 @@ def lock_loss():
         fetched = [p for p in model.points if p.deck != 2 and p.bursts
                    and stream_field(stream, p.field) in range(1, fields)]
         assert len(fetched) == len(used), (len(fetched), len(used))
+
+        assert not [p for p in model.points if p.deck == 0 and p.time > restart]
+        used, wrong, missing = own_vectors(model, case, stream, (1, 2, 3), [second])
+        late = [(second, deck, 0, 0) for deck in (1, 2, 3)]
+        assert not wrong, wrong[:4]
+        assert sorted(missing) == late, missing
+        assert all((second, deck, 0, 1) in used for deck in (1, 2, 3))
+        dropped = sorted(case.vector_tags[v['number']] for v in model.vectors
+                         if v['fate'] == 'dropped' and case.vector_tags[v['number']][0] == second)
+        deck_0 = [tag for tag in case.vector_tags if tag[0] == second and tag[1] == 0]
+        assert dropped == sorted(late + deck_0), sorted(set(dropped) ^ set(late + deck_0))
+        assert model.coverage['vector_realign'] == 1
     case.expect = expect
     return case
 
