@@ -657,7 +657,7 @@ class Model:
                     index = 0 if head['first'] else state['index_next']
                     owner = index & 3
                     owner_state = state['deck_state'][owner]
-                    passed = owner_state == DECK_LEFT or (
+                    passed = DECK_IN not in state['deck_state'] or owner_state == DECK_LEFT or (
                         owner_state == DECK_IN and state['looked'][owner]
                         and state['needed'][owner] >= index)
                     awaited = (owner_state == DECK_IN and state['looked'][owner]

@@ -44,7 +44,7 @@ module doc_vector_queue (
     output logic        evt_vector_dropped
 );
 
-    localparam int REQ_BITS = 47;
+    localparam int REQ_BITS = 64;
 
     // Request queue
     // A lookup takes at most 16 clocks and each deck has a fetch point at
@@ -54,14 +54,18 @@ module doc_vector_queue (
     logic [1:0]          req_rd_ptr;
     logic [2:0]          req_count;
     logic                req_pop;
+    logic [14:0]         req_line_blocks;
+    logic [16:0]         req_index;
     logic                req_half;
 
     // A line is a multiple of 48 pairs, so only its block count is kept
-    assign req_half = {req_line, 1'b0} < {1'b0, req_field_lines};
+    assign req_line_blocks = req_line * req_line_pairs[9:4];
+    assign req_index       = {req_line_blocks + {9'd0, req_block}, req_deck};
+    assign req_half        = {req_line, 1'b0} < {1'b0, req_field_lines};
 
     always_ff @(posedge clk) begin
         if (req_valid) begin
-            req_entry[req_wr_ptr] <= {req_deck, req_line, req_block,
+            req_entry[req_wr_ptr] <= {req_index, req_deck, req_line, req_block,
                                       req_field_bit, req_half, req_enable, req_slot, req_prev_parity,
                                       req_line_pairs[9:4], req_field_lines, req_fs_base};
         end
@@ -95,13 +99,19 @@ module doc_vector_queue (
     logic [5:0]  head_blocks;
     logic [8:0]  head_field_lines;
     logic [8:0]  head_fs_base;
-    logic [14:0] head_line_blocks;
-    logic [16:0] head_needed;
+    logic [16:0] head_index_entry;
 
-    assign {head_deck, head_line, head_block, head_field_bit,
+    // The oldest fetch point as its lookup started, so that the steps read
+    // registers rather than the request queue's read mux
+    logic [16:0] head_needed;
+    logic [1:0]  lookup_deck;
+    logic        lookup_field_bit;
+    logic        lookup_half;
+    logic        lookup_enable;
+
+    assign {head_index_entry, head_deck, head_line, head_block, head_field_bit,
             head_half, head_enable, head_slot, head_prev_parity,
             head_blocks, head_field_lines, head_fs_base} = req_entry[req_rd_ptr];
-    assign head_line_blocks = head_line * head_blocks;
 
     // Vector queue
     logic [15:0] vec_entry [8];
@@ -187,6 +197,7 @@ module doc_vector_queue (
     logic        head_in_run;
     logic [16:0] head_index;
     logic [1:0]  head_owner;
+    logic        run_open;
     logic        head_passed;
     logic        head_awaited;
 
@@ -197,10 +208,19 @@ module doc_vector_queue (
     assign head_owner   = head_index[1:0];
     // The vector after its deck's last lookup is awaited, and a lookup of
     // another deck leaves it for that deck; the ones before it are passed
-    assign head_passed  = head_in_run && (deck_state[head_owner] == DECK_LEFT
+    // Once no deck is in the run, its last vectors are passed for every deck,
+    // so a deck that never looks up cannot hold the next field's first back
+    always_comb begin
+        run_open = 1'b0;
+        for (int d = 0; d < 4; d++) begin
+            run_open = run_open || deck_state[d] == DECK_IN;
+        end
+    end
+
+    assign head_passed  = head_in_run && (!run_open || deck_state[head_owner] == DECK_LEFT
                         || (deck_state[head_owner] == DECK_IN && deck_looked[head_owner]
                             && head_index < deck_next[head_owner]));
-    assign head_awaited = head_owner != head_deck && deck_state[head_owner] == DECK_IN
+    assign head_awaited = head_owner != lookup_deck && deck_state[head_owner] == DECK_IN
                         && deck_looked[head_owner] && head_index == deck_next[head_owner];
 
     // Lookup steps
@@ -225,7 +245,7 @@ module doc_vector_queue (
 
     assign lookup_step  = req_count != 3'd0 && lookup_open;
     assign new_field    = !deck_seen[head_deck] || head_field_bit != deck_bit[head_deck];
-    assign deck_in      = deck_state[head_deck] == DECK_IN;
+    assign deck_in      = deck_state[lookup_deck] == DECK_IN;
     assign needed_gap   = {1'b0, head_needed} - {1'b0, head_index};
     assign gap_zero     = needed_gap == 18'd0;
     assign gap_below    = !needed_gap[17] && !gap_zero;
@@ -235,8 +255,8 @@ module doc_vector_queue (
     // than half a field behind, which would otherwise count as ahead.
     always_comb begin
         for (int d = 0; d < 4; d++) begin
-            joiners[d] = 2'(d) != head_deck && deck_seen[d] && deck_bit[d] == head_field_bit && deck_half[d];
-            behind[d]  = 2'(d) != head_deck && deck_seen[d] && deck_bit[d] == head_field_bit && !deck_half[d];
+            joiners[d] = 2'(d) != lookup_deck && deck_seen[d] && deck_bit[d] == lookup_field_bit && deck_half[d];
+            behind[d]  = 2'(d) != lookup_deck && deck_seen[d] && deck_bit[d] == lookup_field_bit && !deck_half[d];
         end
     end
 
@@ -244,9 +264,9 @@ module doc_vector_queue (
     // seen past its middle, by the deck's first lookup of the field or with
     // another deck in its first half. So a deck out of lock takes the next
     // field's first neither for its own field nor ahead of the others.
-    assign field_seen   = deck_looked[head_deck] || joiners != 4'd0;
-    assign take_first   = lookup_step && head_pending && head_half && behind == 4'd0
-                        && (!deck_looked[head_deck] || joiners != 4'd0);
+    assign field_seen   = deck_looked[lookup_deck] || joiners != 4'd0;
+    assign take_first   = lookup_step && head_pending && lookup_half && behind == 4'd0
+                        && (!deck_looked[lookup_deck] || joiners != 4'd0);
     assign use_head     = lookup_step && head_in_run && deck_in && gap_zero;
     assign discard_below = lookup_step && head_in_run && deck_in && gap_below && !head_awaited;
     assign discard       = !use_head && (head_orphan || head_passed || discard_below);
@@ -260,7 +280,11 @@ module doc_vector_queue (
         if (!rst_n) begin
             lookup_open  <= 1'b0;
             lookup_steps <= '0;
-            head_needed  <= '0;
+            head_needed      <= '0;
+            lookup_deck      <= '0;
+            lookup_field_bit <= 1'b0;
+            lookup_half      <= 1'b0;
+            lookup_enable    <= 1'b0;
             first_taken  <= 1'b0;
             numbered     <= 1'b0;
             index_next   <= '0;
@@ -277,7 +301,11 @@ module doc_vector_queue (
             if (req_count != 3'd0 && !lookup_open) begin
                 lookup_open  <= 1'b1;
                 lookup_steps <= '0;
-                head_needed  <= {head_line_blocks + {9'd0, head_block}, head_deck};
+                head_needed      <= head_index_entry;
+                lookup_deck      <= head_deck;
+                lookup_field_bit <= head_field_bit;
+                lookup_half      <= head_half;
+                lookup_enable    <= head_enable;
                 if (new_field) begin
                     deck_seen[head_deck]   <= 1'b1;
                     deck_bit[head_deck]    <= head_field_bit;
@@ -295,7 +323,7 @@ module doc_vector_queue (
             if (take_first) begin
                 first_taken <= 1'b1;
                 for (int d = 0; d < 4; d++) begin
-                    if (2'(d) == head_deck || joiners[d]) begin
+                    if (2'(d) == lookup_deck || joiners[d]) begin
                         deck_state[d] <= DECK_IN;
                     end else begin
                         deck_state[d] <= DECK_WAIT;
@@ -305,9 +333,9 @@ module doc_vector_queue (
 
             if (conclude) begin
                 lookup_open                <= 1'b0;
-                deck_looked[head_deck]     <= 1'b1;
-                deck_half[head_deck]       <= head_half;
-                deck_next[head_deck]       <= head_needed + 17'd4;
+                deck_looked[lookup_deck]    <= 1'b1;
+                deck_half[lookup_deck]     <= lookup_half;
+                deck_next[lookup_deck]     <= head_needed + 17'd4;
             end
 
             if (vec_pop) begin
@@ -328,26 +356,25 @@ module doc_vector_queue (
             evt_vector_dropped <= 1'b0;
         end else begin
             dec_valid          <= conclude;
-            dec_fetch          <= use_head && head_enable;
+            dec_fetch          <= use_head && lookup_enable;
             evt_vector_realign <= take_first && field_seen;
             evt_vector_missing <= conclude && !use_head;
             evt_vector_dropped <= discard;
         end
     end
 
+    // Loaded in every clock, so the clock after a conclusion holds its own
     always_ff @(posedge clk) begin
-        if (conclude) begin
-            dec_deck        <= head_deck;
-            dec_slot        <= head_slot;
-            dec_line        <= head_line;
-            dec_block       <= head_block;
-            dec_vx          <= vec_head[7:0];
-            dec_vy          <= vec_head[14:8];
-            dec_prev_parity <= head_prev_parity;
-            dec_line_pairs  <= {head_blocks, 4'd0};
-            dec_field_lines <= head_field_lines;
-            dec_fs_base     <= head_fs_base;
-        end
+        dec_deck        <= head_deck;
+        dec_slot        <= head_slot;
+        dec_line        <= head_line;
+        dec_block       <= head_block;
+        dec_vx          <= vec_head[7:0];
+        dec_vy          <= vec_head[14:8];
+        dec_prev_parity <= head_prev_parity;
+        dec_line_pairs  <= {head_blocks, 4'd0};
+        dec_field_lines <= head_field_lines;
+        dec_fs_base     <= head_fs_base;
     end
 
 endmodule
