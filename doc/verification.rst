@@ -264,18 +264,19 @@ The cases rely on a few conventions that the testbench must share:
   the bases written since the last core reset.
 - In ``expect.hex`` the listed fields fill the low 88 bits of each word and
   the top 8 bits are zero.
-- The first field after each core reset gets no vectors. The next field's
-  vectors are offered from 200 clocks after the first fetch point of that
-  field, so that every fetch point of the first field counts in
-  ``VECTORS_MISSING``. Every vector that is used is in the queue at least 95
-  clocks before its fetch point (the block period at two pairs in three slots
-  is 96 clocks), and every late vector arrives at least 40 clocks after it.
+- The estimator offers a field's vectors from the second half of the field
+  before it, and at least a line after that field's start, as the queue takes
+  them. The first field after each core reset gets no vectors of its own.
+  The model follows the lookups clock by clock and refuses a case in which a
+  lookup's outcome would turn on a vector taken within 2 clocks of the step
+  that looks for it.
 - Bursts are numbered in fetch order. A block with an odd ``vy`` has two
   bursts, and a block without a vector or without ``prev_enable`` has none.
-  Every burst that is meant to be in time has its last beat at least 30
-  clocks before the block's first pair is processed, taking the address to be
-  issued within 16 clocks of the fetch point. A late burst is held until
-  40 clocks after the block's first pair is processed.
+  The model bounds every address handshake early and late through the
+  decision queue and the address unit, and every burst that is meant to be in
+  time has its last beat at least 30 clocks before the block's first pair is
+  processed. A late burst is held until 40 clocks after the block's first
+  pair is processed.
 - A crossfade pair counts in ``REPAIRS_d_s`` for the source that it blends
   in. A cadence gap counts once in each deck that has it, so the gap that
   all four decks share in ``registers`` counts four times.

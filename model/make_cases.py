@@ -230,7 +230,7 @@ def block_start_time(stream, field, n, b, deck):
 def vector_start(stream, field_start):
     """Clock from which the estimator offers the vectors of the field after the one that starts at
     field_start: a line after that field's start, and not before its lookups are in its second
-    half, where a first waits for the next field (interface.rst "Motion vectors", rule 1)."""
+    half, where a first waits for the next field (the interface document, section "Motion vectors", rule 1)."""
     starts = [field['start'] for field in stream.fields]
     field = stream.fields[starts.index(field_start)]
     second_half = block_fetch_time(stream, field, (field['lines'] + 1) // 2, 0, 0)
@@ -1060,7 +1060,7 @@ def registers():
     return case
 
 
-# Cases of the rewritten vector rules (interface.rst "Motion vectors") and the decision queue
+# Cases of the vector rules (the interface document, section "Motion vectors") and the decision queue
 
 def add_tagged(case, vectors, not_before, field):
     """Adds a field's vectors and remembers the (field, deck, line, block) each was sent for."""
