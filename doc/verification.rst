@@ -393,9 +393,23 @@ control survivors are release 1.1's (now numbered 90, 94, 95 and 96), and
 25 survives as before. Mutant 17 was new in that run and is described
 below, together with the case that now catches it.
 
-No case was added for them, because none of the five changes anything that
-the interface document defines. The cases in ``tests/cases`` are as they
-were, and the bench's run list is unchanged.
+The RTL that repairs the five interface defects (the design review's rows
+D1 to D5) was run through coverage and mutants at commit 667112e. Lines are
+at 99.09% (1,628 of 1,643) and branches at 98.61% (637 of 646). 29 of 30
+and 16 of 20 mutants were caught, as in release 1.1. The survivors are 25,
+90, 94 and 95, the four described above under their present numbers, and
+96, in the vector queue. Mutant 17 is caught by ``dropouts`` (below).
+
+Mutant 96 loads each deck's record of whether its last lookup lay in the
+first half of its field in every clock without a conclusion, instead of at
+the conclusion. The record is written from the lookup's own registers,
+which hold the deck and the half from the lookup's start until the next
+lookup starts, so the mutant writes the same value early. The record of a
+deck is read only by the lookups of the other decks, which cannot run while
+that deck's lookup is open, so no case can tell the mutant from the design.
+In the RTL before the lookup kept these registers (commit 1394815) it read
+the request queue's entry at the read pointer instead, and the second
+scenario of ``lock_loss`` caught it there.
 
 Flag fusion span (17)
 ~~~~~~~~~~~~~~~~~~~~~
