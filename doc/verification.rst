@@ -221,9 +221,16 @@ with that default, and fails unless the run passes with a latency excess of
        until the other decks have looked up block (0, 0). Deck 1's lookup of
        block (0, 1) takes it with decks 2 and 3 in the run, although deck
        3's lookup before its last was in the second half of the field before.
+       After another core reset deck 3 has no field start for four fields
+       while the estimator sends vectors for all four decks. Deck 3's vector
+       of each field's last block stays at the head until deck 2 has also
+       left the run, so from the second field on decks 0 and 1 find no
+       vector for block (0, 0). Deck 2's lookup of that block passes it and
+       takes the ``first`` as a realignment, and every other block of decks
+       0 to 2 has its own vector.
      - D2
-     - 52,567
-     - 16,896
+     - 78,467
+     - 23,808
    * - ``line_cut``
      - 336-pair lines at a pair in every slot with no horizontal blanking,
        lowered to 48 pairs from field 2 by a write in field 1's third line,

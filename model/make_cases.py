@@ -1247,7 +1247,11 @@ def lock_loss():
                    'while less than half a field from it, its other vectors are discarded, and '
                    'after a core reset deck 0 without a field start: the first of the second field '
                    'comes after the lookups of its block (0, 0) and is taken by deck 1\'s lookup '
-                   'of block (0, 1) with decks 2 and 3 in the run')
+                   'of block (0, 1) with decks 2 and 3 in the run, and after another core reset '
+                   'deck 3 without a field start: its vector of each field\'s last block is '
+                   'passed once decks 0 to 2 have left its run, so decks 0 and 1 miss block (0, 0) '
+                   'of every later field, deck 2 takes its first late and every other block has '
+                   'its own vector')
     case.required = {'source_1': 1, 'first_taken_late': 1, 'vector_realign': 1}
     picture = Picture(seed=23)
     stream = Stream(line_period, 'nominal')
@@ -1314,8 +1318,39 @@ def lock_loss():
     add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, 12, rng), 3),
                vector_start(stream, stream.fields[second]['start']), base + 2)
     time = max(case.cap) + LATENCY + 200
+    time = case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                                'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+
+    # After another core reset deck 3 carries its pairs without sof while the estimator still
+    # sends vectors for all four decks. Deck 3's vector of each field's last block is then
+    # below no lookup, and it stands before the next field's first until no deck is left in
+    # its run.
+    case.events.append(Event(time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
+    time = case.settings(time + CORE_RESET_MIN + RING_RESET_SETTLE, settings)
+    idle_start = align(time + line_period + 200)
+    idle_fields = 4
+    random_dropouts(picture, rng, range(20, 20 + idle_fields), range(3), lines, line_pairs,
+                    flags, 0.8)
+    idle_base = len(stream.fields)
+    field_start = idle_start
+    for number in range(idle_fields + 1):
+        field_start = stream.add_field(field_start, line_pairs, lines, number & 1, picture,
+                                       20 + number,
+                                       arrive_lines=lines if number < idle_fields else 1)
+    for clock, (sof, rf, deck, c, y) in stream.cap.items():
+        if clock >= idle_start and deck == 3:
+            stream.cap[clock] = (0, rf, deck, c, y)
+    case.cap = stream.cap
+    case.write(idle_start + 20, 'STATUS', 0x01)
+    for number in range(1, idle_fields + 1):
+        limit = 3 if number == idle_fields else None
+        field = idle_base + number
+        add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, 20 + number, rng),
+                                       limit),
+                   vector_start(stream, stream.fields[field - 1]['start']), field)
+    time = max(case.cap) + LATENCY + 200
     case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
-                         'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1'])
 
     def expect(model):
         used, wrong, missing = own_vectors(model, case, stream, (0, 1, 3), range(1, fields))
@@ -1325,7 +1360,7 @@ def lock_loss():
                    and stream_field(stream, p.field) in range(1, fields)]
         assert len(fetched) == len(used), (len(fetched), len(used))
 
-        assert not [p for p in model.points if p.deck == 0 and p.time > restart]
+        assert not [p for p in model.points if p.deck == 0 and restart < p.time < idle_start]
         used, wrong, missing = own_vectors(model, case, stream, (1, 2, 3), [second])
         late = [(second, deck, 0, 0) for deck in (1, 2, 3)]
         assert not wrong, wrong[:4]
@@ -1335,7 +1370,28 @@ def lock_loss():
                          if v['fate'] == 'dropped' and case.vector_tags[v['number']][0] == second)
         deck_0 = [tag for tag in case.vector_tags if tag[0] == second and tag[1] == 0]
         assert dropped == sorted(late + deck_0), sorted(set(dropped) ^ set(late + deck_0))
-        assert model.coverage['vector_realign'] == 1
+
+        realigns = [low for name, low, high, amount in model.increments
+                    if name == 'VECTOR_REALIGNS']
+        assert len([low for low in realigns if low < idle_start]) == 1, realigns
+
+        # Decks 0 and 1 leave the run at block (0, 0) of each field from the second on while
+        # deck 2 is still in it, so they find deck 3's last vector at the head and no vector.
+        # Deck 2's lookup then passes that vector and takes the first late.
+        assert not [p for p in model.points if p.deck == 3 and p.time > idle_start]
+        checked = range(idle_base + 1, idle_base + idle_fields)
+        used, wrong, missing = own_vectors(model, case, stream, (0, 1, 2), checked)
+        late = [(field, deck, 0, 0) for field in checked[1:] for deck in (0, 1)]
+        assert not wrong, wrong[:4]
+        assert sorted(missing) == late, missing
+        assert all((field, 2, 0, 0) in used for field in checked[1:])
+        assert len([low for low in realigns if low > idle_start]) == idle_fields - 1, realigns
+        blocks = line_pairs // BLOCK_PAIRS
+        held = [(field, 3, lines - 1, blocks - 1) for field in checked[:-1]]
+        fates = {case.vector_tags[v['number']]: v['fate'] for v in model.vectors
+                 if case.vector_tags[v['number']][0] in checked}
+        assert all(fates[tag] == 'dropped' for tag in held), [fates[tag] for tag in held]
+        assert not [tag for tag, fate in fates.items() if fate is None]
     case.expect = expect
     return case
 
