@@ -226,8 +226,9 @@ deck's field, and looks at the head of the queue:
    join the run at their next field, and a deck in the run leaves it at its
    next field.
 3. A vector is passed when its deck has left the run, or has made its
-   lookup for that block or a later one in the run, and every vector of a
-   run that no deck is in any more is passed. A passed vector or one
+   lookup for that block or a later one in the run. Once a deck has left the
+   run, the vectors of the decks that never joined it are passed too, and
+   once no deck is in the run, all of its vectors. A passed vector or one
    without an index is discarded, whether a lookup is in progress or not.
    A lookup of a deck in the run also discards a vector of the run below
    the needed index, unless it is the next one that its own deck needs

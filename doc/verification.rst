@@ -223,11 +223,9 @@ with that default, and fails unless the run passes with a latency excess of
        3's lookup before its last was in the second half of the field before.
        After another core reset deck 3 has no field start for four fields
        while the estimator sends vectors for all four decks. Deck 3's vector
-       of each field's last block stays at the head until deck 2 has also
-       left the run, so from the second field on decks 0 and 1 find no
-       vector for block (0, 0). Deck 2's lookup of that block passes it and
-       takes the ``first`` as a realignment, and every other block of decks
-       0 to 2 has its own vector.
+       of each field's last block is passed when deck 0 leaves the run at
+       block (0, 0) of the next field, since deck 3 never joined it, so every
+       block of decks 0 to 2 has its own vector.
      - D2
      - 78,467
      - 23,808

@@ -658,6 +658,7 @@ class Model:
                     owner = index & 3
                     owner_state = state['deck_state'][owner]
                     passed = DECK_IN not in state['deck_state'] or owner_state == DECK_LEFT or (
+                        owner_state == DECK_WAIT and DECK_LEFT in state['deck_state']) or (
                         owner_state == DECK_IN and state['looked'][owner]
                         and state['needed'][owner] >= index)
                     awaited = (owner_state == DECK_IN and state['looked'][owner]

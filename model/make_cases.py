@@ -1249,9 +1249,8 @@ def lock_loss():
                    'comes after the lookups of its block (0, 0) and is taken by deck 1\'s lookup '
                    'of block (0, 1) with decks 2 and 3 in the run, and after another core reset '
                    'deck 3 without a field start: its vector of each field\'s last block is '
-                   'passed once decks 0 to 2 have left its run, so decks 0 and 1 miss block (0, 0) '
-                   'of every later field, deck 2 takes its first late and every other block has '
-                   'its own vector')
+                   'passed once deck 0 has left the run, and every block of decks 0 to 2 has its '
+                   'own vector')
     case.required = {'source_1': 1, 'first_taken_late': 1, 'vector_realign': 1}
     picture = Picture(seed=23)
     stream = Stream(line_period, 'nominal')
@@ -1323,8 +1322,7 @@ def lock_loss():
 
     # After another core reset deck 3 carries its pairs without sof while the estimator still
     # sends vectors for all four decks. Deck 3's vector of each field's last block is then
-    # below no lookup, and it stands before the next field's first until no deck is left in
-    # its run.
+    # below no lookup, and it stands before the next field's first until a deck leaves its run.
     case.events.append(Event(time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
     time = case.settings(time + CORE_RESET_MIN + RING_RESET_SETTLE, settings)
     idle_start = align(time + line_period + 200)
@@ -1375,17 +1373,15 @@ def lock_loss():
                     if name == 'VECTOR_REALIGNS']
         assert len([low for low in realigns if low < idle_start]) == 1, realigns
 
-        # Decks 0 and 1 leave the run at block (0, 0) of each field from the second on while
-        # deck 2 is still in it, so they find deck 3's last vector at the head and no vector.
-        # Deck 2's lookup then passes that vector and takes the first late.
+        # Deck 0's lookup of block (0, 0) of each field from the second on leaves the run,
+        # which passes deck 3's last vector of the field before, since deck 3 never joined
+        # the run; the same lookup then takes the first
         assert not [p for p in model.points if p.deck == 3 and p.time > idle_start]
         checked = range(idle_base + 1, idle_base + idle_fields)
         used, wrong, missing = own_vectors(model, case, stream, (0, 1, 2), checked)
-        late = [(field, deck, 0, 0) for field in checked[1:] for deck in (0, 1)]
         assert not wrong, wrong[:4]
-        assert sorted(missing) == late, missing
-        assert all((field, 2, 0, 0) in used for field in checked[1:])
-        assert len([low for low in realigns if low > idle_start]) == idle_fields - 1, realigns
+        assert not missing, missing[:4]
+        assert not [low for low in realigns if low > idle_start], realigns
         blocks = line_pairs // BLOCK_PAIRS
         held = [(field, 3, lines - 1, blocks - 1) for field in checked[:-1]]
         fates = {case.vector_tags[v['number']]: v['fate'] for v in model.vectors

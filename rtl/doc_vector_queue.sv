@@ -198,6 +198,7 @@ module doc_vector_queue (
     logic [16:0] head_index;
     logic [1:0]  head_owner;
     logic        run_open;
+    logic        run_left;
     logic        head_passed;
     logic        head_awaited;
 
@@ -208,16 +209,20 @@ module doc_vector_queue (
     assign head_owner   = head_index[1:0];
     // The vector after its deck's last lookup is awaited, and a lookup of
     // another deck leaves it for that deck; the ones before it are passed
-    // Once no deck is in the run, its last vectors are passed for every deck,
+    // Once a deck has left the run, the vectors of the decks that never
+    // joined it are passed, and once no deck is in it, all of its vectors,
     // so a deck that never looks up cannot hold the next field's first back
     always_comb begin
         run_open = 1'b0;
+        run_left = 1'b0;
         for (int d = 0; d < 4; d++) begin
             run_open = run_open || deck_state[d] == DECK_IN;
+            run_left = run_left || deck_state[d] == DECK_LEFT;
         end
     end
 
     assign head_passed  = head_in_run && (!run_open || deck_state[head_owner] == DECK_LEFT
+                        || (deck_state[head_owner] == DECK_WAIT && run_left)
                         || (deck_state[head_owner] == DECK_IN && deck_looked[head_owner]
                             && head_index < deck_next[head_owner]));
     assign head_awaited = head_owner != lookup_deck && deck_state[head_owner] == DECK_IN
