@@ -399,8 +399,8 @@ control survivors are release 1.1's (now numbered 90, 94, 95 and 96), and
 below, together with the case that now catches it.
 
 The RTL that repairs the five interface defects (the design review's rows
-D1 to D5) was run through coverage and mutants at commit 667112e. Lines are
-at 99.09% (1,628 of 1,643) and branches at 98.61% (637 of 646). 29 of 30
+D1 to D5) was run through coverage and mutants at commit 076c33f. Lines are
+at 99.09% (1,630 of 1,645) and branches at 98.61% (637 of 646). 29 of 30
 and 16 of 20 mutants were caught, as in release 1.1. The survivors are 25,
 90, 94 and 95, the four described above under their present numbers, and
 96, in the vector queue. Mutant 17 is caught by ``dropouts`` (below).
