@@ -488,24 +488,27 @@ sections "Motion vectors", "AXI4 read master" and "Resets".
        it, so a late one serves its own field and one found in the second
        half waits. Vectors after a reset wait for a ``first`` and are
        discarded until it comes.
-     - bench case ``late_first``
+     - bench case ``late_first`` (with the scenario of a reset while the
+       estimator runs on)
    * - D2
      - With deck 2 four lines behind the other decks, every lookup of the
        other field bit started rule 1 again and discarded the vectors of
        the decks in lock, so 532 of their 540 blocks had no burst.
      - serious
      - Each deck keeps whether it is in the vectors' run, waits for its
-       next field or has left the run, and its last lookup. Only a deck's
-       own passed vectors, and those a deck in the run reaches, are
-       discarded.
-     - bench case ``lock_loss``
+       next field or has left the run, and its last lookup. A ``first`` is
+       not taken while another deck is past the middle of the same field,
+       and a deck that never joins a run (out of lock, or without field
+       starts) has its vectors discarded once a deck has left the run.
+     - bench case ``lock_loss`` (deck 2 four lines behind, deck 0 and deck
+       3 without field starts)
    * - D3
      - A long run of discards (a cut of the line length) or a held address
        channel filled the request queue, and the fetch points that came
        then were lost with no count. A decision taken while the address
        unit was busy was dropped by the fetch engine.
      - minor
-     - A lookup never waits for the address unit and ends within 12
+     - A lookup never waits for the address unit and ends within 15
        steps, passed vectors are discarded between lookups, and fetch
        decisions wait in a queue of three before the address unit.
      - bench cases ``line_cut`` and ``arready_hold``
