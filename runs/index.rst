@@ -388,3 +388,49 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.639
      - 58,290 placed
      - 46.6% at global placement
+   * - :doc:`r33_release_1_3` (trial)
+     - 93d8463
+     - the first version of the repair, laid out to detailed routing and
+       stopped; 48.1% at global placement, over the floorplan check's band
+     - -0.699 at global route
+     - -4.186
+     - +0.031
+     - 0
+     - 
+     - 
+     - 
+     - 48.0% at global placement (GPL), 48.1% (check)
+   * - :doc:`r33_release_1_3` (run 33)
+     - feb0846
+     - clean checkout, stopped at global route for the vector queue's
+       conclusion paths
+     - +0.684 placed, -1.802 at global route before repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47.4% at global placement
+   * - :doc:`r33_release_1_3` (run 34)
+     - 667112e
+     - clean checkout, stopped at placement for the idle-deck rule
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r33_release_1_3` (run 35)
+     - 076c33f
+     - RUN35_STAGE
+     - RUN35_WNS
+     - RUN35_TNS
+     - RUN35_HOLD
+     - 0
+     - RUN35_DRC
+     - RUN35_AREA
+     - RUN35_CELLS
+     - 47.5% at global placement

@@ -17,57 +17,33 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.1 stands.** Release 1.1 keeps the frozen RTL and
-cuts the outline to 2,899.52 x 1,449.76 um (run 18,
-`runs/r18_outline_attempts.rst`), on which the cells fill 45.2% of the
-free area at global placement. Run 21, one `make signoff` from a clean
-checkout of commit 905e478, gave SIGNOFF PASS for `sahand_doc` and
-`sahand_doc_revb` with every own script passing, and `signoff run
---release` passed on both; `signoff/pending` is empty. Release 1.0 (run 17,
-commit bb98908) gave SIGNOFF PASS for both revisions with the utilization
-row listed. The sign-off command `signoff` is a required tool of the
-project (see "Tools").
+**Status: release 1.3 is built from one clean checkout; see the section
+"Release 1.3" for what is signed off.** Release 1.3 repairs five defects
+of release 1.2 that lost or corrupted previous-field data or broke the
+reset rules (the design review's rows D1 to D5): the vector queue now
+assigns a late ``first`` to its own field and serves decks out of lock
+without disturbing the decks in lock, every fetch point gets its lookup,
+the ring node synchronizes its core-ready level once more, and
+``axi_rready`` is low in a core reset. The rules that changed are in
+`doc/interface.rst` (sections "Motion vectors", "AXI4 read master" and
+"Resets"), the runs in `runs/r33_release_1_3.rst`. Release 1.1 (run 21,
+commit 905e478) and release 1.2 (run 32, commit f605716) were signed off
+with these defects; they are kept below for comparison. The sign-off
+command `signoff` is a required tool of the project (see "Tools").
 
-**Release 1.2 (timing margin) is built, and revision A is signed off from
-a clean checkout, but release 1.2 is not released.** The select stages
-named in the plan's section "Timing margin" were changed in the RTL, the
-clock tree stage was designed anew from run 21's figures, the placement,
-global route and route repair stages now work to margins, and the revision
-B ECO now keeps revision A's wires and draws its own nets' guides
-(`runs/r30_revb_eco.rst`). Run 32, one `make signoff` from a clean checkout
-of commit f605716, gave SIGNOFF PASS for `sahand_doc` with every own script
-passing: +0.519 ns of setup at ss and +0.047 ns of hold at ff, with
-0.599 ns of register skew and 3.69 ns of largest insertion on `clk` at ss
-(release 1.1: +0.014 ns, +0.031 ns, 1.35 ns and 5.31 ns). It is not
-released, for these reasons:
+RELEASE13_STATUS
 
-- Revision B fails sign-off in run 32. Its spare count (2 and 29 cells),
-  XOR, antennas, electrical limits and slack pass, but the ECO took a
-  read-data gate of bit 4 (`_21185_`) for the inverse of the address
-  decode, which on random words looked the same, so `ring_ack_data[19:16]`
-  differ from the patched RTL (equivalence, RTL comparison and two bench
-  cases on the final netlist fail). The fix (commits 768baa3 and ac0a926)
-  finds the decode on words that hold the address half the time. On run
-  32's A (trial 9) it gives 2 and 29 spare cells and passes the spare
-  check, the XOR, equivalence, the RTL comparison, the gate-level bench and
-  slack, but one net of A that the router moved, `cfg_line_pairs[0]`, stays
-  over the antenna ratio after the script's two diode rounds, and the
-  decode's own gate `_56647_` drives 64.57 fF against 50.36 fF. It has not
-  been through a clean-checkout run.
-- Branch coverage (98.09% against 98.27%) and the all-module mutant score
-  (28 of 30 against 29 of 30, on the draw that the new RTL gives) are below
-  release 1.1's, and the cases are locked for this release, so no case could
-  be added. The causes are in `doc/verification.rst`.
-- Power on the workload (154.2 mW against 152.4 mW, an estimate) and the
-  placed cells (58,290 against 57,479) rose with the 552 registers that the
-  select stages added. A release that is worse than the one before on any
-  signed-off figure does not replace it, so release 1.1 stands.
+## Release 1.3
 
-The figures of release 1.2 and how each target stands are in
-the section "Release 1.2" below, in `runs/r25_release_1_2.rst` and in
-`runs/r30_revb_eco.rst`.
+Release 1.3's figures are from run 35 (`runs/r33_release_1_3.rst`), one
+`make -k -j3 signoff` from a clean checkout of commit 076c33f with 8
+threads. To rebuild it, check out 076c33f, link `build/` to an empty
+folder and run `make -k -j3 signoff`. SRAM timing, power and IR drop rest
+on the kit's typical-only SRAM models, so those figures are estimates.
 
-## Targets and results
+RELEASE13_TABLE
+
+## Targets and results of release 1.1
 
 Release 1.1's figures are from run 21 (`runs/r21_release_1_1.rst`,
 `runs/signoff.csv`), built from commit 905e478. SRAM timing, power and IR
@@ -161,7 +137,12 @@ of the plan's section "Timing margin" as the reason: commits d81e0c2,
 change `rtl/`. Each changed module was proved equal to its previous
 version at its ports, except that the fetch's buffer writes come a clock
 later (the plan gives why the top is unchanged). The RTL of release 1.2 is
-frozen at commit 7dbf3f1. The outline
+frozen at commit 7dbf3f1. For release 1.3 the freeze was lifted for the
+five defects of the design review's rows D1 to D5: commits 5c05b25,
+9723486, 4006af7, 9d96961, 667112e and 076c33f change `doc_vector_queue`,
+`doc_fetch`, `doc_prev_field` and `doc_ring_node`, with the reasons in
+their messages and in `runs/r33_release_1_3.rst`. The RTL of release 1.3
+is frozen at commit 076c33f. The outline
 was fixed at 2,948.48 x 1,474.24 um (4.347 mm2) with 10 um halos for
 release 1.0 (`runs/r05_outline.rst`, review rows F6 to F12) and cut to
 2,899.52 x 1,449.76 um (4.204 mm2) for release 1.1 (`runs/r18_outline_attempts.rst`,
@@ -224,7 +205,7 @@ The test command, which CI runs:
 It runs `signoff run signoff/sahand_doc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement (with scan flops, chains, spares and a
 final legalization), `signoff run --early` on that database and the
-floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 7 min 36 s on 7 cores beside a full run (commit c2a9647; 7 min 0 s at 616b4d9, 8 min 8 s on 5 cores at 905e478). Detailed placement repair and everything after it
+floorplan and spare checks. From a fresh clone with an empty `HOME`, `bash .ci/run` took 12 min 15 s on 7 cores beside a full run (commit 370cd69; 7 min 36 s at c2a9647, 8 min 8 s on 5 cores at 905e478). Detailed placement repair and everything after it
 belong to `make signoff`. Other targets:
 
 | target | does |
