@@ -425,12 +425,12 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
    * - :doc:`r33_release_1_3` (run 35)
      - 076c33f
-     - RUN35_STAGE
-     - RUN35_WNS
-     - RUN35_TNS
-     - RUN35_HOLD
+     - both revisions from a clean checkout; revision A SIGNOFF PASS (29 passed); revision B not finished at the time of the record
+     - +0.353
      - 0
-     - RUN35_DRC
-     - RUN35_AREA
-     - RUN35_CELLS
-     - 47.5% at global placement
+     - +0.032
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets, 3.248 m
+     - 0.653
+     - 59,819 placed
+     - 47.6% at global placement (check)

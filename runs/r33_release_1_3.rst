@@ -81,7 +81,7 @@ the decision registers load in every clock. Run 34 (667112e) was stopped
 at placement when the idle-deck rule below changed the RTL once more.
 
 Run 35 (076c33f) is the clean-checkout run of release 1.3 (``make -k -j3
-signoff``, 8 threads, from 22:00).
+signoff``, 8 threads).
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,18 @@ signoff``, 8 threads, from 22:00).
      - / +0.342
      - -1.802 / stopped
      - -2.031 / -0.620
+   * - routed, before the first route repair
+     - 
+     - 
+     - -1.157
+   * - after the first and second route repair
+     - / +0.519
+     - 
+     - -0.436 / +0.353
+   * - sign-off (extracted, 5% OCV), setup ss / hold ff
+     - +0.519 / +0.047
+     - 
+     - +0.353 / +0.032
 
 Run 35's worst path at the end of global route is not in the vector queue
 but the pass-through output ``pt_out[19]``: its east-stage register was
@@ -123,3 +135,39 @@ rotation their block (0, 0) and a realignment in every field. Commit
 deck has left it. ``lock_loss``'s third scenario (deck 3 without field
 starts for four fields) checks that every block of decks 0 to 2 has its
 own vector.
+
+Result
+------
+
+Revision A of run 35 gave SIGNOFF PASS (29 passed; frozen, rebuilt,
+levels, faults and record not applicable)::
+
+    PASS  slack        42 of 42 items passed
+        setup/func/ss_100C_1v60 0.35262 ns, u_prev_field.u_vector_queue.vec_head_first to ...req_count[2]
+        hold/func/ff_n40C_1v95 0.031713 ns, u_front.u_window.arrival[979]
+    PASS  crossings    5 of 5 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS sahand_doc: 29 passed
+
+The crossing table lists ``rst_n`` into the two release stages of
+``u_core_reset`` and of ``u_ring_node.u_core_ready`` only, and nothing is
+unlisted. The own scripts that had finished (floorplan and spare checks,
+scan shift, four-state check, latency at 17 directions) passed. The
+first route repair buffered the loads of four ``pt_out`` registers that
+were of the largest size, and the second buffered two of those buffers'
+loads again; the worst path went from -0.436 ns after the first pass to
++0.353 ns, and it is now the vector queue's conclusion into its request
+count.
+
+Revision B's ECO on run 35's A found the address decode as the inverse of
+``_21315_`` and the access strobe as the inverse of ``_21284_``, put an
+``inv_2`` beside the decode (both came inverted), and needed no buffer by
+the new drive check (35 fF against 209.7 fF). After its first diode round
+change 1 used 1 cell and 1 diode and change 2 27 cells and 1 diode, with
+2 diodes on nets of A. Its last route, GDS, sign-off, spare check, XOR and
+sticky-flag check had not finished when this record was written, so
+revision B of release 1.3 is not signed off and ``--release`` was not run.
+
+Not done: the pass-through stages are not held at their edges by the flow
+(the RTL comment says they are), and run 35's figures for the clock record
+and the timing margin report were not read into this record.

@@ -3,19 +3,19 @@ sahand_doc,bench_cycles,25741
 sahand_doc,bench_latency_excess_clocks,72
 sahand_doc,bench_latency_spread_clocks,0
 sahand_doc,bench_pairs_per_clock,1
-sahand_doc,cell_area_um2,624778
+sahand_doc,cell_area_um2,653389
 sahand_doc,core_area_um2,4.09575e+06
 sahand_doc,die_area_um2,4.20361e+06
-sahand_doc,excepted_endpoints,870
+sahand_doc,excepted_endpoints,872
 sahand_doc,exceptions,18
-sahand_doc,hold_slack_ns,0.030657
+sahand_doc,hold_slack_ns,0.031713
 sahand_doc,max_delays_ns,12.35
 sahand_doc,period_ns,12.35
-sahand_doc,power_mw,152.409
-sahand_doc,setup_slack_ns,0.013527
-sahand_doc,synth_cells,50161
-sahand_doc,timed_endpoints,50276
-sahand_doc,wire_length_um,3.11892e+06
+sahand_doc,power_mw,156.728
+sahand_doc,setup_slack_ns,0.352622
+sahand_doc,synth_cells,52366
+sahand_doc,timed_endpoints,53837
+sahand_doc,wire_length_um,3.24808e+06
 sahand_doc_revb,bench_cycles,25741
 sahand_doc_revb,bench_latency_excess_clocks,72
 sahand_doc_revb,bench_latency_spread_clocks,0

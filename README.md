@@ -17,21 +17,25 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.3 is built from one clean checkout; see the section
-"Release 1.3" for what is signed off.** Release 1.3 repairs five defects
-of release 1.2 that lost or corrupted previous-field data or broke the
-reset rules (the design review's rows D1 to D5): the vector queue now
-assigns a late ``first`` to its own field and serves decks out of lock
-without disturbing the decks in lock, every fetch point gets its lookup,
-the ring node synchronizes its core-ready level once more, and
+**Status: release 1.3's revision A is signed off; its revision B was
+still being built when this record was written.** Release 1.3 repairs
+five defects of release 1.2 that lost or corrupted previous-field data or
+broke the reset rules (the design review's rows D1 to D5): the vector
+queue now assigns a late ``first`` to its own field and serves decks out
+of lock without disturbing the decks in lock, every fetch point gets its
+lookup, the ring node synchronizes its core-ready level once more, and
 ``axi_rready`` is low in a core reset. The rules that changed are in
 `doc/interface.rst` (sections "Motion vectors", "AXI4 read master" and
-"Resets"), the runs in `runs/r33_release_1_3.rst`. Release 1.1 (run 21,
-commit 905e478) and release 1.2 (run 32, commit f605716) were signed off
-with these defects; they are kept below for comparison. The sign-off
-command `signoff` is a required tool of the project (see "Tools").
-
-RELEASE13_STATUS
+"Resets"), the runs in `runs/r33_release_1_3.rst`. Run 35, one `make -k
+-j3 signoff` from a clean checkout of commit 076c33f, gave SIGNOFF PASS
+for `sahand_doc` (29 passed), and the own scripts that had finished
+passed. Its revision B (ECO, GDS, sign-off, spare check, XOR, sticky-flag
+check) had not finished, so release 1.3 is not signed off as a whole and
+`--release` was not run. Releases 1.1 (run 21, commit 905e478) and 1.2
+(run 32, commit f605716) stay signed off as they were built, with the five
+defects. `signoff/pending` is empty (the locked list has no rows). The
+sign-off command `signoff` is a required tool of the project (see
+"Tools").
 
 ## Release 1.3
 
@@ -41,7 +45,22 @@ threads. To rebuild it, check out 076c33f, link `build/` to an empty
 folder and run `make -k -j3 signoff`. SRAM timing, power and IR drop rest
 on the kit's typical-only SRAM models, so those figures are estimates.
 
-RELEASE13_TABLE
+| target | release 1.3 (run 35, revision A) | met |
+|---|---|---|
+| the five defects repaired, each with a test that fails on release 1.2's RTL | late_first (two scenarios), lock_loss (three), line_cut, arready_hold, the ring-edge probes of resets, `axi_rready` in the bench and the four-state check | yes |
+| setup at ss 1.60 V 100 C with 5% OCV, TNS 0 | func +0.353 ns (`vec_head_first` to `req_count[2]` in the vector queue), tt +3.297, ff +4.255; shift +3.452 ns at ss | yes |
+| hold at ss and ff | +0.311, +0.110 and +0.032 ns at ss, tt and ff, both modes | yes |
+| slew, capacitance, fanout, antennas | 0 pins over at any corner (worst slew a raw store's `addr0[8]` 1.342 ns against 1.5 ns); 0 antenna nets | yes |
+| clocks | `clk` mean insertion 3.400 ns at ss, register skew 0.638 ns; clock slew at most 132.9 ps; port-register skew 0.543 ns | yes |
+| bench, coverage 90%, mutants | 16 of 16 runs pass, gate-level runs pass; 99.09% lines, 98.61% branches; 29 of 30 and 16 of 20 mutants (release 1.1: 29 and 16) | yes |
+| crossings | pass; `rst_n` reaches only the release stages of its three synchronizers, nothing unlisted | yes |
+| cells, utilization 44% to 48% | 52,366 synthesized (limit 70,000), 59,819 placed, 0.653 mm2; 47.6% of 1.199 mm2 at global placement | yes |
+| IR drop, DRC, LVS, routing | 0.033% per rail (estimate); 0 KLayout markers; LVS clean; 0 router violations, 3.248 m of wire | yes |
+| scan, spares | 8 chains of 1,560 or 1,561 flops, shift simulation passes; spares 3.46%, worst reach 105.1 um | yes |
+| latency, throughput | line + 72 at 9 and 17 directions, spread 0; 1.0000 pairs per clock | yes |
+| power on the workload at tt (estimate) | 156.7 mW (release 1.2: 154.2 mW); clock network 33.2 mW by `make clock-power` | no limit |
+| revision B | ECO on run 35's A, after its first diode round: change 1 on 1 cell and 1 diode, change 2 on 27 cells and 1 diode, 2 diodes on nets of A (from the ECO's log); its last route, GDS, sign-off, spare check and XOR had not finished | no |
+| `--release` on both | not run | no |
 
 ## Targets and results of release 1.1
 
