@@ -139,6 +139,10 @@ own vector.
 Result
 ------
 
+.. image:: r35_routed.png
+   :alt: Run 35, revision A, routed
+
+
 Revision A of run 35 gave SIGNOFF PASS (29 passed; frozen, rebuilt,
 levels, faults and record not applicable)::
 
