@@ -166,9 +166,9 @@ count.
 Revision B's ECO on run 35's A found the address decode as the inverse of
 ``_21315_`` and the access strobe as the inverse of ``_21284_``, put an
 ``inv_2`` beside the decode (both came inverted), and needed no buffer by
-the new drive check (35 fF against 209.7 fF). After its first diode round
-change 1 used 1 cell and 1 diode and change 2 27 cells and 1 diode, with
-2 diodes on nets of A. Its last route, GDS, sign-off, spare check, XOR and
+the new drive check (35 fF against 209.7 fF). Change 1 used 1 cell and 1
+diode and change 2 27 cells and 2 diodes (the second in its second diode
+round, on the next-state net of flag 1), with 2 diodes on nets of A. Its last route, GDS, sign-off, spare check, XOR and
 sticky-flag check had not finished when this record was written, so
 revision B of release 1.3 is not signed off and ``--release`` was not run.
 

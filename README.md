@@ -59,7 +59,7 @@ on the kit's typical-only SRAM models, so those figures are estimates.
 | scan, spares | 8 chains of 1,560 or 1,561 flops, shift simulation passes; spares 3.46%, worst reach 105.1 um | yes |
 | latency, throughput | line + 72 at 9 and 17 directions, spread 0; 1.0000 pairs per clock | yes |
 | power on the workload at tt (estimate) | 156.7 mW (release 1.2: 154.2 mW); clock network 33.2 mW by `make clock-power` | no limit |
-| revision B | ECO on run 35's A, after its first diode round: change 1 on 1 cell and 1 diode, change 2 on 27 cells and 1 diode, 2 diodes on nets of A (from the ECO's log); its last route, GDS, sign-off, spare check and XOR had not finished | no |
+| revision B | ECO on run 35's A, from its log: change 1 on 1 cell and 1 diode, change 2 on 27 cells and 2 diodes (the second in its second diode round), 2 diodes on nets of A; its last route, GDS, sign-off, spare check and XOR had not finished | no |
 | `--release` on both | not run | no |
 
 ## Targets and results of release 1.1
