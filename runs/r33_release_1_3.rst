@@ -168,9 +168,20 @@ Revision B's ECO on run 35's A found the address decode as the inverse of
 ``inv_2`` beside the decode (both came inverted), and needed no buffer by
 the new drive check (35 fF against 209.7 fF). Change 1 used 1 cell and 1
 diode and change 2 27 cells and 2 diodes (the second in its second diode
-round, on the next-state net of flag 1), with 2 diodes on nets of A. Its last route, GDS, sign-off, spare check, XOR and
-sticky-flag check had not finished when this record was written, so
-revision B of release 1.3 is not signed off and ``--release`` was not run.
+round, on the next-state net of flag 1), with 2 diodes on nets of A. Its
+last route had 0 violations, but that net stayed over the antenna ratio::
+
+    eco: 0 routing violations after spare diode round 2
+    eco: 5 spare diodes connected, 1 nets break the antenna rule revb_scratch_next_1
+    eco: scratch_flag uses 29 spare cells in all
+
+Revision B's GDS, sign-off, spare check, XOR and sticky-flag check had not
+finished when this record was written, so revision B of release 1.3 is
+not signed off and ``--release`` was not run. The antenna miss on a net of
+the ECO's own is the next work on the script (a third diode on one net adds
+little; the net's met3 trunk needs a shorter span or a met4 jump).
+
+
 
 Not done: the pass-through stages are not held at their edges by the flow
 (the RTL comment says they are), and run 35's figures for the clock record

@@ -29,8 +29,9 @@ lookup, the ring node synchronizes its core-ready level once more, and
 "Resets"), the runs in `runs/r33_release_1_3.rst`. Run 35, one `make -k
 -j3 signoff` from a clean checkout of commit 076c33f, gave SIGNOFF PASS
 for `sahand_doc` (29 passed), and the own scripts that had finished
-passed. Its revision B (ECO, GDS, sign-off, spare check, XOR, sticky-flag
-check) had not finished, so release 1.3 is not signed off as a whole and
+passed. Its revision B's ECO ended with one of its own nets over the
+antenna ratio, and its sign-off, spare check, XOR and sticky-flag check
+had not finished, so release 1.3 is not signed off as a whole and
 `--release` was not run. Releases 1.1 (run 21, commit 905e478) and 1.2
 (run 32, commit f605716) stay signed off as they were built, with the five
 defects. `signoff/pending` is empty (the locked list has no rows). The
@@ -59,7 +60,7 @@ on the kit's typical-only SRAM models, so those figures are estimates.
 | scan, spares | 8 chains of 1,560 or 1,561 flops, shift simulation passes; spares 3.46%, worst reach 105.1 um | yes |
 | latency, throughput | line + 72 at 9 and 17 directions, spread 0; 1.0000 pairs per clock | yes |
 | power on the workload at tt (estimate) | 156.7 mW (release 1.2: 154.2 mW); clock network 33.2 mW by `make clock-power` | no limit |
-| revision B | ECO on run 35's A, from its log: change 1 on 1 cell and 1 diode, change 2 on 27 cells and 2 diodes (the second in its second diode round), 2 diodes on nets of A; its last route, GDS, sign-off, spare check and XOR had not finished | no |
+| revision B | ECO on run 35's A (from its log): 0 routing violations; change 1 on 1 cell and 1 diode, change 2 on 27 cells and 2 diodes, 2 diodes on nets of A; one new net, `revb_scratch_next_1`, still over the antenna ratio after the script's two diode rounds, so its antenna check will fail; GDS, sign-off, spare check and XOR had not finished | no |
 | `--release` on both | not run | no |
 
 ## Targets and results of release 1.1
