@@ -181,8 +181,6 @@ not signed off and ``--release`` was not run. The antenna miss on a net of
 the ECO's own is the next work on the script (a third diode on one net adds
 little; the net's met3 trunk needs a shorter span or a met4 jump).
 
-
-
 Not done: the pass-through stages are not held at their edges by the flow
 (the RTL comment says they are), and run 35's figures for the clock record
 and the timing margin report were not read into this record.
