@@ -1168,13 +1168,30 @@ broke the ratio, which took change 2 over 30 cells with the diodes. Release
 1.1's double spacing on new nets was dropped with this, since it made the
 router reroute revision A's long repeater nets along the new ones.
 
+The fusion rule takes no spare gate where revision A's netlist allows it.
+The script tries each input of the cells that feed only ``det_only_hit``'s D
+pin, tied low and tied high on eight sets of random words, and the first
+input that then gives the new function goes to the tie cell of the nearest
+spare cluster. In the A of release 1.3 the D pin's driver is an a211oi_1
+whose C1 input comes from a nor2_1 of ``recent`` and one other term, and with
+that term tied low C1 carries ``!recent``, which makes the a211oi_1 compute
+``det_hit && !late_rf_hit && recent``. An AND gate at the nearest spare, as
+in earlier releases, sat 115 um from the a211oi_1 and loaded it with 35.4 fF
+against its 26.56 fF limit (run 35). Where no input serves, the AND gate
+goes to the spare nearest the weaker of its two drivers.
+
 Each sticky flag takes the free spare flop whose longest wire is the
 smallest share of its driver's limit, and a spare buffer splits the wire
 that carries the 0xFF test from the history's read registers to the flags.
 Each keep gate takes the spare nand2_2 within 130 um of its write-data
 register that lies nearest its flag, and the read select is a mux2_2 fed by
-an inv_2 beside the address decode's weak a221oi_1. A net that breaks the
-antenna rule afterwards, touched or not, gets a spare diode of the nearest
+an inv_2 beside the address decode's weak a221oi_1. Where a next-state wire
+would load its a22o_2 with more than 70% of the gate's limit at 0.25 fF/um,
+a spare buf_2 a quarter of the way to the read register drives the rest.
+Flag 1's net, 730 um long without it, measured 195.4 fF against 187.7 fF in
+run 35 and broke the antenna ratio at the flag's D pin, which sits beside
+the gate and so on the met3 trunk. A net that breaks the antenna rule
+afterwards, touched or not, gets a spare diode of the nearest
 cluster and is routed again. The diode counts with its change, or as
 ``antenna_only`` where the router only moved the net.
 

@@ -57,6 +57,7 @@ expr {srand(1905)}
 array set cell_expr {}
 array set cut_value {}
 array set value_cache {}
+array set pin_value {}
 
 proc output_function {master pin} {
     global cell_expr mask
@@ -93,7 +94,7 @@ proc output_function {master pin} {
 }
 
 proc net_value {net} {
-    global cut_value value_cache mask
+    global cut_value value_cache mask pin_value
     set name [$net getName]
     if {[info exists value_cache($name)]} {
         return $value_cache($name)
@@ -106,7 +107,11 @@ proc net_value {net} {
         if {[llength $function]} {
             foreach pin [lindex $function 0] {
                 set input [pin_net $inst $pin]
-                set in($pin) [expr {$input eq "NULL" ? 0 : [net_value $input]}]
+                if {[info exists pin_value([$inst getName]/$pin)]} {
+                    set in($pin) $pin_value([$inst getName]/$pin)
+                } else {
+                    set in($pin) [expr {$input eq "NULL" ? 0 : [net_value $input]}]
+                }
             }
             set result [expr "([lindex $function 1]) & $mask"]
         }
@@ -415,18 +420,50 @@ set earlier_guides [all_guides]
 
 global_route -start_incremental
 
+# Output capacitance limits at ss, from the slow Liberty file
+proc output_limit {master} {
+    global slow_lib liberty_text
+    if {![info exists liberty_text]} {
+        set file [open $slow_lib]
+        set liberty_text [read $file]
+        close $file
+    }
+    set start [string first "cell (\"$master\")" $liberty_text]
+    set output [expr {$start < 0 ? -1 : [string first {direction : "output"} $liberty_text $start]}]
+    if {$output < 0 || ![regexp -start $output {max_capacitance : ([0-9.]+)} $liberty_text -> limit]} {
+        error "eco: no output capacitance limit for $master in $slow_lib"
+    }
+    return [expr {$limit * 1000.0}]
+}
+
+proc distance_um {first second} {
+    global dbu
+    return [expr {double(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) / $dbu}]
+}
+
+proc span_um {places} {
+    global dbu
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
 # det_only_hit: the detector-only hit counts on a recent line pair
 set detector [register_of u_repair.u_detector.det_only_hit]
 set detector_d [pin_net $detector D]
 set detector_old [net_value $detector_d]
-set deck_low [register_value u_repair.u_detector.late[5]]
-set deck_high [register_value u_repair.u_detector.late[6]]
-set recent_value 0
-for {set deck 0} {$deck < 4} {incr deck} {
-    set select [expr {(($deck & 1) ? $deck_low : ~$deck_low) & (($deck & 2) ? $deck_high : ~$deck_high)}]
-    set recent_value [expr {$recent_value | ($select & [register_value u_repair.u_history.g_deck\[$deck\].hist_recent])}]
+proc recent_word {} {
+    global mask
+    set deck_low [register_value u_repair.u_detector.late[5]]
+    set deck_high [register_value u_repair.u_detector.late[6]]
+    set recent 0
+    for {set deck 0} {$deck < 4} {incr deck} {
+        set select [expr {(($deck & 1) ? $deck_low : ~$deck_low) & (($deck & 2) ? $deck_high : ~$deck_high)}]
+        set recent [expr {$recent | ($select & [register_value u_repair.u_history.g_deck\[$deck\].hist_recent])}]
+    }
+    return [expr {$recent & $mask}]
 }
-set recent_value [expr {$recent_value & $mask}]
+set recent_value [recent_word]
 set recent [find_signal [list $detector_d] 6 $recent_value]
 if {![llength $recent]} {
     puts "eco: no net carries recent, built from the history registers"
@@ -440,8 +477,106 @@ if {![llength $recent]} {
     set recent [list [add_gate det_only_hit recent mux2_2 [list A0 $pair_low A1 $pair_high S [find_net u_repair.u_detector.late[6]]] [list $detector]] 1]
 }
 puts "eco: recent is [expr {[lindex $recent 1] ? "" : "the inverse of "}]net [[lindex $recent 0] getName]"
-set detector_new [combine det_only_hit det_only_hit_d [list $detector_d 1] $recent 1 [list $detector]]
-connect_pin $detector D [lindex $detector_new 0]
+set detector_expected [expr {$detector_old & $recent_value & $mask}]
+
+# A cell of the D net's cone whose output feeds nothing else may take one
+# input from a tie net instead, where that gives the new function. In run
+# 35 the AND gate sat at the nearest spare, 115 um from the D net's driver
+# (an a211oi_1), and loaded it with 35.4 fF against 26.56 fF; the rewired
+# input adds no load to the cone.
+proc sole_load {net inst} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]] && [$iterm getInst] ne $inst} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc combinational {inst} {
+    return [expr {[$inst findITerm CLK] eq "NULL" && [$inst findITerm GATE] eq "NULL" && [llength [output_function [[$inst getMaster] getName] [output_pin $inst]]]}]
+}
+
+set cone {}
+set detector_driver [[driver_of $detector_d] getInst]
+if {[combinational $detector_driver] && [sole_load $detector_d $detector]} {
+    lappend cone $detector_driver
+    foreach iterm [$detector_driver getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "NULL" && [combinational [$driver getInst]] && [sole_load [$iterm getNet] $detector_driver]} {
+            lappend cone [$driver getInst]
+        }
+    }
+}
+# Each trial runs on eight sets of random words
+set saved_cuts [array get cut_value]
+set rewire {}
+foreach inst $cone {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach tie {LO HI} {
+            set key [$inst getName]/[[$iterm getMTerm] getName]
+            set found 1
+            for {set round 0} {$round < 8 && $found} {incr round} {
+                array unset cut_value
+                array unset value_cache
+                set expected [expr {[net_value $detector_d] & [recent_word]}]
+                set pin_value($key) [expr {$tie eq "HI" ? $mask : 0}]
+                array unset value_cache
+                set found [expr {[net_value $detector_d] == $expected}]
+                unset pin_value($key)
+            }
+            array unset cut_value
+            array set cut_value $saved_cuts
+            array unset value_cache
+            if {$found} {
+                set rewire [list $inst [[$iterm getMTerm] getName] $tie]
+                break
+            }
+        }
+        if {[llength $rewire]} break
+    }
+    if {[llength $rewire]} break
+}
+
+if {[llength $rewire]} {
+    lassign $rewire inst pin tie
+    set place [centre $inst]
+    set best ""
+    foreach spare [$block getInsts] {
+        if {![regexp $spare_pattern [$spare getName] -> cluster] || [[$spare getMaster] getName] ne $tie_cell || [pin_net $spare $tie] eq "NULL"} continue
+        set distance [distance_um $place [centre $spare]]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $spare
+            set best_distance $distance
+            set best_cluster $cluster
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no spare tie cell drives $tie"
+    }
+    set current_change det_only_hit
+    connect_pin $inst $pin [pin_net $best $tie]
+    lassign [centre $best] tie_x tie_y
+    lappend rows [list det_only_hit tie_[string tolower $tie] [$best getName] $tie_cell $best_cluster \
+        [format %.2f [expr {double($tie_x) / $dbu}]] [format %.2f [expr {double($tie_y) / $dbu}]] [format %.1f $best_distance]]
+    incr used_count(det_only_hit)
+    puts "eco: det_only_hit by [$inst getName]/$pin on the $tie net of [$best getName], [format %.0f $best_distance] um away"
+} else {
+    # The AND gate goes beside the weaker of its two drivers
+    set weakest ""
+    foreach net [list $detector_d [lindex $recent 0]] {
+        set driver [[driver_of $net] getInst]
+        set limit [output_limit [[$driver getMaster] getName]]
+        if {$weakest eq "" || $limit < $weakest_limit} {
+            set weakest $driver
+            set weakest_limit $limit
+        }
+    }
+    set detector_new [combine det_only_hit det_only_hit_d [list $detector_d 1] $recent 1 [list $detector] [centre $weakest]]
+    connect_pin $detector D [lindex $detector_new 0]
+}
 
 # Scratch flags: sources
 set status_write [register_of u_reg_file.status_write]
@@ -510,34 +645,6 @@ if {![llength $access_signal]} {
 }
 foreach {name signal} [list address $address_signal access $access_signal] {
     puts "eco: $name is [expr {[lindex $signal 1] ? "" : "the inverse of "}]net [[lindex $signal 0] getName]"
-}
-
-# Output capacitance limits at ss, from the slow Liberty file
-proc output_limit {master} {
-    global slow_lib liberty_text
-    if {![info exists liberty_text]} {
-        set file [open $slow_lib]
-        set liberty_text [read $file]
-        close $file
-    }
-    set start [string first "cell (\"$master\")" $liberty_text]
-    set output [expr {$start < 0 ? -1 : [string first {direction : "output"} $liberty_text $start]}]
-    if {$output < 0 || ![regexp -start $output {max_capacitance : ([0-9.]+)} $liberty_text -> limit]} {
-        error "eco: no output capacitance limit for $master in $slow_lib"
-    }
-    return [expr {$limit * 1000.0}]
-}
-
-proc distance_um {first second} {
-    global dbu
-    return [expr {double(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) / $dbu}]
-}
-
-proc span_um {places} {
-    global dbu
-    set xs [lmap place $places {lindex $place 0}]
-    set ys [lmap place $places {lindex $place 1}]
-    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
 }
 
 # Scratch flags: one spare flop each, on the clock leaf, reset and chain of
@@ -655,6 +762,22 @@ for {set deck 0} {$deck < 4} {incr deck} {
     set keep [add_gate scratch_flag scratch_keep_$deck nand2_2 [list A $strobe B $hold_bit] {} [dict get $keep_places $deck]]
     set next [add_gate scratch_flag scratch_next_$deck a22o_2 [list A1 $flag A2 $keep B1 [lindex $enables $deck] B2 [lindex $word_full 0]] {} [centre $flop]]
     connect_pin $flop D $next
+
+    # A next-state wire longer than the gate can drive gets a spare buffer
+    # a quarter of the way to the read register. In run 35 flag 1 sat
+    # 730 um from its read register, where its enable's driver holds it,
+    # and its next-state net measured 195.4 fF against 187.7 fF and broke
+    # the antenna ratio at the flag's D pin on its met3 trunk (6,115
+    # against 3,126 with two diodes). The short first part keeps the D pin
+    # within the ratio, and the buffer drives the rest.
+    set read_place [centre [lindex $read_backs $deck]]
+    set next_load [expr {[distance_um [centre $flop] $read_place] * $wire_fF_per_um}]
+    if {$next_load > 0.7 * $next_limit} {
+        lassign [centre $flop] flop_x flop_y
+        set buffer_place [list [expr {round($flop_x + ([lindex $read_place 0] - $flop_x) / 4.0)}] [expr {round($flop_y + ([lindex $read_place 1] - $flop_y) / 4.0)}]]
+        set next [add_gate scratch_flag scratch_next_buffer_$deck buf_2 [list A $next] {} $buffer_place]
+        puts "eco: scratch_flag\[$deck\] next state about [format %.0f $next_load] fF to its read register, buffered"
+    }
     lappend nexts $next
 }
 
