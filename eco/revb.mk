@@ -75,11 +75,20 @@ $(REVB)/eco.key: $(REVB_START) FORCE
 	@test -f "$(REVB_START)" || { echo "$(REVB_START) is missing"; exit 1; }
 	$(call revb_key,$@,$(REVB_ECO_FILES),$(REVB_START) $(NUM_CORES))
 
-# A failed run leaves no outputs behind, so that make runs it again
+# A failed run leaves no outputs behind, so that make runs it again. An
+# attempt that ends in DRT-1231 leaves the nets to route again in
+# eco_unroute.txt, and the next of at most three starts from the database.
 $(REVB_ECO_OUT) &: $(REVB)/eco.key $(REVB)/macros/done
-	@rm -f $(REVB_ECO_OUT)
-	BUILD_DIR=$(REVB) REVB_START=$(REVB_START) $(OPENROAD) flow/eco_revb.tcl 2>&1 | tee $(REVB)/eco.log; \
-	    test $${PIPESTATUS[0]} -eq 0 || { rm -f $(REVB_ECO_OUT); exit 1; }
+	@rm -f $(REVB_ECO_OUT) $(REVB)/eco_unroute.txt $(REVB)/eco_attempt_*.log
+	@for attempt in 1 2 3; do \
+	    echo "BUILD_DIR=$(REVB) REVB_START=$(REVB_START) $(OPENROAD) flow/eco_revb.tcl (attempt $$attempt)"; \
+	    BUILD_DIR=$(REVB) REVB_START=$(REVB_START) $(OPENROAD) flow/eco_revb.tcl 2>&1 | tee $(REVB)/eco.log; \
+	    status=$${PIPESTATUS[0]}; \
+	    cp $(REVB)/eco.log $(REVB)/eco_attempt_$$attempt.log; \
+	    if [ $$status -eq 0 ]; then exit 0; fi; \
+	    grep -q 'eco: DRT-1231, the stage must start again' $(REVB)/eco.log || break; \
+	done; \
+	rm -f $(REVB_ECO_OUT); exit 1
 
 $(REVB)/gds.key: $(REVB)/final.def $(REVB)/macros/done FORCE
 	$(call revb_key,$@,$(REVB)/final.def flow/gds.py $(GDS_TECH) $(REVB_GDS_LEFS) $(GDS_LIBS),$(SRAMS))

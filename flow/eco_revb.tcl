@@ -860,6 +860,25 @@ foreach change {det_only_hit scratch_flag} {
 # pins with several ports (RESET_B of sdfrtp, 110 nets) were routed from
 # scratch as well, for fear of DRT-1231, and the new wiring of revision A's
 # nets moved their capacitance; the retry below covers that error.
+#
+# A net whose pin had no access point in an earlier attempt of this stage
+# loses its wires here as well. Retried within one session, as up to run
+# 35, the second route of run 36's ECO stayed at 314 violations from its
+# tenth iteration on, so the stage now starts again from the database.
+set unroute_file $build_dir/eco_unroute.txt
+if {[file exists $unroute_file]} {
+    set file [open $unroute_file]
+    foreach name [split [string trim [read $file]] \n] {
+        if {$name eq ""} continue
+        if {[$block findNet $name] eq "NULL"} {
+            error "eco: $unroute_file names no net $name"
+        }
+        puts "eco: $name is routed again, after DRT-1231 in an earlier attempt"
+        dict set touched $name 1
+        dict set lost $name 1
+    }
+    close $file
+}
 set destroyed 0
 dict for {name _} $lost {
     set net [$block findNet $name]
@@ -938,17 +957,18 @@ foreach net [$block getNets] {
 puts "eco: $planned new nets on planned guides"
 
 # A pin that the router finds without access point (DRT-1231) is on a net
-# that was not touched. Its wires go too, and the route runs again.
+# that was not touched. Its net is written down for the next attempt, which
+# the make target starts.
 set drc_report $build_dir/eco_drc.rpt
 set route_log $build_dir/eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1]} message]} break
+if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -via_in_pin_bottom_layer li1 -via_in_pin_top_layer li1 -verbose 1]} message]} {
     set file [open $route_log]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
     close $file
-    if {$attempt >= 4 || ![llength $pins]} {
+    if {![llength $pins]} {
         error $message
     }
+    set file [open $unroute_file a]
     foreach {line pin_name} $pins {
         set split [string last / $pin_name]
         set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
@@ -956,12 +976,11 @@ for {set attempt 1} {1} {incr attempt} {
             error "eco: no cell for $pin_name"
         }
         set net [pin_net $inst [string range $pin_name [expr {$split + 1}] end]]
-        puts "eco: DRT-1231 on $pin_name, net [$net getName] is routed again"
-        dict set touched [$net getName] 1
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+        puts $file [$net getName]
+        puts "eco: DRT-1231 on $pin_name, net [$net getName] is left for the next attempt"
     }
+    close $file
+    error "eco: DRT-1231, the stage must start again"
 }
 set violations 0
 if {[file exists $drc_report]} {
