@@ -1157,6 +1157,12 @@ some of them down to the die edge and back. The guides that the database
 keeps are no help either, since they are the last global route's and not
 those of the wires.
 
+The router can stop on a pin of an untouched net that has no access point
+(DRT-1231). A second route in the same session then stalled at 314
+violations in run 36, so the attempt ends there and the make target starts
+the stage again from revision A's database, with that net's wires removed
+along with those of the touched nets. It makes at most three attempts.
+
 The new nets run 300 to 860 um between the history in the west and the
 ring registers in the east, far beyond the 80 um or so of met3 that a gate
 can see alone before the antenna ratio of 400 is reached. Their guides are

@@ -425,7 +425,7 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
    * - :doc:`r33_release_1_3` (run 35)
      - 076c33f
-     - both revisions from a clean checkout; revision A SIGNOFF PASS (29 passed); revision B not finished at the time of the record
+     - both revisions from a clean checkout; revision A SIGNOFF PASS (29 passed); revision B's sign-off stopped before its DRC with antenna and electrical failures on the ECO's own nets
      - +0.353
      - 0
      - +0.032
@@ -433,4 +433,26 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0 router violations, 0 KLayout markers, 0 antenna nets, 3.248 m
      - 0.653
      - 59,819 placed
+     - 47.6% at global placement (check)
+   * - :doc:`r33_release_1_3` (run 35, ECO trial)
+     - 6792027
+     - revision B's fixed ECO script on a copy of run 35's A; every check of B's sign-off but ``record`` passes (30 passed)
+     - +0.353
+     - 0
+     - +0.032
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets, 3.257 m
+     - 0.653
+     - 59,819 placed, spares 1 and 30
+     - 
+   * - :doc:`r33_release_1_3` (run 36)
+     - 6eacd4e, 1367cf9
+     - make -k -j3 signoff from a clean checkout, revision B's stages again after the ECO fixes; A SIGNOFF PASS (29 passed, --release 30); B SIGNOFF FAIL on one capacitance and slew pin of A (48.62 against 47.62 fF)
+     - +0.389
+     - 0
+     - +0.034
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets, 3.248 m (B 3.257 m)
+     - 0.653
+     - 59,816 placed, spares 1 and 29
      - 47.6% at global placement (check)

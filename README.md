@@ -17,51 +17,62 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.3's revision A is signed off; its revision B was
-still being built when this record was written.** Release 1.3 repairs
-five defects of release 1.2 that lost or corrupted previous-field data or
-broke the reset rules (the design review's rows D1 to D5): the vector
-queue now assigns a late ``first`` to its own field and serves decks out
-of lock without disturbing the decks in lock, every fetch point gets its
-lookup, the ring node synchronizes its core-ready level once more, and
+**Status: release 1.3's revision A is signed off; its revision B fails one electrical check by 1 fF.** Release 1.3
+repairs five defects of release 1.2 that lost or corrupted previous-field
+data or broke the reset rules (the design review's rows D1 to D5): the
+vector queue now assigns a late ``first`` to its own field and serves decks
+out of lock without disturbing the decks in lock, every fetch point gets
+its lookup, the ring node synchronizes its core-ready level once more, and
 ``axi_rready`` is low in a core reset. The rules that changed are in
 `doc/interface.rst` (sections "Motion vectors", "AXI4 read master" and
-"Resets"), the runs in `runs/r33_release_1_3.rst`. Run 35, one `make -k
--j3 signoff` from a clean checkout of commit 076c33f, gave SIGNOFF PASS
-for `sahand_doc` (29 passed), and the own scripts that had finished
-passed. Its revision B's ECO ended with one of its own nets over the
-antenna ratio, and its sign-off, spare check, XOR and sticky-flag check
-had not finished, so release 1.3 is not signed off as a whole and
-`--release` was not run. Releases 1.1 (run 21, commit 905e478) and 1.2
-(run 32, commit f605716) stay signed off as they were built, with the five
-defects. `signoff/pending` is empty (the locked list has no rows). The
-sign-off command `signoff` is a required tool of the project (see
-"Tools").
+"Resets"), the runs in `runs/r33_release_1_3.rst`. Run 36, one `make -k
+-j3 signoff` from a clean checkout, gave SIGNOFF PASS for `sahand_doc` (29
+passed), every own script passed, and `signoff run --release` passed on
+revision A. Revision B passed every check but one (SIGNOFF FAIL, 29
+passed): the ECO's router moved `_00006_`, a net of A beside the new
+nets, the spare diode that then mended its antenna ratio took its
+`o21ai_1` driver to 48.62 fF against 47.62 fF (slew 1.518 ns against
+1.5 ns), and the XOR, spare check and sticky-flag check pass. The
+same script on run 35's A passed every check of revision B but the record
+(`runs/r33_release_1_3.rst`), so the miss is in how the diode step treats
+weak drivers, and it is the next work. Releases 1.1 (run 21, commit 905e478) and 1.2 (run 32, commit
+f605716) stay as they were built, with the five defects; release 1.2's
+revision B was never signed off. `signoff/pending` is empty (the locked
+list has no rows). The sign-off command `signoff` is a required tool of the
+project (see "Tools").
 
 ## Release 1.3
 
-Release 1.3's figures are from run 35 (`runs/r33_release_1_3.rst`), one
-`make -k -j3 signoff` from a clean checkout of commit 076c33f with 8
-threads. To rebuild it, check out 076c33f, link `build/` to an empty
-folder and run `make -k -j3 signoff`. SRAM timing, power and IR drop rest
-on the kit's typical-only SRAM models, so those figures are estimates.
+Release 1.3's figures are from run 36 (`runs/r33_release_1_3.rst`), one
+`make -k -j3 signoff` with 8 threads from a clean checkout of commit
+6eacd4e. Two fixes of the revision B ECO script were pulled into that
+checkout during the run: 6792027 before any revision B stage that reads
+the script, and 1367cf9 after the ECO stage's first run ended in a routing
+error, after which `make -k signoff-b` ran in the same checkout. Neither
+touches anything that revision A's stages read, and revision A was not
+built again. To rebuild the release, check out 1367cf9 or later, link
+`build/` to an empty folder and run `make -k -j3 signoff`. Detailed routing
+does not repeat exactly from run to run (the clock tree stage visits its
+taps in an order that changes between sessions), so a rebuild gives
+figures close to these, not equal. SRAM timing, power and IR drop rest on
+the kit's typical-only SRAM models, so those figures are estimates.
 
-| target | release 1.3 (run 35, revision A) | met |
-|---|---|---|
-| the five defects repaired, each with a test that fails on release 1.2's RTL | late_first (two scenarios), lock_loss (three), line_cut, arready_hold, the ring-edge probes of resets, `axi_rready` in the bench and the four-state check | yes |
-| setup at ss 1.60 V 100 C with 5% OCV, TNS 0 | func +0.353 ns (`vec_head_first` to `req_count[2]` in the vector queue), tt +3.297, ff +4.255; shift +3.452 ns at ss | yes |
-| hold at ss and ff | +0.311, +0.110 and +0.032 ns at ss, tt and ff, both modes | yes |
-| slew, capacitance, fanout, antennas | 0 pins over at any corner (worst slew a raw store's `addr0[8]` 1.342 ns against 1.5 ns); 0 antenna nets | yes |
-| clocks | `clk` mean insertion 3.400 ns at ss, register skew 0.638 ns; clock slew at most 132.9 ps; port-register skew 0.543 ns | yes |
-| bench, coverage 90%, mutants | 16 of 16 runs pass, gate-level runs pass; 99.09% lines, 98.61% branches; 29 of 30 and 16 of 20 mutants (release 1.1: 29 and 16) | yes |
-| crossings | pass; `rst_n` reaches only the release stages of its three synchronizers, nothing unlisted | yes |
-| cells, utilization 44% to 48% | 52,366 synthesized (limit 70,000), 59,819 placed, 0.653 mm2; 47.6% of 1.199 mm2 at global placement | yes |
-| IR drop, DRC, LVS, routing | 0.033% per rail (estimate); 0 KLayout markers; LVS clean; 0 router violations, 3.248 m of wire | yes |
-| scan, spares | 8 chains of 1,560 or 1,561 flops, shift simulation passes; spares 3.46%, worst reach 105.1 um | yes |
-| latency, throughput | line + 72 at 9 and 17 directions, spread 0; 1.0000 pairs per clock | yes |
-| power on the workload at tt (estimate) | 156.7 mW (release 1.2: 154.2 mW); clock network 33.2 mW by `make clock-power` | no limit |
-| revision B | ECO on run 35's A (from its log): 0 routing violations; change 1 on 1 cell and 1 diode, change 2 on 27 cells and 2 diodes, 2 diodes on nets of A; one new net, `revb_scratch_next_1`, still over the antenna ratio after the script's two diode rounds, so its antenna check will fail; GDS, sign-off, spare check and XOR had not finished | no |
-| `--release` on both | not run | no |
+| target | revision A (run 36) | revision B (run 36) | met |
+|---|---|---|---|
+| the five defects repaired, each with a test that fails on release 1.2's RTL | late_first (two scenarios), lock_loss (three), line_cut, arready_hold, the ring-edge probes of resets, `axi_rready` in the bench and the four-state check | the same bench on the patched RTL, 15 of 15 runs | yes |
+| setup at ss 1.60 V 100 C with 5% OCV, TNS 0 | func +0.389 ns (the fetch engine's `read_select[0]` to `window_old[41]`), tt +3.302, ff +4.256; shift +3.537 ns at ss | func +0.389 ns, tt +3.302, ff +4.255; shift +2.860 ns at ss (`ring_hold_address[1]` to `ring_ack_data[17]`, the new read path) | yes |
+| hold at ss and ff | +0.310, +0.110 and +0.034 ns at ss, tt and ff, both modes | +0.308, +0.110 and +0.033 ns | yes |
+| slew, capacitance, fanout, antennas | 0 pins over at any corner (worst capacitance 28.39 fF against 29.31 fF); 0 antenna nets | `_54667_/Y` 48.62 fF against 47.62 fF and 1.518 ns against 1.5 ns at ss in both modes (an `o21ai_1` of A whose net the ECO moved and a spare diode loaded); 0 antenna nets | A yes, B no |
+| clocks | `clk` at ss 2.991 / 3.399 / 3.651 ns min / mean / max, register skew 0.500 ns (0.660 ns with the SRAM pins); clock slew at most 134.1 ps; port-register skew 0.195 ns (`clk`), 0.544 ns (`ring_clk`) | same tree, frozen | yes |
+| bench, coverage 90%, mutants | 16 of 16 runs pass, gate-level runs pass; 99.09% lines, 98.61% branches; 29 of 30 and 16 of 20 mutants (release 1.1: 29 and 16) | 15 of 15 runs on the patched RTL, gate-level runs pass; coverage and mutants pass | yes |
+| crossings | pass; `rst_n` reaches only the release stages of its three synchronizers, nothing unlisted | pass | yes |
+| cells, utilization 44% to 48% | 52,366 synthesized (limit 70,000), 59,816 placed, 0.653 mm2; 47.6% of 1.199 mm2 at global placement | same cells | yes |
+| IR drop, DRC, LVS, routing | 0.033% per rail (estimate); 0 KLayout markers; LVS clean; 0 router violations, 3.248 m of wire | IR drop passes (estimate); 0 KLayout markers; LVS clean; 0 router violations, 3.257 m of wire | yes |
+| scan, spares | 8 chains of 1,560 or 1,561 flops, shift simulation passes; spares 3.46%, worst reach 105.1 um | change 1 on 1 spare cell (a tie), change 2 on 29 (1 of them a diode), 2 diodes on nets of A; no cell added, removed, moved or resized | yes |
+| metal-only revision B, equivalence | | 0 differences on the 30 layers below mcon; no cell added, removed, moved or resized; equivalence with the patched RTL, the RTL comparison and the sticky-flag check pass | yes |
+| latency, throughput | line + 72 at 9 and 17 directions, spread 0; 1.0000 pairs per clock | line + 72, spread 0 | yes |
+| power on the workload at tt (estimate) | 156.7 mW (release 1.2: 154.2 mW); clock network 33.2 mW by `make clock-power` | 156.7 mW (estimate) | no limit |
+| `--release` | SIGNOFF PASS (30 passed) | not run to its end, since electrical had failed | A yes, B no |
 
 ## Targets and results of release 1.1
 
