@@ -1022,7 +1022,56 @@ puts "eco: [llength $antenna_nets] nets break the antenna rule: $antenna_nets"
 # A net still over the ratio gets a spare diode of the nearest cluster, at
 # the gate pin that breaks the rule, and is routed again. The diode counts
 # with the change whose net it serves; nets that the router only moved count
-# as antenna_only.
+# as antenna_only. A diode and its wire load the driver, and in run 36 one
+# on a net of A took an o21ai_1 to 48.62 fF against 47.62 (its wire from
+# 93 to 200 um, the diode 89 um past the flop). A net of A whose driver
+# cannot take the diode at 80% of its limit (wire at 0.25 fF/um, the diode
+# wire counted from the gate pin) is routed again on planned guides instead,
+# which keep every load's via stack apart up to met3, and gets a diode in a
+# later round only where the driver then can take it.
+proc input_capacitance {master pin} {
+    global slow_lib liberty_text
+    output_limit $master
+    set start [string first "cell (\"$master\")" $liberty_text]
+    set next [string first "cell (" $liberty_text [expr {$start + 1}]]
+    set at [string first "pin (\"$pin\")" $liberty_text $start]
+    if {$at < 0 || ($next >= 0 && $at > $next) || ![regexp -start $at {capacitance : ([0-9.]+)} $liberty_text -> value]} {
+        error "eco: no capacitance for $master/$pin in $slow_lib"
+    }
+    return [expr {$value * 1000.0}]
+}
+
+proc load_estimate {net} {
+    global dbu
+    set load 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [expr {$load + [input_capacitance [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]}]
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set load [expr {$load + 0.25 * double([$wire getLength]) / $dbu}]
+    }
+    return $load
+}
+
+proc nearest_spare {master place} {
+    global pool
+    set master sky130_fd_sc_hd__$master
+    set best NULL
+    set best_distance 0
+    if {[info exists pool($master)]} {
+        foreach inst $pool($master) {
+            set distance [distance_um [centre $inst] $place]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+    }
+    return [list $best $best_distance]
+}
 proc antenna_pins {name} {
     global build_dir
     set file_name $build_dir/eco_antenna_net.rpt
@@ -1045,7 +1094,8 @@ proc antenna_pins {name} {
 }
 
 set diodes 0
-for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
+set planned_nets {}
+for {set attempt 1} {$attempt <= 3 && [llength $antenna_nets]} {incr attempt} {
     set rerouted {}
     foreach name $antenna_nets {
         set net [$block findNet $name]
@@ -1062,6 +1112,24 @@ for {set attempt 1} {$attempt <= 2 && [llength $antenna_nets]} {incr attempt} {
         }
         lassign [[$gate findITerm [string range $pin_name [expr {$split + 1}] end]] getAvgXY] ok x y
         set change [expr {[dict exists $net_change $name] ? [dict get $net_change $name] : "antenna_only"}]
+        if {$change eq "antenna_only"} {
+            set driver [driver_of $net]
+            lassign [nearest_spare diode_2 [list $x $y]] candidate distance
+            set limit [expr {$driver eq "NULL" ? 1e9 : [output_limit [[[$driver getInst] getMaster] getName]]}]
+            set load [expr {[load_estimate $net] + [input_capacitance sky130_fd_sc_hd__diode_2 DIODE] + 0.25 * $distance}]
+            if {$candidate ne "NULL" && $load > 0.8 * $limit} {
+                if {$name in $planned_nets} {
+                    puts "eco: $name keeps its antenna violation: its driver cannot take a diode ([format %.1f $load] against [format %.2f $limit] fF)"
+                    continue
+                }
+                planned_guides $net $lines
+                odb::dbWire_destroy [$net getWire]
+                lappend planned_nets $name
+                lappend rerouted $name
+                puts "eco: $name routed again on planned guides, since its driver cannot take a diode ([format %.1f $load] against [format %.2f $limit] fF)"
+                continue
+            }
+        }
         if {[catch {pick_spare $change antenna_$name diode_2 [list $x $y]} diode]} {
             puts "eco: $name keeps its antenna violation: $diode"
             continue
