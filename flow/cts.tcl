@@ -434,11 +434,17 @@ proc tap_setting {tap level size} {
     $tap swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
 }
 
+# Taps are visited by name, since array names of object handles come in an
+# order that changes from session to session
+proc taps_by_name {taps} {
+    return [lmap pair [lsort -index 0 [lmap tap $taps {list [$tap getName] $tap}]] {lindex $pair 1}]
+}
+
 proc tap_offsets {} {
     global tap_gates
     set offsets [bank_offsets]
     set result [dict create]
-    foreach tap [array names tap_gates] {
+    foreach tap [taps_by_name [array names tap_gates]] {
         set sum 0.0
         foreach name $tap_gates($tap) {
             set sum [expr {$sum + [lindex [dict get $offsets $name] 0]}]
@@ -494,7 +500,7 @@ proc adjust_taps {margin slew_limit rounds} {
     }
 
     # Each tap back on its best setting, then measured once more
-    foreach tap [array names tap_best] {
+    foreach tap [taps_by_name [array names tap_best]] {
         lassign $tap_best($tap) offset level size
         tap_setting $tap $level $size
     }
