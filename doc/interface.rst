@@ -316,9 +316,10 @@ odd. Each such read is one burst:
 
 An odd ``vy`` always gives two bursts, to the same address when the clamp
 makes the two lines one. Bursts are issued in fetch order and their beats
-are taken in the same order. A block whose vector is found waits for its
-address handshake in a queue of 3 blocks. A block that finds that queue full
-gets no burst and counts as late (``AXI_LATE``) at its first pair.
+are taken in the same order. A block whose vector is found waits in a queue
+of 3 blocks until the address unit takes it, which it does once the block
+before has had its last address handshake. A block that finds that queue
+full gets no burst and counts as late (``AXI_LATE``) at its first pair.
 ``axi_rready`` may be low between beats.
 
 A block's first pair is processed in clock ``T``, ``K`` clocks after the
@@ -326,13 +327,27 @@ pair below it was on ``cap_data`` (32 clocks at 9 directions). The block is
 usable as a previous-field substitute when the fetch engine has computed
 its 16 samples by clock ``T - 1`` and no beat with a response other than
 OKAY was taken by clock ``T - 2``. The engine computes one block at a time,
-in fetch order and late blocks included, in 11 steps of one clock. A step
-goes in the clock after the beat that completes the words it needs, at the
-earliest, and a block's first step comes after the last step of the block
-before it. When the beats come one per clock only the first step waits for
-them, so with the engine idle the last beat must be taken by ``T - 6`` or
-``T - 7``, depending on the vector, and up to 5 clocks earlier when the
-burst is clamped to the last 7 words of the line.
+in fetch order and late blocks included, in 11 steps of one clock, and the
+block is computed in the clock of its step 10.
+
+Step ``s`` computes the block's pairs ``3s / 2`` (rounded down) to ``r``,
+where ``r`` is ``3s / 2 + 1`` for an even ``s`` below 10, ``(3s + 1) / 2``
+for an odd ``s`` and 15 for step 10. In the terms of the plan's section
+"Previous-field sample", with ``x = 16b + r``, it needs the line pairs
+``e(x + g + hc + hx)`` for luma and ``e(x + g + 2 hc)`` for chroma. Pair
+``p`` lies in beat ``p / 3 - w0`` (rounded down) of the block's burst, and
+of its second burst as well when ``vy`` is odd. A step goes at the earliest
+in the clock after the later of those beats is taken, and in the clock
+after the step before it. Step 0 goes at the earliest in the clock after
+step 10 of the block before.
+
+For example, with the engine idle, ``vx = 0``, a block number that is a
+multiple of 3, a burst that the clamp did not move and one beat per clock
+from clock ``c``, step ``s`` needs beat ``r / 3`` and goes in clock
+``c + 1 + s``. The block is computed in clock ``c + 11`` and is usable when
+its last beat (clock ``c + 6``) is taken by ``T - 6``. With ``vx`` of 2 or 3 and ``16b + g`` two more than a multiple
+of 3, step 0 already needs beat 1, and the last beat must come by
+``T - 7``.
 
 A block whose fetched data is not usable counts once, at its first pair.
 It counts in ``AXI_ERRORS`` (``STATUS.axi``) when a beat with an error response
@@ -564,7 +579,8 @@ or earlier, is refused, and one from the sixth edge on is performed. One on
 the fifth edge is performed when ``rst_n`` rises at least a setup time
 before the first edge. When both resets are released together, the ring
 node's own release comes first, and frames from the third edge on are
-performed. A
+performed. When ``ring_rst_n`` rises less than two ring clocks before
+``rst_n``, a frame on the third or fourth edge is refused or performed. A
 frame that was being stored when the core reset came gets ``refused``, and
 an access that the core answered before the ring node saw the reset is
 performed and then cleared by the reset.
