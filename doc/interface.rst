@@ -345,9 +345,9 @@ For example, with the engine idle, ``vx = 0``, a block number that is a
 multiple of 3, a burst that the clamp did not move and one beat per clock
 from clock ``c``, step ``s`` needs beat ``r / 3`` and goes in clock
 ``c + 1 + s``. The block is computed in clock ``c + 11`` and is usable when
-its last beat (clock ``c + 6``) is taken by ``T - 6``. With ``vx`` of 2 or 3 and ``16b + g`` two more than a multiple
-of 3, step 0 already needs beat 1, and the last beat must come by
-``T - 7``.
+its last beat (clock ``c + 6``) is taken by ``T - 6``. With ``vx`` of 2 or
+3 and ``16b + g`` two more than a multiple of 3, step 0 already needs beat
+1, and the last beat must come by ``T - 7``.
 
 A block whose fetched data is not usable counts once, at its first pair.
 It counts in ``AXI_ERRORS`` (``STATUS.axi``) when a beat with an error response
