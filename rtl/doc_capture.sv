@@ -14,7 +14,6 @@ module doc_capture (
     input  logic [8:0]   cfg_field_lines,
     input  logic         cfg_prev_enable,
     input  logic [8:0]   cfg_fs_base,
-    output logic [1:0]   slot_deck,
     output logic         arrive_valid,
     output logic [1:0]   arrive_deck,
     output logic [19:0]  arrive_pair,
@@ -156,9 +155,6 @@ module doc_capture (
             slot <= slot + 2'd1;
         end
     end
-
-    // The input register holds the pair of the slot before the current one
-    assign slot_deck = slot;
 
     // Position of the pair in its field. Lines hold at least 48 pairs, so a field
     // start pair never ends its line. The counters are worked out side by side and

@@ -48,7 +48,6 @@ module doc_front #(
 );
 
     // Capture to sequencer and windows
-    logic [1:0]  slot_deck;
     logic        arrive_valid;
     logic [1:0]  arrive_deck;
     logic [19:0] arrive_pair;
@@ -80,7 +79,6 @@ module doc_front #(
         .cfg_field_lines   (cfg_field_lines),
         .cfg_prev_enable   (cfg_prev_enable),
         .cfg_fs_base       (cfg_fs_base),
-        .slot_deck         (slot_deck),
         .arrive_valid      (arrive_valid),
         .arrive_deck       (arrive_deck),
         .arrive_pair       (arrive_pair),
@@ -137,8 +135,8 @@ module doc_front #(
         .clk             (clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
-        .slot_deck       (slot_deck),
         .acc_valid       (acc_valid),
+        .acc_deck        (acc_deck),
         .acc_code        (acc_code),
         .lat_line_pairs  (lat_line_pairs),
         .lat_line_groups (lat_line_groups),
@@ -349,7 +347,6 @@ module doc_front #(
         .clk             (clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
-        .slot_deck       (slot_deck),
         .arrive_valid    (arrive_valid),
         .arrive_deck     (arrive_deck),
         .arrive_pair     (arrive_pair),

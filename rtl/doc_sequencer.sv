@@ -12,8 +12,8 @@ module doc_sequencer #(
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_mode,
-    input  logic [1:0]   slot_deck,
     input  logic         acc_valid,
+    input  logic [1:0]   acc_deck,
     input  logic [1:0]   acc_code,
     input  logic [39:0]  lat_line_pairs,
     input  logic [31:0]  lat_line_groups,
@@ -105,6 +105,7 @@ module doc_sequencer #(
     // Arrival history, entry k holds the pair that was on cap_data k + 3 clocks ago
     logic [HIST-1:0] hist_valid;
     logic [1:0]      hist_code [HIST];
+    logic [1:0]      hist_deck [K-8];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -118,6 +119,15 @@ module doc_sequencer #(
             for (int k = 1; k < HIST; k++) begin
                 hist_code[k] <= hist_code[k - 1];
             end
+        end
+    end
+
+    // Each trigger keeps the deck it arrived with. Taken from the slot counter, the
+    // deck of a trigger still in the history would change at a realignment.
+    always_ff @(posedge clk) begin
+        hist_deck[0] <= acc_deck;
+        for (int k = 1; k < K - 8; k++) begin
+            hist_deck[k] <= hist_deck[k - 1];
         end
     end
 
@@ -150,7 +160,7 @@ module doc_sequencer #(
     logic [1:0]  s0_code;
     deck_state_t s0;
 
-    assign s0_deck = slot_deck + 2'd3;
+    assign s0_deck = hist_deck[K - 9];
     assign s0_code = hist_code[K - 9];
     assign s0      = s0_deck[1] ? (s0_deck[0] ? bank[3] : bank[2]) : (s0_deck[0] ? bank[1] : bank[0]);
 

@@ -11,7 +11,6 @@ module doc_window #(
     input  logic         clk,
     input  logic         rst_n,
     input  logic         test_mode,
-    input  logic [1:0]   slot_deck,
     input  logic         arrive_valid,
     input  logic [1:0]   arrive_deck,
     input  logic [19:0]  arrive_pair,
@@ -280,7 +279,7 @@ module doc_window #(
             pix_below_ok    <= 1'b0;
         end else begin
             pix_valid       <= stage_valid;
-            pix_deck        <= slot_deck - 2'd1;
+            pix_deck        <= side_deck;
             pix_parity      <= stage_parity;
             pix_first_field <= stage_first;
             pix_last_pair   <= stage_valid & stage_last;
