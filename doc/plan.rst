@@ -296,6 +296,20 @@ per-deck banks (windows, latched settings, loop state kept across bubbles)
 change only when their deck's pair enters, and are clocked through
 ``doc_clock_gate`` with that enable.
 
+A pair keeps the deck it arrived with all the way to ``rep_data``. The
+sequencer carries each arrival's deck through the ``K`` delay beside its
+trigger code, and every later unit takes the deck from the pair it works on.
+The slot counter only checks the deck bits of the input. A realignment
+therefore moves no pair in flight to another deck's banks, and each deck's
+repaired-store write position, which advances with every repaired pair of
+that deck, stays level with the processing position that reads the store.
+The four-entry rings are indexed by slot phase, so after a realignment a deck
+can find another deck's entry. That does no lasting harm. The capture's gap
+count and the prefetch buffer's block flag and unpack carry are rewritten at
+the deck's next pair or block, and the buffer's slot counter only has to
+agree between a block's decision and its reads, which take it from the same
+entry.
+
 Pipeline
 ~~~~~~~~
 
