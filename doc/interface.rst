@@ -205,7 +205,10 @@ numbers the vectors that follow a ``first`` as
 The block numbers the vectors as they reach the head of the queue. A vector
 with ``first`` high has index 0 and starts a new run of vectors, and every
 other vector has the index after the one before it. A vector that follows no
-``first`` since the core reset has no index.
+``first`` since the core reset has no index. After a core reset, every vector
+that is at the head of the queue up to the clock after the block's first field
+start pair was on ``cap_data`` is discarded, because it can belong to the field
+in progress, which the block does not process.
 
 Each block's vector is needed at its deck's fetch point, 48 pairs ahead of
 the block's first pair. Every fetch point gets one lookup, made in fetch
@@ -222,18 +225,25 @@ deck's field, and looks at the head of the queue:
    same parity. A ``first`` taken after a lookup of its field was made (a
    late ``first``) counts in ``VECTOR_REALIGNS``.
 2. A taken run serves the deck whose lookup took it and every deck whose
-   last lookup lies in the first half of the same field. The other decks
-   join the run at their next field, and a deck in the run leaves it at its
-   next field.
+   last lookup lies in the first half of the same field. The field of the
+   lookup that took the ``first`` is the run's field. Another deck joins the
+   run with its first lookup of a field that is in the same field as the
+   run's, and a deck in the run leaves it with its first lookup of its next
+   field.
 3. A vector is passed when its deck has left the run, or has made its
    lookup for that block or a later one in the run. Once a deck has left the
    run, the vectors of the decks that never joined it are passed too, and
-   once no deck is in the run, all of its vectors. A passed vector or one
-   without an index is discarded, whether a lookup is in progress or not.
-   A lookup of a deck in the run also discards a vector of the run below
-   the needed index, unless it is the next one that its own deck needs
-   (its deck is in the run and its last lookup was for the block before).
-   Discarded vectors count in ``VECTORS_DROPPED``.
+   once no deck is in the run, all of its vectors. A passed vector, one
+   without an index and one at the head before the block's first field
+   start are discarded, whether a lookup is in progress or not. A vector of
+   the run is awaited when it is the next one that its own deck needs (its
+   deck is in the run and its last lookup was for the block before). A
+   lookup of a deck in the run also discards a vector of the run below the
+   needed index that another deck does not await, when the lookup took the
+   run's ``first`` or the needed index is at most 7 above the vector's. A
+   lookup of a deck that has left the run discards every vector of the run
+   that another deck does not await. Discarded vectors count in
+   ``VECTORS_DROPPED``.
 4. A vector of the run with the needed index is used and removed.
 5. Otherwise (queue empty, a ``first`` that waits, a run that the deck is
    not in, a higher index, or the next vector of another deck) the block's
@@ -245,11 +255,18 @@ So a late ``first`` serves its own field from the lookup that finds it on,
 and the vectors of the blocks already passed are discarded as late. The
 estimator must therefore send a field's ``first`` after the first half of
 the field before it, since one that reaches the head of the queue earlier
-is taken for that field. Vectors
-that arrive with no ``first`` after a core reset are discarded until one
-comes. A deck out of lock is served by a run only while its field and the
-run's are less than half a field apart, and its vectors are otherwise
-discarded as passed or by the lookups of the decks in the run.
+is taken for that field. Vectors that arrive with no ``first`` after a core
+reset are discarded until one comes. A core reset at any point of a field
+therefore leaves at most the first field that the block processes after it
+without its own vectors, and that field has no previous field.
+
+A deck out of lock is served by a run only while its field and the run's are
+less than half a field apart, and its vectors are otherwise discarded as
+passed or by the lookups of the decks in the run. It does not hold back the
+decks in lock. A deck in the field before theirs joins their run only with
+its first lookup of its next field, a deck two blocks or more ahead of them
+discards none of their vectors, and once a deck in lock has left a run, its
+lookups discard the vectors of that run that a deck behind has not used.
 
 A lookup takes one clock to start and then one clock for each head vector
 that it takes, discards or finds, at most 15. A lookup that has made 15

@@ -34,6 +34,7 @@ module doc_capture (
     output logic [3:0]   lat_field_bit,
     output logic [55:0]  lat_prefill,
     output logic [39:0]  write_position,
+    output logic         field_started,
     output logic         evt_deck_error,
     output logic         evt_cadence_error
 );
@@ -349,6 +350,15 @@ module doc_capture (
     assign arrive_valid = accept;
     assign arrive_deck  = in_deck;
     assign arrive_pair  = in_data[19:0];
+
+    // A deck's field start since the core reset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            field_started <= 1'b0;
+        end else if (field_start) begin
+            field_started <= 1'b1;
+        end
+    end
 
     // Registered arrival for the raw store and the sequencer
     always_ff @(posedge clk or negedge rst_n) begin

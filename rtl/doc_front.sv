@@ -15,6 +15,7 @@ module doc_front #(
     output logic [1:0]  seq_deck,
     output logic [9:0]  seq_x,
     output logic [8:0]  seq_line,
+    output logic        field_started,
     output logic        fp_valid,
     output logic [1:0]  fp_deck,
     output logic [8:0]  fp_line,
@@ -99,6 +100,7 @@ module doc_front #(
         .lat_field_bit     (lat_field_bit),
         .lat_prefill       (lat_prefill),
         .write_position    (write_position),
+        .field_started     (field_started),
         .evt_deck_error    (evt_deck_error),
         .evt_cadence_error (evt_cadence_error)
     );

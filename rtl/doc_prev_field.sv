@@ -29,6 +29,7 @@ module doc_prev_field (
     input  logic [1:0]  seq_deck,
     input  logic [9:0]  seq_x,
     input  logic [8:0]  seq_line,
+    input  logic        field_started,
     input  logic        fp_valid,
     input  logic [1:0]  fp_deck,
     input  logic [8:0]  fp_line,
@@ -131,6 +132,7 @@ module doc_prev_field (
     doc_vector_queue u_vector_queue (
         .clk                (clk),
         .rst_n              (rst_n),
+        .field_started      (field_started),
         .mv_valid           (mv_valid),
         .mv_ready           (mv_ready),
         .mv_data            (mv_data),

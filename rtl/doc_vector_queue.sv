@@ -9,6 +9,7 @@
 module doc_vector_queue (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        field_started,
 
     input  logic        mv_valid,
     output logic        mv_ready,
@@ -191,7 +192,9 @@ module doc_vector_queue (
     logic [3:0]  deck_looked;
     logic [3:0]  deck_half;
     logic [16:0] deck_next   [4];
+    logic        run_bit;
 
+    logic        head_early;
     logic        head_pending;
     logic        head_orphan;
     logic        head_in_run;
@@ -202,9 +205,12 @@ module doc_vector_queue (
     logic        head_passed;
     logic        head_awaited;
 
-    assign head_pending = !vec_empty && vec_head_first && !first_taken;
-    assign head_orphan  = !vec_empty && !vec_head_first && !numbered;
-    assign head_in_run  = !vec_empty && !head_pending && !head_orphan;
+    // A vector that reaches the head before the block's first field start after
+    // a core reset may belong to the field in progress, which is never processed
+    assign head_early   = !vec_empty && !field_started;
+    assign head_pending = !vec_empty && field_started && vec_head_first && !first_taken;
+    assign head_orphan  = !vec_empty && field_started && !vec_head_first && !numbered;
+    assign head_in_run  = !vec_empty && field_started && !head_pending && !head_orphan;
     assign head_index   = vec_head_first ? 17'd0 : index_next;
     assign head_owner   = head_index[1:0];
     // The vector after its deck's last lookup is awaited, and a lookup of
@@ -244,7 +250,10 @@ module doc_vector_queue (
     logic        field_seen;
     logic        take_first;
     logic        use_head;
+    logic        lookup_took;
+    logic        below_near;
     logic        discard_below;
+    logic        discard_left;
     logic        discard;
     logic        conclude;
 
@@ -272,11 +281,24 @@ module doc_vector_queue (
     assign field_seen   = deck_looked[lookup_deck] || joiners != 4'd0;
     assign take_first   = lookup_step && head_pending && lookup_half && behind == 4'd0
                         && (!deck_looked[lookup_deck] || joiners != 4'd0);
-    assign use_head     = lookup_step && head_in_run && deck_in && gap_zero;
-    assign discard_below = lookup_step && head_in_run && deck_in && gap_below && !head_awaited;
-    assign discard       = !use_head && (head_orphan || head_passed || discard_below);
+    // Only the deck that took the run's first in this lookup, or a deck at most
+    // seven indices ahead of the head, discards below. A deck out of lock a
+    // block or more ahead would otherwise discard the vectors of decks in lock
+    // that have not yet made their first lookup of the field.
+    assign below_near    = needed_gap[17:3] == 15'd0;
+    assign use_head      = lookup_step && head_in_run && deck_in && gap_zero;
+    assign discard_below = lookup_step && head_in_run && deck_in && gap_below && !head_awaited
+                         && (lookup_took || below_near);
+
+    // A deck that has left the run discards the vectors of the run at the head that no
+    // deck of the run awaits, so a deck behind cannot hold back the next field's first
+    assign discard_left  = lookup_step && head_in_run && deck_state[lookup_deck] == DECK_LEFT
+                         && !head_awaited;
+    assign discard       = !use_head && (head_early || head_orphan || head_passed
+                         || discard_below || discard_left);
     assign conclude      = lookup_step && (use_head || lookup_steps == 4'd14
-                         || !(take_first || head_orphan || head_passed || discard_below));
+                         || !(take_first || head_early || head_orphan || head_passed
+                              || discard_below || discard_left));
 
     assign vec_pop = discard || use_head;
     assign req_pop = conclude;
@@ -290,6 +312,8 @@ module doc_vector_queue (
             lookup_field_bit <= 1'b0;
             lookup_half      <= 1'b0;
             lookup_enable    <= 1'b0;
+            lookup_took      <= 1'b0;
+            run_bit          <= 1'b0;
             first_taken  <= 1'b0;
             numbered     <= 1'b0;
             index_next   <= '0;
@@ -311,11 +335,18 @@ module doc_vector_queue (
                 lookup_field_bit <= head_field_bit;
                 lookup_half      <= head_half;
                 lookup_enable    <= head_enable;
+                lookup_took      <= 1'b0;
+
+                // A waiting deck joins the run only at a field of the run's field bit
                 if (new_field) begin
                     deck_seen[head_deck]   <= 1'b1;
                     deck_bit[head_deck]    <= head_field_bit;
                     deck_looked[head_deck] <= 1'b0;
-                    deck_state[head_deck]  <= (deck_state[head_deck] == DECK_WAIT) ? DECK_IN : DECK_LEFT;
+                    if (deck_state[head_deck] != DECK_WAIT) begin
+                        deck_state[head_deck] <= DECK_LEFT;
+                    end else if (head_field_bit == run_bit) begin
+                        deck_state[head_deck] <= DECK_IN;
+                    end
                 end
             end
 
@@ -327,6 +358,8 @@ module doc_vector_queue (
             // and the others wait
             if (take_first) begin
                 first_taken <= 1'b1;
+                lookup_took <= 1'b1;
+                run_bit     <= lookup_field_bit;
                 for (int d = 0; d < 4; d++) begin
                     if (2'(d) == lookup_deck || joiners[d]) begin
                         deck_state[d] <= DECK_IN;
@@ -343,7 +376,7 @@ module doc_vector_queue (
                 deck_next[lookup_deck]     <= head_needed + 17'd4;
             end
 
-            if (vec_pop) begin
+            if (vec_pop && field_started) begin
                 first_taken <= 1'b0;
                 numbered    <= numbered || vec_head_first;
                 index_next  <= (head_index == 17'h1ffff) ? head_index : head_index + 17'd1;

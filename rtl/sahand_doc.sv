@@ -91,6 +91,7 @@ module sahand_doc #(
     logic [1:0] seq_deck;
     logic [9:0] seq_x;
     logic [8:0] seq_line;
+    logic       field_started;
     logic       fp_valid;
     logic [1:0] fp_deck;
     logic [8:0] fp_line;
@@ -161,6 +162,7 @@ module sahand_doc #(
         .seq_deck          (seq_deck),
         .seq_x             (seq_x),
         .seq_line          (seq_line),
+        .field_started     (field_started),
         .fp_valid          (fp_valid),
         .fp_deck           (fp_deck),
         .fp_line           (fp_line),
@@ -259,6 +261,7 @@ module sahand_doc #(
         .seq_deck           (seq_deck),
         .seq_x              (seq_x),
         .seq_line           (seq_line),
+        .field_started      (field_started),
         .fp_valid           (fp_valid),
         .fp_deck            (fp_deck),
         .fp_line            (fp_line),
