@@ -115,6 +115,10 @@ EVENT_CORE_RESET_IN_ACCESS = 8
 EVENT_FLAG_CLEAR = 9
 EVENT_FLAG_READ = 10
 
+# Output clocks after a slot realignment that the bench leaves out. The model fills in the
+# length.
+EVENT_UNSPECIFIED = 11
+
 
 def identity():
     return 0x5D0C0001 | (rules.NUM_DIRECTIONS << 8)
@@ -196,13 +200,14 @@ class Field:
 
 class Slot:
     """One processed pair of a deck's processing sequence."""
-    __slots__ = ('field', 'line', 'x', 'trigger')
+    __slots__ = ('field', 'line', 'x', 'trigger', 'realign')
 
     def __init__(self, field, line, x, trigger):
         self.field = field
         self.line = line
         self.x = x
         self.trigger = trigger
+        self.realign = None
 
 
 class FetchPoint:
@@ -249,8 +254,12 @@ class Model:
         armed_read = False
         reset_read = None
         held_reset = None
+        self.unspecified_events = []
         for index, event in enumerate(self.case.events):
             start = event.time
+            if event.kind == EVENT_UNSPECIFIED:
+                self.unspecified_events.append(event)
+                continue
 
             # An access that starts and ends well inside a core reset is refused and has no effect
             if event.kind in (EVENT_WRITE, EVENT_READ) and held_reset is not None \
@@ -407,6 +416,7 @@ class Model:
         reset_index = 0
         uid = 0
         resets = self.core_resets
+        self.slot_realigns = []
 
         for time in sorted(cap):
             while reset_index < len(resets) and resets[reset_index][0] <= time:
@@ -431,6 +441,8 @@ class Model:
                     self.increment('DECK_ERRORS', time, time + 10, None)
                 elif slot != deck:
                     self.increment('DECK_ERRORS', time, time + 10, 1)
+                    self.slot_realigns.append(time)
+                    self.coverage['slot_realign'] += 1
                 phase = (time - deck) % 4
                 phase_known = True
                 settings = self.settings_at(time, self.line_period)
@@ -531,10 +543,12 @@ class Model:
                     slot = Slot(field, n, x, None)
                     if x < len(below):
                         trigger = below[x].time + rules.K
+                        slot.realign = self.pipeline_realign(line[x].time, trigger + rules.PIPELINE)
                         if stop is not None and trigger >= stop:
                             slot.trigger = None
                         else:
-                            if below[x].time - line[x].time != self.line_period:
+                            if slot.realign is None and \
+                                    below[x].time - line[x].time != self.line_period:
                                 raise CaseError('deck %d line %d pair %d: line period %d, not %d'
                                                 % (field.deck, n, x, below[x].time - line[x].time,
                                                    self.line_period))
@@ -546,6 +560,13 @@ class Model:
                 for x in range(field.length):
                     potential.append(Slot(field, n, x, None))
         return processed, potential
+
+    def pipeline_realign(self, enter, leave):
+        """The slot realignment that finds a pair still in the pipeline, or None."""
+        for time in self.slot_realigns:
+            if enter < time <= leave:
+                return time
+        return None
 
     def fetch_points(self):
         points = []
@@ -927,6 +948,8 @@ class Model:
         self.frame_store = {}
         self.history_words = {}
         self.left = [0] * 4
+        self.selector_known = [True] * 4
+        self.pipeline_outputs = []
         resets = [start for start, _ in self.core_resets]
         reset_index = 0
 
@@ -934,8 +957,54 @@ class Model:
             while reset_index < len(resets) and resets[reset_index] <= slot.trigger:
                 self.history = [dict() for _ in range(4)]
                 self.selector = [SelectorState() for _ in range(4)]
+                self.selector_known = [True] * 4
                 reset_index += 1
-            self.repair_pair(slot)
+            if slot.realign is not None:
+                self.skip_pair(slot)
+            else:
+                self.repair_pair(slot)
+
+    def skip_pair(self, slot):
+        """A pair in the pipeline at a slot realignment. Its output is not specified, so we
+        keep only what a later pair could read and refuse a case in which one does."""
+        field = slot.field
+        deck = field.deck
+        n = slot.line
+        x = slot.x
+        if n == 0 and x == 0:
+            field.repaired_trigger = slot.trigger
+        field.repaired.setdefault(n, [])
+        if len(field.repaired[n]) != x:
+            raise CaseError('repaired line out of order')
+        field.repaired[n].append(None)
+        self.left[deck] = None
+        self.selector_known[deck] = False
+        self.frame_store.pop((deck, field.parity, n, x), None)
+        self.coverage['pipeline_pair'] += 1
+
+        # The history write-back may or may not be made, which is harmless only when it would
+        # leave the word as it is
+        line_pair = n // 2
+        processed_pairs = self.processed_length(field, n)
+        if x == processed_pairs - 1 and (n % 2 == 1 or n == field.lines - 1):
+            align = self.field_settings(field).deck_flag[deck][0]
+            flag = line_rf([pair.rf for pair in field.raw[n]], align)
+            if n % 2 == 1:
+                flag = flag or line_rf([pair.rf for pair in field.raw[n - 1]], align)
+            word = self.history[deck].get(line_pair, 0)
+            if word is None or history_update(word, flag) != word:
+                self.history[deck][line_pair] = None
+
+        out_time = slot.trigger + rules.PIPELINE
+        self.pipeline_outputs.append((slot.realign, out_time))
+        for source in range(4):
+            self.increment('REPAIRS_%d_%d' % (deck, source), out_time - 30, out_time + 30, None)
+        block = self.block_points.get((deck, field.uid, n, x // BLOCK_PAIRS))
+        if block is not None and block.vector is not None and block.first_pair is None:
+            block.first_pair = slot.trigger
+            block.state = 'unknown'
+            self.increment('AXI_ERRORS', block.time, slot.trigger + 100, None)
+            self.increment('AXI_LATE', block.time, slot.trigger + 200, None)
 
     def field_settings(self, field):
         if field.settings is None:
@@ -959,6 +1028,14 @@ class Model:
         below_ok = n + 1 < field.lines
         above = field.repaired[n - 1] if above_ok else None
         below = field.raw[n + 1] if below_ok else None
+        if above_ok and None in above:
+            raise CaseError('deck %d line %d pair %d: the line above was in the pipeline at a '
+                            'slot realignment' % (deck, n, x))
+        if x == 0:
+            self.selector_known[deck] = True
+        elif not self.selector_known[deck]:
+            raise CaseError('deck %d line %d pair %d follows a pair in the pipeline at a slot '
+                            'realignment' % (deck, n, x))
         rf = [pair.rf for pair in centre]
         y = centre[x].y
         original = (centre[x].y, centre[x].c)
@@ -972,6 +1049,9 @@ class Model:
                 raise CaseError('history of deck %d line pair %d read too soon after its write-back'
                                 % (deck, line_pair))
             self.history_words[(field.uid, line_pair)] = self.history[deck].get(line_pair, 0)
+            if self.history_words[(field.uid, line_pair)] is None:
+                raise CaseError('history of deck %d line pair %d is not known after a slot '
+                                'realignment' % (deck, line_pair))
             if self.revision == 'B' and self.history_words[(field.uid, line_pair)] == FLAG_WORD:
                 self.status_set('scratch%d' % deck, slot.trigger - 10, slot.trigger + 40)
                 self.coverage['flag_set_%d' % deck] += 1
@@ -1242,13 +1322,58 @@ class Model:
         self.build_sequences()
         self.fetch_points()
         self.vector_queue()
+        self.realigned_lookups()
         self.axi_bursts()
         self.repair()
         self.outputs.sort()
+        self.unspecified_windows()
         for event, window in self.reads:
             event.data = self.read_value(event, window)
         self.check_outputs()
         return self.outputs
+
+    # slot realignments
+
+    def realigned_lookups(self):
+        """The lookups for the fields that a slot realignment starts, and the vectors discarded
+        meanwhile, count in no specified way, and none of these lookups may find a vector."""
+        spans = []
+        for time in self.slot_realigns:
+            points = [point for point in self.points if time <= point.field.start < time + 4]
+            for point in points:
+                if point.vector is not None:
+                    raise CaseError('deck %d line %d block %d of the field that the slot '
+                                    'realignment at %d starts has a vector'
+                                    % (point.deck, point.line, point.block, time))
+            if points:
+                spans.append((time, max(point.time for point in points) + LOOKUP_STEPS + 80))
+        names = ('VECTORS_MISSING', 'VECTORS_DROPPED', 'VECTOR_REALIGNS', 'STATUS.vector')
+        for index, (name, low, high, amount) in enumerate(self.increments):
+            if name in names and any(start <= low < end for start, end in spans):
+                self.increments[index] = (name, low, high, None)
+
+    def unspecified_windows(self):
+        """Each slot realignment has its event of kind 11, which covers the clocks from the
+        realignment to the first specified pair after it."""
+        events = {}
+        for event in self.unspecified_events:
+            if event.time not in self.slot_realigns or event.time in events:
+                raise CaseError('event of kind 11 at %d is not that of a slot realignment'
+                                % event.time)
+            events[event.time] = event
+        times = [item[0] for item in self.outputs]
+        for time in self.slot_realigns:
+            if time not in events:
+                raise CaseError('the slot realignment at %d has no event of kind 11' % time)
+            later = [clock for clock in times if clock >= time]
+            if not later:
+                raise CaseError('no specified output after the slot realignment at %d' % time)
+            end = later[0]
+            leaving = [clock for realign, clock in self.pipeline_outputs if realign == time]
+            if leaving and (min(leaving) < time or max(leaving) >= end):
+                raise CaseError('a pair in the pipeline at the slot realignment at %d leaves '
+                                'outside %d to %d' % (time, time, end))
+            events[time].data = end - time
 
     def check_outputs(self):
         times = [item[0] for item in self.outputs]
