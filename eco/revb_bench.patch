@@ -168,7 +168,7 @@ diff -ruN a/tb/revb_flag_check_tb.sv b/tb/revb_flag_check_tb.sv
 diff -ruN a/tb/sahand_doc_tb.sv b/tb/sahand_doc_tb.sv
 --- a/tb/sahand_doc_tb.sv
 +++ b/tb/sahand_doc_tb.sv
-@@ -1114,7 +1114,8 @@
+@@ -1147,7 +1147,8 @@
  
              wait_clock(event_time);
              case (kind)
@@ -178,7 +178,7 @@ diff -ruN a/tb/sahand_doc_tb.sv b/tb/sahand_doc_tb.sv
                      access = 1'b1;
                  end
                  3: begin
-@@ -1193,7 +1194,8 @@
+@@ -1229,7 +1230,8 @@
              endcase
              if (access) begin
                  wait_ring_ready();
