@@ -16,7 +16,8 @@
     "seconds": 40,
     "plusargs": ["+case=workload", "+case=nominal", "+case=dropouts", "+case=vectors",
                  "+case=axi", "+case=geometry", "+case=resets", "+case=registers",
-                 "+case=late_first", "+case=lock_loss", "+case=line_cut", "+case=arready_hold"]
+                 "+case=late_first", "+case=lock_loss", "+case=line_cut", "+case=arready_hold",
+                 "+case=realign", "+case=realign_cadence"]
   },
   "spec": "doc/plan.rst",
   "model": "model/doc_model.py",

@@ -1508,8 +1508,136 @@ def arready_hold():
     return case
 
 
+# slot realignments
+
+REALIGN_NOTCH = 24
+REALIGN_DARK = 260
+
+
+def realign_stream(name, line_pairs, cadence, line_period, late, fields, seed, clear_delay):
+    """Fields of four decks in lock, with the field starts in LATE (field: clocks) that many
+    clocks late. Each late start realigns the slot counter, and the four fields after it
+    are checked for the substitutes that depend on the repaired line above."""
+    from doc_model import EVENT_UNSPECIFIED
+
+    lines = 5
+    case = Case(name, line_period, axi_latency=30, axi_spread=8)
+    case.required = {'slot_realign': len(late), 'source_0': 1, 'source_1': 1, 'source_2': 1,
+                     'detector_only': 1}
+    picture = Picture(seed=seed)
+    stream = Stream(line_period, cadence)
+    rng = random.Random(seed * 101)
+    flags = [(0, 1, 1), (1, 0, 1), (-1, 1, 0), (0, 0, 2)]
+    time = case.settings(100, [
+        ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(150, 60)), ('HISTORY', 0x0F), ('SELECT', select_word(8, 20, 8, 2)),
+        ('FS_BASE', frame_base(BASE_A))]
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
+    start = align(time + line_period + 200)
+    quiet = max(late)
+
+    # Dropouts. RF flags stay on line pair 0, because the history write-back of the last line
+    # pairs before a realignment may or may not be made and must leave the word as it is.
+    for field in range(fields + 1):
+        for deck in range(4):
+            if field != quiet:
+                align_deck = flags[deck][0]
+                picture.dropout(deck, field, 1, rng.randrange(2, 8), rng.randrange(2, 6), 'rf',
+                                align=align_deck)
+                picture.dropout(deck, field, 1, rng.randrange(38, 42), rng.randrange(2, 6),
+                                'mixed', align=align_deck)
+                for n in (2, 3, 4):
+                    picture.dropout(deck, field, n, rng.randrange(2, 8), rng.randrange(1, 5),
+                                    'det')
+                    picture.dropout(deck, field, n, rng.randrange(38, 44), rng.randrange(1, 4),
+                                    'det')
+
+            # A flat patch with a dark pair on line 3 that only the repaired pair above flags:
+            # its neighbours on line 2 are darker, so a reference one pair off misses it.
+            for n in (1, 2, 3, 4):
+                picture.flatten(deck, field, n, REALIGN_NOTCH - 12, 25, 500)
+            picture.spike(deck, field, 2, REALIGN_NOTCH - 1, 400)
+            picture.spike(deck, field, 2, REALIGN_NOTCH + 1, 400)
+            picture.spike(deck, field, 3, REALIGN_NOTCH, REALIGN_DARK)
+
+    field_start = start
+    for field in range(fields + 1):
+        field_start += late.get(field, 0)
+        arrive = lines if field < fields else 1
+        field_start = stream.add_field(field_start, line_pairs, lines, field & 1, picture, field,
+                                       arrive_lines=arrive)
+    case.cap = stream.cap
+    for field in stream.fields:
+        phase = field['start'] % 4
+        for time, (sof, rf, deck, c, y) in case.cap.items():
+            if field['start'] <= time < field['start'] + lines * line_period \
+                    and (time - phase) % 4 != deck:
+                raise CaseError('%s: deck %d pair at %d out of its slot' % (name, deck, time))
+
+    # The fields that a realignment starts get no vectors
+    for field in range(2, fields + 1):
+        if field in late:
+            continue
+        limit = 3 if field == fields else None
+        not_before = vector_start(stream, stream.fields[field - 1]['start'])
+        case.add_vectors(field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
+                         not_before)
+
+    # DECK_ERRORS after each realignment. The counters and STATUS are cleared after the last
+    # lookup of the last realigned field, which is quiet, and before the field after it repairs
+    # its line 1. Line 0 has no dropouts.
+    for field in sorted(late):
+        realign_time = stream.fields[field]['start']
+        case.events.append(Event(realign_time, EVENT_UNSPECIFIED))
+        case.read(realign_time + 300, 'DECK_ERRORS')
+    time = case.write(stream.fields[quiet + 1]['start'] + clear_delay, 'COUNTER_CLEAR', 1)
+    case.write(time, 'STATUS', 0x3F)
+
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'DECK_ERRORS', 'VECTORS_MISSING', 'VECTOR_REALIGNS',
+                         'AXI_LATE', 'AXI_ERRORS'] + REPAIRS)
+
+    def expect(model):
+        assert model.coverage['deck_error'] == 0
+        reads = [event.data for event in case.events
+                 if event.kind == EVENT_READ and event.addr == ADDRESS['DECK_ERRORS']]
+        assert reads == list(range(1, len(late) + 1)) + [0], reads
+        trace = model.trace
+        for field in late:
+            for checked in range(field + 1, field + 5):
+                for deck in range(4):
+                    entries = [trace[(deck, 0, checked, n, x)] for n in range(lines)
+                               for x in range(line_pairs)]
+                    sources = set(entry['source'] for entry in entries if entry['substituted'])
+                    assert {0, 2} <= sources, (checked, deck, sources)
+                    detector = [entry for entry in entries if entry['drop'] and not entry['rf']]
+                    assert detector, (checked, deck)
+                    notch = trace[(deck, 0, checked, 3, REALIGN_NOTCH)]
+                    assert notch['drop'] and not notch['rf'], (checked, deck, notch)
+                    above = [f for f in model.fields[deck] if f.number == checked][0].repaired[2]
+                    for x in (REALIGN_NOTCH - 1, REALIGN_NOTCH + 1):
+                        assert above[x][0] <= REALIGN_DARK + 150, (checked, deck, x, above[x])
+    case.expect = expect
+    return case
+
+
+def realign():
+    case = realign_stream('realign', 48, 'full', 192, {1: 1, 7: 7, 13: 2, 19: 5}, 24, 26, 96)
+    case.covers = ('48-pair lines at a pair in every slot with no horizontal blanking, field '
+                   'starts one, seven, two and five clocks late, the four fields after each '
+                   'compared pair by pair')
+    return case
+
+
+def realign_cadence():
+    case = realign_stream('realign_cadence', 144, 'nominal', 864, {1: 1, 7: 7}, 12, 27, 1296)
+    case.covers = ('144-pair lines at two pairs in three slots, field starts one and seven '
+                   'clocks late, the four fields after each compared pair by pair')
+    return case
+
+
 BUILDERS = [workload, nominal, dropouts, vectors_case, axi_case, geometry_case, resets, registers,
-            late_first, lock_loss, line_cut, arready_hold]
+            late_first, lock_loss, line_cut, arready_hold, realign, realign_cadence]
 
 
 # Revision B cases. They use short fields, without the previous field, so that each runs
