@@ -82,6 +82,9 @@ A file ends with an all-ones word.
        ``addr`` ns after the first byte of the next ring frame, which must be
        a write; the write is either refused or done before the reset, so it
        never holds after it
+   * - 11
+     - output pairs from ``time`` for ``data`` clocks are not compared (the
+       pairs in the pipeline at a slot realignment)
 
 Events are taken in file order, each not before its time. The bench
 compares each ``rep_valid`` pair with the next expected word. After a core
@@ -90,6 +93,16 @@ reset it drops the expected pairs whose output time
 output pair within two clocks of the reset edge is not compared. The frame
 store model writes each output pair at the address that its expected word's
 deck, parity, line and ``x`` give, and answers bursts from that memory.
+
+A field start in another deck's slot realigns the slot counter, and the
+interface document (section "Capture stream") leaves open the output of the
+pairs in the pipeline at that moment.
+The model keeps these pairs out of ``expect.hex`` and puts an event of kind 11
+at the realignment, whose window ends just before the first output pair that
+is specified again. The bench lets every ``rep_valid`` pair in the window
+through without a comparison or a frame-store write, and counts them in its
+summary line. The model refuses a case in which a later pair, burst or
+history word would depend on one of them.
 
 Figures
 -------
@@ -245,6 +258,21 @@ with that default, and fails unless the run passes with a latency excess of
      - D3
      - 15,183
      - 6,144
+   * - ``realign``
+     - 48-pair lines at a pair in every slot with no horizontal blanking,
+       field starts 1, 7, 2 and 5 clocks late, each realigning the slot
+       counter, and the four fields after each with repaired-line-above
+       substitutes, interpolations and a detector hit that only the repaired
+       pair above decides, on every deck
+     - none
+     - 35,580
+     - 21,999
+   * - ``realign_cadence``
+     - the same at 144-pair lines and two pairs in three slots, field
+       starts 1 and 7 clocks late
+     - none
+     - 65,713
+     - 33,320
 
 The cases rely on a few conventions that the testbench must share:
 
@@ -264,6 +292,11 @@ The cases rely on a few conventions that the testbench must share:
   takes as refused.
 - A ``COUNTER_CLEAR`` in mid-stream is placed in the output blanking, so that
   no counter that is read later moves while it is in flight.
+- A field that a slot realignment starts gets no vectors, because its
+  previous-field substitutes are left open as well. Its pairs therefore
+  have no previous-field substitute and are all compared. Its lookups count
+  in the vector counters in no fixed way, so the realignment cases clear the
+  counters and ``STATUS`` after the last such field.
 - ``FS_BASE`` is written with mixed bits (0x0A5 or 0x15A in ``[31:23]``) in
   every case that fetches. The frame-store model checks each burst against
   the bases written since the last core reset.
