@@ -529,3 +529,53 @@ sections "Motion vectors", "AXI4 read master" and "Resets".
      - It resets to low.
      - the bench's reset checks of ``axi_rready``
 
+
+Defects found against the interface after release 1.3
+------------------------------------------------------
+
+Three defects were found in the same way in release 1.3's RTL. Two of them
+are further cases of the causes of D1 and D2. They were repaired together
+and the block was laid out again. The rules that changed are stated in the
+interface document, section "Motion vectors".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D6
+     - A field start in another deck's slot, with pairs in the pipeline,
+       moved one deck's repaired-store write position on by one pair and
+       held another's back, because a pair in flight left with the new
+       slot counter's deck bits. The above substitute, the interpolation and
+       the detector's reference of those two decks were one pair off in
+       every later field, until a core reset.
+     - serious
+     - Every pair keeps the deck that it arrived with through the
+       sequencer's delay and the window, and the history word, the selector
+       state and the repair settings are indexed by that deck.
+     - bench case ``realign``
+   * - D7
+     - A core reset early in a field, with the estimator running on, left
+       that field's ``first`` at the head of the queue. The first lookup of
+       the next field took it, and every later field used the vectors of
+       the field before, with no count.
+     - serious
+     - After a core reset every vector at the head before the block's first
+       field start is discarded and counted.
+     - bench case ``early_reset``
+   * - D8
+     - A deck out of lock still cost the decks in lock their vectors. With a
+       deck one line behind, its last vector of a run held the head after
+       the others had left the run, and a deck in the field before joined
+       the others' run with its first lookup and discarded their vectors.
+     - serious
+     - A deck joins a run only with a field of the run's field. A lookup of
+       a deck that has left the run discards the run's vectors that no deck
+       awaits, and only the deck that took the run's ``first``, or one at
+       most 7 indices ahead of the head, discards below its needed vector.
+     - bench case ``deck_behind``

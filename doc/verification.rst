@@ -294,9 +294,12 @@ The cases rely on a few conventions that the testbench must share:
   no counter that is read later moves while it is in flight.
 - A field that a slot realignment starts gets no vectors, because its
   previous-field substitutes are left open as well. Its pairs therefore
-  have no previous-field substitute and are all compared. Its lookups count
-  in the vector counters in no fixed way, so the realignment cases clear the
-  counters and ``STATUS`` after the last such field.
+  have no previous-field substitute and are all compared. The model does not
+  predict the vector counters of such a field, nor the history write-back of
+  a line pair whose last pairs were in the pipeline, so the realignment cases
+  clear the counters and ``STATUS`` after the last such field and keep RF
+  flags where that write-back leaves the history word as it was. Neither is
+  checked.
 - ``FS_BASE`` is written with mixed bits (0x0A5 or 0x15A in ``[31:23]``) in
   every case that fetches. The frame-store model checks each burst against
   the bases written since the last core reset.
