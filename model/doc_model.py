@@ -41,8 +41,10 @@ DECK_IN = 1
 DECK_LEFT = 2
 
 # Margins that keep handshake timing out of the result: a lookup outcome may not turn on a
-# vector taken within VECTOR_EDGE clocks of the step that looks for it
+# vector taken within VECTOR_EDGE clocks of the step that looks for it, and neither a lookup
+# nor the queue may move within RESET_EDGE clocks before a core reset
 VECTOR_EDGE = 2
+RESET_EDGE = 4
 
 # Decision queue before the address unit (the interface document, section "AXI4 read master")
 FETCH_QUEUE = 3
@@ -592,7 +594,7 @@ class Model:
             point.steps = 0
         for start, end in resets:
             for point in points:
-                if start - 3 - LOOKUP_STEPS - 8 <= point.time <= start + 3:
+                if start - LOOKUP_START - RESET_EDGE <= point.time <= start + 3:
                     raise CaseError('fetch point of deck %d at %d too close to the core reset at %d'
                                     % (point.deck, point.time, start))
 
@@ -600,6 +602,7 @@ class Model:
         queue = deque()
         pending = 0
         last_accept = -10 ** 9
+        last_change = -10 ** 9
 
         state = {}
 
@@ -631,6 +634,10 @@ class Model:
         while time < horizon or requests or state['open'] is not None:
             # core reset: the queue, the requests and the run state are cleared
             if reset_index < len(resets) and time >= resets[reset_index][0]:
+                start = resets[reset_index][0]
+                if state['open'] is not None or requests or last_change > start - RESET_EDGE:
+                    raise CaseError('the vector queue changes at %d, too close to the core reset '
+                                    'at %d' % (last_change, start))
                 clear()
                 requests.clear()
                 time = resets[reset_index][1] + 2
@@ -753,6 +760,8 @@ class Model:
                 last_accept = time
                 pending += 1
                 accepted = True
+            if accepted or use or discard or take or conclude or starting:
+                last_change = time
 
             # skip clocks in which nothing can happen
             time += 1
@@ -1055,9 +1064,8 @@ class Model:
         # output
         out_time = slot.trigger + rules.PIPELINE
         stop = self.next_reset_after(field.start)
-        if stop is not None and out_time >= stop - 3:
-            if out_time < stop + 3:
-                raise CaseError('output at %d within 3 clocks of the reset at %d' % (out_time, stop))
+        # The bench compares no pair within two clocks of a reset edge and drops the later ones
+        if stop is not None and out_time >= stop - 2:
             return
         if source is not None:
             self.increment('REPAIRS_%d_%d' % (deck, source), out_time - 30, out_time + 30, 1)
