@@ -6,7 +6,7 @@ import doc_rules as rules
 from doc_rules import (
     BLOCK_PAIRS, FETCH_LEAD, LATENCY, QUEUE_DEPTH,
     SOURCE_ABOVE, SOURCE_INTERP, SOURCE_PREV,
-    SelectorState, choose_direction, detector_hit, fetch_word, history_recent,
+    SelectorState, VectorRun, choose_direction, detector_hit, fetch_word, history_recent,
     history_update, interpolate, line_rf, prev_lines,
     prev_sample, rf_hit, select, signed)
 
@@ -36,9 +36,6 @@ NODE_READY_EDGE = 3
 # another deck in the run awaits next.
 LOOKUP_START = 2
 LOOKUP_STEPS = 15
-DECK_WAIT = 0
-DECK_IN = 1
-DECK_LEFT = 2
 
 # Margins that keep handshake timing out of the result: a lookup outcome may not turn on a
 # vector taken within VECTOR_EDGE clocks of the step that looks for it, and neither a lookup
@@ -604,13 +601,12 @@ class Model:
         last_accept = -10 ** 9
         last_change = -10 ** 9
 
+        run = VectorRun()
         state = {}
 
         def clear():
-            state.update(first_taken=False, numbered=False, index_next=0,
-                         deck_state=[DECK_WAIT] * 4, seen=[False] * 4, key=[None] * 4,
-                         looked=[False] * 4, half=[False] * 4, needed=[0] * 4,
-                         open=None, steps=0)
+            run.clear()
+            state.update(open=None, steps=0)
             queue.clear()
 
         clear()
@@ -651,47 +647,20 @@ class Model:
 
             count = len(queue)
             head = queue[0] if queue else None
-            pending_first = orphan = in_run = passed = awaited = False
-            index = None
-            owner = None
-            if head is not None:
-                if head['first'] and not state['first_taken']:
-                    pending_first = True
-                elif not head['first'] and not state['numbered']:
-                    orphan = True
-                else:
-                    in_run = True
-                    index = 0 if head['first'] else state['index_next']
-                    owner = index & 3
-                    owner_state = state['deck_state'][owner]
-                    passed = DECK_IN not in state['deck_state'] or owner_state == DECK_LEFT or (
-                        owner_state == DECK_WAIT and DECK_LEFT in state['deck_state']) or (
-                        owner_state == DECK_IN and state['looked'][owner]
-                        and state['needed'][owner] >= index)
-                    awaited = (owner_state == DECK_IN and state['looked'][owner]
-                               and index == state['needed'][owner] + 4)
+            at_head = run.head(head['first']) if head is not None else None
+            orphan = at_head is not None and at_head.kind == 'orphan'
+            passed = at_head is not None and at_head.passed
 
             point = state['open']
             take = use = below = conclude = False
             joiners = []
             if point is not None:
-                deck_in = state['deck_state'][point.deck] == DECK_IN
-                # decks in the first half of the same field (by the toggle bit of each
-                # deck's field count) as the looking deck
-                same = [deck for deck in range(4) if deck != point.deck and state['seen'][deck]
-                        and state['key'][deck][1] % 2 == point.field.number % 2]
-                joiners = [deck for deck in same if state['half'][deck]]
-                behind = [deck for deck in same if not state['half'][deck]]
-                take = (pending_first and point.half and not behind
-                        and (not state['looked'][point.deck] or bool(joiners)))
-                if in_run and deck_in:
-                    gap = point.needed - index
-                    use = gap == 0
-                    below = gap > 0 and not (awaited and owner != point.deck)
+                step = run.step(at_head, point.deck, point.field.number, point.needed, point.half)
+                take, use, below, joiners = step.take, step.use, step.below, step.joiners
                 conclude = use or state['steps'] == LOOKUP_STEPS - 1 or not (
                     take or orphan or passed or below)
                 self.check_lookup_edge(point, time, head, use, take, conclude, queue, vectors,
-                                       pending, offer_time(), state)
+                                       pending, offer_time(), run, state)
             discard = not use and (orphan or passed or below)
             starting = point is None and bool(requests) and requests[0].time - LOOKUP_START <= time
 
@@ -700,24 +669,13 @@ class Model:
                 point = requests[0]
                 state['open'] = point
                 state['steps'] = 0
-                deck = point.deck
-                key = (point.field.epoch, point.field.number)
-                if not state['seen'][deck] or state['key'][deck] != key:
-                    state['seen'][deck] = True
-                    state['key'][deck] = key
-                    state['looked'][deck] = False
-                    state['deck_state'][deck] = (DECK_IN if state['deck_state'][deck] == DECK_WAIT
-                                                 else DECK_LEFT)
+                run.start_lookup(point.deck, point.field.number)
                 self.coverage['lookup_wait_%d' % min(time - (point.time - LOOKUP_START), 3)] += 1
             elif point is not None:
                 state['steps'] += 1
                 point.steps += 1
             if take:
-                state['first_taken'] = True
-                for deck in range(4):
-                    joins = deck == point.deck or deck in joiners
-                    state['deck_state'][deck] = DECK_IN if joins else DECK_WAIT
-                late = state['looked'][point.deck] or bool(joiners)
+                late = run.take_first(point.deck, joiners)
                 if late:
                     self.increment('VECTOR_REALIGNS', time - 10, time + 30, 1)
                     self.coverage['vector_realign'] += 1
@@ -725,9 +683,7 @@ class Model:
             if conclude:
                 state['open'] = None
                 requests.popleft()
-                state['looked'][point.deck] = True
-                state['half'][point.deck] = point.half
-                state['needed'][point.deck] = point.needed
+                run.conclude(point.deck, point.needed, point.half)
                 point.conclude = time
                 if use:
                     point.vector = (signed(head['vx'], 8), signed(head['vy'], 7))
@@ -742,9 +698,7 @@ class Model:
                         self.coverage['lookup_step_limit'] += 1
             if use or discard:
                 queue.popleft()
-                state['first_taken'] = False
-                state['numbered'] = state['numbered'] or head['first']
-                state['index_next'] = index + 1 if index is not None else state['index_next'] + 1
+                run.pop(head['first'], at_head)
                 if discard:
                     head['fate'] = 'dropped'
                     self.increment('VECTORS_DROPPED', time - 10, time + 30, 1)
@@ -783,13 +737,13 @@ class Model:
         self.vectors = vectors
 
     def check_lookup_edge(self, point, time, head, use, take, conclude, queue, vectors, pending,
-                          offered, state):
+                          offered, run, state):
         """Refuses a case whose lookup outcome turns on a vector taken at the lookup's clock."""
         if head is None and conclude and offered is not None and offered < time + VECTOR_EDGE:
             vector = vectors[pending]
             matters = (vector['first'] and point.half) or (
-                not vector['first'] and state['numbered'] and
-                0 <= point.needed - state['index_next'])
+                not vector['first'] and run.numbered and
+                0 <= point.needed - run.index_next)
             if matters:
                 raise CaseError('vector %d offered at %d, within %d clocks of the step at %d of the '
                                 'lookup of deck %d line %d block %d'

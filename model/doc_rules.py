@@ -263,3 +263,107 @@ def select(state, original, drop, candidates, left, biases, hyst_pairs, x):
         pair = (blend(substitute[0], original[0], weight), blend(substitute[1], original[1], weight))
         return pair, True, state.src, 'fade%d' % weight
     return original, False, None, 'clean'
+
+
+# motion vector queue
+
+DECK_WAIT = 0
+DECK_IN = 1
+DECK_LEFT = 2
+
+
+class Head:
+    """The vector at the head of the queue as the run sees it."""
+    __slots__ = ('kind', 'index', 'owner', 'passed', 'awaited')
+
+    def __init__(self, kind, index=None, owner=None, passed=False, awaited=False):
+        self.kind = kind
+        self.index = index
+        self.owner = owner
+        self.passed = passed
+        self.awaited = awaited
+
+
+class Step:
+    """What one step of a lookup does with the head."""
+    __slots__ = ('take', 'use', 'below', 'joiners')
+
+    def __init__(self, take=False, use=False, below=False, joiners=()):
+        self.take = take
+        self.use = use
+        self.below = below
+        self.joiners = list(joiners)
+
+
+class VectorRun:
+    """The run of vectors that the last taken first started, and the place of each deck in it.
+    A deck's field is kept as its count of fields since the core reset."""
+
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.first_taken = False
+        self.numbered = False
+        self.index_next = 0
+        self.deck_state = [DECK_WAIT] * 4
+        self.field = [None] * 4
+        self.looked = [False] * 4
+        self.half = [False] * 4
+        self.needed = [0] * 4
+
+    def head(self, first):
+        if first and not self.first_taken:
+            return Head('first')
+        if not first and not self.numbered:
+            return Head('orphan')
+        index = 0 if first else self.index_next
+        owner = index & 3
+        state = self.deck_state[owner]
+        looked = self.looked[owner]
+        passed = DECK_IN not in self.deck_state or state == DECK_LEFT or (
+            state == DECK_WAIT and DECK_LEFT in self.deck_state) or (
+            state == DECK_IN and looked and self.needed[owner] >= index)
+        awaited = state == DECK_IN and looked and index == self.needed[owner] + 4
+        return Head('run', index, owner, passed, awaited)
+
+    def same_field(self, deck, field):
+        return [other for other in range(4) if other != deck and self.field[other] is not None
+                and self.field[other] % 2 == field % 2]
+
+    def step(self, head, deck, field, needed, half):
+        same = self.same_field(deck, field)
+        joiners = [other for other in same if self.half[other]]
+        behind = [other for other in same if not self.half[other]]
+        take = (head is not None and head.kind == 'first' and half and not behind
+                and (not self.looked[deck] or bool(joiners)))
+        use = below = False
+        if head is not None and head.kind == 'run' and self.deck_state[deck] == DECK_IN:
+            gap = needed - head.index
+            use = gap == 0
+            below = gap > 0 and not (head.awaited and head.owner != deck)
+        return Step(take, use, below, joiners)
+
+    def start_lookup(self, deck, field):
+        if self.field[deck] != field:
+            self.field[deck] = field
+            self.looked[deck] = False
+            self.deck_state[deck] = DECK_IN if self.deck_state[deck] == DECK_WAIT else DECK_LEFT
+
+    def take_first(self, deck, joiners):
+        """Starts the run at the head's first; returns True for a late first."""
+        late = self.looked[deck] or bool(joiners)
+        self.first_taken = True
+        for other in range(4):
+            self.deck_state[other] = DECK_IN if other == deck or other in joiners else DECK_WAIT
+        return late
+
+    def conclude(self, deck, needed, half):
+        self.looked[deck] = True
+        self.half[deck] = half
+        self.needed[deck] = needed
+
+    def pop(self, first, head):
+        self.first_taken = False
+        self.numbered = self.numbered or first
+        self.index_next = head.index + 1 if head.index is not None else self.index_next + 1
