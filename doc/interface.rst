@@ -205,7 +205,10 @@ numbers the vectors that follow a ``first`` as
 The block numbers the vectors as they reach the head of the queue. A vector
 with ``first`` high has index 0 and starts a new run of vectors, and every
 other vector has the index after the one before it. A vector that follows no
-``first`` since the core reset has no index.
+``first`` since the core reset has no index. After a core reset, every vector
+that is at the head of the queue up to the clock after the block's first field
+start pair was on ``cap_data`` is discarded, because it can belong to the field
+in progress, which the block does not process.
 
 Each block's vector is needed at its deck's fetch point, 48 pairs ahead of
 the block's first pair. Every fetch point gets one lookup, made in fetch
@@ -222,18 +225,25 @@ deck's field, and looks at the head of the queue:
    same parity. A ``first`` taken after a lookup of its field was made (a
    late ``first``) counts in ``VECTOR_REALIGNS``.
 2. A taken run serves the deck whose lookup took it and every deck whose
-   last lookup lies in the first half of the same field. The other decks
-   join the run at their next field, and a deck in the run leaves it at its
-   next field.
+   last lookup lies in the first half of the same field. The field of the
+   lookup that took the ``first`` is the run's field. Another deck joins the
+   run with its first lookup of a field that is in the same field as the
+   run's, and a deck in the run leaves it with its first lookup of its next
+   field.
 3. A vector is passed when its deck has left the run, or has made its
    lookup for that block or a later one in the run. Once a deck has left the
    run, the vectors of the decks that never joined it are passed too, and
-   once no deck is in the run, all of its vectors. A passed vector or one
-   without an index is discarded, whether a lookup is in progress or not.
-   A lookup of a deck in the run also discards a vector of the run below
-   the needed index, unless it is the next one that its own deck needs
-   (its deck is in the run and its last lookup was for the block before).
-   Discarded vectors count in ``VECTORS_DROPPED``.
+   once no deck is in the run, all of its vectors. A passed vector, one
+   without an index and one at the head before the block's first field
+   start are discarded, whether a lookup is in progress or not. A vector of
+   the run is awaited when it is the next one that its own deck needs (its
+   deck is in the run and its last lookup was for the block before). A
+   lookup of a deck in the run also discards a vector of the run below the
+   needed index that another deck does not await, when the lookup took the
+   run's ``first`` or the needed index is at most 7 above the vector's. A
+   lookup of a deck that has left the run discards every vector of the run
+   that another deck does not await. Discarded vectors count in
+   ``VECTORS_DROPPED``.
 4. A vector of the run with the needed index is used and removed.
 5. Otherwise (queue empty, a ``first`` that waits, a run that the deck is
    not in, a higher index, or the next vector of another deck) the block's
@@ -245,11 +255,18 @@ So a late ``first`` serves its own field from the lookup that finds it on,
 and the vectors of the blocks already passed are discarded as late. The
 estimator must therefore send a field's ``first`` after the first half of
 the field before it, since one that reaches the head of the queue earlier
-is taken for that field. Vectors
-that arrive with no ``first`` after a core reset are discarded until one
-comes. A deck out of lock is served by a run only while its field and the
-run's are less than half a field apart, and its vectors are otherwise
-discarded as passed or by the lookups of the decks in the run.
+is taken for that field. Vectors that arrive with no ``first`` after a core
+reset are discarded until one comes. A core reset at any point of a field
+therefore leaves at most the first field that the block processes after it
+without its own vectors, and that field has no previous field.
+
+A deck out of lock is served by a run only while its field and the run's are
+less than half a field apart, and its vectors are otherwise discarded as
+passed or by the lookups of the decks in the run. It does not hold back the
+decks in lock. A deck in the field before theirs joins their run only with
+its first lookup of its next field, a deck two blocks or more ahead of them
+discards none of their vectors, and once a deck in lock has left a run, its
+lookups discard the vectors of that run that a deck behind has not used.
 
 A lookup takes one clock to start and then one clock for each head vector
 that it takes, discards or finds, at most 15. A lookup that has made 15
@@ -316,9 +333,10 @@ odd. Each such read is one burst:
 
 An odd ``vy`` always gives two bursts, to the same address when the clamp
 makes the two lines one. Bursts are issued in fetch order and their beats
-are taken in the same order. A block whose vector is found waits for its
-address handshake in a queue of 3 blocks. A block that finds that queue full
-gets no burst and counts as late (``AXI_LATE``) at its first pair.
+are taken in the same order. A block whose vector is found waits in a queue
+of 3 blocks until the address unit takes it, which it does once the block
+before has had its last address handshake. A block that finds that queue
+full gets no burst and counts as late (``AXI_LATE``) at its first pair.
 ``axi_rready`` may be low between beats.
 
 A block's first pair is processed in clock ``T``, ``K`` clocks after the
@@ -326,13 +344,27 @@ pair below it was on ``cap_data`` (32 clocks at 9 directions). The block is
 usable as a previous-field substitute when the fetch engine has computed
 its 16 samples by clock ``T - 1`` and no beat with a response other than
 OKAY was taken by clock ``T - 2``. The engine computes one block at a time,
-in fetch order and late blocks included, in 11 steps of one clock. A step
-goes in the clock after the beat that completes the words it needs, at the
-earliest, and a block's first step comes after the last step of the block
-before it. When the beats come one per clock only the first step waits for
-them, so with the engine idle the last beat must be taken by ``T - 6`` or
-``T - 7``, depending on the vector, and up to 5 clocks earlier when the
-burst is clamped to the last 7 words of the line.
+in fetch order and late blocks included, in 11 steps of one clock, and the
+block is computed in the clock of its step 10.
+
+Step ``s`` computes the block's pairs ``3s / 2`` (rounded down) to ``r``,
+where ``r`` is ``3s / 2 + 1`` for an even ``s`` below 10, ``(3s + 1) / 2``
+for an odd ``s`` and 15 for step 10. In the terms of the plan's section
+"Previous-field sample", with ``x = 16b + r``, it needs the line pairs
+``e(x + g + hc + hx)`` for luma and ``e(x + g + 2 hc)`` for chroma. Pair
+``p`` lies in beat ``p / 3 - w0`` (rounded down) of the block's burst, and
+of its second burst as well when ``vy`` is odd. A step goes at the earliest
+in the clock after the later of those beats is taken, and in the clock
+after the step before it. Step 0 goes at the earliest in the clock after
+step 10 of the block before.
+
+For example, with the engine idle, ``vx = 0``, a block number that is a
+multiple of 3, a burst that the clamp did not move and one beat per clock
+from clock ``c``, step ``s`` needs beat ``r / 3`` and goes in clock
+``c + 1 + s``. The block is computed in clock ``c + 11`` and is usable when
+its last beat (clock ``c + 6``) is taken by ``T - 6``. With ``vx`` of 2 or
+3 and ``16b + g`` two more than a multiple of 3, step 0 already needs beat
+1, and the last beat must come by ``T - 7``.
 
 A block whose fetched data is not usable counts once, at its first pair.
 It counts in ``AXI_ERRORS`` (``STATUS.axi``) when a beat with an error response
@@ -564,7 +596,8 @@ or earlier, is refused, and one from the sixth edge on is performed. One on
 the fifth edge is performed when ``rst_n`` rises at least a setup time
 before the first edge. When both resets are released together, the ring
 node's own release comes first, and frames from the third edge on are
-performed. A
+performed. When ``ring_rst_n`` rises less than two ring clocks before
+``rst_n``, a frame on the third or fourth edge is refused or performed. A
 frame that was being stored when the core reset came gets ``refused``, and
 an access that the core answered before the ring node saw the reset is
 performed and then cleared by the reset.

@@ -14,7 +14,6 @@ module doc_capture (
     input  logic [8:0]   cfg_field_lines,
     input  logic         cfg_prev_enable,
     input  logic [8:0]   cfg_fs_base,
-    output logic [1:0]   slot_deck,
     output logic         arrive_valid,
     output logic [1:0]   arrive_deck,
     output logic [19:0]  arrive_pair,
@@ -35,6 +34,7 @@ module doc_capture (
     output logic [3:0]   lat_field_bit,
     output logic [55:0]  lat_prefill,
     output logic [39:0]  write_position,
+    output logic         field_started,
     output logic         evt_deck_error,
     output logic         evt_cadence_error
 );
@@ -156,9 +156,6 @@ module doc_capture (
             slot <= slot + 2'd1;
         end
     end
-
-    // The input register holds the pair of the slot before the current one
-    assign slot_deck = slot;
 
     // Position of the pair in its field. Lines hold at least 48 pairs, so a field
     // start pair never ends its line. The counters are worked out side by side and
@@ -353,6 +350,15 @@ module doc_capture (
     assign arrive_valid = accept;
     assign arrive_deck  = in_deck;
     assign arrive_pair  = in_data[19:0];
+
+    // A deck's field start since the core reset
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            field_started <= 1'b0;
+        end else if (field_start) begin
+            field_started <= 1'b1;
+        end
+    end
 
     // Registered arrival for the raw store and the sequencer
     always_ff @(posedge clk or negedge rst_n) begin

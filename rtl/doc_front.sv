@@ -15,6 +15,7 @@ module doc_front #(
     output logic [1:0]  seq_deck,
     output logic [9:0]  seq_x,
     output logic [8:0]  seq_line,
+    output logic        field_started,
     output logic        fp_valid,
     output logic [1:0]  fp_deck,
     output logic [8:0]  fp_line,
@@ -48,7 +49,6 @@ module doc_front #(
 );
 
     // Capture to sequencer and windows
-    logic [1:0]  slot_deck;
     logic        arrive_valid;
     logic [1:0]  arrive_deck;
     logic [19:0] arrive_pair;
@@ -80,7 +80,6 @@ module doc_front #(
         .cfg_field_lines   (cfg_field_lines),
         .cfg_prev_enable   (cfg_prev_enable),
         .cfg_fs_base       (cfg_fs_base),
-        .slot_deck         (slot_deck),
         .arrive_valid      (arrive_valid),
         .arrive_deck       (arrive_deck),
         .arrive_pair       (arrive_pair),
@@ -101,6 +100,7 @@ module doc_front #(
         .lat_field_bit     (lat_field_bit),
         .lat_prefill       (lat_prefill),
         .write_position    (write_position),
+        .field_started     (field_started),
         .evt_deck_error    (evt_deck_error),
         .evt_cadence_error (evt_cadence_error)
     );
@@ -137,8 +137,8 @@ module doc_front #(
         .clk             (clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
-        .slot_deck       (slot_deck),
         .acc_valid       (acc_valid),
+        .acc_deck        (acc_deck),
         .acc_code        (acc_code),
         .lat_line_pairs  (lat_line_pairs),
         .lat_line_groups (lat_line_groups),
@@ -349,7 +349,6 @@ module doc_front #(
         .clk             (clk),
         .rst_n           (rst_n),
         .test_mode       (test_mode),
-        .slot_deck       (slot_deck),
         .arrive_valid    (arrive_valid),
         .arrive_deck     (arrive_deck),
         .arrive_pair     (arrive_pair),
