@@ -112,7 +112,7 @@
      doc_detector #(
 --- a/rtl/sahand_doc.sv
 +++ b/rtl/sahand_doc.sv
-@@ -135,6 +135,7 @@
+@@ -136,6 +136,7 @@
      logic        evt_axi_error;
      logic        evt_axi_late;
      logic [15:0] evt_repair_count;
@@ -120,7 +120,7 @@
  
      // Ring handshake
      logic        ring_req;
-@@ -232,7 +233,8 @@
+@@ -234,7 +235,8 @@
          .rep_wr_valid          (rep_wr_valid),
          .rep_wr_deck           (rep_wr_deck),
          .rep_wr_pair           (rep_wr_pair),
@@ -130,7 +130,7 @@
      );
  
      doc_prev_field u_prev_field (
-@@ -300,6 +302,7 @@
+@@ -303,6 +305,7 @@
          .evt_axi_error         (evt_axi_error),
          .evt_axi_late          (evt_axi_late),
          .evt_repair_count      (evt_repair_count),
