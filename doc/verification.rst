@@ -208,8 +208,9 @@ with that default, and fails unless the run passes with a latency excess of
        realignment and the four late vectors discarded, every later block
        with its own vector. After a core reset, a 200 ns core reset in the
        last line of a field while the capture stream and the estimator go
-       on, the vectors left over after it discarded for want of an index,
-       and the fields after it with their own vectors
+       on. The vectors that reach the queue's head before the next field
+       start are discarded, so the first field after the reset has no
+       vectors, and the fields after it have their own
      - D1
      - 74,057
      - 21,888

@@ -574,8 +574,9 @@ class Model:
         A fetch point's lookup starts LOOKUP_START clocks before its trigger clock (the pair
         below plus K), or in the clock after the lookup before it concludes, and then makes one
         step a clock, at most LOOKUP_STEPS. A step sees the vectors taken before its clock.
-        Passed vectors and vectors without an index are discarded one a clock whenever they are
-        at the head. A case whose outcome would turn on a vector that is taken within
+        Passed vectors, vectors without an index and every vector up to the clock after the first
+        field start pair since the core reset are discarded one a clock whenever they are at the
+        head. A case whose outcome would turn on a vector that is taken within
         VECTOR_EDGE clocks of the step that looks for it is refused."""
         vectors = []
         for number, (not_before, first, vy, vx) in enumerate(self.case.vectors):
@@ -603,6 +604,7 @@ class Model:
 
         run = VectorRun()
         state = {}
+        started = self.first_field_starts()
 
         def clear():
             run.clear()
@@ -645,23 +647,28 @@ class Model:
                     requests.append(points[next_point])
                 next_point += 1
 
+            field_start = started[reset_index]
+            run.field_started = field_start is not None and time > field_start + 1
             count = len(queue)
             head = queue[0] if queue else None
             at_head = run.head(head['first']) if head is not None else None
+            self.check_field_start_edge(time, head, field_start)
+            early = at_head is not None and at_head.kind == 'early'
             orphan = at_head is not None and at_head.kind == 'orphan'
             passed = at_head is not None and at_head.passed
 
             point = state['open']
-            take = use = below = conclude = False
+            take = use = below = left = conclude = False
             joiners = []
             if point is not None:
                 step = run.step(at_head, point.deck, point.field.number, point.needed, point.half)
-                take, use, below, joiners = step.take, step.use, step.below, step.joiners
+                take, use, below, left, joiners = (step.take, step.use, step.below, step.left,
+                                                   step.joiners)
                 conclude = use or state['steps'] == LOOKUP_STEPS - 1 or not (
-                    take or orphan or passed or below)
+                    take or early or orphan or passed or below or left)
                 self.check_lookup_edge(point, time, head, use, take, conclude, queue, vectors,
                                        pending, offer_time(), run, state)
-            discard = not use and (orphan or passed or below)
+            discard = not use and (early or orphan or passed or below or left)
             starting = point is None and bool(requests) and requests[0].time - LOOKUP_START <= time
 
             # the clock's effects
@@ -703,8 +710,9 @@ class Model:
                     head['fate'] = 'dropped'
                     self.increment('VECTORS_DROPPED', time - 10, time + 30, 1)
                     self.coverage['vector_dropped'] += 1
-                    self.coverage['vector_dropped_' + ('orphan' if orphan else 'passed' if passed
-                                                       else 'below')] += 1
+                    self.coverage['vector_dropped_' + ('early' if early else 'orphan' if orphan
+                                                       else 'passed' if passed
+                                                       else 'left' if left else 'below')] += 1
             offered = offer_time()
             accepted = False
             if offered is not None and offered <= time and count < QUEUE_DEPTH \
@@ -735,6 +743,26 @@ class Model:
                     pass
                 time = max(time, min(candidates))
         self.vectors = vectors
+
+    def first_field_starts(self):
+        """The clock of the first field start pair from power-on and after each core reset, or
+        None where none comes."""
+        starts = [None] * (len(self.core_resets) + 1)
+        for fields in self.fields:
+            for field in fields:
+                if field.first and (starts[field.epoch] is None
+                                    or field.start < starts[field.epoch]):
+                    starts[field.epoch] = field.start
+        return starts
+
+    def check_field_start_edge(self, time, head, start):
+        """Refuses a case with a first at the head within VECTOR_EDGE clocks of the last clock of
+        early discards, since the first is then discarded or kept on one clock's difference."""
+        if head is not None and head['first'] and start is not None \
+                and abs(time - (start + 1)) <= VECTOR_EDGE:
+            raise CaseError('first %d at the head at %d, within %d clocks of the end of the '
+                            'discards at the field start at %d'
+                            % (head['number'], time, VECTOR_EDGE, start))
 
     def check_lookup_edge(self, point, time, head, use, take, conclude, queue, vectors, pending,
                           offered, run, state):

@@ -286,25 +286,31 @@ class Head:
 
 class Step:
     """What one step of a lookup does with the head."""
-    __slots__ = ('take', 'use', 'below', 'joiners')
+    __slots__ = ('take', 'use', 'below', 'left', 'joiners')
 
-    def __init__(self, take=False, use=False, below=False, joiners=()):
+    def __init__(self, take=False, use=False, below=False, left=False, joiners=()):
         self.take = take
         self.use = use
         self.below = below
+        self.left = left
         self.joiners = list(joiners)
 
 
 class VectorRun:
     """The run of vectors that the last taken first started, and the place of each deck in it.
-    A deck's field is kept as its count of fields since the core reset."""
+    A deck's field is kept as its count of fields since the core reset. Until the model sets
+    field_started (the clock after the first field start pair since the core reset), every head
+    vector is early."""
 
     def __init__(self):
         self.clear()
 
     def clear(self):
+        self.field_started = False
         self.first_taken = False
         self.numbered = False
+        self.run_field = None
+        self.took = False
         self.index_next = 0
         self.deck_state = [DECK_WAIT] * 4
         self.field = [None] * 4
@@ -313,6 +319,8 @@ class VectorRun:
         self.needed = [0] * 4
 
     def head(self, first):
+        if not self.field_started:
+            return Head('early')
         if first and not self.first_taken:
             return Head('first')
         if not first and not self.numbered:
@@ -337,23 +345,33 @@ class VectorRun:
         behind = [other for other in same if not self.half[other]]
         take = (head is not None and head.kind == 'first' and half and not behind
                 and (not self.looked[deck] or bool(joiners)))
-        use = below = False
-        if head is not None and head.kind == 'run' and self.deck_state[deck] == DECK_IN:
+        use = below = left = False
+        if head is not None and head.kind == 'run':
+            spare = not (head.awaited and head.owner != deck)
             gap = needed - head.index
-            use = gap == 0
-            below = gap > 0 and not (head.awaited and head.owner != deck)
-        return Step(take, use, below, joiners)
+            if self.deck_state[deck] == DECK_IN:
+                use = gap == 0
+                below = gap > 0 and spare and (self.took or gap <= 7)
+            elif self.deck_state[deck] == DECK_LEFT:
+                left = spare
+        return Step(take, use, below, left, joiners)
 
     def start_lookup(self, deck, field):
+        self.took = False
         if self.field[deck] != field:
             self.field[deck] = field
             self.looked[deck] = False
-            self.deck_state[deck] = DECK_IN if self.deck_state[deck] == DECK_WAIT else DECK_LEFT
+            if self.deck_state[deck] != DECK_WAIT:
+                self.deck_state[deck] = DECK_LEFT
+            elif self.run_field is None or field % 2 == self.run_field % 2:
+                self.deck_state[deck] = DECK_IN
 
     def take_first(self, deck, joiners):
         """Starts the run at the head's first; returns True for a late first."""
         late = self.looked[deck] or bool(joiners)
         self.first_taken = True
+        self.took = True
+        self.run_field = self.field[deck]
         for other in range(4):
             self.deck_state[other] = DECK_IN if other == deck or other in joiners else DECK_WAIT
         return late
@@ -364,6 +382,9 @@ class VectorRun:
         self.needed[deck] = needed
 
     def pop(self, first, head):
+        # an early vector leaves the numbering as it was
+        if head.kind == 'early':
+            return
         self.first_taken = False
         self.numbered = self.numbered or first
         self.index_next = head.index + 1 if head.index is not None else self.index_next + 1

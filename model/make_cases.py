@@ -1105,10 +1105,11 @@ def late_first():
                    'taken by deck 0\'s lookup of block (0, 1), which counts a realignment, the '
                    'late vectors of block (0, 0) discarded, every later block with its own vector, '
                    'and after a core reset a 200 ns core reset in the last line of a field while '
-                   'the capture stream and the estimator go on: the vectors left over after it '
-                   'have no index and are discarded, and the fields after it use their own vectors')
+                   'the capture stream and the estimator go on: the vectors that reach the head '
+                   'before the next field start are discarded, and the fields after the first '
+                   'one use their own vectors')
     case.required = {'vector_realign': 1, 'first_taken_late': 1, 'vector_dropped_passed': 4,
-                     'source_1': 1, 'capture_in_reset': 1, 'vector_dropped_orphan': 1}
+                     'source_1': 1, 'capture_in_reset': 1, 'vector_dropped_early': 1}
     picture = Picture(seed=21)
     stream = Stream(line_period, 'nominal')
     rng = random.Random(2121)

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import doc_rules as rules
 from doc_rules import (
-    SelectorState, blend, chroma_direction, choose_direction, detector_hit,
+    DECK_IN, DECK_LEFT, DECK_WAIT, SelectorState, VectorRun, blend, chroma_direction, choose_direction, detector_hit,
     direction_order, fetch_word, history_update, line_end, line_rf, minimum_tree, prev_lines,
     prev_sample, rf_hit, select)
 
@@ -146,6 +146,107 @@ class Selector(unittest.TestCase):
         out = select(state, (7, 8), True, [None, None, None], 0, (0, 0, 0), 3, 0)
         self.assertEqual(out, ((7, 8), False, 3, 'none'))
 
+
+class VectorRules(unittest.TestCase):
+    def run_after_take(self, deck=0, field=1, needed=0):
+        """A run whose first deck's lookup has just taken the first of its field."""
+        run = VectorRun()
+        run.field_started = True
+        run.start_lookup(deck, field)
+        head = run.head(True)
+        self.assertEqual(head.kind, 'first')
+        step = run.step(head, deck, field, needed, True)
+        self.assertTrue(step.take)
+        self.assertFalse(run.take_first(deck, step.joiners))
+        return run
+
+    def test_early_vectors_number_nothing(self):
+        run = VectorRun()
+        for first in (True, False):
+            head = run.head(first)
+            self.assertEqual(head.kind, 'early')
+            run.pop(first, head)
+        self.assertEqual((run.numbered, run.index_next, run.first_taken), (False, 0, False))
+        run.field_started = True
+        self.assertEqual(run.head(False).kind, 'orphan')
+        self.assertEqual(run.head(True).kind, 'first')
+
+    def test_waiting_deck_joins_in_the_run_field(self):
+        # deck 0 takes field 1's first, and deck 3 is still in field 0
+        run = self.run_after_take()
+        run.start_lookup(3, 0)
+        self.assertEqual(run.deck_state[3], DECK_WAIT)
+        run.start_lookup(3, 1)
+        self.assertEqual(run.deck_state[3], DECK_IN)
+
+        # field 2's run: deck 3, two fields behind, reaches field 1 and still waits
+        run = self.run_after_take(field=2)
+        run.start_lookup(3, 1)
+        self.assertEqual(run.deck_state[3], DECK_WAIT)
+        run.start_lookup(3, 2)
+        self.assertEqual(run.deck_state[3], DECK_IN)
+
+    def test_awaited_vector(self):
+        run = self.run_after_take()
+        run.conclude(0, 0, True)
+        run.start_lookup(1, 1)
+        run.conclude(1, 1, True)
+        run.pop(True, run.head(True))
+        # index 5 is deck 1's next vector, index 6 is deck 2's, which has made no lookup
+        run.index_next = 5
+        self.assertTrue(run.head(False).awaited)
+        run.start_lookup(2, 1)
+        run.index_next = 6
+        self.assertFalse(run.head(False).awaited)
+
+    def test_below_only_near_or_after_a_take(self):
+        # the lookup that took the first discards below it at any distance
+        run = self.run_after_take(needed=12)
+        run.pop(True, run.head(True))
+        run.index_next = 2
+        self.assertTrue(run.step(run.head(False), 0, 1, 12, True).below)
+        run.conclude(0, 12, True)
+        for deck in (1, 2, 3):
+            run.start_lookup(deck, 1)
+
+        # later lookups discard below only up to 7 indices
+        run.start_lookup(0, 1)
+        self.assertFalse(run.took)
+        run.index_next = 9
+        self.assertTrue(run.step(run.head(False), 0, 1, 16, True).below)
+        run.index_next = 6
+        self.assertFalse(run.step(run.head(False), 0, 1, 16, True).below)
+
+        # nor a vector that another deck awaits
+        run.conclude(1, 5, True)
+        run.index_next = 9
+        head = run.head(False)
+        self.assertTrue(head.awaited)
+        step = run.step(head, 0, 1, 16, True)
+        self.assertFalse(step.below or step.use)
+
+    def test_left_deck_discards_what_no_deck_awaits(self):
+        run = self.run_after_take()
+        run.conclude(0, 0, True)
+        run.pop(True, run.head(True))
+        for deck in (1, 2, 3):
+            run.start_lookup(deck, 1)
+            run.conclude(deck, deck, True)
+
+        # deck 0 moves on to field 2 and leaves the run
+        run.start_lookup(0, 2)
+        self.assertEqual(run.deck_state[0], DECK_LEFT)
+        run.index_next = 5
+        head = run.head(False)
+        self.assertTrue(head.awaited and not head.passed)
+        self.assertFalse(run.step(head, 0, 2, 0, True).left)
+        run.index_next = 10
+        head = run.head(False)
+        self.assertFalse(head.awaited or head.passed)
+        self.assertTrue(run.step(head, 0, 2, 0, True).left)
+
+        # a deck in the run does not discard that vector this far below its needed index
+        self.assertFalse(run.step(head, 1, 1, 21, True).below)
 
 if __name__ == '__main__':
     unittest.main()
