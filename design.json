@@ -16,7 +16,9 @@
     "seconds": 40,
     "plusargs": ["+case=workload", "+case=nominal", "+case=dropouts", "+case=vectors",
                  "+case=axi", "+case=geometry", "+case=resets", "+case=registers",
-                 "+case=late_first", "+case=lock_loss", "+case=line_cut", "+case=arready_hold"]
+                 "+case=late_first", "+case=lock_loss", "+case=line_cut", "+case=arready_hold",
+                 "+case=early_reset", "+case=deck_behind",
+                 "+case=deck_behind_reset", "+case=deck_ahead"]
   },
   "spec": "doc/plan.rst",
   "model": "model/doc_model.py",

@@ -246,6 +246,43 @@ with that default, and fails unless the run passes with a latency excess of
      - D3
      - 15,183
      - 6,144
+   * - ``early_reset``
+     - a pair in every slot, 96 x 8 pairs, the estimator eight vectors ahead
+       of the lookups, and a 200 ns core reset 43 clocks into field 2 while
+       field 1's last vectors are in the queue and field 2's ``first`` is
+       still in the estimator. Capture and estimator go on. The vectors of
+       fields 2 and 3 that reach the queue's head before field 3's start are
+       discarded, and every block of fields 4 to 7 has its own vector
+     - D1
+     - 30,137
+     - 21,089
+   * - ``deck_behind``
+     - 48 x 3 pairs with deck 3's field starts one line after those of decks
+       0 to 2, so deck 3's last vector of each field is at the head when the
+       others start the next one. Every block of decks 0 to 2 in fields 1 to
+       5 has its own vector and a burst
+     - D2
+     - 14,473
+     - 3,408
+   * - ``deck_behind_reset``
+     - 48 x 4 pairs after a core reset with deck 2's field starts three lines
+       after the others'. Deck 2's first lookup, for block (1, 0) of its
+       field 0, comes between the others' lookups of block (0, 0) of field 1
+       and does not join their run, so deck 3's vector for that block (a
+       block with a dropout) is used. The estimator resumes with two lines of
+       field 0 that follow no ``first``, and every block of decks 0, 1 and 3
+       in fields 1 to 4 has its own vector
+     - D2
+     - 18,199
+     - 3,696
+   * - ``deck_ahead``
+     - 48 x 3 pairs with deck 1's field starts one line before those of the
+       other decks. Deck 1's lookups discard none of the others' vectors, and
+       every block of decks 0, 2 and 3 in fields 1 to 5 has its own vector
+       and a burst
+     - D2
+     - 14,473
+     - 3,360
 
 The cases rely on a few conventions that the testbench must share:
 

@@ -17,7 +17,8 @@
     "plusargs": ["+case=revb_workload", "+case=revb_nominal", "+case=revb_dropouts",
                  "+case=revb_vectors", "+case=revb_axi", "+case=revb_geometry", "+case=revb_resets",
                  "+case=revb_registers", "+case=revb_fusion", "+case=revb_sticky",
-                 "+case=revb_flag_resets"]
+                 "+case=revb_flag_resets", "+case=revb_early_reset",
+                 "+case=revb_deck_behind", "+case=revb_deck_behind_reset", "+case=revb_deck_ahead"]
   },
   "spec": "doc/plan.rst",
   "model": "model/doc_model.py",

@@ -1509,8 +1509,268 @@ def arready_hold():
     return case
 
 
+def vectors_after_reset(case, reset_time):
+    """Offers the vectors that the queue had not taken before the reset at reset_time 40
+    clocks after its release, so that their discards are clear of it."""
+    model = Model(case)
+    model.schedule_events()
+    model.parse_stream()
+    model.build_sequences()
+    model.fetch_points()
+    model.vector_queue()
+    release = [end for begin, end in model.core_resets if begin == reset_time][0]
+    waiting = [number for number, vector in enumerate(model.vectors)
+               if vector['accepted'] is None or vector['accepted'] >= reset_time]
+    for number in waiting:
+        case.vectors[number] = (max(case.vectors[number][0], release + 40),) \
+            + case.vectors[number][1:]
+    return waiting
+
+
+def early_reset():
+    line_pairs, lines = 96, 8
+    line_period = 4 * line_pairs
+    case = Case('early_reset', line_period, axi_latency=20, axi_spread=0)
+    case.covers = ('a 200 ns core reset 43 clocks into field 2\'s line 0 at one pair in every slot, '
+                   'with the estimator eight vectors ahead, field 1\'s last vectors in the queue '
+                   'and field 2\'s first still in the estimator: capture and estimator go on, '
+                   'the vectors of fields 2 and 3 that reach the head before field 3\'s start '
+                   'are discarded, and fields 4 to 7 use their own vectors')
+    case.required = {'source_1': 1, 'capture_in_reset': 1}
+    picture = Picture(seed=26)
+    stream = Stream(line_period, 'full')
+    rng = random.Random(2626)
+    settings = [('GEOMETRY', geometry(line_pairs, lines)), ('FS_BASE', frame_base(BASE_B)),
+                ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2))]
+    time = case.settings(100, [('CONTROL', control())] + settings)
+    start = align(time + line_period + 200)
+    fields = 8
+
+    # No dropout leaves the block close to the reset, so that no repair counter moves there
+    flags = [(0, 0, 0)] * 4
+    random_dropouts(picture, rng, [0], range(4), lines, line_pairs, flags, 0.8)
+    random_dropouts(picture, rng, [1], range(4), lines - 2, line_pairs, flags, 0.8)
+    random_dropouts(picture, rng, range(3, fields + 1), range(4), lines, line_pairs, flags, 0.8)
+    plan = [(line_pairs, lines, field & 1, lines) for field in range(fields)]
+    plan.append((line_pairs, lines, fields & 1, 1))
+    build_fields(stream, picture, start, plan)
+    stream.check()
+    case.cap = stream.cap
+
+    # The estimator sends each field's vectors from the second half of the field before, as
+    # the queue takes them, and runs on through the reset
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
+                   vector_start(stream, stream.fields[field - 1]['start']), field)
+    reset_time = stream.fields[2]['start'] + 43
+    case.events.append(Event(reset_time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
+    time = case.settings(reset_time + CORE_RESET_MIN + RING_RESET_SETTLE, settings)
+    restart = stream.fields[3]['start']
+    if time + line_period > restart:
+        raise CaseError('early_reset: the settings after the reset do not fit')
+    case.write(restart + 20, 'STATUS', 0x01)
+
+    waiting = vectors_after_reset(case, reset_time)
+    if waiting[0] != case.vector_tags.index((2, 0, 0, 0)):
+        raise CaseError('early_reset: the estimator is at vector %d of field %d at the reset'
+                        % (waiting[0], case.vector_tags[waiting[0]][0]))
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                         'REPAIRS_0_1', 'REPAIRS_3_1'])
+
+    def expect(model):
+        held = [tag for tag, vector in zip(case.vector_tags, model.vectors)
+                if vector['accepted'] is not None and vector['accepted'] < reset_time
+                and vector['fate'] is None]
+        assert held == [(1, deck, lines - 1, b) for b in (4, 5) for deck in range(4)], held
+        used, wrong, missing = own_vectors(model, case, stream, range(4), range(3, fields))
+        assert not wrong, wrong[:4]
+        assert not [key for key in missing if key[0] > 3], missing[:4]
+    case.expect = expect
+    return case
+
+
+def lagging_stream(stream, picture, start, fields, lines, line_pairs, deck_late, lag, field_base):
+    """Fields of decks in lock from start, with deck_late lag lines behind them; before its
+    first field start that deck carries the end of an earlier field, without sof."""
+    offsets = stream.offsets(line_pairs)
+    for g in range(fields * lines + 1):
+        for x in range(line_pairs):
+            base = start + g * stream.line_period + 4 * offsets[x]
+            for deck in range(4):
+                k = g - (lag if deck == deck_late else 0)
+                field, n = divmod(k, lines)
+                y, c, rf = picture.pixel(deck, field_base + field, n, x)
+                sof = 1 if k >= 0 and n == 0 and (x == 0 or (x == 1 and field & 1)) else 0
+                stream.cap[base + deck] = (sof, rf, deck, c, y)
+    base = len(stream.fields)
+    for field in range(fields + 1):
+        stream.fields.append(dict(start=start + field * lines * stream.line_period,
+                                  length=line_pairs, lines=lines, parity=field & 1,
+                                  arrive=lines if field < fields else 1, gap=None,
+                                  number=field_base + field))
+    return base
+
+
+def deck_behind():
+    line_pairs, lines, line_period = 48, 3, 384
+    case = Case('deck_behind', line_period, axi_latency=20, axi_spread=0)
+    case.covers = ('deck 3 out of lock one line behind decks 0 to 2 over six fields of three '
+                   'lines: every block of the decks in lock is fetched with its own vector')
+    case.required = {'source_1': 1, 'vector_dropped_left': 1}
+    picture = Picture(seed=27)
+    stream = Stream(line_period, 'nominal')
+    rng = random.Random(2727)
+    flags = [(0, 1, 1)] * 4
+    time = case.settings(100, [
+        ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
+        ('FS_BASE', frame_base(BASE_A))]
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
+    start = align(time + line_period + 200)
+
+    # Deck 3's field starts come in the other decks' line 1
+    fields = 6
+    random_dropouts(picture, rng, range(-1, fields + 1), range(4), lines, line_pairs, flags, 0.8)
+    lagging_stream(stream, picture, start, fields, lines, line_pairs, 3, 1, 0)
+    case.cap = stream.cap
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
+                   vector_start(stream, stream.fields[field - 1]['start']), field)
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+
+    def expect(model):
+        in_lock = (0, 1, 2)
+        used, wrong, missing = own_vectors(model, case, stream, in_lock, range(1, fields))
+        assert not wrong, wrong[:4]
+        assert not missing, (len(missing), missing[:4])
+        fetched = [p for p in model.points if p.deck in in_lock and p.bursts
+                   and stream_field(stream, p.field) in range(1, fields)]
+        assert len(fetched) == len(used), (len(fetched), len(used))
+    case.expect = expect
+    return case
+
+
+def deck_behind_reset():
+    line_pairs, lines, line_period = 48, 4, 384
+    case = Case('deck_behind_reset', line_period, axi_latency=20, axi_spread=0)
+    case.covers = ('after a core reset, deck 2 out of lock three lines behind decks 0, 1 and 3 '
+                   'in fields of four lines: deck 2\'s first lookup, for its field 0, comes '
+                   'between the others\' lookups of block (0, 0) of field 1 and does not join '
+                   'their run, every block of the decks in lock is fetched with its own vector, '
+                   'and the vectors that the estimator sends before the first after the reset '
+                   'are discarded')
+    case.required = {'source_1': 1, 'vector_dropped_orphan': 1}
+    picture = Picture(seed=29)
+    stream = Stream(line_period, 'nominal')
+    rng = random.Random(2929)
+    flags = [(0, 1, 1)] * 4
+    settings = [
+        ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
+        ('FS_BASE', frame_base(BASE_A))] \
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)]
+    time = case.settings(100, settings)
+    reset_time = time + 100
+    case.events.append(Event(reset_time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
+    time = case.settings(reset_time + CORE_RESET_MIN + RING_RESET_SETTLE, settings)
+    restart = align(time + line_period + 200)
+
+    # Deck 2's field starts come in the other decks' line 3
+    fields = 5
+    random_dropouts(picture, rng, range(-1, fields + 1), range(4), lines, line_pairs, flags, 0.8)
+    picture.dropout(3, 1, 0, 4, 8, 'rf')
+    lagging_stream(stream, picture, restart, fields, lines, line_pairs, 2, 3, 0)
+    case.cap = stream.cap
+    case.write(restart + 20, 'STATUS', 0x01)
+
+    # The estimator resumes within the first field after the reset, so the vectors of that
+    # field's last two lines follow no first and have no index
+    resumed = field_vectors(line_pairs, lines, true_motion(picture, 0, rng))[-24:]
+    orphans = range(len(case.vectors), len(case.vectors) + len(resumed))
+    add_tagged(case, resumed, restart + 2 * line_period, 0)
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
+                   vector_start(stream, stream.fields[field - 1]['start']), field)
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_3_1'])
+
+    def expect(model):
+        # deck 2's first lookup comes between decks 1 and 3's lookups of block (0, 0) of field 1
+        first = [p for p in model.points if p.deck == 2][0]
+        assert (first.field.number, first.line, first.block) == (0, 1, 0), first.time
+        place = model.points.index(first)
+        neighbours = model.points[place - 2:place + 2]
+        assert [(p.deck, stream_field(stream, p.field), p.line, p.block) for p in neighbours] \
+            == [(0, 1, 0, 0), (1, 1, 0, 0), (2, None, 1, 0), (3, 1, 0, 0)], \
+            [(p.deck, p.field.number, p.line) for p in neighbours]
+        in_lock = (0, 1, 3)
+        used, wrong, missing = own_vectors(model, case, stream, in_lock, range(1, fields))
+        assert not wrong, wrong[:4]
+        assert not missing, (len(missing), missing[:4])
+        fetched = [p for p in model.points if p.deck in in_lock and p.bursts
+                   and stream_field(stream, p.field) in range(1, fields)]
+        assert len(fetched) == len(used), (len(fetched), len(used))
+        assert all(model.vectors[number]['fate'] == 'dropped' for number in orphans)
+    case.expect = expect
+    return case
+
+
+def deck_ahead():
+    line_pairs, lines, line_period = 48, 3, 384
+    case = Case('deck_ahead', line_period, axi_latency=20, axi_spread=0)
+    case.covers = ('deck 1 out of lock one line ahead of decks 0, 2 and 3 over six fields of '
+                   'three lines: its lookups discard none of their vectors, and every block of '
+                   'the decks in lock is fetched with its own vector')
+    case.required = {'source_1': 1}
+    picture = Picture(seed=28)
+    stream = Stream(line_period, 'nominal')
+    rng = random.Random(2828)
+    flags = [(0, 1, 1)] * 4
+    time = case.settings(100, [
+        ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
+        ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
+        ('FS_BASE', frame_base(BASE_B))]
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
+    start = align(time + line_period + 200)
+
+    # Deck 1's field starts come in the other decks' last line
+    fields = 6
+    random_dropouts(picture, rng, range(fields + 1), range(4), lines, line_pairs, flags, 0.8)
+    lagging_stream(stream, picture, start, fields, lines, line_pairs, 1, -1, 0)
+    case.cap = stream.cap
+    for field in range(1, fields + 1):
+        limit = 3 if field == fields else None
+        add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
+                   vector_start(stream, stream.fields[field - 1]['start']), field)
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+
+    def expect(model):
+        in_lock = (0, 2, 3)
+        used, wrong, missing = own_vectors(model, case, stream, in_lock, range(1, fields))
+        assert not wrong, wrong[:4]
+        assert not missing, (len(missing), missing[:4])
+        fetched = [p for p in model.points if p.deck in in_lock and p.bursts
+                   and stream_field(stream, p.field) in range(1, fields)]
+        assert len(fetched) == len(used), (len(fetched), len(used))
+        lost = [case.vector_tags[v['number']] for v in model.vectors if v['fate'] == 'dropped'
+                and case.vector_tags[v['number']][1] in in_lock]
+        assert not lost, lost[:4]
+    case.expect = expect
+    return case
+
+
 BUILDERS = [workload, nominal, dropouts, vectors_case, axi_case, geometry_case, resets, registers,
-            late_first, lock_loss, line_cut, arready_hold]
+            late_first, lock_loss, line_cut, arready_hold, early_reset, deck_behind,
+            deck_behind_reset, deck_ahead]
 
 
 # Revision B cases. They use short fields, without the previous field, so that each runs
