@@ -6,7 +6,7 @@ import doc_rules as rules
 from doc_rules import (
     BLOCK_PAIRS, FETCH_LEAD, LATENCY, QUEUE_DEPTH,
     SOURCE_ABOVE, SOURCE_INTERP, SOURCE_PREV,
-    SelectorState, choose_direction, detector_hit, fetch_word, history_recent,
+    SelectorState, VectorRun, choose_direction, detector_hit, fetch_word, history_recent,
     history_update, interpolate, line_rf, prev_lines,
     prev_sample, rf_hit, select, signed)
 
@@ -36,13 +36,12 @@ NODE_READY_EDGE = 3
 # another deck in the run awaits next.
 LOOKUP_START = 2
 LOOKUP_STEPS = 15
-DECK_WAIT = 0
-DECK_IN = 1
-DECK_LEFT = 2
 
 # Margins that keep handshake timing out of the result: a lookup outcome may not turn on a
-# vector taken within VECTOR_EDGE clocks of the step that looks for it
+# vector taken within VECTOR_EDGE clocks of the step that looks for it, and neither a lookup
+# nor the queue may move within RESET_EDGE clocks before a core reset
 VECTOR_EDGE = 2
+RESET_EDGE = 4
 
 # Decision queue before the address unit (the interface document, section "AXI4 read master")
 FETCH_QUEUE = 3
@@ -596,8 +595,9 @@ class Model:
         A fetch point's lookup starts LOOKUP_START clocks before its trigger clock (the pair
         below plus K), or in the clock after the lookup before it concludes, and then makes one
         step a clock, at most LOOKUP_STEPS. A step sees the vectors taken before its clock.
-        Passed vectors and vectors without an index are discarded one a clock whenever they are
-        at the head. A case whose outcome would turn on a vector that is taken within
+        Passed vectors, vectors without an index and every vector up to the clock after the first
+        field start pair since the core reset are discarded one a clock whenever they are at the
+        head. A case whose outcome would turn on a vector that is taken within
         VECTOR_EDGE clocks of the step that looks for it is refused."""
         vectors = []
         for number, (not_before, first, vy, vx) in enumerate(self.case.vectors):
@@ -613,7 +613,7 @@ class Model:
             point.steps = 0
         for start, end in resets:
             for point in points:
-                if start - 3 - LOOKUP_STEPS - 8 <= point.time <= start + 3:
+                if start - LOOKUP_START - RESET_EDGE <= point.time <= start + 3:
                     raise CaseError('fetch point of deck %d at %d too close to the core reset at %d'
                                     % (point.deck, point.time, start))
 
@@ -621,14 +621,15 @@ class Model:
         queue = deque()
         pending = 0
         last_accept = -10 ** 9
+        last_change = -10 ** 9
 
+        run = VectorRun()
         state = {}
+        started = self.first_field_starts()
 
         def clear():
-            state.update(first_taken=False, numbered=False, index_next=0,
-                         deck_state=[DECK_WAIT] * 4, seen=[False] * 4, key=[None] * 4,
-                         looked=[False] * 4, half=[False] * 4, needed=[0] * 4,
-                         open=None, steps=0)
+            run.clear()
+            state.update(open=None, steps=0)
             queue.clear()
 
         clear()
@@ -652,6 +653,10 @@ class Model:
         while time < horizon or requests or state['open'] is not None:
             # core reset: the queue, the requests and the run state are cleared
             if reset_index < len(resets) and time >= resets[reset_index][0]:
+                start = resets[reset_index][0]
+                if state['open'] is not None or requests or last_change > start - RESET_EDGE:
+                    raise CaseError('the vector queue changes at %d, too close to the core reset '
+                                    'at %d' % (last_change, start))
                 clear()
                 requests.clear()
                 time = resets[reset_index][1] + 2
@@ -663,50 +668,28 @@ class Model:
                     requests.append(points[next_point])
                 next_point += 1
 
+            field_start = started[reset_index]
+            run.field_started = field_start is not None and time > field_start + 1
             count = len(queue)
             head = queue[0] if queue else None
-            pending_first = orphan = in_run = passed = awaited = False
-            index = None
-            owner = None
-            if head is not None:
-                if head['first'] and not state['first_taken']:
-                    pending_first = True
-                elif not head['first'] and not state['numbered']:
-                    orphan = True
-                else:
-                    in_run = True
-                    index = 0 if head['first'] else state['index_next']
-                    owner = index & 3
-                    owner_state = state['deck_state'][owner]
-                    passed = DECK_IN not in state['deck_state'] or owner_state == DECK_LEFT or (
-                        owner_state == DECK_WAIT and DECK_LEFT in state['deck_state']) or (
-                        owner_state == DECK_IN and state['looked'][owner]
-                        and state['needed'][owner] >= index)
-                    awaited = (owner_state == DECK_IN and state['looked'][owner]
-                               and index == state['needed'][owner] + 4)
+            at_head = run.head(head['first']) if head is not None else None
+            self.check_field_start_edge(time, head, field_start)
+            early = at_head is not None and at_head.kind == 'early'
+            orphan = at_head is not None and at_head.kind == 'orphan'
+            passed = at_head is not None and at_head.passed
 
             point = state['open']
-            take = use = below = conclude = False
+            take = use = below = left = conclude = False
             joiners = []
             if point is not None:
-                deck_in = state['deck_state'][point.deck] == DECK_IN
-                # decks in the first half of the same field (by the toggle bit of each
-                # deck's field count) as the looking deck
-                same = [deck for deck in range(4) if deck != point.deck and state['seen'][deck]
-                        and state['key'][deck][1] % 2 == point.field.number % 2]
-                joiners = [deck for deck in same if state['half'][deck]]
-                behind = [deck for deck in same if not state['half'][deck]]
-                take = (pending_first and point.half and not behind
-                        and (not state['looked'][point.deck] or bool(joiners)))
-                if in_run and deck_in:
-                    gap = point.needed - index
-                    use = gap == 0
-                    below = gap > 0 and not (awaited and owner != point.deck)
+                step = run.step(at_head, point.deck, point.field.number, point.needed, point.half)
+                take, use, below, left, joiners = (step.take, step.use, step.below, step.left,
+                                                   step.joiners)
                 conclude = use or state['steps'] == LOOKUP_STEPS - 1 or not (
-                    take or orphan or passed or below)
+                    take or early or orphan or passed or below or left)
                 self.check_lookup_edge(point, time, head, use, take, conclude, queue, vectors,
-                                       pending, offer_time(), state)
-            discard = not use and (orphan or passed or below)
+                                       pending, offer_time(), run, state)
+            discard = not use and (early or orphan or passed or below or left)
             starting = point is None and bool(requests) and requests[0].time - LOOKUP_START <= time
 
             # the clock's effects
@@ -714,24 +697,13 @@ class Model:
                 point = requests[0]
                 state['open'] = point
                 state['steps'] = 0
-                deck = point.deck
-                key = (point.field.epoch, point.field.number)
-                if not state['seen'][deck] or state['key'][deck] != key:
-                    state['seen'][deck] = True
-                    state['key'][deck] = key
-                    state['looked'][deck] = False
-                    state['deck_state'][deck] = (DECK_IN if state['deck_state'][deck] == DECK_WAIT
-                                                 else DECK_LEFT)
+                run.start_lookup(point.deck, point.field.number)
                 self.coverage['lookup_wait_%d' % min(time - (point.time - LOOKUP_START), 3)] += 1
             elif point is not None:
                 state['steps'] += 1
                 point.steps += 1
             if take:
-                state['first_taken'] = True
-                for deck in range(4):
-                    joins = deck == point.deck or deck in joiners
-                    state['deck_state'][deck] = DECK_IN if joins else DECK_WAIT
-                late = state['looked'][point.deck] or bool(joiners)
+                late = run.take_first(point.deck, joiners)
                 if late:
                     self.increment('VECTOR_REALIGNS', time - 10, time + 30, 1)
                     self.coverage['vector_realign'] += 1
@@ -739,9 +711,7 @@ class Model:
             if conclude:
                 state['open'] = None
                 requests.popleft()
-                state['looked'][point.deck] = True
-                state['half'][point.deck] = point.half
-                state['needed'][point.deck] = point.needed
+                run.conclude(point.deck, point.needed, point.half)
                 point.conclude = time
                 if use:
                     point.vector = (signed(head['vx'], 8), signed(head['vy'], 7))
@@ -756,15 +726,14 @@ class Model:
                         self.coverage['lookup_step_limit'] += 1
             if use or discard:
                 queue.popleft()
-                state['first_taken'] = False
-                state['numbered'] = state['numbered'] or head['first']
-                state['index_next'] = index + 1 if index is not None else state['index_next'] + 1
+                run.pop(head['first'], at_head)
                 if discard:
                     head['fate'] = 'dropped'
                     self.increment('VECTORS_DROPPED', time - 10, time + 30, 1)
                     self.coverage['vector_dropped'] += 1
-                    self.coverage['vector_dropped_' + ('orphan' if orphan else 'passed' if passed
-                                                       else 'below')] += 1
+                    self.coverage['vector_dropped_' + ('early' if early else 'orphan' if orphan
+                                                       else 'passed' if passed
+                                                       else 'left' if left else 'below')] += 1
             offered = offer_time()
             accepted = False
             if offered is not None and offered <= time and count < QUEUE_DEPTH \
@@ -774,6 +743,8 @@ class Model:
                 last_accept = time
                 pending += 1
                 accepted = True
+            if accepted or use or discard or take or conclude or starting:
+                last_change = time
 
             # skip clocks in which nothing can happen
             time += 1
@@ -794,14 +765,34 @@ class Model:
                 time = max(time, min(candidates))
         self.vectors = vectors
 
+    def first_field_starts(self):
+        """The clock of the first field start pair from power-on and after each core reset, or
+        None where none comes."""
+        starts = [None] * (len(self.core_resets) + 1)
+        for fields in self.fields:
+            for field in fields:
+                if field.first and (starts[field.epoch] is None
+                                    or field.start < starts[field.epoch]):
+                    starts[field.epoch] = field.start
+        return starts
+
+    def check_field_start_edge(self, time, head, start):
+        """Refuses a case with a first at the head within VECTOR_EDGE clocks of the last clock of
+        early discards, since the first is then discarded or kept on one clock's difference."""
+        if head is not None and head['first'] and start is not None \
+                and abs(time - (start + 1)) <= VECTOR_EDGE:
+            raise CaseError('first %d at the head at %d, within %d clocks of the end of the '
+                            'discards at the field start at %d'
+                            % (head['number'], time, VECTOR_EDGE, start))
+
     def check_lookup_edge(self, point, time, head, use, take, conclude, queue, vectors, pending,
-                          offered, state):
+                          offered, run, state):
         """Refuses a case whose lookup outcome turns on a vector taken at the lookup's clock."""
         if head is None and conclude and offered is not None and offered < time + VECTOR_EDGE:
             vector = vectors[pending]
             matters = (vector['first'] and point.half) or (
-                not vector['first'] and state['numbered'] and
-                0 <= point.needed - state['index_next'])
+                not vector['first'] and run.numbered and
+                0 <= point.needed - run.index_next)
             if matters:
                 raise CaseError('vector %d offered at %d, within %d clocks of the step at %d of the '
                                 'lookup of deck %d line %d block %d'
@@ -1135,9 +1126,8 @@ class Model:
         # output
         out_time = slot.trigger + rules.PIPELINE
         stop = self.next_reset_after(field.start)
-        if stop is not None and out_time >= stop - 3:
-            if out_time < stop + 3:
-                raise CaseError('output at %d within 3 clocks of the reset at %d' % (out_time, stop))
+        # The bench compares no pair within two clocks of a reset edge and drops the later ones
+        if stop is not None and out_time >= stop - 2:
             return
         if source is not None:
             self.increment('REPAIRS_%d_%d' % (deck, source), out_time - 30, out_time + 30, 1)
