@@ -28,7 +28,11 @@ A file ends with an all-ones word.
        AXI latency (address handshake to first beat, in clocks); AXI
        latency spread (a random 0 to this is added per burst); clock at
        which the run ends; 1 when the run is the sustained workload
-       (a pair in every slot); start and end clock of the throughput window
+       (a pair in every slot); start and end clock of the throughput window.
+       A case whose later scenarios run at another line period or AXI
+       latency adds four words for each of them (its first clock, which is
+       the release of the core reset before it, then ``H``, latency and
+       spread), and the bench takes them from that clock on
    * - ``cap.hex``
      - 25 bits
      - ``{cap_valid, cap_data[23:0]}`` for each clock from clock 0

@@ -168,7 +168,7 @@ diff -ruN a/tb/revb_flag_check_tb.sv b/tb/revb_flag_check_tb.sv
 diff -ruN a/tb/sahand_doc_tb.sv b/tb/sahand_doc_tb.sv
 --- a/tb/sahand_doc_tb.sv
 +++ b/tb/sahand_doc_tb.sv
-@@ -1147,7 +1147,8 @@
+@@ -1162,7 +1162,8 @@
  
              wait_clock(event_time);
              case (kind)
@@ -178,7 +178,7 @@ diff -ruN a/tb/sahand_doc_tb.sv b/tb/sahand_doc_tb.sv
                      access = 1'b1;
                  end
                  3: begin
-@@ -1229,7 +1230,8 @@
+@@ -1244,7 +1245,8 @@
              endcase
              if (access) begin
                  wait_ring_ready();

@@ -234,10 +234,22 @@ class Model:
             self.status_bits.update(FLAG_BITS)
         self.status_mask = sum(1 << bit for bit in self.status_bits.values())
         self.line_period = case.line_period
+        self.scenarios = getattr(case, 'scenarios', [])
         self.coverage = Counter()
         self.increments = []
         self.outputs = []
         self.trace = {}
+
+    def stream_at(self, time):
+        """Line period and AXI latency and spread of the scenario that time falls in."""
+        values = (self.case.line_period, self.case.axi_latency, self.case.axi_spread)
+        for start, line_period, latency, spread in self.scenarios:
+            if time >= start:
+                values = (line_period, latency, spread)
+        return values
+
+    def line_period_at(self, time):
+        return self.stream_at(time)[0]
 
     # timeline of ring events and resets
 
@@ -444,7 +456,7 @@ class Model:
                     self.coverage['slot_realign'] += 1
                 phase = (time - deck) % 4
                 phase_known = True
-                settings = self.settings_at(time, self.line_period)
+                settings = self.settings_at(time, self.line_period_at(time))
                 first = not deck_state['started']
                 previous = deck_state['field']
                 number = 0 if first else previous.number + 1
@@ -547,10 +559,10 @@ class Model:
                             slot.trigger = None
                         else:
                             if slot.realign is None and \
-                                    below[x].time - line[x].time != self.line_period:
+                                    below[x].time - line[x].time != self.line_period_at(line[x].time):
                                 raise CaseError('deck %d line %d pair %d: line period %d, not %d'
                                                 % (field.deck, n, x, below[x].time - line[x].time,
-                                                   self.line_period))
+                                                   self.line_period_at(line[x].time)))
                             slot.trigger = trigger
                             processed.append(slot)
                     potential.append(slot)
@@ -829,9 +841,6 @@ class Model:
         a late bound on every address handshake. The early bound takes axi_arready high in
         every clock that no hold covers, the late one after AXI_WAIT clocks low after each
         handshake (the bench's random waits) and AXI_ISSUE clocks more."""
-        latency = self.case.axi_latency
-        spread = self.case.axi_spread
-        wait = AXI_WAIT if spread > 0 else 0
         bursts = self.case.axi
         resets = [start for start, _ in self.core_resets]
         self.burst_log = []
@@ -848,6 +857,8 @@ class Model:
             field = point.field
             if field.first or not field.prev_enable:
                 continue
+            _, latency, spread = self.stream_at(time)
+            wait = AXI_WAIT if spread > 0 else 0
             vx, vy = point.vector
             count = 2 if vy & 1 else 1
             push = time + 1
@@ -1000,7 +1011,7 @@ class Model:
     def field_settings(self, field):
         if field.settings is None:
             zero = field.repaired_trigger
-            field.settings = self.settings_at(zero, self.line_period)
+            field.settings = self.settings_at(zero, self.line_period_at(zero))
         return field.settings
 
     def repair_pair(self, slot):
@@ -1370,5 +1381,5 @@ class Model:
         if len(set(times)) != len(times):
             raise CaseError('two outputs in one clock')
         for out_time, in_time, parity, n, x, word in self.outputs:
-            if out_time - in_time != self.line_period + LATENCY:
+            if out_time - in_time != self.line_period_at(in_time) + LATENCY:
                 raise CaseError('latency of pair at %d is %d' % (in_time, out_time - in_time))

@@ -249,6 +249,7 @@ class Case:
         self.vectors = []
         self.axi = {}
         self.arready_holds = []
+        self.scenarios = []
         self.events = []
         self.workload = 0
         self.window = (0, 0)
@@ -305,6 +306,8 @@ def write_case(case, model, outputs, out):
 
     header = [case.line_period, last_cap + 1, case.axi_latency, case.axi_spread, end,
               case.workload, case.window[0], case.window[1]]
+    for scenario in case.scenarios:
+        header.extend(scenario)
     files = {
         'header.hex': [hex_line(word, 8) for word in header] + ['f' * 8],
         'cap.hex': [],
