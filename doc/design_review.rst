@@ -511,7 +511,7 @@ sections "Motion vectors", "AXI4 read master" and "Resets".
      - A lookup never waits for the address unit and ends within 15
        steps, passed vectors are discarded between lookups, and fetch
        decisions wait in a queue of three before the address unit.
-     - bench cases ``line_cut`` and ``arready_hold``
+     - bench case ``line_cut`` (both scenarios)
    * - D4
      - The ring node used its core-ready level, which ``rst_n`` clears at
        any moment, as data in several registers, so one ``ring_clk`` edge

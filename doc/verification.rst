@@ -251,18 +251,15 @@ with that default, and fails unless the run passes with a latency excess of
      - 336-pair lines at a pair in every slot with no horizontal blanking,
        lowered to 48 pairs from field 2 by a write in field 1's third line,
        a lookup for every fetch point of field 2's line 0 in field 1's
-       truncated last line
+       truncated last line. After a core reset, 48-pair lines (``H`` 256,
+       AXI latency 30 with no spread) with ``axi_arready`` held low for 40,
+       120 and 200 clocks, a lookup for every fetch point, decisions waiting
+       in the decision queue, ``AXI_LATE`` for blocks that find it full or
+       whose burst ends too late, ``VECTORS_MISSING`` for blocks without a
+       vector
      - D3
-     - 29,583
-     - 11,136
-   * - ``arready_hold``
-     - ``axi_arready`` held low for 40, 120 and 200 clocks at a pair in every
-       slot, a lookup for every fetch point, decisions waiting in the
-       decision queue, ``AXI_LATE`` for blocks that find it full or whose
-       burst ends too late, ``VECTORS_MISSING`` for blocks without a vector
-     - D3
-     - 15,183
-     - 6,144
+     - 44,351
+     - 17,280
    * - ``realign``
      - 48-pair lines at a pair in every slot with no horizontal blanking,
        field starts 1, 7, 2 and 5 clocks late, each realigning the slot

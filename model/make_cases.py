@@ -1396,20 +1396,47 @@ def lock_loss():
     return case
 
 
+def next_scenario(case, time, line_period, axi_latency, axi_spread):
+    """Ends a case's scenario with a core reset at time and starts the next one at its release
+    with its own line period and AXI latency. Returns the clock from which it may write."""
+    case.events.append(Event(time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
+    case.scenarios.append((time + CORE_RESET_MIN, line_period, axi_latency, axi_spread))
+    return time + CORE_RESET_MIN + RING_RESET_SETTLE
+
+
 def line_cut():
-    line_pairs, lines = 336, 4
-    line_period = 4 * line_pairs
-    case = Case('line_cut', line_period, axi_latency=40, axi_spread=16)
+    case = Case('line_cut', 4 * 336, axi_latency=40, axi_spread=16)
     case.covers = ('336-pair lines at one pair in every slot with no horizontal blanking, '
                    'lowered to 48 pairs from field 2, written in field 1\'s third line: the '
                    'fetch points of field 2\'s line 0 in field 1\'s truncated last line each get '
-                   'their lookup')
-    case.required = {'truncated_line': 4, 'source_1': 1}
+                   'their lookup, and after a core reset axi_arready held low for 40, 120 and '
+                   '200 clocks at one pair in every slot: every fetch point gets its lookup, '
+                   'decisions wait in the decision queue, blocks that find it full or whose '
+                   'burst ends too late count in AXI_LATE, blocks without a vector in '
+                   'VECTORS_MISSING')
+    case.required = {'truncated_line': 4, 'source_1': 2, 'decision_queue_full': 1,
+                     'block_late': 1, 'burst_behind_hold': 1, 'vector_missing': 1}
+    time, cut_expect = cut_fields(case, 100)
+    reset_time = time
+    time = next_scenario(case, time, 256, 30, 0)
+    hold_expect = arready_fields(case, time, after_reset=True)
+    vectors_after_reset(case, reset_time)
+
+    def expect(model):
+        cut_expect(model)
+        hold_expect(model)
+    case.expect = expect
+    return case
+
+
+def cut_fields(case, time):
+    line_pairs, lines = 336, 4
+    line_period = 4 * line_pairs
     picture = Picture(seed=24)
     stream = Stream(line_period, 'full')
     rng = random.Random(2424)
     flags = [(0, 1, 1)] * 4
-    time = case.settings(100, [
+    time = case.settings(time, [
         ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
         ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
         ('FS_BASE', frame_base(BASE_A))]
@@ -1422,7 +1449,7 @@ def line_cut():
         random_dropouts(picture, rng, [field], range(4), lines - (field == 1), length, flags, 0.8)
     build_fields(stream, picture, start, plan)
     stream.check()
-    case.cap = stream.cap
+    case.cap.update(stream.cap)
     case.write(stream.fields[1]['start'] + 2 * line_period + 100, 'GEOMETRY', geometry(48, lines))
 
     # the estimator ahead: every vector from field 0's second half, as the queue takes them
@@ -1431,9 +1458,10 @@ def line_cut():
         limit = 3 if field == len(plan) - 1 else None
         add_tagged(case, field_vectors(plan[field][0], lines, true_motion(picture, field, rng),
                                        limit), not_before, field)
+    own = len(case.vectors)
     time = max(case.cap) + LATENCY + 200
-    case.read_all(time, ['STATUS', 'VECTORS_MISSING', 'VECTORS_DROPPED', 'VECTOR_REALIGNS',
-                         'TRUNCATIONS', 'REPAIRS_0_1', 'REPAIRS_2_1'])
+    time = case.read_all(time, ['STATUS', 'VECTORS_MISSING', 'VECTORS_DROPPED', 'VECTOR_REALIGNS',
+                                'TRUNCATIONS', 'REPAIRS_0_1', 'REPAIRS_2_1'])
 
     def expect(model):
         # Field 1's line 3 blocks 3 to 20 are cut off with their fetch points, and the
@@ -1446,32 +1474,24 @@ def line_cut():
         assert all(key[0] == 2 and key[2] == 0 and key[3] < 2 for key in missing), missing
         assert all((2, deck, 0, 0) in missing and (2, deck, 0, 2) in used for deck in range(4))
         dropped = sorted(case.vector_tags[v['number']] for v in model.vectors
-                         if v['fate'] == 'dropped')
+                         if v['fate'] == 'dropped' and v['number'] < own)
         cut = [(1, deck, 3, b) for deck in range(4) for b in range(3, 21)]
         assert dropped == sorted(cut + missing), dropped[:5]
         lookups = [p for p in model.points if p.conclude is not None]
         assert len(lookups) == len(model.points)
-    case.expect = expect
-    return case
+    return time, expect
 
 
 HOLDS = [(1, 2, 1, 3, 40), (2, 3, 0, 3, 120), (3, 5, 2, 23, 200)]
 
 
-def arready_hold():
+def arready_fields(case, time, after_reset=False):
     line_pairs, lines, line_period = 48, 8, 256
-    case = Case('arready_hold', line_period, axi_latency=30, axi_spread=0)
-    case.covers = ('axi_arready held low for 40, 120 and 200 clocks at one pair in every slot: '
-                   'every fetch point gets its lookup, decisions wait in the decision queue, '
-                   'blocks that find it full or whose burst ends too late count in AXI_LATE, '
-                   'blocks without a vector in VECTORS_MISSING')
-    case.required = {'decision_queue_full': 1, 'block_late': 1, 'burst_behind_hold': 1,
-                     'vector_missing': 1, 'source_1': 1}
     picture = Picture(seed=25)
     stream = Stream(line_period, 'full')
     rng = random.Random(2525)
     flags = [(0, 1, 1)] * 4
-    time = case.settings(100, [
+    time = case.settings(time, [
         ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
         ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
         ('FS_BASE', frame_base(BASE_A))]
@@ -1484,7 +1504,10 @@ def arready_hold():
     plan.append((line_pairs, lines, fields & 1, 1))
     build_fields(stream, picture, start, plan)
     stream.check()
-    case.cap = stream.cap
+    case.cap.update(stream.cap)
+    if after_reset:
+        # The slot phase at the first field start after a reset is not known
+        case.write(start + 20, 'STATUS', 0x01)
 
     # holds of axi_arready, each from a little after a deck 0 fetch point
     for field, n, b, offset, length in HOLDS:
@@ -1508,8 +1531,7 @@ def arready_hold():
     def expect(model):
         lookups = [p for p in model.points if p.conclude is not None]
         assert len(lookups) == len(model.points)
-    case.expect = expect
-    return case
+    return expect
 
 
 # slot realignments
@@ -1900,7 +1922,7 @@ def deck_ahead():
 
 
 BUILDERS = [workload, nominal, dropouts, vectors_case, axi_case, geometry_case, resets, registers,
-            late_first, lock_loss, line_cut, arready_hold, realign, realign_cadence,
+            late_first, lock_loss, line_cut, realign, realign_cadence,
             early_reset, deck_behind, deck_behind_reset, deck_ahead]
 
 
