@@ -265,16 +265,14 @@ with that default, and fails unless the run passes with a latency excess of
        field starts 1, 7, 2 and 5 clocks late, each realigning the slot
        counter, and the four fields after each with repaired-line-above
        substitutes, interpolations and a detector hit that only the repaired
-       pair above decides, on every deck
+       pair above decides, on every deck. After a core reset, the same at
+       144-pair lines and two pairs in three slots (``H`` 864), field starts
+       1 and 7 clocks late. The slot phase of the first field start after
+       the reset is not known, so ``STATUS`` and the counters are cleared
+       20 clocks after it
      - none
-     - 35,580
-     - 21,999
-   * - ``realign_cadence``
-     - the same at 144-pair lines and two pairs in three slots, field
-       starts 1 and 7 clocks late
-     - none
-     - 65,713
-     - 33,320
+     - 100,881
+     - 55,319
    * - ``early_reset``
      - a pair in every slot, 96 x 8 pairs, the estimator eight vectors ahead
        of the lookups, and a 200 ns core reset 43 clocks into field 2 while

@@ -1540,21 +1540,21 @@ REALIGN_NOTCH = 24
 REALIGN_DARK = 260
 
 
-def realign_stream(name, line_pairs, cadence, line_period, late, fields, seed, clear_delay):
-    """Fields of four decks in lock, with the field starts in LATE (field: clocks) that many
-    clocks late. Each late start realigns the slot counter, and the four fields after it
-    are checked for the substitutes that depend on the repaired line above."""
+def realign_stream(case, time, line_pairs, cadence, line_period, late, fields, seed, clear_delay,
+                   epoch=0):
+    """Fields of four decks in lock from time on, with the field starts in LATE (field: clocks)
+    that many clocks late. Each late start realigns the slot counter, and the four fields after
+    it are checked for the substitutes that depend on the repaired line above. EPOCH counts the
+    core resets before them. Returns the clock after the last read and the checks."""
     from doc_model import EVENT_UNSPECIFIED
 
     lines = 5
-    case = Case(name, line_period, axi_latency=30, axi_spread=8)
-    case.required = {'slot_realign': len(late), 'source_0': 1, 'source_1': 1, 'source_2': 1,
-                     'detector_only': 1}
     picture = Picture(seed=seed)
     stream = Stream(line_period, cadence)
     rng = random.Random(seed * 101)
     flags = [(0, 1, 1), (1, 0, 1), (-1, 1, 0), (0, 0, 2)]
-    time = case.settings(100, [
+    first_event = len(case.events)
+    time = case.settings(time, [
         ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
         ('DETECT', detect(150, 60)), ('HISTORY', 0x0F), ('SELECT', select_word(8, 20, 8, 2)),
         ('FS_BASE', frame_base(BASE_A))]
@@ -1592,13 +1592,13 @@ def realign_stream(name, line_pairs, cadence, line_period, late, fields, seed, c
         arrive = lines if field < fields else 1
         field_start = stream.add_field(field_start, line_pairs, lines, field & 1, picture, field,
                                        arrive_lines=arrive)
-    case.cap = stream.cap
+    case.cap.update(stream.cap)
     for field in stream.fields:
         phase = field['start'] % 4
-        for time, (sof, rf, deck, c, y) in case.cap.items():
+        for time, (sof, rf, deck, c, y) in stream.cap.items():
             if field['start'] <= time < field['start'] + lines * line_period \
                     and (time - phase) % 4 != deck:
-                raise CaseError('%s: deck %d pair at %d out of its slot' % (name, deck, time))
+                raise CaseError('%s: deck %d pair at %d out of its slot' % (case.name, deck, time))
 
     # The fields that a realignment starts get no vectors
     for field in range(2, fields + 1):
@@ -1608,6 +1608,10 @@ def realign_stream(name, line_pairs, cadence, line_period, late, fields, seed, c
         not_before = vector_start(stream, stream.fields[field - 1]['start'])
         case.add_vectors(field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
                          not_before)
+
+    # The slot phase at the first field start after a reset is not known, nor is its count
+    if epoch:
+        clear_after_start(case, start)
 
     # DECK_ERRORS after each realignment. The counters and STATUS are cleared after the last
     # lookup of the last realigned field, which is quiet, and before the field after it repairs
@@ -1620,31 +1624,32 @@ def realign_stream(name, line_pairs, cadence, line_period, late, fields, seed, c
     case.write(time, 'STATUS', 0x3F)
 
     time = max(case.cap) + LATENCY + 200
-    case.read_all(time, ['STATUS', 'DECK_ERRORS', 'VECTORS_MISSING', 'VECTOR_REALIGNS',
-                         'AXI_LATE', 'AXI_ERRORS'] + REPAIRS)
+    time = case.read_all(time, ['STATUS', 'DECK_ERRORS', 'VECTORS_MISSING', 'VECTOR_REALIGNS',
+                                'AXI_LATE', 'AXI_ERRORS'] + REPAIRS)
+    events = case.events[first_event:]
 
     def expect(model):
         assert model.coverage['deck_error'] == 0
-        reads = [event.data for event in case.events
+        reads = [event.data for event in events
                  if event.kind == EVENT_READ and event.addr == ADDRESS['DECK_ERRORS']]
         assert reads == list(range(1, len(late) + 1)) + [0], reads
         trace = model.trace
         for field in late:
             for checked in range(field + 1, field + 5):
                 for deck in range(4):
-                    entries = [trace[(deck, 0, checked, n, x)] for n in range(lines)
+                    entries = [trace[(deck, epoch, checked, n, x)] for n in range(lines)
                                for x in range(line_pairs)]
                     sources = set(entry['source'] for entry in entries if entry['substituted'])
                     assert {0, 2} <= sources, (checked, deck, sources)
                     detector = [entry for entry in entries if entry['drop'] and not entry['rf']]
                     assert detector, (checked, deck)
-                    notch = trace[(deck, 0, checked, 3, REALIGN_NOTCH)]
+                    notch = trace[(deck, epoch, checked, 3, REALIGN_NOTCH)]
                     assert notch['drop'] and not notch['rf'], (checked, deck, notch)
-                    above = [f for f in model.fields[deck] if f.number == checked][0].repaired[2]
+                    above = [f for f in model.fields[deck]
+                             if f.epoch == epoch and f.number == checked][0].repaired[2]
                     for x in (REALIGN_NOTCH - 1, REALIGN_NOTCH + 1):
                         assert above[x][0] <= REALIGN_DARK + 150, (checked, deck, x, above[x])
-    case.expect = expect
-    return case
+    return time, expect
 
 
 def vectors_after_reset(case, reset_time):
@@ -1730,17 +1735,25 @@ def early_reset():
 
 
 def realign():
-    case = realign_stream('realign', 48, 'full', 192, {1: 1, 7: 7, 13: 2, 19: 5}, 24, 26, 96)
+    case = Case('realign', 192, axi_latency=30, axi_spread=8)
     case.covers = ('48-pair lines at a pair in every slot with no horizontal blanking, field '
-                   'starts one, seven, two and five clocks late, the four fields after each '
-                   'compared pair by pair')
-    return case
+                   'starts one, seven, two and five clocks late, and after a core reset 144-pair '
+                   'lines at two pairs in three slots, field starts one and seven clocks late, '
+                   'the four fields after each late start compared pair by pair')
+    case.required = {'slot_realign': 6, 'source_0': 2, 'source_1': 2, 'source_2': 2,
+                     'detector_only': 2}
+    time, full_expect = realign_stream(case, 100, 48, 'full', 192, {1: 1, 7: 7, 13: 2, 19: 5},
+                                       24, 26, 96)
+    reset_time = time
+    time = next_scenario(case, time, 864, 30, 8)
+    time, cadence_expect = realign_stream(case, time, 144, 'nominal', 864, {1: 1, 7: 7}, 12, 27,
+                                          1296, epoch=1)
+    vectors_after_reset(case, reset_time)
 
-
-def realign_cadence():
-    case = realign_stream('realign_cadence', 144, 'nominal', 864, {1: 1, 7: 7}, 12, 27, 1296)
-    case.covers = ('144-pair lines at two pairs in three slots, field starts one and seven '
-                   'clocks late, the four fields after each compared pair by pair')
+    def expect(model):
+        full_expect(model)
+        cadence_expect(model)
+    case.expect = expect
     return case
 
 
@@ -1922,7 +1935,7 @@ def deck_ahead():
 
 
 BUILDERS = [workload, nominal, dropouts, vectors_case, axi_case, geometry_case, resets, registers,
-            late_first, lock_loss, line_cut, realign, realign_cadence,
+            late_first, lock_loss, line_cut, realign,
             early_reset, deck_behind, deck_behind_reset, deck_ahead]
 
 
