@@ -1107,7 +1107,12 @@ def late_first():
                    'and after a core reset a 200 ns core reset in the last line of a field while '
                    'the capture stream and the estimator go on: the vectors that reach the head '
                    'before the next field start are discarded, and the fields after the first '
-                   'one use their own vectors')
+                   'one use their own vectors, and after a third core reset a 200 ns core reset '
+                   '43 clocks into field 2\'s line 0 at one pair in every slot, with the estimator '
+                   'eight vectors ahead, field 1\'s last vectors in the queue and field 2\'s first '
+                   'still in the estimator: capture and estimator go on, the vectors of fields 2 '
+                   'and 3 that reach the head before field 3\'s start are discarded, and fields 4 '
+                   'to 7 use their own vectors')
     case.required = {'vector_realign': 1, 'first_taken_late': 1, 'vector_dropped_passed': 4,
                      'source_1': 1, 'capture_in_reset': 1, 'vector_dropped_early': 1}
     picture = Picture(seed=21)
@@ -1148,6 +1153,12 @@ def late_first():
     case.events.append(Event(time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
     time = reset_vectors(case, stream, time + CORE_RESET_MIN + RING_RESET_SETTLE)
 
+    # a third core reset, then the early reset's fields
+    case.events.append(Event(time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
+    time, expect_early = early_reset(case, stream, time + CORE_RESET_MIN + RING_RESET_SETTLE)
+    case.required['source_1'] += 1
+    case.required['capture_in_reset'] += 1
+
     def expect(model):
         used, wrong, missing = own_vectors(model, case, stream, range(4), range(1, fields))
         late = [(2, deck, 0, 0) for deck in range(4)]
@@ -1158,6 +1169,7 @@ def late_first():
         assert sorted(dropped) == late, dropped
         assert model.coverage['vector_realign'] == 1
         case.expect_reset(model)
+        expect_early(model)
     case.expect = expect
     return case
 
@@ -1251,7 +1263,14 @@ def lock_loss():
                    'of block (0, 1) with decks 2 and 3 in the run, and after another core reset '
                    'deck 3 without a field start: its vector of each field\'s last block is '
                    'passed once deck 0 has left the run, and every block of decks 0 to 2 has its '
-                   'own vector')
+                   'own vector, then after a core reset each: deck 3 out of lock one line behind '
+                   'decks 0 to 2 over six fields of three lines, with every block of the decks in '
+                   'lock fetched with its own vector, deck 2 out of lock three lines behind decks '
+                   '0, 1 and 3 in fields of four lines, whose first lookup, for its field 0, comes '
+                   'between the others\' lookups of block (0, 0) of field 1 and does not join '
+                   'their run, with the vectors that the estimator sends before the first after '
+                   'the reset discarded, and deck 1 out of lock one line ahead of decks 0, 2 and 3 '
+                   'over six fields of three lines, whose lookups discard none of their vectors')
     case.required = {'source_1': 1, 'first_taken_late': 1, 'vector_realign': 1}
     picture = Picture(seed=23)
     stream = Stream(line_period, 'nominal')
@@ -1348,8 +1367,18 @@ def lock_loss():
                                        limit),
                    vector_start(stream, stream.fields[field - 1]['start']), field)
     time = max(case.cap) + LATENCY + 200
-    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
-                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1'])
+    idle_end = case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING',
+                                    'VECTORS_DROPPED', 'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1'])
+
+    # decks out of lock, each after a core reset of its own
+    checks = []
+    time = idle_end
+    for scenario in (deck_behind, deck_behind_reset, deck_ahead):
+        case.events.append(Event(time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
+        time, check = scenario(case, stream, time + CORE_RESET_MIN + RING_RESET_SETTLE)
+        checks.append(check)
+    case.required['source_1'] += 3
+    case.required.update(vector_dropped_left=1, vector_dropped_orphan=1)
 
     def expect(model):
         used, wrong, missing = own_vectors(model, case, stream, (0, 1, 3), range(1, fields))
@@ -1377,18 +1406,20 @@ def lock_loss():
         # Deck 0's lookup of block (0, 0) of each field from the second on leaves the run,
         # which passes deck 3's last vector of the field before, since deck 3 never joined
         # the run; the same lookup then takes the first
-        assert not [p for p in model.points if p.deck == 3 and p.time > idle_start]
+        assert not [p for p in model.points if p.deck == 3 and idle_start < p.time < idle_end]
         checked = range(idle_base + 1, idle_base + idle_fields)
         used, wrong, missing = own_vectors(model, case, stream, (0, 1, 2), checked)
         assert not wrong, wrong[:4]
         assert not missing, missing[:4]
-        assert not [low for low in realigns if low > idle_start], realigns
+        assert not [low for low in realigns if idle_start < low < idle_end], realigns
         blocks = line_pairs // BLOCK_PAIRS
         held = [(field, 3, lines - 1, blocks - 1) for field in checked[:-1]]
         fates = {case.vector_tags[v['number']]: v['fate'] for v in model.vectors
                  if case.vector_tags[v['number']][0] in checked}
         assert all(fates[tag] == 'dropped' for tag in held), [fates[tag] for tag in held]
         assert not [tag for tag, fate in fates.items() if fate is None]
+        for check in checks:
+            check(model)
     case.expect = expect
     return case
 
@@ -1640,22 +1671,15 @@ def vectors_after_reset(case, reset_time):
     return waiting
 
 
-def early_reset():
-    line_pairs, lines = 96, 8
-    line_period = 4 * line_pairs
-    case = Case('early_reset', line_period, axi_latency=20, axi_spread=0)
-    case.covers = ('a 200 ns core reset 43 clocks into field 2\'s line 0 at one pair in every slot, '
-                   'with the estimator eight vectors ahead, field 1\'s last vectors in the queue '
-                   'and field 2\'s first still in the estimator: capture and estimator go on, '
-                   'the vectors of fields 2 and 3 that reach the head before field 3\'s start '
-                   'are discarded, and fields 4 to 7 use their own vectors')
-    case.required = {'source_1': 1, 'capture_in_reset': 1}
+def early_reset(case, stream, time):
+    """Appends the early reset's fields to a case after a core reset, from time on; returns the
+    time after its reads and its check."""
+    line_pairs, lines, line_period = 96, 8, stream.line_period
     picture = Picture(seed=26)
-    stream = Stream(line_period, 'full')
     rng = random.Random(2626)
     settings = [('GEOMETRY', geometry(line_pairs, lines)), ('FS_BASE', frame_base(BASE_B)),
                 ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2))]
-    time = case.settings(100, [('CONTROL', control())] + settings)
+    time = case.settings(time, [('CONTROL', control())] + settings)
     start = align(time + line_period + 200)
     fields = 8
 
@@ -1664,44 +1688,53 @@ def early_reset():
     random_dropouts(picture, rng, [0], range(4), lines, line_pairs, flags, 0.8)
     random_dropouts(picture, rng, [1], range(4), lines - 2, line_pairs, flags, 0.8)
     random_dropouts(picture, rng, range(3, fields + 1), range(4), lines, line_pairs, flags, 0.8)
+
+    # The lines carry a pair in every slot and then blank to the case's line period. They are
+    # built and checked on a stream of their own, since the stream contract is checked with a
+    # single cadence.
+    full = Stream(line_period, 'full')
     plan = [(line_pairs, lines, field & 1, lines) for field in range(fields)]
     plan.append((line_pairs, lines, fields & 1, 1))
-    build_fields(stream, picture, start, plan)
-    stream.check()
+    build_fields(full, picture, start, plan)
+    full.check()
+    base = len(stream.fields)
+    stream.cap.update(full.cap)
+    stream.fields.extend(full.fields)
     case.cap = stream.cap
+    case.write(start + 20, 'STATUS', 0x01)
 
     # The estimator sends each field's vectors from the second half of the field before, as
     # the queue takes them, and runs on through the reset
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
-                   vector_start(stream, stream.fields[field - 1]['start']), field)
-    reset_time = stream.fields[2]['start'] + 43
+                   vector_start(full, full.fields[field - 1]['start']), base + field)
+    reset_time = full.fields[2]['start'] + 43
     case.events.append(Event(reset_time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
     time = case.settings(reset_time + CORE_RESET_MIN + RING_RESET_SETTLE, settings)
-    restart = stream.fields[3]['start']
+    restart = full.fields[3]['start']
     if time + line_period > restart:
         raise CaseError('early_reset: the settings after the reset do not fit')
     case.write(restart + 20, 'STATUS', 0x01)
 
     waiting = vectors_after_reset(case, reset_time)
-    if waiting[0] != case.vector_tags.index((2, 0, 0, 0)):
+    if waiting[0] != case.vector_tags.index((base + 2, 0, 0, 0)):
         raise CaseError('early_reset: the estimator is at vector %d of field %d at the reset'
-                        % (waiting[0], case.vector_tags[waiting[0]][0]))
+                        % (waiting[0], case.vector_tags[waiting[0]][0] - base))
     time = max(case.cap) + LATENCY + 200
-    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
-                         'REPAIRS_0_1', 'REPAIRS_3_1'])
+    time = case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                                'REPAIRS_0_1', 'REPAIRS_3_1'])
 
     def expect(model):
         held = [tag for tag, vector in zip(case.vector_tags, model.vectors)
-                if vector['accepted'] is not None and vector['accepted'] < reset_time
-                and vector['fate'] is None]
-        assert held == [(1, deck, lines - 1, b) for b in (4, 5) for deck in range(4)], held
-        used, wrong, missing = own_vectors(model, case, stream, range(4), range(3, fields))
+                if tag[0] > base and vector['accepted'] is not None
+                and vector['accepted'] < reset_time and vector['fate'] is None]
+        assert held == [(base + 1, deck, lines - 1, b) for b in (4, 5) for deck in range(4)], held
+        used, wrong, missing = own_vectors(model, case, stream, range(4),
+                                           range(base + 3, base + fields))
         assert not wrong, wrong[:4]
-        assert not [key for key in missing if key[0] > 3], missing[:4]
-    case.expect = expect
-    return case
+        assert not [key for key in missing if key[0] > base + 3], missing[:4]
+    return time, expect
 
 
 def realign():
@@ -1741,17 +1774,13 @@ def lagging_stream(stream, picture, start, fields, lines, line_pairs, deck_late,
     return base
 
 
-def deck_behind():
-    line_pairs, lines, line_period = 48, 3, 384
-    case = Case('deck_behind', line_period, axi_latency=20, axi_spread=0)
-    case.covers = ('deck 3 out of lock one line behind decks 0 to 2 over six fields of three '
-                   'lines: every block of the decks in lock is fetched with its own vector')
-    case.required = {'source_1': 1, 'vector_dropped_left': 1}
+def deck_behind(case, stream, time):
+    """Appends deck 3 one line behind the others to a case after a core reset, from time on."""
+    line_pairs, lines, line_period = 48, 3, stream.line_period
     picture = Picture(seed=27)
-    stream = Stream(line_period, 'nominal')
     rng = random.Random(2727)
     flags = [(0, 1, 1)] * 4
-    time = case.settings(100, [
+    time = case.settings(time, [
         ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
         ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
         ('FS_BASE', frame_base(BASE_A))]
@@ -1761,58 +1790,47 @@ def deck_behind():
     # Deck 3's field starts come in the other decks' line 1
     fields = 6
     random_dropouts(picture, rng, range(-1, fields + 1), range(4), lines, line_pairs, flags, 0.8)
-    lagging_stream(stream, picture, start, fields, lines, line_pairs, 3, 1, 0)
+    base = lagging_stream(stream, picture, start, fields, lines, line_pairs, 3, 1, 0)
     case.cap = stream.cap
+    case.write(start + 20, 'STATUS', 0x01)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
-                   vector_start(stream, stream.fields[field - 1]['start']), field)
+                   vector_start(stream, stream.fields[base + field - 1]['start']), base + field)
     time = max(case.cap) + LATENCY + 200
-    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
-                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+    time = case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                                'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
 
     def expect(model):
         in_lock = (0, 1, 2)
-        used, wrong, missing = own_vectors(model, case, stream, in_lock, range(1, fields))
+        checked = range(base + 1, base + fields)
+        used, wrong, missing = own_vectors(model, case, stream, in_lock, checked)
         assert not wrong, wrong[:4]
         assert not missing, (len(missing), missing[:4])
         fetched = [p for p in model.points if p.deck in in_lock and p.bursts
-                   and stream_field(stream, p.field) in range(1, fields)]
+                   and stream_field(stream, p.field) in checked]
         assert len(fetched) == len(used), (len(fetched), len(used))
-    case.expect = expect
-    return case
+    return time, expect
 
 
-def deck_behind_reset():
-    line_pairs, lines, line_period = 48, 4, 384
-    case = Case('deck_behind_reset', line_period, axi_latency=20, axi_spread=0)
-    case.covers = ('after a core reset, deck 2 out of lock three lines behind decks 0, 1 and 3 '
-                   'in fields of four lines: deck 2\'s first lookup, for its field 0, comes '
-                   'between the others\' lookups of block (0, 0) of field 1 and does not join '
-                   'their run, every block of the decks in lock is fetched with its own vector, '
-                   'and the vectors that the estimator sends before the first after the reset '
-                   'are discarded')
-    case.required = {'source_1': 1, 'vector_dropped_orphan': 1}
+def deck_behind_reset(case, stream, time):
+    """Appends deck 2 three lines behind the others to a case after a core reset, from time on."""
+    line_pairs, lines, line_period = 48, 4, stream.line_period
     picture = Picture(seed=29)
-    stream = Stream(line_period, 'nominal')
     rng = random.Random(2929)
     flags = [(0, 1, 1)] * 4
-    settings = [
+    time = case.settings(time, [
         ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
         ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
-        ('FS_BASE', frame_base(BASE_A))] \
-        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)]
-    time = case.settings(100, settings)
-    reset_time = time + 100
-    case.events.append(Event(reset_time, EVENT_CORE_RESET, 0, CORE_RESET_MIN, 0))
-    time = case.settings(reset_time + CORE_RESET_MIN + RING_RESET_SETTLE, settings)
+        ('FS_BASE', frame_base(BASE_A))]
+        + [('DECK_FLAG%d' % d, deck_flag(*flags[d])) for d in range(4)])
     restart = align(time + line_period + 200)
 
     # Deck 2's field starts come in the other decks' line 3
     fields = 5
     random_dropouts(picture, rng, range(-1, fields + 1), range(4), lines, line_pairs, flags, 0.8)
     picture.dropout(3, 1, 0, 4, 8, 'rf')
-    lagging_stream(stream, picture, restart, fields, lines, line_pairs, 2, 3, 0)
+    base = lagging_stream(stream, picture, restart, fields, lines, line_pairs, 2, 3, 0)
     case.cap = stream.cap
     case.write(restart + 20, 'STATUS', 0x01)
 
@@ -1820,48 +1838,43 @@ def deck_behind_reset():
     # field's last two lines follow no first and have no index
     resumed = field_vectors(line_pairs, lines, true_motion(picture, 0, rng))[-24:]
     orphans = range(len(case.vectors), len(case.vectors) + len(resumed))
-    add_tagged(case, resumed, restart + 2 * line_period, 0)
+    add_tagged(case, resumed, restart + 2 * line_period, base)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
-                   vector_start(stream, stream.fields[field - 1]['start']), field)
+                   vector_start(stream, stream.fields[base + field - 1]['start']), base + field)
     time = max(case.cap) + LATENCY + 200
-    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
-                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_3_1'])
+    time = case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                                'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_3_1'])
 
     def expect(model):
         # deck 2's first lookup comes between decks 1 and 3's lookups of block (0, 0) of field 1
-        first = [p for p in model.points if p.deck == 2][0]
+        first = [p for p in model.points if p.deck == 2 and p.time > restart][0]
         assert (first.field.number, first.line, first.block) == (0, 1, 0), first.time
         place = model.points.index(first)
         neighbours = model.points[place - 2:place + 2]
         assert [(p.deck, stream_field(stream, p.field), p.line, p.block) for p in neighbours] \
-            == [(0, 1, 0, 0), (1, 1, 0, 0), (2, None, 1, 0), (3, 1, 0, 0)], \
+            == [(0, base + 1, 0, 0), (1, base + 1, 0, 0), (2, None, 1, 0), (3, base + 1, 0, 0)], \
             [(p.deck, p.field.number, p.line) for p in neighbours]
         in_lock = (0, 1, 3)
-        used, wrong, missing = own_vectors(model, case, stream, in_lock, range(1, fields))
+        checked = range(base + 1, base + fields)
+        used, wrong, missing = own_vectors(model, case, stream, in_lock, checked)
         assert not wrong, wrong[:4]
         assert not missing, (len(missing), missing[:4])
         fetched = [p for p in model.points if p.deck in in_lock and p.bursts
-                   and stream_field(stream, p.field) in range(1, fields)]
+                   and stream_field(stream, p.field) in checked]
         assert len(fetched) == len(used), (len(fetched), len(used))
         assert all(model.vectors[number]['fate'] == 'dropped' for number in orphans)
-    case.expect = expect
-    return case
+    return time, expect
 
 
-def deck_ahead():
-    line_pairs, lines, line_period = 48, 3, 384
-    case = Case('deck_ahead', line_period, axi_latency=20, axi_spread=0)
-    case.covers = ('deck 1 out of lock one line ahead of decks 0, 2 and 3 over six fields of '
-                   'three lines: its lookups discard none of their vectors, and every block of '
-                   'the decks in lock is fetched with its own vector')
-    case.required = {'source_1': 1}
+def deck_ahead(case, stream, time):
+    """Appends deck 1 one line ahead of the others to a case after a core reset, from time on."""
+    line_pairs, lines, line_period = 48, 3, stream.line_period
     picture = Picture(seed=28)
-    stream = Stream(line_period, 'nominal')
     rng = random.Random(2828)
     flags = [(0, 1, 1)] * 4
-    time = case.settings(100, [
+    time = case.settings(time, [
         ('CONTROL', control()), ('GEOMETRY', geometry(line_pairs, lines)),
         ('DETECT', detect(150, 60)), ('SELECT', select_word(30, 0, 20, 2)),
         ('FS_BASE', frame_base(BASE_B))]
@@ -1871,34 +1884,35 @@ def deck_ahead():
     # Deck 1's field starts come in the other decks' last line
     fields = 6
     random_dropouts(picture, rng, range(fields + 1), range(4), lines, line_pairs, flags, 0.8)
-    lagging_stream(stream, picture, start, fields, lines, line_pairs, 1, -1, 0)
+    base = lagging_stream(stream, picture, start, fields, lines, line_pairs, 1, -1, 0)
     case.cap = stream.cap
+    case.write(start + 20, 'STATUS', 0x01)
     for field in range(1, fields + 1):
         limit = 3 if field == fields else None
         add_tagged(case, field_vectors(line_pairs, lines, true_motion(picture, field, rng), limit),
-                   vector_start(stream, stream.fields[field - 1]['start']), field)
+                   vector_start(stream, stream.fields[base + field - 1]['start']), base + field)
     time = max(case.cap) + LATENCY + 200
-    case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
-                         'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
+    time = case.read_all(time, ['STATUS', 'VECTOR_REALIGNS', 'VECTORS_MISSING', 'VECTORS_DROPPED',
+                                'REPAIRS_0_1', 'REPAIRS_1_1', 'REPAIRS_2_1', 'REPAIRS_3_1'])
 
     def expect(model):
         in_lock = (0, 2, 3)
-        used, wrong, missing = own_vectors(model, case, stream, in_lock, range(1, fields))
+        checked = range(base + 1, base + fields)
+        used, wrong, missing = own_vectors(model, case, stream, in_lock, checked)
         assert not wrong, wrong[:4]
         assert not missing, (len(missing), missing[:4])
         fetched = [p for p in model.points if p.deck in in_lock and p.bursts
-                   and stream_field(stream, p.field) in range(1, fields)]
+                   and stream_field(stream, p.field) in checked]
         assert len(fetched) == len(used), (len(fetched), len(used))
         lost = [case.vector_tags[v['number']] for v in model.vectors if v['fate'] == 'dropped'
+                and case.vector_tags[v['number']][0] >= base
                 and case.vector_tags[v['number']][1] in in_lock]
         assert not lost, lost[:4]
-    case.expect = expect
-    return case
+    return time, expect
 
 
 BUILDERS = [workload, nominal, dropouts, vectors_case, axi_case, geometry_case, resets, registers,
-            late_first, lock_loss, line_cut, arready_hold, realign, realign_cadence,
-            early_reset, deck_behind, deck_behind_reset, deck_ahead]
+            late_first, lock_loss, line_cut, arready_hold, realign, realign_cadence]
 
 
 # Revision B cases. They use short fields, without the previous field, so that each runs
