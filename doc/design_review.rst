@@ -567,7 +567,7 @@ interface document, section "Motion vectors".
      - serious
      - After a core reset every vector at the head before the block's first
        field start is discarded and counted.
-     - bench case ``early_reset``
+     - bench case ``late_first`` (its third scenario, the early reset)
    * - D8
      - A deck out of lock still cost the decks in lock their vectors. With a
        deck one line behind, its last vector of a run held the head after
@@ -578,4 +578,5 @@ interface document, section "Motion vectors".
        a deck that has left the run discards the run's vectors that no deck
        awaits, and only the deck that took the run's ``first``, or one at
        most 7 indices ahead of the head, discards below its needed vector.
-     - bench case ``deck_behind``
+     - bench case ``lock_loss`` (its last three scenarios, decks out of
+       lock behind and ahead)

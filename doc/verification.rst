@@ -216,33 +216,52 @@ with that default, and fails unless the run passes with a latency excess of
      - 50,493
      - 6,912
    * - ``late_first``
-     - a ``first`` held until every deck has looked up block (0, 0) of its
-       field and taken by deck 0's lookup of block (0, 1), with one
-       realignment and the four late vectors discarded, every later block
-       with its own vector. After a core reset, a 200 ns core reset in the
-       last line of a field while the capture stream and the estimator go
-       on. The vectors that reach the queue's head before the next field
-       start are discarded, so the first field after the reset has no
-       vectors, and the fields after it have their own
-     - D1
-     - 74,057
-     - 21,888
+     - Three scenarios, each after a core reset but the first. A ``first``
+       held until every deck has looked up block (0, 0) of its field and
+       taken by deck 0's lookup of block (0, 1), with one realignment and
+       the four late vectors discarded, every later block with its own
+       vector. Then a 200 ns core reset in the last line of a field while
+       the capture stream and the estimator go on. The vectors that reach
+       the queue's head before the next field start are discarded, so the
+       first field after the reset has no vectors, and the fields after it
+       have their own. Then the early reset: 96 x 8 pairs at a pair in every
+       slot, the estimator eight vectors ahead of the lookups, and a 200 ns
+       core reset 43 clocks into field 2 while field 1's last vectors are in
+       the queue and field 2's ``first`` is still in the estimator. The
+       vectors of fields 2 and 3 that reach the head before field 3's start
+       are discarded, and every block of fields 4 to 7 has its own vector
+     - D1, D7
+     - 128,741
+     - 43,008
    * - ``lock_loss``
-     - decks 0, 1 and 3 in lock and deck 2 four lines behind them, every
-       block of the decks in lock with its own vector, deck 2 served by a
-       run only while less than half a field from it. After a core reset
-       deck 0 has no field start, and the second field's ``first`` is held
-       until the other decks have looked up block (0, 0). Deck 1's lookup of
-       block (0, 1) takes it with decks 2 and 3 in the run, although deck
-       3's lookup before its last was in the second half of the field before.
-       After another core reset deck 3 has no field start for four fields
-       while the estimator sends vectors for all four decks. Deck 3's vector
-       of each field's last block is passed when deck 0 leaves the run at
-       block (0, 0) of the next field, since deck 3 never joined it, so every
-       block of decks 0 to 2 has its own vector.
-     - D2
-     - 78,467
-     - 23,808
+     - Six scenarios, each after a core reset but the first. Decks 0, 1 and
+       3 in lock and deck 2 four lines behind them, every block of the decks
+       in lock with its own vector, deck 2 served by a run only while less
+       than half a field from it. Then deck 0 has no field start, and the
+       second field's ``first`` is held until the other decks have looked
+       up block (0, 0). Deck 1's lookup of block (0, 1) takes it with decks
+       2 and 3 in the run, although deck 3's lookup before its last was in
+       the second half of the field before. Then deck 3 has no field start
+       for four fields while the estimator sends vectors for all four decks.
+       Deck 3's vector of each field's last block is passed when deck 0
+       leaves the run at block (0, 0) of the next field, since deck 3 never
+       joined it, so every block of decks 0 to 2 has its own vector. The
+       last three scenarios use 48-pair lines. Deck 3's field starts come
+       one line after those of decks 0 to 2 (fields of three lines), so
+       its last vector of each field is at the head when the others start
+       the next one. Deck 2's come three lines after the others' (fields of
+       four lines), so its first lookup, for block (1, 0) of its field 0,
+       comes between the others' lookups of block (0, 0) of field 1 and
+       does not join their run, and deck 3's vector for that block (a block
+       with a dropout) is used. The estimator resumes there with two lines
+       of field 0 that follow no ``first``. Deck 1's come one line before
+       the others' (fields of three lines), and its lookups discard none of
+       their vectors. In each of these three, every block of the decks in
+       lock in fields 1 to 5 (1 to 4 with deck 2 behind) has its own vector
+       and a burst
+     - D2, D8
+     - 143,717
+     - 34,272
    * - ``line_cut``
      - 336-pair lines at a pair in every slot with no horizontal blanking,
        lowered to 48 pairs from field 2 by a write in field 1's third line,
@@ -274,46 +293,13 @@ with that default, and fails unless the run passes with a latency excess of
      - none
      - 65,713
      - 33,320
-   * - ``early_reset``
-     - a pair in every slot, 96 x 8 pairs, the estimator eight vectors ahead
-       of the lookups, and a 200 ns core reset 43 clocks into field 2 while
-       field 1's last vectors are in the queue and field 2's ``first`` is
-       still in the estimator. Capture and estimator go on. The vectors of
-       fields 2 and 3 that reach the queue's head before field 3's start are
-       discarded, and every block of fields 4 to 7 has its own vector
-     - D1
-     - 30,137
-     - 21,089
-   * - ``deck_behind``
-     - 48 x 3 pairs with deck 3's field starts one line after those of decks
-       0 to 2, so deck 3's last vector of each field is at the head when the
-       others start the next one. Every block of decks 0 to 2 in fields 1 to
-       5 has its own vector and a burst
-     - D2
-     - 14,473
-     - 3,408
-   * - ``deck_behind_reset``
-     - 48 x 4 pairs after a core reset with deck 2's field starts three lines
-       after the others'. Deck 2's first lookup, for block (1, 0) of its
-       field 0, comes between the others' lookups of block (0, 0) of field 1
-       and does not join their run, so deck 3's vector for that block (a
-       block with a dropout) is used. The estimator resumes with two lines of
-       field 0 that follow no ``first``, and every block of decks 0, 1 and 3
-       in fields 1 to 4 has its own vector
-     - D2
-     - 18,199
-     - 3,696
-   * - ``deck_ahead``
-     - 48 x 3 pairs with deck 1's field starts one line before those of the
-       other decks. Deck 1's lookups discard none of the others' vectors, and
-       every block of decks 0, 2 and 3 in fields 1 to 5 has its own vector
-       and a burst
-     - D2
-     - 14,473
-     - 3,360
 
 The cases rely on a few conventions that the testbench must share:
 
+- Every scenario of a case runs at the case's line period ``H``, because the
+  bench expects each output pair ``H`` plus the latency after its input. The
+  early reset in ``late_first`` and the 48-pair scenarios of ``lock_loss``
+  fill the first part of a 768-clock line and blank for the rest.
 - A pair of deck ``d`` is placed in the clocks where ``t mod 4`` is ``d``,
   and the block's slot counter is taken to be at deck 0 in clock 0. After a
   core reset in mid-case the slot phase is not known, so the case clears
