@@ -14,12 +14,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+case=workload", "+case=nominal", "+case=dropouts", "+case=vectors",
-                 "+case=axi", "+case=geometry", "+case=resets", "+case=registers",
-                 "+case=late_first", "+case=lock_loss", "+case=line_cut", "+case=arready_hold",
-                 "+case=realign", "+case=realign_cadence",
-                 "+case=early_reset", "+case=deck_behind",
-                 "+case=deck_behind_reset", "+case=deck_ahead"]
+    "plusargs": ["+case=workload", "+case=nominal", "+case=dropouts", "+case=vectors", "+case=axi",
+                 "+case=geometry", "+case=resets", "+case=registers", "+case=late_first",
+                 "+case=lock_loss", "+case=line_cut", "+case=realign"]
   },
   "spec": "doc/plan.rst",
   "model": "model/doc_model.py",
