@@ -466,6 +466,12 @@ and 16 of 20 mutants were caught, as in release 1.1. The survivors are 25,
 90, 94 and 95, the four described above under their present numbers, and
 96, in the vector queue. Mutant 17 is caught by ``dropouts`` (below).
 
+The RTL that repairs the three defects of the design review's rows D6 to
+D8 was run through coverage and mutants at commit e8b765c. Lines are at
+99.10% (1,647 of 1,662) and branches at 98.62% (641 of 650). 29 of 30 and
+16 of 20 mutants were caught, and the survivors are the same five, 25, 90,
+94, 95 and 96.
+
 Mutant 96 loads each deck's record of whether its last lookup lay in the
 first half of its field in every clock without a conclusion, instead of at
 the conclusion. The record is written from the lookup's own registers,
