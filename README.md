@@ -17,29 +17,63 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.3's revision A is signed off; its revision B fails one electrical check by 1 fF.** Release 1.3
-repairs five defects of release 1.2 that lost or corrupted previous-field
-data or broke the reset rules (the design review's rows D1 to D5): the
-vector queue now assigns a late ``first`` to its own field and serves decks
-out of lock without disturbing the decks in lock, every fetch point gets
-its lookup, the ring node synchronizes its core-ready level once more, and
-``axi_rready`` is low in a core reset. The rules that changed are in
-`doc/interface.rst` (sections "Motion vectors", "AXI4 read master" and
-"Resets"), the runs in `runs/r33_release_1_3.rst`. Run 36, one `make -k
--j3 signoff` from a clean checkout, gave SIGNOFF PASS for `sahand_doc` (29
-passed), every own script passed, and `signoff run --release` passed on
-revision A. Revision B passed every check but one (SIGNOFF FAIL, 29
-passed): the ECO's router moved `_00006_`, a net of A beside the new
-nets, the spare diode that then mended its antenna ratio took its
-`o21ai_1` driver to 48.62 fF against 47.62 fF (slew 1.518 ns against
-1.5 ns), and the XOR, spare check and sticky-flag check pass. The
-same script on run 35's A passed every check of revision B but the record
-(`runs/r33_release_1_3.rst`), so the miss is in how the diode step treats
-weak drivers, and it is the next work. Releases 1.1 (run 21, commit 905e478) and 1.2 (run 32, commit
-f605716) stay as they were built, with the five defects; release 1.2's
-revision B was never signed off. `signoff/pending` is empty (the locked
-list has no rows). The sign-off command `signoff` is a required tool of the
-project (see "Tools").
+**Status: release 1.4 is laid out but not yet signed off.** Release 1.4
+repairs three defects of release 1.3 (the design review's rows D6 to D8):
+a field start in another deck's slot with pairs in the pipeline left two
+decks' repaired lines one pair off for good, a core reset early in a field
+with the estimator running on kept every later field on the field before's
+vectors, and a deck out of lock still cost the decks in lock their
+vectors. The rules that changed are in `doc/interface.rst`, section
+"Motion vectors", and the runs in `runs/r37_release_1_4.rst`. Run 37 laid
+revision A out again from synthesis at commit c9fdef2, whose design files
+are the release's: detailed routing ended with 0 violations and setup
++0.683 ns at ss, the first route repair pass with +0.679 ns and hold
++0.037 ns at ff, and the run was stopped in the second pass, which takes
+the last 15 slew and 3 capacitance pins. Revision B's ECO on the new A and
+the sign-off of both revisions have not been run, so release 1.4 is not
+signed off, and the diode step of the ECO script (ecb55fb), which answers
+run 36's one electrical miss, is untried on a full database. Releases 1.1
+(run 21, commit 905e478), 1.2 (run 32, commit f605716) and 1.3 (run 36,
+commit 1367cf9) stay as they were built, with their defects. Release
+1.3's revision A is the last signed-off database; the revision B of
+releases 1.2 and 1.3 was never signed off.
+`signoff/pending` is empty (the locked list has no rows). The sign-off
+command `signoff` is a required tool of the project (see "Tools").
+
+## Release 1.4
+
+Release 1.4's RTL is frozen at commit 2fe4134 (the deck labels of
+41dbc54 and the vector queue of 2fe4134), with revision B's RTL patch
+regenerated at c9fdef2 for the moved lines of the top. Its figures come
+from run 37 (`runs/r37_release_1_4.rst`). To continue it, link `build/` to
+an empty folder in a clean checkout of the latest commit and run `make
+-k -j3 signoff`, which builds every stage again, then `signoff run
+--release` on both configurations.
+
+| target | revision A (run 37) | revision B | met |
+|---|---|---|---|
+| the three defects repaired, each with a test that fails on release 1.3's RTL | `realign` (two scenarios), `late_first`'s third scenario (a core reset 43 clocks into a field), `lock_loss`'s fourth to sixth (a deck one line behind, three lines behind after a core reset, one line ahead); the four new scenarios also failed as cases of their own | revision B's list runs `revb_realign`; the vector scenarios pass on B's sources (`revb_late_first`, `revb_lock_loss`) but are not in its list, as release 1.3's were not | yes (bench) |
+| bench at most 12 runs and 40 s | 12 runs, 27 s; `signoff run --only lock,design,bench` passes | 12 runs, 23 s; `--only design,bench` passes | yes |
+| coverage 90%, mutants | 99.10% lines, 98.62% branches; 29 of 30 and 16 of 20 mutants, the five survivors of release 1.3 | not run | A yes |
+| utilization 44% to 48% at global placement | 47.8% of 1.199 mm2 (0.573 mm2 of cells) | | yes |
+| cells, spares, scan | 52,621 synthesized (limit 70,000); spares 3.48%, worst reach 107.8 um; 8 chains of 1,567 flops | | yes |
+| setup at ss, hold at ff (A, after the first route repair) | +0.679 ns, TNS 0; hold +0.037 ns at ff (run 35 of release 1.3: -0.436 ns after its first pass, +0.353 ns and +0.032 ns after its second) | not reached | not signed off |
+| routing | 0 router violations, 3.217 m of wire; 0 antenna nets after the first repair | not reached | not signed off |
+| CI (`bash .ci/run`, empty `HOME`) | passes at e8b765c in 22 min 14 s, beside run 37 | | yes |
+| sign-off of both revisions from a clean checkout | not reached in this run | not reached | no |
+
+Listed weaknesses of the tests: the exact clock at which the discards after
+a core reset end is not tested (the cases keep every `first` two clocks or
+more away from it); the vector counters of a field that a slot
+realignment starts, and the history write-back of a line pair in the
+pipeline at it, are not checked; the bench stops after 20 misses, so the
+folded `lock_loss` on release 1.3's RTL shows only the first of its new
+scenarios failing (each failed on its own before the fold). The flow does
+not hold the two pass-through stages at their edges, although the RTL's
+comment says the floorplan does; the crossing check's failure on the RTL
+before release 1.3's ring-node repair (d694d68) has not been shown; and
+revision B's second change has no spare margin (29 or 30 of its 30
+cells).
 
 ## Release 1.3
 
@@ -173,7 +207,11 @@ five defects of the design review's rows D1 to D5: commits 5c05b25,
 9723486, 4006af7, 9d96961, 667112e and 076c33f change `doc_vector_queue`,
 `doc_fetch`, `doc_prev_field` and `doc_ring_node`, with the reasons in
 their messages and in `runs/r33_release_1_3.rst`. The RTL of release 1.3
-is frozen at commit 076c33f. The outline
+is frozen at commit 076c33f. For release 1.4 the freeze was lifted for
+the three defects of rows D6 to D8: commits 41dbc54 and 2fe4134 change
+`doc_sequencer`, `doc_window`, `doc_front`, `doc_capture`, `doc_prev_field`,
+`doc_vector_queue` and the top, and the RTL of release 1.4 is frozen at
+2fe4134. The outline
 was fixed at 2,948.48 x 1,474.24 um (4.347 mm2) with 10 um halos for
 release 1.0 (`runs/r05_outline.rst`, review rows F6 to F12) and cut to
 2,899.52 x 1,449.76 um (4.204 mm2) for release 1.1 (`runs/r18_outline_attempts.rst`,
