@@ -68,7 +68,9 @@ Run 37 is one ``make -k -j3`` of revision A's and B's layout targets, 8
 threads, from a clean checkout of commit c9fdef2, whose ``rtl/``, ``flow/``,
 constraints and ECO script are those of the release (the cases, the bench
 and the documents changed after it, nothing that a layout stage reads).
-Synthesis gives 52,621 cells (release 1.3: 52,366), and the scan chains
+The clock tree stage now visits its taps by name (1fdd3b8), so that
+it should repeat between runs at 8 threads; no second run has yet shown
+that. Synthesis gives 52,621 cells (release 1.3: 52,366), and the scan chains
 hold 1,567 flops each (release 1.3: 1,560 or 1,561), 48 of them the carried
 deck labels. The floorplan check passes at 47.8% of 1.199 mm2 free area
 (0.573 mm2 of cells), inside its band of 44% to 48%, and the spares take
