@@ -458,10 +458,10 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 47.6% at global placement (check)
    * - :doc:`r37_release_1_4` (run 37)
      - c9fdef2
-     - release 1.4's RTL from synthesis, stopped in the second route repair of revision A; nothing signed off
+     - release 1.4's RTL from synthesis, stopped after the second route repair of revision A; nothing signed off
      - +0.679
      - 0
-     - +0.037
+     - +0.038
      - 0
      - 0 router violations, 3.217 m
      - 

@@ -28,8 +28,8 @@ vectors. The rules that changed are in `doc/interface.rst`, section
 revision A out again from synthesis at commit c9fdef2, whose design files
 are the release's: detailed routing ended with 0 violations and setup
 +0.683 ns at ss, the first route repair pass with +0.679 ns and hold
-+0.037 ns at ff, and the run was stopped in the second pass, which takes
-the last 15 slew and 3 capacitance pins. Revision B's ECO on the new A and
++0.037 ns at ff, and the second pass with +0.679 ns, hold +0.038 ns and
+no pin over a limit by the flow's own checks, where the run was stopped. Revision B's ECO on the new A and
 the sign-off of both revisions have not been run, so release 1.4 is not
 signed off, and the diode step of the ECO script (ecb55fb), which answers
 run 36's one electrical miss, is untried on a full database. Releases 1.1
@@ -57,7 +57,7 @@ an empty folder in a clean checkout of the latest commit and run `make
 | coverage 90%, mutants | 99.10% lines, 98.62% branches; 29 of 30 and 16 of 20 mutants, the five survivors of release 1.3 | not run | A yes |
 | utilization 44% to 48% at global placement | 47.8% of 1.199 mm2 (0.573 mm2 of cells) | | yes |
 | cells, spares, scan | 52,621 synthesized (limit 70,000); spares 3.48%, worst reach 107.8 um; 8 chains of 1,567 flops | | yes |
-| setup at ss, hold at ff (A, after the first route repair) | +0.679 ns, TNS 0; hold +0.037 ns at ff (run 35 of release 1.3: -0.436 ns after its first pass, +0.353 ns and +0.032 ns after its second) | not reached | not signed off |
+| setup at ss, hold at ff (A, after the second route repair, the flow's own extraction) | +0.679 ns, TNS 0; hold +0.038 ns at ff; 0 pins over slew, capacitance or fanout (run 35 of release 1.3: +0.353 ns after its second pass, +0.032 ns at sign-off) | not reached | not signed off |
 | routing | 0 router violations, 3.217 m of wire; 0 antenna nets after the first repair | not reached | not signed off |
 | CI (`bash .ci/run`, empty `HOME`) | passes at e8b765c in 22 min 14 s, beside run 37 | | yes |
 | sign-off of both revisions from a clean checkout | not reached in this run | not reached | no |
