@@ -28,15 +28,15 @@ vectors. The rules that changed are in `doc/interface.rst`, section
 revision A out again from synthesis at commit c9fdef2, whose design files
 are the release's: detailed routing ended with 0 violations and setup
 +0.683 ns at ss, the first route repair pass with +0.679 ns and hold
-+0.037 ns at ff, and the second pass with +0.679 ns, hold +0.038 ns and
-no pin over a limit by the flow's own checks, where the run was stopped. Revision B's ECO on the new A and
-the sign-off of both revisions have not been run, so release 1.4 is not
-signed off, and the diode step of the ECO script (ecb55fb), which answers
-run 36's one electrical miss, is untried on a full database. Releases 1.1
-(run 21, commit 905e478), 1.2 (run 32, commit f605716) and 1.3 (run 36,
-commit 1367cf9) stay as they were built, with their defects. Release
-1.3's revision A is the last signed-off database; the revision B of
-releases 1.2 and 1.3 was never signed off.
++0.037 ns at ff, and the second pass with +0.679 ns, hold +0.038 ns and no
+pin over a limit by the flow's own checks, where the run was stopped.
+Revision B's ECO on the new A and the sign-off of both revisions have not
+been run, so release 1.4 is not signed off, and the diode step of the ECO
+script (ecb55fb), which answers run 36's one electrical miss, is untried
+on a full database. Releases 1.1 (run 21, commit 905e478), 1.2 (run 32,
+commit f605716) and 1.3 (run 36, commit 1367cf9) stay as they were built,
+with their defects. Release 1.3's revision A is the last signed-off
+database; the revision B of releases 1.2 and 1.3 was never signed off.
 `signoff/pending` is empty (the locked list has no rows). The sign-off
 command `signoff` is a required tool of the project (see "Tools").
 
