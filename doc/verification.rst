@@ -372,11 +372,14 @@ our own cover what it does not:
    * - ``scripts/x_check.sh``
      - Icarus on the RTL from an unknown start: unreset registers and SRAM
        words are X, both resets low for 200 ns, then five short fields of
-       traffic with vectors, bursts and ring accesses
+       traffic with vectors, bursts and ring accesses. The first vector
+       goes out in the clock after the first field start pair, the
+       earliest clock whose vector the block keeps
      - no X or Z on a control output, on ``rep_data`` while ``rep_valid``,
        on the AXI address channel while ``axi_arvalid``, on the ring output
        or on an SRAM select, enable or address, in any clock after reset;
-       3,840 pairs leave and ``STATUS`` reads zero
+       3,840 pairs leave and ``STATUS`` reads zero (a discarded first
+       vector would set ``STATUS.vector``)
    * - ``scripts/latency_sizes.sh 15 17``
      - the workload case at other sizes than the bench's own 9
      - every pair leaves at one line plus 72 clocks

@@ -3,33 +3,33 @@ sahand_doc,bench_cycles,25741
 sahand_doc,bench_latency_excess_clocks,72
 sahand_doc,bench_latency_spread_clocks,0
 sahand_doc,bench_pairs_per_clock,1
-sahand_doc,cell_area_um2,653375
+sahand_doc,cell_area_um2,653547
 sahand_doc,core_area_um2,4.09575e+06
 sahand_doc,die_area_um2,4.20361e+06
-sahand_doc,excepted_endpoints,872
+sahand_doc,excepted_endpoints,874
 sahand_doc,exceptions,18
-sahand_doc,hold_slack_ns,0.033869
+sahand_doc,hold_slack_ns,0.037659
 sahand_doc,max_delays_ns,12.35
 sahand_doc,period_ns,12.35
-sahand_doc,power_mw,156.717
-sahand_doc,setup_slack_ns,0.389279
-sahand_doc,synth_cells,52366
-sahand_doc,timed_endpoints,53837
-sahand_doc,wire_length_um,3.2475e+06
+sahand_doc,power_mw,154.186
+sahand_doc,setup_slack_ns,0.678798
+sahand_doc,synth_cells,52611
+sahand_doc,timed_endpoints,54025
+sahand_doc,wire_length_um,3.22453e+06
 sahand_doc_revb,bench_cycles,25741
 sahand_doc_revb,bench_latency_excess_clocks,72
 sahand_doc_revb,bench_latency_spread_clocks,0
 sahand_doc_revb,bench_pairs_per_clock,1
-sahand_doc_revb,cell_area_um2,653375
+sahand_doc_revb,cell_area_um2,653547
 sahand_doc_revb,core_area_um2,4.09575e+06
 sahand_doc_revb,die_area_um2,4.20361e+06
-sahand_doc_revb,excepted_endpoints,888
+sahand_doc_revb,excepted_endpoints,890
 sahand_doc_revb,exceptions,18
-sahand_doc_revb,hold_slack_ns,0.032979
+sahand_doc_revb,hold_slack_ns,0.037659
 sahand_doc_revb,max_delays_ns,12.35
 sahand_doc_revb,period_ns,12.35
-sahand_doc_revb,power_mw,156.729
-sahand_doc_revb,setup_slack_ns,0.389278
-sahand_doc_revb,synth_cells,52400
-sahand_doc_revb,timed_endpoints,53845
-sahand_doc_revb,wire_length_um,3.25693e+06
+sahand_doc_revb,power_mw,154.191
+sahand_doc_revb,setup_slack_ns,0.678798
+sahand_doc_revb,synth_cells,52504
+sahand_doc_revb,timed_endpoints,54033
+sahand_doc_revb,wire_length_um,3.2322e+06
