@@ -467,3 +467,25 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
      - 52,621 synthesized
      - 47.8% at global placement (check)
+   * - :doc:`r37_release_1_4` (run 38)
+     - ea49dec
+     - make -k -j3 signoff on run 37's stage databases: final, GDS, hand-off, revision B's ECO (3 spare diodes, change 2 on 30 cells); A and B SIGNOFF PASS; the four-state check failed on its own stimulus
+     - +0.679
+     - 0
+     - +0.038
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets, 3.225 m (B 3.232 m)
+     - 0.654
+     - 59,760 placed, spares 1 and 30
+     - 47.8% at global placement (check)
+   * - :doc:`r37_release_1_4` (run 39)
+     - 5c70b1c
+     - make -k -j3 signoff again with the four-state stimulus mended; A and B SIGNOFF PASS, every own script passes, --release passes on both
+     - +0.679
+     - 0
+     - +0.038
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets, 3.225 m (B 3.232 m)
+     - 0.654
+     - 59,760 placed, spares 1 and 30
+     - 47.8% at global placement (check)

@@ -1,5 +1,5 @@
-Run 37: release 1.4, three more interface defects repaired and laid out again
-==============================================================================
+Runs 37 to 39: release 1.4, three more interface defects repaired, laid out and signed off
+===========================================================================================
 
 Release 1.4 repairs three defects of release 1.3 that were found by working
 cases through the interface description (the design review's rows D6 to
@@ -101,8 +101,8 @@ deck labels. The floorplan check passes at 47.8% of 1.199 mm2 free area
      - +0.353
      - +0.679
    * - sign-off (extracted, 5% OCV), setup ss / hold ff
-     - +0.353 / +0.032
-     - not reached
+     - +0.389 / +0.034 (run 36)
+     - +0.679 / +0.038 (runs 38 and 39)
 
 Detailed routing ended with 0 violations and 3.217 m of wire, and the
 first route repair started from::
@@ -139,12 +139,118 @@ design changed by 255 cells, so placement differs everywhere.
 .. image:: r37_routed.png
    :alt: Run 37, revision A, after detailed routing
 
+Sign-off (runs 38 and 39)
+-------------------------
+
+Run 38 was ``make -k -j3 signoff`` at 8 threads in a clean checkout of
+ea49dec, with ``build/`` linked to run 37's folder. That commit's design,
+flow and ECO files are those of c9fdef2, and the stage keys hash the
+content of their inputs, so every stage that run 37 had finished kept its
+database. It wrote the final database, the GDS and the hand-off views, and
+made revision B's ECO on the new A in 4,034 s. The ECO's diode step
+(ecb55fb) ran on a full database for the first time. It found two of
+change 2's nets over the antenna rule and connected spare diodes in two
+rounds::
+
+    eco: 2 nets break the antenna rule: net2457 revb_word_full
+    eco: 0 routing violations after spare diode round 2
+    eco: 3 spare diodes connected, 0 nets break the antenna rule
+    eco: det_only_hit uses 1 spare cells in all
+    eco: scratch_flag uses 30 spare cells in all
+
+Both revisions gave SIGNOFF PASS (A 29 checks, B 30), and revision B's
+spares check, base-layer XOR and sticky-flag check passed. Run 36's one
+miss on revision B, an output of A's logic 1 fF over its capacitance limit,
+is gone: the worst capacitance of both revisions is ``_63760_/Y`` at
+24.57 fF against 25.65 fF. Change 2 now uses all 30 of its spare cells,
+three of them diodes.
+
+One own script failed in run 38, the four-state check::
+
+    X_CHECK bench error at 63182.001 ns: STATUS reads 00000004 after the traffic
+    X_CHECK FAIL: 0 unknowns, 0 wrong reset values, 1 bench errors
+
+Its stimulus sent the first vector in the clock of the first field start
+pair. Release 1.4 discards every vector at the head of the queue up to the
+clock after that pair (interface, section "Motion vectors"), so field 0
+lost its vectors and ``STATUS.vector`` was set. The stimulus broke the
+rule, not the RTL. The check now sends the first vector one clock later,
+the earliest clock whose vector is kept (8bd084d, d8893ef), and passes with
+``STATUS`` at zero. It therefore holds the end of the discards after a core
+reset to its documented clock from both sides: one clock earlier it fails
+as above.
+
+Run 39 was ``make -k -j3 signoff`` again, in a clean checkout of 5c70b1c
+with ``build/`` on the same folder. Revision B's sources were copied again,
+because the testbench folder had changed, and every later key matched, so
+only the sign-off runs and the own scripts ran. Both revisions gave
+SIGNOFF PASS, every own script passed, and ``--record`` left
+``runs/signoff.csv`` unchanged from run 38::
+
+    SIGNOFF PASS sahand_doc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS sahand_doc_revb: 30 passed; not applicable: rebuilt, levels, faults, record
+    x_check: PASS (rtl, 23 s)
+    eco spares check: PASS
+    PASS 0 differences on 30 base layers drawn
+    revb_flag_check: PASS
+    every sign-off run and own script passed
+
+``signoff run --release`` then passed on both revisions in the same
+checkout, with the record check holding the figures to
+``runs/signoff.csv``::
+
+    SIGNOFF PASS sahand_doc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sahand_doc_revb: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table:: sign-off figures, release 1.3 (run 36) and release 1.4 (run 39)
+   :header-rows: 1
+
+   * - figure
+     - 1.3 A
+     - 1.4 A
+     - 1.4 B
+   * - setup, func at ss (ns)
+     - +0.389
+     - +0.679
+     - +0.679
+   * - hold at ff (ns)
+     - +0.034
+     - +0.038
+     - +0.038
+   * - setup, shift at ss (ns)
+     - +3.537
+     - +3.237
+     - +2.837
+   * - worst capacitance (fF)
+     - 28.39 of 29.31
+     - 24.57 of 25.65
+     - 24.57 of 25.65
+   * - synthesized cells
+     - 52,366
+     - 52,611
+     - 52,504
+   * - wire (m)
+     - 3.248
+     - 3.225
+     - 3.232
+   * - power on the workload at tt (mW, estimate)
+     - 156.7
+     - 154.2
+     - 154.2
+
+The worst setup path at ss in ``func`` now runs in the vector queue,
+from ``vec_head_first`` to ``req_count[2]``, and the worst hold path at ff
+is a scan path in the window (``above[661]`` to ``above[445]``). The
+figures that rest on the kit's typical-only SRAM models (SRAM timing,
+power and IR drop) are estimates.
+
+.. image:: r38_final.png
+   :alt: Release 1.4, revision A, final database
+
 Not done
 --------
 
-Run 37 was stopped after the second route repair pass of revision A. The
-final database, the GDS and hand-off views, revision B's ECO on the new A,
-the sign-off of both revisions, the own scripts on the routed database and
-``signoff run --release`` were not reached, so release 1.4 is not signed
-off. The diode step of the ECO script (ecb55fb), written for run 36's
-electrical miss on revision B, has not yet run on a full database.
+The clock tree stage's tap order by name (1fdd3b8) has not been shown to
+repeat, since run 37 is the only layout of release 1.4. The sign-off bench
+still does not hold the exact clock at which the discards after a core
+reset end; the four-state check does, on the RTL only.

@@ -17,7 +17,7 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.4 is laid out but not yet signed off.** Release 1.4
+**Status: release 1.4 is signed off, revisions A and B.** Release 1.4
 repairs three defects of release 1.3 (the design review's rows D6 to D8):
 a field start in another deck's slot with pairs in the pipeline left two
 decks' repaired lines one pair off for good, a core reset early in a field
@@ -25,55 +25,66 @@ with the estimator running on kept every later field on the field before's
 vectors, and a deck out of lock still cost the decks in lock their
 vectors. The rules that changed are in `doc/interface.rst`, section
 "Motion vectors", and the runs in `runs/r37_release_1_4.rst`. Run 37 laid
-revision A out again from synthesis at commit c9fdef2, whose design files
-are the release's: detailed routing ended with 0 violations and setup
-+0.683 ns at ss, the first route repair pass with +0.679 ns and hold
-+0.037 ns at ff, and the second pass with +0.679 ns, hold +0.038 ns and no
-pin over a limit by the flow's own checks, where the run was stopped.
-Revision B's ECO on the new A and the sign-off of both revisions have not
-been run, so release 1.4 is not signed off, and the diode step of the ECO
-script (ecb55fb), which answers run 36's one electrical miss, is untried
-on a full database. Releases 1.1 (run 21, commit 905e478), 1.2 (run 32,
-commit f605716) and 1.3 (run 36, commit 1367cf9) stay as they were built,
-with their defects. Release 1.3's revision A is the last signed-off
-database; the revision B of releases 1.2 and 1.3 was never signed off.
-`signoff/pending` is empty (the locked list has no rows). The sign-off
-command `signoff` is a required tool of the project (see "Tools").
+revision A out again from synthesis, and run 39, one `make -k -j3
+signoff` in a clean checkout of commit 5c70b1c on run 37's stage
+databases, gave SIGNOFF PASS on both revisions with every own script
+passing; `signoff run --release` passed on both. Releases 1.1 (run 21,
+commit 905e478), 1.2 (run 32, commit f605716) and 1.3 (run 36, commit
+1367cf9) stay as they were built, with their defects. `signoff/pending`
+is empty (the locked list has no rows). The sign-off command `signoff` is
+a required tool of the project (see "Tools").
 
 ## Release 1.4
 
 Release 1.4's RTL is frozen at commit 2fe4134 (the deck labels of
 41dbc54 and the vector queue of 2fe4134), with revision B's RTL patch
-regenerated at c9fdef2 for the moved lines of the top. Its figures come
-from run 37 (`runs/r37_release_1_4.rst`). To continue it, link `build/` to
-an empty folder in a clean checkout of the latest commit and run `make
--k -j3 signoff`, which builds every stage again, then `signoff run
---release` on both configurations.
+regenerated at c9fdef2 for the moved lines of the top. Run 37 built every
+layout stage of revision A from synthesis at c9fdef2, whose design, flow
+and ECO files are the release's, and stopped after the second route
+repair. Run 38 (`make -k -j3 signoff` at ea49dec on the same build folder)
+finished revision A, made revision B's ECO and gave SIGNOFF PASS on both,
+but the four-state check failed on its own stimulus, which broke the new
+rule for vectors after a core reset. With the stimulus mended, run 39 at
+5c70b1c passed every sign-off run and own script. To rebuild the release,
+check out 5c70b1c or later, link `build/` to an empty folder and run `make
+-k -j3 signoff`. At 8 threads, run 37 took 5 h 17 min to the final
+database, run 38 67 min for revision B's ECO, and each sign-off run under
+an hour. SRAM timing, power and IR drop rest on the kit's typical-only
+SRAM models, so those figures are estimates.
 
-| target | revision A (run 37) | revision B | met |
+| target | revision A (run 39) | revision B (run 39) | met |
 |---|---|---|---|
-| the three defects repaired, each with a test that fails on release 1.3's RTL | `realign` (two scenarios), `late_first`'s third scenario (a core reset 43 clocks into a field), `lock_loss`'s fourth to sixth (a deck one line behind, three lines behind after a core reset, one line ahead); the four new scenarios also failed as cases of their own | revision B's list runs `revb_realign`; the vector scenarios pass on B's sources (`revb_late_first`, `revb_lock_loss`) but are not in its list, as release 1.3's were not | yes (bench) |
-| bench at most 12 runs and 40 s | 12 runs, 27 s; `signoff run --only lock,design,bench` passes | 12 runs, 23 s; `--only design,bench` passes | yes |
-| coverage 90%, mutants | 99.10% lines, 98.62% branches; 29 of 30 and 16 of 20 mutants, the five survivors of release 1.3 | not run | A yes |
-| utilization 44% to 48% at global placement | 47.8% of 1.199 mm2 (0.573 mm2 of cells) | | yes |
-| cells, spares, scan | 52,621 synthesized (limit 70,000); spares 3.48%, worst reach 107.8 um; 8 chains of 1,567 flops | | yes |
-| setup at ss, hold at ff (A, after the second route repair, the flow's own extraction) | +0.679 ns, TNS 0; hold +0.038 ns at ff; 0 pins over slew, capacitance or fanout (run 35 of release 1.3: +0.353 ns after its second pass, +0.032 ns at sign-off) | not reached | not signed off |
-| routing | 0 router violations, 3.217 m of wire; 0 antenna nets after the first repair | not reached | not signed off |
-| CI (`bash .ci/run`, empty `HOME`) | passes at e8b765c in 22 min 14 s, beside run 37 | | yes |
-| sign-off of both revisions from a clean checkout | not reached in this run | not reached | no |
+| the three defects repaired, each with a test that fails on release 1.3's RTL | `realign` (two scenarios), `late_first`'s third scenario (a core reset 43 clocks into a field), `lock_loss`'s fourth to sixth (a deck one line behind, three lines behind after a core reset, one line ahead); the four new scenarios also failed as cases of their own | revision B's list runs `revb_realign`; the vector scenarios pass on B's sources (`revb_late_first`, `revb_lock_loss`) but are not in its list, as release 1.3's were not | yes |
+| setup at ss 1.60 V 100 C with 5% OCV, TNS 0 | func +0.679 ns (the vector queue's `vec_head_first` to `req_count[2]`), tt +3.315, ff +4.247; shift +3.237 ns at ss | func +0.679 ns, tt +3.314, ff +4.247; shift +2.837 ns at ss (`ring_hold_address[1]` to `ring_ack_data[18]`) | yes |
+| hold at ss and ff | +0.286, +0.110 and +0.038 ns at ss, tt and ff, both modes | +0.283, +0.110 and +0.038 ns | yes |
+| slew, capacitance, fanout, antennas | 0 pins over at any corner (worst capacitance 24.57 fF against 25.65 fF, worst slew a repaired store's `addr0[8]` at 1.341 ns against 1.5 ns); 0 antenna nets | the same worst pins; 0 antenna nets | yes |
+| clocks | `clk` mean arrival 3.371 ns at ss, register skew 0.663 ns with the SRAM pins; clock slew at most 133.4 ps; port-register skew 0.323 ns (`clk`), 0.500 ns (`ring_clk`) | same tree, frozen | yes |
+| bench, coverage 90%, mutants | 12 of 12 runs, gate-level runs pass; 99.10% lines, 98.62% branches; 29 of 30 and 16 of 20 mutants | 12 of 12 runs, gate-level runs pass; 99.10% lines, 98.47% branches; 29 of 30 and 16 of 20 mutants | yes |
+| crossings | pass | pass | yes |
+| cells, utilization 44% to 48% | 52,611 synthesized (limit 70,000), 59,760 placed, 0.654 mm2; 47.8% of 1.199 mm2 at global placement | same cells | yes |
+| IR drop, DRC, LVS, routing | 0.033% per rail (estimate); 0 KLayout markers; LVS clean; 0 router violations, 3.225 m of wire | 0.033% (estimate); 0 markers; LVS clean; 0 router violations, 3.232 m | yes |
+| scan, spares | 8 chains of 1,567 flops, shift simulation passes; spares 3.48%, worst reach 107.8 um | change 1 on 1 spare cell (a tie), change 2 on 30 (3 of them diodes); no cell added, removed, moved or resized | yes |
+| metal-only revision B, equivalence | | 0 differences on the 30 layers below mcon; equivalence with the patched RTL, the RTL comparison and the sticky-flag check pass | yes |
+| latency, throughput | line + 72 at 9 and 17 directions, spread 0; 1.0000 pairs per clock | line + 72, spread 0 | yes |
+| power on the workload at tt (estimate) | 154.2 mW (release 1.3: 156.7 mW) | 154.2 mW | no limit |
+| four-state check, scan shift, own scripts | pass; the first vector goes out in the earliest clock that the block keeps | | yes |
+| CI (`bash .ci/run`, empty `HOME`) | passes at e8b765c in 22 min 14 s | | yes |
+| `--release` | SIGNOFF PASS (30 passed) | SIGNOFF PASS (31 passed) | yes |
 
-Listed weaknesses of the tests: the exact clock at which the discards after
-a core reset end is not tested (the cases keep every `first` two clocks or
-more away from it); the vector counters of a field that a slot
-realignment starts, and the history write-back of a line pair in the
-pipeline at it, are not checked; the bench stops after 20 misses, so the
-folded `lock_loss` on release 1.3's RTL shows only the first of its new
+Listed weaknesses of the tests: the sign-off bench does not hold the
+exact clock at which the discards after a core reset end (its cases keep
+every `first` two clocks or more away from it); only the four-state check
+does, on the RTL. The vector counters of a field that a slot realignment
+starts, and the history write-back of a line pair in the pipeline at it,
+are not checked. The bench stops after 20 misses, so the folded
+`lock_loss` on release 1.3's RTL shows only the first of its new
 scenarios failing (each failed on its own before the fold). The flow does
 not hold the two pass-through stages at their edges, although the RTL's
 comment says the floorplan does; the crossing check's failure on the RTL
-before release 1.3's ring-node repair (d694d68) has not been shown; and
-revision B's second change has no spare margin (29 or 30 of its 30
-cells).
+before release 1.3's ring-node repair (d694d68) has not been shown;
+revision B's second change has no spare margin (30 of its 30 cells); and
+the clock tree stage's tap order by name (1fdd3b8) has not been shown to
+repeat in a second layout.
 
 ## Release 1.3
 
