@@ -489,3 +489,14 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.654
      - 59,760 placed, spares 1 and 30
      - 47.8% at global placement (check)
+   * - :doc:`r37_release_1_4` (run 40)
+     - e8799d7
+     - revision A again from an empty build folder through global route; every database equal to run 37's, byte for byte
+     - +0.128 after the tree
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 47.8% at global placement (database equal to run 37's)

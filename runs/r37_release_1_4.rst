@@ -247,10 +247,23 @@ power and IR drop) are estimates.
 .. image:: r38_final.png
    :alt: Release 1.4, revision A, final database
 
+Repeat (run 40)
+---------------
+
+Run 40 built revision A again at 8 threads from an empty build folder in
+a clean checkout of e8799d7, through global route (``make cts``, then
+``make groute``). Every stage key and database matched run 37's byte for
+byte, the clock tree's included, so the tap order by name (1fdd3b8) makes
+the clock tree stage repeat::
+
+    cmp sahand-r40/sahand_doc/cts.odb sahand-r37/sahand_doc/cts.odb          (no output)
+    cmp sahand-r40/sahand_doc/grouted.odb sahand-r37/sahand_doc/grouted.odb  (no output)
+    cmp sahand-r40/sahand_doc/route.guide sahand-r37/sahand_doc/route.guide  (no output)
+
 Not done
 --------
 
-The clock tree stage's tap order by name (1fdd3b8) has not been shown to
-repeat, since run 37 is the only layout of release 1.4. The sign-off bench
-still does not hold the exact clock at which the discards after a core
-reset end; the four-state check does, on the RTL only.
+Run 40 stopped after global route, so the repeat of detailed routing and
+the later stages is not shown. The sign-off bench still does not hold the
+exact clock at which the discards after a core reset end; the four-state
+check does, on the RTL only.

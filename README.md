@@ -82,9 +82,10 @@ scenarios failing (each failed on its own before the fold). The flow does
 not hold the two pass-through stages at their edges, although the RTL's
 comment says the floorplan does; the crossing check's failure on the RTL
 before release 1.3's ring-node repair (d694d68) has not been shown;
-revision B's second change has no spare margin (30 of its 30 cells); and
-the clock tree stage's tap order by name (1fdd3b8) has not been shown to
-repeat in a second layout.
+and revision B's second change has no spare margin (30 of its 30 cells).
+Run 40 repeated revision A's stages from an empty build folder through
+global route, and every database matched run 37's byte for byte, the
+clock tree's included; the repeat of detailed routing is not shown.
 
 ## Release 1.3
 
@@ -98,7 +99,7 @@ touches anything that revision A's stages read, and revision A was not
 built again. To rebuild the release, check out 1367cf9 or later, link
 `build/` to an empty folder and run `make -k -j3 signoff`. Detailed routing
 does not repeat exactly from run to run (the clock tree stage visits its
-taps in an order that changes between sessions), so a rebuild gives
+taps in an order that changes between runs), so a rebuild gives
 figures close to these, not equal. SRAM timing, power and IR drop rest on
 the kit's typical-only SRAM models, so those figures are estimates.
 
