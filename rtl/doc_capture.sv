@@ -76,7 +76,8 @@ module doc_capture (
 
     // Settings copies. L * 683 / 2048 gives L / 3 exactly for every multiple of
     // three up to 720, so the line length in groups needs no divider. The product
-    // takes its own clock, one behind the other copies.
+    // is formed from the register itself, so that the groups change in the same
+    // clock as the pairs and lines, the first clock after a core reset included.
     logic [9:0]  cfg_pairs_q;
     logic [7:0]  cfg_groups_q;
     logic [8:0]  cfg_lines_q;
@@ -84,7 +85,7 @@ module doc_capture (
     logic [8:0]  cfg_fs_base_q;
     logic [20:0] groups_product;
 
-    assign groups_product = cfg_pairs_q * 11'd683;
+    assign groups_product = cfg_line_pairs * 11'd683;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

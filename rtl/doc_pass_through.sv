@@ -5,7 +5,7 @@ module doc_pass_through (
     output logic [136:0] pt_out
 );
 
-    // Placed near the west and east edges by the floorplan
+    // West and east stages
     logic [136:0] stage_west;
     logic [136:0] stage_east;
 
