@@ -253,12 +253,18 @@ deck's field, and looks at the head of the queue:
 
 So a late ``first`` serves its own field from the lookup that finds it on,
 and the vectors of the blocks already passed are discarded as late. The
-estimator must therefore send a field's ``first`` after the first half of
-the field before it, since one that reaches the head of the queue earlier
-is taken for that field. Vectors that arrive with no ``first`` after a core
-reset are discarded until one comes. A core reset at any point of a field
-therefore leaves at most the first field that the block processes after it
-without its own vectors, and that field has no previous field.
+estimator must therefore send a field's ``first`` only after the lookups of
+the first half of the field before it, since one that reaches the head of
+the queue earlier is taken for that field. With ``N`` lines in that field,
+those lookups end within ``K + 64`` clocks (96 at 9 directions) after its
+pair ``(ceil(N / 2), LINE_PAIRS - 64)`` was on ``cap_data``, or pair
+``(ceil(N / 2) - 1, 32)`` when ``LINE_PAIRS`` is 48. That pair is the one
+below the fetch point of the first half's last block, whose lookup waits at
+most 48 clocks and takes at most 15 steps. Vectors that arrive with no
+``first`` after a core reset are discarded until one comes. A core reset at
+any point of a field therefore leaves at most the first field that the block
+processes after it without its own vectors, and that field has no previous
+field.
 
 A deck out of lock is served by a run only while its field and the run's are
 less than half a field apart, and its vectors are otherwise discarded as
@@ -266,7 +272,7 @@ passed or by the lookups of the decks in the run. It does not hold back the
 decks in lock. A deck in the field before theirs joins their run only with
 its first lookup of its next field, a deck two blocks or more ahead of them
 discards none of their vectors, and once a deck in lock has left a run, its
-lookups discard the vectors of that run that a deck behind has not used.
+lookups discard the vectors of that run that no deck behind awaits.
 
 A lookup takes one clock to start and then one clock for each head vector
 that it takes, discards or finds, at most 15. A lookup that has made 15
