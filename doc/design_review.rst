@@ -580,3 +580,31 @@ interface document, section "Motion vectors".
        most 7 indices ahead of the head, discards below its needed vector.
      - bench case ``lock_loss`` (its last three scenarios, decks out of
        lock behind and ahead)
+
+Defect found against the interface after release 1.4
+-----------------------------------------------------
+
+One older defect was found in the same way in release 1.4's RTL and
+repaired, and the block was laid out again. No rule of the interface
+changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D9
+     - The capture's copy of the line length in groups was formed from its
+       copy of ``LINE_PAIRS`` and lagged the other ``GEOMETRY`` copies by one
+       clock. A field start pair in the clock after ``LINE_PAIRS`` changed,
+       or the first pair taken after a core reset, took the new pairs and
+       lines with the old (or zero) groups, and every raw-store read of that
+       deck's field came from the wrong place.
+     - serious
+     - The groups are formed from the register, so every copy that a field
+       start takes changes in the same clock.
+     - bench case ``geometry`` (its last two scenarios)

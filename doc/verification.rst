@@ -51,10 +51,11 @@ A file ends with an all-ones word.
      - ``{time[31:0], kind[7:0], addr[7:0], arg[15:0], data[31:0]}``;
        kinds below
    * - ``expect.hex``
-     - 88 bits
-     - ``{t_in[31:0], 4'h0, parity, line[8:0], x[9:0], 8'h0,
+     - 88 or 112 bits
+     - ``{H[15:0], 8'h0, t_in[31:0], 4'h0, parity, line[8:0], x[9:0], 8'h0,
        rep_data[23:0]}`` in output order; ``t_in`` is the clock in which
-       the pair was on ``cap_data``
+       the pair was on ``cap_data``, and ``H`` is the pair's own line
+       period, given only where it differs from its scenario's
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,8 @@ A file ends with an all-ones word.
        ``data``. After a core reset its first byte comes on ring edge ``arg``
        after ``rst_n`` rises, or on the fifth (the first that is performed)
        for 0, and after a ring reset alone in the first ring clock after the
-       release
+       release. It takes no clock, so the reset after it starts in the clock
+       of their time
    * - 8
      - ``rst_n`` low for ``data`` clocks, starting ``arg`` ring clocks and
        ``addr`` ns after the first byte of the next ring frame, which must be
@@ -90,13 +92,17 @@ A file ends with an all-ones word.
      - output pairs from ``time`` for ``data`` clocks are not compared (the
        pairs in the pipeline at a slot realignment)
 
-Events are taken in file order, each not before its time. The bench
-compares each ``rep_valid`` pair with the next expected word. After a core
-reset it drops the expected pairs whose output time
-(``t_in + H + 72``) falls at or after the reset's first clock, and an
-output pair within two clocks of the reset edge is not compared. The frame
-store model writes each output pair at the address that its expected word's
-deck, parity, line and ``x`` give, and answers bursts from that memory.
+Events are taken in file order, each not before its time, and an event
+whose time has not passed when the one before it ends starts in the clock of
+its time. A core reset of kind 3 at time ``t`` drives ``rst_n`` low just
+after the edge that starts clock ``t`` and high just after the one that
+starts clock ``t + arg``. The bench compares each ``rep_valid`` pair with
+the next expected word. After a core reset it drops the expected pairs whose
+output time (``t_in + H + 72``) falls at or after the reset's first clock,
+and an output pair within two clocks of the reset edge is not compared. The
+frame store model writes each output pair at the address that its expected
+word's deck, parity, line and ``x`` give, and answers bursts from that
+memory.
 
 A field start in another deck's slot realigns the slot counter, and the
 interface document (section "Capture stream") leaves open the output of the
@@ -191,13 +197,25 @@ with that default, and fails unless the run passes with a latency excess of
      - 34,575
      - 9,216
    * - ``geometry``
-     - line length raised between fields, then lowered with a truncated last
-       line, field length raised and lowered, a 5-line field whose last line
-       alone writes its line pair's history and lowers the threshold for a
-       detector-only hit in the next field
-     - R13
-     - 40,231
-     - 12,864
+     - Three scenarios, each after a core reset but the first. Line length
+       raised between fields, then lowered with a truncated last line, field
+       length raised and lowered, a 5-line field whose last line alone writes
+       its line pair's history and lowers the threshold for a detector-only
+       hit in the next field. Then three 200 ns core resets, the last two in
+       mid-field while the pairs go on, each with a ``GEOMETRY`` read in the
+       first ring clock after it. Field start pairs come from the second
+       rising edge after ``rst_n`` rises, so deck 1's is the first pair taken
+       and starts a field at ``GEOMETRY``'s reset value (720 x 312, ``H``
+       2,880), and lines 0 and 1 of decks 1 to 3 are compared. Then fields of
+       384 pairs a deck at a pair in every slot, which are legal as 96 x 4
+       and as 48 x 8, with ``GEOMETRY`` written before each so that the new
+       value first holds in the clock of deck 0's, 1's, 2's or 3's field
+       start pair. Each deck starts a field of either length in the first
+       clock of a new ``LINE_PAIRS`` and processes every field whole with
+       one value
+     - R13, D9
+     - 85,959
+     - 41,358
    * - ``resets``
      - a 17-clock core reset in mid-field with bursts outstanding and the next
        field of parity 1, a 3-ring-clock ring reset in mid-traffic, both resets
@@ -300,21 +318,34 @@ The cases rely on a few conventions that the testbench must share:
   it its own from its first clock on. The early reset in ``late_first`` and
   the 48-pair scenarios of ``lock_loss`` fill the first part of a 768-clock
   line and blank for the rest, and the later scenarios of ``realign`` and
-  ``line_cut`` have their own line periods.
+  ``line_cut`` have their own line periods. In the last scenario of
+  ``geometry`` a line of 48 pairs lasts 192 clocks and one of 96 pairs 384,
+  and a deck can change between them at any field start, so those pairs
+  carry their line period in ``expect.hex``.
 - A pair of deck ``d`` is placed in the clocks where ``t mod 4`` is ``d``,
   and the block's slot counter is taken to be at deck 0 in clock 0. After a
-  core reset in mid-case the slot phase is not known, so the case clears
-  ``STATUS`` and the counters after the next field start, before any counter
-  can move.
+  core reset in mid-case the model does not use the slot phase, so the case
+  clears ``STATUS`` and the counters after the next field start, before any
+  counter can move. The model takes pairs from clock ``t + arg + 2`` after a
+  core reset of kind 3, the pair on the third rising edge after ``rst_n``
+  rises, and the second scenario of ``geometry`` starts its fields there
+  with deck 0's pair one clock before.
 - An event of kind 7 directly precedes the reset event that it follows and
   has the same time. An event of kind 6 or 8 directly precedes the access
   that it disturbs, and a read of kind 7 before kind 8 goes out once that
   access has ended. A core reset lasts at least 17 clocks, a ring reset 3
   ring clocks and both together 4 ring clocks. Ring events are at least 350 clocks apart, and a ring
   write completes at least one line period before the point where it takes
-  effect. The one exception is a write that starts at least 8 clocks into a
-  core reset of kind 3 and ends 8 clocks before its release, which the model
-  takes as refused.
+  effect. There are two exceptions. A write that starts at least 8 clocks
+  into a core reset of kind 3 and ends 8 clocks before its release is taken
+  as refused. The ``GEOMETRY`` writes of the last scenario of ``geometry``
+  take effect in the clock of a field start pair. The interface document
+  leaves that clock open, so the generator works it out from the bench's
+  clock phases at 12.35 ns and the block's handshake latency. The bench
+  sends byte 0 of the frame on the second ring edge after the event's clock
+  starts, the ring node raises its request on the seventh ring edge after
+  that, and the register holds the value from the fourth ``clk`` edge after
+  the request. A change of that latency fails the scenario on any RTL.
 - A ``COUNTER_CLEAR`` in mid-stream is placed in the output blanking, so that
   no counter that is read later moves while it is in flight.
 - A field that a slot realignment starts gets no vectors, because its
@@ -329,10 +360,12 @@ The cases rely on a few conventions that the testbench must share:
   every case that fetches. The frame-store model checks each burst against
   the bases written since the last core reset.
 - In ``expect.hex`` the listed fields fill the low 88 bits of each word and
-  the top 8 bits are zero.
-- The estimator offers a field's vectors from the second half of the field
-  before it, and at least a line after that field's start, as the queue takes
-  them. The first field after each core reset gets no vectors of its own.
+  bits 95:88 are zero. Bits 111:96 are written only for a pair whose line
+  period is not its scenario's.
+- The estimator offers a field's vectors from 20 clocks after the lookup of
+  deck 0's first block in the second half of the field before it, which is
+  after the bound in the interface document, and at least a line after that
+  field's start, as the queue takes them. The first field after each core reset gets no vectors of its own.
   The model follows the lookups clock by clock and refuses a case in which a
   lookup's outcome would turn on a vector taken within 2 clocks of the step
   that looks for it.

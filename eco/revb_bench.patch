@@ -168,9 +168,9 @@ diff -ruN a/tb/revb_flag_check_tb.sv b/tb/revb_flag_check_tb.sv
 diff -ruN a/tb/sahand_doc_tb.sv b/tb/sahand_doc_tb.sv
 --- a/tb/sahand_doc_tb.sv
 +++ b/tb/sahand_doc_tb.sv
-@@ -1162,7 +1162,8 @@
- 
-             wait_clock(event_time);
+@@ -1170,7 +1170,8 @@
+             // that shares its time starts in that clock, not in the one after it
+             if (kind != 7) wait_clock(event_time);
              case (kind)
 -                1, 2: begin
 +                // Kinds 9 and 10 write and read STATUS for the flag monitor, which judges them
@@ -178,7 +178,7 @@ diff -ruN a/tb/sahand_doc_tb.sv b/tb/sahand_doc_tb.sv
                      access = 1'b1;
                  end
                  3: begin
-@@ -1244,7 +1245,8 @@
+@@ -1252,7 +1253,8 @@
              endcase
              if (access) begin
                  wait_ring_ready();

@@ -139,6 +139,8 @@ class Event:
         self.arg = arg
         self.data = data
         self.note = note
+        # First clock in which the core holds a write's value, where the case knows it
+        self.effect = None
 
 
 class Settings:
@@ -238,6 +240,7 @@ class Model:
         self.coverage = Counter()
         self.increments = []
         self.outputs = []
+        self.output_periods = {}
         self.trace = {}
 
     def stream_at(self, time):
@@ -251,10 +254,23 @@ class Model:
     def line_period_at(self, time):
         return self.stream_at(time)[0]
 
+    def field_line_period(self, field):
+        """Line period of a deck's field. In a scenario that the case lists in paced_scenarios
+        every line carries a pair in every slot with no blanking, so the period is four clocks
+        a pair of the LINE_PAIRS that the field took."""
+        scenario = None
+        for start, _, _, _ in self.scenarios:
+            if field.start >= start:
+                scenario = start
+        if scenario is not None and scenario in getattr(self.case, 'paced_scenarios', ()):
+            return 4 * field.length
+        return self.line_period_at(field.start)
+
     # timeline of ring events and resets
 
     def schedule_events(self):
         self.core_resets = []
+        self.capture_starts = []
         self.writes = []
         self.clears = []
         self.status_clears = []
@@ -282,6 +298,10 @@ class Model:
             if event.time < busy_until:
                 raise CaseError('event %d at %d starts before %d' % (index, event.time, busy_until))
             held_reset = None
+            if event.effect is not None and (armed_ring_reset or armed_read
+                                             or armed_core_reset is not None):
+                raise CaseError('event %d: a write with a known first clock cannot be disturbed'
+                                % index)
             if event.kind in (EVENT_WRITE, EVENT_READ) and armed_core_reset is not None:
                 # The write is refused, or performed before the reset clears it, so it never
                 # reaches a read after the reset
@@ -291,6 +311,7 @@ class Model:
                 low = start + ring_clocks(offset) - 1
                 high = start + ring_clocks(offset + 1) + armed_core_reset.data + 6
                 self.core_resets.append((low, high))
+                self.capture_starts.append(high)
                 armed_core_reset = None
                 duration = max(RING_ACCESS, high - start + RING_RESET_SETTLE)
                 release = high
@@ -308,6 +329,9 @@ class Model:
                                     % (index, CORE_RESET_MIN))
                 release = start + event.arg + 4
                 self.core_resets.append((start, release))
+                # rst_n rises in clock start + arg, and the pair on the third rising edge after
+                # it is the first one taken (the interface document, section "Capture stream")
+                self.capture_starts.append(start + event.arg + 2)
                 held_reset = None if armed_read else (start, start + event.arg)
                 duration = event.arg + RING_RESET_SETTLE
             elif event.kind == EVENT_RING_RESET:
@@ -322,6 +346,7 @@ class Model:
                                     % (index, BOTH_RESET_MIN))
                 release = start + ring_clocks(event.arg) + 4
                 self.core_resets.append((start, release))
+                self.capture_starts.append(release)
                 duration = ring_clocks(event.arg) + RING_RESET_SETTLE
             elif event.kind == EVENT_RING_RESET_IN_ACCESS:
                 armed_ring_reset = True
@@ -370,7 +395,10 @@ class Model:
         name = REGISTERS.get(event.addr, ('unmapped', 'none'))[0]
         kind = REGISTERS.get(event.addr, (None, 'none'))[1]
         if kind == 'rw':
-            self.writes.append((window, event.addr, event.data))
+            if event.effect is not None and not window[0] < event.effect < window[1]:
+                raise CaseError('write to %s at %d takes effect at %d, outside its access'
+                                % (name, window[0], event.effect))
+            self.writes.append((window, event.addr, event.data, event.effect))
         elif kind == 'clear':
             if event.data & 1:
                 self.clears.append(window)
@@ -399,10 +427,14 @@ class Model:
         """Register values in effect at a latch point; writes must be clearly before or after it."""
         reset = self.reset_before(time)
         values = {address: entry[2] for address, entry in REGISTERS.items() if entry[1] == 'rw'}
-        for (low, high), address, data in self.writes:
+        for (low, high), address, data, effect in self.writes:
             if reset and low < reset[1]:
                 if high > reset[0]:
                     raise CaseError('ring write at %d overlaps a core reset' % low)
+                continue
+            if effect is not None:
+                if effect <= time:
+                    values[address] = data & REGISTERS[address][3]
                 continue
             if high + settle <= time:
                 values[address] = data & REGISTERS[address][3]
@@ -438,8 +470,8 @@ class Model:
                 reset_index += 1
 
             # A pair during a core reset is not seen, and one after it before any field start
-            # meets a slot counter whose phase is not known
-            if reset_index and time < resets[reset_index - 1][1]:
+            # meets a slot counter whose phase the model does not follow
+            if reset_index and time < self.capture_starts[reset_index - 1]:
                 self.coverage['capture_in_reset'] += 1
                 continue
             sof, rf, deck, c, y = cap[time]
@@ -559,10 +591,10 @@ class Model:
                             slot.trigger = None
                         else:
                             if slot.realign is None and \
-                                    below[x].time - line[x].time != self.line_period_at(line[x].time):
+                                    below[x].time - line[x].time != self.field_line_period(field):
                                 raise CaseError('deck %d line %d pair %d: line period %d, not %d'
                                                 % (field.deck, n, x, below[x].time - line[x].time,
-                                                   self.line_period_at(line[x].time)))
+                                                   self.field_line_period(field)))
                             slot.trigger = trigger
                             processed.append(slot)
                     potential.append(slot)
@@ -1145,6 +1177,7 @@ class Model:
         sof = 1 if n == 0 and (x == 0 or (x == 1 and field.parity)) else 0
         word24 = (sof << 23) | (int(substituted) << 22) | (deck << 20) | (output[1] << 10) | output[0]
         self.outputs.append((out_time, centre[x].time, field.parity, n, x, word24))
+        self.output_periods[out_time] = self.field_line_period(field)
         self.frame_store[(deck, field.parity, n, x)] = (field.uid, out_time, output)
 
     def processed_length(self, field, n):
@@ -1288,7 +1321,7 @@ class Model:
         if kind == 'rw':
             reset = self.reset_before(low)
             value = default
-            for (write_low, write_high), address, data in self.writes:
+            for (write_low, write_high), address, data, _ in self.writes:
                 if address != event.addr:
                     continue
                 if reset and write_low < reset[1]:
@@ -1381,5 +1414,5 @@ class Model:
         if len(set(times)) != len(times):
             raise CaseError('two outputs in one clock')
         for out_time, in_time, parity, n, x, word in self.outputs:
-            if out_time - in_time != self.line_period_at(in_time) + LATENCY:
+            if out_time - in_time != self.output_periods[out_time] + LATENCY:
                 raise CaseError('latency of pair at %d is %d' % (in_time, out_time - in_time))

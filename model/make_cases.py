@@ -250,6 +250,7 @@ class Case:
         self.axi = {}
         self.arready_holds = []
         self.scenarios = []
+        self.paced_scenarios = []
         self.events = []
         self.workload = 0
         self.window = (0, 0)
@@ -334,6 +335,10 @@ def write_case(case, model, outputs, out):
     expect = []
     for out_time, in_time, parity, n, x, word in outputs:
         value = (in_time << 56) | (parity << 51) | (n << 42) | (x << 32) | word
+        # A pair whose line period is not its scenario's carries its own
+        period = out_time - in_time - LATENCY
+        if period != model.line_period_at(in_time):
+            value |= period << 96
         expect.append(hex_line(value, 24))
     files['expect.hex'] = expect + ['f' * 24]
     for name, lines in files.items():
@@ -814,8 +819,12 @@ def geometry_case():
     line_period = 1024
     case = Case('geometry', line_period)
     case.covers = ('line length raised between fields, then lowered with a truncated last line, '
-                   'field length raised and lowered')
-    case.findings = 'R13'
+                   'field length raised and lowered, then three 200 ns core resets, two in '
+                   'mid-field, each followed by field start pairs from the second rising edge '
+                   'after rst_n rises at GEOMETRY\'s reset value, then 384-pair fields read as '
+                   '96 x 4 or 48 x 8 with a GEOMETRY write that takes effect at the field start '
+                   'pair of deck 0, 1, 2 or 3')
+    case.findings = 'R13, D9'
     case.required = {'truncated_line': 4, 'source_0': 1, 'source_2': 1}
     picture = Picture(seed=6)
     stream = Stream(line_period, 'nominal')
@@ -858,7 +867,11 @@ def geometry_case():
         write_between(case, stream, field, writes)
     time = max(case.cap) + LATENCY + 200
     time = case.read_all(time, ['STATUS', 'VECTORS_MISSING', 'REPAIRS_0_0', 'REPAIRS_0_2'])
-    clear_counters(case, time, ['TRUNCATIONS', 'VECTORS_MISSING'])
+    time = clear_counters(case, time, ['TRUNCATIONS', 'VECTORS_MISSING'])
+
+    time, reset_time, reset_expect = reset_geometry_fields(case, time)
+    sweep_expect = geometry_sweep(case, time, reset_time)
+    case.required['truncated_line'] += 4
 
     def expect(model):
         for deck in range(4):
@@ -868,8 +881,188 @@ def geometry_case():
             hit = model.trace[(deck, 0, 4, 4, spike)]
             assert hit['recent'] and hit['drop'] and not hit['rf'], (deck, hit)
             assert not hit['hit_normal'], (deck, hit)
+        reset_expect(model)
+        sweep_expect(model)
     case.expect = expect
     return case
+
+
+# Ring write timing. The interface document leaves open the clock from which a written value
+# is held in the core, and the GEOMETRY sweep needs it exactly. The node takes byte 0 on the
+# second ring edge after the edge that starts the event's clock, raises its request on the
+# seventh ring edge after that, and the register holds the value from the fourth clk edge
+# after the request. At 12.35 ns clock 0 starts at 450.775 ns and ring_clk rises at 32.001 ns
+# and every 50 ns after it. A change of the latency moves every swept write by a clock, which
+# fails the sweep on any RTL.
+CLOCK_ZERO_PS = 450775
+CLOCK_PS = 12350
+RING_EDGE_PS = 32001
+RING_PS = 50000
+WRITE_RING_EDGES = 8
+WRITE_CORE_EDGES = 4
+
+
+def write_effect(time):
+    """First clock in which the core holds the value of a ring write event at time, with the
+    ring node idle and no reset near it."""
+    start = CLOCK_ZERO_PS + CLOCK_PS * time
+    first_edge = (start - RING_EDGE_PS) // RING_PS + 1
+    request = RING_EDGE_PS + RING_PS * (first_edge + WRITE_RING_EDGES - 1)
+    return (request - CLOCK_ZERO_PS) // CLOCK_PS + WRITE_CORE_EDGES
+
+
+def timed_write_time(effect):
+    """The latest event time whose write takes effect in clock effect, or None."""
+    for time in range(effect - 1, effect - 80, -1):
+        if write_effect(time) == effect:
+            return time
+    return None
+
+
+def timed_write(case, effect, name, data):
+    time = timed_write_time(effect)
+    if time is None:
+        raise CaseError('%s: no ring write takes effect in clock %d' % (case.name, effect))
+    end = case.write(time, name, data)
+    case.events[-1].effect = effect
+    return end
+
+
+RESET_LINE_PAIRS = 720
+RESET_FIELD_LINES = 312
+
+
+def reset_geometry_fields(case, time):
+    """Fields at GEOMETRY's reset value, each starting with the first pairs after a 200 ns core
+    reset. The first reset follows an idle stream, the others come in the last line that
+    arrives of the field before, while the pairs go on through the reset. Returns the clock
+    after the last reset's read, that reset's clock and the check."""
+    line_pairs = RESET_LINE_PAIRS
+    line_period = 4 * line_pairs
+    picture = Picture(seed=31)
+    rng = random.Random(3131)
+    flags = [(0, 0, 0)] * 4
+    stream = Stream(line_period, 'full')
+    fields = 3
+
+    # The pair sampled on the second rising edge after rst_n rises, clock reset + 18, is in
+    # deck 0's slot, so the resets come in clocks of 2 mod 4
+    reset_time = time + (2 - time) % 4
+    starts = []
+    for number in range(fields + 1):
+        core_reset(case, reset_time, CORE_RESET_MIN, read_after='GEOMETRY')
+        if number == 0:
+            case.scenarios.append((reset_time + CORE_RESET_MIN, line_period, case.axi_latency,
+                                   case.axi_spread))
+        start = reset_time + CORE_RESET_MIN + 1
+        if starts:
+            # the last line before the reset goes on until the new field starts
+            last = starts[-1] + 3 * line_period
+            for x in range(line_pairs):
+                for deck in range(4):
+                    clock = last + 4 * x + deck
+                    if clock < start:
+                        y, c, rf = picture.pixel(deck, number - 1, 3, x)
+                        stream.cap[clock] = (0, rf, deck, c, y)
+        if number == fields:
+            break
+        starts.append(start)
+        random_dropouts(picture, rng, [number], range(4), 3, line_pairs, flags, 1.0)
+        random_dropouts(picture, rng, [number], range(4), 3, line_pairs, flags, 1.0)
+        stream.add_field(start, line_pairs, 3, 0, picture, number)
+
+        # The next reset falls 80 pairs into line 3, clear of the fetch points' lookups
+        reset_time = start + 3 * line_period + 5 * 4 * BLOCK_PAIRS + 2
+    stream.check()
+    case.cap.update(stream.cap)
+
+    def expect(model):
+        first_epoch = len([begin for begin, _ in model.core_resets if begin < starts[0]])
+        for number, start in enumerate(starts):
+            epoch = first_epoch + number
+            assert not [f for f in model.fields[0] if f.epoch == epoch], (number, epoch)
+            for deck in (1, 2, 3):
+                found = [f for f in model.fields[deck] if f.epoch == epoch]
+                assert len(found) == 1, (number, deck, len(found))
+                field = found[0]
+                assert (field.start, field.length, field.lines, field.first) \
+                    == (start + deck, RESET_LINE_PAIRS, RESET_FIELD_LINES, True), \
+                    (number, deck, field.start, field.length, field.lines)
+            for n in (0, 1):
+                assert all((1, epoch, 0, n, x) in model.trace for x in range(line_pairs))
+    return reset_time + CORE_RESET_MIN + RING_ACCESS + 100, reset_time, expect
+
+
+def geometry_sweep(case, time, reset_time):
+    """Fields of 384 pairs a deck at a pair in every slot, which are legal as 96 x 4 and as
+    48 x 8, after the core reset at reset_time. GEOMETRY alternates between the two, written
+    before each field so that it takes effect in the clock of one deck's field start pair."""
+    wide, narrow = geometry(96, 4), geometry(48, 8)
+    line_period = 4 * 96
+    case.scenarios.append((reset_time + CORE_RESET_MIN, line_period, case.axi_latency,
+                           case.axi_spread))
+    case.paced_scenarios.append(reset_time + CORE_RESET_MIN)
+    picture = Picture(seed=32)
+    rng = random.Random(3232)
+    flags = [(0, 0, 0)] * 4
+    stream = Stream(line_period, 'full')
+    time = case.settings(time, [('CONTROL', control(prev=0)), ('GEOMETRY', wide)])
+    start = align(time + line_period + 200)
+    field_clocks = 4 * line_period
+
+    # A position p puts the change in the clock of deck p's field start pair, so decks p to 3
+    # take the new value and decks below p the old one. Each field takes the first position
+    # still wanted for its value that the ring clock's phase lets a write reach.
+    wanted = [(p, value) for value in (narrow, wide) for p in range(4)]
+    values = [wide]
+    positions = [None]
+    while wanted:
+        number = len(values)
+        if number > 40:
+            raise CaseError('%s: the sweep reaches no write for %s' % (case.name, wanted))
+        value = narrow if number & 1 else wide
+        field_start = start + number * field_clocks
+        reachable = [p for p in range(-1, 5) if timed_write_time(field_start + p) is not None]
+        choice = [p for p in reachable if (p, value) in wanted] \
+            + [p for p in reachable if 0 <= p < 4] + reachable
+        position = choice[0]
+        if (position, value) in wanted:
+            wanted.remove((position, value))
+        values.append(value)
+        positions.append(position)
+    fields = len(values)
+
+    # RF dropouts stay out of the part of a 96-pair last line that a 48-pair field cuts off
+    for number in range(fields):
+        random_dropouts(picture, rng, [number], range(4), 3, 96, flags, 1.0, max_length=12)
+    plan = [(96, 4, number & 1, 4) for number in range(fields)] + [(96, 4, fields & 1, 1)]
+    build_fields(stream, picture, start, plan)
+    stream.check()
+    case.cap.update(stream.cap)
+    case.write(start + 20, 'STATUS', 0x01)
+    for number in range(1, fields):
+        timed_write(case, start + number * field_clocks + positions[number], 'GEOMETRY',
+                    values[number])
+    time = max(case.cap) + LATENCY + 200
+    case.read_all(time, ['STATUS', 'TRUNCATIONS', 'CADENCE_ERRORS'])
+
+    def expect(model):
+        epoch = len([begin for begin, _ in model.core_resets if begin <= reset_time])
+        seen = set()
+        for deck in range(4):
+            taken = [f for f in model.fields[deck] if f.epoch == epoch]
+            assert len(taken) == fields + 1, (deck, len(taken))
+            for number, field in enumerate(taken[:fields]):
+                held = values[number] if not number or deck >= positions[number] \
+                    else values[number - 1]
+                pairs = 48 if held == narrow else 96
+                assert (field.length, field.lines) == (pairs, 384 // pairs), \
+                    (deck, number, field.length, field.lines)
+                assert len(field.raw) == field.lines and len(field.raw[-1]) == field.length
+                if number and deck == positions[number]:
+                    seen.add((deck, values[number]))
+        assert len(seen) == 8, sorted(seen)
+    return expect
 
 
 
