@@ -500,3 +500,14 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
      - 
      - 47.8% at global placement (database equal to run 37's)
+   * - :doc:`r41_release_1_5` (run 41)
+     - af77fb9, a1c7ed8
+     - release 1.5's RTL from an empty build folder: final, GDS, hand-off and revision B's ECO; A SIGNOFF FAIL on one net that the second route repair moved to another pin (setup, slew and capacitance)
+     - -0.852
+     - -4.845
+     - +0.038
+     - 0
+     - 0 router violations, 3.261 m after detailed routing
+     - 
+     - 52,481 synthesized
+     - 47.8% at global placement (check)

@@ -17,22 +17,55 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.4 is signed off, revisions A and B.** Release 1.4
-repairs three defects of release 1.3 (the design review's rows D6 to D8):
-a field start in another deck's slot with pairs in the pipeline left two
-decks' repaired lines one pair off for good, a core reset early in a field
-with the estimator running on kept every later field on the field before's
-vectors, and a deck out of lock still cost the decks in lock their
-vectors. The rules that changed are in `doc/interface.rst`, section
-"Motion vectors", and the runs in `runs/r37_release_1_4.rst`. Run 37 laid
-revision A out again from synthesis, and run 39, one `make -k -j3
-signoff` in a clean checkout of commit 5c70b1c on run 37's stage
-databases, gave SIGNOFF PASS on both revisions with every own script
-passing; `signoff run --release` passed on both. Releases 1.1 (run 21,
-commit 905e478), 1.2 (run 32, commit f605716) and 1.3 (run 36, commit
-1367cf9) stay as they were built, with their defects. `signoff/pending`
-is empty (the locked list has no rows). The sign-off command `signoff` is
-a required tool of the project (see "Tools").
+**Status: release 1.5 is not signed off. Release 1.4 is signed off,
+revisions A and B, with one defect that release 1.5 repairs.** A field
+start pair in the clock after `LINE_PAIRS` changed, or the first pair
+taken after a core reset, took the new line length with the old length in
+groups, and that deck's whole field was read from the wrong raw-store
+places (the design review's row D9; every release up to 1.4 has it).
+Release 1.5's revision A was laid out again from synthesis in run 41
+(`runs/r41_release_1_5.rst`), and its second route repair left a setup
+miss in the fetch engine, so neither revision of release 1.5 has passed
+sign-off. The misses stand in `signoff/pending`. Releases 1.1 (run 21,
+commit 905e478), 1.2 (run 32, commit f605716), 1.3 (run 36, commit
+1367cf9) and 1.4 (run 39, commit 5c70b1c) stay as they were built, with
+their defects. The sign-off command `signoff` is a required tool of the
+project (see "Tools").
+
+## Release 1.5
+
+Release 1.5's RTL is release 1.4's with one change at commit af77fb9: the
+capture forms the line length in groups from the `GEOMETRY` register, so
+every copy that a field start takes changes in the same clock. The
+`geometry` case's last two scenarios test it (a1c7ed8). They fail on
+release 1.4's capture (7,834 misses) and pass on af77fb9, and every other
+case passes. CI (`bash .ci/run`, empty `HOME`) passes at a1c7ed8 in 16 min
+16 s. Run 41, one `make -k -j3 signoff` at 8 threads from an empty build
+folder in a clean checkout of af77fb9 (moved on to a1c7ed8, whose layout
+inputs are the same, before the sign-off runs), gave these figures so far.
+
+| target | revision A (run 41) | met |
+|---|---|---|
+| the defect repaired, with a test that fails on release 1.4's RTL | `geometry`'s last two scenarios | yes |
+| setup at ss with 5% OCV | -0.852 ns by the flow after its second route repair (the fetch engine's `read_select[11]` to `window_old[43]`), +0.285 ns after the first | no |
+| cells, utilization 44% to 48% | 52,481 synthesized, 47.8% of 1.199 mm2 at global placement, spares 3.49% | yes |
+| routing | 0 router violations, 3.261 m of wire after detailed routing | yes |
+
+The setup miss comes from the second route repair: it swapped two inputs
+of one gate, and the routing of the moved net that followed gave it four
+times its capacitance on the weakest driver (the run record has the
+path). Revision B's ECO was made on this database in the same run and is
+not signed off.
+
+Listed weaknesses of the tests, new in release 1.5: the bench stops after
+20 misses, so on release 1.4's RTL the standard run shows only the first
+reset scenario failing, and the sweep's 3,328 misses were counted with the
+limit lifted. The model does not follow the slot phase after a core reset,
+so `DECK_ERRORS` and `STATUS.deck` are not checked after these resets. The
+clock in which a ring write first holds in the core, which the sweep needs,
+is worked out from the ring node's handshake, which the interface leaves
+open. Those listed for release 1.4 below stand, except the pass-through
+comment, which release 1.5 corrects.
 
 ## Release 1.4
 
@@ -223,7 +256,9 @@ is frozen at commit 076c33f. For release 1.4 the freeze was lifted for
 the three defects of rows D6 to D8: commits 41dbc54 and 2fe4134 change
 `doc_sequencer`, `doc_window`, `doc_front`, `doc_capture`, `doc_prev_field`,
 `doc_vector_queue` and the top, and the RTL of release 1.4 is frozen at
-2fe4134. The outline
+2fe4134. For release 1.5 it was lifted for row D9: commit af77fb9 changes
+`doc_capture` and a comment of `doc_pass_through`, and the RTL of release
+1.5 is frozen at af77fb9. The outline
 was fixed at 2,948.48 x 1,474.24 um (4.347 mm2) with 10 um halos for
 release 1.0 (`runs/r05_outline.rst`, review rows F6 to F12) and cut to
 2,899.52 x 1,449.76 um (4.204 mm2) for release 1.1 (`runs/r18_outline_attempts.rst`,
