@@ -162,8 +162,18 @@ one net::
 
 The same slew and capacitance items fail in ``shift``. Bench, gate-level
 runs, coverage, mutants (the same five survivors), equivalence, the RTL
-comparison, crossings, clocks, routing, antennas, IR drop, power and LVS
-passed. The misses stand in ``signoff/pending``.
+comparison, crossings, clocks, routing, antennas, IR drop, power, DRC and
+LVS passed::
+
+    SIGNOFF FAIL sahand_doc (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Hold is +0.039 ns at ff, the shift mode's setup +3.477 ns at ss, the cell
+area 0.657 mm2, the wire 3.267 m and the power on the workload 154.7 mW at
+tt (an estimate, as is the IR drop of 0.033%). The misses stand in
+``signoff/pending``. Run again on the same database with ``--only
+slack,electrical`` and those rows, both checks read OPEN::
+
+    SIGNOFF PARTIAL sahand_doc (not signed off): 0 passed; open: slack, electrical; ...
 
 A first look at the fix, on the second pass's database and its ss SPEF
 with 5% derating, shows that one cell is enough: with ``_43176_`` as an

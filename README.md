@@ -47,9 +47,14 @@ inputs are the same, before the sign-off runs), gave these figures so far.
 | target | revision A (run 41) | met |
 |---|---|---|
 | the defect repaired, with a test that fails on release 1.4's RTL | `geometry`'s last two scenarios | yes |
-| setup at ss with 5% OCV | -0.852 ns by the flow after its second route repair (the fetch engine's `read_select[11]` to `window_old[43]`), +0.285 ns after the first | no |
-| cells, utilization 44% to 48% | 52,481 synthesized, 47.8% of 1.199 mm2 at global placement, spares 3.49% | yes |
-| routing | 0 router violations, 3.261 m of wire after detailed routing | yes |
+| setup at ss 1.60 V 100 C with 5% OCV, TNS 0 | func -0.852 ns, 9 endpoints, TNS -4.845 ns (the fetch engine's `read_select[11]` to `window_old[43]`, +0.285 ns after the first route repair), tt +3.095, ff +4.125; shift +3.477 ns at ss | no |
+| hold at ss and ff | +0.207, +0.076 and +0.039 ns at ss, tt and ff, both modes | yes |
+| slew, capacitance, fanout, antennas | `_43176_/Y` 85.75 fF against 47.62 fF and 2.616 ns against 1.5 ns at ss, in both modes (the same net); every other pin within its limits; 0 antenna nets | no |
+| bench, coverage 90%, mutants | 12 of 12 runs, gate-level runs pass; 99.10% lines, 98.62% branches; 29 of 30 and 16 of 20 mutants | yes |
+| cells, utilization 44% to 48% | 52,471 synthesized (limit 70,000), 0.657 mm2 of cells; 47.8% of 1.199 mm2 at global placement, spares 3.49% | yes |
+| IR drop, DRC, LVS, routing | 0.033% per rail (estimate); 0 KLayout markers; LVS clean; 0 router violations, 3.267 m of wire | yes |
+| power on the workload at tt (estimate) | 154.7 mW | no limit |
+| sign-off | SIGNOFF FAIL, 27 checks passed, slack and electrical failed | no |
 
 The setup miss comes from the second route repair: it swapped two inputs
 of one gate, and the routing of the moved net that followed gave it four
