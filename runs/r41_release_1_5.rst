@@ -188,7 +188,7 @@ Revision A's setup and electrical misses are not repaired, so release 1.5
 is not signed off. The repair will be a scripted stage on the routed
 database after the second route repair, which sizes up the driver and
 routes its net again, and revision B's ECO must then be made again on
-the new revision A. Revision B's ECO on run 41's database ran in the same
-run, but its sign-off did not reach an end that is recorded here. Why
+the new revision A. Revision B's ECO on run 41's database was started in the
+same run, and neither its result nor its sign-off is recorded here. Why
 the moved net's new route is four times as long is not confirmed from the
 wires.

@@ -59,8 +59,9 @@ inputs are the same, before the sign-off runs), gave these figures so far.
 The setup miss comes from the second route repair: it swapped two inputs
 of one gate, and the routing of the moved net that followed gave it four
 times its capacitance on the weakest driver (the run record has the
-path). Revision B's ECO was made on this database in the same run and is
-not signed off.
+path). Revision B's ECO was started on this database in the same run,
+and neither its result nor a sign-off of revision B is recorded. It must
+be made again on the repaired revision A.
 
 Listed weaknesses of the tests, new in release 1.5: the bench stops after
 20 misses, so on release 1.4's RTL the standard run shows only the first
