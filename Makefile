@@ -30,8 +30,11 @@ ROUTED_SPEFS    := $(foreach corner,slow typical fast,$(BUILD)/parasitics/routed
 REPAIR_FILES    := $(BUILD)/routed.odb $(ROUTED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/guides.tcl flow/checks.tcl constraints/func.sdc
 REPAIRED_SPEFS  := $(foreach corner,slow typical fast,$(BUILD)/parasitics/repaired.$(corner).spef)
 REPAIR_2_FILES  := $(BUILD)/repaired.odb $(REPAIRED_SPEFS) $(SETUP_FILES) flow/route_repair.tcl flow/guides.tcl flow/checks.tcl constraints/func.sdc
+REPAIRED_2_SPEFS := $(foreach corner,slow typical fast,$(BUILD)/parasitics/repaired_2.$(corner).spef)
+TIMING_ECO_FILES := $(BUILD)/repaired_2.odb $(REPAIRED_2_SPEFS) $(SETUP_FILES) flow/timing_eco.tcl flow/route_repair.tcl flow/guides.tcl \
+                    flow/checks.tcl constraints/func.sdc
 
-.PHONY: all synth synth-modules floorplan global place cts groute route route-repair check pins probe clocks margin clock-power scan-shift x-check signoff ci cases sizes image clean FORCE
+.PHONY: all synth synth-modules floorplan global place cts groute route route-repair timing-eco check pins probe clocks margin clock-power scan-shift x-check signoff ci cases sizes image clean FORCE
 all: place check
 
 synth: $(BUILD)/synth.odb
@@ -42,6 +45,7 @@ cts: $(BUILD)/cts.odb
 groute: $(BUILD)/grouted.odb
 route: $(BUILD)/routed.odb
 route-repair: $(BUILD)/repaired_2.odb
+timing-eco: $(BUILD)/timing_eco.odb
 image: $(BUILD)/placed.png
 
 # A stage runs again when the content of its inputs changes, not their dates:
@@ -139,6 +143,19 @@ $(BUILD)/repaired_2.key: $(BUILD)/repaired.odb $(REPAIRED_SPEFS) FORCE
 $(BUILD)/repaired_2.odb: $(BUILD)/repaired_2.key
 	REPAIR_PASS=2 $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/route_repair_2.log; test $${PIPESTATUS[0]} -eq 0
 
+# Timing ECO of the second pass's result, on the parasitics of its routing
+$(foreach corner,slow typical fast,$(BUILD)/repaired_2_extract_$(corner).key): $(BUILD)/repaired_2_extract_%.key: $(BUILD)/repaired_2.odb FORCE
+	$(call update_key,$@,$(BUILD)/repaired_2.odb $(filter-out $(BUILD)/final.odb,$(EXTRACT_FILES)),$* $(NUM_CORES))
+
+$(REPAIRED_2_SPEFS): $(BUILD)/parasitics/repaired_2.%.spef: $(BUILD)/repaired_2_extract_%.key
+	EXTRACT_STAGE=repaired_2 EXTRACT_CORNER=$* $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/repaired_2_extract_$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/timing_eco.key: $(BUILD)/repaired_2.odb $(REPAIRED_2_SPEFS) FORCE
+	$(call update_key,$@,$(TIMING_ECO_FILES),$(NUM_CORES))
+
+$(BUILD)/timing_eco.odb: $(BUILD)/timing_eco.key
+	$(OPENROAD) flow/timing_eco.tcl 2>&1 | tee $(BUILD)/timing_eco.log; test $${PIPESTATUS[0]} -eq 0
+
 include flow/handoff.mk
 include eco/revb.mk
 
@@ -199,10 +216,10 @@ margin: $(BUILD)/placed.odb $(BUILD)/final.odb $(SPEFS)
 	TIMING_CORNERS=slow CHECK_DB=$(BUILD)/final.odb SPEF_SLOW=$(HANDOFF)/$(DESIGN).slow.spef REPORT_OUT=$(BUILD)/margin_final \
 	    $(OPENROAD) scripts/timing_margin.tcl 2>&1 | tee $(BUILD)/margin_final.log; test $${PIPESTATUS[0]} -eq 0
 
-# Clock network power at tt on the last repair pass's typical extraction,
-# at the default activity (an estimate, compared between releases)
-clock-power: $(BUILD)/final.odb $(BUILD)/repaired_2.odb
-	TIMING_CORNERS=typical CHECK_DB=$(BUILD)/final.odb SPEF_TYPICAL=$(BUILD)/route_repair_2_tt_025C_1v80.spef REPORT_OUT=$(BUILD)/clock_power.tsv \
+# Clock network power at tt on the timing ECO's typical extraction, at
+# the default activity (an estimate, compared between releases)
+clock-power: $(BUILD)/final.odb $(BUILD)/timing_eco.odb
+	TIMING_CORNERS=typical CHECK_DB=$(BUILD)/final.odb SPEF_TYPICAL=$(BUILD)/timing_eco_tt_025C_1v80.spef REPORT_OUT=$(BUILD)/clock_power.tsv \
 	    $(OPENROAD) scripts/clock_power.tcl 2>&1 | tee $(BUILD)/clock_power.log; test $${PIPESTATUS[0]} -eq 0
 
 scan-shift: $(BUILD)/final.v

@@ -1,6 +1,6 @@
-# Final database, DEF and netlists from the second repair pass
+# Final database, DEF and netlists from the timing ECO
 source flow/setup.tcl
-read_db $build_dir/repaired_2.odb
+read_db $build_dir/timing_eco.odb
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

@@ -19,7 +19,7 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_
             $(foreach name,$(SRAMS),$(BUILD)/macros/$(name).lef)
 GDS_LIBS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAMS),$(SRAM_KIT)/gds/$(name).gds)
 
-FINAL_FILES    := $(BUILD)/repaired_2.odb $(SETUP_FILES) flow/final.tcl
+FINAL_FILES    := $(BUILD)/timing_eco.odb $(SETUP_FILES) flow/final.tcl
 GDS_FILES      := $(BUILD)/final.def flow/gds.py $(GDS_TECH) $(GDS_LEFS) $(GDS_LIBS)
 EXTRACT_FILES  := $(BUILD)/final.odb flow/settings.tcl flow/extract.tcl \
                   $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre)
@@ -32,7 +32,7 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 handoff: $(VIEWS)
 
-$(BUILD)/final.key: $(BUILD)/repaired_2.odb FORCE
+$(BUILD)/final.key: $(BUILD)/timing_eco.odb FORCE
 	$(call update_key,$@,$(FINAL_FILES),$(NUM_CORES))
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final_pg.v &: $(BUILD)/final.key
