@@ -589,6 +589,13 @@ as free (1.271 mm2), the same cells fill 42.6%.
   from 239 to 403 um, and setup fell by 0.24 ns). The second pass sees
   that wiring and sizes for it; in run 12 it ended with setup and hold met
   at every corner and no slew or capacitance miss in its own extraction.
+- A timing ECO follows the second pass, on the extracted parasitics of
+  its routing. It only sizes cells (drivers near an electrical limit, then
+  setup and hold), and it routes the changed nets inside the gcells of
+  their pins' box, not inside their database guides, which can be those of
+  an older global route. In run 41 the second pass swapped two inputs of a
+  gate, and the moved net was routed again inside such guides round the
+  east, from 19.9 to 76.7 fF on an o21ai_1, which left setup at -0.852 ns.
 - Both passes size up drivers within 3% of a slew or capacitance limit,
   because the sign-off extraction can read a pin slightly higher than the
   flow's own. A driver that is already at its largest size gets a buf_8

@@ -284,7 +284,7 @@ synthesis setting, not an RTL change.
 | `scripts/x_check.sh` | four-state Icarus run from an unknown start: no unknown on a control output, a valid data output or an SRAM select, enable or address after reset | copies of the RTL with the reset of `vec_count` or of `rep_valid` removed |
 | `scripts/clock_report.tcl` | record of insertion delay, skew and slew over every register and SRAM clock pin, per clock and corner | the placed database, which has no tree |
 | `scripts/clock_tree_report.tcl` | the `clk` tree at one corner: levels, gated banks against the ungated registers, delay cells, SRAM pins beside the registers that talk to them with the slack into and out of each macro | the placed database; a missing SPEF; another database's SPEF; two corners loaded; a clock net without parasitics (run 22's dead leaf) |
-| `scripts/clock_power.tcl` | clock-network power at tt on the last repair pass's typical extraction, at the default activity (an estimate) | a missing SPEF; two corners loaded |
+| `scripts/clock_power.tcl` | clock-network power at tt on the timing ECO's typical extraction, at the default activity (an estimate) | a missing SPEF; two corners loaded |
 | `scripts/timing_margin.tcl` | the 200 worst `func` setup endpoints at ss by start bank, with logic, fanout-tree, wire and skew delays | a missing database; two corners loaded |
 | `scripts/pin_table.tcl` | every signal pin on its edge, `pt_out` bit i at the height of `pt_in` bit i; writes `doc/pins.rst` | a database with one pass-through pin moved, one with two swapped, one pin without a shape |
 | `scripts/check_eco_spares.tcl` | revision B uses at most 30 spare cells per change and adds, removes, moves or resizes no cell | an ECO variant with 31 cells for one change; one filler moved by a site |
