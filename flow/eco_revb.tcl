@@ -1051,9 +1051,31 @@ proc load_estimate {net} {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set load [expr {$load + 0.25 * double([$wire getLength]) / $dbu}]
+        set load [expr {$load + 0.25 * [wire_length_um $wire]}]
     }
     return $load
+}
+
+# Length of a wire from its path points. dbWire getLength returns a
+# pointer, not a number, in this build's Tcl interface (run 42).
+proc wire_length_um {wire} {
+    global dbu
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last]} {
+                set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        }
+    }
+    return [expr {double($length) / $dbu}]
 }
 
 proc nearest_spare {master place} {
