@@ -511,3 +511,14 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
      - 52,481 synthesized
      - 47.8% at global placement (check)
+   * - :doc:`r42_timing_eco` (run 42)
+     - aa9ec90, 663bd9b
+     - timing ECO on run 41's second route repair, final, GDS, hand-off, revision B's ECO again; A SIGNOFF PASS and every own script passes; B: second change on 36 spare cells (limit 30), 2 nets over the antenna ratio
+     - +0.401
+     - 0
+     - +0.039
+     - 0
+     - 0 router violations, 0 KLayout markers, 0 antenna nets, 3.266 m
+     - 0.657
+     - 59,902 placed, spares 1 and 36
+     - 47.8% at global placement (check)

@@ -17,20 +17,23 @@ The design is described in `doc/plan.rst` (the specification), the ports and
 registers in `doc/interface.rst`, verification in `doc/verification.rst` and
 the review of the plan in `doc/design_review.rst`.
 
-**Status: release 1.5 is not signed off. Release 1.4 is signed off,
-revisions A and B, with one defect that release 1.5 repairs.** A field
-start pair in the clock after `LINE_PAIRS` changed, or the first pair
-taken after a core reset, took the new line length with the old length in
-groups, and that deck's whole field was read from the wrong raw-store
-places (the design review's row D9; every release up to 1.4 has it).
-Release 1.5's revision A was laid out again from synthesis in run 41
-(`runs/r41_release_1_5.rst`), and its second route repair left a setup
-miss in the fetch engine, so neither revision of release 1.5 has passed
-sign-off. The misses stand in `signoff/pending`. Releases 1.1 (run 21,
-commit 905e478), 1.2 (run 32, commit f605716), 1.3 (run 36, commit
-1367cf9) and 1.4 (run 39, commit 5c70b1c) stay as they were built, with
-their defects. The sign-off command `signoff` is a required tool of the
-project (see "Tools").
+**Status: release 1.5's revision A is signed off, its revision B is not.
+Release 1.4 is signed off, revisions A and B, with one defect that
+release 1.5 repairs.** A field start pair in the clock after `LINE_PAIRS`
+changed, or the first pair taken after a core reset, took the new line
+length with the old length in groups, and that deck's whole field was
+read from the wrong raw-store places (the design review's row D9; every
+release up to 1.4 has it). Release 1.5's revision A was laid out again
+from synthesis in run 41 (`runs/r41_release_1_5.rst`), and a timing ECO
+after the second route repair mended the one net that failed there (run
+42, `runs/r42_timing_eco.rst`). Revision B's ECO on that database uses
+more spare cells for its second change than its 30 and leaves nets over
+the antenna ratio, so revision B of release 1.5 has not passed sign-off.
+The misses stand in `signoff/pending`. Releases 1.1 (run 21, commit
+905e478), 1.2 (run 32, commit f605716), 1.3 (run 36, commit 1367cf9) and
+1.4 (run 39, commit 5c70b1c) stay as they were built, with their defects.
+The sign-off command `signoff` is a required tool of the project (see
+"Tools").
 
 ## Release 1.5
 
@@ -39,29 +42,47 @@ capture forms the line length in groups from the `GEOMETRY` register, so
 every copy that a field start takes changes in the same clock. The
 `geometry` case's last two scenarios test it (a1c7ed8). They fail on
 release 1.4's capture (7,834 misses) and pass on af77fb9, and every other
-case passes. CI (`bash .ci/run`, empty `HOME`) passes at a1c7ed8 in 16 min
-16 s. Run 41, one `make -k -j3 signoff` at 8 threads from an empty build
-folder in a clean checkout of af77fb9 (moved on to a1c7ed8, whose layout
-inputs are the same, before the sign-off runs), gave these figures so far.
+case passes. Run 41 built revision A from an empty build folder at
+af77fb9, at 8 threads. Its second route repair swapped two inputs of one
+gate, and the moved net was routed again inside stale guides at four
+times its capacitance, so setup missed by 0.852 ns. The flow now has a
+timing ECO stage after the second route repair (`flow/timing_eco.tcl`,
+cb54e69), which only sizes cells on the extracted parasitics and routes
+the changed nets inside the box of their pins. Run 42 is one `make -k -j3
+signoff` in a clean checkout of 663bd9b on run 41's stage databases, so
+only the timing ECO and what follows it ran. CI (`bash .ci/run`, empty
+`HOME`) passes at 663bd9b in 21 min 15 s. SRAM timing, power and IR drop
+rest on the kit's typical-only SRAM models, so those figures are
+estimates.
 
-| target | revision A (run 41) | met |
-|---|---|---|
-| the defect repaired, with a test that fails on release 1.4's RTL | `geometry`'s last two scenarios | yes |
-| setup at ss 1.60 V 100 C with 5% OCV, TNS 0 | func -0.852 ns, 9 endpoints, TNS -4.845 ns (the fetch engine's `read_select[11]` to `window_old[43]`, +0.285 ns after the first route repair), tt +3.095, ff +4.125; shift +3.477 ns at ss | no |
-| hold at ss and ff | +0.207, +0.076 and +0.039 ns at ss, tt and ff, both modes | yes |
-| slew, capacitance, fanout, antennas | `_43176_/Y` 85.75 fF against 47.62 fF and 2.616 ns against 1.5 ns at ss, in both modes (the same net); every other pin within its limits; 0 antenna nets | no |
-| bench, coverage 90%, mutants | 12 of 12 runs, gate-level runs pass; 99.10% lines, 98.62% branches; 29 of 30 and 16 of 20 mutants | yes |
-| cells, utilization 44% to 48% | 52,471 synthesized (limit 70,000), 0.657 mm2 of cells; 47.8% of 1.199 mm2 at global placement, spares 3.49% | yes |
-| IR drop, DRC, LVS, routing | 0.033% per rail (estimate); 0 KLayout markers; LVS clean; 0 router violations, 3.267 m of wire | yes |
-| power on the workload at tt (estimate) | 154.7 mW | no limit |
-| sign-off | SIGNOFF FAIL, 27 checks passed, slack and electrical failed | no |
+| target | revision A (run 42) | revision B (run 42) | met |
+|---|---|---|---|
+| the defect repaired, with a test that fails on release 1.4's RTL | `geometry`'s last two scenarios | the same bench on the patched RTL (`revb_geometry`) | yes |
+| setup at ss 1.60 V 100 C with 5% OCV, TNS 0 | func +0.401 ns (the fetch engine's `beat_write[7]` to `window_old[43]`), tt +3.095, ff +4.125; shift +3.477 ns at ss | func +0.401 ns, tt +3.094, ff +4.125; shift +3.305 ns at ss (`ring_hold_address[1]` to `ring_ack_data[17]`) | yes |
+| hold at ss and ff | +0.207, +0.076 and +0.039 ns at ss, tt and ff, both modes | +0.207, +0.076 and +0.039 ns | yes |
+| slew, capacitance, fanout, antennas | 0 pins over at any corner (worst capacitance `_48388_/Y` 45.85 fF against 47.62 fF, worst slew a raw store's `addr0[8]` at 1.422 ns against 1.5 ns); 0 antenna nets | slew, capacitance and fanout as A's; 2 nets over the antenna ratio on met3: `revb_word_full` 3,647.6 against 3,205.2 (with three spare diodes), `_21682_` of A 472.8 against 400 | B no |
+| clocks | `clk` mean arrival 3.380 ns at ss, register skew 0.801 ns with the SRAM pins; clock slew at most 145.7 ps; port-register skew 0.419 ns (`clk`), 0.696 ns (`ring_clk`) | same tree, frozen | yes |
+| bench, coverage 90%, mutants | 12 of 12 runs, gate-level runs pass; 99.10% lines, 98.62% branches; 29 of 30 and 16 of 20 mutants (the same five survivors) | 12 of 12 runs on the patched RTL, gate-level runs pass; 99.10% lines, 98.47% branches; 29 of 30 and 16 of 20 mutants | yes |
+| cells, utilization 44% to 48% | 52,471 synthesized (limit 70,000), 59,902 placed, 0.657 mm2; 47.8% of 1.199 mm2 at global placement | same cells | yes |
+| IR drop, DRC, LVS, routing | 0.033% per rail (estimate); 0 KLayout markers; LVS clean; 0 router violations, 3.266 m of wire | 0.033% (estimate); 0 KLayout markers; LVS clean; 0 router violations, 3.275 m | yes |
+| scan, spares | 8 chains of 1,567 or 1,568 flops, shift simulation passes; spares 3.49%, worst reach 104.7 um | change 1 on 1 spare cell, change 2 on 36 (7 of them diodes, limit 30), 2 diodes on nets of A | B no |
+| metal-only revision B, equivalence | | 0 differences on the 30 layers below mcon; no cell added, removed, moved or resized; equivalence with the patched RTL, the RTL comparison and the sticky-flag check pass | yes |
+| latency, throughput | line + 72 at 9 and 17 directions, spread 0; 1.0000 pairs per clock | line + 72, spread 0 | yes |
+| power on the workload at tt (estimate) | 154.7 mW; clock network 32.6 mW by `make clock-power` | 154.7 mW | no limit |
+| four-state check, scan shift, own scripts | pass | | yes |
+| sign-off | SIGNOFF PASS (29 passed); `--release` SIGNOFF PASS (30 passed) | SIGNOFF FAIL, 29 passed, antenna failed | A yes, B no |
 
-The setup miss comes from the second route repair: it swapped two inputs
-of one gate, and the routing of the moved net that followed gave it four
-times its capacitance on the weakest driver (the run record has the
-path). Revision B's ECO was started on this database in the same run,
-and neither its result nor a sign-off of revision B is recorded. It must
-be made again on the repaired revision A.
+Revision B's ECO script needed one mend for this database: the load
+estimate of a net of A over the antenna ratio read the wire length through
+a call that returns no number in this build's Tcl interface, and the stage
+stopped there (663bd9b). With that mended, the ECO ends with two nets over
+the antenna ratio and 36 spare cells in its second change. Three spare
+diodes on `revb_word_full`, two of them from clusters about 170 um away,
+raise its allowed met3 ratio by less than the net is over, and the net of
+A that the ECO moved cannot take a diode at all. Both misses stand in
+`signoff/pending`, and the ECO's antenna repair for this revision A is
+the open work of release 1.5. `runs/signoff.csv` holds run 42's sign-off
+figures of revision A and still release 1.4's of revision B.
 
 Listed weaknesses of the tests, new in release 1.5: the bench stops after
 20 misses, so on release 1.4's RTL the standard run shows only the first
