@@ -161,8 +161,8 @@ Not done
 Revision B of release 1.5 is not signed off. In revision B's final
 database ``revb_word_full`` runs from the spare and2_2 ``spare_2_and2_2_19``
 at x = 295 um to ``spare_8_buf_2_28`` at x = 661 um on 358 um of met3 and
-only 19.7 um of met4, so a short met4 hop leaves a long met3 piece on the
-gate's side until met4 is made. ``_21682_`` has 74.5 um of met3 between
+only 19.7 um of met4, which points to a short met4 hop that leaves a long
+met3 piece on the gate's side until met4 is made (not traced further). ``_21682_`` has 74.5 um of met3 between
 an a221oi_1 and an o22ai_1 76 um apart. The ECO needs an antenna repair
 that does not spend spare diodes on its own long nets, for example a
 route that keeps the met3 run whole from the driver and changes layer at
