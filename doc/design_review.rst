@@ -607,4 +607,4 @@ changed.
      - serious
      - The groups are formed from the register, so every copy that a field
        start takes changes in the same clock.
-     - bench case ``geometry`` (its last two scenarios)
+     - bench case ``geometry`` (its second and third scenarios)

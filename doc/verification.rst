@@ -197,7 +197,7 @@ with that default, and fails unless the run passes with a latency excess of
      - 34,575
      - 9,216
    * - ``geometry``
-     - Three scenarios, each after a core reset but the first. Line length
+     - Four scenarios, each after a core reset but the first. Line length
        raised between fields, then lowered with a truncated last line, field
        length raised and lowered, a 5-line field whose last line alone writes
        its line pair's history and lowers the threshold for a detector-only
@@ -212,10 +212,17 @@ with that default, and fails unless the run passes with a latency excess of
        value first holds in the clock of deck 0's, 1's, 2's or 3's field
        start pair. Each deck starts a field of either length in the first
        clock of a new ``LINE_PAIRS`` and processes every field whole with
-       one value
+       one value. Then eight fields of 48 x 2 pairs, the shortest geometry,
+       at two pairs in three slots (``H`` 384), with previous-field
+       substitutes and a vector for every block. A field of this geometry
+       starts processing with its fetch pointer already on its last line,
+       at block (1, 0), and the pointer folds into the next field only at
+       the end of that line. Every block of fields 1 to 7 has its own
+       vector, and at least 40 pairs of line 1 are repaired from the
+       previous field
      - R13, D9
-     - 85,959
-     - 41,358
+     - 99,729
+     - 44,430
    * - ``resets``
      - a 17-clock core reset in mid-field with bursts outstanding and the next
        field of parity 1, a 3-ring-clock ring reset in mid-traffic, both resets
@@ -317,9 +324,9 @@ The cases rely on a few conventions that the testbench must share:
   so a scenario runs at the case's line period unless ``header.hex`` gives
   it its own from its first clock on. The early reset in ``late_first`` and
   the 48-pair scenarios of ``lock_loss`` fill the first part of a 768-clock
-  line and blank for the rest, and the later scenarios of ``realign`` and
-  ``line_cut`` have their own line periods. In the last scenario of
-  ``geometry`` a line of 48 pairs lasts 192 clocks and one of 96 pairs 384,
+  line and blank for the rest, and the later scenarios of ``realign``,
+  ``line_cut`` and ``geometry`` have their own line periods. In the third
+  scenario of ``geometry`` a line of 48 pairs lasts 192 clocks and one of 96 pairs 384,
   and a deck can change between them at any field start, so those pairs
   carry their line period in ``expect.hex``.
 - A pair of deck ``d`` is placed in the clocks where ``t mod 4`` is ``d``,
@@ -338,7 +345,7 @@ The cases rely on a few conventions that the testbench must share:
   write completes at least one line period before the point where it takes
   effect. There are two exceptions. A write that starts at least 8 clocks
   into a core reset of kind 3 and ends 8 clocks before its release is taken
-  as refused. The ``GEOMETRY`` writes of the last scenario of ``geometry``
+  as refused. The ``GEOMETRY`` writes of the third scenario of ``geometry``
   take effect in the clock of a field start pair. The interface document
   leaves that clock open, so the generator works it out from the bench's
   clock phases at 12.35 ns and the block's handshake latency. The bench
@@ -604,3 +611,27 @@ keeps the last burst's value failed in lockstep on the RTL as well as on the
 mutant. A test that catches this mutant would have to copy the RTL's own
 sequence of idle addresses, which we do not test. It stays a survivor, within
 the bar of 14 of 20.
+
+Fold test at a field start
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A one-line fault outside the command's draw passed every case at commit
+97e445a: ``==`` changed to ``!=`` in the sequencer's ``start_fold``, the
+stage 0 test of whether a starting field's fetch pointer must fold into the
+next field. The pointer starts 48 pairs ahead, so it starts on the field's
+last line only in a field of 2 lines at 48 pairs, at block (1, 0), and no
+case had a field of 2 lines. There the faulty RTL folds the pointer at once.
+The lookups and bursts made while line 0 is processed are then for the next
+field's line 0, and those made on line 1 for the next field's line 1, so the
+blocks of line 1 and of the next field's line 0 get other blocks' vectors
+and data.
+
+The fourth scenario of ``geometry`` now runs eight fields of 48 x 2 pairs
+with previous-field substitutes and a vector for every block. On the faulty
+RTL the run stops at its limit of 20 misses. The first is at clock 91,123,
+deck 0's pair (0, 6) of the scenario's field 1, which leaves without the
+substitute that the model gives it. The RTL passes the scenario, and so do
+revision B's patched sources (``revb_geometry``) and the synthesized netlist
+from three random starts and from all ones. With the scenario in the bench
+the draw of 50 mutants kept its verdicts (29 of 30 and 16 of 20, the same
+five survivors), and lines and branches stay at 99.10% and 98.62%.

@@ -40,7 +40,7 @@ The sign-off command `signoff` is a required tool of the project (see
 Release 1.5's RTL is release 1.4's with one change at commit af77fb9: the
 capture forms the line length in groups from the `GEOMETRY` register, so
 every copy that a field start takes changes in the same clock. The
-`geometry` case's last two scenarios test it (a1c7ed8). They fail on
+`geometry` case's second and third scenarios test it (a1c7ed8). They fail on
 release 1.4's capture (7,834 misses) and pass on af77fb9, and every other
 case passes. Run 41 built revision A from an empty build folder at
 af77fb9, at 8 threads. Its second route repair swapped two inputs of one
@@ -57,7 +57,7 @@ estimates.
 
 | target | revision A (run 42) | revision B (run 42) | met |
 |---|---|---|---|
-| the defect repaired, with a test that fails on release 1.4's RTL | `geometry`'s last two scenarios | the same bench on the patched RTL (`revb_geometry`) | yes |
+| the defect repaired, with a test that fails on release 1.4's RTL | `geometry`'s second and third scenarios | the same bench on the patched RTL (`revb_geometry`) | yes |
 | setup at ss 1.60 V 100 C with 5% OCV, TNS 0 | func +0.401 ns (the fetch engine's `beat_write[7]` to `window_old[43]`), tt +3.095, ff +4.125; shift +3.477 ns at ss | func +0.401 ns, tt +3.094, ff +4.125; shift +3.305 ns at ss (`ring_hold_address[1]` to `ring_ack_data[17]`) | yes |
 | hold at ss and ff | +0.207, +0.076 and +0.039 ns at ss, tt and ff, both modes | +0.207, +0.076 and +0.039 ns | yes |
 | slew, capacitance, fanout, antennas | 0 pins over at any corner (worst capacitance `_48388_/Y` 45.85 fF against 47.62 fF, worst slew a raw store's `addr0[8]` at 1.422 ns against 1.5 ns); 0 antenna nets | slew, capacitance and fanout as A's; 2 nets over the antenna ratio on met3: `revb_word_full` 3,647.6 against 3,205.2 (with three spare diodes), `_21682_` of A 472.8 against 400 | B no |
@@ -93,6 +93,15 @@ clock in which a ring write first holds in the core, which the sweep needs,
 is worked out from the ring node's handshake, which the interface leaves
 open. Those listed for release 1.4 below stand, except the pass-through
 comment, which release 1.5 corrects.
+
+Since run 42 the `geometry` case has a fourth scenario, eight fields of
+48 x 2 pairs (the shortest geometry) with previous-field substitutes and a
+vector for every block. It catches a one-line fault in the sequencer's
+fold test at a field start, which every case passed before because no
+case had a field of two lines (`doc/verification.rst`, section "Mutants").
+The RTL is unchanged. The scenario passes on the RTL of both revisions and
+on revision A's synthesized netlist; it has not run on a final netlist,
+since no layout was built after it was added.
 
 ## Release 1.4
 
