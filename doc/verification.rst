@@ -632,6 +632,8 @@ RTL the run stops at its limit of 20 misses. The first is at clock 91,123,
 deck 0's pair (0, 6) of the scenario's field 1, which leaves without the
 substitute that the model gives it. The RTL passes the scenario, and so do
 revision B's patched sources (``revb_geometry``) and the synthesized netlist
-from three random starts and from all ones. With the scenario in the bench
-the draw of 50 mutants kept its verdicts (29 of 30 and 16 of 20, the same
-five survivors), and lines and branches stay at 99.10% and 98.62%.
+from three random starts and from all ones. In the CI run of commit
+e0b40fd, which added the scenario, the draw of 50 mutants kept its verdicts
+(29 of 30 and 16 of 20, the same five survivors), and lines and branches
+stayed at 99.10% and 98.62%. The final netlist has not been built with the
+scenario in the bench, so its gate-level runs of it are still to come.
