@@ -256,11 +256,13 @@ and the vectors of the blocks already passed are discarded as late. The
 estimator must therefore send a field's ``first`` only after the lookups of
 the first half of the field before it, since one that reaches the head of
 the queue earlier is taken for that field. With ``N`` lines in that field,
-those lookups end within ``K + 64`` clocks (96 at 9 directions) after its
-pair ``(ceil(N / 2), LINE_PAIRS - 64)`` was on ``cap_data``, or pair
-``(ceil(N / 2) - 1, 32)`` when ``LINE_PAIRS`` is 48. That pair is the one
-below the fetch point of the first half's last block, whose lookup waits at
-most 48 clocks and takes at most 15 steps. Vectors that arrive with no
+those lookups end within ``K + 64`` clocks (96 at 9 directions) after the
+last of the decks that the run serves (the decks in lock and those less than
+half a field behind them) carried pair ``(ceil(N / 2), LINE_PAIRS - 64)`` of
+that field on ``cap_data``, or pair ``(ceil(N / 2) - 1, 32)`` when
+``LINE_PAIRS`` is 48. That pair is the one below the fetch point of the first
+half's last block, whose lookup waits at most 48 clocks and takes at most 15
+steps. Vectors that arrive with no
 ``first`` after a core reset are discarded until one comes. A core reset at
 any point of a field therefore leaves at most the first field that the block
 processes after it without its own vectors, and that field has no previous
