@@ -1186,13 +1186,23 @@ along with those of the touched nets. It makes at most three attempts.
 
 The new nets run 300 to 860 um between the history in the west and the
 ring registers in the east, far beyond the 80 um or so of met3 that a gate
-can see alone before the antenna ratio of 400 is reached. Their guides are
-therefore drawn by the script: a met3 trunk along the driver's gcell row
-and a met4 leg down to each load. Up to met3 a load sees only its own via
-stack while the trunk is joined to the driver's diffusion, and at met4 the
-whole net is joined. On the global router's guides 4 to 8 of the new nets
-broke the ratio, which took change 2 over 30 cells with the diodes. Release
-1.1's double spacing on new nets was dropped with this, since it made the
+can see alone before the antenna ratio of 400 is reached. Even joined to its
+driver's diffusion, a buf_2 input can see only about 280 um of one layer.
+The script therefore draws their guides itself. Each net gets a met3 trunk
+in a band of three gcell rows and a met4 leg from the band down to each
+load, and to the driver where the driver lies outside the band. The band
+lies eight rows (about 55 um) from the row of every load where the macros
+leave room, and never nearer than three. The router takes guides as a
+cost, not a bound, so with a single free row between band and load it
+joins them by a short met2 jog and the gate sees the whole trunk on met3. A load more than twelve
+rows (about 83 um) from the band is reached by a met2 riser that ends three
+rows short of it, where its leg starts. Up to met3 a load's gate sees only
+the wires of its own gcell, and at met4 the whole net is joined to the
+driver's diffusion, with only the legs on met4. A net of revision A that
+gains a load keeps the guides of its own wires, and the new load joins them
+by the same kind of trunk and leg from the nearest point of those guides.
+On the global router's own guides 4 to 8 of the new nets broke the ratio.
+Release 1.1's double spacing on new nets was dropped, since it made the
 router reroute revision A's long repeater nets along the new ones.
 
 The fusion rule takes no spare gate where revision A's netlist allows it.
@@ -1218,9 +1228,11 @@ a spare buf_2 a quarter of the way to the read register drives the rest.
 Flag 1's net, 730 um long without it, measured 195.4 fF against 187.7 fF in
 run 35 and broke the antenna ratio at the flag's D pin, which sits beside
 the gate and so on the met3 trunk. A net that breaks the antenna rule
-afterwards, touched or not, gets a spare diode of the nearest
-cluster and is routed again. The diode counts with its change, or as
-``antenna_only`` where the router only moved the net.
+after the route, touched or not, is first routed again on such guides, which
+costs no spare cell. Only a net that still breaks it on them gets a spare
+diode of the nearest cluster, where its driver can take the load. The diode
+counts with its change, or as ``antenna_only`` where the router only moved
+the net.
 
 Fusion rule
 ~~~~~~~~~~~

@@ -249,6 +249,7 @@ set rows {}
 set touched [dict create]
 set lost [dict create]
 set net_change [dict create]
+set gained [dict create]
 set current_change ""
 array unset used_count
 
@@ -301,6 +302,7 @@ proc connect_pin {inst pin net} {
         dict set ::lost [$old getName] 1
     }
     $iterm connect $net
+    dict lappend ::gained [$net getName] [list $inst $pin]
     dict set touched [$net getName] 1
     dict set net_change [$net getName] $current_change
     foreach object $held {
@@ -856,15 +858,14 @@ foreach change {det_only_hit scratch_flag} {
 
 # The nets that lost a pin lose their wires. The router routes a net that
 # only gained a pin again by itself, and leaves every other net as revision
-# A has it unless its own windows need the room. Up to run 19 the nets on
-# pins with several ports (RESET_B of sdfrtp, 110 nets) were routed from
-# scratch as well, for fear of DRT-1231, and the new wiring of revision A's
-# nets moved their capacitance; the retry below covers that error.
+# A has it unless its own windows need the room. Nets on pins with several
+# ports (RESET_B of sdfrtp) keep their wires too, so that revision A's
+# capacitance stays where it was, and the retry below covers DRT-1231.
 #
 # A net whose pin had no access point in an earlier attempt of this stage
-# loses its wires here as well. Retried within one session, as up to run
-# 35, the second route of run 36's ECO stayed at 314 violations from its
-# tenth iteration on, so the stage now starts again from the database.
+# loses its wires here as well. The stage starts again from the database
+# for that, since a second route within one session can stall at a few
+# hundred violations (314 from the tenth iteration in run 36).
 set unroute_file $build_dir/eco_unroute.txt
 if {[file exists $unroute_file]} {
     set file [open $unroute_file]
@@ -891,59 +892,166 @@ puts "eco: [dict size $touched] touched nets, $destroyed lose their wires"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 restore_guides $earlier_guides {li1 met1 met2 met3 met4} 1
 
-# Guides of the new nets: a met3 trunk along the driver's gcell row, one
-# gcell either side, and a met4 leg down to each load. At every etch step
-# up to met3 a load then sees only its own via stack, and the trunk is
-# joined to the driver's diffusion; at met4 the whole net is joined. On
-# the global router's guides 4 to 8 of the 13 new nets broke the antenna
-# ratio at met3 in run 26's trials (up to 3,080 against 400), with the
-# double-spacing rule or without it, and the spare diodes took change 2
-# over 30 cells. The double-spacing rule of run 19 is dropped, since it
-# made the router reroute 6 of revision A's nets over the ratio.
-proc widen {lines low high} {
-    set index [lsearch -exact $lines $low]
-    set low [lindex $lines [expr {max($index - 1, 0)}]]
-    set index [lsearch -exact $lines $high]
-    set high [lindex $lines [expr {min($index + 1, [llength $lines] - 1)}]]
-    return [list $low $high]
+# Guides that keep each load's gate off the long wires below met4: a met3
+# trunk in a band of three gcell rows and a met4 leg from the band to each
+# load and to the source where it lies outside the band. The band lies up
+# to eight rows from every load's row, as far as the macros allow, and
+# never nearer than three. A load more than twelve rows from the band gets
+# a met2 riser from the band to three rows short of it, and its met4 leg
+# starts there. Up to met3 a load's gate then sees only its own gcell's
+# wires, and at met4 the whole net is joined to the driver's diffusion with
+# only short legs on met4.
+#
+# The router treats guides as a cost, not a bound. With one free row
+# between band and load it joins them by a short met2 jog instead of the
+# met4 leg, and the load's gate takes the whole trunk on met3. About 280 um
+# of met3 on one buf_2 input is over the ratio even with the driver's
+# diffusion, and a spare diode raises the limit by only about 175.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 
-proc planned_guides {net lines} {
+proc gcell_index {lines value} {
+    set index 0
+    for {set next 1} {$next < [llength $lines] - 1} {incr next} {
+        if {[lindex $lines $next] > $value} break
+        set index $next
+    }
+    return $index
+}
+
+proc over_macro {x0 y0 x1 y1} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box mx0 my0 mx1 my1
+        if {$x0 < $mx1 && $x1 > $mx0 && $y0 < $my1 && $y1 > $my0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc safe_boxes {source loads lines} {
     lassign $lines grid_x grid_y
-    set tech [ord::get_db_tech]
-    lassign [[driver_of $net] getAvgXY] ok x y
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] ok load_x load_y
-            lappend loads [list $load_x $load_y]
+    set rows [expr {[llength $grid_y] - 1}]
+    set columns [expr {[llength $grid_x] - 1}]
+    set source_column [gcell_index $grid_x [lindex $source 0]]
+    set source_row [gcell_index $grid_y [lindex $source 1]]
+    set load_cells [lmap load $loads {list [gcell_index $grid_x [lindex $load 0]] [gcell_index $grid_y [lindex $load 1]]}]
+    set all_columns [concat $source_column [lmap cell $load_cells {lindex $cell 0}]]
+    set low_column [tcl::mathfunc::min {*}$all_columns]
+    set high_column [tcl::mathfunc::max {*}$all_columns]
+
+    # Nearest band to the source that clears every macro and lies as far
+    # from every load's row as the macros allow, from eight rows down to three
+    set trunk_row ""
+    foreach gap {8 7 6 5 4 3} {
+        for {set step 0} {$step <= 40 && $trunk_row eq ""} {incr step} {
+            foreach row [lsort -integer -unique [list [expr {$source_row - $step}] [expr {$source_row + $step}]]] {
+                if {$row < 1 || $row > $rows - 2} continue
+                set clear 1
+                foreach cell $load_cells {
+                    if {abs([lindex $cell 1] - $row) < $gap} {
+                        set clear 0
+                    }
+                }
+                if {$clear && ![over_macro [lindex $grid_x $low_column] [lindex $grid_y [expr {$row - 1}]] [lindex $grid_x [expr {$high_column + 1}]] [lindex $grid_y [expr {$row + 2}]]]} {
+                    set trunk_row $row
+                    break
+                }
+            }
         }
+        if {$trunk_row ne ""} break
     }
-    set xs [concat $x [lmap load $loads {lindex $load 0}]]
-    lassign [gcell_span $grid_x $x $x] driver_x0 driver_x1
-    lassign [gcell_span $grid_y $y $y] driver_y0 driver_y1
-    lassign [gcell_span $grid_x [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]] trunk_x0 trunk_x1
-    lassign [widen $grid_y $driver_y0 $driver_y1] trunk_y0 trunk_y1
-    set boxes [list [list met3 $trunk_x0 $trunk_y0 $trunk_x1 $trunk_y1]]
-    foreach layer {li1 met1 met2 met3} {
-        lappend boxes [list $layer $driver_x0 $driver_y0 $driver_x1 $driver_y1]
+    set safe 1
+    if {$trunk_row eq ""} {
+        set trunk_row [expr {min(max($source_row, 1), $rows - 2)}]
+        set safe 0
     }
-    foreach load $loads {
-        lassign $load load_x load_y
-        lassign [gcell_span $grid_x $load_x $load_x] load_x0 load_x1
-        lassign [gcell_span $grid_y $load_y $load_y] load_y0 load_y1
-        lassign [widen $grid_x $load_x0 $load_x1] leg_x0 leg_x1
-        lappend boxes [list met4 $leg_x0 [expr {min($trunk_y0, $load_y0)}] $leg_x1 [expr {max($trunk_y1, $load_y1)}]]
+
+    set boxes [list [list met3 $low_column [expr {$trunk_row - 1}] $high_column [expr {$trunk_row + 1}]]]
+    set ends [list [list $source_column $source_row 1]]
+    foreach cell $load_cells {
+        lappend ends [list {*}$cell 0]
+    }
+    foreach end $ends {
+        lassign $end column row is_source
         foreach layer {li1 met1 met2 met3 met4} {
-            lappend boxes [list $layer $load_x0 $load_y0 $load_x1 $load_y1]
+            lappend boxes [list $layer $column $row $column $row]
         }
+        if {$is_source && abs($row - $trunk_row) <= 1} continue
+        set left [expr {max($column - 1, 0)}]
+        set right [expr {min($column + 1, $columns - 1)}]
+
+        # A far load's leg lands three rows from it on a met2 riser from
+        # the band, so that at met4 each load adds about 20 um, not its
+        # whole distance from the band. No other load may lie on or beside
+        # the riser, which would join it below met4.
+        set landing $trunk_row
+        if {!$is_source && abs($row - $trunk_row) > 12} {
+            set landing [expr {$row + ($trunk_row > $row ? 3 : -3)}]
+            set low [expr {min($landing, $trunk_row - 1)}]
+            set high [expr {max($landing, $trunk_row + 1)}]
+            foreach cell $load_cells {
+                lassign $cell other_column other_row
+                if {($other_column != $column || $other_row != $row) && abs($other_column - $column) <= 2 && $other_row >= $low - 1 && $other_row <= $high + 1} {
+                    set landing $trunk_row
+                }
+            }
+            if {$landing != $trunk_row} {
+                lappend boxes [list met2 $left $low $right $high]
+                lappend boxes [list met3 $left $landing $right $landing]
+            }
+        }
+        lappend boxes [list met4 $left [expr {min($row, $landing - 1)}] $right [expr {max($row, $landing + 1)}]]
     }
-    $net clearGuides
+
+    # Gcell indices to coordinates
+    set result {}
     foreach box [lsort -unique $boxes] {
+        lassign $box layer x0 y0 x1 y1
+        lappend result [list $layer [lindex $grid_x $x0] [lindex $grid_y $y0] [lindex $grid_x [expr {$x1 + 1}]] [lindex $grid_y [expr {$y1 + 1}]]]
+    }
+    return [list $safe $result]
+}
+
+proc add_guides {net boxes} {
+    set tech [ord::get_db_tech]
+    foreach box $boxes {
         lassign $box name x0 y0 x1 y1
         set layer [$tech findLayer $name]
         odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
     }
+}
+
+proc load_places {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend loads [list $x $y]
+        }
+    }
+    return $loads
+}
+
+proc planned_guides {net lines} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        lassign [net_place $net] x y
+    } else {
+        lassign [$driver getAvgXY] ok x y
+    }
+    lassign [safe_boxes [list $x $y] [load_places $net] $lines] safe boxes
+    if {!$safe} {
+        puts "eco: no trunk band clears every load of [$net getName]"
+    }
+    $net clearGuides
+    add_guides $net $boxes
 }
 
 set lines [gcell_lines]
@@ -955,6 +1063,56 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $planned new nets on planned guides"
+
+# A net of A that gained a load keeps the guides of its own wires, and
+# the new load joins them by the same trunk and legs, from the nearest
+# point of those guides. The patch that restore_guides gives such a pin
+# covers every layer between it and the net, which lets a long met3 run
+# go straight into the new gate.
+set branches 0
+dict for {name pins} $gained {
+    if {[string match revb_* $name] || ![dict exists $earlier_guides $name]} continue
+    set net [$block findNet $name]
+    set old_boxes [dict get $earlier_guides $name]
+    if {$net eq "NULL" || ![llength $old_boxes]} continue
+    $net clearGuides
+    foreach box $old_boxes {
+        lassign $box layer via_layer x0 y0 x1 y1
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    foreach pin $pins {
+        lassign $pin inst pin_name
+        set iterm [$inst findITerm $pin_name]
+        if {[$iterm getNet] ne $net} continue
+        lassign [$iterm getAvgXY] ok x y
+        set best ""
+        set best_distance 1e18
+        foreach box $old_boxes {
+            lassign $box layer via_layer x0 y0 x1 y1
+            set nx [expr {min(max($x, $x0), $x1 - 1)}]
+            set ny [expr {min(max($y, $y0), $y1 - 1)}]
+            set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best [list $nx $ny]
+            }
+        }
+        if {$best_distance == 0} {
+            lassign $lines grid_x grid_y
+            lassign [gcell_span $grid_x $x $x] x0 x1
+            lassign [gcell_span $grid_y $y $y] y0 y1
+            add_guides $net [lmap layer {li1 met1 met2 met3} {list $layer $x0 $y0 $x1 $y1}]
+            continue
+        }
+        lassign [safe_boxes $best [list [list $x $y]] $lines] safe boxes
+        if {!$safe} {
+            puts "eco: no trunk band clears the new load [$inst getName]/$pin_name of $name"
+        }
+        add_guides $net $boxes
+        incr branches
+    }
+}
+puts "eco: $branches new loads of revision A's nets on planned branches"
 
 # A pin that the router finds without access point (DRT-1231) is on a net
 # that was not touched. Its net is written down for the next attempt, which
@@ -989,12 +1147,14 @@ if {[file exists $drc_report]} {
     close $file
 }
 puts "eco: $violations routing violations"
+# The first route, kept for a look at the new nets' wiring
+write_db $build_dir/eco_first_route.odb
 
 # Nets over the antenna ratio, from a check of the whole block, since the
 # router's windows also move wires of nets that the ECO did not touch (in
 # run 20's trials a tag register's net in the west). Jumpers
-# (repair_antennas -jumper_only) were tried here up to run 19 and inserted
-# none, in two rounds each time.
+# (repair_antennas -jumper_only) insert none on this database (run 19, two
+# rounds).
 proc antenna_net_list {} {
     global build_dir
     set file_name $build_dir/eco_antenna_all.rpt
@@ -1019,16 +1179,13 @@ proc antenna_net_list {} {
 set antenna_nets [antenna_net_list]
 puts "eco: [llength $antenna_nets] nets break the antenna rule: $antenna_nets"
 
-# A net still over the ratio gets a spare diode of the nearest cluster, at
-# the gate pin that breaks the rule, and is routed again. The diode counts
-# with the change whose net it serves; nets that the router only moved count
-# as antenna_only. A diode and its wire load the driver, and in run 36 one
-# on a net of A took an o21ai_1 to 48.62 fF against 47.62 (its wire from
-# 93 to 200 um, the diode 89 um past the flop). A net of A whose driver
-# cannot take the diode at 80% of its limit (wire at 0.25 fF/um, the diode
-# wire counted from the gate pin) is routed again on planned guides instead,
-# which keep every load's via stack apart up to met3, and gets a diode in a
-# later round only where the driver then can take it.
+# A net over the ratio that is not yet on planned guides as a whole is
+# routed again on them, which costs no spare cell. A net that is still over
+# on planned guides gets a spare diode of the nearest cluster at the gate
+# pin that breaks the rule, where its driver can take the diode at 80% of
+# its limit (wire at 0.25 fF/um, the diode wire counted from the gate pin),
+# and is routed again. The diode counts with the change whose net it
+# serves; nets that the router only moved count as antenna_only.
 proc input_capacitance {master pin} {
     global slow_lib liberty_text
     output_limit $master
@@ -1117,7 +1274,12 @@ proc antenna_pins {name} {
 
 set diodes 0
 set planned_nets {}
-for {set attempt 1} {$attempt <= 3 && [llength $antenna_nets]} {incr attempt} {
+foreach net [$block getNets] {
+    if {[string match revb_* [$net getName]]} {
+        lappend planned_nets [$net getName]
+    }
+}
+for {set attempt 1} {$attempt <= 4 && [llength $antenna_nets]} {incr attempt} {
     set rerouted {}
     foreach name $antenna_nets {
         set net [$block findNet $name]
@@ -1134,23 +1296,27 @@ for {set attempt 1} {$attempt <= 3 && [llength $antenna_nets]} {incr attempt} {
         }
         lassign [[$gate findITerm [string range $pin_name [expr {$split + 1}] end]] getAvgXY] ok x y
         set change [expr {[dict exists $net_change $name] ? [dict get $net_change $name] : "antenna_only"}]
-        if {$change eq "antenna_only"} {
-            set driver [driver_of $net]
-            lassign [nearest_spare diode_2 [list $x $y]] candidate distance
-            set limit [expr {$driver eq "NULL" ? 1e9 : [output_limit [[[$driver getInst] getMaster] getName]]}]
-            set load [expr {[load_estimate $net] + [input_capacitance sky130_fd_sc_hd__diode_2 DIODE] + 0.25 * $distance}]
-            if {$candidate ne "NULL" && $load > 0.8 * $limit} {
-                if {$name in $planned_nets} {
-                    puts "eco: $name keeps its antenna violation: its driver cannot take a diode ([format %.1f $load] against [format %.2f $limit] fF)"
-                    continue
-                }
-                planned_guides $net $lines
+        if {$name ni $planned_nets} {
+            planned_guides $net $lines
+            if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
-                lappend planned_nets $name
-                lappend rerouted $name
-                puts "eco: $name routed again on planned guides, since its driver cannot take a diode ([format %.1f $load] against [format %.2f $limit] fF)"
-                continue
             }
+            lappend planned_nets $name
+            lappend rerouted $name
+            puts "eco: $name ($change) routed again on planned guides"
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "BLOCK"} {
+            puts "eco: $name keeps its antenna violation: its driver [[$driver getInst] getName] is an SRAM, whose output has no capacitance limit at ss"
+            continue
+        }
+        lassign [nearest_spare diode_2 [list $x $y]] candidate distance
+        set limit [expr {$driver eq "NULL" ? 1e9 : [output_limit [[[$driver getInst] getMaster] getName]]}]
+        set load [expr {[load_estimate $net] + [input_capacitance sky130_fd_sc_hd__diode_2 DIODE] + 0.25 * $distance}]
+        if {$candidate ne "NULL" && $load > 0.8 * $limit} {
+            puts "eco: $name keeps its antenna violation: its driver cannot take a diode ([format %.1f $load] against [format %.2f $limit] fF)"
+            continue
         }
         if {[catch {pick_spare $change antenna_$name diode_2 [list $x $y]} diode]} {
             puts "eco: $name keeps its antenna violation: $diode"
@@ -1178,7 +1344,7 @@ for {set attempt 1} {$attempt <= 3 && [llength $antenna_nets]} {incr attempt} {
         set violations [regexp -all -line {violation type} [read $file]]
         close $file
     }
-    puts "eco: $violations routing violations after spare diode round $attempt"
+    puts "eco: $violations routing violations after antenna round $attempt"
     set antenna_nets [antenna_net_list]
 }
 puts "eco: $diodes spare diodes connected, [llength $antenna_nets] nets break the antenna rule [lrange $antenna_nets 0 9]"
