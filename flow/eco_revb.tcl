@@ -1381,18 +1381,9 @@ if {[llength $moved]} {
     error "eco: cells changed: [lrange $moved 0 9]"
 }
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-set physical_cells {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-            lappend physical_cells [$master getName]
-        }
-    }
-}
-write_verilog -remove_cells $physical_cells $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_pg.v
+# Slew and capacitance are checked on this database's extraction in the
+# next stage (flow/eco_revb_limits.tcl), which writes the final views
+write_db $build_dir/eco.odb
 
 if {$violations} {
     error "eco: detailed routing left $violations violations, see $drc_report"
