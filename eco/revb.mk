@@ -64,7 +64,7 @@ REVB_START_GDS ?= $(basename $(REVB_START)).gds
 REVB_XOR       ?= $(REVB)/xor
 REVB_ECO_FILES  = $(REVB_START) $(SETUP_FILES) flow/eco_revb.tcl flow/guides.tcl
 REVB_ECO_OUT    = $(REVB)/eco.odb $(REVB)/eco_spares.rpt
-REVB_LIMITS_FILES = $(REVB)/eco.odb $(SETUP_FILES) flow/extract.tcl flow/eco_revb_limits.tcl flow/eco_revb.tcl \
+REVB_LIMITS_FILES = $(REVB)/eco.odb $(REVB_START) $(SETUP_FILES) flow/extract.tcl flow/eco_revb_limits.tcl flow/eco_revb.tcl \
                     flow/timing_eco.tcl flow/checks.tcl flow/guides.tcl constraints/func.sdc
 REVB_FINAL_OUT  = $(REVB)/final.odb $(REVB)/final.def $(REVB)/final.v $(REVB)/final_pg.v
 REVB_GDS_LEFS   = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
@@ -94,25 +94,26 @@ $(REVB_ECO_OUT) &: $(REVB)/eco.key $(REVB)/macros/done
 	rm -f $(REVB_ECO_OUT); exit 1
 
 # Slew and capacitance at ss on each round's own extraction. A round that
-# finds a net over a limit routes it again and leaves the next round's
-# database; one that finds none writes the final views.
+# finds a net over a limit, or has a net to route again for the antenna
+# rule, routes them and leaves the next round's database; one that finds
+# none writes the final views.
 $(REVB)/limits.key: $(REVB)/eco.odb FORCE
 	$(call revb_key,$@,$(REVB_LIMITS_FILES),$(NUM_CORES))
 
 $(REVB_FINAL_OUT) &: $(REVB)/limits.key $(REVB)/macros/done
-	@rm -f $(REVB_FINAL_OUT) $(REVB)/limits_*.odb $(REVB)/limits_rerouted.txt
+	@rm -f $(REVB_FINAL_OUT) $(REVB)/limits_*.odb $(REVB)/limits_rerouted.txt $(REVB)/limits_antenna.txt
 	@stage=eco; \
-	for round in 1 2 3; do \
+	for round in 1 2 3 4; do \
 	    echo "BUILD_DIR=$(REVB) EXTRACT_STAGE=$$stage EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl"; \
 	    BUILD_DIR=$(REVB) EXTRACT_STAGE=$$stage EXTRACT_CORNER=slow $(OPENROAD) flow/extract.tcl > $(REVB)/extract_$$stage.log 2>&1 \
 	        || { echo "FAIL extraction of $$stage, see $(REVB)/extract_$$stage.log"; exit 1; }; \
-	    echo "BUILD_DIR=$(REVB) LIMITS_INPUT=$$stage LIMITS_ROUND=$$round $(OPENROAD) flow/eco_revb_limits.tcl"; \
-	    BUILD_DIR=$(REVB) LIMITS_INPUT=$$stage LIMITS_ROUND=$$round $(OPENROAD) flow/eco_revb_limits.tcl 2>&1 | tee $(REVB)/limits_$$round.log; \
+	    echo "BUILD_DIR=$(REVB) REVB_START=$(REVB_START) LIMITS_INPUT=$$stage LIMITS_ROUND=$$round $(OPENROAD) flow/eco_revb_limits.tcl"; \
+	    BUILD_DIR=$(REVB) REVB_START=$(REVB_START) LIMITS_INPUT=$$stage LIMITS_ROUND=$$round $(OPENROAD) flow/eco_revb_limits.tcl 2>&1 | tee $(REVB)/limits_$$round.log; \
 	    if [ $${PIPESTATUS[0]} -ne 0 ]; then rm -f $(REVB_FINAL_OUT); exit 1; fi; \
 	    if [ -f $(REVB)/final.odb ]; then exit 0; fi; \
 	    stage=limits_$$round; \
 	done; \
-	echo "FAIL nets still over a slew or capacitance limit after three rounds"; exit 1
+	echo "FAIL nets still over a slew or capacitance limit, or routed again for the antenna rule, after four rounds"; exit 1
 
 $(REVB)/gds.key: $(REVB)/final.def $(REVB)/macros/done FORCE
 	$(call revb_key,$@,$(REVB)/final.def flow/gds.py $(GDS_TECH) $(REVB_GDS_LEFS) $(GDS_LIBS),$(SRAMS))

@@ -1,12 +1,13 @@
 # Revision B: nets over the slew or capacitance limit at ss, routed again
-# inside the box of their pins
 #
 # The ECO's detailed routing also rips up and reroutes nets that it did not
-# change, and some come back longer. Only wires may change here, so each
-# such net is routed again within its pins' gcells and one gcell around
-# them. The make target extracts each round's input in a session of its own
-# and runs at most three rounds; a round that finds nothing over a limit
-# writes the final database.
+# change, and some come back longer. Only wires may change here. Each such
+# net is routed again on the guides of its wires in revision A (REVB_START)
+# where its pins are revision A's, and otherwise, or when that leaves it
+# over a limit, within its pins' gcells and one gcell around them. The make
+# target extracts each round's input in a session of its own and runs at
+# most four rounds; a round that finds nothing to route writes the final
+# database.
 set ::env(TIMING_CORNERS) slow
 source flow/setup.tcl
 source flow/checks.tcl
@@ -48,14 +49,31 @@ read_spef -corner slow $build_dir/parasitics/$input.slow.spef
 set start_states [cell_states]
 
 # Nets within 3% of a limit or over it, the route repair's margin, since the
-# sign-off extraction can read a pin slightly higher than the flow's. A net
-# already routed in its pin box in an earlier round is not routed again.
+# sign-off extraction can read a pin slightly higher than the flow's. Such a
+# net is first routed on the guides of its wires in revision A, where the
+# ECO left its pins as they were, and otherwise, or if it is still over a
+# limit after that, in its pin box. A net still within the margin after an
+# earlier round, but not over a limit, is not routed again.
 set margin 0.03
 set done_file $build_dir/limits_rerouted.txt
-set done {}
+set done [dict create]
 if {[file exists $done_file]} {
     set file [open $done_file]
-    set done [split [string trim [read $file]] \n]
+    foreach line [split [string trim [read $file]] \n] {
+        if {[llength $line] != 2} {
+            error "limits: unparsed line in $done_file: $line"
+        }
+        dict set done {*}$line
+    }
+    close $file
+}
+# Nets that broke the antenna rule in their pin box in the round before,
+# routed again here on met3 and met4 over the box
+set antenna_file $build_dir/limits_antenna.txt
+set antenna_fix {}
+if {[file exists $antenna_file]} {
+    set file [open $antenna_file]
+    set antenna_fix [split [string trim [read $file]] \n]
     close $file
 }
 set over [dict create]
@@ -78,20 +96,35 @@ foreach check {-max_slew -max_capacitance} {
             error "limits: pin $pin_name of the $check report not found"
         }
         set net [get_full_name [get_nets -of_objects $pin]]
+        # The database's name, which the antenna report and the files of
+        # earlier rounds use
+        set odb_net [$block findNet $net]
+        if {$odb_net eq "NULL"} {
+            set odb_net [$block findNet [string map {[ \\[ ] \\]} $net]]
+        }
+        if {$odb_net eq "NULL"} {
+            error "limits: no net $net in the database"
+        }
+        set net [$odb_net getName]
         puts "limits: round $round, $pin_name on $net at $check: $value against $limit"
-        if {$net in $done} {
-            if {$slack < 0} {
+        if {$net in $antenna_fix} continue
+        if {[dict exists $done $net]} {
+            if {$slack >= 0} continue
+            if {[dict get $done $net] eq "pin_box"} {
                 error "limits: $net is still over $check after routing in its pin box"
             }
+            dict set over $net pin_box
             continue
         }
-        dict set over $net 1
+        if {![dict exists $over $net]} {
+            dict set over $net revision_a
+        }
     }
     if {[regexp -all {\(VIOLATED\)} $text] != $parsed} {
         error "limits: the $check report has violations in a form that is not parsed"
     }
 }
-puts "limits: round $round, [dict size $over] nets to route again"
+puts "limits: round $round, [dict size $over] nets to route again, [llength $antenna_fix] on met3 and met4 for the antenna rule"
 
 proc write_final {} {
     global build_dir
@@ -109,29 +142,120 @@ proc write_final {} {
     write_verilog -include_pwr_gnd $build_dir/final_pg.v
 }
 
-if {![dict size $over]} {
+if {![dict size $over] && ![llength $antenna_fix]} {
     write_final
     puts "limits: [expr {[clock seconds] - $start_time}] s"
     exit
 }
 
+# Guides of a net that broke the antenna rule on met1 or met2 in its pin
+# box: li1 to met3 only in each pin's gcell, met3 and met4 over the box, so
+# that a gate sees no more than its own pin's gcell on the lower layers
+proc upper_box_guides {net lines} {
+    set tech [ord::get_db_tech]
+    lassign $lines grid_x grid_y
+    set boxes {}
+    foreach box [pin_box_guides $net $lines] {
+        set name [[lindex $box 0] getName]
+        if {$name in {met3 met4}} {
+            lappend boxes $box
+        } elseif {$name eq "li1"} {
+            lassign $box layer via_layer x0 y0 x1 y1
+            foreach name {li1 met1 met2 met3} {
+                set layer [$tech findLayer $name]
+                lappend boxes [list $layer $layer $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    return $boxes
+}
+
+# Nets over the antenna ratio, from a check of the whole block
+proc antenna_net_list {tag} {
+    global build_dir
+    set file_name $build_dir/limits_antenna_$tag.rpt
+    file delete $file_name
+    check_antennas -report_file $file_name
+    if {![file exists $file_name]} {
+        error "limits: check_antennas wrote no report"
+    }
+    set file [open $file_name]
+    set nets {}
+    set net ""
+    while {[gets $file line] >= 0} {
+        regexp {^Net: +(\S+)} $line -> net
+        if {[string match "*VIOLATED*" $line] && $net ne "" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    close $file
+    return $nets
+}
+set antenna_before [antenna_net_list ${round}_before]
+puts "limits: round $round, [llength $antenna_before] nets break the antenna rule before routing"
+
 # Routing again in the pin box; every other net keeps the guides of its
 # own wires, as in the ECO's antenna rounds
 set lines [gcell_lines]
 set guides [all_guides]
-dict for {name flag} $over {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+set tech [ord::get_db_tech]
+set block_a NULL
+if {[llength [lsearch -all -exact [dict values $over] revision_a]]} {
+    set db_a [odb::dbDatabase_create]
+    odb::read_db $db_a $::env(REVB_START)
+    set block_a [[$db_a getChip] getBlock]
+}
+# A net's pins as cell and pin names, to compare the revisions
+proc pin_names {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
+    foreach bterm [$net getBTerms] {
+        lappend names [$bterm getName]
+    }
+    return [lsort $names]
+}
+dict for {name method} $over {
+    set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "limits: no net $name"
     }
     if {[$net getSigType] in {POWER GROUND}} {
         error "limits: $name is a supply net"
     }
-    dict set guides [$net getName] [pin_box_guides $net $lines]
-    lappend done $name
+    if {$method eq "revision_a"} {
+        set net_a [$block_a findNet $name]
+        if {$net_a eq "NULL" || [$net_a getWire] eq "NULL" || [pin_names $net_a] ne [pin_names $net]} {
+            set method pin_box
+        }
+    }
+    if {$method eq "revision_a"} {
+        set boxes {}
+        foreach box [wire_guide_boxes $net_a $lines] {
+            lassign $box layer via_layer x0 y0 x1 y1
+            set layer [$tech findLayer [$layer getName]]
+            lappend boxes [list $layer $layer $x0 $y0 $x1 $y1]
+        }
+        dict set guides $name $boxes
+    } else {
+        dict set guides $name [pin_box_guides $net $lines]
+    }
+    puts "limits: round $round, $name routed again on [expr {$method eq "pin_box" ? "its pin box" : "revision A's wire guides"}]"
+    dict set over $name $method
+    dict set done $name $method
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+foreach name $antenna_fix {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "limits: $antenna_file names no net $name"
+    }
+    dict set guides $name [upper_box_guides $net $lines]
+    dict set over $name upper
+    dict set done $name pin_box
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
@@ -161,11 +285,35 @@ puts "limits: round $round, $violations routing violations"
 if {$violations} {
     error "limits: detailed routing left $violations violations, see $drc_report"
 }
-set antenna_nets [check_antennas]
-puts "limits: round $round, $antenna_nets nets break the antenna rule"
-if {$antenna_nets} {
-    error "limits: rerouted nets break the antenna rule"
+set antenna_after [antenna_net_list ${round}_after]
+set multiport_names [dict keys [multiport_nets]]
+# A net that breaks the antenna rule after routing on revision A's wire
+# guides or in its pin box goes to the next round on met3 and met4; any other net that breaks it, one on
+# those guides included, stops the stage.
+set antenna_new {}
+set antenna_next {}
+foreach name $antenna_after {
+    if {$name in $antenna_before && $name ni $antenna_fix} continue
+    if {$name in $antenna_fix} {
+        set kind "met3 and met4 over its pin box"
+    } elseif {[dict exists $over $name]} {
+        set kind [expr {[dict get $over $name] eq "pin_box" ? "pin box" : "revision A's wire guides"}]
+        lappend antenna_next $name
+    } elseif {$name in $multiport_names} {
+        set kind "own guides, several ports"
+    } else {
+        set kind "not routed again"
+    }
+    puts "limits: round $round, $name breaks the antenna rule after routing ($kind)"
+    lappend antenna_new $name
 }
+puts "limits: round $round, [llength $antenna_after] nets break the antenna rule after routing, [llength $antenna_new] of them new, [llength $antenna_next] go to the next round"
+if {[llength $antenna_new] != [llength $antenna_next]} {
+    error "limits: routing again broke the antenna rule on [expr {[llength $antenna_new] - [llength $antenna_next]}] nets that the next round does not take"
+}
+set file [open $antenna_file w]
+puts $file [join $antenna_next \n]
+close $file
 
 # Wires only
 global_connect
@@ -173,7 +321,9 @@ if {[cell_states] ne $start_states} {
     error "limits: cells changed"
 }
 set file [open $done_file w]
-puts $file [join $done \n]
+dict for {name method} $done {
+    puts $file [list $name $method]
+}
 close $file
 write_db $build_dir/limits_$round.odb
 puts "limits: [expr {[clock seconds] - $start_time}] s"
