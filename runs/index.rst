@@ -522,3 +522,14 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 0.657
      - 59,902 placed, spares 1 and 36
      - 47.8% at global placement (check)
+   * - :doc:`r43_revb_antenna` (run 43)
+     - 6d87751
+     - revision B's ECO on run 42's revision A, B's sign-off; 1 and 29 spare cells, 0 antenna nets; B fails one capacitance pin (``_46440_/Y`` 117.8 against 115.4 fF at ss)
+     - 
+     - 
+     - 
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 
+     - spares 1 and 29
+     - 

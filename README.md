@@ -26,14 +26,20 @@ read from the wrong raw-store places (the design review's row D9; every
 release up to 1.4 has it). Release 1.5's revision A was laid out again
 from synthesis in run 41 (`runs/r41_release_1_5.rst`), and a timing ECO
 after the second route repair mended the one net that failed there (run
-42, `runs/r42_timing_eco.rst`). Revision B's ECO on that database uses
-more spare cells for its second change than its 30 and leaves nets over
-the antenna ratio, so revision B of release 1.5 has not passed sign-off.
-The misses stand in `signoff/pending`. Releases 1.1 (run 21, commit
-905e478), 1.2 (run 32, commit f605716), 1.3 (run 36, commit 1367cf9) and
-1.4 (run 39, commit 5c70b1c) stay as they were built, with their defects.
-The sign-off command `signoff` is a required tool of the project (see
-"Tools").
+42, `runs/r42_timing_eco.rst`). Run 44 built revision A again from an
+empty build folder at a28bf6d, whose revision A files are those of
+6d87751, at 8 threads: SIGNOFF PASS (29 passed), every own script passes,
+and the 17 figures that the sign-off run writes to `runs/signoff.csv` are
+run 42's, unchanged. The last finished layout of revision B is run 42's,
+of 663bd9b: its second change uses more spare cells than its 30 and it
+leaves nets over the antenna ratio, so revision B of release 1.5 has not
+passed sign-off. The misses stand in `signoff/pending`. The ECO of
+6d87751 and the stage after it (`flow/eco_revb_limits.tcl`) are described
+in the plan's section "Revision B" and in `runs/r43_revb_antenna.rst`.
+Releases 1.1 (run 21, commit 905e478), 1.2 (run 32, commit f605716), 1.3
+(run 36, commit 1367cf9) and 1.4 (run 39, commit 5c70b1c) stay as they
+were built, with their defects. The sign-off command `signoff` is a
+required tool of the project (see "Tools").
 
 ## Release 1.5
 
