@@ -1238,14 +1238,15 @@ The ECO's detailed route also rips up nets that it did not change where its
 windows need the room, and some come back longer; no cell may be resized to
 carry the extra load. A stage after the ECO (``flow/eco_revb_limits.tcl``)
 extracts the routed database at the slow corner and routes every net within
-3% of a slew or capacitance limit, or over it, again: on guides drawn from
-its wires in revision A where the ECO left its pins as they were, and
-otherwise, or when that leaves it over a limit, inside the gcells of its
-pins and one gcell around them. Every other net keeps guides drawn from its
-own wires. Nets on pins with several ports are routed again
+3% of a slew or capacitance limit, or over it, again. Where the ECO left its
+pins as they were, the net takes its wire of revision A back, copied from
+revision A's database, and the detailed router mends what that wire meets;
+otherwise, or when that leaves it over a limit, it is routed inside the
+gcells of its pins and one gcell around them. Every other net keeps guides
+drawn from its own wires. Nets on pins with several ports are routed again
 on their own guides in each such round, as in revision A's timing ECO,
 since kept as wires their pins can lose their access points. A net that
-breaks the antenna rule after such a route is routed again in the
+breaks the antenna rule after either is routed again in the
 next round on guides that keep li1 to met2 inside its pins' gcells and
 give it met3 and met4 over the box; any other net that breaks the rule
 stops the stage. Each round is extracted again in a session of its own,

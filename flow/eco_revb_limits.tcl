@@ -2,9 +2,9 @@
 #
 # The ECO's detailed routing also rips up and reroutes nets that it did not
 # change, and some come back longer. Only wires may change here. Each such
-# net is routed again on the guides of its wires in revision A (REVB_START)
-# where its pins are revision A's, and otherwise, or when that leaves it
-# over a limit, within its pins' gcells and one gcell around them. The make
+# net takes its wire of revision A (REVB_START) back where its pins are
+# revision A's, and is otherwise, or when that leaves it over a limit,
+# routed again within its pins' gcells and one gcell around them. The make
 # target extracts each round's input in a session of its own and runs at
 # most four rounds; a round that finds nothing to route writes the final
 # database.
@@ -50,9 +50,10 @@ set start_states [cell_states]
 
 # Nets within 3% of a limit or over it, the route repair's margin, since the
 # sign-off extraction can read a pin slightly higher than the flow's. Such a
-# net is first routed on the guides of its wires in revision A, where the
-# ECO left its pins as they were, and otherwise, or if it is still over a
-# limit after that, in its pin box. A net still within the margin after an
+# net first takes its wire of revision A back, where the ECO left its pins
+# as they were, and the detailed router mends what that wire meets; it is
+# routed in its pin box otherwise, or if it is still over a limit after
+# that. A net still within the margin after an
 # earlier round, but not over a limit, is not routed again.
 set margin 0.03
 set done_file $build_dir/limits_rerouted.txt
@@ -205,6 +206,70 @@ if {[llength [lsearch -all -exact [dict values $over] revision_a]]} {
     odb::read_db $db_a $::env(REVB_START)
     set block_a [[$db_a getChip] getBlock]
 }
+# A net's wire copied from revision A's database, op by op. Cells do not
+# move between the revisions, so the wire meets the same pins.
+proc copy_wire {net_a net} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net_a getWire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set ids [dict create]
+    set ops 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        incr ops
+        if {$op == $odb::dbWireDecoder_PATH} {
+            $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+        } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+            set value [$decoder getJunctionValue]
+            if {![dict exists $ids $value]} {
+                error "limits: copy: junction $value of [$net_a getName] before its point"
+            }
+            $encoder newPath [dict get $ids $value] [$decoder getWireType]
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+            dict set ids [$decoder getJunctionId] [$encoder addPoint $x $y]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y ext
+            dict set ids [$decoder getJunctionId] [$encoder addPoint $x $y $ext]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set via [$tech findVia [[$decoder getTechVia] getName]]
+            if {$via eq "NULL"} {
+                error "limits: copy: no tech via [[$decoder getTechVia] getName]"
+            }
+            dict set ids [$decoder getJunctionId] [$encoder addTechVia $via]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            set via [$block findVia [[$decoder getVia] getName]]
+            if {$via eq "NULL"} {
+                error "limits: copy: no block via [[$decoder getVia] getName]"
+            }
+            dict set ids [$decoder getJunctionId] [$encoder addVia $via]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            # A patch rectangle: its offsets are not readable from Tcl, so it
+            # is left to the detailed router, which adds what a rule needs
+            incr ::copy_rects
+        } elseif {$op == $odb::dbWireDecoder_ITERM} {
+            set iterm_a [$decoder getITerm]
+            set inst [$block findInst [[$iterm_a getInst] getName]]
+            if {$inst eq "NULL"} {
+                error "limits: copy: no cell [[$iterm_a getInst] getName]"
+            }
+            $encoder addITerm [$inst findITerm [[$iterm_a getMTerm] getName]]
+        } elseif {$op == $odb::dbWireDecoder_BTERM} {
+            $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
+        } else {
+            error "limits: copy: wire op $op of [$net_a getName] is not copied"
+        }
+    }
+    $encoder end
+    return $ops
+}
+
 # A net's pins as cell and pin names, to compare the revisions
 proc pin_names {net} {
     set names {}
@@ -238,15 +303,17 @@ dict for {name method} $over {
             lappend boxes [list $layer $layer $x0 $y0 $x1 $y1]
         }
         dict set guides $name $boxes
+        set ::copy_rects 0
+        puts "limits: round $round, $name takes revision A's wire, [copy_wire $net_a $net] ops, $::copy_rects patches left to the router"
     } else {
         dict set guides $name [pin_box_guides $net $lines]
+        puts "limits: round $round, $name routed again in its pin box"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
-    puts "limits: round $round, $name routed again on [expr {$method eq "pin_box" ? "its pin box" : "revision A's wire guides"}]"
     dict set over $name $method
     dict set done $name $method
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
 }
 foreach name $antenna_fix {
     set net [$block findNet $name]
@@ -287,8 +354,8 @@ if {$violations} {
 }
 set antenna_after [antenna_net_list ${round}_after]
 set multiport_names [dict keys [multiport_nets]]
-# A net that breaks the antenna rule after routing on revision A's wire
-# guides or in its pin box goes to the next round on met3 and met4; any other net that breaks it, one on
+# A net that breaks the antenna rule with revision A's wire or after
+# routing in its pin box goes to the next round on met3 and met4; any other net that breaks it, one on
 # those guides included, stops the stage.
 set antenna_new {}
 set antenna_next {}
@@ -297,7 +364,7 @@ foreach name $antenna_after {
     if {$name in $antenna_fix} {
         set kind "met3 and met4 over its pin box"
     } elseif {[dict exists $over $name]} {
-        set kind [expr {[dict get $over $name] eq "pin_box" ? "pin box" : "revision A's wire guides"}]
+        set kind [expr {[dict get $over $name] eq "pin_box" ? "pin box" : "revision A's wire"}]
         lappend antenna_next $name
     } elseif {$name in $multiport_names} {
         set kind "own guides, several ports"
