@@ -533,3 +533,14 @@ Overflow and DRC counts come from routed runs, except run 05, which was judged b
      - 
      - spares 1 and 29
      - 
+   * - :doc:`r44_release_1_5` (run 44)
+     - a28bf6d, 5215e2b, d255a73
+     - revision A from an empty build folder to sign-off: SIGNOFF PASS (29 passed), figures equal to run 42's; revision B: ECO with 1 and 29 spare cells and 0 antenna nets, limits stage stopped on ``_11939_`` over its capacitance limit (121.30 against 115.37 fF)
+     - +0.401
+     - 0
+     - +0.039
+     - 0
+     - A: 0 router violations, 0 KLayout markers, 0 antenna nets, 3.266 m
+     - 0.657
+     - 59,902 placed, spares 1 and 29
+     - 47.8% at global placement (check)

@@ -33,9 +33,13 @@ and the 17 figures that the sign-off run writes to `runs/signoff.csv` are
 run 42's, unchanged. The last finished layout of revision B is run 42's,
 of 663bd9b: its second change uses more spare cells than its 30 and it
 leaves nets over the antenna ratio, so revision B of release 1.5 has not
-passed sign-off. The misses stand in `signoff/pending`. The ECO of
-6d87751 and the stage after it (`flow/eco_revb_limits.tcl`) are described
-in the plan's section "Revision B" and in `runs/r43_revb_antenna.rst`.
+passed sign-off. The misses stand in `signoff/pending`. Run 44's revision
+B (the ECO of 6d87751) had 0 antenna nets and 1 and 29 spare cells, but
+the stage after the ECO (`flow/eco_revb_limits.tcl`) stopped with net
+`_11939_` of revision A over its driver's capacitance limit at ss (121.30
+fF against 115.37 fF after its last route), so that layout has no final
+database and was not signed off (`runs/r44_release_1_5.rst`). The ECO
+and the stage are described in the plan's section "Revision B".
 Releases 1.1 (run 21, commit 905e478), 1.2 (run 32, commit f605716), 1.3
 (run 36, commit 1367cf9) and 1.4 (run 39, commit 5c70b1c) stay as they
 were built, with their defects. The sign-off command `signoff` is a
@@ -57,7 +61,9 @@ cb54e69), which only sizes cells on the extracted parasitics and routes
 the changed nets inside the box of their pins. Run 42 is one `make -k -j3
 signoff` in a clean checkout of 663bd9b on run 41's stage databases, so
 only the timing ECO and what follows it ran. CI (`bash .ci/run`, empty
-`HOME`) passes at 663bd9b in 21 min 15 s. SRAM timing, power and IR drop
+`HOME`) passes at 663bd9b in 21 min 15 s. Run 44 built revision A again
+from an empty build folder at a28bf6d with the same sign-off figures, and
+CI passes at a28bf6d in 21 min 7 s. SRAM timing, power and IR drop
 rest on the kit's typical-only SRAM models, so those figures are
 estimates.
 
@@ -78,17 +84,18 @@ estimates.
 | four-state check, scan shift, own scripts | pass | | yes |
 | sign-off | SIGNOFF PASS (29 passed); `--release` SIGNOFF PASS (30 passed) | SIGNOFF FAIL, 29 passed, antenna failed | A yes, B no |
 
-Revision B's ECO script needed one mend for this database: the load
-estimate of a net of A over the antenna ratio read the wire length through
-a call that returns no number in this build's Tcl interface, and the stage
-stopped there (663bd9b). With that mended, the ECO ends with two nets over
-the antenna ratio and 36 spare cells in its second change. Three spare
-diodes on `revb_word_full`, two of them from clusters about 170 um away,
-raise its allowed met3 ratio by less than the net is over, and the net of
-A that the ECO moved cannot take a diode at all. Both misses stand in
-`signoff/pending`, and the ECO's antenna repair for this revision A is
-the open work of release 1.5. `runs/signoff.csv` holds run 42's sign-off
-figures of revision A and still release 1.4's of revision B.
+The revision B column is run 42's, the last finished layout of revision
+B, at 663bd9b: its ECO ends with two nets over the antenna ratio and 36
+spare cells in its second change, and both misses stand in
+`signoff/pending`. The ECO of 6d87751 (run 43, `runs/r43_revb_antenna.rst`)
+clears both, with 0 antenna nets and 29 spare cells, but its detailed route
+also moves nets that it did not change. In run 44 that left `_11939_` of
+revision A over its driver's capacitance limit, and neither its revision A
+wire (115.53 fF in a trial, against 115.37 fF) nor a route in its pin box
+brought it under, since the moved neighbours add coupling. Revision B's
+layout with the ECO of 6d87751 is the open work of release 1.5.
+`runs/signoff.csv` holds the sign-off figures of revision A (run 42's,
+which run 44 repeated) and still release 1.4's of revision B.
 
 Listed weaknesses of the tests, new in release 1.5: the bench stops after
 20 misses, so on release 1.4's RTL the standard run shows only the first
@@ -105,9 +112,10 @@ Since run 42 the `geometry` case has a fourth scenario, eight fields of
 vector for every block. It catches a one-line fault in the sequencer's
 fold test at a field start, which every case passed before because no
 case had a field of two lines (`doc/verification.rst`, section "Mutants").
-The RTL is unchanged. The scenario passes on the RTL of both revisions and
-on revision A's synthesized netlist; it has not run on a final netlist,
-since no layout was built after it was added.
+The RTL is unchanged. The scenario passes on the RTL of both revisions, on
+revision A's synthesized netlist and, in run 44's sign-off run, on
+revision A's final netlist. It has not run on a final netlist of revision
+B, since no layout of revision B was finished after it was added.
 
 ## Release 1.4
 
